@@ -1,0 +1,502 @@
+Aspiring-RXP interface
+======================
+
+Aspiring-RXP writes received packets into host receive buffers for 2,048
+receive queues. The top (``rxp_top``) holds the descriptor rings and fetches
+descriptors. Four slices (``rxp_slice``), each owning 512 queues and one
+256-bit payload stream, cache the descriptors, place each packet into whole
+buffers and emit 64-byte-aligned host writes. This note gives what is seen at
+the ports and in the configuration packets, in enough detail to verify the
+block from it. Sizes and encodings are set once in ``rxp_pkg``.
+
+Conventions
+-----------
+
+- Every interface is valid/ready. A transfer happens on a rising edge of
+  ``clk`` where both valid and ready are high. Valid must not depend on ready,
+  and once raised, valid and its payload hold until the transfer.
+- Queue numbers are global at the top (``q``, 11 bits) and local in a slice
+  (``q mod 512``, 9 bits). Queue ``q`` belongs to slice ``q / 512``.
+- ``D`` is ``DESC_PER_QUEUE`` (2 as built, 1 to 4 allowed).
+- Indices and sizes are in descriptors, lengths and addresses in bytes.
+  Descriptors are 64-bit buffer addresses of any byte alignment.
+- Multi-slice top ports are packed by slice: bits ``[s*W +: W]`` belong to
+  slice ``s``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through the reset synchronizer
+   * - ``pl_valid``, ``pl_ready``
+     - in, out
+     - 4, 4
+     - payload handshake, one stream per slice
+   * - ``pl_data``
+     - in
+     - 4 x 256
+     - payload beat, byte ``i`` of the packet stream in bits ``[8i+7:8i]``
+   * - ``pl_sop``, ``pl_eop``
+     - in
+     - 4, 4
+     - first and last beat of a packet
+   * - ``pl_queue``
+     - in
+     - 4 x 9
+     - local queue number, read with the first beat
+   * - ``pl_len``
+     - in
+     - 4 x 14
+     - packet length in bytes (64 to 16,383), read with the first beat
+   * - ``hw_valid``, ``hw_ready``
+     - out, in
+     - 4, 4
+     - host-write handshake, one stream per slice
+   * - ``hw_data``
+     - out
+     - 4 x 512
+     - line data, byte ``i`` belongs at line address plus ``i``
+   * - ``hw_addr``
+     - out
+     - 4 x 58
+     - line address (byte address bits 63:6)
+   * - ``hw_first``, ``hw_last``
+     - out
+     - 4 x 6, 4 x 6
+     - first and last valid byte offset in the line, inclusive
+   * - ``hw_queue``
+     - out
+     - 4 x 9
+     - local queue number
+   * - ``hw_sop``, ``hw_eop``
+     - out
+     - 4, 4
+     - first and last write of a packet
+   * - ``hw_error``
+     - out
+     - 4
+     - with ``hw_eop``: the packet was cut short because no buffer was left
+   * - ``dr_valid``, ``dr_ready``
+     - out, in
+     - 1, 1
+     - descriptor read request handshake
+   * - ``dr_addr``
+     - out
+     - 64
+     - host address of the first descriptor to read
+   * - ``dr_count``
+     - out
+     - 3
+     - number of consecutive descriptors to read, 1 to ``D``
+   * - ``dr_tag``
+     - out
+     - 17
+     - ``{queue[10:0], generation[3:0], first_slot[1:0]}``, returned unchanged with the completion
+   * - ``cp_valid``, ``cp_ready``
+     - in, out
+     - 1, 1
+     - completion stream handshake
+   * - ``cp_kind``
+     - in
+     - 1
+     - 0 descriptor completion, 1 configuration packet
+   * - ``cp_tag``, ``cp_count``
+     - in
+     - 17, 3
+     - tag and count of the request that this completion answers
+   * - ``cp_data``
+     - in
+     - 256
+     - descriptors in 64-bit lanes 0 to ``count - 1``, or a configuration packet
+   * - ``st_drop_count``
+     - out
+     - 4 x 16
+     - packets dropped or cut short in each slice since reset, saturating
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1 each
+     - IEEE 1149.1 test access port, ``trst_n`` asynchronous and active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - scan test controls, both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 80, 80
+     - scan chains, 16 per group: bits ``[16g +: 16]`` belong to slice ``g`` (``g`` = 0 to 3) and bits ``[79:64]`` to the top
+   * - ``shift_phase``
+     - out
+     - 1
+     - high in the ``clk`` cycle whose closing edge clocks scan group 0 in shift mode
+
+Slice ports
+-----------
+
+The slice's ``pl_*`` and ``hw_*`` ports are one stream of the top's, with
+the same meaning. The slice adds these ports toward the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock from the top's clock control (one pulse in five in shift mode)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk``
+   * - ``fl_valid``, ``fl_ready``
+     - in, out
+     - 1, 1
+     - fill and notice handshake
+   * - ``fl_op``
+     - in
+     - 2
+     - 0 descriptor fill, 1 ring-empty notice, 2 queue configuration
+   * - ``fl_queue``
+     - in
+     - 9
+     - local queue number
+   * - ``fl_slot``
+     - in
+     - 2
+     - slot of a descriptor fill, or first slot of a ring-empty notice
+   * - ``fl_gen``
+     - in
+     - 4
+     - generation of the request (fill), current generation (notice) or new generation (configuration)
+   * - ``fl_data``
+     - in
+     - 64
+     - buffer address (fill), number of slots in bits 2:0 (notice), or ``{enable, size_code[2:0]}`` in bits 3:0 (configuration)
+   * - ``qr_valid``, ``qr_ready``
+     - out, in
+     - 1, 1
+     - consumption report handshake
+   * - ``qr_queue``, ``qr_count``
+     - out
+     - 9, 3
+     - queue and number of descriptors consumed since its last report, 1 to ``D``
+   * - ``bist_run``
+     - in
+     - 1
+     - memory BIST of the slice's macros runs from its rising edge, and stops when it falls
+   * - ``bist_busy``, ``bist_done``
+     - out
+     - 1, 1
+     - BIST or its clearing sweep is running; BIST finished since ``bist_run`` rose
+   * - ``bist_fail``
+     - out
+     - 5
+     - macros that failed (bit 0 cache state, bits 1 to 4 descriptor cache)
+   * - ``st_drop_count``
+     - out
+     - 16
+     - packets dropped or cut short since reset, saturating
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - scan test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains of the slice's group
+
+Payload
+-------
+
+A packet of ``len`` bytes arrives as ``ceil(len / 32)`` beats. The first beat
+has ``pl_sop`` and carries ``pl_queue`` and ``pl_len``; the last has
+``pl_eop``. Every beat but the last is full. The last holds
+``len - 32 * (beats - 1)`` bytes in its low lanes, and its upper lanes are
+ignored. ``pl_queue`` and ``pl_len`` are ignored on other beats. Packets are at
+least 64 bytes, so two first beats are at least two transfers apart. A beat
+stream that breaks these rules gives undefined host writes but never stops
+the slice.
+
+Buffers
+-------
+
+Each queue has a buffer size set by its ``size_code``: ``256 << size_code``
+bytes (256 bytes to 32 KB). A packet takes whole buffers, one at a time, in
+ring order, starting at the start of a fresh buffer. Its bytes are written
+from the buffer's address upward. When a buffer is full and bytes remain,
+the next descriptor of the queue gives the next buffer. A buffer never holds
+parts of two packets.
+
+Host writes
+-----------
+
+The bytes of a packet are cut into host writes at every 64-byte line
+boundary of the host address. A buffer's end always ends a write, and so does
+a 4 KB page boundary, which is a line boundary. Each write carries the line
+address, the first and last valid byte offsets (inclusive) and the data at
+their lanes. Bytes outside ``hw_first`` to ``hw_last`` are undefined. The
+writes of one packet leave in address order within each buffer and in buffer
+order. ``hw_sop`` marks the first write of a packet and ``hw_eop`` its last.
+Writes of different packets of a slice leave in the order of the packets.
+
+A packet whose buffers run out before its end (see below) stops being
+written. The last write that had a buffer carries ``hw_eop`` and
+``hw_error``. The rest of the packet's beats are accepted and discarded.
+
+Queue state in a slice
+----------------------
+
+Each queue has, in its slice, an enable bit, a generation, a buffer size
+code, a head slot and ``D`` slots. A slot is ``CACHED`` (it holds the next
+descriptor in ring order after those in earlier slots from the head),
+``AWAIT`` (its descriptor was consumed or the queue was enabled, and a fill
+or a ring-empty notice will follow), or ``EMPTY`` (the ring had no
+descriptor for it at the top's last look).
+
+- A packet's first buffer comes from the head slot. If the queue is
+  disabled, or the head slot is ``EMPTY``, the packet is dropped whole,
+  ``st_drop_count`` increments and no write is made.
+- If the slot needed (first or later buffer) is ``AWAIT``, the stream pauses
+  (``pl_ready`` low) until it turns ``CACHED`` or ``EMPTY``. A later buffer
+  that is ``EMPTY`` cuts the packet short as above, and ``st_drop_count``
+  increments.
+- Taking a buffer marks its slot ``AWAIT``, moves the head to the next slot
+  (modulo ``D``) and adds one to the queue's pending consumption count.
+- Pending counts are reported on ``qr_*``, one queue a transfer, with the
+  whole count, which is then cleared. Reports never hold up the stream.
+
+Fill port operations, applied in the order received:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fl_op``
+     - Effect
+   * - 0 fill
+     - If ``fl_gen`` equals the queue's generation and slot ``fl_slot`` is not
+       ``CACHED``, the descriptor ``fl_data`` is stored there and the slot
+       becomes ``CACHED``. Otherwise the fill is dropped.
+   * - 1 ring empty
+     - If ``fl_gen`` equals the queue's generation, each of the
+       ``fl_data[2:0]`` slots from ``fl_slot`` upward (modulo ``D``) that is
+       ``AWAIT`` becomes ``EMPTY``. Other slots are unchanged.
+   * - 2 configuration
+     - The queue takes generation ``fl_gen``, enable ``fl_data[3]`` and size
+       code ``fl_data[2:0]``, its head returns to slot 0 and its pending count
+       is cleared. Every slot becomes ``AWAIT`` when enabled, ``EMPTY`` when
+       disabled.
+
+Descriptor rings at the top
+---------------------------
+
+For each queue the top keeps the ring base, the ring size (``2^ring_code``
+descriptors), the producer, fetch and credit indices, the next slot, the
+generation and the enable bit. Indices count modulo ``2^16``; the ring
+position of index ``i`` is ``i mod size``, and its descriptor lies at
+``base + 8 * (i mod size)``.
+
+- A queue is fetched while it is enabled and ``fetch`` is below both
+  ``producer`` and ``credit``. A request reads
+  ``min(producer - fetch, credit - fetch, size - fetch mod size, D)``
+  descriptors, so it never wraps past the ring end. It carries the
+  queue, the generation and the next slot in its tag. ``fetch`` then advances
+  by the count and the next slot by the count modulo ``D``.
+- A consumption report adds its count to ``credit``.
+- When a queue is looked at with ``fetch`` equal to ``producer`` and below
+  ``credit``, a ring-empty notice goes to its slice. It names the
+  ``credit - fetch`` slots from the next slot, which no request covers.
+- Ring-empty notices, fills and configuration reach a slice in the order in
+  which the top created them. A notice is created when the queue is looked
+  at, a fill when its completion is accepted.
+- A queue is looked at after a report, a doorbell, an enable, and a request
+  that stopped at the ring end or left ``fetch`` below both limits.
+
+Completions carry the request's tag and count, with descriptor ``k`` in bits
+``[64k +: 64]``. The top turns descriptor ``k`` into a fill of slot
+``(first_slot + k) mod D``. Completions may return in any order. A completion
+whose count differs from its request's gives undefined fills but never stops
+the block.
+
+Configuration packets
+---------------------
+
+A configuration packet is a ``cp_*`` transfer with ``cp_kind`` high. Its
+``cp_tag`` and ``cp_count`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of ``cp_data``
+   * - operation
+     - 3:0
+   * - queue
+     - 14:4
+   * - ring: base address
+     - 79:16
+   * - ring: ``ring_code`` (1 to 15)
+     - 83:80
+   * - ring: ``size_code``
+     - 86:84
+   * - enable: enable bit
+     - 16
+   * - doorbell: producer index
+     - 31:16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Effect
+   * - 1 ring
+     - Sets base, ring size and buffer size, clears the producer, fetch and
+       credit indices and the next slot, disables the queue and adds one to
+       its generation. The slice gets a configuration with the new generation.
+   * - 2 enable
+     - With the bit set on a disabled queue: sets ``credit`` to ``fetch + D``,
+       enables the queue, sends the slice a configuration and looks at the
+       queue. With the bit clear on an enabled queue: disables it, adds one to
+       its generation and sends the slice a configuration. Otherwise no
+       effect.
+   * - 3 doorbell
+     - Sets the producer index and looks at the queue.
+   * - others
+     - No effect.
+
+Configuration for a slice reaches it in order with that slice's fills.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two packets to one queue, first beats two transfers apart
+     - The second sees every effect of the first: it takes the next slot and
+       pauses or drops on that slot's state.
+   * - Two packets to queues of one state row (same ``queue / 4``)
+     - Each sees the other's effect on its own queue only; both are served as
+       if alone.
+   * - A fill and a packet on one queue
+     - The order in which the slice applies them is free when their transfers
+       are less than 8 cycles apart. A packet that pauses on the slot always
+       sees the fill.
+   * - A fill and a packet on one descriptor macro
+     - Both are served. A fill may wait up to one cycle for the packet.
+   * - A doorbell and a prefetch on one ring-index row
+     - Applied in some order. The doorbell's producer index is never lost,
+       and the queue is looked at after it.
+   * - A configuration packet and a completion back to back
+     - Applied in arrival order. A completion for a generation that the
+       configuration ended is dropped by the slice.
+   * - A memory access during BIST
+     - None is made: every ready is low while BIST or its sweep runs.
+   * - A transfer in the first cycle after a reset or BIST
+     - Refused: readys rise only after the clearing sweep, and the first
+       transfer that a ready allows is served normally.
+
+Resets, BIST and sweeps
+-----------------------
+
+``rst_n`` resets every core register and starts the clearing sweep. While
+the sweep runs every ``*_ready`` and every ``*_valid`` output is low. After it,
+every queue is disabled with generation 0 and empty slots, and every ring
+index is zero. Descriptor reads that were outstanding at the reset must be
+dropped by the host before it releases ``rst_n``, because generations restart
+at 0.
+
+``trst_n`` resets only the TAP and the BIST control that it owns. Traffic goes
+on. If BIST was running it stops, and the clearing sweep follows.
+
+BIST starts on a rising edge of the ``BIST_CONTROL`` start bit, which a core
+reset does not see as an edge. The top first stops issuing requests and waits
+until every outstanding request has completed, then holds every ready low,
+tests all 25 macros with a March C- pattern, and ends with the clearing sweep.
+Clearing the start bit stops a running BIST, which also ends with the sweep.
+All queue state is lost, so software configures every queue again.
+
+Test access port
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Register
+   * - ``IDCODE``
+     - ``0001``
+     - 32 bits, ``0x0A57_8001``, the reset instruction
+   * - ``BIST_CONTROL``
+     - ``0010``
+     - 1 bit: start
+   * - ``BIST_STATUS``
+     - ``0011``
+     - 28 bits: ``{fail[24:0], pass, done, busy}``, fail bits 0 to 19 are
+       slices 0 to 3 in the slice order of ``bist_fail``, 20 to 23 the ring
+       index macros and 24 the completion buffer
+   * - ``BYPASS``
+     - ``1111``
+     - 1 bit
+
+Scan and clock control
+----------------------
+
+The clock control drives each scan group (slice 0 to 3 and the top) through
+its own clock gate. Its phase counter and enable registers run on the
+ungated ``clk``, are not scanned, and reset to every group enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Group clocks
+   * - functional
+     - 0
+     - 0
+     - every group on ``clk``
+   * - capture
+     - 1
+     - 0
+     - every group on ``clk``, held off as below
+   * - shift
+     - 1
+     - 1
+     - group ``g`` gets one ``clk`` pulse in five, ``g`` cycles after group 0
+
+With ``test_mode`` high, any change of ``scan_en`` holds every group off for
+the next 8 ``clk`` cycles, so no group is clocked until ``scan_en`` has settled
+everywhere. The constraints time ``scan_en`` with the same multicycle. A
+change of ``scan_en`` takes effect only at the end of a round of five cycles, so
+every group has shifted equally often when shift ends. ``shift_phase`` marks
+the cycle that ends with group 0's edge. The tester changes ``scan_in`` and
+samples ``scan_out`` of group ``g`` relative to that edge plus ``g`` cycles.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the transfer of a packet's first beat on ``pl_*`` to
+the transfer of its first host write on ``hw_*``, with ``hw_ready`` high and no
+other packet in the slice. It is at most 10 cycles in a slice and 12 across
+the top. Throughput is accepted beats of packets that were not dropped,
+times 256 bits, over the measurement
+window, at 1.0 GHz.

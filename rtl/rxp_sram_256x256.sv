@@ -1,0 +1,25 @@
+// Single-port 256x256 SRAM wrapper with the memory BIST port.
+module rxp_sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,      // valid in the cycle after a read
+  input  logic         bist_active,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [255:0] bist_wdata
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (bist_active ? bist_ce : ce),
+    .we_in   (bist_active ? bist_we : we),
+    .addr_in (bist_active ? bist_addr : addr),
+    .wd_in   (bist_active ? bist_wdata : wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
