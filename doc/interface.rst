@@ -194,7 +194,11 @@ the same meaning. The slice adds these ports toward the top.
    * - ``qr_queue``, ``qr_count``
      - out
      - 9, 3
-     - queue and number of descriptors consumed since its last report, 1 to ``D``
+     - queue and number of descriptors consumed since its last report, 0 to ``D``
+   * - ``qr_flush``
+     - out
+     - 1
+     - the first report of the queue since the slice applied a configuration to it
    * - ``bist_run``
      - in
      - 1
@@ -279,6 +283,9 @@ descriptor for it at the top's last look).
   (modulo ``D``) and adds one to the queue's pending consumption count.
 - Pending counts are reported on ``qr_*``, one queue a transfer, with the
   whole count, which is then cleared. Reports never hold up the stream.
+- Applying a configuration clears the queue's pending count and marks its
+  next report with ``qr_flush``. That report is sent even with a count of 0.
+  Every other report has a count of at least 1.
 
 Fill port operations, applied in the order received:
 
@@ -316,7 +323,11 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   descriptors, so it never wraps past the ring end. It carries the
   queue, the generation and the next slot in its tag. ``fetch`` then advances
   by the count and the next slot by the count modulo ``D``.
-- A consumption report adds its count to ``credit``.
+- A consumption report adds its count to ``credit``. Reports of the old
+  configuration can still be on their way when a queue is configured again,
+  so the top ignores a queue's reports from the moment it sends the slice a
+  configuration until the report that carries ``qr_flush``. That report's
+  count is applied.
 - When a queue is looked at with ``fetch`` equal to ``producer`` and below
   ``credit``, a ring-empty notice goes to its slice. It names the
   ``credit - fetch`` slots from the next slot, which no request covers.
@@ -368,9 +379,9 @@ A configuration packet is a ``cp_*`` transfer with ``cp_kind`` high. Its
        credit indices and the next slot, disables the queue and adds one to
        its generation. The slice gets a configuration with the new generation.
    * - 2 enable
-     - With the bit set on a disabled queue: sets ``credit`` to ``fetch + D``,
-       enables the queue, sends the slice a configuration and looks at the
-       queue. With the bit clear on an enabled queue: disables it, adds one to
+     - With the bit set on a disabled queue: sets ``credit`` to ``fetch + D``
+       and the next slot to 0, enables the queue, sends the slice a
+       configuration and looks at the queue. With the bit clear on an enabled queue: disables it, adds one to
        its generation and sends the slice a configuration. Otherwise no
        effect.
    * - 3 doorbell
