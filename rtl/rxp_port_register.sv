@@ -1,0 +1,46 @@
+// One register stage whose ready passes through, for a port stream at full throughput.
+module rxp_port_register #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,          // synchronous, active low
+  input  logic             test_mode,
+  input  logic             accept_enable,  // low holds in_ready low
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic in_take;
+  logic data_clk;
+
+  // The ready passes straight through, so the register takes an entry only
+  // when the side behind it could take one too. An entry therefore never
+  // waits in an empty register while the far side is not ready, such as
+  // during its clearing sweep.
+  assign in_ready = accept_enable & out_ready;
+  assign in_take = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_ready) begin
+      out_valid <= in_take;
+    end
+  end
+
+  rxp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_take),
+    .test_enable (test_mode | !rst_n),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
