@@ -1,0 +1,51 @@
+include = "signoff/rxp_top.limits.toml"
+design = "designs/rxp_top.json"
+
+[files]
+synth = "build/rxp_top/results/asap7/rxp_top/base/1_2_yosys.v"
+def = "build/rxp_top/results/asap7/rxp_top/base/6_final.def"
+gds = "build/rxp_top/results/asap7/rxp_top/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxp_top_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rxp_top_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxp_top_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
