@@ -1,0 +1,80 @@
+# Tools of the flow. Synthesis is gatesyn, placement and routing laypnr (it
+# runs the stock flow's scripts in place of openroad), equivalence eqcheck and
+# simulation Poppy. Pictures come from openroad, which reads DEF.
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+VIEW_EXE ?= openroad
+
+SYNTH_EFFORT ?= medium
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Arguments that every call of the stock flow gets, and those of a call that
+# draws a picture.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
+VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
+
+# SYNTHESIS
+# $(1) is the level. The libraries and LEFs are those of the flow's slow
+# corner, read back from the stock flow so that both agree. A netlist that
+# synthesis finished replaces every result of the layout, so that no stage of
+# an older run is left; a failed synthesis leaves them as they were.
+define synthesis_rule
+$(call results,$(1))/1_2_yosys.v: $(RTL_$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl \
+    $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/asap7.mk $(call work,$(1))/floorplan/floorplan.mk $(ABSTRACT_$(1))
+	rm -rf $(call work,$(1))/synth
+	mkdir -p $(call work,$(1))/synth/stages $(call work,$(1))/synth/reports
+	cd $(PROJECT_ROOT) && env DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) \
+	  SYNTH_LIBS="$$$$($(call flow_value,$(1),SLOW_LIB_FILES))" \
+	  SYNTH_LEFS="$$$$($(call flow_value,$(1),TECH_LEF SC_LEF ADDITIONAL_LEFS))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_VERILOG="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_STAGES=$(call work,$(1))/synth/stages SYNTH_REPORTS=$(call work,$(1))/synth/reports \
+	  SYNTH_NETLIST=$(call work,$(1))/synth/1_2_yosys.v \
+	  $(SYNTH_EXE) --run-record $(call work,$(1))/synth/1_2_yosys.run.json tools/synth.tcl \
+	  > $(call work,$(1))/synth/1_2_yosys.log 2>&1 || (tail -40 $(call work,$(1))/synth/1_2_yosys.log; exit 1)
+	grep -E "FLOW-04|^(cells|registers|area|worst slack)" $(call work,$(1))/synth/1_2_yosys.log
+	rm -rf $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
+	mkdir -p $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
+	cp $(call work,$(1))/synth/1_2_yosys.v $(call results,$(1))/
+	cp $(call work,$(1))/synth/reports/* $(call reports,$(1))/
+	cp $(PROJECT_ROOT)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+endef
+
+# EQUIVALENCE
+# $(1) is the level and $(2) the stage whose netlist is proved against the
+# RTL. The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one folder below. Scan
+# is compared in functional mode: scan_en is held low and the scan outputs
+# are taken off both designs.
+define equivalence_rule
+$(call work,$(1))/equiv/$(2).verdict: $(call results,$(1))/$(2).v
+	rm -rf $(call work,$(1))/equiv/$(2) && mkdir -p $(call work,$(1))/equiv/$(2)/in
+	cd $(PROJECT_ROOT) && $(SYNTH_EXE) ref --top $(1) $$$$(for lib in $$$$($(call flow_value,$(1),SLOW_LIB_FILES)); do echo --lib $$$$lib; done) \
+	  --remove-port scan_out -o $(call work,$(1))/equiv/$(2)/in/ref.v $(RTL_$(1)) > $(call work,$(1))/equiv/$(2)/ref.log 2>&1 \
+	  || (tail -20 $(call work,$(1))/equiv/$(2)/ref.log; exit 1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/remove_ports.py --top $(1) --port scan_out $(call results,$(1))/$(2).v \
+	  > $(call work,$(1))/equiv/$(2)/in/net.v
+	cp -r $(call work,$(1))/synth/stages $(call work,$(1))/equiv/$(2)/in/stages
+	cd $$$$(realpath $(call work,$(1))/equiv/$(2)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$$$($(call flow_value,$(1),SLOW_LIB_FILES) | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(CLOCKS_$(1))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	  status=$$$$?; tail -15 equiv.log; exit $$$$status
+	touch $$@
+endef
