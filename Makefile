@@ -1,0 +1,125 @@
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BUILD := $(PROJECT_ROOT)/build
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+.PHONY: all
+all: slice-place
+
+# LEVELS AND SOURCES
+RTL_rxp_slice := rtl/rxp_pkg.sv $(filter-out rtl/rxp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_rxp_top := $(RTL_rxp_slice)
+MACROS_rxp_slice := fakeregfile_128x64 fakeram_256x64
+MACROS_rxp_top := fakeram7_256x256 fakeram7_64x256
+BLOCKS_rxp_top := rxp_slice
+CLOCKS_rxp_slice := clk
+CLOCKS_rxp_top := clk, tck
+
+work = $(BUILD)/$(1)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+
+# The stock flow, for one level. It never synthesizes: the netlist and SDC
+# that it would make are passed as old files.
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/flow/print.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
+  NUM_CORES=$(NUM_CORES) RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(RTL_$(1)))" $(FLOW_TOOL_ARGS) \
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+flow_value = $(call flow,$(1)) -s print-value VALUE_NAMES="$(2)"
+
+include tools/tools.mk
+-include model/murphi/model.mk
+-include tests/tests.mk
+
+# FLOORPLAN PLAN
+# The top's plan places the slice by the size of its abstract.
+ABSTRACT_rxp_top := $(call results,rxp_slice)/rxp_slice.lef
+define plan_rule
+$(call work,$(1))/floorplan/floorplan.mk: $(PROJECT_ROOT)/flow/floorplan.py $(ABSTRACT_$(1))
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py $(1) $(addprefix --lef-dir ,$(dir $(ABSTRACT_$(1)))) \
+	  --out $(call work,$(1))/floorplan
+endef
+
+# SLICE ABSTRACT
+# One session for each corner, from the stage named here.
+SLICE_ABSTRACT_SOURCE ?= 3_place
+$(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTRACT_SOURCE).odb \
+    $(PROJECT_ROOT)/flow/write_abstract.tcl
+	for corner in slow fast; do \
+	  $(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner \
+	    CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_slice.sdc run > /dev/null || exit 1; \
+	done
+
+# LAYOUT THROUGH PLACEMENT
+# Any change upstream reruns the flow from the netlist, so that no stage is
+# left from an older run.
+FLOW_SOURCES := $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk)
+define layout_rule
+$(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
+    $(FLOW_SOURCES) $(wildcard $(PROJECT_ROOT)/flow/$(1)/*)
+	rm -f $(call results,$(1))/[2-6]_* $(call results,$(1))/1_synth.*
+	$(call flow,$(1)) $(call results,$(1))/3_3_place_gp.odb
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
+	$(call flow,$(1)) $(call results,$(1))/3_place.odb
+
+$(call results,$(1))/3_3_place_gp.v: $(call work,$(1))/checked_3_3_place_gp
+
+# Constraints, macros, supplies and the floorplan, held after global placement
+$(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(PROJECT_ROOT)/flow/check_placed.tcl \
+    $(PROJECT_ROOT)/scripts/check_floorplan.py
+	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check \
+	  CHECK_STAGE=3_3_place_gp CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $(1) $(call results,$(1))/3_3_place_gp.def \
+	  $(addprefix --lef-dir ,$(dir $(ABSTRACT_$(1)))) --config $(PROJECT_ROOT)/flow/$(1)/config.mk --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml
+	touch $$@
+
+# Timing of the detailed placement, and its picture
+$(call work,$(1))/checked_3_place: $(call results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/check_placed.tcl \
+    $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/flow/save_image.tcl
+	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check \
+	  CHECK_STAGE=3_place CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $(1) $(call results,$(1))/3_place.def --placed \
+	  $(addprefix --lef-dir ,$(dir $(ABSTRACT_$(1)))) --config $(PROJECT_ROOT)/flow/$(1)/config.mk --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml
+	QT_QPA_PLATFORM=offscreen $(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_image CHECK_STAGE=3_place IMAGE_WIDTH=400 IMAGE_FILE=$(call work,$(1))/3_place.png \
+	  $(VIEW_TOOL_ARGS) run
+	touch $$@
+endef
+
+$(foreach level,rxp_slice rxp_top,$(eval $(call plan_rule,$(level))))
+$(foreach level,rxp_slice rxp_top,$(eval $(call synthesis_rule,$(level))))
+$(foreach level,rxp_slice rxp_top,$(eval $(call layout_rule,$(level))))
+$(foreach level,rxp_slice rxp_top,$(eval $(call equivalence_rule,$(level),3_3_place_gp)))
+
+# TARGETS
+.PHONY: slice-synth slice-gp slice-equiv slice-place top-synth top-gp top-equiv top-place
+slice-synth: $(call results,rxp_slice)/1_2_yosys.v
+slice-gp: $(call work,rxp_slice)/checked_3_3_place_gp
+slice-equiv: $(call work,rxp_slice)/equiv/3_3_place_gp.verdict
+slice-place: $(call work,rxp_slice)/checked_3_place
+top-synth: $(call results,rxp_top)/1_2_yosys.v
+top-gp: $(call work,rxp_top)/checked_3_3_place_gp
+top-equiv: $(call work,rxp_top)/equiv/3_3_place_gp.verdict
+top-place: $(call work,rxp_top)/checked_3_place
+
+# The floorplan check must fail on each case of a bad floorplan.
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(call work,rxp_slice)/checked_3_3_place_gp
+	sed -f tests/cases/check_floorplan/turned_macro.sed $(call results,rxp_slice)/3_3_place_gp.def \
+	  > $(call work,rxp_slice)/turned_macro.def
+	! $(PYTHON) scripts/check_floorplan.py rxp_slice $(call work,rxp_slice)/turned_macro.def \
+	  --config flow/rxp_slice/config.mk --limits signoff/rxp_slice.limits.toml > $(call work,rxp_slice)/turned_macro.log
+	grep -E "^FAIL: macros: .* is R0, the plan has MY" $(call work,rxp_slice)/turned_macro.log
+	@echo "check-floorplan-cases: 1 passed, 0 failed"
+
+.PHONY: clean-slice clean-top
+clean-slice:
+	rm -rf $(call work,rxp_slice)
+clean-top:
+	rm -rf $(call work,rxp_top)

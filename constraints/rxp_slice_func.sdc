@@ -1,0 +1,2 @@
+set rxp_mode func
+source [file join [file dirname [info script]] rxp_slice.sdc]

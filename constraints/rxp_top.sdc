@@ -1,0 +1,173 @@
+# Units are ps and fF, as in the standard-cell Liberty.
+
+# The mode wrappers set rxp_mode before they source this file. Read alone, it
+# is the flow's file: test_mode and scan_en stay free and the shift clocks
+# are added, so that repair sees every mode at once.
+if {![info exists rxp_mode]} {
+  set rxp_mode flow
+}
+
+# CORE CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+
+# SHIFT CLOCKS
+# In shift mode the clock control lets one clk pulse in five through each
+# group's gate, group g at g ns, so each group is a generated clock on its
+# gate's output. Their edges are clk edges 2g+1, 2g+2 and 2g+11.
+set group_gates {
+  shift_slice0 u_clock_control.u_gate_slice0.u_gate
+  shift_slice1 u_clock_control.u_gate_slice1.u_gate
+  shift_slice2 u_clock_control.u_gate_slice2.u_gate
+  shift_slice3 u_clock_control.u_gate_slice3.u_gate
+  shift_top u_clock_control.u_gate_top.u_gate
+}
+if {$rxp_mode in {flow shift}} {
+  set group 0
+  foreach {name gate} $group_gates {
+    set first [expr {2 * $group + 1}]
+    create_generated_clock -name $name -source [get_ports clk] -master_clock clk -add \
+      -edges [list $first [expr {$first + 1}] [expr {$first + 10}]] [get_pins $gate/GCLK]
+    incr group
+  }
+}
+if {$rxp_mode eq "shift"} {
+  foreach {name gate} $group_gates {
+    # In shift mode the groups see only their own shift clock; clk runs on
+    # only in the clock control.
+    set_clock_sense -stop_propagation -clocks [get_clocks clk] [get_pins $gate/GCLK]
+  }
+}
+
+# TEST CLOCK
+create_clock -name tck -period 20000 [get_ports tck]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# MODES
+switch $rxp_mode {
+  func {
+    # Functional mode holds both scan controls low.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode never shifts.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  capture {
+    # Capture mode keeps test_mode high and leaves scan_en free.
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  shift {
+    # Shift mode keeps test_mode high.
+    set_case_analysis 1 [get_ports test_mode]
+    # Shift mode keeps scan_en high.
+    set_case_analysis 1 [get_ports scan_en]
+  }
+}
+
+# LOADS AND DRIVERS
+set clk_inputs [get_ports -filter "direction == input" {pl_* hw_ready dr_ready cp_* scan_en test_mode scan_in*}]
+set clk_outputs [get_ports -filter "direction == output" {pl_ready hw_* dr_* cp_ready st_drop_count* shift_phase scan_out*}]
+set tck_inputs [get_ports {tms tdi}]
+
+# The block's neighbours on the chip drive its inputs through a buffer of this
+# strength or stronger and read its outputs through about 50 um of wire and a
+# register: 10 fF.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $clk_inputs $tck_inputs [get_ports {clk tck rst_n trst_n}]]
+set_load 10 [concat $clk_outputs [get_ports tdo]]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Payload in, on the west edge
+set payload_inputs [get_ports -filter "direction == input" pl_*]
+set_input_delay {*}$outside -max 400 $payload_inputs
+set_input_delay {*}$outside -min 0 $payload_inputs
+set_output_delay {*}$outside -max 400 [get_ports pl_ready]
+set_output_delay {*}$outside -min 0 [get_ports pl_ready]
+
+# Host writes out, on the east edge
+set_output_delay {*}$outside -max 450 [get_ports -filter "direction == output" hw_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" hw_*]
+set_input_delay {*}$outside -max 450 [get_ports hw_ready]
+set_input_delay {*}$outside -min 0 [get_ports hw_ready]
+
+# Descriptor requests out and completions in, in the middle of the east edge
+set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" {dr_* cp_ready}]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {dr_* cp_ready}]
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" {cp_* dr_ready}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {cp_* dr_ready}]
+
+# Status and test controls, static in operation, with the widest of the budgets
+set_output_delay {*}$outside -max 500 [get_ports {st_drop_count* shift_phase}]
+set_output_delay {*}$outside -min 0 [get_ports {st_drop_count* shift_phase}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# Scan data, against the core clock in every mode; the tester places shift
+# data on the group's own edge, which comes at least 1 ns later.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Test access port, sampled on the rising edge of tck; tdo changes on the
+# falling edge.
+set_input_delay -clock tck -max 4000 $tck_inputs
+set_input_delay -clock tck -min 0 $tck_inputs
+set_output_delay -clock tck -max 4000 [get_ports tdo]
+set_output_delay -clock tck -min 0 [get_ports tdo]
+
+# Asynchronous resets, each referred to the clock of the logic that it clears
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
+
+# EXCEPTIONS
+# rst_n is asserted asynchronously and released through rxp_reset_sync, so it
+# reaches only the synchronizer's clear pins. Its bound keeps the release
+# within one clk cycle of the board's edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# trst_n clears the TAP asynchronously, in the tck domain, with the same bound.
+set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# tck and the core clock are asynchronous. They meet only at the first stages
+# of rxp_sync: the BIST start bit into the core and the BIST status bits back
+# into the TAP. Each crossing is bounded by one period of the capturing clock.
+set start_sync [get_cells u_bist_control.u_start_sync.first_stage*]
+set_max_delay 1000 -ignore_clock_latency -to $start_sync
+set_false_path -hold -to $start_sync
+set status_sync [get_cells u_tap.g_status_sync*.u_status_sync.first_stage*]
+set_max_delay 20000 -ignore_clock_latency -to $status_sync
+set_false_path -hold -to $status_sync
+
+# The clock control holds every group's clock off for 8 clk cycles after
+# scan_en changes (assertions a_scan_en_hold_off_rise and a_scan_en_hold_off_fall
+# in rxp_clock_control), so scan_en has 8 cycles to reach the scan flops and the
+# slices. Its hold check stays at the launching edge.
+set_multicycle_path 8 -setup -from [get_ports scan_en]
+set_multicycle_path 7 -hold -from [get_ports scan_en]
+
+# The clock control itself decodes the change of scan_en in the cycle in which
+# it comes, to hold the groups off, so its own paths from scan_en keep one cycle.
+set clock_control [get_cells u_clock_control.*]
+set_multicycle_path 1 -setup -from [get_ports scan_en] -to $clock_control
+set_multicycle_path 0 -hold -from [get_ports scan_en] -to $clock_control
+
+if {$rxp_mode eq "flow"} {
+  # The shift clocks run only in shift mode, where test_mode and scan_en are
+  # held at 1, so neither port has a path to them. The flow's file alone has
+  # both the shift clocks and free scan controls.
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks shift_*]
+}

@@ -1,0 +1,2 @@
+set rxp_mode capture
+source [file join [file dirname [info script]] rxp_top.sdc]

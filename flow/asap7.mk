@@ -1,0 +1,47 @@
+# Settings that both levels share, by stage of the flow.
+
+ifeq ($(PROJECT_ROOT),)
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+export PROJECT_ROOT
+
+export PLATFORM = asap7
+
+# LIBRARIES
+# Flops and clock buffers come from the first threshold named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The kit ships no layout for the register file, so its GDS cell stays empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export FLOORPLAN_PLAN = $(WORK_HOME)/floorplan/floorplan.tcl
+include $(WORK_HOME)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/place_macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/io_constraints.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export REMOVE_ABC_BUFFERS = 0
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_LENGTH = 400
+export SCAN_PORT_OFFSET ?= 0
+
+# PLACEMENT
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+

@@ -1,0 +1,49 @@
+# Macros go to the slots of the floorplan plan, master by master, in the
+# order of their instance names.
+source $::env(FLOORPLAN_PLAN)
+
+set block [ord::get_db_block]
+
+# GROUP MACROS BY MASTER
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [[$inst getMaster] getName] [$inst getName]
+  }
+}
+
+set slots {}
+foreach slot $floorplan_macro_slots {
+  dict lappend slots [lindex $slot 0] [lrange $slot 1 end]
+}
+
+# PLACE
+foreach master [lsort [dict keys $slots]] {
+  set names {}
+  if {[dict exists $macros $master]} {
+    set names [lsort -dictionary [dict get $macros $master]]
+  }
+  set places [dict get $slots $master]
+  if {[llength $names] != [llength $places]} {
+    utl::error FLW 901 "$master: [llength $names] instances for [llength $places] slots"
+  }
+  foreach name $names place $places {
+    lassign $place x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+foreach master [dict keys $macros] {
+  if {![dict exists $slots $master]} {
+    utl::error FLW 902 "$master has no slot in the floorplan plan"
+  }
+}
+
+# CHANNELS
+# Channels of the plan hold no cells.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach box $floorplan_blockages {
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

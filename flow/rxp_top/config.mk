@@ -1,0 +1,36 @@
+export DESIGN_NAME = rxp_top
+export MACROS = fakeram7_256x256 fakeram7_64x256
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rxp_top.sdc
+
+# SLICE ABSTRACT
+# The slice comes in as a LEF and one timing view for each corner.
+SLICE_RESULTS ?= $(WORK_HOME)/../rxp_slice/results/asap7/rxp_slice/base
+export ADDITIONAL_LEFS += $(SLICE_RESULTS)/rxp_slice.lef
+export SLOW_LIB_FILES += $(SLICE_RESULTS)/rxp_slice_slow.lib
+export FAST_LIB_FILES += $(SLICE_RESULTS)/rxp_slice_fast.lib
+export ADDITIONAL_LIBS += $(SLICE_RESULTS)/rxp_slice_slow.lib
+
+# FLOORPLAN
+export PDN_TCL = $(PROJECT_ROOT)/flow/rxp_top/pdn.tcl
+# Rows stop 4 um above and below each macro, so the 8 um channels between the
+# slices hold no rows.
+export MACRO_ROWS_HALO_Y = 4
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export IO_PLACER_V = M5 M7
+
+# SCAN
+# The top's own chains are the fifth group of the scan ports. The TAP, the
+# clock control, the reset synchronizer and the first stages of the
+# synchronizers stay out of them.
+export SCAN_PORT_OFFSET = 64
+export SCAN_EXCLUDE = u_tap.* u_clock_control.* u_reset_sync.* *.first_stage*

@@ -1,0 +1,76 @@
+# Every flop becomes its scan twin, with SE on scan_en and SI left open until
+# the chains are stitched after the first global placement. SDFH and SDFL have
+# the same QN function on the D path as DFFHQN and DFFLQN.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc scan_excluded {name} {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL"} {
+  utl::error FLW 910 "no scan_en port"
+}
+set scan_en [$scan_en_port getNet]
+if {$scan_en eq "NULL"} {
+  set scan_en [odb::dbNet_create $block scan_en]
+  $scan_en_port connect $scan_en
+}
+
+set swapped 0
+set excluded 0
+set plain {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+    if {[regexp {^DFF} $master_name] && ![scan_excluded [$inst getName]]} {
+      lappend plain "[$inst getName] ($master_name)"
+    }
+    continue
+  }
+  if {[scan_excluded [$inst getName]]} {
+    incr excluded
+    continue
+  }
+
+  # CONNECTIONS
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
+  set status [$inst getPlacementStatus]
+
+  # SWAP
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 911 "no scan twin of $master_name"
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_en
+  $scan_inst setOrient $orientation
+  $scan_inst setLocation {*}$location
+  $scan_inst setPlacementStatus $status
+  incr swapped
+}
+
+# Flops of any other kind, such as those with an asynchronous reset, have no
+# scan twin: they must be listed in SCAN_EXCLUDE.
+if {[llength $plain]} {
+  utl::error FLW 912 "[llength $plain] flops have no scan twin and are not excluded: [lrange $plain 0 9]"
+}
+utl::info FLW 913 "scan swap: $swapped flops swapped, $excluded excluded"
