@@ -15,6 +15,39 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# PORT BUDGETS
+# West and east ports face the top's port registers within about 30 um, and
+# the north ports the register stage beside the slice, about 80 um away.
+[[timing.port]]
+name = "*"
+input_ns = [0.020, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "fl_*"
+input_ns = [0.020, 0.450]
+output_ns = [0.0, 0.450]
+load_ff = 15
+
+[[timing.port]]
+name = "qr_*"
+input_ns = [0.020, 0.450]
+output_ns = [0.0, 0.450]
+load_ff = 15
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.020, 0.450]
+output_ns = [0.0, 0.450]
+load_ff = 15
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.450]
+load_ff = 15
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,228 @@
+Aspiring-RXP design review
+==========================
+
+The plan of Aspiring-RXP was reviewed before design work from the
+requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Only faults that could be shown with a failing case
+were kept. The first review found DR-1 to DR-16. The plan was fixed, and a
+second review of the fixed plan found SR-1 to SR-6. *Aspiring-RXP
+specification* and *Aspiring-RXP interface* carry the fixes below.
+
+The table records status. The last column names the test or run that will
+cover each finding. At the time of writing none of them has been run,
+except the one run named in row DR-16, and a row names a result only once
+its run has been made. Bench runs are written as ``+test=NAME`` of the
+slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
+``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A packet needs D + 1 buffers at a small buffer size. It waits for a
+       cached buffer that never comes, because it has consumed nothing and
+       so nothing is requested, and the slice stops for good.
+     - Buffers are taken one at a time, and a packet pauses only on a slot
+       that a fill or notice will resolve. The smallest buffer size for line
+       rate is derived, and the sustained workload uses 2 KB buffers.
+     - slice and top ``+test=buffers``
+   * - DR-2
+     - serious
+     - A queue is enabled and its producer index written, but no report
+       names it, so its first descriptors are never fetched. Its first
+       packet holds the stream and stops all 512 queues of the slice.
+     - The credit index bounds the fetch index. Doorbells, enables and
+       reports each schedule a queue, and the top tells the slice when the
+       ring is empty. Packets for a disabled queue or an empty slot are
+       dropped and counted.
+     - slice ``+test=config`` and ``+test=hazards``, top ``+test=config``
+       (empty ring then doorbell, disabled queue, first packet after
+       enable), Murphi message model
+   * - DR-3
+     - serious
+     - Minimum-size packets to random queues free one slot each, so each
+       request carries one descriptor. Request issue and the single-port
+       ring-index and completion macros supply about half of what is
+       needed, and the peak-power window runs near half rate.
+     - A pending report count per queue merges repeats. Completions bypass
+       the completion buffer when the fill port is free. The minimum-size
+       rate is derived. The peak window starts with every cache full and
+       uses no queue more than D times.
+     - slice and top ``+test=minsize`` (rate printed), slice and top
+       ``+test=peak`` (one beat per cycle on every stream)
+   * - DR-4
+     - serious
+     - A completion is in flight while its queue is disabled, given a new
+       ring and enabled. The old descriptors are filled as new, and packets
+       go into buffers the host has reclaimed.
+     - Each request carries a per-queue generation. A disable or
+       reconfiguration bumps it and clears the queue in the slice, which
+       drops stale fills. Configuration travels in order with the fills.
+     - slice and top ``+test=config`` (reconfiguration with a completion in
+       flight), top ``+test=reset``, Murphi message model
+   * - DR-5
+     - serious
+     - A 64-byte packet in a line-aligned buffer needs both beats for its
+       one line. With ten stages it takes eleven cycles in the slice and
+       thirteen at the top.
+     - Nine register stages in the slice, and latency counted from the
+       first beat's transfer to the first host write's transfer.
+     - slice and top ``+test=latency`` over aligned and offset minimum-size
+       packets
+   * - DR-6
+     - serious
+     - ``trst_n`` stops BIST half-way, traffic resumes, and a packet reads
+       test data as a descriptor. With ``rst_n`` in mid-BIST, the TAP still
+       holds start and BIST runs again.
+     - The readys are low while BIST runs. A BIST run, finished or
+       stopped, always ends with the clearing sweep. BIST starts only on a
+       rising edge of its start bit.
+     - slice and top ``+test=bist``, top ``+test=reset`` (each reset alone in
+       mid-BIST, then traffic from the first cycle after release)
+   * - DR-7
+     - serious
+     - Full scan puts the clock control's phase counter and enable
+       registers on a chain. In shift they load scan data instead of
+       counting, and the groups get no usable clocks.
+     - These registers and the reset synchronizer are not scanned, run on
+       the ungated clock and reset to all groups enabled.
+     - Scan shift simulation through every chain on each level's final
+       netlist, and the layout check that these flops are on no chain. Both
+       come with the first full layout pass and have not been run yet.
+   * - DR-8
+     - serious
+     - Functional clock gates held open by case analysis pass no edge in
+       timing, so about 1,700 gated flops per slice get no hold repair in
+       shift.
+     - The flow times one constraint set with ``test_mode`` and ``scan_en``
+       free and the shift clocks added. Only sign-off applies case analysis.
+     - Sign-off timing in capture and shift at both levels with no unclocked
+       register. It comes with the first full layout pass and has not been
+       run yet.
+   * - DR-9
+     - serious
+     - About 3,100 macro inputs each need 50 ps of hold at all corners,
+       about five hold cells each. At the top that alone is near 20% of cell
+       area against a 10% limit.
+     - Macro clock pins are clocked about 50 ps early from a planned tap.
+       Hold cells are counted in the estimates.
+     - The hold-buffer area script in functional and shift mode at each
+       level. It comes with the first full layout pass and has not been run
+       yet.
+   * - DR-10
+     - serious
+     - About 115 mW over the top is near 1.2 W/mm2. With one feed point per
+       bump the top alone reads about 4% drop.
+     - The share is 0.3% in the slice and 2.1% at the top. M8 and M9 are a
+       power-only mesh sized from the target, and each bump is given as
+       source points under its pad.
+     - Sign-off IR drop of both workloads at both levels, with bumps as
+       pad-shaped sources. It comes with the first full layout pass and has
+       not been run yet.
+   * - DR-11
+     - minor
+     - ``scan_en`` held constant in all modes fails the constraint check,
+       and its fall before capture is not timed.
+     - In capture ``scan_en`` is free and timed with a multicycle that the
+       clock control enforces by holding the groups off.
+     - top ``+test=shift`` with the clock-control assertions
+   * - DR-12
+     - minor
+     - With ``hw_ready`` low the delay line's gate is closed when ``rst_n``
+       asserts, and gated valid bits keep stale beats through the reset.
+     - The core reset forces the functional clock gates open.
+     - slice and top ``+test=reset`` (reset under long backpressure), the
+       four-state reset simulation
+   * - DR-13
+     - minor
+     - Counted in bytes, uniform 64 to 1,518-byte packets give 251 Gb/s per
+       slice at one beat per cycle, under the 255 Gb/s target.
+     - Throughput is counted in accepted beats times 256 bits.
+     - slice and top ``+test=workload``
+   * - DR-14
+     - minor
+     - A request for D descriptors one entry before the ring end reads past
+       the ring.
+     - Requests stop at the ring end.
+     - top ``+test=config`` (a ring that wraps), top ``+test=workload``
+   * - DR-15
+     - minor
+     - A ring-index row lock held across the ``dr_`` handshake with
+       ``dr_ready`` low blocks a doorbell for the row's other queue, and
+       with it the completions that would free the host's tags.
+     - The fetch index is written back before issue into a request FIFO
+       entry reserved in advance. Configuration does not wait on it.
+     - top ``+test=backpressure`` (``dr_ready`` low, doorbells on one row),
+       Murphi message model
+   * - DR-16
+     - minor
+     - Four 160 um slices with their channels need 664 um in a 660 um top,
+       and the slice estimate comes to 53% against 52%.
+     - The slice is 81 x 162 um at 52% and the top 140 x 700 um, with a
+       channel above each slice.
+     - The floorplan check on the placed design in CI (utilization,
+       channels, pin sides). It ran on the placed slice in runs 1 to 3 of
+       the runs table, where the first synthesis put cells and macros at
+       51.9% of the 81 x 162 um slice's core (*First placement of the
+       slice*). The top has not been placed yet.
+   * - SR-1
+     - serious
+     - Two requests for one queue carry the same tag and their completions
+       return out of order. The fills land in the wrong slots and buffers
+       are used out of ring order.
+     - The tag carries the first slot, which the completion returns.
+       Descriptor ``k`` fills slot ``(first slot + k) mod D``, and slots are
+       consumed strictly from the head.
+     - top ``+test=order``, slice ``+test=hazards``
+   * - SR-2
+     - serious
+     - A packet is dropped while descriptors are posted, because a consumed
+       slot whose report is pending does not count as a request in flight.
+     - A consumed slot becomes ``AWAIT``, and a packet that needs an
+       ``AWAIT`` slot pauses. Only a ring-empty notice naming the slots no
+       request covers, or a disable, makes slots ``EMPTY``. Throughput counts
+       only packets that were not dropped.
+     - slice ``+test=minsize`` and ``+test=config``, top ``+test=minsize``,
+       Murphi message model
+   * - SR-3
+     - serious
+     - The group clocks are not stopped when ``scan_en`` rises, so a captured
+       response can be disturbed before it is unloaded.
+     - With ``test_mode`` high, any change of ``scan_en`` holds all groups
+       off. Clock-control assertions cover both edges, and the multicycle
+       on ``scan_en`` in the constraints cites them.
+     - top ``+test=shift`` and the assertions
+   * - SR-4
+     - serious
+     - A packet that runs out of buffers midway leaves a partial packet in
+       host memory with nothing to mark it.
+     - Host writes carry ``hw_error``. The last line of a full buffer is held
+       until the next buffer is known to be there or missing. If missing,
+       that line carries ``hw_eop`` and ``hw_error``.
+     - slice and top ``+test=buffers``
+   * - SR-5
+     - serious
+     - The tester cannot know the phase of the shift clocks, so it cannot
+       time the scan ports of each group.
+     - ``shift_phase`` marks the cycle that ends with group 0's edge, and the
+       scan ports are timed against it. A change of ``scan_en`` takes effect
+       only at the end of a five-cycle round.
+     - top ``+test=shift``, the shift-mode constraints
+   * - SR-6
+     - serious
+     - The clearing sweep after BIST restarts the generations, so a
+       completion outstanding from before BIST can pass the generation
+       check.
+     - Before BIST starts, the top stops new requests and waits until none
+       is outstanding. For ``rst_n`` the host drops its outstanding reads
+       before release, and the generation check is no longer claimed to
+       cover a core reset.
+     - top ``+test=bist`` (BIST started with requests outstanding), top
+       ``+test=reset``
