@@ -1,4 +1,4 @@
-# Simulator command lines for the benches, used by tests/tests.mk.
+# BENCH SIMULATION
 
 SIM_EXE ?= poppy
 

@@ -1,0 +1,340 @@
+Aspiring-RXP slice verification
+===============================
+
+The slice bench ``rxp_slice_tb`` checks one ``rxp_slice`` against
+*Aspiring-RXP interface* alone. It plays the top toward the slice: it drives
+the payload, keeps each queue's descriptor ring as the top does, and answers
+consumption reports with fills and ring-empty notices. A model of every
+queue's state in the slice predicts each host write, drop and report, and the
+bench compares them with what the slice does, cycle by cycle.
+
+The bench is written for any ``DESC_PER_QUEUE`` (D) from 1 to 4 and runs at
+the value in ``rxp_pkg``. It builds in Verilator and in the four-state
+simulator from the same files, and a given ``+seed`` gives the same stimulus
+in both.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/rxp_slice_tb.sv``
+     - clock, port drivers, monitor, checks and the twelve runs
+   * - ``tb/rxp_slice_tb_pkg.sv``
+     - queue model and scoreboard, top model, random source
+
+The bench changes its inputs on the falling edge of ``clk`` and samples every
+port a quarter period before the rising edge, so a transfer is seen exactly
+when the slice takes it. The clock period comes from ``+period_ns``.
+
+Top model
+~~~~~~~~~
+
+For each queue the top model keeps the ring size, the producer, fetch and
+credit indices, the next slot, the generation and the enable bit, and applies
+the rules of *Aspiring-RXP interface*, section "Descriptor rings at the top".
+Configuration (ring, enable, doorbell) is issued by the runs as the top
+would decode it from configuration packets.
+
+- A request's fills reach the fill port a round trip after the look that made
+  it, 256 cycles unless a run sets another value.
+- Notices and configuration reach the fill port 4 cycles after they are made.
+- Fill-port operations leave in the order of the cycle at which they are due.
+  Some runs add a random delay of up to 200 cycles to each request, which
+  reorders completions, and reverse the descriptors within one.
+- Descriptors are buffer addresses made from the queue, generation and index,
+  with the alignment set for the queue: aligned to the buffer size, aligned to
+  a line, any byte of a page, a few bytes before a 4 KB page boundary, just
+  below a 4 GB boundary, a line plus a fixed offset, or that offset and 62
+  in turn.
+- A reset empties the model and drops every fill still in flight, as the host
+  must before it releases ``rst_n``. BIST empties it too, because the top's
+  ring memories are tested and swept with the slice's.
+
+Scoreboard
+~~~~~~~~~~
+
+The queue model applies each fill-port operation at its transfer and takes
+each packet at the transfer of its first beat, in packet order. A packet
+takes all the buffers it needs at once while their slots are ``CACHED``. It
+stops on an ``AWAIT`` slot until a fill or notice changes that slot, and the
+packets behind it wait too. Every host write that the taken buffers give goes
+into one ordered list of expected writes. The last write of a full buffer is
+held open until the next slot is known, and it then gets ``hw_eop`` and
+``hw_error`` if that slot is ``EMPTY``.
+
+A fill and a packet of one queue that are less than 8 cycles apart may be
+applied in either order. For fills and notices both orders give the same
+writes, so the model needs no choice there. We keep configuration of a queue
+at least 8 cycles away from its packets.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Host writes
+     - a write differs from the head of the expected list in queue, line
+       address, ``hw_first``, ``hw_last``, ``hw_sop``, ``hw_eop``, ``hw_error``
+       or any byte from ``hw_first`` to ``hw_last``, leaves before its flags
+       can be known, is offered while none is expected, or is missing when the
+       run checks the slice idle
+   * - Drops
+     - ``st_drop_count`` differs from the model at a checkpoint, falls, or
+       counts more drops than the packets so far allow
+   * - Reports
+     - ``qr_count`` is outside 1 to D or exceeds the buffers taken from the
+       queue since its last report, or buffers taken are still unreported
+       2,000 cycles after the slice went idle
+   * - Pauses
+     - ``pl_ready`` is low with a beat offered and no reason below
+   * - Fill port
+     - an operation waits more than 4 cycles
+   * - Handshakes
+     - ``hw_*`` or ``qr_*`` changes or is withdrawn before its transfer
+   * - Reset, sweep and BIST
+     - a ready or valid output is high in reset (from the second edge), in
+       the clearing sweep or while ``bist_busy`` is high, the readys stay low
+       for 5,000 cycles, ``bist_busy`` does not rise within 8 cycles of
+       ``bist_run``, or ``bist_fail`` is not zero
+   * - Unknown values
+     - after reset, a control output, a field of a valid host write or
+       report, or a valid byte of a host write is X or Z
+   * - Watchdog
+     - no transfer happens for 5,000 cycles while work is left, or a run
+       passes 400,000 cycles
+
+``pl_ready`` may be low only while one of these holds:
+
+- reset, the clearing sweep or BIST runs, or ``bist_run`` changed in the last
+  8 cycles, or the readys rose less than 4 cycles ago;
+- ``hw_ready`` was low in the last 64 cycles;
+- the model has a packet stopped on an ``AWAIT`` slot, or had one less than 16
+  cycles ago;
+- the beat offered is the first of a packet whose head slot is ``AWAIT``;
+- the packet offered belongs to a queue that had a fill-port operation in the
+  last 24 cycles (8 cycles of free order plus 16 to restart).
+
+The 16 cycles to restart and the 4-cycle fill wait are the bench's own
+bounds. The specification gives no number for them, and the bench reports
+the longest fill wait it saw on a ``NOTE`` line.
+
+Test plan
+---------
+
+Every run starts with a reset and ends by waiting for the slice to go idle
+and checking the drop count and the reports. A run passes when its last line
+is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 30 22
+
+   * - Run
+     - Cases
+     - Checks beyond the common ones
+     - Covers
+   * - ``workload``
+     - 512 queues, 2 KB buffers, lengths uniform from 64 to 1,518 bytes, random
+       queues, one beat a cycle offered, ``hw_ready`` high, 20,000-cycle
+       window
+     - ``FIGURE throughput_gbps``, ``workload_start_ns`` and
+       ``workload_end_ns``
+     - DR-13, throughput target
+   * - ``latency``
+     - 64-byte packets, one at a time, at all 64 line offsets, D times each
+     - ``FIGURE latency_cycles``, all packets measured
+     - DR-5, latency target
+   * - ``peak``
+     - every cache filled first, then 64-byte packets with random payload to
+       every queue D times in random order, back to back
+     - one beat transferred in every cycle of the window,
+       ``FIGURE peak_start_ns`` and ``peak_end_ns``
+     - DR-3, peak-power workload
+   * - ``minsize``
+     - 64-byte packets to random queues for 10,000 cycles
+     - ``FIGURE minsize_gbps``
+     - DR-3, SR-2
+   * - ``buffers``
+     - every size code with odd, page-end and 4 GB-boundary buffers and rings
+       of 2 to 8 entries; a buffer that ends inside a line, so that one beat
+       ends two writes, followed by a first beat that ends a line; 1,518
+       bytes into 256 and 512-byte buffers; packets that run out of buffers
+       after a pause, without a pause and after two buffers; the same queues
+       after a doorbell
+     - writes cut at lines, buffer ends and pages; ``hw_eop`` with
+       ``hw_error``
+     - DR-1, SR-4, "Buffers", "Host writes"
+   * - ``hazards``
+     - D + 1 back-to-back packets to one queue; packets to the four queues of
+       one state row two cycles apart; a third packet past the ring's end;
+       completions out of order and reversed; a first packet 8 cycles after
+       enable; fills 12 cycles after reports, landing close to packets
+     - pause only on ``AWAIT``, slot from the fill's slot
+     - SR-1, DR-2, "Where requests meet"
+   * - ``config``
+     - a packet to a queue never enabled; an empty ring, then a doorbell; a
+       new ring while completions of the old one are in flight; a disable
+       with completions in flight; a stale notice, a fill to a cached slot
+       and a notice naming cached slots; every size code; a generation that
+       wraps
+     - stale fills dropped (D of them counted), drops counted
+     - DR-2, DR-4, SR-2, "Fill port operations"
+   * - ``backpressure``
+     - ``hw_ready`` random and held low for 1,500 cycles; gaps in the payload;
+       ``qr_ready`` held low for about 1,500 cycles with full caches, then
+       with packets that need a refill; both sides random
+     - no pause while reports are held and slots are cached
+     - "Reports never hold up the stream"
+   * - ``reset``
+     - ``rst_n`` in mid-traffic, under long ``hw_ready`` backpressure, and for
+       one cycle with reports held, each with a packet and a configuration
+       offered through the sweep
+     - no stale write or report after reset, first transfer served
+     - DR-12, "Resets, BIST and sweeps", "Where requests meet"
+   * - ``bist``
+     - BIST to the end with a transfer offered throughout; ``bist_run``
+       falling after the end; BIST stopped halfway; ``rst_n`` in mid-BIST
+       with ``bist_run`` held high
+     - readys low while ``bist_busy``, ``bist_done``, ``bist_fail``, no
+       second BIST after the reset, traffic afterwards
+     - DR-6, "Resets, BIST and sweeps"
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` high for 400 cycles of a 5 ns clock with
+       random ``scan_in``, then a reset
+     - traffic after the reset, ``FIGURE shift_start_ns`` and
+       ``shift_end_ns``
+     - shift workload
+   * - ``vectors``
+     - replay of the reference model's operations, with reports taken and
+       not answered
+     - every write also against the reference model's list
+     - "Fill port operations", "Host writes"
+
+Vectors
+~~~~~~~
+
+The ``vectors`` run reads ``tests/cases/slice_vectors/ops.hex`` and
+``writes.hex``, which the reference model writes. Fill-port operations and
+packets are offered one after the other, each as soon as the one before it
+was taken (a packet is taken with its last beat). A wait operation waits
+until the slice is idle and then idles for its count. Each host write is
+checked against the bench's own model and against the next entry of
+``writes.hex``, so the run also fails when the two models disagree. A missing
+or short file fails the run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``throughput_gbps``
+     - ``workload``
+     - accepted beats of packets neither dropped nor cut short, times 256
+       bits, over the window in cycles, at 1.0 GHz
+   * - ``latency_cycles``
+     - ``latency``
+     - largest count of rising edges from a first beat's transfer to its first
+       host write's transfer
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``peak``
+     - edges of the first and last beat of the peak window
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - ``workload``
+     - edges that open and close the throughput window
+   * - ``minsize_gbps``
+     - ``minsize``
+     - rate of 64-byte packets to random queues, counted as throughput. The
+       bench's top answers every report after the round trip with no limit on
+       requests, so this is the slice's own bound. The request port of the
+       top lowers it further, as *Reference model* derives.
+   * - ``shift_start_ns``, ``shift_end_ns``
+     - ``shift``
+     - the window of shift at the 5 ns clock
+   * - ``bist_cycles``
+     - ``bist``
+     - cycles from ``bist_run`` to the end of the sweep
+   * - ``cycles``
+     - every run
+     - length of the run
+
+Running the benches
+-------------------
+
+``make bench-slice`` builds the bench in Verilator and runs all twelve runs
+from the project's root, each with ``+test=NAME +seed=1 +period_ns=1``.
+``make bench-slice-sim`` runs the same list in the four-state simulator
+(``tools/sim.mk``). Both print a line for each run, its figures, and a count
+of passed and failed runs, and keep the logs in ``build/tb_slice/``.
+
+A single run takes these plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run
+   * - ``+seed=N``
+     - 1
+     - seed of the stimulus
+   * - ``+period_ns=P``
+     - 1.0
+     - clock period (the shift run uses five times it)
+   * - ``+cycles=N``
+     - 20,000
+     - window of the workload run
+   * - ``+trace``
+     - off
+     - a ``TRACE`` line for every packet, fill-port operation, host write and
+       report
+
+Readings of the specification
+-----------------------------
+
+Where *Aspiring-RXP interface* leaves a point open, the bench takes it as
+follows.
+
+- The stream pauses only for the reasons listed under "Checks", so the
+  write path must absorb a beat that ends two host writes without lowering
+  ``pl_ready``.
+- The slice may refuse the first beat of a packet whose head slot is
+  ``AWAIT``, or take it and pause later.
+- A report already offered when a configuration clears its queue's count
+  still arrives, so a report may carry buffers taken before the
+  configuration.
+- ``st_drop_count`` counts since reset, so BIST leaves it unchanged.
+- ``bist_run`` held high through ``rst_n`` is no rising edge, so no BIST runs
+  after the sweep. ``bist_busy`` is not judged during the sweep after a reset.
+- ``bist_run`` falling after BIST has finished starts nothing.
+- Outside reset, sweep and BIST, a fill-port operation is taken within a few
+  cycles even while the stream pauses.
+
+What is not checked
+-------------------
+
+- Scan chains and ``scan_out``, which are not stitched in RTL.
+- ``bist_fail`` for a faulty macro, because the bench cannot reach the
+  macros.
+- Saturation of ``st_drop_count`` at 65,535.
+- Beat streams that break the payload rules.
+- Host-write bytes outside ``hw_first`` to ``hw_last``.
+- Fill-port operation 3, slots of D or above, and notices naming more than D
+  slots.
+- Configuration of a queue less than 8 cycles from one of its packets, or
+  while one of its packets waits, where the order is free.
+- Latency of packets longer than 64 bytes.
+- ``trst_n``, the TAP and the other top ports, which the top bench covers.

@@ -1,0 +1,1345 @@
+// Self-checking testbench of one slice, which plays the top toward it.
+module rxp_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rxp_pkg::*;
+  import rxp_slice_tb_pkg::*;
+
+  // LIMITS
+  localparam int SWEEP_LIMIT = 5000;           // cycles from a reset or BIST to the readys
+  localparam int BIST_LIMIT = 200000;
+  localparam int BIST_START_LIMIT = 8;         // cycles from bist_run to bist_busy
+  localparam int PROGRESS_LIMIT = 5000;        // cycles without a transfer while work is left
+  localparam int BACKPRESSURE_GRACE = 64;      // cycles after hw_ready was low
+  localparam int FILL_WAIT_LIMIT = 4;
+  localparam int REPORT_LIMIT = 2000;
+  localparam int ERROR_LIMIT = 1000;
+  localparam int VECTOR_DEPTH = 32768;
+
+  // SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real clock_ns = 1.0;
+  longint cycle_limit = 400000;
+  int workload_cycles = 20000;
+  int minsize_cycles = 10000;
+  bit trace = 1'b0;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pl_valid = 1'b0;
+  logic pl_ready;
+  logic [BEAT_BITS-1:0] pl_data = '0;
+  logic pl_sop = 1'b0;
+  logic pl_eop = 1'b0;
+  logic [QUEUE_BITS-1:0] pl_queue = '0;
+  logic [LEN_BITS-1:0] pl_len = '0;
+  logic hw_valid;
+  logic hw_ready = 1'b0;
+  logic [LINE_BITS-1:0] hw_data;
+  logic [LINE_ADDR_BITS-1:0] hw_addr;
+  logic [5:0] hw_first;
+  logic [5:0] hw_last;
+  logic [QUEUE_BITS-1:0] hw_queue;
+  logic hw_sop;
+  logic hw_eop;
+  logic hw_error;
+  logic fl_valid = 1'b0;
+  logic fl_ready;
+  fill_op_t fl_op = FILL_DESC;
+  logic [QUEUE_BITS-1:0] fl_queue = '0;
+  logic [SLOT_BITS-1:0] fl_slot = '0;
+  logic [GEN_BITS-1:0] fl_gen = '0;
+  logic [DESC_BITS-1:0] fl_data = '0;
+  logic qr_valid;
+  logic qr_ready = 1'b0;
+  logic [QUEUE_BITS-1:0] qr_queue;
+  logic [COUNT_BITS-1:0] qr_count;
+  logic bist_run = 1'b0;
+  logic bist_busy;
+  logic bist_done;
+  logic [2*DESC_PER_QUEUE:0] bist_fail;
+  logic [DROP_COUNT_BITS-1:0] st_drop_count;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rxp_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pl_valid      (pl_valid),
+    .pl_ready      (pl_ready),
+    .pl_data       (pl_data),
+    .pl_sop        (pl_sop),
+    .pl_eop        (pl_eop),
+    .pl_queue      (pl_queue),
+    .pl_len        (pl_len),
+    .hw_valid      (hw_valid),
+    .hw_ready      (hw_ready),
+    .hw_data       (hw_data),
+    .hw_addr       (hw_addr),
+    .hw_first      (hw_first),
+    .hw_last       (hw_last),
+    .hw_queue      (hw_queue),
+    .hw_sop        (hw_sop),
+    .hw_eop        (hw_eop),
+    .hw_error      (hw_error),
+    .fl_valid      (fl_valid),
+    .fl_ready      (fl_ready),
+    .fl_op         (fl_op),
+    .fl_queue      (fl_queue),
+    .fl_slot       (fl_slot),
+    .fl_gen        (fl_gen),
+    .fl_data       (fl_data),
+    .qr_valid      (qr_valid),
+    .qr_ready      (qr_ready),
+    .qr_queue      (qr_queue),
+    .qr_count      (qr_count),
+    .bist_run      (bist_run),
+    .bist_busy     (bist_busy),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .st_drop_count (st_drop_count),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  slice_random random = new(64'd1);
+  slice_model model = new();
+  slice_top top = new(64'd2);
+
+  longint cycle = 0;
+  int errors = 0;
+  bit reset_level = 1'b0;
+  bit bist_level = 1'b0;
+  bit test_mode_level = 1'b0;
+  bit scan_en_level = 1'b0;
+  bit shifting = 1'b0;
+  bit judging = 1'b0;                          // outputs are checked from the first reset on
+  int reset_edges = 0;
+  bit sweeping = 1'b1;
+  longint sweep_start = 0;
+  longint ready_cycle = 0;
+  longint bist_changed_cycle = 0;
+  bit bist_level_seen = 1'b0;
+  longint last_progress = 0;
+
+  // payload driver
+  slice_packet pl_items [$];
+  slice_packet pl_current = null;
+  int pl_beat = 0;
+  bit pl_taken = 1'b0;
+  int pl_gap_percent = 0;
+  int packet_id = 0;
+  longint beats_taken = 0;
+  longint packets_sent = 0;
+  bit stall_reported = 1'b0;
+
+  // fill port driver
+  fill_item fl_current = null;
+  bit fl_taken = 1'b0;
+  int fl_wait = 0;
+  int fl_wait_most = 0;
+  longint fills_taken = 0;
+
+  // host write and report side
+  int hw_percent = 100;
+  bit hw_hold_low = 1'b0;
+  longint hw_low_cycle = -1000;
+  int qr_percent = 100;
+  bit qr_hold_low = 1'b0;
+  longint writes_seen = 0;
+  longint reports_seen = 0;
+  bit hw_waiting = 1'b0;
+  logic [LINE_BITS-1:0] hw_held_data = '0;
+  logic [LINE_ADDR_BITS-1:0] hw_held_addr = '0;
+  logic [23:0] hw_held_fields = '0;
+  bit qr_waiting = 1'b0;
+  logic [QUEUE_BITS+COUNT_BITS-1:0] qr_held = '0;
+  int last_drop_count = 0;
+
+  // measurements
+  bit measure_latency = 1'b0;
+  int latency_most = 0;
+  int latency_count = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  slice_packet window_packets [$];
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
+  bit peak_armed = 1'b0;
+  bit peak_active = 1'b0;
+  longint peak_beats = 0;
+  longint peak_total = 0;
+  real peak_start_ns = 0.0;
+  real peak_end_ns = 0.0;
+
+  // vectors
+  bit vectors_on = 1'b0;
+  logic [127:0] vector_ops [VECTOR_DEPTH];
+  logic [127:0] vector_writes [VECTOR_DEPTH];
+  int vector_write_count = 0;
+  int vector_write_index = 0;
+
+  // REPORTING
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  function automatic void finish_run();
+    $display("NOTE %0d packets, %0d beats, %0d host writes, %0d reports, %0d fill port operations, %0d drops",
+             packets_sent, beats_taken, writes_seen, reports_seen, fills_taken, model.drops);
+    $display("NOTE %0d descriptor requests and %0d ring-empty notices from the top model, %0d fills dropped by the model",
+             top.requests, top.notices, model.ignored_fills);
+    $display("NOTE longest fill port wait %0d cycles", fl_wait_most);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at %0.1f ns, cycle %0d: %s", now_ns(), cycle, message);
+    end
+    if (errors >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic void fatal(string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  // DRIVERS
+
+  function automatic void present_beat();
+    bit [63:0] junk;
+    int index;
+    pl_valid = 1'b1;
+    pl_sop = pl_beat == 0;
+    pl_eop = pl_beat == pl_current.beats() - 1;
+    junk = random.next();
+    pl_queue = pl_sop ? pl_current.queue : junk[QUEUE_BITS-1:0];
+    pl_len = pl_sop ? LEN_BITS'(pl_current.length) : junk[40 +: LEN_BITS];
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      index = pl_beat * BEAT_BYTES + lane;
+      if (lane % 8 == 0) begin
+        junk = random.next();
+      end
+      pl_data[8*lane +: 8] = index < pl_current.length
+                             ? payload_byte(pl_current.seed, pl_current.linear, index)
+                             : junk[8*(lane % 8) +: 8];
+    end
+  endfunction
+
+  function automatic void drive();
+    rst_n = reset_level;
+    bist_run = bist_level;
+    test_mode = test_mode_level;
+    scan_en = scan_en_level;
+    scan_in = shifting ? random.next() : '0;
+
+    if (!pl_valid || pl_taken) begin
+      pl_taken = 1'b0;
+      if (pl_current == null && pl_items.size() > 0) begin
+        pl_current = pl_items.pop_front();
+        pl_beat = 0;
+      end
+      if (pl_current != null && !(pl_gap_percent > 0 && random.chance(pl_gap_percent))) begin
+        present_beat();
+      end else begin
+        pl_valid = 1'b0;
+      end
+    end
+
+    if (!fl_valid || fl_taken) begin
+      fl_taken = 1'b0;
+      fl_wait = 0;
+      if (top.items.size() > 0 && top.items[0].due <= cycle) begin
+        fl_current = top.items.pop_front();
+        fl_valid = 1'b1;
+        fl_op = fill_op_t'(fl_current.op);
+        fl_queue = QUEUE_BITS'(fl_current.queue);
+        fl_slot = SLOT_BITS'(fl_current.slot);
+        fl_gen = GEN_BITS'(fl_current.gen);
+        fl_data = fl_current.data;
+      end else begin
+        fl_current = null;
+        fl_valid = 1'b0;
+      end
+    end
+
+    hw_ready = !hw_hold_low && (hw_percent >= 100 || random.chance(hw_percent));
+    qr_ready = !qr_hold_low && (qr_percent >= 100 || random.chance(qr_percent));
+  endfunction
+
+  function automatic void clear_drivers();
+    pl_items.delete();
+    pl_current = null;
+    pl_taken = 1'b1;
+    fl_current = null;
+    fl_taken = 1'b1;
+  endfunction
+
+  // MONITOR
+
+  function automatic void check_quiet(string where);
+    if (pl_ready !== 1'b0 || fl_ready !== 1'b0 || hw_valid !== 1'b0 || qr_valid !== 1'b0) begin
+      fail($sformatf("pl_ready %b fl_ready %b hw_valid %b qr_valid %b %s", pl_ready, fl_ready, hw_valid, qr_valid, where));
+    end
+  endfunction
+
+  function automatic bit stall_allowed();
+    return sweeping
+           || bist_busy === 1'b1
+           || cycle - bist_changed_cycle < 8
+           || cycle - ready_cycle < 4
+           || cycle - hw_low_cycle <= BACKPRESSURE_GRACE
+           || model.blocked()
+           || (pl_current != null && pl_beat == 0 && model.would_block(pl_current.queue))
+           || (pl_current != null && cycle - model.last_fill[pl_current.queue] < ORDER_FREE_CYCLES + model.unblock_grace)
+           || cycle <= model.grace_until;
+  endfunction
+
+  function automatic void sample_fill();
+    if (fl_valid && fl_ready === 1'b1) begin
+      if (trace) begin
+        $display("TRACE %0d fill op %0d queue %0d slot %0d gen %0d data %h", cycle, fl_current.op, fl_current.queue,
+                 fl_current.slot, fl_current.gen, fl_current.data);
+      end
+      model.apply(fl_current.op, fl_current.queue, fl_current.slot, fl_current.gen, fl_current.data, cycle);
+      fl_taken = 1'b1;
+      fills_taken++;
+      last_progress = cycle;
+    end else if (fl_valid) begin
+      fl_wait++;
+      if (fl_wait > fl_wait_most && !sweeping) begin
+        fl_wait_most = fl_wait;
+      end
+      if (fl_wait == FILL_WAIT_LIMIT + 1 && !sweeping && bist_busy !== 1'b1 && cycle - ready_cycle > 4) begin
+        fail($sformatf("fill port operation for queue %0d waited more than %0d cycles", fl_current.queue, FILL_WAIT_LIMIT));
+      end
+    end
+  endfunction
+
+  function automatic void sample_payload();
+    if (pl_valid && pl_ready === 1'b1) begin
+      if (pl_beat == 0) begin
+        if (trace) begin
+          $display("TRACE %0d packet %0d queue %0d length %0d", cycle, pl_current.id, pl_current.queue, pl_current.length);
+        end
+        model.accept(pl_current, cycle);
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        pl_current.window_beats++;
+        if (!pl_current.in_window) begin
+          pl_current.in_window = 1'b1;
+          window_packets.push_back(pl_current);
+        end
+      end
+      if (peak_armed && !peak_active && pl_beat == 0) begin
+        peak_active = 1'b1;
+        peak_start_ns = now_ns() + clock_ns / 4.0;
+      end
+      if (peak_active) begin
+        peak_beats++;
+        if (peak_beats == peak_total) begin
+          peak_active = 1'b0;
+          peak_armed = 1'b0;
+          peak_end_ns = now_ns() + clock_ns / 4.0;
+        end
+      end
+      beats_taken++;
+      pl_beat++;
+      if (pl_beat == pl_current.beats()) begin
+        pl_current = null;
+        packets_sent++;
+      end
+      pl_taken = 1'b1;
+      stall_reported = 1'b0;
+      last_progress = cycle;
+    end else if (pl_valid && pl_ready === 1'b0) begin
+      if (peak_active) begin
+        fail("payload paused inside the peak window");
+      end
+      if (!stall_reported && !stall_allowed()) begin
+        stall_reported = 1'b1;
+        fail($sformatf("pl_ready low with no packet waiting for a slot, no backpressure and no sweep (beat %0d of a packet to queue %0d, head slot %0d %s)",
+                       pl_beat, pl_current.queue, model.head[pl_current.queue],
+                       model.state[pl_current.queue][model.head[pl_current.queue]].name()));
+      end
+    end else if (peak_active) begin
+      fail("payload idle inside the peak window");
+    end
+  endfunction
+
+  function automatic void check_vector_write(slice_write write);
+    logic [127:0] entry;
+    if (vector_write_index >= vector_write_count) begin
+      fail("more host writes than the vectors hold");
+      return;
+    end
+    entry = vector_writes[vector_write_index + 1];
+    if (entry[127:119] !== hw_queue || entry[118:61] !== hw_addr || entry[60:55] !== hw_first
+        || entry[54:49] !== hw_last || entry[48] !== hw_sop || entry[47] !== hw_eop
+        || entry[46] !== hw_error || int'(entry[45:32]) != write.offset) begin
+      fail($sformatf("host write %0d differs from the vectors: queue %0d line %h first %0d last %0d sop %b eop %b error %b offset %0d",
+                     vector_write_index, entry[127:119], entry[118:61], entry[60:55], entry[54:49],
+                     entry[48], entry[47], entry[46], entry[45:32]));
+    end
+    vector_write_index++;
+  endfunction
+
+  function automatic void sample_write();
+    string message;
+    slice_write write;
+    if (hw_valid === 1'b1 && $isunknown({hw_addr, hw_first, hw_last, hw_queue, hw_sop, hw_eop, hw_error})) begin
+      fail("host write with unknown fields");
+    end
+    if (hw_waiting && (hw_valid !== 1'b1 || hw_addr !== hw_held_addr
+                       || {hw_first, hw_last, hw_queue, hw_sop, hw_eop, hw_error} !== hw_held_fields)) begin
+      fail("host write changed or withdrawn before its transfer");
+    end
+    if (hw_waiting && hw_valid === 1'b1) begin
+      for (int lane = int'(hw_first); lane <= int'(hw_last); lane++) begin
+        if (hw_data[8*lane +: 8] !== hw_held_data[8*lane +: 8]) begin
+          fail("host write data changed before its transfer");
+          break;
+        end
+      end
+    end
+    if (hw_valid === 1'b1 && hw_ready) begin
+      if (trace) begin
+        $display("TRACE %0d write queue %0d line %h first %0d last %0d sop %b eop %b error %b", cycle, hw_queue, hw_addr,
+                 hw_first, hw_last, hw_sop, hw_eop, hw_error);
+      end
+      message = model.check_write(hw_queue, hw_addr, hw_first, hw_last, hw_sop, hw_eop, hw_error, hw_data, write);
+      if (message != "") begin
+        fail(message);
+        if (model.expected.size() > 0) begin
+          void'(model.expected.pop_front());
+        end
+      end else begin
+        if (write.sop && measure_latency) begin
+          if (int'(cycle - write.packet.first_cycle) > latency_most) begin
+            latency_most = int'(cycle - write.packet.first_cycle);
+          end
+          latency_count++;
+        end
+        if (vectors_on) begin
+          check_vector_write(write);
+        end
+      end
+      writes_seen++;
+      last_progress = cycle;
+    end else if (hw_valid === 1'b1 && model.expected.size() == 0) begin
+      fail("host write offered with none expected");
+    end
+    hw_waiting = hw_valid === 1'b1 && !hw_ready;
+    hw_held_addr = hw_addr;
+    hw_held_fields = {hw_first, hw_last, hw_queue, hw_sop, hw_eop, hw_error};
+    hw_held_data = hw_data;
+  endfunction
+
+  function automatic void sample_report();
+    string message;
+    if (qr_valid === 1'b1 && $isunknown({qr_queue, qr_count})) begin
+      fail("report with unknown fields");
+    end
+    if (qr_waiting && (qr_valid !== 1'b1 || {qr_queue, qr_count} !== qr_held)) begin
+      fail("report changed or withdrawn before its transfer");
+    end
+    if (qr_valid === 1'b1 && qr_ready) begin
+      if (trace) begin
+        $display("TRACE %0d report queue %0d count %0d", cycle, qr_queue, qr_count);
+      end
+      message = model.check_report(qr_queue, qr_count);
+      if (message != "") begin
+        fail(message);
+      end
+      top.report(qr_queue, qr_count, cycle);
+      reports_seen++;
+    end
+    qr_waiting = qr_valid === 1'b1 && !qr_ready;
+    qr_held = {qr_queue, qr_count};
+  endfunction
+
+  function automatic void sample();
+    cycle++;
+    if (cycle == window_start) begin
+      window_start_ns = now_ns() + clock_ns / 4.0;
+    end
+    if (cycle == window_end) begin
+      window_end_ns = now_ns() + clock_ns / 4.0;
+    end
+
+    if (bist_level != bist_level_seen) begin
+      bist_level_seen = bist_level;
+      bist_changed_cycle = cycle;
+    end
+
+    if (!reset_level) begin
+      reset_edges++;
+      sweep_start = cycle;
+      last_progress = cycle;
+      if (reset_edges >= 2) begin
+        check_quiet("in reset");
+      end
+      return;
+    end
+    reset_edges = 0;
+
+    if (!judging || test_mode_level) begin
+      last_progress = cycle;
+      return;
+    end
+
+    if ($isunknown({pl_ready, fl_ready, hw_valid, qr_valid, bist_busy, bist_done, bist_fail, st_drop_count})) begin
+      fail($sformatf("unknown control output: pl_ready %b fl_ready %b hw_valid %b qr_valid %b bist_busy %b bist_done %b bist_fail %b st_drop_count %h",
+                     pl_ready, fl_ready, hw_valid, qr_valid, bist_busy, bist_done, bist_fail, st_drop_count));
+    end
+
+    // SWEEP AND BIST
+    if (bist_busy === 1'b1) begin
+      sweeping = 1'b1;
+      sweep_start = cycle;
+      check_quiet("while bist_busy is high");
+    end else if (sweeping) begin
+      if (pl_ready === 1'b1 || fl_ready === 1'b1) begin
+        sweeping = 1'b0;
+        ready_cycle = cycle;
+      end else begin
+        check_quiet("in the clearing sweep");
+        if (cycle - sweep_start > SWEEP_LIMIT) begin
+          fatal($sformatf("readys still low %0d cycles after reset or BIST", SWEEP_LIMIT));
+        end
+      end
+    end
+
+    // TRANSFERS
+    sample_fill();
+    sample_payload();
+    sample_write();
+    sample_report();
+
+    if (!hw_ready) begin
+      hw_low_cycle = cycle;
+    end
+
+    // DROP COUNT
+    if (int'(st_drop_count) < last_drop_count) begin
+      fail($sformatf("st_drop_count fell from %0d to %0d", last_drop_count, st_drop_count));
+    end
+    if (int'(st_drop_count) > model.drops + model.packets.size()) begin
+      fail($sformatf("st_drop_count %0d is ahead of the %0d drops that the packets so far allow",
+                     st_drop_count, model.drops + model.packets.size()));
+    end
+    last_drop_count = int'(st_drop_count);
+
+    // WATCHDOG
+    if (model.idle() && !top.busy() && pl_current == null && pl_items.size() == 0) begin
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > PROGRESS_LIMIT && !sweeping) begin
+      fatal($sformatf("no transfer for %0d cycles with work left (%0d packets waiting, %0d writes expected)",
+                      PROGRESS_LIMIT, model.packets.size(), model.expected.size()));
+    end
+    if (cycle > cycle_limit) begin
+      fatal($sformatf("run longer than %0d cycles", cycle_limit));
+    end
+  endfunction
+
+  // CLOCK AND CYCLE LOOP
+
+  initial begin : clock
+    forever begin
+      #(clock_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : cycle_loop
+    forever begin
+      @(negedge clk);
+      drive();
+      #(clock_ns / 4.0);
+      sample();
+    end
+  end
+
+  // SEQUENCE HELPERS
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reset_slice(int length);
+    reset_level = 1'b0;
+    sweeping = 1'b1;
+    clear_drivers();
+    model.reset();
+    top.reset();
+    last_drop_count = 0;
+    hw_waiting = 1'b0;
+    qr_waiting = 1'b0;
+    cycles(length);
+    reset_level = 1'b1;
+    judging = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    while (sweeping) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic slice_packet make_packet(int queue, int length, bit linear);
+    slice_packet packet;
+    bit [63:0] value;
+    value = random.next();
+    packet = new(packet_id, queue, length, value[31:0], linear);
+    packet_id++;
+    return packet;
+  endfunction
+
+  function automatic void send(int queue, int length);
+    pl_items.push_back(make_packet(queue, length, 1'b0));
+  endfunction
+
+  function automatic void open_queue(int queue, int ring_code, int size_code, address_mode_t mode, int producer, int offset);
+    top.ring(queue, ring_code, size_code, mode, offset, cycle);
+    top.doorbell(queue, producer, cycle);
+    top.enable(queue, 1'b1, cycle);
+  endfunction
+
+  function automatic void inject(int op, int queue, int slot, int gen, bit [63:0] data);
+    fill_item item;
+    item = new(op, queue, slot, gen, data, cycle);
+    top.push(item);
+  endfunction
+
+  function automatic address_mode_t any_mode();
+    return address_mode_t'(random.below(5));
+  endfunction
+
+  task automatic wait_fills();
+    while (top.busy() || (fl_valid && !fl_taken)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (pl_items.size() > 0 || pl_current != null) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    wait_sent();
+    while (!model.idle()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic checkpoint(string where);
+    longint start;
+    wait_idle();
+    start = cycle;
+    while (model.pending_total() > 0 && !qr_hold_low && cycle - start < REPORT_LIMIT) begin
+      @(posedge clk);
+    end
+    if (model.pending_total() > 0 && !qr_hold_low) begin
+      fail($sformatf("%0d taken buffers never reported after %0d cycles (%s)", model.pending_total(), REPORT_LIMIT, where));
+    end
+    cycles(16);
+    if (st_drop_count !== DROP_COUNT_BITS'(model.drop_count())) begin
+      fail($sformatf("st_drop_count %0d, expected %0d (%s)", st_drop_count, model.drop_count(), where));
+    end
+    model.clear_allowance();
+    $display("NOTE %0.1f ns: %s checked, %0d packets, %0d host writes, %0d drops",
+             now_ns(), where, packets_sent, writes_seen, model.drops);
+  endtask
+
+  // Random draws go one to a statement, because simulators differ in the order of argument evaluation.
+  task automatic traffic(int queue_low, int queue_high, int length_low, int length_high, int duration);
+    longint stop;
+    int queue;
+    stop = cycle + duration;
+    while (cycle < stop) begin
+      if (pl_items.size() < 2) begin
+        queue = random.range(queue_low, queue_high);
+        send(queue, random.range(length_low, length_high));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic open_range(int queue_low, int queue_high, int size_code, int producer);
+    for (int queue = queue_low; queue <= queue_high; queue++) begin
+      open_queue(queue, 10, size_code, any_mode(), producer, 0);
+    end
+    wait_fills();
+  endtask
+
+  task automatic expect_cached(int queue_low, int queue_high);
+    for (int queue = queue_low; queue <= queue_high; queue++) begin
+      if (!model.cache_full(queue)) begin
+        fail($sformatf("queue %0d has no full cache after its fills", queue));
+        break;
+      end
+    end
+  endtask
+
+  task automatic shuffle(ref int items [$]);
+    int other;
+    int value;
+    for (int index = items.size() - 1; index > 0; index--) begin
+      other = random.below(index + 1);
+      value = items[index];
+      items[index] = items[other];
+      items[other] = value;
+    end
+  endtask
+
+  task automatic start_bist();
+    longint start;
+    bist_level = 1'b1;
+    start = cycle;
+    while (bist_busy !== 1'b1 && cycle - start <= BIST_START_LIMIT) begin
+      @(posedge clk);
+    end
+    if (bist_busy !== 1'b1) begin
+      fatal($sformatf("bist_busy not high %0d cycles after bist_run rose", BIST_START_LIMIT));
+    end
+
+    // BIST and its sweep clear every queue, so the top forgets its rings too.
+    model.clear_queues();
+    top.reset();
+  endtask
+
+  task automatic offer_through_sweep(int packet_queue, int config_queue);
+    send(packet_queue, 96);
+    top.ring(config_queue, 4, 2, ADDRESS_ODD, 0, cycle);
+  endtask
+
+  // RUNS
+
+  task automatic run_workload();
+    real throughput;
+    longint beats;
+    reset_slice(4);
+    wait_ready();
+    open_range(0, QUEUES - 1, 3, 1000);
+    expect_cached(0, QUEUES - 1);
+    window_start = cycle + 500;
+    window_end = window_start + workload_cycles;
+    traffic(0, QUEUES - 1, 64, 1518, int'(window_end - cycle));
+    checkpoint("workload");
+    beats = 0;
+    foreach (window_packets[index]) begin
+      if (!window_packets[index].dropped && !window_packets[index].cut) begin
+        beats += window_packets[index].window_beats;
+      end
+    end
+    throughput = real'(beats) * BEAT_BITS / real'(window_end - window_start);
+    $display("FIGURE throughput_gbps %0.1f", throughput);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+  endtask
+
+  task automatic run_latency();
+    reset_slice(4);
+    wait_ready();
+    for (int offset = 0; offset < 64; offset++) begin
+      open_queue(offset * 8, 10, 3, ADDRESS_OFFSET, 1000, offset);
+    end
+    wait_fills();
+    measure_latency = 1'b1;
+    for (int round = 0; round < D; round++) begin
+      for (int offset = 0; offset < 64; offset++) begin
+        send(offset * 8, 64);
+        wait_idle();
+        cycles(4);
+      end
+    end
+    measure_latency = 1'b0;
+    checkpoint("latency");
+    if (latency_count != 64 * D) begin
+      fail($sformatf("latency measured on %0d packets, expected %0d", latency_count, 64 * D));
+    end
+    $display("FIGURE latency_cycles %0d", latency_most);
+  endtask
+
+  task automatic run_peak();
+    int queues [$];
+    reset_slice(4);
+    wait_ready();
+    open_range(0, QUEUES - 1, 3, 1000);
+    expect_cached(0, QUEUES - 1);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      for (int slot = 0; slot < D; slot++) begin
+        queues.push_back(queue);
+      end
+    end
+    shuffle(queues);
+    peak_total = 2 * queues.size();
+    peak_beats = 0;
+    peak_armed = 1'b1;
+    foreach (queues[index]) begin
+      send(queues[index], 64);
+    end
+    wait_sent();
+    if (peak_armed || peak_active) begin
+      fail("peak window did not close");
+    end
+    $display("FIGURE peak_start_ns %0.1f", peak_start_ns);
+    $display("FIGURE peak_end_ns %0.1f", peak_end_ns);
+    $display("FIGURE peak_beats %0d", peak_beats);
+    checkpoint("peak");
+  endtask
+
+  task automatic run_minsize();
+    longint beats;
+    reset_slice(4);
+    wait_ready();
+    open_range(0, QUEUES - 1, 3, 30000);
+    expect_cached(0, QUEUES - 1);
+    window_start = cycle + 200;
+    window_end = window_start + minsize_cycles;
+    traffic(0, QUEUES - 1, 64, 64, int'(window_end - cycle));
+    checkpoint("minimum-size packets");
+    beats = 0;
+    foreach (window_packets[index]) begin
+      if (!window_packets[index].dropped && !window_packets[index].cut) begin
+        beats += window_packets[index].window_beats;
+      end
+    end
+    $display("FIGURE minsize_gbps %0.1f", real'(beats) * BEAT_BITS / real'(window_end - window_start));
+  endtask
+
+  task automatic run_buffers();
+    int queue;
+    int size;
+    reset_slice(4);
+    wait_ready();
+
+    // every size code, odd alignments and page ends, small rings
+    top.round_trip = 96;
+    for (int code = 0; code < 8; code++) begin
+      open_queue(32 + 2 * code, 2, code, ADDRESS_ODD, 30000, 0);
+      open_queue(33 + 2 * code, 1 + code % 3, code, code % 2 ? ADDRESS_CARRY : ADDRESS_PAGE_END, 30000, 0);
+    end
+    wait_fills();
+    for (int round = 0; round < 4; round++) begin
+      for (int code = 0; code < 8; code++) begin
+        size = 256 << code;
+        queue = 32 + 2 * code + random.below(2);
+        send(queue, random.range(64, 3 * size < 16383 ? 3 * size : 16383));
+      end
+    end
+    checkpoint("buffer sizes");
+
+    // two writes from one beat, then a first beat that ends a line
+    for (int index = 0; index < 4; index++) begin
+      open_queue(120 + index, 10, 2, ADDRESS_PAIR, 1000, 27);
+      open_queue(124 + index, 10, 2, ADDRESS_OFFSET, 1000, 40);
+    end
+    wait_fills();
+    for (int index = 0; index < 4; index++) begin
+      send(120 + index, 1050);
+      send(124 + index, 64);
+    end
+    checkpoint("two writes from one beat");
+
+    // more buffers than D at a small buffer size
+    top.round_trip = 256;
+    open_queue(100, 10, 0, ADDRESS_ODD, 1000, 0);
+    open_queue(101, 10, 1, ADDRESS_PAGE_END, 1000, 0);
+    wait_fills();
+    send(100, 1518);
+    send(101, 1518);
+    send(100, 64);
+    checkpoint("packets longer than D buffers");
+
+    // out of buffers after a pause, without a pause, and after two buffers
+    open_queue(110, 10, 1, ADDRESS_ODD, 1, 0);
+    open_queue(111, 10, 1, ADDRESS_LINE, 1, 0);
+    open_queue(112, 10, 0, ADDRESS_PAGE_END, 2, 0);
+    wait_fills();
+    top.doorbell(111, 1, cycle);
+    wait_fills();
+    send(110, 700);
+    send(111, 700);
+    send(112, 1000);
+    checkpoint("packets cut short");
+    top.doorbell(110, 10, cycle);
+    top.doorbell(111, 10, cycle);
+    top.doorbell(112, 10, cycle);
+    wait_fills();
+    send(110, 700);
+    send(111, 300);
+    send(112, 1000);
+    checkpoint("queues refilled after running out");
+  endtask
+
+  task automatic run_hazards();
+    int queue;
+    reset_slice(4);
+    wait_ready();
+    open_range(8, 23, 3, 1000);
+    open_queue(24, 10, 3, ADDRESS_LINE, 2, 0);
+    wait_fills();
+
+    // one queue and one state row, first beats two cycles apart
+    repeat (D + 1) send(8, 64);
+    checkpoint("back-to-back packets to one queue");
+    for (int round = 0; round < D; round++) begin
+      for (int queue = 12; queue < 16; queue++) begin
+        send(queue, 64);
+      end
+    end
+    checkpoint("back-to-back packets to one state row");
+    for (int round = 0; round < 6; round++) begin
+      queue = 16 + random.below(4);
+      send(queue, 64 + 32 * random.below(3));
+      send(20 + random.below(4), 64);
+    end
+    checkpoint("mixed packets to two state rows");
+
+    // a third packet finds the ring empty after its pause
+    repeat (D + 1) send(24, 64);
+    checkpoint("back-to-back packets past the ring's end");
+
+    // completions out of order, descriptors reversed within one
+    top.jitter = 200;
+    top.reverse = 1'b1;
+    open_range(32, 63, 2, 30000);
+    traffic(32, 63, 64, 800, 4000);
+    checkpoint("fills out of order");
+    top.jitter = 0;
+    top.reverse = 1'b0;
+
+    // first packet right after enable
+    top.ring(70, 10, 3, ADDRESS_ODD, 0, cycle);
+    top.doorbell(70, 100, cycle);
+    top.enable(70, 1'b1, cycle);
+    while (!model.enabled[70]) begin
+      @(posedge clk);
+    end
+    cycles(ORDER_FREE_CYCLES);
+    send(70, 64);
+    send(70, 200);
+    checkpoint("first packet after enable");
+
+    // fills landing close to packets of their queue
+    top.round_trip = 12;
+    open_range(80, 83, 1, 30000);
+    for (int round = 0; round < 150; round++) begin
+      queue = 80 + random.below(4);
+      send(queue, random.range(64, 300));
+      cycles(random.below(24));
+    end
+    checkpoint("fills close to packets");
+    top.round_trip = 256;
+  endtask
+
+  task automatic run_config();
+    int stale;
+    reset_slice(4);
+    wait_ready();
+
+    // a queue never enabled
+    send(200, 128);
+    checkpoint("packet to a disabled queue");
+
+    // an empty ring, then a doorbell
+    open_queue(201, 8, 3, ADDRESS_LINE, 0, 0);
+    wait_fills();
+    send(201, 64);
+    checkpoint("packet to an empty ring");
+    top.doorbell(201, 5, cycle);
+    wait_fills();
+    send(201, 200);
+    send(201, 64);
+    checkpoint("packets after the doorbell");
+
+    // a new ring while completions of the old one are in flight
+    open_queue(202, 8, 3, ADDRESS_ODD, 100, 0);
+    wait_fills();
+    repeat (D) send(202, 64);
+    checkpoint("packets before reconfiguration");
+    stale = model.ignored_fills;
+    top.round_trip = 600;
+    top.ring(202, 6, 1, ADDRESS_PAGE_END, 0, cycle);
+    top.doorbell(202, 50, cycle);
+    top.enable(202, 1'b1, cycle);
+    top.round_trip = 256;
+    cycles(320);
+    send(202, 700);
+    checkpoint("packet after reconfiguration");
+    if (model.ignored_fills - stale != D) begin
+      fail($sformatf("%0d stale fills reached the slice, expected %0d", model.ignored_fills - stale, D));
+    end
+
+    // a disable while completions are in flight
+    open_queue(203, 8, 2, ADDRESS_LINE, 100, 0);
+    wait_fills();
+    repeat (D) send(203, 64);
+    checkpoint("packets before disable");
+    top.enable(203, 1'b0, cycle);
+    cycles(300);
+    send(203, 64);
+    checkpoint("packet to a disabled queue with stale fills");
+    top.enable(203, 1'b1, cycle);
+    wait_fills();
+    send(203, 64);
+    checkpoint("packet after enable");
+
+    // stale notice, fill to a cached slot, notice on cached slots
+    wait_fills();
+    inject(1, 202, 0, int'(top.generation[202]) - 1, 64'(D));
+    inject(0, 202, model.head[202], top.generation[202], 64'hDEAD_BEEF_0000_0000);
+    inject(1, 202, 0, top.generation[202], 64'(D));
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    send(202, 64);
+    checkpoint("operations that must leave cached slots alone");
+
+    // every size code on one queue
+    for (int code = 0; code < 8; code++) begin
+      open_queue(204, 8, code, ADDRESS_ODD, 100, 0);
+      wait_fills();
+      cycles(ORDER_FREE_CYCLES);
+      send(204, (256 << code) + (128 << code) < 16383 ? (256 << code) + (128 << code) : 16383);
+      checkpoint($sformatf("size code %0d", code));
+    end
+
+    // generation wrap
+    for (int count = 0; count < 18; count++) begin
+      top.ring(205, 4, 2, ADDRESS_LINE, 0, cycle);
+    end
+    top.doorbell(205, 20, cycle);
+    top.enable(205, 1'b1, cycle);
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    repeat (3) send(205, 1000);
+    checkpoint("generation wrap");
+  endtask
+
+  task automatic run_backpressure();
+    int queues [$];
+    reset_slice(4);
+    wait_ready();
+    open_range(0, 63, 2, 30000);
+
+    // random hw_ready and gaps in the payload
+    hw_percent = 50;
+    pl_gap_percent = 20;
+    traffic(0, 63, 64, 1518, 3000);
+    checkpoint("random backpressure");
+    hw_percent = 100;
+    pl_gap_percent = 0;
+
+    // hw_ready low for a long time
+    hw_hold_low = 1'b1;
+    traffic(0, 63, 64, 1518, 1500);
+    hw_hold_low = 1'b0;
+    checkpoint("long host write backpressure");
+
+    // reports held, caches full: the stream must not pause
+    wait_fills();
+    expect_cached(0, 63);
+    qr_hold_low = 1'b1;
+    for (int queue = 0; queue < 64; queue++) begin
+      for (int slot = 0; slot < D; slot++) begin
+        queues.push_back(queue);
+      end
+    end
+    shuffle(queues);
+    foreach (queues[index]) begin
+      send(queues[index], random.range(64, 256));
+    end
+    wait_idle();
+    for (int count = 0; count < 8; count++) begin
+      send(count, 64);
+    end
+    cycles(1000);
+    qr_hold_low = 1'b0;
+    checkpoint("long report backpressure");
+
+    // both sides random
+    hw_percent = 70;
+    qr_percent = 30;
+    pl_gap_percent = 10;
+    traffic(0, 63, 64, 1518, 2000);
+    checkpoint("random backpressure on both sides");
+    hw_percent = 100;
+    qr_percent = 100;
+    pl_gap_percent = 0;
+  endtask
+
+  task automatic reopen_and_run(string where);
+    open_range(0, 31, 2, 30000);
+    traffic(0, 31, 64, 1518, 1200);
+    checkpoint(where);
+  endtask
+
+  task automatic run_reset();
+    reset_slice(4);
+    wait_ready();
+    open_range(0, 31, 2, 30000);
+
+    // reset in mid-traffic, then a transfer offered through the sweep
+    traffic(0, 31, 64, 1518, 700);
+    reset_slice(3);
+    offer_through_sweep(9, 40);
+    wait_ready();
+    checkpoint("transfer in the first cycle after reset");
+    reopen_and_run("traffic after reset");
+
+    // reset under long host write backpressure
+    hw_hold_low = 1'b1;
+    traffic(0, 31, 64, 1518, 600);
+    reset_slice(3);
+    offer_through_sweep(9, 40);
+    wait_ready();
+    cycles(200);
+    hw_hold_low = 1'b0;
+    checkpoint("transfer after reset under backpressure");
+    reopen_and_run("traffic after reset under backpressure");
+
+    // a one-cycle reset, with reports held
+    qr_hold_low = 1'b1;
+    traffic(0, 31, 64, 1518, 500);
+    reset_slice(1);
+    qr_hold_low = 1'b0;
+    offer_through_sweep(9, 40);
+    wait_ready();
+    checkpoint("transfer after a one-cycle reset");
+    reopen_and_run("traffic after a one-cycle reset");
+  endtask
+
+  task automatic run_bist();
+    longint start;
+    reset_slice(4);
+    wait_ready();
+    open_range(0, 15, 2, 30000);
+    traffic(0, 15, 64, 1518, 500);
+    checkpoint("traffic before BIST");
+
+    // full BIST, with a transfer offered all through it
+    start = cycle;
+    start_bist();
+    offer_through_sweep(3, 4);
+    while (!(bist_done === 1'b1 && bist_busy === 1'b0) && cycle - start < BIST_LIMIT) begin
+      @(posedge clk);
+    end
+    if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
+      fatal($sformatf("BIST not done after %0d cycles", BIST_LIMIT));
+    end
+    $display("FIGURE bist_cycles %0d", cycle - start);
+    if (bist_fail !== '0) begin
+      fail($sformatf("bist_fail %b with fault-free macros", bist_fail));
+    end
+    wait_ready();
+    checkpoint("transfer after BIST");
+    reopen_and_run("traffic after BIST");
+    bist_level = 1'b0;
+    cycles(20);
+    if (bist_busy !== 1'b0) begin
+      fail("bist_busy rose when bist_run fell after BIST had finished");
+    end
+    reopen_and_run("traffic after bist_run fell");
+
+    // BIST stopped halfway
+    start_bist();
+    cycles(300);
+    if (bist_busy !== 1'b1 || bist_done !== 1'b0) begin
+      fail($sformatf("bist_busy %b bist_done %b halfway through BIST", bist_busy, bist_done));
+    end
+    bist_level = 1'b0;
+    offer_through_sweep(3, 4);
+    start = cycle;
+    while (bist_busy === 1'b1 && cycle - start < SWEEP_LIMIT) begin
+      @(posedge clk);
+    end
+    if (bist_done !== 1'b0) begin
+      fail("bist_done high after BIST was stopped");
+    end
+    wait_ready();
+    checkpoint("transfer after a stopped BIST");
+    reopen_and_run("traffic after a stopped BIST");
+
+    // rst_n alone in mid-BIST, bist_run held high
+    start_bist();
+    cycles(300);
+    reset_slice(3);
+    offer_through_sweep(3, 4);
+    wait_ready();
+    start = cycle;
+    while (cycle - start < 200) begin
+      if (bist_busy !== 1'b0 || bist_done !== 1'b0) begin
+        fail($sformatf("bist_busy %b bist_done %b after a reset in mid-BIST with bist_run still high", bist_busy, bist_done));
+        break;
+      end
+      @(posedge clk);
+    end
+    checkpoint("transfer after a reset in mid-BIST");
+    reopen_and_run("traffic after a reset in mid-BIST");
+    bist_level = 1'b0;
+    cycles(20);
+    reopen_and_run("traffic after bist_run fell");
+  endtask
+
+  task automatic run_shift();
+    real shift_start_ns;
+    real shift_end_ns;
+    reset_slice(4);
+    wait_ready();
+    open_range(0, 15, 2, 30000);
+    traffic(0, 15, 64, 1518, 300);
+    checkpoint("traffic before shift");
+
+    // Shift scrambles every register, so outputs are not judged until the next reset.
+    judging = 1'b0;
+    test_mode_level = 1'b1;
+    cycles(2);
+    scan_en_level = 1'b1;
+    shifting = 1'b1;
+    clock_ns = 5.0 * period_ns;
+    cycles(1);
+    shift_start_ns = now_ns();
+    cycles(400);
+    shift_end_ns = now_ns();
+    shifting = 1'b0;
+    scan_en_level = 1'b0;
+    cycles(10);
+    clock_ns = period_ns;
+    test_mode_level = 1'b0;
+    cycles(2);
+    $display("FIGURE shift_start_ns %0.1f", shift_start_ns);
+    $display("FIGURE shift_end_ns %0.1f", shift_end_ns);
+
+    reset_slice(4);
+    wait_ready();
+    reopen_and_run("traffic after shift");
+  endtask
+
+  task automatic run_vectors();
+    int count;
+    logic [127:0] entry;
+    fill_item item;
+    longint mark;
+    slice_packet packet;
+    reset_slice(4);
+    wait_ready();
+    top.answer = 1'b0;
+
+    for (int index = 0; index < VECTOR_DEPTH; index++) begin
+      vector_ops[index] = 'x;
+      vector_writes[index] = 'x;
+    end
+    $readmemh("tests/cases/slice_vectors/ops.hex", vector_ops);
+    $readmemh("tests/cases/slice_vectors/writes.hex", vector_writes);
+    if ($isunknown(vector_ops[0]) || $isunknown(vector_writes[0])) begin
+      fatal("tests/cases/slice_vectors/ops.hex or writes.hex missing or unreadable");
+    end
+    if (vector_ops[0] == 0 || vector_ops[0] >= VECTOR_DEPTH || vector_writes[0] >= VECTOR_DEPTH) begin
+      fatal($sformatf("vector counts %0d and %0d out of range", vector_ops[0], vector_writes[0]));
+    end
+    count = int'(vector_ops[0]);
+    vector_write_count = int'(vector_writes[0]);
+    for (int index = 1; index <= vector_write_count; index++) begin
+      if ($isunknown(vector_writes[index])) begin
+        fatal($sformatf("writes.hex holds fewer than %0d entries", vector_write_count));
+      end
+    end
+    vectors_on = 1'b1;
+
+    for (int index = 1; index <= count; index++) begin
+      entry = vector_ops[index];
+      if ($isunknown(entry)) begin
+        fatal($sformatf("ops.hex holds fewer than %0d entries", count));
+      end
+      case (entry[127:124])
+        4'd1: begin
+          mark = fills_taken;
+          item = new(int'(entry[123:122]), int'(entry[121:113]), int'(entry[112:111]), int'(entry[110:107]), entry[63:0], cycle);
+          top.push(item);
+          while (fills_taken == mark) begin
+            @(posedge clk);
+          end
+        end
+        4'd2: begin
+          mark = packets_sent;
+          packet = new(packet_id, int'(entry[121:113]), int'(entry[112:99]), entry[31:0], 1'b1);
+          packet_id++;
+          if (packet.length < 64) begin
+            fatal($sformatf("vector %0d has a packet of %0d bytes", index, packet.length));
+          end
+          pl_items.push_back(packet);
+          while (packets_sent == mark) begin
+            @(posedge clk);
+          end
+        end
+        4'd3: begin
+          wait_idle();
+          cycles(int'(entry[31:0]));
+        end
+        default: fatal($sformatf("vector %0d has kind %0d", index, entry[127:124]));
+      endcase
+    end
+    checkpoint("vectors");
+    if (vector_write_index != vector_write_count) begin
+      fail($sformatf("%0d host writes, the vectors hold %0d", vector_write_index, vector_write_count));
+    end
+    $display("NOTE %0d operations and %0d host writes replayed", count, vector_write_count);
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cycles=%d", workload_cycles));
+    trace = $test$plusargs("trace");
+    clock_ns = period_ns;
+    random = new(64'(seed) * 64'd1000003 + 64'd17);
+    top = new(64'(seed) * 64'd7919 + 64'd5);
+    $display("NOTE test %s, seed %0d, period %0.3f ns, %0d descriptors per queue", test_name, seed, period_ns, D);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "peak": run_peak();
+      "minsize": run_minsize();
+      "buffers": run_buffers();
+      "hazards": run_hazards();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "reset": run_reset();
+      "bist": run_bist();
+      "shift": run_shift();
+      "vectors": run_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

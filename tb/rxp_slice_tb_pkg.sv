@@ -1,0 +1,631 @@
+// Queue model, scoreboard and top model of the slice testbench.
+package rxp_slice_tb_pkg;
+
+  import rxp_pkg::*;
+
+  localparam int D = DESC_PER_QUEUE;
+  localparam int ORDER_FREE_CYCLES = 8;        // fill and packet closer than this may apply in either order
+  localparam int MAX_DROP_COUNT = (1 << DROP_COUNT_BITS) - 1;
+
+  typedef enum int {
+    ADDRESS_ALIGNED,                           // aligned to the buffer size
+    ADDRESS_LINE,                              // aligned to a line
+    ADDRESS_ODD,                               // any byte in a page
+    ADDRESS_PAGE_END,                          // a few bytes before a 4 KB page boundary
+    ADDRESS_CARRY,                             // just below a 4 GB boundary
+    ADDRESS_OFFSET,                            // line aligned plus a fixed offset
+    ADDRESS_PAIR                               // the fixed offset at even indices, 62 at odd ones
+  } address_mode_t;
+
+  // MIXING
+
+  function automatic bit [63:0] mix64(bit [63:0] value);
+    bit [63:0] z;
+    z = value;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  // A linear pattern repeats every 256 bytes, so the random runs use a hashed one.
+  function automatic bit [7:0] payload_byte(bit [31:0] seed, bit linear, int index);
+    bit [31:0] x;
+    if (linear) begin
+      return 8'(seed + 32'(index));
+    end
+    x = seed + 32'(index) * 32'h9E37_79B9;
+    x = (x ^ (x >> 16)) * 32'h7FEB_352D;
+    x = (x ^ (x >> 15)) * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x[7:0];
+  endfunction
+
+  // RANDOM SOURCE
+
+  class slice_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed;
+    endfunction
+
+    function bit [63:0] next();
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      return mix64(state);
+    endfunction
+
+    function int below(int count);
+      bit [63:0] value;
+      if (count <= 1) begin
+        return 0;
+      end
+      value = next();
+      return int'(value[31:0] % 32'(count));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // PACKETS AND WRITES
+
+  typedef class slice_write;
+
+  class slice_packet;
+    int id;
+    bit [QUEUE_BITS-1:0] queue;
+    int length;
+    bit [31:0] seed;
+    bit linear;
+    longint first_cycle;
+    int window_beats;
+    bit in_window;
+    int buffers;
+    int placed;
+    bit blocked;
+    bit finished;
+    bit dropped;
+    bit cut;
+    slice_write open_write;                    // last write of a full buffer, flags not known yet
+
+    function new(int id, int queue, int length, bit [31:0] seed, bit linear);
+      this.id = id;
+      this.queue = QUEUE_BITS'(queue);
+      this.length = length;
+      this.seed = seed;
+      this.linear = linear;
+      first_cycle = 0;
+      window_beats = 0;
+      in_window = 0;
+      buffers = 0;
+      placed = 0;
+      blocked = 0;
+      finished = 0;
+      dropped = 0;
+      cut = 0;
+      open_write = null;
+    endfunction
+
+    function int beats();
+      return (length + BEAT_BYTES - 1) / BEAT_BYTES;
+    endfunction
+  endclass
+
+  class slice_write;
+    slice_packet packet;
+    bit [QUEUE_BITS-1:0] queue;
+    bit [LINE_ADDR_BITS-1:0] line;
+    bit [5:0] first;
+    bit [5:0] last;
+    bit sop;
+    bit eop;
+    bit error;
+    int offset;                                // packet byte at lane first
+    bit resolved;
+
+    function string show();
+      return $sformatf("queue %0d line %h first %0d last %0d sop %0d eop %0d error %0d (packet %0d byte %0d)",
+                       queue, line, first, last, sop, eop, error, packet.id, offset);
+    endfunction
+  endclass
+
+  // QUEUE STATE OF THE SLICE
+
+  class slice_model;
+    bit enabled [QUEUES];
+    bit [GEN_BITS-1:0] generation [QUEUES];
+    bit [SIZE_CODE_BITS-1:0] size_code [QUEUES];
+    int head [QUEUES];
+    slot_state_t state [QUEUES][4];
+    bit [DESC_BITS-1:0] descriptor [QUEUES][4];
+    int pending [QUEUES];
+    int allowance [QUEUES];                    // reports that may still be in flight from before a configuration
+    longint last_fill [QUEUES];
+    int drops;
+    int ignored_fills;
+    int unblock_grace;
+    longint grace_until;                       // the stream may still be paused up to this cycle
+    slice_packet packets [$];                  // accepted and not yet placed, in order
+    slice_write expected [$];
+
+    function new();
+      unblock_grace = 16;
+      reset();
+    endfunction
+
+    function void clear_queues();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        enabled[queue] = 0;
+        generation[queue] = '0;
+        size_code[queue] = '0;
+        head[queue] = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+          state[queue][slot] = SLOT_EMPTY;
+          descriptor[queue][slot] = '0;
+        end
+        pending[queue] = 0;
+        allowance[queue] = 0;
+        last_fill[queue] = -1000;
+      end
+      packets.delete();
+      expected.delete();
+      grace_until = 0;
+    endfunction
+
+    function void reset();
+      clear_queues();
+      drops = 0;
+      ignored_fills = 0;
+    endfunction
+
+    function int drop_count();
+      return drops > MAX_DROP_COUNT ? MAX_DROP_COUNT : drops;
+    endfunction
+
+    function bit idle();
+      return packets.size() == 0 && expected.size() == 0;
+    endfunction
+
+    function bit blocked();
+      return packets.size() > 0 && packets[0].blocked;
+    endfunction
+
+    // A packet offered and not yet taken would wait for its head slot.
+    function bit would_block(int queue);
+      return packets.size() == 0 && enabled[queue] && state[queue][head[queue]] == SLOT_AWAIT;
+    endfunction
+
+    function int pending_total();
+      int total;
+      total = 0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        total += pending[queue];
+      end
+      return total;
+    endfunction
+
+    function void clear_allowance();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        allowance[queue] = 0;
+      end
+    endfunction
+
+    function bit cache_full(int queue);
+      for (int slot = 0; slot < D; slot++) begin
+        if (state[queue][slot] != SLOT_CACHED) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // FILL PORT
+
+    function void apply(int op, int queue, int slot, int gen, bit [63:0] data, longint cycle);
+      last_fill[queue] = cycle;
+      case (op)
+        0: begin
+          if (GEN_BITS'(gen) == generation[queue] && state[queue][slot] != SLOT_CACHED) begin
+            descriptor[queue][slot] = data;
+            state[queue][slot] = SLOT_CACHED;
+          end else begin
+            ignored_fills++;
+          end
+        end
+        1: begin
+          if (GEN_BITS'(gen) == generation[queue]) begin
+            for (int k = 0; k < int'(data[2:0]); k++) begin
+              if (state[queue][(slot + k) % D] == SLOT_AWAIT) begin
+                state[queue][(slot + k) % D] = SLOT_EMPTY;
+              end
+            end
+          end
+        end
+        2: begin
+          generation[queue] = GEN_BITS'(gen);
+          enabled[queue] = data[3];
+          size_code[queue] = data[2:0];
+          head[queue] = 0;
+          allowance[queue] += pending[queue];
+          pending[queue] = 0;
+          for (int k = 0; k < 4; k++) begin
+            state[queue][k] = data[3] ? SLOT_AWAIT : SLOT_EMPTY;
+          end
+        end
+        default: ;
+      endcase
+      progress(cycle);
+    endfunction
+
+    // PACKETS
+
+    function void accept(slice_packet packet, longint cycle);
+      packet.first_cycle = cycle;
+      packets.push_back(packet);
+      progress(cycle);
+    endfunction
+
+    function void progress(longint cycle);
+      while (packets.size() > 0) begin
+        advance(packets[0], cycle);
+        if (!packets[0].finished) begin
+          break;
+        end
+        void'(packets.pop_front());
+      end
+    endfunction
+
+    function void release_block(slice_packet packet, longint cycle);
+      if (packet.blocked) begin
+        packet.blocked = 0;
+        if (grace_until < cycle + unblock_grace) begin
+          grace_until = cycle + unblock_grace;
+        end
+      end
+    endfunction
+
+    function void advance(slice_packet packet, longint cycle);
+      int queue;
+      int slot;
+      queue = packet.queue;
+      while (!packet.finished) begin
+        slot = head[queue];
+        if (packet.buffers == 0 && (!enabled[queue] || state[queue][slot] == SLOT_EMPTY)) begin
+          release_block(packet, cycle);
+          packet.dropped = 1;
+          packet.finished = 1;
+          drops++;
+        end else if (state[queue][slot] == SLOT_EMPTY) begin
+          release_block(packet, cycle);
+          packet.open_write.eop = 1;
+          packet.open_write.error = 1;
+          packet.open_write.resolved = 1;
+          packet.open_write = null;
+          packet.cut = 1;
+          packet.finished = 1;
+          drops++;
+        end else if (state[queue][slot] == SLOT_AWAIT) begin
+          packet.blocked = 1;
+          return;
+        end else begin
+          take(packet, slot, cycle);
+        end
+      end
+    endfunction
+
+    function void take(slice_packet packet, int slot, longint cycle);
+      int queue;
+      int size;
+      int stop;
+      int position;
+      int count;
+      bit [63:0] address;
+      bit [63:0] host;
+      slice_write write;
+      queue = packet.queue;
+      size = 256 << size_code[queue];
+      stop = packet.length < packet.placed + size ? packet.length : packet.placed + size;
+      address = descriptor[queue][slot];
+      state[queue][slot] = SLOT_AWAIT;
+      head[queue] = (slot + 1) % D;
+      pending[queue]++;
+      release_block(packet, cycle);
+
+      // A fill this close to the packet may be applied after it, so a short pause is allowed.
+      if (cycle - last_fill[queue] < ORDER_FREE_CYCLES && grace_until < cycle + ORDER_FREE_CYCLES + unblock_grace) begin
+        grace_until = cycle + ORDER_FREE_CYCLES + unblock_grace;
+      end
+
+      if (packet.open_write != null) begin
+        packet.open_write.resolved = 1;
+        packet.open_write = null;
+      end
+
+      position = packet.placed;
+      while (position < stop) begin
+        host = address + 64'(position - packet.placed);
+        count = 64 - int'(host[5:0]);
+        if (count > stop - position) begin
+          count = stop - position;
+        end
+        write = new;
+        write.packet = packet;
+        write.queue = packet.queue;
+        write.line = host[63:6];
+        write.first = host[5:0];
+        write.last = 6'(int'(host[5:0]) + count - 1);
+        write.sop = position == 0;
+        write.eop = 0;
+        write.error = 0;
+        write.offset = position;
+        write.resolved = 1;
+        expected.push_back(write);
+        position += count;
+      end
+
+      packet.placed = stop;
+      packet.buffers++;
+      if (stop == packet.length) begin
+        write.eop = 1;
+        packet.finished = 1;
+      end else begin
+        write.resolved = 0;
+        packet.open_write = write;
+      end
+    endfunction
+
+    // CHECKS
+
+    function string check_write(bit [QUEUE_BITS-1:0] queue, bit [LINE_ADDR_BITS-1:0] line,
+                                bit [5:0] first, bit [5:0] last, bit sop, bit eop, bit error,
+                                logic [LINE_BITS-1:0] data, output slice_write matched);
+      slice_write write;
+      bit [7:0] want;
+      matched = null;
+      if (expected.size() == 0) begin
+        return "host write with none expected";
+      end
+      write = expected[0];
+      if (write.queue != queue || write.line != line || write.first != first || write.last != last
+          || write.sop != sop || write.eop != eop || write.error != error) begin
+        return $sformatf("host write queue %0d line %h first %0d last %0d sop %0d eop %0d error %0d, expected %s",
+                         queue, line, first, last, sop, eop, error, write.show());
+      end
+      if (!write.resolved) begin
+        return $sformatf("host write left before its packet's next buffer was known: %s", write.show());
+      end
+      for (int lane = int'(first); lane <= int'(last); lane++) begin
+        want = payload_byte(write.packet.seed, write.packet.linear, write.offset + lane - int'(first));
+        if (data[8*lane +: 8] !== want) begin
+          return $sformatf("host write data lane %0d is %h, expected %h: %s", lane, data[8*lane +: 8], want, write.show());
+        end
+      end
+      void'(expected.pop_front());
+      matched = write;
+      return "";
+    endfunction
+
+    function string check_report(int queue, int count);
+      int extra;
+      if (count < 1 || count > D) begin
+        return $sformatf("report for queue %0d with count %0d", queue, count);
+      end
+      if (count > pending[queue] + allowance[queue]) begin
+        return $sformatf("report for queue %0d with count %0d, but only %0d buffers were taken since its last report",
+                         queue, count, pending[queue] + allowance[queue]);
+      end
+      extra = count < allowance[queue] ? count : allowance[queue];
+      allowance[queue] -= extra;
+      pending[queue] -= count - extra;
+      return "";
+    endfunction
+  endclass
+
+  // TOP MODEL
+
+  class fill_item;
+    int op;
+    int queue;
+    int slot;
+    int gen;
+    bit [63:0] data;
+    longint due;
+
+    function new(int op, int queue, int slot, int gen, bit [63:0] data, longint due);
+      this.op = op;
+      this.queue = queue;
+      this.slot = slot;
+      this.gen = gen;
+      this.data = data;
+      this.due = due;
+    endfunction
+  endclass
+
+  class slice_top;
+    bit enabled [QUEUES];
+    bit [GEN_BITS-1:0] generation [QUEUES];
+    int ring_code [QUEUES];
+    bit [SIZE_CODE_BITS-1:0] size_code [QUEUES];
+    bit [INDEX_BITS-1:0] producer [QUEUES];
+    bit [INDEX_BITS-1:0] fetch [QUEUES];
+    bit [INDEX_BITS-1:0] credit [QUEUES];
+    int next_slot [QUEUES];
+    address_mode_t mode [QUEUES];
+    int offset [QUEUES];
+    bit [63:0] region [QUEUES];
+    fill_item items [$];                       // fill port operations in delivery order
+    int round_trip;
+    int jitter;
+    bit reverse;
+    int delay;                                 // from a look or configuration to the fill port
+    bit answer;
+    int requests;
+    int notices;
+    slice_random random;
+
+    function new(bit [63:0] seed);
+      random = new(seed);
+      round_trip = 256;
+      jitter = 0;
+      reverse = 0;
+      delay = 4;
+      answer = 1;
+      requests = 0;
+      notices = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        enabled[queue] = 0;
+        generation[queue] = '0;
+        ring_code[queue] = 1;
+        size_code[queue] = '0;
+        producer[queue] = '0;
+        fetch[queue] = '0;
+        credit[queue] = '0;
+        next_slot[queue] = 0;
+        mode[queue] = ADDRESS_LINE;
+        offset[queue] = 0;
+        region[queue] = '0;
+      end
+      items.delete();
+    endfunction
+
+    function bit busy();
+      return items.size() > 0;
+    endfunction
+
+    // Items leave in order of creation, which is the order of their due cycles.
+    function void push(fill_item item);
+      int index;
+      index = items.size();
+      while (index > 0 && items[index - 1].due > item.due) begin
+        index--;
+      end
+      items.insert(index, item);
+    endfunction
+
+    function bit [63:0] address(int queue, bit [INDEX_BITS-1:0] index);
+      bit [63:0] hash;
+      bit [63:0] page;
+      int size;
+      hash = mix64(region[queue] ^ {generation[queue], 32'h0, index});
+      size = 256 << size_code[queue];
+      page = {2'b00, hash[61:12], 12'h000};
+      case (mode[queue])
+        ADDRESS_ALIGNED: return page & ~64'(size - 1);
+        ADDRESS_LINE: return page | {52'h0, hash[5:0], 6'h00};
+        ADDRESS_ODD: return page | {52'h0, hash[11:0]};
+        ADDRESS_PAGE_END: return page + 64'd4096 - 64'(1 + hash[11:0] % 12'(size < 4096 ? size - 1 : 4095));
+        ADDRESS_CARRY: return {2'b00, hash[61:32], 32'hFFFF_FF00} | {56'h0, hash[7:0]};
+        ADDRESS_PAIR: return page | {52'h0, hash[5:0], 6'h00} | 64'(index[0] ? 62 : offset[queue]);
+        default: return page | {52'h0, hash[5:0], 6'h00} | 64'(offset[queue]);
+      endcase
+    endfunction
+
+    function void configure(int queue, longint cycle);
+      fill_item item;
+      item = new(2, queue, 0, generation[queue], {60'h0, enabled[queue], size_code[queue]}, cycle + delay);
+      push(item);
+    endfunction
+
+    // CONFIGURATION PACKETS
+
+    function void ring(int queue, int ring_code, int size_code, address_mode_t mode, int offset, longint cycle);
+      this.ring_code[queue] = ring_code;
+      this.size_code[queue] = SIZE_CODE_BITS'(size_code);
+      this.mode[queue] = mode;
+      this.offset[queue] = offset;
+      region[queue] = random.next();
+      producer[queue] = '0;
+      fetch[queue] = '0;
+      credit[queue] = '0;
+      next_slot[queue] = 0;
+      enabled[queue] = 0;
+      generation[queue]++;
+      configure(queue, cycle);
+    endfunction
+
+    function void enable(int queue, bit value, longint cycle);
+      if (value && !enabled[queue]) begin
+        credit[queue] = fetch[queue] + INDEX_BITS'(D);
+        enabled[queue] = 1;
+        configure(queue, cycle);
+        look(queue, cycle);
+      end else if (!value && enabled[queue]) begin
+        enabled[queue] = 0;
+        generation[queue]++;
+        configure(queue, cycle);
+      end
+    endfunction
+
+    function void doorbell(int queue, int value, longint cycle);
+      producer[queue] = INDEX_BITS'(value);
+      look(queue, cycle);
+    endfunction
+
+    function void report(int queue, int count, longint cycle);
+      credit[queue] += INDEX_BITS'(count);
+      if (answer) begin
+        look(queue, cycle);
+      end
+    endfunction
+
+    // SCHEDULING
+
+    function void look(int queue, longint cycle);
+      bit [INDEX_BITS-1:0] ahead;
+      bit [INDEX_BITS-1:0] room;
+      bit [INDEX_BITS-1:0] size;
+      bit [INDEX_BITS-1:0] to_end;
+      int count;
+      fill_item item;
+      longint due;
+      if (!enabled[queue]) begin
+        return;
+      end
+      size = INDEX_BITS'(1 << ring_code[queue]);
+      forever begin
+        ahead = producer[queue] - fetch[queue];
+        room = credit[queue] - fetch[queue];
+        if (ahead != 0 && room != 0 && !ahead[INDEX_BITS-1] && !room[INDEX_BITS-1]) begin
+          to_end = size - (fetch[queue] & (size - 1));
+          count = D;
+          if (int'(ahead) < count) count = int'(ahead);
+          if (int'(room) < count) count = int'(room);
+          if (int'(to_end) < count) count = int'(to_end);
+          due = cycle + round_trip + (jitter > 0 ? random.below(jitter + 1) : 0);
+          for (int k = 0; k < count; k++) begin
+            int index;
+            index = reverse ? count - 1 - k : k;
+            item = new(0, queue, (next_slot[queue] + index) % D, generation[queue],
+                       address(queue, fetch[queue] + INDEX_BITS'(index)), due);
+            push(item);
+          end
+          requests++;
+          fetch[queue] += INDEX_BITS'(count);
+          next_slot[queue] = (next_slot[queue] + count) % D;
+          ahead = producer[queue] - fetch[queue];
+          room = credit[queue] - fetch[queue];
+          if ((fetch[queue] & (size - 1)) != 0 && !(ahead != 0 && room != 0 && !ahead[INDEX_BITS-1] && !room[INDEX_BITS-1])) begin
+            return;
+          end
+        end else if (ahead == 0 && room != 0 && !room[INDEX_BITS-1]) begin
+          item = new(1, queue, next_slot[queue], generation[queue], 64'(room), cycle + delay);
+          push(item);
+          notices++;
+          return;
+        end else begin
+          return;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
