@@ -53,7 +53,8 @@
       "+test=bist +seed=1",
       "+test=shift +seed=1",
       "+test=vectors +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rxp_model.py",

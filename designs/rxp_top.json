@@ -80,7 +80,8 @@
       "+test=bist +seed=1",
       "+test=bist_reset +seed=1",
       "+test=shift +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rxp_model.py",

@@ -202,11 +202,13 @@ the same meaning. The slice adds these ports toward the top.
    * - ``bist_run``
      - in
      - 1
-     - memory BIST of the slice's macros runs from its rising edge, and stops when it falls
+     - memory BIST of the slice's macros runs from its rising edge, and stops
+       when it falls; a level held high through ``rst_n`` is not an edge
    * - ``bist_busy``, ``bist_done``
      - out
      - 1, 1
-     - BIST or its clearing sweep is running; BIST finished since ``bist_run`` rose
+     - BIST or a clearing sweep (after BIST or after reset) is running; BIST
+       ran to its end since ``bist_run`` last rose (low after a stop)
    * - ``bist_fail``
      - out
      - 5
@@ -281,6 +283,12 @@ descriptor for it at the top's last look).
   increments.
 - Taking a buffer marks its slot ``AWAIT``, moves the head to the next slot
   (modulo ``D``) and adds one to the queue's pending consumption count.
+- ``pl_ready`` is low only while a needed slot is ``AWAIT``, while the host
+  writes are held up by ``hw_ready``, during reset, a sweep or BIST, and for
+  one cycle after a beat that makes two host writes. It rises again at most
+  16 cycles after the fill or notice that ends a pause was transferred.
+- A paused packet goes ahead of fills, so a fill-port operation waits at most
+  4 cycles for the packets' own use of the queue state.
 - Pending counts are reported on ``qr_*``, one queue a transfer, with the
   whole count, which is then cleared. Reports never hold up the stream.
 - Applying a configuration clears the queue's pending count and marks its
@@ -295,9 +303,9 @@ Fill port operations, applied in the order received:
    * - ``fl_op``
      - Effect
    * - 0 fill
-     - If ``fl_gen`` equals the queue's generation and slot ``fl_slot`` is not
-       ``CACHED``, the descriptor ``fl_data`` is stored there and the slot
-       becomes ``CACHED``. Otherwise the fill is dropped.
+     - If the queue is enabled, ``fl_gen`` equals the queue's generation and
+       slot ``fl_slot`` is not ``CACHED``, the descriptor ``fl_data`` is stored
+       there and the slot becomes ``CACHED``. Otherwise the fill is dropped.
    * - 1 ring empty
      - If ``fl_gen`` equals the queue's generation, each of the
        ``fl_data[2:0]`` slots from ``fl_slot`` upward (modulo ``D``) that is
@@ -405,10 +413,10 @@ Where requests meet
    * - Two packets to queues of one state row (same ``queue / 4``)
      - Each sees the other's effect on its own queue only; both are served as
        if alone.
-   * - A fill and a packet on one queue
-     - The order in which the slice applies them is free when their transfers
-       are less than 8 cycles apart. A packet that pauses on the slot always
-       sees the fill.
+   * - A fill-port operation and a packet on one queue
+     - The order in which the slice applies them is free when the operation's
+       transfer and the packet's first beat are less than 8 cycles apart. A
+       packet that pauses on the slot always sees the fill or notice.
    * - A fill and a packet on one descriptor macro
      - Both are served. A fill may wait up to one cycle for the packet.
    * - A doorbell and a prefetch on one ring-index row
@@ -432,6 +440,8 @@ every queue is disabled with generation 0 and empty slots, and every ring
 index is zero. Descriptor reads that were outstanding at the reset must be
 dropped by the host before it releases ``rst_n``, because generations restart
 at 0.
+
+``st_drop_count`` is cleared only by ``rst_n``.
 
 ``trst_n`` resets only the TAP and the BIST control that it owns. Traffic goes
 on. If BIST was running it stops, and the clearing sweep follows.

@@ -156,7 +156,7 @@ class Slice:
 
         if op.op == FILL:
             self._check_slot(op.slot)
-            if gen == state.gen and state.slots[op.slot] is not CACHED:
+            if state.enable and gen == state.gen and state.slots[op.slot] is not CACHED:
                 state.slots[op.slot] = CACHED
                 state.descriptors[op.slot] = op.data & ADDRESS_MASK
         elif op.op == RING_EMPTY:
