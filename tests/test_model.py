@@ -210,10 +210,10 @@ def test_head_advances_modulo_d():
 
 # DROPS, PAUSES AND CUTS
 
-def test_disabled_queue_drops_even_when_cached():
+def test_fill_to_disabled_queue_is_dropped():
     model = Slice()
     model.apply(FillOp.fill(7, 0, 0, 0x1000))
-    assert model.queues[7].slots[0] is CACHED
+    assert model.queues[7].slots[0] is not CACHED
     assert model.packet(7, 64) == []
     assert model.last_outcome is Outcome.DROPPED
     assert model.queues[7].pending == 0

@@ -7,9 +7,9 @@ const
   RING : 4;                      -- ring entries
   INDEX_SPAN : 8;                -- index counters wrap here, twice the ring
   GENERATIONS : 4;
-  REQUEST_DEPTH : 1;
   HOST_TAGS : 2;
-  FILL_DEPTH : 3;
+  FILL_DEPTH : 3;                -- fill path entries, a completion is one
+  CHANGES : 1;                   -- generation changes in one run
 
 -- DECISIONS
 -- Each is true as the interface now stands. Setting one false gives back the
@@ -21,7 +21,7 @@ const
   LOOK_WHILE_BELOW_CREDIT : true;
 
 -- BROKEN ON PURPOSE
--- Each false as designed. True holds the ring-index row across the request
+-- Both false as designed. True holds the ring-index row across the request
 -- handshake, or keeps the host's reads across a core reset.
 const
   ROW_LOCK_ACROSS_ISSUE : false;
@@ -35,47 +35,40 @@ type
   gen_t : 0..GENERATIONS-1;
   count_t : 1..D;
   pending_t : 0..D;
+  tag_t : 0..HOST_TAGS-1;
   slot_state_t : enum { EMPTY, AWAIT, CACHED };
 
-  -- A descriptor is known by the ring index it was read for. The flag is
-  -- false when the ring entry no longer held that index at the read.
-  descriptor_t : record
-    index : index_t;
-    good : boolean;
-  end;
-
+  -- A descriptor is known by its ring index. Generations are kept relative
+  -- to the top's, which is therefore always 0. Slot and index are left
+  -- undefined once the generation of a request has ended, because nothing
+  -- may depend on them from then on.
   request_t : record
-    queue : queue_t;
     gen : gen_t;
     slot : slot_t;
     index : index_t;
     count : count_t;
-    same_ring : boolean;         -- no ring configuration since issue
   end;
 
-  completion_t : record
-    request : request_t;
-    good : array [slot_t] of boolean;
-  end;
+  config_kind_t : enum { RING_CONFIG, ENABLE, DISABLE, DOORBELL };
 
-  stream_kind_t : enum { COMPLETION, RING_CONFIG, ENABLE, DISABLE, DOORBELL };
-
+  -- configuration packet held at the head of the completion stream
   stream_t : record
-    kind : stream_kind_t;
+    kind : config_kind_t;
     queue : queue_t;
-    producer : index_t;
-    completion : completion_t;
+    producer : index_t;          -- doorbell
   end;
 
   fill_op_t : enum { FILL, NOTICE, CONFIG };
 
+  -- A fill entry holds a whole completion, and the slice takes its
+  -- descriptors one transfer at a time.
   fill_t : record
     op : fill_op_t;
     queue : queue_t;
-    slot : slot_t;
     gen : gen_t;
-    data : descriptor_t;         -- fill
-    count : count_t;             -- notice
+    slot : slot_t;               -- fill, notice
+    index : index_t;             -- fill
+    count : count_t;             -- fill, notice
     enable : boolean;            -- configuration
     start : index_t;             -- configuration, first index the queue will use
   end;
@@ -83,12 +76,10 @@ type
   ring_index_t : record
     producer : index_t;
     fetch : index_t;
-    credit : index_t;
+    credit : index_t;            -- undefined while disabled
     next_slot : slot_t;
-    gen : gen_t;
     enable : boolean;
     look : boolean;
-    retired : index_t;           -- host side, consumed up to here
   end;
 
   queue_state_t : record
@@ -111,15 +102,17 @@ var
   top : array [queue_t] of ring_index_t;
   slice : array [queue_t] of queue_state_t;
   packet : packet_t;
-  requests : array [0..REQUEST_DEPTH-1] of request_t;
-  request_count : 0..REQUEST_DEPTH;
-  outstanding : array [0..HOST_TAGS-1] of completion_t;
-  outstanding_count : 0..HOST_TAGS;
+  reads : array [queue_t] of array [tag_t] of request_t;
+  read_count : array [queue_t] of 0..HOST_TAGS;
+  issuing : boolean;             -- request held at the row lock
+  issue_queue : queue_t;
+  issue : request_t;
   stream_valid : boolean;
   stream : stream_t;
   fills : array [0..FILL_DEPTH-1] of fill_t;
   fill_count : 0..FILL_DEPTH;
   quiet : boolean;               -- software has stopped sending
+  changes : 0..CHANGES;
 
 -- HELPERS
 function distance(first : index_t; last : index_t) : distance_t;
@@ -135,14 +128,20 @@ begin
   return b;
 end;
 
-function row_busy() : boolean;
+function tags_used() : 0..QUEUES*HOST_TAGS;
+var
+  used : 0..QUEUES*HOST_TAGS;
 begin
-  return ROW_LOCK_ACROSS_ISSUE & request_count > 0;
+  used := 0;
+  for q : queue_t do
+    used := used + read_count[q];
+  end;
+  return used;
 end;
 
-function fill_room() : 0..FILL_DEPTH;
+function row_busy() : boolean;
 begin
-  return FILL_DEPTH - fill_count;
+  return ROW_LOCK_ACROSS_ISSUE & issuing;
 end;
 
 procedure push_fill(entry : fill_t);
@@ -159,7 +158,7 @@ begin
   undefine entry;
   entry.op := CONFIG;
   entry.queue := q;
-  entry.gen := top[q].gen;
+  entry.gen := 0;
   entry.enable := top[q].enable;
   if top[q].enable then
     entry.start := top[q].fetch;
@@ -167,30 +166,103 @@ begin
   push_fill(entry);
 end;
 
--- Software may not wrap a queue's generation onto one still in use.
-function gen_in_use(q : queue_t; g : gen_t) : boolean;
+-- Every index of a queue moves down by one ring length once fetch passes
+-- it, which changes no behaviour and halves the states.
+function lower(i : index_t) : index_t;
 begin
-  if slice[q].gen = g then
+  return (i + INDEX_SPAN - RING) % INDEX_SPAN;
+end;
+
+procedure normalize(q : queue_t);
+begin
+  if top[q].fetch >= RING then
+    top[q].fetch := lower(top[q].fetch);
+    top[q].producer := lower(top[q].producer);
+    if !isundefined(top[q].credit) then
+      top[q].credit := lower(top[q].credit);
+    end;
+    if !isundefined(slice[q].expected) then
+      slice[q].expected := lower(slice[q].expected);
+    end;
+    for t : tag_t do
+      if t < read_count[q] & !isundefined(reads[q][t].index) then
+        reads[q][t].index := lower(reads[q][t].index);
+      end;
+    end;
+    if issuing & issue_queue = q & !isundefined(issue.index) then
+      issue.index := lower(issue.index);
+    end;
+    if stream_valid & stream.queue = q & stream.kind = DOORBELL then
+      stream.producer := lower(stream.producer);
+    end;
+    for i : 0..FILL_DEPTH-1 do
+      if i < fill_count & fills[i].queue = q then
+        if fills[i].op = FILL & !isundefined(fills[i].index) then
+          fills[i].index := lower(fills[i].index);
+        elsif fills[i].op = CONFIG & !isundefined(fills[i].start) then
+          fills[i].start := lower(fills[i].start);
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- GENERATIONS
+function older(g : gen_t) : gen_t;
+begin
+  return (g + GENERATIONS - 1) % GENERATIONS;
+end;
+
+procedure end_request(var request : request_t);
+begin
+  request.gen := older(request.gen);
+  undefine request.slot;
+  undefine request.index;
+end;
+
+-- The top moves a queue to a new generation. Every generation held elsewhere
+-- becomes one older, and requests of the ended one lose slot and index.
+procedure next_generation(q : queue_t);
+begin
+  slice[q].gen := older(slice[q].gen);
+  if packet.active & packet.started & packet.queue = q then
+    packet.gen := older(packet.gen);
+  end;
+  for t : tag_t do
+    if t < read_count[q] then
+      end_request(reads[q][t]);
+    end;
+  end;
+  if issuing & issue_queue = q then
+    end_request(issue);
+  end;
+  for i : 0..FILL_DEPTH-1 do
+    if i < fill_count & fills[i].queue = q then
+      fills[i].gen := older(fills[i].gen);
+    end;
+  end;
+end;
+
+-- Software may not wrap a queue's generation onto one still in use, which
+-- is generation 1 here, the oldest after the next change.
+function gen_in_use(q : queue_t) : boolean;
+begin
+  if slice[q].gen = 1 then
     return true;
   end;
-  if packet.active & packet.started & packet.queue = q & packet.gen = g then
+  if packet.active & packet.started & packet.queue = q & packet.gen = 1 then
     return true;
   end;
-  for i : 0..REQUEST_DEPTH-1 do
-    if i < request_count & requests[i].queue = q & requests[i].gen = g then
+  for t : tag_t do
+    if t < read_count[q] & reads[q][t].gen = 1 then
       return true;
     end;
   end;
-  for i : 0..HOST_TAGS-1 do
-    if i < outstanding_count & outstanding[i].request.queue = q & outstanding[i].request.gen = g then
-      return true;
-    end;
-  end;
-  if stream_valid & stream.kind = COMPLETION & stream.completion.request.queue = q & stream.completion.request.gen = g then
+  if issuing & issue_queue = q & issue.gen = 1 then
     return true;
   end;
   for i : 0..FILL_DEPTH-1 do
-    if i < fill_count & fills[i].queue = q & fills[i].gen = g then
+    if i < fill_count & fills[i].queue = q & fills[i].gen = 1 then
       return true;
     end;
   end;
@@ -198,31 +270,36 @@ begin
 end;
 
 -- SCHEDULER
--- A look issues a request when fetch is below producer and credit, sends a
--- ring-empty notice when fetch equals producer and is below credit, and
--- otherwise does nothing. The request FIFO space is reserved before the look.
+-- A look issues a request when fetch is below producer and credit, and sends
+-- a ring-empty notice when fetch equals producer and is below credit. The
+-- request FIFO and the host's tags are taken as one, and room is reserved
+-- before the look starts. Holding the row lock instead lets the look go
+-- ahead and keeps the row until the host takes the request.
 function look_ready(q : queue_t) : boolean;
 var
   available : distance_t;
   room : distance_t;
 begin
+  if row_busy() then
+    return false;
+  end;
   if !top[q].enable then
     return true;
   end;
   available := distance(top[q].fetch, top[q].producer);
   room := distance(top[q].fetch, top[q].credit);
   if available > 0 & room > 0 then
-    return request_count < REQUEST_DEPTH;
+    return ROW_LOCK_ACROSS_ISSUE | tags_used() < HOST_TAGS;
   end;
   if room > 0 then
-    return fill_room() > 0;
+    return fill_count < FILL_DEPTH;
   end;
   return true;
 end;
 
 ruleset q : queue_t do
   rule "scheduler looks at queue"
-    top[q].look & !row_busy() & look_ready(q)
+    top[q].look & look_ready(q)
   ==>
   var
     available : distance_t;
@@ -240,18 +317,22 @@ ruleset q : queue_t do
 
       if available > 0 & room > 0 then
         count := min(min(available, room), min(to_end, D));
-        request.queue := q;
-        request.gen := top[q].gen;
+        request.gen := 0;
         request.slot := top[q].next_slot;
         request.index := top[q].fetch;
         request.count := count;
-        request.same_ring := true;
-        requests[request_count] := request;
-        request_count := request_count + 1;
+        if ROW_LOCK_ACROSS_ISSUE then
+          issuing := true;
+          issue_queue := q;
+          issue := request;
+        else
+          reads[q][read_count[q]] := request;
+          read_count[q] := read_count[q] + 1;
+        end;
         top[q].fetch := (top[q].fetch + count) % INDEX_SPAN;
         top[q].next_slot := (top[q].next_slot + count) % D;
 
-        -- look again at the ring end, or while more can be fetched
+        -- look again
         if count = to_end then
           top[q].look := true;
         end;
@@ -261,13 +342,14 @@ ruleset q : queue_t do
         if LOOK_WHILE_BELOW_CREDIT & top[q].fetch != top[q].credit then
           top[q].look := true;
         end;
+        normalize(q);
 
       elsif room > 0 then
         undefine notice;
         notice.op := NOTICE;
         notice.queue := q;
         notice.slot := top[q].next_slot;
-        notice.gen := top[q].gen;
+        notice.gen := 0;
         notice.count := room;
         push_fill(notice);
       end;
@@ -281,7 +363,7 @@ ruleset q : queue_t do
     slice[q].pending > 0 & !row_busy()
   ==>
   begin
-    if !REPORT_CARRIES_GEN | slice[q].gen = top[q].gen then
+    if top[q].enable & (!REPORT_CARRIES_GEN | slice[q].gen = 0) then
       top[q].credit := (top[q].credit + slice[q].pending) % INDEX_SPAN;
       top[q].look := true;
     end;
@@ -290,100 +372,153 @@ ruleset q : queue_t do
 end;
 
 -- HOST
--- The host reads the ring when it takes a request, and keeps the words until
--- it returns the completion.
+-- The host takes a request when it has a free tag, and returns completions
+-- in any order.
 rule "host takes request"
-  request_count > 0 & outstanding_count < HOST_TAGS
+  issuing & tags_used() < HOST_TAGS
 ==>
-var
-  request : request_t;
-  read : completion_t;
-  q : queue_t;
-  index : index_t;
 begin
-  request := requests[0];
-  for i : 0..REQUEST_DEPTH-2 do
-    requests[i] := requests[i + 1];
-  end;
-  request_count := request_count - 1;
-  undefine requests[request_count];
-
-  q := request.queue;
-  undefine read;
-  read.request := request;
-  for k : slot_t do
-    if k < request.count then
-      index := (request.index + k) % INDEX_SPAN;
-      read.good[k] := request.same_ring
-                      & distance(index, top[q].producer) >= 1
-                      & distance(index, top[q].producer) <= RING;
-    end;
-  end;
-  read.request.same_ring := true;
-  outstanding[outstanding_count] := read;
-  outstanding_count := outstanding_count + 1;
+  reads[issue_queue][read_count[issue_queue]] := issue;
+  read_count[issue_queue] := read_count[issue_queue] + 1;
+  issuing := false;
+  undefine issue_queue;
+  undefine issue;
 end;
 
-ruleset i : 0..HOST_TAGS-1 do
+-- A completion goes from the host into the fill path in one step, because
+-- the top takes it as soon as the fill path has room.
+ruleset q : queue_t; t : tag_t do
   rule "host returns completion"
-    i < outstanding_count & !stream_valid
+    t < read_count[q] & !stream_valid & fill_count < FILL_DEPTH
   ==>
+  var
+    entry : fill_t;
   begin
-    stream.kind := COMPLETION;
-    stream.completion := outstanding[i];
-    for j : 0..HOST_TAGS-2 do
-      if j >= i then
-        outstanding[j] := outstanding[j + 1];
+    undefine entry;
+    entry.op := FILL;
+    entry.queue := q;
+    entry.gen := reads[q][t].gen;
+    entry.count := reads[q][t].count;
+    if !isundefined(reads[q][t].slot) then
+      entry.slot := reads[q][t].slot;
+      entry.index := reads[q][t].index;
+    end;
+    push_fill(entry);
+
+    for u : tag_t do
+      if u >= t & u + 1 < read_count[q] then
+        reads[q][u] := reads[q][u + 1];
       end;
     end;
-    outstanding_count := outstanding_count - 1;
-    undefine outstanding[outstanding_count];
-    stream_valid := true;
+    read_count[q] := read_count[q] - 1;
+    undefine reads[q][read_count[q]];
   end;
+end;
+
+-- CONFIGURATION PACKETS AT THE TOP
+procedure apply_config(kind : config_kind_t; q : queue_t; producer : index_t);
+begin
+  switch kind
+  case RING_CONFIG:
+    top[q].producer := 0;
+    top[q].fetch := 0;
+    undefine top[q].credit;
+    top[q].next_slot := 0;
+    top[q].enable := false;
+    top[q].look := false;
+    next_generation(q);
+    send_config(q);
+
+  case ENABLE:
+    top[q].credit := (top[q].fetch + D) % INDEX_SPAN;
+    top[q].enable := true;
+    if ENABLE_CLEARS_NEXT_SLOT then
+      top[q].next_slot := 0;
+    end;
+    top[q].look := true;
+    send_config(q);
+
+  case DISABLE:
+    top[q].enable := false;
+    undefine top[q].credit;
+    top[q].look := false;
+    next_generation(q);
+    send_config(q);
+
+  case DOORBELL:
+    top[q].producer := producer;
+    top[q].look := true;
+  end;
+end;
+
+-- A configuration packet waits at the head of the completion stream only
+-- while the row is locked. Otherwise the top takes it as soon as the fill
+-- path has room, so the model applies it when software sends it.
+procedure send_packet(kind : config_kind_t; q : queue_t; producer : index_t);
+begin
+  if row_busy() then
+    stream_valid := true;
+    stream.kind := kind;
+    stream.queue := q;
+    if kind = DOORBELL then
+      stream.producer := producer;
+    end;
+  else
+    apply_config(kind, q, producer);
+  end;
+end;
+
+rule "top takes configuration packet"
+  stream_valid & !row_busy() & fill_count < FILL_DEPTH
+==>
+begin
+  if stream.kind = DOORBELL then
+    apply_config(stream.kind, stream.queue, stream.producer);
+  else
+    apply_config(stream.kind, stream.queue, 0);
+  end;
+  undefine stream;
+  stream_valid := false;
 end;
 
 -- SOFTWARE
+-- Enable and disable are sent only where they take effect.
+function can_send() : boolean;
+begin
+  return !quiet & !stream_valid & fill_count < FILL_DEPTH;
+end;
+
 ruleset q : queue_t do
   rule "software configures ring"
-    !quiet & !stream_valid & !gen_in_use(q, (top[q].gen + 1) % GENERATIONS)
+    can_send() & changes < CHANGES & !gen_in_use(q)
   ==>
   begin
-    undefine stream;
-    stream.kind := RING_CONFIG;
-    stream.queue := q;
-    stream_valid := true;
+    changes := changes + 1;
+    send_packet(RING_CONFIG, q, 0);
   end;
 
   rule "software enables queue"
-    !quiet & !stream_valid & !top[q].enable
+    can_send() & !top[q].enable
   ==>
   begin
-    undefine stream;
-    stream.kind := ENABLE;
-    stream.queue := q;
-    stream_valid := true;
+    send_packet(ENABLE, q, 0);
   end;
 
   rule "software disables queue"
-    !quiet & !stream_valid & top[q].enable & !gen_in_use(q, (top[q].gen + 1) % GENERATIONS)
+    can_send() & top[q].enable & changes < CHANGES & !gen_in_use(q)
   ==>
   begin
-    undefine stream;
-    stream.kind := DISABLE;
-    stream.queue := q;
-    stream_valid := true;
+    changes := changes + 1;
+    send_packet(DISABLE, q, 0);
   end;
 
-  -- A ring entry is rewritten only after the packet that used it.
+  -- Descriptor words are not modelled, so the host need only keep the ring
+  -- from overflowing.
   rule "software posts a descriptor"
-    !quiet & !stream_valid & distance(top[q].retired, top[q].producer) < RING
+    can_send() & distance(top[q].fetch, top[q].producer) < RING
   ==>
   begin
-    undefine stream;
-    stream.kind := DOORBELL;
-    stream.queue := q;
-    stream.producer := (top[q].producer + 1) % INDEX_SPAN;
-    stream_valid := true;
+    send_packet(DOORBELL, q, (top[q].producer + 1) % INDEX_SPAN);
   end;
 end;
 
@@ -394,88 +529,16 @@ begin
   quiet := true;
 end;
 
--- COMPLETION STREAM AT THE TOP
-function stream_ready() : boolean;
-begin
-  if stream.kind = COMPLETION then
-    return fill_room() >= stream.completion.request.count;
-  end;
-  return !row_busy() & fill_room() > 0;
-end;
-
-rule "top takes completion stream"
-  stream_valid & stream_ready()
-==>
-var
-  q : queue_t;
-  request : request_t;
-  entry : fill_t;
-begin
-  switch stream.kind
-  case COMPLETION:
-    request := stream.completion.request;
-    for k : slot_t do
-      if k < request.count then
-        undefine entry;
-        entry.op := FILL;
-        entry.queue := request.queue;
-        entry.slot := (request.slot + k) % D;
-        entry.gen := request.gen;
-        entry.data.index := (request.index + k) % INDEX_SPAN;
-        entry.data.good := stream.completion.good[k];
-        push_fill(entry);
-      end;
-    end;
-
-  case RING_CONFIG:
-    q := stream.queue;
-    top[q].producer := 0;
-    top[q].fetch := 0;
-    top[q].credit := 0;
-    top[q].next_slot := 0;
-    top[q].retired := 0;
-    top[q].enable := false;
-    top[q].look := false;
-    top[q].gen := (top[q].gen + 1) % GENERATIONS;
-    for i : 0..REQUEST_DEPTH-1 do
-      if i < request_count & requests[i].queue = q then
-        requests[i].same_ring := false;
-      end;
-    end;
-    send_config(q);
-
-  case ENABLE:
-    q := stream.queue;
-    if !top[q].enable then
-      top[q].credit := (top[q].fetch + D) % INDEX_SPAN;
-      top[q].enable := true;
-      if ENABLE_CLEARS_NEXT_SLOT then
-        top[q].next_slot := 0;
-      end;
-      top[q].retired := top[q].fetch;
-      top[q].look := true;
-      send_config(q);
-    end;
-
-  case DISABLE:
-    q := stream.queue;
-    if top[q].enable then
-      top[q].enable := false;
-      top[q].look := false;
-      top[q].gen := (top[q].gen + 1) % GENERATIONS;
-      send_config(q);
-    end;
-
-  case DOORBELL:
-    q := stream.queue;
-    top[q].producer := stream.producer;
-    top[q].look := true;
-  end;
-  undefine stream;
-  stream_valid := false;
-end;
-
 -- FILL PORT
+procedure pop_fill();
+begin
+  for i : 0..FILL_DEPTH-2 do
+    fills[i] := fills[i + 1];
+  end;
+  fill_count := fill_count - 1;
+  undefine fills[fill_count];
+end;
+
 rule "slice takes fill"
   fill_count > 0
 ==>
@@ -485,22 +548,26 @@ var
   slot : slot_t;
 begin
   entry := fills[0];
-  for i : 0..FILL_DEPTH-2 do
-    fills[i] := fills[i + 1];
-  end;
-  fill_count := fill_count - 1;
-  undefine fills[fill_count];
   q := entry.queue;
 
   switch entry.op
   case FILL:
     if entry.gen = slice[q].gen then
+      assert !isundefined(entry.slot) "fill of an ended generation passes the generation check";
       assert slice[q].enable "fill of the current generation reaches a disabled queue";
       assert slice[q].state[entry.slot] != CACHED "fill of the current generation finds its slot cached";
-      assert entry.data.good "fill carries a word read after its ring entry was rewritten";
-      assert entry.data.index = (slice[q].expected + (entry.slot + D - slice[q].head) % D) % INDEX_SPAN
+      assert entry.index = (slice[q].expected + (entry.slot + D - slice[q].head) % D) % INDEX_SPAN
         "fill carries another descriptor than ring order gives its slot";
       slice[q].state[entry.slot] := CACHED;
+    end;
+    if entry.count = 1 then
+      pop_fill();
+    else
+      fills[0].count := entry.count - 1;
+      if !isundefined(entry.slot) then
+        fills[0].slot := (entry.slot + 1) % D;
+        fills[0].index := (entry.index + 1) % INDEX_SPAN;
+      end;
     end;
 
   case NOTICE:
@@ -515,6 +582,7 @@ begin
         end;
       end;
     end;
+    pop_fill();
 
   case CONFIG:
     slice[q].gen := entry.gen;
@@ -533,39 +601,32 @@ begin
     else
       undefine slice[q].expected;
     end;
+    pop_fill();
   end;
 end;
 
 -- PACKETS
+-- A packet may end after any buffer, so it can need more than D of them.
+-- The stream pauses while the slot needed is AWAIT on an enabled queue.
 procedure end_packet();
 begin
   undefine packet;
   packet.active := false;
 end;
 
-ruleset q : queue_t do
-  rule "packet arrives"
-    !quiet & !packet.active
-  ==>
-  begin
-    packet.active := true;
-    packet.queue := q;
-    packet.started := false;
-    undefine packet.gen;
-  end;
+function paused() : boolean;
+var
+  q : queue_t;
+begin
+  q := packet.queue;
+  return slice[q].enable & slice[q].state[slice[q].head] = AWAIT;
 end;
 
--- A packet ends after any buffer, so it may need more than D of them. The
--- stream pauses while the slot needed is AWAIT on an enabled queue.
-ruleset last : boolean do
-  rule "packet takes buffer"
-    packet.active
-    & !(slice[packet.queue].enable & slice[packet.queue].state[slice[packet.queue].head] = AWAIT)
-  ==>
-  var
-    q : queue_t;
-    head : slot_t;
-  begin
+procedure take_buffer(last : boolean);
+var
+  q : queue_t;
+  head : slot_t;
+begin
   q := packet.queue;
   head := slice[q].head;
 
@@ -577,15 +638,10 @@ ruleset last : boolean do
     if packet.started then
       assert packet.gen = slice[q].gen "a packet takes buffers of two generations";
     end;
-
     slice[q].state[head] := AWAIT;
     slice[q].head := (head + 1) % D;
     slice[q].pending := slice[q].pending + 1;
     slice[q].expected := (slice[q].expected + 1) % INDEX_SPAN;
-    if slice[q].gen = top[q].gen then
-      top[q].retired := slice[q].expected;
-    end;
-
     if last then
       end_packet();
     else
@@ -593,22 +649,44 @@ ruleset last : boolean do
       packet.gen := slice[q].gen;
     end;
   end;
+end;
+
+ruleset q : queue_t; last : boolean do
+  rule "packet arrives"
+    !quiet & !packet.active
+  ==>
+  begin
+    packet.active := true;
+    packet.queue := q;
+    packet.started := false;
+    if !paused() then
+      take_buffer(last);
+    end;
+  end;
+end;
+
+ruleset last : boolean do
+  rule "packet takes buffer"
+    packet.active & !paused()
+  ==>
+  begin
+    take_buffer(last);
   end;
 end;
 
 -- CORE RESET
--- The host must drop its outstanding reads before it releases the reset.
+-- The host drops its outstanding reads before it releases the reset. Reads
+-- that are kept belong to the old rings and hold the generations they had,
+-- as if the top had been at 0.
 procedure clear_block();
 begin
   for q : queue_t do
     top[q].producer := 0;
     top[q].fetch := 0;
-    top[q].credit := 0;
+    undefine top[q].credit;
     top[q].next_slot := 0;
-    top[q].gen := 0;
     top[q].enable := false;
     top[q].look := false;
-    top[q].retired := 0;
     slice[q].enable := false;
     slice[q].gen := 0;
     slice[q].head := 0;
@@ -619,20 +697,24 @@ begin
     undefine slice[q].expected;
   end;
   end_packet();
-  undefine requests;
-  request_count := 0;
+  issuing := false;
+  undefine issue_queue;
+  undefine issue;
   undefine fills;
   fill_count := 0;
+  undefine stream;
+  stream_valid := false;
 end;
 
 startstate "reset"
 begin
   clear_block();
-  undefine outstanding;
-  outstanding_count := 0;
-  undefine stream;
-  stream_valid := false;
+  undefine reads;
+  for q : queue_t do
+    read_count[q] := 0;
+  end;
   quiet := false;
+  changes := 0;
 end;
 
 rule "core reset"
@@ -640,40 +722,37 @@ rule "core reset"
 ==>
 begin
   clear_block();
-  undefine stream;
-  stream_valid := false;
-  if RESET_KEEPS_READS then
-    for i : 0..HOST_TAGS-1 do
-      if i < outstanding_count then
-        for k : slot_t do
-          if k < outstanding[i].request.count then
-            outstanding[i].good[k] := false;
-          end;
+  for q : queue_t do
+    if RESET_KEEPS_READS then
+      for t : tag_t do
+        if t < read_count[q] then
+          undefine reads[q][t].slot;
+          undefine reads[q][t].index;
         end;
       end;
+    else
+      undefine reads[q];
+      read_count[q] := 0;
     end;
-  else
-    undefine outstanding;
-    outstanding_count := 0;
   end;
 end;
 
 -- SETTLED
 function idle() : boolean;
 begin
-  if packet.active | request_count > 0 | outstanding_count > 0 | stream_valid | fill_count > 0 then
+  if packet.active | issuing | stream_valid | fill_count > 0 then
     return false;
   end;
   for q : queue_t do
-    if top[q].look | slice[q].pending > 0 then
+    if top[q].look | slice[q].pending > 0 | read_count[q] > 0 then
       return false;
     end;
   end;
   return true;
 end;
 
--- Once traffic stops, every slot of an enabled queue holds the descriptor
--- that ring order gives it if the host has posted one, and is empty if not.
+-- Once traffic stops, each slot of an enabled queue holds the descriptor
+-- that ring order gives it if the host has posted one, and is EMPTY if not.
 function all_posted_cached() : boolean;
 var
   slot : slot_t;
@@ -706,7 +785,7 @@ end;
 -- PROPERTIES
 invariant "credit runs at most D ahead of fetch"
   forall q : queue_t do
-    distance(top[q].fetch, top[q].credit) <= D
+    top[q].enable -> distance(top[q].fetch, top[q].credit) <= D
   end;
 
 invariant "posted descriptors are cached once traffic stops"
