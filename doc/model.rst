@@ -167,25 +167,25 @@ model's writes, and it fails on a missing wait or a changed word.
    * - Item
      - Count
    * - operations (fill port, packets, waits)
-     - 499 (359, 114, 26)
+     - 525 (373, 124, 28)
    * - host writes
-     - 1,009
+     - 1,051
    * - packets written, cut short
-     - 89, 5
+     - 92, 6
    * - packets dropped, queue disabled or head slot ``EMPTY``
-     - 12, 8
-   * - packets written into two buffers
-     - 12
+     - 18, 8
+   * - packets written into two or more buffers
+     - 15
    * - configurations, with a generation change
-     - 58, 49
+     - 52, 49
    * - stale fills, fills to a ``CACHED`` slot
-     - 37, 37
+     - 39, 31
    * - ring-empty notices, of which wrap past slot ``D - 1``
-     - 47, 37
+     - 50, 38
    * - final ``st_drop_count``
-     - 25
+     - 32
 
-Every size code from 0 to 7 has at least nine packets written. Descriptors
+Every size code from 0 to 7 has at least three packets written. Descriptors
 lie at odd byte offsets, on line boundaries, up to 192 bytes short of a page
 end and with bit 63 set. Packet lengths run from 64 to 9,000 bytes.
 
