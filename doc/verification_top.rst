@@ -1,0 +1,317 @@
+Aspiring-RXP top verification
+=============================
+
+The top bench ``rxp_top_tb`` checks ``rxp_top`` at its ports against
+*Aspiring-RXP interface* alone. It stands in for everything around the block:
+the packet buffer on the four ``pl_*`` streams, the host on ``hw_*``, ``dr_*``
+and ``cp_*``, and the tester on the TAP and the scan controls. A scoreboard
+predicts every host write, drop and descriptor request from the configuration
+and the packets that the bench itself sends, and every run ends with
+``BENCH PASS`` only if no check failed.
+
+The bench runs at the ``DESC_PER_QUEUE`` (D) of ``rxp_pkg`` and takes the
+clock period from ``+period_ns``. It builds in Verilator and in the four-state
+simulator from the same files, and a given ``+seed`` gives the same stimulus
+and the same figures in both.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/rxp_top_tb.sv``
+     - clocks, port drivers, monitors, reset, BIST and scan watches, TAP
+       access and the twelve runs
+   * - ``tb/rxp_top_tb_pkg.sv``
+     - host model (ring memory, completion stream, configuration packets) and
+       scoreboard, random source
+
+Inputs change on the falling edge of ``clk``, and the monitors sample every
+port on the rising edge, so a transfer is seen on exactly the edge at which
+the top takes it. ``tck`` runs at 20 ns with its own phase. The bench uses its
+own random source, seeded from ``+seed``, so the runs do not depend on the
+simulator's generator.
+
+Host model
+~~~~~~~~~~
+
+The host keeps a ring in its own memory for every queue it configures. Before
+a doorbell it writes the new descriptors into the ring, and it never writes an
+entry that the top has not read yet. It answers each descriptor request from
+that memory, with the request's tag and count, by default in order 256 cycles
+after the request. Lanes past the count carry random data, and so do
+``cp_tag`` and ``cp_count`` of configuration packets. A run can hold
+completions, give chosen requests their own delays, spread delays at random,
+limit the number of reads outstanding (the host's tags), and hold ``dr_ready``
+or any ``hw_ready`` low.
+
+Buffer addresses are unique for each queue, ring and index, so a buffer used
+out of ring order, from an old ring or from another queue never matches. A
+queue's buffers are aligned to a line, at any byte, a few bytes before a 4 KB
+page boundary, a few bytes below a 4 GB boundary, with the top address bits
+set, or at a fixed offset.
+
+At a core reset the host stops its completion stream when ``rst_n`` falls
+and drops its outstanding reads before it releases ``rst_n``. Writes and
+requests that still leave on the edges before the reset takes hold are
+checked against the state before the reset.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard keeps the top's state of every queue as the rules of
+*Aspiring-RXP interface*, section "Descriptor rings at the top", give it from
+the configuration packets and requests seen at the ports. A packet's outcome
+is decided at the transfer of its first beat, under these rules:
+
+- a disabled queue drops the packet;
+- the packet's buffers are the descriptors at the queue's next unused
+  indices, in ring order, as long as each index is below the producer index;
+- the first index at or past the producer ends the packet there, as a drop
+  when it is the first buffer and as a cut (``hw_error``) otherwise.
+
+These rules hold once a configuration has reached the slice and a doorbell's
+fills have landed, so every run leaves 24 cycles after a configuration packet
+and 32 cycles after the fills of a refilled empty slot before it sends a
+packet to that queue. The bench fails a run that breaks this itself, so a
+race in the stimulus cannot pass as a design fault. A packet that finds its
+slot ``AWAIT`` may pause, and the bench only checks that it is then served
+with the right buffer.
+
+Host writes are built one buffer at a time, when the first write of that
+buffer arrives, because a later buffer's descriptor may be read only after
+the packet has started.
+
+A request made just before a disable or ring packet can leave after it. The
+scoreboard accepts it for 16 cycles if it matches the old state exactly, and
+on the same ring it moves the re-enabled queue's indices past it, as the top
+counted it when the enable arrived.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Host writes
+     - a write differs from the next expected write of its stream in line
+       address, ``hw_first``, ``hw_last``, ``hw_queue``, ``hw_sop``,
+       ``hw_eop``, ``hw_error`` or any byte from ``hw_first`` to ``hw_last``,
+       uses a buffer before its completion was taken, arrives while none is
+       expected, or is still missing when the run settles
+   * - Buffers
+     - a packet uses a descriptor other than the next ones of its queue in
+       ring order, or one from an earlier ring or generation
+   * - Drops
+     - ``st_drop_count`` differs from the prediction when the run settles,
+       falls, or counts more drops than the packets so far allow
+   * - Requests
+     - ``dr_addr`` is not ``base + 8 * (fetch mod size)``, the count is outside
+       1 to D or passes the producer, the credit or the ring end, the tag
+       names the wrong generation or next slot, a disabled queue is read, or
+       ``fetch`` differs from ``min(producer, credit)`` when the run settles
+   * - Handshakes
+     - ``hw_*`` or ``dr_*`` changes or is withdrawn before its transfer, or a
+       control output or a field of a valid write or request is X or Z after
+       the first reset
+   * - Reset and sweep
+     - a ready or valid output is high from the fifth edge of ``rst_n`` low
+       until every ready has risen, or a valid is high before every ready has
+       risen
+   * - BIST
+     - once every ready is low a ready rises and falls again, a valid is
+       high, a request leaves more than 16 cycles after the start bit was
+       written, the readys fall with completions outstanding, or the status
+       is not done and pass with no fail bit
+   * - First transfer
+     - a transfer offered through the sweep or BIST is not taken on the first
+       edge at which its ready is high
+   * - Peak window
+     - a stream misses a beat inside the window
+   * - Scan
+     - ``shift_phase`` is high in the 7 edges after a change of ``scan_en``,
+       or in steady shift is not high exactly once in every five cycles
+   * - Watchdog
+     - a run is still going after 200,000 cycles, or a wait for a settled
+       state, a ready or a BIST status passes its own limit
+
+Runs
+----
+
+Each run starts with ``trst_n`` and ``rst_n``, waits for the readys and then
+configures what it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Covers
+   * - ``workload``
+     - all 2,048 queues with 32-entry rings and 2 KB buffers, caches filled,
+       then all four streams offered one beat a cycle for 40,000 cycles,
+       lengths uniform from 64 to 1,518 bytes, random queues
+     - DR-13, *Latency and throughput*
+   * - ``latency``
+     - one packet at a time in each slice, into cached buffers at offsets 0,
+       1, 17, 31, 32, 33, 62 and 63, lengths 64 to 1,518 bytes, each packet's
+       latency held to 12 cycles
+     - DR-5, *Latency and throughput*
+   * - ``peak``
+     - every queue's cache filled, then 900 minimum-size packets on each
+       stream in random queue order, no queue more than D times, every stream
+       held to one beat a cycle through the window
+     - DR-3
+   * - ``minsize``
+     - minimum-size packets to random queues on all streams, 2,000 cycles to
+       drain the caches, then the rate over 4,000 cycles
+     - DR-3
+   * - ``buffers``
+     - every buffer size from 256 bytes to 32 KB; packets over several
+       buffers; 4 KB page crossings; odd alignment; buffers across 4 GB and at
+       the top of the address space; a ring across 4 GB; D + 1 buffers of 256
+       bytes; a ring that runs out inside a packet, a drop after it and a
+       refill; a request cut at the ring end; back-to-back packets to one
+       queue and to one state row
+     - DR-1, DR-14, *Buffers*, *Host writes*, *Where requests meet*
+   * - ``config``
+     - packets to a queue never configured, to a ring not yet enabled and to
+       a disabled queue; a disable of a disabled queue; an empty ring then a
+       doorbell; a first packet right after enable; a completion in flight
+       while its queue is disabled, given a new ring and enabled (landing
+       after an empty enable, during the new ring's reads, and while
+       disabled); an enable without a ring at an odd fetch; enables again
+       while a report may be on its way; back-to-back doorbells on one queue
+       and on one ring-index row; unknown operations and a second enable
+     - DR-2, DR-4, *Configuration packets*, *Queue state in a slice*
+   * - ``order``
+     - two requests of one queue completed in reverse order; random
+       completion delays of 20 to 700 cycles with multi-buffer packets, the
+       host posting more descriptors as the rings drain
+     - *Descriptor rings at the top* (completions in any order)
+   * - ``backpressure``
+     - random ``hw_ready``, ``dr_ready`` and completion-stream gaps with gaps
+       between beats; every ``hw_ready`` and ``dr_ready`` held low for 3,000
+       cycles under traffic; ``dr_ready`` held low for 2,500 cycles, with the
+       host out of tags, while doorbells for both queues of one ring-index row
+       wait and completions keep arriving
+     - DR-15, *Where requests meet*
+   * - ``reset``
+     - ``rst_n`` alone in mid-traffic with reads outstanding, a packet and a
+       configuration packet offered through the sweep; ``rst_n`` under 1,500
+       cycles of ``hw_ready`` low, with no stale write after it; traffic after
+       each
+     - DR-4, DR-12, *Resets, BIST and sweeps*
+   * - ``bist``
+     - IDCODE after ``trst_n``, instruction capture, BYPASS; BIST started with
+       reads outstanding, which it must wait for; status polled to done and
+       pass; a packet and a configuration packet offered through BIST; traffic
+       after it
+     - *Test access port*, *Resets, BIST and sweeps*
+   * - ``bist_reset``
+     - ``trst_n`` alone in mid-BIST, then traffic; ``rst_n`` alone in mid-BIST
+       with the start bit still set, which must not start BIST again; a new
+       start edge after a reset, which must
+     - DR-6, *Resets, BIST and sweeps*
+   * - ``shift``
+     - capture mode, then 2,000 cycles of shift with random ``scan_in`` on
+       each group after its own edge, then changes of ``scan_en`` in
+       mid-round, then functional operation after a core reset
+     - DR-11, *Scan and clock control*
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+   * - ``throughput_gbps``
+     - ``workload``
+     - at least 1,020
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - ``workload``
+     - window of the throughput figure
+   * - ``latency_cycles``
+     - ``latency``
+     - at most 12
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``peak``
+     - window of the functional peak, where all four streams run
+   * - ``minsize_gbps``, ``minsize_packets_per_cycle``
+     - ``minsize``
+     - none stated, compared with *Reference model*, section "Minimum-size
+       packets"
+   * - ``shift_start_ns``, ``shift_end_ns``
+     - ``shift``
+     - window of the shift workload
+   * - ``cycles``
+     - every run
+     - length of the run
+
+Throughput counts the accepted beats of packets that were not dropped, times
+256 bits, over the window, at 1.0 GHz whatever the simulated period. At D = 2
+a queue that gets three packets within one round trip pauses its stream
+until the refill, legally, for up to about 250 cycles. One such pause costs
+0.6% in a 6,000-cycle window, so the window is 40,000 cycles to keep the
+figure steady against the 1,020 Gb/s limit.
+
+Running
+-------
+
+From the project's root, as sign-off runs it::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+      --top rxp_top_tb -Mdir build/tb_top/verilator \
+      rtl/rxp_pkg.sv <other rtl/*.sv> sim/*.sv \
+      tests/models/ICGx1_ASAP7_75t_R.sv tb/rxp_top_tb_pkg.sv tb/rxp_top_tb.sv
+    build/tb_top/verilator/Vrxp_top_tb +test=workload +seed=1 +period_ns=1
+
+The four-state simulator runs the same file list through ``sim_bench`` of
+the simulator's make include in ``tools/``. All twelve runs take about
+17 seconds in Verilator. ``+trace_queue=N`` prints the configuration,
+requests, completions and packets of one queue, and ``+trace_from=A
++trace_to=B`` every transfer between two cycles.
+
+Readings of the specification
+-----------------------------
+
+Where *Aspiring-RXP interface* leaves a choice, the bench takes these
+readings.
+
+- A configuration packet or a refill of an empty slot takes effect at the
+  slice at most 24 and 32 cycles after its transfer. The specification gives
+  no such bound, and the runs keep their packets outside these windows.
+- With ``test_mode`` high, the 8 cycles of hold-off after a change of
+  ``scan_en`` start with the cycle in which it changes, so group 0 may next be
+  clocked on the eighth edge after the change.
+- After BIST every queue is disabled with generation 0, as after a reset.
+  Whether BIST clears ``st_drop_count`` is not stated, so the runs drop no
+  packet between a reset and the next BIST.
+- After ``rst_n`` in mid-BIST the readys must rise no later than twice the
+  first sweep's time after release. A longer wait is taken as a BIST that ran
+  again.
+- Ready and valid outputs may stay high for four edges after ``rst_n`` falls,
+  while the reset reaches the slices. The bench offers nothing in that time.
+
+Not checked
+-----------
+
+- ``scan_out``, since the chains are stitched only in the netlist.
+- ``shift_phase`` outside steady shift and the hold-off, and the group clocks
+  themselves, which are not ports.
+- The hold-off after ``scan_en`` falls for groups other than group 0.
+- Index wrap at 2^16, producer values that pass ``fetch + size``, and
+  completions whose count differs from their request's.
+- Payload that breaks the beat rules of *Payload*, and packet lengths over
+  1,518 bytes in the random runs (``buffers`` sends up to 16,383).
+- The outcome of a packet that meets a configuration or a refill inside the
+  windows above, which the specification leaves free.
+- Any D other than the built value.

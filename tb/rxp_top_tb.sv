@@ -1,0 +1,1757 @@
+`timescale 1ns/1ps
+
+module rxp_top_tb;
+
+  import rxp_pkg::*;
+  import rxp_top_tb_pkg::*;
+
+  // RUN SETTINGS
+  real period_ns;
+  int seed;
+  string test_name;
+  longint watchdog_cycles;
+
+  // CLOCKS
+  logic clk;
+  logic tck;
+  longint cycle;
+
+  // DUT PORTS
+  logic rst_n;
+  logic [SLICES-1:0] pl_valid;
+  logic [SLICES-1:0] pl_ready;
+  logic [SLICES*BEAT_BITS-1:0] pl_data;
+  logic [SLICES-1:0] pl_sop;
+  logic [SLICES-1:0] pl_eop;
+  logic [SLICES*QUEUE_BITS-1:0] pl_queue;
+  logic [SLICES*LEN_BITS-1:0] pl_len;
+  logic [SLICES-1:0] hw_valid;
+  logic [SLICES-1:0] hw_ready;
+  logic [SLICES*LINE_BITS-1:0] hw_data;
+  logic [SLICES*LINE_ADDR_BITS-1:0] hw_addr;
+  logic [SLICES*6-1:0] hw_first;
+  logic [SLICES*6-1:0] hw_last;
+  logic [SLICES*QUEUE_BITS-1:0] hw_queue;
+  logic [SLICES-1:0] hw_sop;
+  logic [SLICES-1:0] hw_eop;
+  logic [SLICES-1:0] hw_error;
+  logic dr_valid;
+  logic dr_ready;
+  logic [ADDR_BITS-1:0] dr_addr;
+  logic [COUNT_BITS-1:0] dr_count;
+  logic [TAG_BITS-1:0] dr_tag;
+  logic cp_valid;
+  logic cp_ready;
+  logic cp_kind;
+  logic [TAG_BITS-1:0] cp_tag;
+  logic [COUNT_BITS-1:0] cp_count;
+  logic [COMPLETION_BITS-1:0] cp_data;
+  logic [SLICES*DROP_COUNT_BITS-1:0] st_drop_count;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_GROUPS*SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_GROUPS*SCAN_CHAINS-1:0] scan_out;
+  logic shift_phase;
+
+  rxp_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pl_valid      (pl_valid),
+    .pl_ready      (pl_ready),
+    .pl_data       (pl_data),
+    .pl_sop        (pl_sop),
+    .pl_eop        (pl_eop),
+    .pl_queue      (pl_queue),
+    .pl_len        (pl_len),
+    .hw_valid      (hw_valid),
+    .hw_ready      (hw_ready),
+    .hw_data       (hw_data),
+    .hw_addr       (hw_addr),
+    .hw_first      (hw_first),
+    .hw_last       (hw_last),
+    .hw_queue      (hw_queue),
+    .hw_sop        (hw_sop),
+    .hw_eop        (hw_eop),
+    .hw_error      (hw_error),
+    .dr_valid      (dr_valid),
+    .dr_ready      (dr_ready),
+    .dr_addr       (dr_addr),
+    .dr_count      (dr_count),
+    .dr_tag        (dr_tag),
+    .cp_valid      (cp_valid),
+    .cp_ready      (cp_ready),
+    .cp_kind       (cp_kind),
+    .cp_tag        (cp_tag),
+    .cp_count      (cp_count),
+    .cp_data       (cp_data),
+    .st_drop_count (st_drop_count),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .shift_phase   (shift_phase)
+  );
+
+  rxp_top_tb_model model;
+
+  // TAP register codes and the expected identification
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CONTROL = 4'b0010;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0A57_8001;
+  localparam int STATUS_BITS = 28;
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The test clock has its own phase, so its edges never line up with clk.
+  initial begin
+    tck = 1'b0;
+    #7.3;
+    forever #10 tck = ~tck;
+  end
+
+  // PAYLOAD SOURCES
+  send_t send_queue [STREAMS][$];
+  bit source_active [STREAMS];
+  bit source_present [STREAMS];
+  send_t source_packet [STREAMS];
+  int unsigned source_seq [STREAMS];
+  int source_beat [STREAMS];
+  int source_wait [STREAMS];
+  bit source_dropped [STREAMS];
+  bit pl_fired [STREAMS];
+
+  // traffic that refills itself
+  bit auto_traffic [STREAMS];
+  int auto_queue_low [STREAMS];
+  int auto_queue_high [STREAMS];
+  int auto_length_low [STREAMS];
+  int auto_length_high [STREAMS];
+  int auto_gap_percent [STREAMS];
+  int auto_beat_gap [STREAMS];
+
+  // host readiness
+  int hw_ready_percent [STREAMS];
+  bit hw_hold [STREAMS];
+  int dr_ready_percent;
+  bit dr_hold;
+  bit cp_fired;
+
+  // MEASUREMENT
+  longint window_start;
+  longint window_end;
+  longint window_beats;
+  longint window_packets;
+  longint stream_window_start [STREAMS];
+  longint stream_window_end [STREAMS];
+  bit every_cycle_check;
+  int peak_beats;
+
+  // RESET AND BIST WATCH
+  bit functional;
+  bit reset_done;
+  int reset_edges;
+  bit sweep_watch;
+  logic [SLICES:0] risen;
+  longint rise_cycle [SLICES+1];
+  longint first_fire [SLICES+1];
+  int bist_watch;
+  longint bist_armed_cycle;
+  longint bist_quiet_cycle;
+  longint bist_rise_cycle;
+  longint last_request_cycle;
+  bit restart_watch;
+  int all_low_cycles;
+  longint release_cycle;
+  longint sweep_length;
+  longint first_sweep_length;
+  bit replenish;
+  int replenish_low;
+  int replenish_high;
+
+  // TRANSFER TRACE
+  longint trace_from;
+  longint trace_to;
+
+  // SHIFT WATCH
+  bit scan_watch;
+  logic last_scan_en;
+  longint scan_change_cycle;
+  longint phase_cycle;
+  int phase_count;
+
+  // OUTPUT HOLD CHECK
+  logic [SLICES-1:0] held_hw_valid;
+  logic [LINE_ADDR_BITS+6+6+QUEUE_BITS+3-1:0] held_hw_fields [STREAMS];
+  logic [LINE_BITS-1:0] held_hw_data [STREAMS];
+  logic held_dr_valid;
+  logic [ADDR_BITS+COUNT_BITS+TAG_BITS-1:0] held_dr_fields;
+  logic [SLICES*DROP_COUNT_BITS-1:0] last_drop_count;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
+    model = new(seed);
+    if (!$value$plusargs("trace_queue=%d", model.trace_queue)) model.trace_queue = -1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    cycle = 0;
+    peak_beats = 0;
+    restart_watch = 0;
+    all_low_cycles = 0;
+    release_cycle = 0;
+    sweep_length = 0;
+    first_sweep_length = 0;
+    replenish = 0;
+    replenish_low = 0;
+    replenish_high = -1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    pl_valid = '0;
+    pl_data = '0;
+    pl_sop = '0;
+    pl_eop = '0;
+    pl_queue = '0;
+    pl_len = '0;
+    hw_ready = '1;
+    dr_ready = 1'b1;
+    cp_valid = 1'b0;
+    cp_kind = 1'b0;
+    cp_tag = '0;
+    cp_count = '0;
+    cp_data = '0;
+    cp_fired = 0;
+    dr_ready_percent = 100;
+    dr_hold = 0;
+    window_start = -1;
+    window_end = -1;
+    window_beats = 0;
+    window_packets = 0;
+    every_cycle_check = 0;
+    functional = 1;
+    reset_done = 0;
+    reset_edges = 0;
+    sweep_watch = 0;
+    risen = '0;
+    bist_watch = 0;
+    bist_armed_cycle = 0;
+    bist_quiet_cycle = 0;
+    bist_rise_cycle = 0;
+    last_request_cycle = 0;
+    scan_watch = 0;
+    last_scan_en = 1'b0;
+    scan_change_cycle = 0;
+    phase_cycle = 0;
+    phase_count = 0;
+    held_hw_valid = '0;
+    held_dr_valid = 1'b0;
+    held_dr_fields = '0;
+    last_drop_count = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      source_active[s] = 0;
+      source_present[s] = 0;
+      source_seq[s] = 0;
+      source_beat[s] = 0;
+      source_wait[s] = 0;
+      source_dropped[s] = 0;
+      pl_fired[s] = 0;
+      auto_traffic[s] = 0;
+      auto_queue_low[s] = 0;
+      auto_queue_high[s] = QUEUES - 1;
+      auto_length_low[s] = 64;
+      auto_length_high[s] = 1518;
+      auto_gap_percent[s] = 0;
+      auto_beat_gap[s] = 0;
+      hw_ready_percent[s] = 100;
+      hw_hold[s] = 0;
+      stream_window_start[s] = -1;
+      stream_window_end[s] = -1;
+      held_hw_fields[s] = '0;
+      held_hw_data[s] = '0;
+    end
+    for (int r = 0; r <= SLICES; r++) begin
+      rise_cycle[r] = 0;
+      first_fire[r] = 0;
+    end
+    run_test();
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      model.error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // DRIVERS
+  // Inputs change on the falling edge, half a cycle clear of the sampling edge.
+  // A four-state start gives clk a falling edge at time 0, which is skipped so
+  // that both simulators draw the same random numbers.
+  always @(negedge clk) begin
+    if (cycle != 0 && functional && replenish && cycle % 16 == 0) model.replenish(replenish_low, replenish_high);
+    if (cycle != 0 && functional) begin
+      drive_payload();
+      drive_completions();
+      drive_readys();
+    end
+    if (scan_watch) drive_scan();
+  end
+
+  function automatic void refill_traffic(int s);
+    send_t item;
+    while (auto_traffic[s] && send_queue[s].size() < 2) begin
+      item.queue = model.between(auto_queue_low[s], auto_queue_high[s]);
+      item.length = model.between(auto_length_low[s], auto_length_high[s]);
+      item.gap = model.chance(auto_gap_percent[s]) ? model.between(1, 8) : 0;
+      item.beat_gap = auto_beat_gap[s];
+      send_queue[s].push_back(item);
+    end
+  endfunction
+
+  function automatic void drive_payload();
+    int beats;
+    int offset;
+    logic [BEAT_BITS-1:0] beat_data;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (pl_fired[s]) begin
+        pl_fired[s] = 0;
+        source_present[s] = 0;
+        if (pl_eop[s]) begin
+          source_active[s] = 0;
+        end else begin
+          source_beat[s]++;
+          if (source_packet[s].beat_gap != 0 && model.chance(source_packet[s].beat_gap)) source_wait[s] = model.between(1, 3);
+        end
+      end
+      refill_traffic(s);
+      if (!source_active[s] && send_queue[s].size() != 0) begin
+        source_packet[s] = send_queue[s].pop_front();
+        source_active[s] = 1;
+        source_beat[s] = 0;
+        source_seq[s] = model.next_seq;
+        model.next_seq++;
+        source_wait[s] = source_packet[s].gap;
+      end
+      if (source_active[s] && !source_present[s]) begin
+        if (source_wait[s] > 0) begin
+          source_wait[s]--;
+        end else begin
+          // a new beat: its payload then holds until the transfer
+          beats = (source_packet[s].length + BEAT_BYTES - 1) / BEAT_BYTES;
+          for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+            offset = source_beat[s] * BEAT_BYTES + lane;
+            if (offset < source_packet[s].length) beat_data[8 * lane +: 8] = packet_byte(source_seq[s], offset);
+            else beat_data[8 * lane +: 8] = model.below(256);
+          end
+          pl_data[s * BEAT_BITS +: BEAT_BITS] = beat_data;
+          pl_sop[s] = (source_beat[s] == 0);
+          pl_eop[s] = (source_beat[s] == beats - 1);
+          if (source_beat[s] == 0) begin
+            pl_queue[s * QUEUE_BITS +: QUEUE_BITS] = source_packet[s].queue;
+            pl_len[s * LEN_BITS +: LEN_BITS] = source_packet[s].length;
+          end else begin
+            pl_queue[s * QUEUE_BITS +: QUEUE_BITS] = model.below(QUEUES);
+            pl_len[s * LEN_BITS +: LEN_BITS] = model.below(1 << LEN_BITS);
+          end
+          source_present[s] = 1;
+        end
+      end
+      pl_valid[s] = source_present[s];
+    end
+  endfunction
+
+  function automatic void drive_completions();
+    if (cp_fired) cp_fired = 0;
+    if (!model.cp_busy && !model.chance(model.cp_idle_percent)) void'(model.cp_next(cycle));
+    if (model.cp_busy) begin
+      cp_valid = 1'b1;
+      if (model.cp_is_config) begin
+        cp_kind = CP_KIND_CONFIG;
+        cp_data = model.cp_config.bits;
+        cp_tag = model.below(1 << TAG_BITS);
+        cp_count = model.below(8);
+      end else begin
+        cp_kind = CP_KIND_DESC;
+        cp_data = model.cp_item.data;
+        cp_tag = model.cp_item.tag;
+        cp_count = model.cp_item.count;
+      end
+    end else begin
+      cp_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_readys();
+    for (int s = 0; s < STREAMS; s++) begin
+      hw_ready[s] = !hw_hold[s] && (hw_ready_percent[s] >= 100 || model.chance(hw_ready_percent[s]));
+    end
+    dr_ready = !dr_hold && model.host_ready_for_requests() && (dr_ready_percent >= 100 || model.chance(dr_ready_percent));
+  endfunction
+
+  // Each scan group takes new inputs half a cycle after its own shift edge.
+  function automatic void drive_scan();
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      if (phase_cycle != 0 && cycle == phase_cycle + g) scan_in[g * SCAN_CHAINS +: SCAN_CHAINS] = model.below(1 << SCAN_CHAINS);
+    end
+  endfunction
+
+  // MONITORS
+  always @(posedge clk) begin
+    cycle++;
+    if (functional) begin
+      watch_reset();
+      watch_bist();
+      watch_payload();
+      watch_host_writes();
+      watch_requests();
+      watch_completions();
+      watch_outputs();
+    end
+    if (scan_watch) watch_shift();
+  end
+
+  function automatic void watch_reset();
+    logic [SLICES:0] readys;
+    readys = {cp_ready, pl_ready};
+    if (!rst_n) begin
+      reset_edges++;
+      sweep_watch = 1;
+      risen = '0;
+      if (reset_edges >= 5 && ({readys, hw_valid, dr_valid} !== '0))
+        model.error($sformatf("ready or valid high during reset: pl_ready %b cp_ready %b hw_valid %b dr_valid %b", pl_ready, cp_ready, hw_valid, dr_valid));
+      return;
+    end
+    if (reset_edges != 0) release_cycle = cycle;
+    reset_edges = 0;
+    if (!sweep_watch) return;
+    for (int r = 0; r <= SLICES; r++) begin
+      if (!risen[r]) begin
+        if (readys[r] === 1'b1) begin
+          risen[r] = 1'b1;
+          rise_cycle[r] = cycle;
+          first_fire[r] = 0;
+        end else if (readys[r] !== 1'b0) begin
+          model.error($sformatf("ready %0d unknown during the clearing sweep", r));
+        end
+      end
+    end
+    if (risen != '1 && ({hw_valid, dr_valid} !== '0))
+      model.error($sformatf("valid during the clearing sweep: hw_valid %b dr_valid %b", hw_valid, dr_valid));
+    if (risen == '1) begin
+      sweep_watch = 0;
+      reset_done = 1;
+      sweep_length = cycle - release_cycle;
+      if (first_sweep_length == 0) first_sweep_length = sweep_length;
+    end
+  endfunction
+
+  // BIST runs from the start bit until every ready rises again. Once every ready
+  // is low they must all stay low, with no valid, until the sweep ends.
+  function automatic void watch_bist();
+    logic [SLICES:0] readys;
+    readys = {cp_ready, pl_ready};
+    if (restart_watch && rst_n) begin
+      if (readys === '0) all_low_cycles++;
+      else all_low_cycles = 0;
+      if (all_low_cycles == 64) model.error("every ready low for 64 cycles: BIST restarted without a new start edge");
+    end
+    case (bist_watch)
+      1: begin
+        if (dr_valid === 1'b1 && dr_ready && cycle > bist_armed_cycle + 16)
+          model.error("descriptor request issued after BIST was started");
+        if (readys === '0) begin
+          bist_watch = 2;
+          bist_quiet_cycle = cycle;
+          if (model.outstanding.size() != 0 || (model.cp_busy && !model.cp_is_config))
+            model.error($sformatf("readys fell for BIST with %0d completions outstanding", model.outstanding.size()));
+        end
+      end
+      2: begin
+        if ({hw_valid, dr_valid} !== '0) model.error("valid during BIST");
+        if (readys !== '0) begin
+          if ($isunknown(readys)) model.error("ready unknown during BIST");
+          bist_watch = 3;
+          bist_rise_cycle = cycle;
+          model.sweep_after_bist();
+          risen = readys;
+          for (int r = 0; r <= SLICES; r++) begin
+            rise_cycle[r] = cycle;
+            first_fire[r] = 0;
+          end
+        end
+      end
+      3: begin
+        for (int r = 0; r <= SLICES; r++) begin
+          if (!risen[r] && readys[r] === 1'b1) begin
+            risen[r] = 1'b1;
+            rise_cycle[r] = cycle;
+          end
+        end
+        if (risen == '1) bist_watch = 0;
+        else if (cycle > bist_rise_cycle + 64) model.error($sformatf("readys %b still low 64 cycles after BIST ended", readys));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void watch_payload();
+    packet_t p;
+    for (int s = 0; s < STREAMS; s++) begin
+      pl_fired[s] = pl_valid[s] && (pl_ready[s] === 1'b1);
+      if (every_cycle_check) begin
+        if (stream_window_start[s] < 0) begin
+          if (pl_fired[s]) begin
+            stream_window_start[s] = cycle;
+            stream_window_end[s] = cycle + peak_beats - 1;
+          end
+        end else if (cycle <= stream_window_end[s] && !pl_fired[s]) begin
+          model.error($sformatf("stream %0d missed a beat at cycle %0d inside the peak window", s, cycle));
+        end
+      end
+      if (cycle >= trace_from && cycle <= trace_to)
+        $display("trace %0d stream %0d: pl_valid %b pl_ready %b sop %b eop %b queue %0d", cycle, s, pl_valid[s], pl_ready[s],
+                 pl_sop[s], pl_eop[s], pl_queue[s * QUEUE_BITS +: QUEUE_BITS]);
+      if (!pl_fired[s]) continue;
+      if (first_fire[s] == 0) first_fire[s] = cycle;
+      if (pl_sop[s]) begin
+        p = model.packet_start(s, int'(pl_queue[s * QUEUE_BITS +: QUEUE_BITS]), int'(pl_len[s * LEN_BITS +: LEN_BITS]),
+                               source_seq[s], cycle);
+        source_dropped[s] = p.dropped;
+      end
+      if (cycle >= window_start && cycle < window_end && !source_dropped[s]) begin
+        window_beats++;
+        if (pl_sop[s]) window_packets++;
+      end
+    end
+  endfunction
+
+  function automatic void watch_host_writes();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (hw_valid[s] === 1'b1 && hw_ready[s]) begin
+        if ($isunknown({hw_addr[s * LINE_ADDR_BITS +: LINE_ADDR_BITS], hw_first[s * 6 +: 6], hw_last[s * 6 +: 6],
+                        hw_queue[s * QUEUE_BITS +: QUEUE_BITS], hw_sop[s], hw_eop[s], hw_error[s]}))
+          model.error($sformatf("stream %0d: host write with unknown fields", s));
+        model.host_write(s, hw_addr[s * LINE_ADDR_BITS +: LINE_ADDR_BITS], int'(hw_first[s * 6 +: 6]), int'(hw_last[s * 6 +: 6]),
+                         int'(hw_queue[s * QUEUE_BITS +: QUEUE_BITS]), hw_sop[s], hw_eop[s], hw_error[s],
+                         hw_data[s * LINE_BITS +: LINE_BITS], cycle);
+      end
+    end
+  endfunction
+
+  function automatic void watch_requests();
+    if (dr_valid === 1'b1 && dr_ready) begin
+      if ($isunknown({dr_addr, dr_count, dr_tag})) model.error("descriptor request with unknown fields");
+      if (cycle >= trace_from && cycle <= trace_to)
+        $display("trace %0d request queue %0d addr %h count %0d", cycle, dr_tag[TAG_BITS-1 -: GLOBAL_QUEUE_BITS], dr_addr, dr_count);
+      last_request_cycle = cycle;
+      model.request(dr_addr, int'(dr_count), dr_tag, cycle);
+    end
+  endfunction
+
+  function automatic void watch_completions();
+    if (cp_valid && cp_ready === 1'b1) begin
+      if (cycle >= trace_from && cycle <= trace_to)
+        $display("trace %0d completion stream: kind %b tag %h", cycle, cp_kind, cp_tag);
+      cp_fired = 1;
+      if (first_fire[SLICES] == 0) first_fire[SLICES] = cycle;
+      model.cp_transfer(cycle);
+    end
+  endfunction
+
+  // Valid and payload hold until the transfer, and the drop counters only grow
+  // and never pass the drops predicted so far.
+  function automatic void watch_outputs();
+    logic [LINE_ADDR_BITS+6+6+QUEUE_BITS+3-1:0] fields;
+    int first;
+    int last;
+    if (!rst_n || !reset_done) begin
+      held_hw_valid = '0;
+      held_dr_valid = 1'b0;
+      last_drop_count = '0;
+      return;
+    end
+    if ($isunknown({pl_ready, cp_ready, hw_valid, dr_valid}))
+      model.error($sformatf("handshake unknown: pl_ready %b cp_ready %b hw_valid %b dr_valid %b", pl_ready, cp_ready, hw_valid, dr_valid));
+    for (int s = 0; s < STREAMS; s++) begin
+      fields = {hw_addr[s * LINE_ADDR_BITS +: LINE_ADDR_BITS], hw_first[s * 6 +: 6], hw_last[s * 6 +: 6],
+                hw_queue[s * QUEUE_BITS +: QUEUE_BITS], hw_sop[s], hw_eop[s], hw_error[s]};
+      if (held_hw_valid[s]) begin
+        if (hw_valid[s] !== 1'b1) model.error($sformatf("stream %0d: hw_valid fell before its transfer", s));
+        else if (fields !== held_hw_fields[s]) model.error($sformatf("stream %0d: host write changed before its transfer", s));
+        else begin
+          first = int'(hw_first[s * 6 +: 6]);
+          last = int'(hw_last[s * 6 +: 6]);
+          for (int lane = first; lane <= last; lane++) begin
+            if (hw_data[s * LINE_BITS + 8 * lane +: 8] !== held_hw_data[s][8 * lane +: 8]) begin
+              model.error($sformatf("stream %0d: host write data changed before its transfer", s));
+              break;
+            end
+          end
+        end
+      end
+      held_hw_valid[s] = (hw_valid[s] === 1'b1) && !hw_ready[s];
+      held_hw_fields[s] = fields;
+      held_hw_data[s] = hw_data[s * LINE_BITS +: LINE_BITS];
+    end
+    if (held_dr_valid) begin
+      if (dr_valid !== 1'b1) model.error("dr_valid fell before its transfer");
+      else if ({dr_addr, dr_count, dr_tag} !== held_dr_fields) model.error("descriptor request changed before its transfer");
+    end
+    held_dr_valid = (dr_valid === 1'b1) && !dr_ready;
+    held_dr_fields = {dr_addr, dr_count, dr_tag};
+    for (int s = 0; s < STREAMS; s++) begin
+      if (st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] < last_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS])
+        model.error($sformatf("stream %0d: drop count fell from %0d to %0d", s, last_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS],
+                              st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS]));
+      if ($isunknown(st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS]) ||
+          st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] > model.expected_drops[s])
+        model.error($sformatf("stream %0d: drop count %0d, at most %0d predicted", s, st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS],
+                              model.expected_drops[s]));
+    end
+    last_drop_count = st_drop_count;
+  endfunction
+
+  // With test_mode high, no group is clocked in the 8 cycles that start with the
+  // one in which scan_en changes, so edges 1 to 7 after the change stay quiet.
+  // In steady shift, group 0 is clocked exactly once in every five cycles.
+  function automatic void watch_shift();
+    if (test_mode !== 1'b1) return;
+    if (scan_en !== last_scan_en) begin
+      last_scan_en = scan_en;
+      scan_change_cycle = cycle;
+      phase_cycle = 0;
+    end
+    if ($isunknown(shift_phase)) begin
+      model.error("shift_phase unknown in test mode");
+      return;
+    end
+    if (cycle <= scan_change_cycle + 7) begin
+      if (cycle > scan_change_cycle && shift_phase) model.error($sformatf("shift_phase high %0d cycles after scan_en changed", cycle - scan_change_cycle));
+      return;
+    end
+    if (!scan_en) return;
+    if (shift_phase) begin
+      if (phase_cycle != 0 && cycle - phase_cycle != 5)
+        model.error($sformatf("shift_phase pulses %0d cycles apart", cycle - phase_cycle));
+      phase_cycle = cycle;
+      phase_count++;
+    end else if (phase_cycle != 0 && cycle - phase_cycle > 5) begin
+      model.error("shift_phase missed a round in shift mode");
+      phase_cycle = cycle;
+    end else if (phase_cycle == 0 && cycle > scan_change_cycle + 7 + 10) begin
+      model.error("shift_phase never rose after shift began");
+      phase_cycle = cycle;
+    end
+  endfunction
+
+  // RUN END
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("requests %0d, completions %0d, configuration packets %0d, host writes %0d",
+             model.request_total, model.completion_total, model.config_total, model.write_total);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  // SEQUENCE TASKS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit sources_idle();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (source_active[s] || send_queue[s].size() != 0 || auto_traffic[s]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_config_sent(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (model.config_queue.size() != 0 || (model.cp_busy && model.cp_is_config)) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error("configuration packets not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  // Settled: nothing offered, outstanding or owed, and no output activity for a while.
+  task automatic settle(string where, int limit = 30000);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 48) begin
+      @(posedge clk);
+      if (!sources_idle() || model.outstanding.size() != 0 || model.cp_busy || model.config_queue.size() != 0 ||
+          !model.streams_idle() || hw_valid !== '0 || dr_valid !== 1'b0 || sweep_watch || bist_watch != 0)
+        quiet = 0;
+      else
+        quiet++;
+      if (cycle > start + limit) begin
+        model.error($sformatf("%s: no settled state after %0d cycles (outstanding %0d, hw_valid %b, dr_valid %b, pl_ready %b)",
+                              where, limit, model.outstanding.size(), hw_valid, dr_valid, pl_ready));
+        break;
+      end
+    end
+    model.check_settled(st_drop_count, where);
+  endtask
+
+  task automatic send(int s, int local_queue, int length, int gap = 0, int beat_gap = 0);
+    send_t item;
+    item.queue = local_queue;
+    item.length = length;
+    item.gap = gap;
+    item.beat_gap = beat_gap;
+    send_queue[s].push_back(item);
+  endtask
+
+  task automatic wait_sources(int limit = 50000);
+    longint start;
+    start = cycle;
+    while (!sources_idle()) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error("payload sources did not finish");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stream_written(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!sources_idle() || !model.streams_idle()) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error("packets not written in time");
+        return;
+      end
+    end
+  endtask
+
+  // A core reset withdraws every offered transfer.
+  task automatic assert_reset(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      send_queue[s].delete();
+      source_active[s] = 0;
+      source_present[s] = 0;
+      auto_traffic[s] = 0;
+      pl_fired[s] = 0;
+    end
+    pl_valid = '0;
+    cp_valid = 1'b0;
+    cp_fired = 0;
+    bist_watch = 0;
+    window_start = -1;
+    window_end = -1;
+    model.reset_asserted();
+  endtask
+
+  task automatic release_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    model.reset_released();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_readys(string where, int limit = 20000);
+    longint start;
+    start = cycle;
+    @(posedge clk);
+    while (sweep_watch || bist_watch != 0) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error($sformatf("%s: readys did not rise within %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_core(int low_cycles = 8);
+    assert_reset(0.4);
+    wait_cycles(low_cycles);
+    release_reset();
+    wait_readys("reset");
+  endtask
+
+  task automatic configure_range(int first, int last, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED);
+    for (int q = first; q <= last; q++) begin
+      model.placement[q] = mode;
+      model.configure(q, ring, size, producer_value);
+    end
+  endtask
+
+  // every queue of every slice in one sweep of the completion stream
+  task automatic configure_slices(int per_slice, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + per_slice - 1, ring, size, producer_value, mode);
+  endtask
+
+  function automatic void start_auto(int s, int queue_low, int queue_high, int length_low, int length_high, int gap_percent = 0, int beat_gap = 0);
+    auto_queue_low[s] = queue_low;
+    auto_queue_high[s] = queue_high;
+    auto_length_low[s] = length_low;
+    auto_length_high[s] = length_high;
+    auto_gap_percent[s] = gap_percent;
+    auto_beat_gap[s] = beat_gap;
+    auto_traffic[s] = 1;
+  endfunction
+
+  function automatic void stop_auto();
+    for (int s = 0; s < STREAMS; s++) auto_traffic[s] = 0;
+  endfunction
+
+  // Rates are stated at 1.0 GHz whatever period the run uses.
+  function automatic real gbps(longint beats, longint cycles);
+    return real'(beats * BEAT_BITS) / real'(cycles);
+  endfunction
+
+  function automatic real edge_ns(longint edge_number);
+    return (edge_number - 0.5) * period_ns;
+  endfunction
+
+  // TEST ACCESS PORT
+  task automatic tap_step(bit tms_value, bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    @(negedge tck);
+    #3.1;
+    trst_n = 1'b0;
+    #45.7;
+    trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int k = 0; k < 4; k++) tap_step(k == 3, code[k], captured[k]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr(int length, logic [63:0] value_in, output logic [63:0] value_out);
+    logic unused;
+    value_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int k = 0; k < length; k++) tap_step(k == length - 1, value_in[k], value_out[k]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured[1:0] !== 2'b01) model.error($sformatf("instruction register captured %b, expected xx01", captured));
+  endtask
+
+  task automatic check_idcode(string where, bit load = 0);
+    logic [63:0] value;
+    if (load) tap_instruction(IR_IDCODE);
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE) model.error($sformatf("%s: IDCODE read %h, expected %h", where, value[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic bist_start(bit start);
+    logic [63:0] value;
+    tap_instruction(IR_BIST_CONTROL);
+    tap_dr(1, {63'h0, start}, value);
+    if (start) begin
+      bist_watch = 1;
+      bist_armed_cycle = cycle;
+    end
+  endtask
+
+  task automatic bist_status(output logic [STATUS_BITS-1:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, 64'h0, value);
+    status = value[STATUS_BITS-1:0];
+  endtask
+
+  // Poll until done, then expect a pass with no fail bit and the readys up again.
+  task automatic bist_finish(string where, int limit = 300000);
+    logic [STATUS_BITS-1:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (status[1] !== 1'b1 || status[0] !== 1'b0) begin
+      bist_status(status);
+      if ($isunknown(status)) model.error($sformatf("%s: BIST status unknown (%b)", where, status));
+      if (cycle > start + limit) begin
+        model.error($sformatf("%s: BIST not done after %0d cycles, status %h", where, limit, status));
+        return;
+      end
+    end
+    if (status[2] !== 1'b1 || status[27:3] !== '0)
+      model.error($sformatf("%s: BIST status %h, pass %b, fail bits %h", where, status, status[2], status[27:3]));
+    if (bist_watch == 1) model.error($sformatf("%s: BIST reported done without holding the readys low", where));
+    wait_readys(where);
+  endtask
+
+  // The first transfer that a ready allows must be taken in the first cycle it is high.
+  task automatic check_first_transfer(int stream, string where);
+    if (first_fire[stream] != rise_cycle[stream])
+      model.error($sformatf("%s: first transfer on port %0d at cycle %0d, its ready rose at %0d", where, stream, first_fire[stream], rise_cycle[stream]));
+  endtask
+
+  // TESTS
+  task automatic run_test();
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    repeat (3) @(posedge clk);
+    tap_reset();
+    release_reset();
+    wait_readys("first reset");
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "peak": test_peak();
+      "minsize": test_minsize();
+      "buffers": test_buffers();
+      "config": test_config();
+      "order": test_order();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "bist": test_bist();
+      "bist_reset": test_bist_reset();
+      "shift": test_shift();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int window;
+    real rate;
+    if (!$value$plusargs("window=%d", window)) window = 40000;
+    configure_slices(QUEUES, 5, 3, 32);
+    settle("workload set-up", 60000);
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 0, QUEUES - 1, 64, 1518);
+    wait_cycles(2);
+    window_start = cycle + 1;
+    window_end = window_start + window;
+    wait (cycle >= window_end);
+    stop_auto();
+    rate = gbps(window_beats, window);
+    $display("FIGURE workload_start_ns %0.1f", edge_ns(window_start - 1));
+    $display("FIGURE workload_end_ns %0.1f", edge_ns(window_end - 1));
+    $display("FIGURE throughput_gbps %0.1f", rate);
+    $display("workload: %0d beats and %0d packets in %0d cycles", window_beats, window_packets, window);
+    if (rate < 1020.0) model.error($sformatf("throughput %0.1f Gb/s, limit 1020", rate));
+    settle("workload end", 20000);
+  endtask
+
+  // LATENCY
+  // One packet at a time per slice into cached buffers at chosen offsets.
+  task automatic test_latency();
+    int offsets [8];
+    int lengths [6];
+    int q;
+    offsets = '{0, 1, 17, 31, 32, 33, 62, 63};
+    lengths = '{64, 65, 96, 128, 200, 1518};
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 48; k++) begin
+        q = s * QUEUES + k;
+        model.placement[q] = PLACE_FIXED;
+        model.fixed_offset[q] = offsets[k % 8] + 64 * s;
+        model.configure(q, 3, 3, 8);
+      end
+    end
+    settle("latency set-up");
+    model.measure_latency = 1;
+    for (int k = 0; k < 48; k++) begin
+      for (int s = 0; s < STREAMS; s++) send(s, k, lengths[k / 8]);
+      wait_stream_written();
+      wait_cycles(4);
+    end
+    model.measure_latency = 0;
+    $display("FIGURE latency_cycles %0d", model.latency_max);
+    $display("latency: %0d packets measured", model.latency_count);
+    if (model.latency_count != 48 * STREAMS) model.error($sformatf("latency measured on %0d packets, expected %0d", model.latency_count, 48 * STREAMS));
+    settle("latency end");
+  endtask
+
+  // PEAK POWER WINDOW
+  task automatic test_peak();
+    int order [$];
+    int count;
+    int pick;
+    int swap;
+    longint start;
+    longint finish;
+    if (!$value$plusargs("packets=%d", count)) count = 900;
+    configure_slices(QUEUES, 4, 0, 16);
+    settle("peak set-up", 60000);
+    for (int s = 0; s < STREAMS; s++) begin
+      order.delete();
+      for (int round = 0; round < D; round++) for (int k = 0; k < QUEUES; k++) order.push_back(k);
+      for (int k = order.size() - 1; k > 0; k--) begin
+        pick = model.below(k + 1);
+        swap = order[k];
+        order[k] = order[pick];
+        order[pick] = swap;
+      end
+      for (int k = 0; k < count && k < order.size(); k++) send(s, order[k], 64);
+    end
+    peak_beats = 2 * count;
+    for (int s = 0; s < STREAMS; s++) stream_window_start[s] = -1;
+    every_cycle_check = 1;
+    wait_sources();
+    wait_cycles(2);
+    every_cycle_check = 0;
+    start = stream_window_start[0];
+    finish = stream_window_end[0];
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream_window_start[s] < 0) model.error($sformatf("stream %0d never started in the peak window", s));
+      if (stream_window_start[s] > start) start = stream_window_start[s];
+      if (stream_window_end[s] < finish) finish = stream_window_end[s];
+    end
+    // the figures bound the part of the window where all four streams run
+    $display("FIGURE peak_start_ns %0.1f", edge_ns(start - 1));
+    $display("FIGURE peak_end_ns %0.1f", edge_ns(finish));
+    settle("peak end", 30000);
+  endtask
+
+  // MINIMUM-SIZE PACKETS TO RANDOM QUEUES
+  task automatic test_minsize();
+    int warm;
+    int window;
+    real rate;
+    if (!$value$plusargs("window=%d", window)) window = 4000;
+    if (!$value$plusargs("warm=%d", warm)) warm = 2000;
+    configure_slices(QUEUES, 6, 0, 64);
+    settle("minimum-size set-up", 60000);
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 0, QUEUES - 1, 64, 64);
+    wait_cycles(warm);
+    window_start = cycle + 1;
+    window_end = window_start + window;
+    wait (cycle >= window_end);
+    stop_auto();
+    rate = gbps(window_beats, window);
+    $display("FIGURE minsize_gbps %0.1f", rate);
+    $display("FIGURE minsize_packets_per_cycle %0.3f", real'(window_packets) / window);
+    settle("minimum-size end", 30000);
+  endtask
+
+  // BUFFERS, PAGES AND RING WRAP
+  task automatic test_buffers();
+    int q;
+    int s;
+    int bytes;
+    int log_start;
+    request_record_t record;
+
+    // every buffer size, packets over several buffers
+    for (int code = 0; code < 8; code++) begin
+      q = (code % 4) * QUEUES + 16 + code;
+      model.placement[q] = PLACE_ODD;
+      model.configure(q, 6, code, 64);
+    end
+    // page crossings, 4 GB carries, top address bits
+    for (int s2 = 0; s2 < STREAMS; s2++) begin
+      model.placement[s2 * QUEUES + 40] = PLACE_PAGE;
+      model.configure(s2 * QUEUES + 40, 7, 3, 128);
+      model.placement[s2 * QUEUES + 41] = PLACE_CARRY;
+      model.configure(s2 * QUEUES + 41, 7, 1, 128);
+      model.placement[s2 * QUEUES + 42] = PLACE_HIGH;
+      model.configure(s2 * QUEUES + 42, 7, 2, 128);
+      model.placement[s2 * QUEUES + 43] = PLACE_ODD;
+      model.configure(s2 * QUEUES + 43, 7, 0, 128);
+    end
+    // a ring that crosses a 4 GB boundary
+    model.placement[100] = PLACE_ALIGNED;
+    model.post_ring(100, 4, 3, 64'h0000_0001_FFFF_FFF0);
+    model.post_doorbell(100, 16);
+    model.post_enable(100, 1);
+    settle("buffers set-up");
+
+    for (int code = 0; code < 8; code++) begin
+      q = (code % 4) * QUEUES + 16 + code;
+      bytes = 256 << code;
+      send(code % 4, 16 + code, bytes < 16383 ? bytes : 16383);
+      send(code % 4, 16 + code, (bytes * 3 + 7 < 16383) ? bytes * 3 + 7 : 16383);
+      send(code % 4, 16 + code, 64);
+    end
+    wait_stream_written();
+    settle("buffer sizes");
+
+    for (int k = 0; k < 12; k++) begin
+      for (int s2 = 0; s2 < STREAMS; s2++) begin
+        send(s2, 40, model.between(64, 1518));
+        send(s2, 41, model.between(64, 1518));
+        send(s2, 42, model.between(64, 1518));
+        send(s2, 43, model.between(64, 1518));
+      end
+      wait_stream_written();
+    end
+    for (int k = 0; k < 10; k++) send(0, 100, model.between(1500, 2048));
+    settle("pages and carries");
+
+    // DR-1: more buffers than D, at the smallest size
+    q = 1 * QUEUES + 60;
+    model.placement[q] = PLACE_ODD;
+    model.configure(q, 4, 0, 16);
+    settle("more buffers than D set-up");
+    send(1, 60, 256 * (D + 1));
+    send(1, 60, 1518);
+    settle("more buffers than D");
+
+    // cut short: the ring runs out inside a packet
+    q = 2 * QUEUES + 61;
+    model.placement[q] = PLACE_ALIGNED;
+    model.configure(q, 2, 0, 3);
+    settle("cut short set-up");
+    send(2, 61, 1000);
+    settle("cut short");
+    send(2, 61, 100);
+    settle("empty after cut");
+    model.post_doorbell(q, 6);
+    settle("refill after cut");
+    send(2, 61, 300);
+    send(2, 61, 64);
+    settle("served after refill");
+
+    // DR-14: a request cut at the ring end
+    q = 3 * QUEUES + 62;
+    model.placement[q] = PLACE_ALIGNED;
+    model.configure(q, 2, 3, 3);
+    settle("ring wrap set-up");
+    expect_requests(q, 0, 0, 2);
+    send(3, 62, 100);
+    send(3, 62, 100);
+    settle("ring wrap first pair");
+    expect_requests(q, 1, 2, 1);
+    send(3, 62, 100);
+    settle("ring wrap producer reached");
+    if (model.requests_for(q) != 2) model.error($sformatf("ring wrap: %0d requests after the producer was reached, expected 2", model.requests_for(q)));
+    model.post_doorbell(q, 7);
+    settle("ring wrap doorbell");
+    expect_requests(q, 2, 3, 1);
+    expect_requests(q, 3, 0, 1);
+    for (int k = 0; k < 4; k++) send(3, 62, 100);
+    settle("ring wrap end");
+
+    // back to back on one queue and on one state row
+    q = 0 * QUEUES + 80;
+    model.placement[q] = PLACE_ODD;
+    model.configure(q, 4, 1, 16);
+    for (int k = 0; k < 4; k++) begin
+      model.placement[QUEUES + 84 + k] = PLACE_ODD;
+      model.configure(QUEUES + 84 + k, 4, 1, 16);
+    end
+    settle("back to back set-up");
+    for (int k = 0; k < D + 2; k++) send(0, 80, 64);
+    for (int k = 0; k < 4; k++) send(1, 84 + k, 64);
+    for (int k = 0; k < 4; k++) send(1, 84 + k, 64);
+    settle("back to back");
+  endtask
+
+  // The n-th request of queue q must read ring position and count as given.
+  task automatic expect_requests(int q, int nth, int want_position, int want_count);
+    int seen;
+    longint unsigned position;
+    seen = 0;
+    foreach (model.request_log[i]) begin
+      if (model.request_log[i].queue != q) continue;
+      if (seen == nth) begin
+        position = (model.request_log[i].addr - model.ring_base[q]) / 8;
+        if (position != want_position || model.request_log[i].count != want_count)
+          model.error($sformatf("queue %0d request %0d read position %0d count %0d, expected position %0d count %0d",
+                                q, nth, position, model.request_log[i].count, want_position, want_count));
+        return;
+      end
+      seen++;
+    end
+    model.error($sformatf("queue %0d made %0d requests, expected a request number %0d", q, seen, nth));
+  endtask
+
+  // CONFIGURATION IN FLIGHT
+  task automatic test_config();
+    int q;
+    int other;
+    int requests_before;
+
+    // packets to disabled queues are dropped and counted
+    q = 0 * QUEUES + 10;
+    model.post_ring(q, 3, 1);
+    model.post_doorbell(q, 8);
+    other = 1 * QUEUES + 11;
+    model.configure(other, 3, 1, 8);
+    settle("disabled set-up");
+    model.post_enable(other, 0);
+    model.post_enable(other, 0);
+    settle("disabled twice");
+    send(0, 10, 64);
+    send(0, 12, 200);
+    send(1, 11, 100);
+    settle("disabled queues");
+
+    // a disable of a disabled queue leaves its generation alone
+    model.post_ring(other, 3, 1);
+    model.post_enable(other, 0);
+    model.post_doorbell(other, 4);
+    model.post_enable(other, 1);
+    settle("disable of a disabled queue");
+    send(1, 11, 64);
+    settle("served after enable");
+
+    // DR-2: an empty ring, then a doorbell
+    q = 2 * QUEUES + 20;
+    model.configure(q, 3, 1, 0);
+    settle("empty ring set-up");
+    send(2, 20, 64);
+    settle("empty ring drop");
+    model.post_doorbell(q, 3);
+    settle("doorbell after empty");
+    send(2, 20, 64);
+    send(2, 20, 700);
+    settle("served after doorbell");
+
+    // first packet right after enable waits for its descriptors
+    q = 3 * QUEUES + 30;
+    model.post_ring(q, 3, 3);
+    model.post_doorbell(q, 4);
+    wait_config_sent();
+    model.post_enable(q, 1);
+    wait_config_sent();
+    wait_cycles(CONFIG_SETTLE + 8);
+    send(3, 30, 1000);
+    settle("first packet after enable");
+
+    // DR-4 a: the stale completion lands after the new ring was enabled empty
+    q = 0 * QUEUES + 40;
+    model.configure(q, 3, 1, 8);
+    settle("stale completion set-up");
+    model.delay_plan[q].push_back(1500);
+    send(0, 40, 64);
+    wait_request(q, 2);
+    model.post_enable(q, 0);
+    model.post_ring(q, 4, 2);
+    model.post_enable(q, 1);
+    settle("stale completion after enable", 10000);
+    send(0, 40, 64);
+    settle("stale completion drop");
+    model.post_doorbell(q, 5);
+    settle("stale completion refill");
+    send(0, 40, 64);
+    send(0, 40, 1500);
+    settle("stale completion served");
+
+    // DR-4 b: the stale completion lands while the new ring's reads are outstanding
+    q = 1 * QUEUES + 41;
+    model.configure(q, 3, 1, 8);
+    settle("stale while reading set-up");
+    model.delay_plan[q].push_back(600);
+    send(1, 41, 64);
+    wait_request(q, 2);
+    model.delay_plan[q].push_back(1200);
+    model.delay_plan[q].push_back(1200);
+    model.post_enable(q, 0);
+    model.post_ring(q, 3, 1);
+    model.post_doorbell(q, 6);
+    model.post_enable(q, 1);
+    wait_config_sent();
+    wait_cycles(CONFIG_SETTLE + 8);
+    send(1, 41, 64);
+    send(1, 41, 64);
+    settle("stale while reading", 10000);
+
+    // DR-4 c: the stale completion lands while the queue is disabled
+    q = 2 * QUEUES + 42;
+    model.configure(q, 3, 1, 8);
+    settle("stale while disabled set-up");
+    model.delay_plan[q].push_back(400);
+    send(2, 42, 64);
+    wait_request(q, 2);
+    model.post_enable(q, 0);
+    model.post_ring(q, 3, 1);
+    settle("stale while disabled", 10000);
+    model.post_doorbell(q, 4);
+    model.post_enable(q, 1);
+    settle("stale while disabled enable");
+    send(2, 42, 64);
+    send(2, 42, 64);
+    send(2, 42, 64);
+    settle("stale while disabled served");
+
+    // doorbells back to back, on one queue and on both queues of a ring-index row
+    q = 1 * QUEUES + 60;
+    model.configure(q, 4, 1, 0);
+    model.configure(q + 1, 4, 1, 0);
+    settle("back-to-back doorbells set-up");
+    model.post_doorbell(q, 1);
+    model.post_doorbell(q + 1, 1);
+    model.post_doorbell(q, 2);
+    model.post_doorbell(q + 1, 2);
+    settle("back-to-back doorbells");
+    for (int k = 0; k < 3; k++) begin
+      send(1, 60, 64);
+      send(1, 61, 64);
+    end
+    settle("back-to-back doorbells served");
+
+    // enabled again without a ring, with fetch at an odd index: the descriptors
+    // cached before the disable are skipped and the next slot restarts at 0
+    q = 0 * QUEUES + 70;
+    model.configure(q, 3, 1, 3);
+    settle("enable again set-up");
+    send(0, 70, 64);
+    settle("enable again odd fetch");
+    model.post_enable(q, 0);
+    settle("enable again disabled");
+    model.post_enable(q, 1);
+    settle("enable again empty");
+    send(0, 70, 64);
+    settle("enable again drop");
+    model.post_doorbell(q, 7);
+    settle("enable again refill");
+    for (int k = 0; k < 4; k++) send(0, 70, 64);
+    settle("enable again served");
+
+    // a report still on its way when the queue is enabled again must not add to
+    // the new credit, so the top never reads more than D ahead
+    q = 2 * QUEUES + 71;
+    model.configure(q, 7, 1, 128);
+    settle("late report set-up");
+    for (int gap = 0; gap < 12; gap++) begin
+      send(2, 71, 64);
+      wait_stream_written();
+      wait_cycles(gap);
+      model.post_enable(q, 0);
+      model.post_enable(q, 1);
+      wait_config_sent();
+      wait_cycles(CONFIG_SETTLE + 8);
+    end
+    settle("late reports");
+    for (int k = 0; k < 3; k++) send(2, 71, 64);
+    settle("late reports served");
+
+    // unknown operations and a second enable change nothing
+    q = 3 * QUEUES + 50;
+    model.configure(q, 3, 1, 8);
+    settle("no-effect set-up");
+    requests_before = model.requests_for(q);
+    model.post_config(0, q, 64'h1234_5678_9ABC_DEF0, 0, 0, 16'hFFFF);
+    model.post_config(4, q, 64'h1234_5678_9ABC_DEF0, 0, 0, 16'hFFFF);
+    model.post_config(15, q, 64'h1234_5678_9ABC_DEF0, 0, 0, 16'hFFFF);
+    model.post_enable(q, 1);
+    settle("no-effect operations");
+    if (model.requests_for(q) != requests_before) model.error("an operation without effect caused a descriptor request");
+    for (int k = 0; k < 5; k++) send(3, 50, 200);
+    settle("no-effect served");
+  endtask
+
+  task automatic wait_request(int q, int count, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (model.requests_for(q) < count) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error($sformatf("queue %0d made no request number %0d", q, count));
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // COMPLETIONS OUT OF ORDER
+  task automatic test_order();
+    int q;
+    q = 1 * QUEUES + 7;
+    model.configure(q, 3, 1, 0);
+    settle("out of order set-up");
+    model.delay_plan[q].push_back(900);
+    model.delay_plan[q].push_back(300);
+    model.post_doorbell(q, 1);
+    wait_request(q, 1);
+    model.post_doorbell(q, 2);
+    wait_request(q, 2);
+    settle("out of order fills", 5000);
+    send(1, 7, 64);
+    send(1, 7, 64);
+    settle("out of order use");
+
+    // random return order over many queues, with packets over several buffers
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 64, s * QUEUES + 95, 6, 1, 32);
+    settle("random order set-up");
+    replenish_low = 64;
+    replenish_high = 95;
+    replenish = 1;
+    model.delay_low = 20;
+    model.delay_high = 700;
+    model.cp_idle_percent = 10;
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 64, 95, 64, 1518, 20);
+    wait_cycles(4000);
+    stop_auto();
+    replenish = 0;
+    settle("random order", 20000);
+    model.delay_high = 0;
+    model.cp_idle_percent = 0;
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int row_queue;
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 63, 7, 1, 48);
+    settle("backpressure set-up", 40000);
+    replenish_low = 0;
+    replenish_high = 63;
+    replenish = 1;
+
+    // random readiness on every side
+    for (int s = 0; s < STREAMS; s++) begin
+      hw_ready_percent[s] = 40 + 15 * s;
+      start_auto(s, 0, 63, 64, 1518, 10, 20);
+    end
+    dr_ready_percent = 30;
+    model.cp_idle_percent = 30;
+    wait_cycles(3000);
+    stop_auto();
+    wait_sources();
+    replenish = 0;
+    for (int s = 0; s < STREAMS; s++) hw_ready_percent[s] = 100;
+    dr_ready_percent = 100;
+    model.cp_idle_percent = 0;
+    settle("random readiness");
+
+    // long stalls of every ready
+    for (int s = 0; s < STREAMS; s++) begin
+      hw_hold[s] = 1;
+      start_auto(s, 0, 63, 64, 1518);
+    end
+    dr_hold = 1;
+    wait_cycles(3000);
+    stop_auto();
+    for (int s = 0; s < STREAMS; s++) hw_hold[s] = 0;
+    wait_cycles(1500);
+    dr_hold = 0;
+    settle("long stalls");
+
+    // DR-15: dr_ready held low with doorbells for both queues of one ring-index
+    // row, while completions for earlier reads keep arriving. The host takes no
+    // new read until its tags come back.
+    row_queue = 2 * QUEUES + 200;
+    model.configure(row_queue, 4, 1, 0);
+    model.configure(row_queue + 1, 4, 1, 0);
+    settle("row doorbell set-up");
+    for (int k = 0; k < ALL_QUEUES; k++) model.completion_delay[k] = 800;
+    for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 6; k++) send(s, k, 64);
+    wait_sources();
+    wait_cycles(100);
+    model.tag_limit = model.outstanding.size();
+    dr_hold = 1;
+    if (model.tag_limit == 0) model.error("row doorbell test: no reads outstanding");
+    for (int s = 0; s < STREAMS; s++) for (int k = 6; k < 12; k++) send(s, k, 64);
+    wait_sources();
+    wait_cycles(200);
+    model.post_doorbell(row_queue, 1);
+    model.post_doorbell(row_queue + 1, 1);
+    wait_cycles(50);
+    model.post_doorbell(row_queue, 2);
+    model.post_doorbell(row_queue + 1, 2);
+    wait_cycles(2500);
+    if (model.outstanding.size() != 0 || model.config_queue.size() != 0 || model.cp_busy)
+      model.error($sformatf("completion stream blocked while dr_ready was low (%0d completions waiting)", model.outstanding.size()));
+    for (int k = 0; k < ALL_QUEUES; k++) model.completion_delay[k] = COMPLETION_DELAY;
+    dr_hold = 0;
+    settle("row doorbells with dr_ready low", 20000);
+    model.tag_limit = 0;
+    model.post_doorbell(row_queue, 6);
+    model.post_doorbell(row_queue + 1, 6);
+    settle("row queues refilled");
+    for (int k = 0; k < 4; k++) begin
+      send(2, 200, 64);
+      send(2, 201, 64);
+    end
+    settle("row queues served");
+  endtask
+
+  // CORE RESET
+  task automatic test_reset();
+    int q;
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 63, 5, 1, 32);
+    settle("reset set-up", 40000);
+
+    // in mid-traffic with reads outstanding
+    for (int k = 0; k < ALL_QUEUES; k++) model.completion_delay[k] = 600;
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 0, 63, 64, 1518);
+    wait_cycles(1500);
+    if (model.outstanding.size() == 0) model.error("reset test: no reads outstanding before the reset");
+    assert_reset(0.63);
+    for (int k = 0; k < ALL_QUEUES; k++) model.completion_delay[k] = COMPLETION_DELAY;
+    wait_cycles(5);
+    send(0, 5, 64);
+    send(2, 9, 300);
+    model.post_ring(7, 3, 1);
+    wait_cycles(7);
+    release_reset();
+    wait_readys("reset in traffic");
+    wait_cycles(2);
+    check_first_transfer(0, "reset in traffic");
+    check_first_transfer(2, "reset in traffic");
+    check_first_transfer(SLICES, "reset in traffic");
+    model.post_doorbell(7, 4);
+    model.post_enable(7, 1);
+    settle("after reset in traffic");
+    send(0, 7, 64);
+    send(0, 7, 900);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 64, s * QUEUES + 95, 5, 1, 32);
+    settle("reconfigured after reset");
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 64, 95, 64, 1518);
+    wait_cycles(1500);
+    stop_auto();
+    settle("traffic after reset");
+
+    // DR-12: reset under long host-write backpressure
+    for (int s = 0; s < STREAMS; s++) begin
+      hw_hold[s] = 1;
+      start_auto(s, 64, 95, 64, 1518);
+    end
+    wait_cycles(1500);
+    assert_reset(0.21);
+    wait_cycles(6);
+    release_reset();
+    wait_readys("reset under backpressure");
+    wait_cycles(100);
+    for (int s = 0; s < STREAMS; s++) hw_hold[s] = 0;
+    wait_cycles(300);
+    q = 3 * QUEUES + 9;
+    model.configure(q, 3, 1, 8);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 100, s * QUEUES + 115, 5, 1, 32);
+    settle("after reset under backpressure");
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 100, 115, 64, 1518);
+    wait_cycles(1000);
+    stop_auto();
+    send(3, 9, 64);
+    settle("traffic after reset under backpressure");
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [63:0] value;
+
+    // identification, bypass and instruction capture
+    check_idcode("after trst_n");
+    tap_instruction(IR_BYPASS);
+    tap_dr(8, 64'h00A5, value);
+    if (value[7:0] !== 8'h4A) model.error($sformatf("BYPASS returned %h for a5, expected 4a", value[7:0]));
+    check_idcode("after IDCODE instruction", 1);
+
+    // BIST waits for outstanding reads
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 31, 4, 1, 16);
+    settle("BIST set-up");
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 0, 31, 64, 600);
+    wait_cycles(400);
+    stop_auto();
+    wait_sources();
+    model.hold_completions = 1;
+    wait_cycles(40);
+    if (model.outstanding.size() == 0) model.error("BIST test: no reads outstanding at the start");
+    bist_start(1);
+    wait_cycles(1500);
+    if (bist_watch != 1) model.error("readys fell for BIST before the outstanding reads completed");
+    if (last_request_cycle > bist_armed_cycle + 16) model.error("descriptor request after BIST was started");
+    // the first transfers after BIST: a packet and a configuration packet wait on the readys
+    model.hold_completions = 0;
+    wait (bist_watch == 2);
+    send(1, 3, 64);
+    model.post_ring(9, 3, 1);
+    bist_finish("BIST with reads outstanding");
+    wait_cycles(4);
+    check_first_transfer(1, "after BIST");
+    check_first_transfer(SLICES, "after BIST");
+    $display("BIST held the readys low for %0d cycles", bist_rise_cycle - bist_quiet_cycle);
+
+    // traffic resumes on a new configuration
+    model.post_doorbell(9, 4);
+    model.post_enable(9, 1);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 32, s * QUEUES + 63, 4, 1, 16);
+    settle("after BIST");
+    send(0, 9, 64);
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 32, 63, 64, 1518);
+    wait_cycles(1000);
+    stop_auto();
+    settle("traffic after BIST");
+    check_idcode("after BIST", 1);
+  endtask
+
+  // RESETS IN MID-BIST
+  task automatic test_bist_reset();
+    logic [STATUS_BITS-1:0] status;
+    logic [3:0] captured;
+
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 15, 4, 1, 16);
+    settle("BIST reset set-up");
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 0, 15, 64, 1518);
+    wait_cycles(500);
+    stop_auto();
+    settle("BIST reset traffic");
+
+    // trst_n alone in mid-BIST stops it, and traffic resumes after the sweep
+    bist_start(1);
+    wait (bist_watch == 2);
+    wait_cycles(800);
+    send(2, 3, 64);
+    model.post_ring(20, 3, 1);
+    tap_reset();
+    wait_readys("trst_n in mid-BIST", 50000);
+    wait_cycles(4);
+    check_first_transfer(2, "after trst_n in mid-BIST");
+    check_first_transfer(SLICES, "after trst_n in mid-BIST");
+    check_idcode("after trst_n in mid-BIST");
+    bist_status(status);
+    if (status[0] !== 1'b0) model.error($sformatf("BIST still busy after trst_n, status %h", status));
+    model.post_doorbell(20, 8);
+    model.post_enable(20, 1);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 16, s * QUEUES + 31, 4, 1, 16);
+    settle("after trst_n in mid-BIST");
+    for (int k = 0; k < 4; k++) send(0, 20, 200);
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 16, 31, 64, 1518);
+    wait_cycles(600);
+    stop_auto();
+    settle("traffic after trst_n in mid-BIST");
+
+    // DR-6: rst_n alone in mid-BIST while the start bit stays set
+    bist_start(1);
+    wait (bist_watch == 2);
+    wait_cycles(800);
+    assert_reset(0.5);
+    wait_cycles(6);
+    send(1, 4, 64);
+    release_reset();
+    wait_readys("rst_n in mid-BIST", 50000);
+    if (sweep_length > 2 * first_sweep_length + 64)
+      model.error($sformatf("readys rose %0d cycles after rst_n in mid-BIST, the first reset took %0d: BIST ran again",
+                            sweep_length, first_sweep_length));
+    restart_watch = 1;
+    all_low_cycles = 0;
+    wait_cycles(4);
+    check_first_transfer(1, "after rst_n in mid-BIST");
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 32, s * QUEUES + 47, 4, 1, 16);
+    settle("after rst_n in mid-BIST");
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 32, 47, 64, 1518);
+    for (int k = 0; k < 3; k++) begin
+      bist_status(status);
+      if (status[0] !== 1'b0) model.error($sformatf("BIST restarted after rst_n with the start bit still set, status %h", status));
+      wait_cycles(500);
+    end
+    stop_auto();
+    settle("no BIST restart");
+    restart_watch = 0;
+
+    // a fresh rising edge starts BIST again, and it passes
+    reset_core();
+    bist_start(0);
+    wait_cycles(50);
+    bist_start(1);
+    bist_finish("BIST after a new start edge");
+    wait_cycles(4);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 48, s * QUEUES + 55, 4, 1, 16);
+    settle("after the last BIST");
+    for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 6; k++) send(s, 48 + k, 300);
+    settle("traffic after the last BIST");
+  endtask
+
+  // SCAN SHIFT
+  task automatic test_shift();
+    int window;
+    longint shift_start;
+    if (!$value$plusargs("window=%d", window)) window = 2000;
+    model.configure(5, 3, 1, 8);
+    settle("shift set-up");
+    send(0, 5, 300);
+    settle("before test mode");
+
+    // capture mode, then shift at full rate with random chain inputs
+    @(negedge clk);
+    functional = 0;
+    pl_valid = '0;
+    cp_valid = 1'b0;
+    test_mode = 1'b1;
+    scan_watch = 1;
+    last_scan_en = 1'b0;
+    scan_change_cycle = cycle;
+    wait_cycles(20);
+    @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(20);
+    shift_start = cycle;
+    wait_cycles(window);
+    $display("FIGURE shift_start_ns %0.1f", edge_ns(shift_start));
+    $display("FIGURE shift_end_ns %0.1f", edge_ns(cycle));
+    if (phase_count < window / 5 - 1) model.error($sformatf("only %0d shift rounds in %0d cycles", phase_count, window));
+
+    // scan_en changes in mid-round, each followed by the hold-off
+    for (int k = 0; k < 6; k++) begin
+      @(negedge clk);
+      scan_en = ~scan_en;
+      wait_cycles(model.between(9, 23));
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    wait_cycles(20);
+
+    // back to functional operation through a core reset
+    @(negedge clk);
+    scan_watch = 0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    assert_reset(0.4);
+    functional = 1;
+    wait_cycles(8);
+    release_reset();
+    wait_readys("reset after shift");
+    model.configure(6, 3, 1, 8);
+    settle("after shift set-up");
+    send(0, 6, 300);
+    settle("after shift");
+  endtask
+
+endmodule
