@@ -1,5 +1,3 @@
-# gatesyn script for one level; tools/tools.mk passes every input through the environment.
-
 # LIBRARIES
 # The first library sets the units, so the standard cells come before the macros.
 foreach lib $env(SYNTH_LIBS) {

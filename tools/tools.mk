@@ -1,7 +1,6 @@
-# Tools of the flow. Synthesis is gatesyn, placement and routing laypnr (it
-# runs the stock flow's scripts in place of openroad), equivalence eqcheck and
-# simulation Poppy. Pictures come from openroad, which reads DEF.
-
+# TOOLS
+# The router runs the stock flow's scripts in place of openroad, which only
+# draws the pictures from the DEF that the router writes.
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= laypnr
 EQUIV_EXE ?= eqcheck
@@ -18,22 +17,26 @@ VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
 
 # SYNTHESIS
 # $(1) is the level. The libraries and LEFs are those of the flow's slow
-# corner, read back from the stock flow so that both agree. A netlist that
+# corner, read back from the stock flow so that both agree. Synthesis reads a
+# copy of the RTL, from which the equivalence check later builds its
+# reference, so that an edit in between cannot part the two. A netlist that
 # synthesis finished replaces every result of the layout, so that no stage of
 # an older run is left; a failed synthesis leaves them as they were.
 define synthesis_rule
 $(call results,$(1))/1_2_yosys.v: $(RTL_$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl \
     $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/asap7.mk $(call work,$(1))/floorplan/floorplan.mk $(ABSTRACT_$(1))
 	rm -rf $(call work,$(1))/synth
-	mkdir -p $(call work,$(1))/synth/stages $(call work,$(1))/synth/reports
-	cd $(PROJECT_ROOT) && env DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) \
+	mkdir -p $(call work,$(1))/synth/stages $(call work,$(1))/synth/reports $(call work,$(1))/synth/rtl
+	cd $(PROJECT_ROOT) && cp --parents $(RTL_$(1)) $(call work,$(1))/synth/rtl/
+	cd $(call work,$(1))/synth/rtl && env DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) \
 	  SYNTH_LIBS="$$$$($(call flow_value,$(1),SLOW_LIB_FILES))" \
 	  SYNTH_LEFS="$$$$($(call flow_value,$(1),TECH_LEF SC_LEF ADDITIONAL_LEFS))" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  SYNTH_VERILOG="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_VERILOG="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" SYNTH_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	  SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_STAGES=$(call work,$(1))/synth/stages SYNTH_REPORTS=$(call work,$(1))/synth/reports \
 	  SYNTH_NETLIST=$(call work,$(1))/synth/1_2_yosys.v \
-	  $(SYNTH_EXE) --run-record $(call work,$(1))/synth/1_2_yosys.run.json tools/synth.tcl \
+	  $(SYNTH_EXE) --run-record $(call work,$(1))/synth/1_2_yosys.run.json $(PROJECT_ROOT)/tools/synth.tcl \
 	  > $(call work,$(1))/synth/1_2_yosys.log 2>&1 || (tail -40 $(call work,$(1))/synth/1_2_yosys.log; exit 1)
 	grep -E "FLOW-04|^(cells|registers|area|worst slack)" $(call work,$(1))/synth/1_2_yosys.log
 	rm -rf $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
@@ -52,7 +55,7 @@ endef
 define equivalence_rule
 $(call work,$(1))/equiv/$(2).verdict: $(call results,$(1))/$(2).v
 	rm -rf $(call work,$(1))/equiv/$(2) && mkdir -p $(call work,$(1))/equiv/$(2)/in
-	cd $(PROJECT_ROOT) && $(SYNTH_EXE) ref --top $(1) $$$$(for lib in $$$$($(call flow_value,$(1),SLOW_LIB_FILES)); do echo --lib $$$$lib; done) \
+	cd $(call work,$(1))/synth/rtl && $(SYNTH_EXE) ref --top $(1) $$$$(for lib in $$$$($(call flow_value,$(1),SLOW_LIB_FILES)); do echo --lib $$$$lib; done) \
 	  --remove-port scan_out -o $(call work,$(1))/equiv/$(2)/in/ref.v $(RTL_$(1)) > $(call work,$(1))/equiv/$(2)/ref.log 2>&1 \
 	  || (tail -20 $(call work,$(1))/equiv/$(2)/ref.log; exit 1)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/remove_ports.py --top $(1) --port scan_out $(call results,$(1))/$(2).v \
