@@ -10,8 +10,11 @@ PYTHON ?= python3
 all: slice-place
 
 # LEVELS AND SOURCES
-RTL_rxp_slice := rtl/rxp_pkg.sv $(filter-out rtl/rxp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_rxp_top := $(RTL_rxp_slice)
+# Each level's RTL is the file list of its design description, which sign-off
+# reads too.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_rxp_slice := $(call design_files,rxp_slice)
+RTL_rxp_top := $(call design_files,rxp_top)
 MACROS_rxp_slice := fakeregfile_128x64 fakeram_256x64
 MACROS_rxp_top := fakeram7_256x256 fakeram7_64x256
 BLOCKS_rxp_top := rxp_slice
@@ -49,7 +52,7 @@ endef
 SLICE_ABSTRACT_SOURCE ?= 3_place
 $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTRACT_SOURCE).odb \
     $(PROJECT_ROOT)/flow/write_abstract.tcl
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner \
 	    CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_slice.sdc run > /dev/null || exit 1; \
@@ -107,6 +110,20 @@ top-synth: $(call results,rxp_top)/1_2_yosys.v
 top-gp: $(call work,rxp_top)/checked_3_3_place_gp
 top-equiv: $(call work,rxp_top)/equiv/3_3_place_gp.verdict
 top-place: $(call work,rxp_top)/checked_3_place
+
+# SIGN-OFF'S EARLY RUNS
+# The slice is judged on its global placement, the top on its netlist.
+.PHONY: early-slice early-top
+early-slice: $(call work,rxp_slice)/checked_3_3_place_gp
+	signoff run signoff/rxp_slice.toml --early build/rxp_slice/results/asap7/rxp_slice/base/3_3_place_gp.def
+early-top: $(call results,rxp_top)/1_2_yosys.v
+	signoff run signoff/rxp_top.toml --early build/rxp_top/results/asap7/rxp_top/base/1_2_yosys.v
+
+# CHECKS
+# Other make includes add their own prerequisites to check.
+.PHONY: check flow-check
+check: flow-check
+flow-check: slice-gp slice-equiv check-floorplan-cases early-slice early-top
 
 # The floorplan check must fail on each case of a bad floorplan.
 .PHONY: check-floorplan-cases

@@ -1,13 +1,11 @@
-# Units are ps and fF, as in the standard-cell Liberty.
-
-# The mode wrappers set rxp_mode before they source this file. Read alone, it
-# is the flow's file: test_mode and scan_en stay free so that repair sees every
+# The mode files set rxp_mode before they source this file. Read alone, it is
+# the flow's file: test_mode and scan_en stay free so that repair sees every
 # mode at once.
 if {![info exists rxp_mode]} {
   set rxp_mode flow
 }
 
-# CLOCK
+# CLOCK (ps, like every time here; loads are in fF)
 # The top's clock control gives the slice one clk pulse in five in shift mode.
 if {$rxp_mode eq "shift"} {
   set clk_period 5000
@@ -55,13 +53,13 @@ set west_outputs [get_ports pl_ready]
 set east_outputs [get_ports -filter "direction == output" hw_*]
 set north_outputs [get_ports -filter "direction == output" {fl_* qr_* bist_* st_* scan_out*}]
 
-# Every slice input is driven by a top register or a repair buffer of at least
-# this strength, and clk by a buffer of the top's clock tree.
+# Every slice input, clk too, is driven by a top register, a repair buffer or
+# a buffer of the top's clock tree of at least this strength.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $east_inputs $north_inputs]
 # The slice's abstract is written without a driver on clk, which the timing
 # model would otherwise add to every arc.
 if {![info exists rxp_abstract]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 
 # West and east pins load a top register within about 30 um, north pins run

@@ -1,13 +1,11 @@
-# Units are ps and fF, as in the standard-cell Liberty.
-
-# The mode wrappers set rxp_mode before they source this file. Read alone, it
-# is the flow's file: test_mode and scan_en stay free and the shift clocks
-# are added, so that repair sees every mode at once.
+# The mode files set rxp_mode before they source this file. Read alone, it is
+# the flow's file: test_mode and scan_en stay free and the shift clocks are
+# added, so that repair sees every mode at once.
 if {![info exists rxp_mode]} {
   set rxp_mode flow
 }
 
-# CORE CLOCK
+# CORE CLOCK (ps, like every time here; loads are in fF)
 create_clock -name clk -period 1000 [get_ports clk]
 
 # SHIFT CLOCKS
@@ -34,7 +32,7 @@ if {$rxp_mode eq "shift"} {
   foreach {name gate} $group_gates {
     # In shift mode the groups see only their own shift clock; clk runs on
     # only in the clock control.
-    set_clock_sense -stop_propagation -clocks [get_clocks clk] [get_pins $gate/GCLK]
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins $gate/GCLK]
   }
 }
 

@@ -1,5 +1,3 @@
-# Settings that both levels share, by stage of the flow.
-
 ifeq ($(PROJECT_ROOT),)
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 endif
@@ -14,6 +12,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The typical corner serves only the abstract that sign-off's power and typical
+# corner read.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

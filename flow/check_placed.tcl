@@ -1,8 +1,3 @@
-# Checks of a placed stage, run by the stock flow's 'run' target. The flow
-# stops here on a constraint that matches nothing, an unconstrained endpoint,
-# an illegal macro or a supply pin off its net. The stage's DEF and timing
-# report are written for the floorplan check, sign-off's early run and the
-# run records.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -87,7 +82,8 @@ foreach net {VDD VSS} {
   }
 }
 
-# TIMING
+# TIMING AND VIEWS
+# The DEF serves the floorplan check, sign-off's early run and the pictures.
 estimate_parasitics -placement
 report_tns
 report_wns

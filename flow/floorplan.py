@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan of each level: outline, macro slots, pin edges and routing layers.
-
-The layout hooks read the Tcl that this script writes, and scripts/check_floorplan.py
-holds the placed design to the same plan.
-"""
 
 import argparse
 import math
@@ -213,7 +208,8 @@ def report(plan, platform, lef_dirs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Floorplan of each level: outline, macro slots, pin edges and routing layers.")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))

@@ -1,6 +1,6 @@
-# Each group of ports gets its stretch of one edge from the floorplan plan.
 source $::env(FLOORPLAN_PLAN)
 
+# EDGE STRETCHES
 set edge_names {west left east right north top south bottom}
 
 foreach edge $floorplan_pin_edges {

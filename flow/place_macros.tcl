@@ -1,5 +1,3 @@
-# Macros go to the slots of the floorplan plan, master by master, in the
-# order of their instance names.
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
@@ -18,6 +16,7 @@ foreach slot $floorplan_macro_slots {
 }
 
 # PLACE
+# Each master's instances take its slots in the order of their names.
 foreach master [lsort [dict keys $slots]] {
   set names {}
   if {[dict exists $macros $master]} {

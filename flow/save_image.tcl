@@ -1,4 +1,3 @@
-# Picture of a placed or routed stage, from its DEF, without the supply grid.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

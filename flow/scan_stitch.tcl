@@ -1,9 +1,3 @@
-# Scan flops are stitched into SCAN_CHAINS chains by location, after the
-# first global placement. The die is cut into as many strips as chains, west
-# to east, each with an equal share of the flops. A chain runs south down the
-# west half of its strip and back north up the east half, so that both of its
-# ends lie near the scan pins on the north edge. Chain k starts at
-# scan_in[SCAN_PORT_OFFSET + k] and ends at scan_out[SCAN_PORT_OFFSET + k].
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_LENGTH)
@@ -26,6 +20,10 @@ if {$flop_count > $chain_count * $chain_limit} {
 }
 
 # ORDER BY STRIP
+# The die is cut into one strip a chain, west to east, each with an equal
+# share of the flops. A chain runs south down the west half of its strip and
+# back north up the east half, so that both of its ends lie near the scan
+# pins on the north edge.
 set flops [lsort -integer -index 0 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

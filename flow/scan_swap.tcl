@@ -1,6 +1,3 @@
-# Every flop becomes its scan twin, with SE on scan_en and SI left open until
-# the chains are stitched after the first global placement. SDFH and SDFL have
-# the same QN function on the D path as DFFHQN and DFFLQN.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -50,6 +47,8 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
 
   # SWAP
+  # SDFH and SDFL have the QN function of DFFHQN and DFFLQN on the D path. SI
+  # stays open until the chains are stitched after the first placement.
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     utl::error FLW 911 "no scan twin of $master_name"

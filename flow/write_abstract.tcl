@@ -1,14 +1,11 @@
-# Abstract of a placed or routed stage for the level above: the LEF and the
-# timing view of one corner. The flow's own step reads the stage's rewritten
-# SDC, which names the slow library, so each corner is written in a session
-# of its own from the committed SDC. With several corners loaded, every view
-# would get the slow corner's clock to output.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(ABSTRACT_SOURCE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-# The constraints leave the clock's driver out of an abstract.
+# The stock step reads the stage's rewritten SDC, which names the slow
+# library and fails at the fast corner, so the committed SDC is read. The
+# constraints then leave the clock's driver out of the model.
 set rxp_abstract 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,6 +22,8 @@ if {![string match 3_* $stage]} {
 # The model would otherwise carry the clock's source latency in every arc.
 set_clock_latency -source 0 [all_clocks]
 
+# Each corner is written in a session of its own: with several loaded, every
+# view gets the slow corner's clock to output.
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan plan and the scan targets."""
 
 import argparse
 import fnmatch
@@ -358,7 +357,8 @@ def read_limits(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Holds a placed DEF and the flow's settings to the floorplan plan and the scan targets.")
     parser.add_argument("level", choices=floorplan.LEVELS)
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="the level's flow configuration")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turns output ports of a structural netlist's top module into wires."""
 
 import argparse
 import re
@@ -7,7 +6,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Turns output ports of a structural netlist's top module into wires.")
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
