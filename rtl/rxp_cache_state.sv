@@ -1,9 +1,10 @@
-// Queue state pipeline: arbitration, read-modify-write of the state rows with bypass, and the clearing sweep.
+// Queue state pipeline with its arbiter, the read-modify-write of state rows with bypass, and the clearing sweep.
 module rxp_cache_state
   import rxp_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // FILL PORT
   input  logic                      fl_valid,
@@ -16,17 +17,18 @@ module rxp_cache_state
 
   // MODE
   input  logic                      accepting,      // readys and issue allowed
+  input  logic                      accepting_next,
   input  logic                      sweep,          // clearing sweep in progress
   output logic                      sweep_last,     // last row written this cycle
   output logic                      idle,           // no operation or result in flight
 
   // STREAM OPERATIONS FROM THE TAKE QUEUE
-  input  logic                      take_valid,
-  input  logic                      take_retry,
+  input  logic                      take_waiting,   // from registers
+  input  logic                      take_fresh,     // late, from the payload port
   input  logic                      take_first,     // first buffer of a packet
   input  logic [QUEUE_BITS-1:0]     take_queue,
   input  logic [1:0]                take_entry,
-  output logic                      take_grant,
+  output logic                      take_grant,     // for the waiting entry
 
   // S3 OUTCOME OF A STREAM OPERATION
   output logic                      outcome_valid,
@@ -83,48 +85,110 @@ module rxp_cache_state
   localparam logic [2:0] KIND_FIRST = 3'd4;
   localparam logic [2:0] KIND_NEXT = 3'd5;
 
-  // FILL REGISTER
+  // FILL BUFFER
+  // Two entries in a ring let fl_ready come straight from registers at one fill a cycle. Entries
+  // are written by the fill port alone, so a late issue decision moves only the read pointer.
+  logic [1:0]            fill_count;
+  logic                  fill_write;
+  logic                  fill_read;
+  logic [1:0]            fill_op [2];
+  logic [QUEUE_BITS-1:0] fill_queue [2];
+  logic [SLOT_BITS-1:0]  fill_slot [2];
+  logic [GEN_BITS-1:0]   fill_gen [2];
+  logic [DESC_BITS-1:0]  fill_data [2];
   logic                  fill_valid;
-  logic [1:0]            fill_op;
-  logic [QUEUE_BITS-1:0] fill_queue;
-  logic [SLOT_BITS-1:0]  fill_slot;
-  logic [GEN_BITS-1:0]   fill_gen;
-  logic [DESC_BITS-1:0]  fill_data;
 
+  logic issue_waiting;
   logic issue_stream;
+  logic fill_can;
   logic issue_fill;
-  logic issue_retry;
 
-  // A retry takes only cycles that no stream operation or fill wants.
-  assign issue_stream = accepting & take_valid & ~take_retry;
-  assign issue_fill = accepting & fill_valid & ~issue_stream;
-  assign issue_retry = accepting & take_valid & take_retry & ~fill_valid;
-  assign take_grant = issue_stream | issue_retry;
-  assign fl_ready = accepting & (~fill_valid | issue_fill);
+  // Takes go ahead of fills, the retries of a paused take included. Only one retry is in flight at
+  // a time, so retries use at most one cycle in three. A take from the port arrives late in the
+  // cycle and only ever holds a fill back, so every decision that it touches ends in a select on it.
+  assign fill_valid = fill_count != 2'd0;
+  assign issue_waiting = accepting & take_waiting;
+  assign issue_stream = issue_waiting | take_fresh;
+  assign fill_can = accepting & fill_valid & ~issue_waiting;
+  assign issue_fill = fill_can & ~take_fresh;
+  assign take_grant = issue_waiting;
 
+  logic       push;
+  logic [1:0] fill_count_kept;
+  logic [1:0] fill_count_issued;
+  logic [1:0] fill_count_next;
+
+  assign push = fl_valid & fl_ready;
+  assign fill_count_kept = fill_count + 2'(push);
+  assign fill_count_issued = fill_count_kept - 2'(fill_can);
+  assign fill_count_next = sweep ? 2'd0 : (take_fresh ? fill_count_kept : fill_count_issued);
+
+  // fl_ready leaves the slice, so it is a register of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
-      fill_op <= '0;
-      fill_queue <= '0;
-      fill_slot <= '0;
-      fill_gen <= '0;
-    end else if (fl_valid && fl_ready) begin
-      fill_valid <= 1'b1;
-      fill_op <= fl_op;
-      fill_queue <= fl_queue;
-      fill_slot <= fl_slot;
-      fill_gen <= fl_gen;
-    end else if (issue_fill || sweep) begin
-      fill_valid <= 1'b0;
+      fill_count <= '0;
+      fill_write <= 1'b0;
+      fill_read <= 1'b0;
+      fl_ready <= 1'b0;
+    end else begin
+      fill_count <= fill_count_next;
+      fl_ready <= accepting_next & (fill_count_next != 2'd2);
+      if (push) begin
+        fill_write <= ~fill_write;
+      end
+      if (sweep) begin
+        fill_read <= fill_write;
+      end else if (issue_fill) begin
+        fill_read <= ~fill_read;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fl_valid && fl_ready) begin
-      fill_data <= fl_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fill
+    logic entry_load;
+    logic entry_clock;
+
+    assign entry_load = push & (fill_write == 1'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_op[entry] <= '0;
+        fill_queue[entry] <= '0;
+        fill_slot[entry] <= '0;
+        fill_gen[entry] <= '0;
+      end else if (entry_load) begin
+        fill_op[entry] <= fl_op;
+        fill_queue[entry] <= fl_queue;
+        fill_slot[entry] <= fl_slot;
+        fill_gen[entry] <= fl_gen;
+      end
     end
+
+    rxp_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (entry_load || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [DESC_BITS-1:0] data;
+
+    always_ff @(posedge entry_clock) begin
+      data <= fl_data;
+    end
+
+    assign fill_data[entry] = data;
   end
+
+  logic [1:0]            oldest_op;
+  logic [QUEUE_BITS-1:0] oldest_queue;
+  logic [SLOT_BITS-1:0]  oldest_slot;
+  logic [GEN_BITS-1:0]   oldest_gen;
+
+  assign oldest_op = fill_op[fill_read];
+  assign oldest_queue = fill_queue[fill_read];
+  assign oldest_slot = fill_slot[fill_read];
+  assign oldest_gen = fill_gen[fill_read];
 
   // S1 TO S3 OPERATION REGISTERS
   logic                  op1_valid;
@@ -133,7 +197,7 @@ module rxp_cache_state
   logic [SLOT_BITS-1:0]  op1_slot;
   logic [GEN_BITS-1:0]   op1_gen;
   logic [1:0]            op1_entry;
-  logic [DESC_BITS-1:0]  op1_data;
+  logic                  op1_entry_fill;          // fill buffer entry that holds the data
 
   logic                  op2_valid;
   logic [2:0]            op2_kind;
@@ -162,6 +226,7 @@ module rxp_cache_state
       op1_slot <= '0;
       op1_gen <= '0;
       op1_entry <= '0;
+      op1_entry_fill <= 1'b0;
       op2_valid <= 1'b0;
       op2_kind <= '0;
       op2_queue <= '0;
@@ -175,18 +240,17 @@ module rxp_cache_state
       op3_gen <= '0;
       op3_entry <= '0;
     end else begin
-      op1_valid <= issue_stream | issue_fill | issue_retry;
+      op1_valid <= issue_stream | issue_fill;
       if (issue_fill) begin
-        op1_kind <= {1'b0, fill_op};
-        op1_queue <= fill_queue;
-        op1_slot <= fill_slot;
-        op1_gen <= fill_gen;
+        op1_kind <= {1'b0, oldest_op};
+        op1_queue <= oldest_queue;
       end else begin
         op1_kind <= take_first ? KIND_FIRST : KIND_NEXT;
         op1_queue <= take_queue;
-        op1_slot <= '0;
-        op1_gen <= '0;
       end
+      op1_slot <= oldest_slot;
+      op1_gen <= oldest_gen;
+      op1_entry_fill <= fill_read;
       op1_entry <= take_entry;
 
       op2_valid <= op1_valid & ~(op1_kind[2] & kill);
@@ -205,10 +269,11 @@ module rxp_cache_state
     end
   end
 
-  // Only fills use the data, which follows the operation without reset or enable.
+  // Only fills use the data, which follows the operation from S2 without reset or enable. In S1 it
+  // is still in its fill buffer entry, which a new fill can overwrite no earlier than the edge that
+  // copies it out.
   always_ff @(posedge clk) begin
-    op1_data <= fill_data;
-    op2_data <= op1_data;
+    op2_data <= fill_data[op1_entry_fill];
     op3_data <= op2_data;
   end
 
@@ -234,11 +299,26 @@ module rxp_cache_state
   logic [FIELD_BITS-1:0] field_read;
   logic [FIELD_BITS-1:0] field_older;
   logic [FIELD_BITS-1:0] field_now;
+  logic                  live;
 
-  // The two writes before this one had not reached the macro when its row was read.
+  // The two writes before this one had not reached the macro when its row was read. Their queue
+  // numbers are compared a cycle ahead, in S2.
+  logic match1;
+  logic match2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match1 <= 1'b0;
+      match2 <= 1'b0;
+    end else begin
+      match1 <= live & (op3_queue == op2_queue);
+      match2 <= rec1_valid & (rec1_queue == op2_queue);
+    end
+  end
+
   assign field_read = op3_queue[0] ? row_half[31:16] : row_half[15:0];
-  assign field_older = (rec2_valid && rec2_queue == op3_queue) ? rec2_field : field_read;
-  assign field_now = (rec1_valid && rec1_queue == op3_queue) ? rec1_field : field_older;
+  assign field_older = match2 ? rec2_field : field_read;
+  assign field_now = match1 ? rec1_field : field_older;
 
   // S3 FIELD DECODE
   logic [D-1:0][1:0]          slots_now;
@@ -253,7 +333,6 @@ module rxp_cache_state
   assign enable_now = field_now[ENABLE_BIT];
   assign gen_now = field_now[GEN_LSB +: GEN_BITS];
 
-  logic                 live;
   logic                 stream;
   logic [D-1:0]         head_hot;
   logic [D-1:0]         fill_hot;
@@ -294,10 +373,10 @@ module rxp_cache_state
     end
   end
 
-  // A packet's first buffer also needs the queue enabled; later buffers look at the slot alone.
+  // A packet's first buffer also needs the queue enabled, while later buffers look at the slot alone.
   assign take = stream & (enable_now | ~op3_kind[0]) & (head_state == SLOT_CACHED);
   assign pause = stream & (enable_now | ~op3_kind[0]) & (head_state == SLOT_AWAIT);
-  assign fill_ok = (op3_kind == KIND_FILL) & gen_match & (|fill_hot) & (fill_state != SLOT_CACHED);
+  assign fill_ok = (op3_kind == KIND_FILL) & enable_now & gen_match & (|fill_hot) & (fill_state != SLOT_CACHED);
 
   // S3 UPDATE
   logic [D-1:0][1:0]         slots_new;
@@ -433,14 +512,24 @@ module rxp_cache_state
   assign idle = ~op1_valid & ~op2_valid & ~op3_valid & ~result_valid;
 
   // INVARIANTS
+  property fresh_take_in_traffic;
+    @(posedge clk) disable iff (!rst_n)
+      take_fresh |-> accepting && !take_waiting;
+  endproperty
+
   property one_kind_of_issue;
     @(posedge clk) disable iff (!rst_n)
-      $onehot0({issue_stream, issue_fill, issue_retry});
+      !(issue_stream && issue_fill);
   endproperty
 
   property no_operation_during_sweep;
     @(posedge clk) disable iff (!rst_n)
       sweep |-> !op3_valid;
+  endproperty
+
+  property bypass_matches;
+    @(posedge clk) disable iff (!rst_n)
+      (match1 == (rec1_valid && rec1_queue == op3_queue)) && (match2 == (rec2_valid && rec2_queue == op3_queue));
   endproperty
 
   property head_within_ring;
@@ -449,7 +538,9 @@ module rxp_cache_state
   endproperty
 
   assert property (one_kind_of_issue);
+  assert property (fresh_take_in_traffic);
   assert property (no_operation_during_sweep);
   assert property (head_within_ring);
+  assert property (bypass_matches);
 
 endmodule

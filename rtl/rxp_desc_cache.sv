@@ -1,4 +1,4 @@
-// Descriptor cache access: every slot of a queue read in S3, fills written in S3, the taken slot picked in S4.
+// Descriptor cache control, reading every slot of a queue and writing fills in S3 and picking the taken slot in S4.
 module rxp_desc_cache
   import rxp_pkg::*;
 #(
@@ -40,7 +40,8 @@ module rxp_desc_cache
   assign macro_addr = queue[QUEUE_BITS-1:1];
   assign macro_wdata = wdata;
 
-  // The taken slot is one of 2D macro outputs, so the select is an and-or of one level per pair.
+  // The pick of the taken slot is the only logic behind the macros, an and-or of 2D outputs in front of
+  // the take queue's registers.
   always_comb begin
     desc = '0;
     for (int index = 0; index < MACROS; index++) begin

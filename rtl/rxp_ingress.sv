@@ -17,10 +17,10 @@ module rxp_ingress
   input  logic [4:0]                pl_tail,        // packet length modulo 32
 
   // TAKES
+  input  logic                      take_open,      // a take can be issued this cycle
   output logic                      take_request,
   output logic                      take_first,
   output logic [QUEUE_BITS-1:0]     take_queue,
-  input  logic                      take_accept,
   input  logic [1:0]                take_entry,
   input  logic                      result_valid,
   input  logic [1:0]                result_entry,
@@ -37,76 +37,56 @@ module rxp_ingress
   output logic [BEAT_BITS-1:0]      beat_data
 );
 
-  localparam int DELAY = 5;
-  localparam int COUNT_BITS_BEAT = 10;             // beats in a 32 KB buffer
+  localparam int DELAY = 4;
+  localparam int BEAT_COUNT_BITS = 10;             // beats in a 32 KB buffer
 
-  // S0 WEST PORT REGISTER
-  logic                  s0_valid;
-  logic                  s0_sop;
-  logic                  s0_eop;
-  logic [QUEUE_BITS-1:0] s0_queue;
-  logic [4:0]            s0_tail;
-  logic                  s0_issued;
-  logic [BEAT_BITS-1:0]  s0_data;
-
-  // BUFFER TRACKING OF THE PACKET AT S0
+  // BUFFER TRACKING OF THE ARRIVING PACKET
   logic                       in_packet;
   logic                       takes_open;          // the packet may take further buffers
   logic                       size_known;
   logic                       waiting;
   logic [1:0]                 waiting_entry;
   logic [SIZE_CODE_BITS-1:0]  size;
-  logic [COUNT_BITS_BEAT-1:0] count;               // beats of the current buffer already passed
+  logic [BEAT_COUNT_BITS-1:0] count;               // beats of the current buffer already taken in
   logic [QUEUE_BITS-1:0]      queue;
+  logic                       at_end;              // the next beat would end its buffer
+  logic                       unsure;              // the next beat may end a buffer of unknown size
 
-  logic                       at_end;              // the beat at S0 would end its buffer
-  logic                       past_smallest;       // the beat at S0 could end the smallest buffer
-  logic                       continuing;
-  logic                       next_needed;
-  logic                       hold;
-  logic                       needs_take;
-  logic                       attached;
-  logic                       s0_ready;
-  logic                       s0_moves;
-  logic                       load;
+  // S0 WEST PORT REGISTER
+  logic                 s0_valid;
+  logic                 s0_sop;
+  logic                 s0_eop;
+  logic                 s0_attached;
+  logic [4:0]           s0_tail;
+  logic [BEAT_BITS-1:0] s0_data;
 
-  assign continuing = in_packet & takes_open & ~s0_sop & ~s0_eop;
-  assign next_needed = continuing & at_end;
+  logic load;
+  logic ends_buffer;
 
-  // The beat that may end the smallest buffer waits until the size of its buffer is known.
-  assign hold = ~s0_issued & continuing & ~size_known & past_smallest;
-
-  // The tracking moves on when a take is accepted, so an issued beat keeps its take.
-  assign needs_take = s0_sop | next_needed;
-  assign attached = s0_issued | needs_take;
-  assign take_request = s0_valid & needs_take & ~s0_issued;
-  assign take_first = s0_sop;
-  assign take_queue = s0_sop ? s0_queue : queue;
-
-  assign s0_ready = s0_valid & ~hold & (~needs_take | s0_issued | take_accept);
-  assign s0_moves = s0_ready & flow;
-  assign pl_ready = accepting & (~s0_valid | s0_moves);
+  // Each beat that starts a packet or ends a full buffer issues its take as it is transferred,
+  // so the port accepts a beat only when a take could be issued and its buffer size is known.
+  assign pl_ready = accepting & take_open & ~unsure & (~s0_valid | flow);
   assign load = pl_valid & pl_ready;
+  assign ends_buffer = in_packet & takes_open & at_end & ~pl_sop & ~pl_eop;
+  assign take_request = load & (pl_sop | ends_buffer);
+  assign take_first = pl_sop;
+  assign take_queue = pl_sop ? pl_queue : queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
       s0_sop <= 1'b0;
       s0_eop <= 1'b0;
-      s0_queue <= '0;
+      s0_attached <= 1'b0;
       s0_tail <= '0;
-      s0_issued <= 1'b0;
     end else if (load) begin
       s0_valid <= 1'b1;
       s0_sop <= pl_sop;
       s0_eop <= pl_eop;
-      s0_queue <= pl_queue;
+      s0_attached <= pl_sop | ends_buffer;
       s0_tail <= pl_tail;
-      s0_issued <= 1'b0;
-    end else if (s0_moves) begin
+    end else if (flow) begin
       s0_valid <= 1'b0;
-    end else if (take_accept) begin
-      s0_issued <= 1'b1;
     end
   end
 
@@ -124,33 +104,48 @@ module rxp_ingress
   end
 
   // TRACKING
+  logic                       in_packet_next;
+  logic                       takes_open_next;
   logic                       size_known_next;
   logic [SIZE_CODE_BITS-1:0]  size_next;
-  logic [COUNT_BITS_BEAT-1:0] count_next;
-  logic [COUNT_BITS_BEAT-1:0] last_beat_next;
+  logic [BEAT_COUNT_BITS-1:0] count_next;
+  logic [BEAT_COUNT_BITS-1:0] last_beat_next;
   logic                       result_mine;
 
-  assign result_mine = result_valid & waiting & (result_entry == waiting_entry) & ~take_accept;
+  assign result_mine = result_valid & waiting & (result_entry == waiting_entry);
 
   always_comb begin
+    in_packet_next = in_packet;
+    takes_open_next = takes_open;
     size_known_next = size_known;
     size_next = size;
     count_next = count;
-    if (take_accept) begin
-      size_known_next = 1'b0;
-    end else if (result_mine && result_taken) begin
+
+    if (result_mine && result_taken) begin
       size_known_next = 1'b1;
       size_next = result_size;
+    end else if (result_mine) begin
+      takes_open_next = 1'b0;
     end
-    if (s0_moves && s0_sop) begin
-      count_next = COUNT_BITS_BEAT'(1);
-    end else if (s0_moves && in_packet) begin
-      count_next = attached ? '0 : count + 1'b1;
+
+    if (load && pl_sop) begin
+      in_packet_next = ~pl_eop;
+      takes_open_next = 1'b1;
+      size_known_next = 1'b0;
+      count_next = BEAT_COUNT_BITS'(1);
+    end else if (load && in_packet) begin
+      in_packet_next = ~pl_eop;
+      if (ends_buffer) begin
+        size_known_next = 1'b0;
+        count_next = '0;
+      end else begin
+        count_next = count + 1'b1;
+      end
     end
   end
 
-  // A buffer of 256 << size bytes holds 8 << size beats.
-  assign last_beat_next = (COUNT_BITS_BEAT'(8) << size_next) - 1'b1;
+  // A buffer of 256 << size bytes holds 8 << size beats, the smallest eight.
+  assign last_beat_next = (BEAT_COUNT_BITS'(8) << size_next) - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,30 +158,25 @@ module rxp_ingress
       count <= '0;
       queue <= '0;
       at_end <= 1'b0;
-      past_smallest <= 1'b0;
+      unsure <= 1'b0;
     end else begin
+      in_packet <= in_packet_next;
+      takes_open <= takes_open_next;
       size_known <= size_known_next;
       size <= size_next;
       count <= count_next;
       at_end <= size_known_next & (count_next == last_beat_next);
-      past_smallest <= count_next >= COUNT_BITS_BEAT'(7);
+      unsure <= in_packet_next & takes_open_next & ~size_known_next & (count_next >= BEAT_COUNT_BITS'(7));
 
-      if (take_accept) begin
+      if (take_request) begin
         waiting <= 1'b1;
         waiting_entry <= take_entry;
-        if (s0_sop) begin
-          takes_open <= 1'b1;
-          queue <= s0_queue;
-        end
       end else if (result_mine) begin
         waiting <= 1'b0;
-        if (!result_taken) begin
-          takes_open <= 1'b0;
-        end
       end
 
-      if (s0_moves && (s0_sop || in_packet)) begin
-        in_packet <= ~s0_eop;
+      if (load && pl_sop) begin
+        queue <= pl_queue;
       end
     end
   end
@@ -209,10 +199,10 @@ module rxp_ingress
         delay_tail[stage] <= '0;
       end
     end else if (flow) begin
-      delay_valid <= {delay_valid[DELAY-2:0], s0_ready};
+      delay_valid <= {delay_valid[DELAY-2:0], s0_valid};
       delay_sop <= {delay_sop[DELAY-2:0], s0_sop};
       delay_eop <= {delay_eop[DELAY-2:0], s0_eop};
-      delay_attached <= {delay_attached[DELAY-2:0], attached};
+      delay_attached <= {delay_attached[DELAY-2:0], s0_attached};
       delay_tail[0] <= s0_tail;
       for (int stage = 1; stage < DELAY; stage++) begin
         delay_tail[stage] <= delay_tail[stage-1];
@@ -220,14 +210,21 @@ module rxp_ingress
     end
   end
 
+  // Each stage stores the complement of the one before it, because the kit's flip-flops have an
+  // inverted output only, so the line needs no inverter between stages. An even number of stages
+  // gives the beat back as it came.
   for (genvar stage = 0; stage < DELAY; stage++) begin : g_delay
-    logic stage_clock;
-    logic stage_load;
+    logic                 stage_clock;
+    logic                 stage_load;
+    logic [BEAT_BITS-1:0] source;
+    logic [BEAT_BITS-1:0] data;
 
     if (stage == 0) begin : g_first
-      assign stage_load = flow & s0_ready;
+      assign stage_load = flow & s0_valid;
+      assign source = s0_data;
     end else begin : g_later
       assign stage_load = flow & delay_valid[stage-1];
+      assign source = delay_data[stage-1];
     end
 
     rxp_clock_gate u_gate (
@@ -237,10 +234,8 @@ module rxp_ingress
       .gated_clk   (stage_clock)
     );
 
-    logic [BEAT_BITS-1:0] data;
-
     always_ff @(posedge stage_clock) begin
-      data <= (stage == 0) ? s0_data : delay_data[stage-1];
+      data <= ~source;
     end
 
     assign delay_data[stage] = data;
@@ -251,14 +246,6 @@ module rxp_ingress
   assign beat_eop = delay_eop[DELAY-1];
   assign beat_attached = delay_attached[DELAY-1];
   assign beat_tail = delay_tail[DELAY-1];
-  assign beat_data = delay_data[DELAY-1];
-
-  // INVARIANTS
-  property accept_only_requested;
-    @(posedge clk) disable iff (!rst_n)
-      take_accept |-> take_request;
-  endproperty
-
-  assert property (accept_only_requested);
+  assign beat_data = (DELAY % 2 == 0) ? delay_data[DELAY-1] : ~delay_data[DELAY-1];
 
 endmodule

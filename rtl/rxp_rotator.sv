@@ -37,7 +37,7 @@ module rxp_rotator
   // (a + i) mod 32, so the two halves of a line come from two consecutive beats of a buffer,
   // split at the residue x = a mod 32 that the whole buffer shares.
 
-  // S5 ROTATION
+  // ROTATION
   logic [BEAT_BITS-1:0] rotated;
 
   always_comb begin
@@ -49,7 +49,7 @@ module rxp_rotator
     end
   end
 
-  // S6 BEAT REGISTER AND ITS SKID
+  // BEAT REGISTER AND ITS SKID
   logic                      a_valid;
   logic [BEAT_BITS-1:0]      a_data;
   logic [LINE_ADDR_BITS-1:0] a_line;
@@ -163,7 +163,7 @@ module rxp_rotator
     s_line <= in_line;
   end
 
-  // S6 LINE DECISION
+  // LINES OF THE BEAT
   logic       phase;            // the beat starts in the upper half of its line
   logic [4:0] residue;
   logic [6:0] a_end;
@@ -200,7 +200,10 @@ module rxp_rotator
   logic emit_beat;
   logic defer_beat;
 
-  // A deferred line is the previous beat alone, in one half, and must leave before that beat is replaced.
+  // A beat that ends its buffer or packet in the upper half and runs into the next line makes two
+  // lines. The second is that beat alone in the lower half, so it leaves one cycle later from the
+  // previous-beat register, which must not be replaced before. A fresh upper-half beat that meets a
+  // deferred line is deferred the same way, and any other beat that needs the port waits a cycle.
   assign o_free = ~hw_valid | hw_ready;
 
   always_comb begin
@@ -314,7 +317,7 @@ module rxp_rotator
     end
   end
 
-  // S7 EAST PORT REGISTER
+  // EAST PORT REGISTER
   logic                 o_load;
   logic                 o_clock;
   logic [BEAT_BITS-1:0] upper;

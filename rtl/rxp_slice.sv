@@ -1,4 +1,4 @@
-// One slice of the receive placement engine: 512 queues and one payload stream.
+// One slice of Aspiring-RXP, serving 512 receive queues and one payload stream.
 module rxp_slice
   import rxp_pkg::*;
 (
@@ -40,6 +40,7 @@ module rxp_slice
   input  logic                       qr_ready,
   output logic [QUEUE_BITS-1:0]      qr_queue,
   output logic [COUNT_BITS-1:0]      qr_count,
+  output logic                       qr_flush,
 
   // MEMORY BIST
   input  logic                       bist_run,
@@ -64,6 +65,7 @@ module rxp_slice
 
   // MODE
   logic               accepting;
+  logic               accepting_next;
   logic               sweep;
   logic               sweep_last;
   logic               pipeline_idle;
@@ -82,7 +84,8 @@ module rxp_slice
     .sweep_last    (sweep_last),
     .engine_busy   (engine_busy),
     .engine_done   (engine_done),
-    .accepting     (accepting),
+    .accepting      (accepting),
+    .accepting_next (accepting_next),
     .sweep         (sweep),
     .engine_run    (engine_run),
     .bist_busy     (bist_busy),
@@ -92,10 +95,10 @@ module rxp_slice
   assign bist_fail = engine_fail;
 
   // INGRESS
+  logic                      take_open;
   logic                      take_request;
   logic                      take_first;
   logic [QUEUE_BITS-1:0]     take_queue;
-  logic                      take_accept;
   logic [1:0]                take_entry;
   logic                      result_valid;
   logic [1:0]                result_entry;
@@ -123,10 +126,10 @@ module rxp_slice
     .pl_eop        (pl_eop),
     .pl_queue      (pl_queue),
     .pl_tail       (pl_len[4:0]),
+    .take_open     (take_open),
     .take_request  (take_request),
     .take_first    (take_first),
     .take_queue    (take_queue),
-    .take_accept   (take_accept),
     .take_entry    (take_entry),
     .result_valid  (result_valid),
     .result_entry  (result_entry),
@@ -142,8 +145,8 @@ module rxp_slice
   );
 
   // TAKE QUEUE
-  logic                  issue_valid;
-  logic                  issue_retry;
+  logic                  issue_waiting;
+  logic                  issue_fresh;
   logic                  issue_first;
   logic [QUEUE_BITS-1:0] issue_queue;
   logic [1:0]            issue_entry;
@@ -165,10 +168,10 @@ module rxp_slice
     .request_valid  (take_request),
     .request_first  (take_first),
     .request_queue  (take_queue),
-    .request_accept (take_accept),
+    .request_open   (take_open),
     .request_entry  (take_entry),
-    .issue_valid    (issue_valid),
-    .issue_retry    (issue_retry),
+    .issue_waiting  (issue_waiting),
+    .issue_fresh    (issue_fresh),
     .issue_first    (issue_first),
     .issue_queue    (issue_queue),
     .issue_entry    (issue_entry),
@@ -207,6 +210,7 @@ module rxp_slice
   rxp_cache_state u_cache_state (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .fl_valid      (fl_valid),
     .fl_ready      (fl_ready),
     .fl_op         (fl_op),
@@ -214,12 +218,13 @@ module rxp_slice
     .fl_slot       (fl_slot),
     .fl_gen        (fl_gen),
     .fl_data       (fl_data),
-    .accepting     (accepting),
+    .accepting      (accepting),
+    .accepting_next (accepting_next),
     .sweep         (sweep),
     .sweep_last    (sweep_last),
     .idle          (pipeline_idle),
-    .take_valid    (issue_valid),
-    .take_retry    (issue_retry),
+    .take_waiting  (issue_waiting),
+    .take_fresh    (issue_fresh),
     .take_first    (issue_first),
     .take_queue    (issue_queue),
     .take_entry    (issue_entry),
@@ -437,7 +442,8 @@ module rxp_slice
     .qr_valid    (qr_valid),
     .qr_ready    (qr_ready),
     .qr_queue    (qr_queue),
-    .qr_count    (qr_count)
+    .qr_count    (qr_count),
+    .qr_flush    (qr_flush)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Operating mode of the slice: clearing sweep, traffic, and memory BIST with its drain and sweep.
+// Operating mode of the slice, from the clearing sweep through traffic to memory BIST and back.
 module rxp_slice_control #(
   parameter int ENGINES = 5
 ) (
@@ -10,10 +10,11 @@ module rxp_slice_control #(
   input  logic [ENGINES-1:0] engine_busy,
   input  logic [ENGINES-1:0] engine_done,
 
-  output logic               accepting,      // readys may rise and operations issue
+  output logic               accepting,       // readys may rise and operations issue
+  output logic               accepting_next,
   output logic               sweep,
   output logic               engine_run,
-  output logic               bist_busy,
+  output logic               bist_busy,       // BIST, its drain, or a clearing sweep
   output logic               bist_done
 );
 
@@ -26,6 +27,7 @@ module rxp_slice_control #(
   } mode_t;
 
   mode_t mode;
+  mode_t mode_next;
   logic  run_before;
   logic  start;
   logic  start_pending;
@@ -34,6 +36,40 @@ module rxp_slice_control #(
   // A reset loads the edge detector with bist_run itself, so a run held high across a reset starts nothing.
   assign start = bist_run & ~run_before;
 
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      MODE_SWEEP, MODE_CLEAR: begin
+        if (sweep_last) begin
+          mode_next = (bist_run && (start || start_pending)) ? MODE_DRAIN : MODE_TRAFFIC;
+        end
+      end
+      MODE_TRAFFIC: begin
+        if (start) begin
+          mode_next = MODE_DRAIN;
+        end
+      end
+      MODE_DRAIN: begin
+        if (pipeline_idle) begin
+          mode_next = bist_run ? MODE_TEST : MODE_CLEAR;
+        end
+      end
+      MODE_TEST: begin
+        // The engines turn busy one cycle after run rises, hence the arming cycle. A stopped run
+        // leaves only when the engines have let go of the macros, so the sweep reaches every row.
+        if (armed && !(|engine_busy)) begin
+          mode_next = MODE_CLEAR;
+        end
+      end
+      default: begin
+        mode_next = MODE_SWEEP;
+      end
+    endcase
+  end
+
+  assign accepting_next = mode_next == MODE_TRAFFIC;
+
+  // Outputs come straight from registers because they leave the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_SWEEP;
@@ -41,61 +77,37 @@ module rxp_slice_control #(
       start_pending <= 1'b0;
       armed <= 1'b0;
       bist_done <= 1'b0;
+      accepting <= 1'b0;
+      sweep <= 1'b1;
+      engine_run <= 1'b0;
+      bist_busy <= 1'b1;
     end else begin
+      mode <= mode_next;
       run_before <= bist_run;
       armed <= mode == MODE_TEST;
+      accepting <= accepting_next;
+      sweep <= (mode_next == MODE_SWEEP) | (mode_next == MODE_CLEAR);
+      engine_run <= (mode_next == MODE_TEST) & bist_run;
+      bist_busy <= mode_next != MODE_TRAFFIC;
+
+      if (!bist_run || sweep_last) begin
+        start_pending <= 1'b0;
+      end else if (start && (mode == MODE_SWEEP || mode == MODE_CLEAR)) begin
+        start_pending <= 1'b1;
+      end
 
       if (start) begin
         bist_done <= 1'b0;
+      end else if (mode == MODE_TEST && mode_next == MODE_CLEAR) begin
+        bist_done <= bist_run & (&engine_done);
       end
-
-      case (mode)
-        MODE_SWEEP, MODE_CLEAR: begin
-          if (!bist_run) begin
-            start_pending <= 1'b0;
-          end else if (start) begin
-            start_pending <= 1'b1;
-          end
-          if (sweep_last) begin
-            mode <= (bist_run && (start || start_pending)) ? MODE_DRAIN : MODE_TRAFFIC;
-            start_pending <= 1'b0;
-          end
-        end
-        MODE_TRAFFIC: begin
-          if (start) begin
-            mode <= MODE_DRAIN;
-          end
-        end
-        MODE_DRAIN: begin
-          if (pipeline_idle) begin
-            mode <= bist_run ? MODE_TEST : MODE_CLEAR;
-          end
-        end
-        MODE_TEST: begin
-          // The engines turn busy one cycle after run rises, hence the arming cycle.
-          if (!bist_run) begin
-            mode <= MODE_CLEAR;
-          end else if (armed && !(|engine_busy)) begin
-            mode <= MODE_CLEAR;
-            bist_done <= &engine_done;
-          end
-        end
-        default: begin
-          mode <= MODE_SWEEP;
-        end
-      endcase
     end
   end
-
-  assign accepting = mode == MODE_TRAFFIC;
-  assign sweep = (mode == MODE_SWEEP) | (mode == MODE_CLEAR);
-  assign engine_run = mode == MODE_TEST;
-  assign bist_busy = (mode == MODE_DRAIN) | (mode == MODE_TEST) | (mode == MODE_CLEAR);
 
   // INVARIANTS
   property accept_only_in_traffic;
     @(posedge clk) disable iff (!rst_n)
-      accepting |-> !sweep && !engine_run;
+      accepting |-> !sweep && !engine_run && !bist_busy;
   endproperty
 
   assert property (accept_only_in_traffic);

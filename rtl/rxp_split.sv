@@ -116,10 +116,23 @@ module rxp_split
     end
   end
 
-  // The address of the next beat is data and follows only beats that are written.
+  // The address of the next beat is data and follows only beats that are written. Both sums are
+  // formed before the select, so the late beat flags only steer a mux.
+  logic [ADDR_BITS-1:0] head_after;
+  logic [ADDR_BITS-1:0] next_after;
+
+  assign head_after = head_desc + ADDR_BITS'(BEAT_BYTES);
+  assign next_after = next_addr + ADDR_BITS'(BEAT_BYTES);
+
   always_ff @(posedge clk) begin
     if (move && writing) begin
-      next_addr <= buffer_end ? head_desc : addr + ADDR_BITS'(BEAT_BYTES);
+      if (buffer_end) begin
+        next_addr <= head_desc;
+      end else if (beat_sop) begin
+        next_addr <= head_after;
+      end else begin
+        next_addr <= next_after;
+      end
     end
   end
 
