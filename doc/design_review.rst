@@ -5,7 +5,9 @@ The plan of Aspiring-RXP was reviewed before design work from the
 requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
 were kept. The first review found DR-1 to DR-16. The plan was fixed, and a
-second review of the fixed plan found SR-1 to SR-6. *Aspiring-RXP
+second review of the fixed plan found SR-1 to SR-6. Faults found later by
+the reference model, the testbenches and the flow are CR-1 onward, each a
+change of the plan. *Aspiring-RXP
 specification* and *Aspiring-RXP interface* carry the fixes below.
 
 The table records status. The last column names the test or run that will
@@ -72,8 +74,8 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - A 64-byte packet in a line-aligned buffer needs both beats for its
        one line. With ten stages it takes eleven cycles in the slice and
        thirteen at the top.
-     - Nine register stages in the slice, and latency counted from the
-       first beat's transfer to the first host write's transfer.
+     - Nine register stages planned, eight built, and latency counted from
+       the first beat's transfer to the first host write's transfer.
      - slice and top ``+test=latency`` over aligned and offset minimum-size
        packets
    * - DR-6
@@ -226,3 +228,39 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        cover a core reset.
      - top ``+test=bist`` (BIST started with requests outstanding), top
        ``+test=reset``
+   * - CR-1
+     - serious
+     - A queue disabled and enabled again without a ring packet keeps its
+       next slot at the top, while the slice's head returns to slot 0. With
+       the next slot at 1 nothing covers slot 0, and the slice's stream stops
+       until the next doorbell. Found by the reference model.
+     - An enable clears the next slot.
+     - model test ``test_reenable_after_odd_fetch_does_not_stall``, top
+       ``+test=config``
+   * - CR-2
+     - serious
+     - A consumption report on its way when a queue is disabled and enabled
+       again adds to the new credit, so the top fetches more than D
+       descriptors and the extra fills are lost with their buffers. Found by
+       the reference model and the top bench.
+     - The first report after a configuration carries ``qr_flush``, and the
+       top ignores the queue's reports from the configuration until it.
+     - model test ``test_report_of_old_configuration_is_ignored``, slice
+       and top ``+test=config``
+   * - CR-3
+     - serious
+     - The top's own group holds about 7,800 flops with its port registers
+       (about 3,500 in the payload and host-write stages alone), more than
+       sixteen chains of 400. Found at the first scan stitch of the top.
+     - The top's group has 32 chains (``scan_in[95:64]``). Each slice keeps
+       sixteen, and its RTL holds 6,182 flops.
+     - the flow's scan stitch and the project's scan-chain check
+   * - CR-4
+     - minor
+     - ``pl_ready`` may drop for one cycle after a beat that makes two host
+       writes, because the line merge keeps one line in hand. The plan let
+       the stream pause only on a slot awaiting a fill. Found by the slice
+       bench.
+     - The specification allows that one-cycle drop and bounds every other
+       one. Aligned buffers still run at one beat a cycle.
+     - slice ``+test=buffers``, ``+test=minsize``

@@ -135,8 +135,8 @@ Top ports
      - scan test controls, both low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 80, 80
-     - scan chains, 16 per group: bits ``[16g +: 16]`` belong to slice ``g`` (``g`` = 0 to 3) and bits ``[79:64]`` to the top
+     - 96, 96
+     - scan chains of at most 400 flops: bits ``[16g +: 16]`` belong to slice ``g`` (``g`` = 0 to 3) and bits ``[95:64]`` to the top
    * - ``shift_phase``
      - out
      - 1

@@ -29,8 +29,10 @@ package rxp_pkg;
   localparam int COMPLETION_BITS = 256;
 
   // SCAN
-  localparam int SCAN_CHAINS = 16;         // per group
+  localparam int SCAN_CHAINS = 16;         // per slice group
+  localparam int TOP_SCAN_CHAINS = 32;     // the top's port registers need more than 16 x 400 flops
   localparam int SCAN_GROUPS = 5;
+  localparam int SCAN_PORT_BITS = (SCAN_GROUPS - 1) * SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // fill port operations
   typedef enum logic [1:0] {

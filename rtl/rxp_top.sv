@@ -1,4 +1,4 @@
-// Aspiring-RXP top: descriptor rings, prefetch, completions, port registers, test control and four slices.
+// Top of Aspiring-RXP with the descriptor rings, prefetch, completion stage, port registers, test control and four slices.
 module rxp_top
   import rxp_pkg::*;
 (
@@ -47,8 +47,8 @@ module rxp_top
 
   input  logic                                test_mode,
   input  logic                                scan_en,
-  input  logic [SCAN_GROUPS*SCAN_CHAINS-1:0]  scan_in,
-  output logic [SCAN_GROUPS*SCAN_CHAINS-1:0]  scan_out,
+  input  logic [SCAN_PORT_BITS-1:0]  scan_in,
+  output logic [SCAN_PORT_BITS-1:0]  scan_out,
   output logic                                shift_phase
 );
 
@@ -57,7 +57,7 @@ module rxp_top
   localparam int ROW_BITS = QUEUE_BITS - 1;
   localparam int PAYLOAD_BITS = BEAT_BITS + 2 + QUEUE_BITS + LEN_BITS;
   localparam int WRITE_BITS = LINE_BITS + LINE_ADDR_BITS + 6 + 6 + QUEUE_BITS + 3;
-  localparam int REPORT_BITS = QUEUE_BITS + COUNT_BITS;
+  localparam int REPORT_BITS = QUEUE_BITS + COUNT_BITS + 1;
   localparam int SLICE_FAIL_BITS = SLICES * (2 * D + 1);
   localparam int STATUS_BITS = SLICE_FAIL_BITS + SLICES + 4;
   localparam int CONFIG_BITS = 87;
@@ -197,9 +197,10 @@ module rxp_top
   // PREFETCH
   logic [SLICES-1:0]                 look_write;
   logic [SLICES-1:0][ROW_BITS-1:0]   look_write_row;
-  logic [SLICES-1:0]                 look_write_value;
+  logic [SLICES-1:0]                 look_write_half;
   logic [SLICES-1:0]                 look_valid;
   logic [SLICES-1:0][ROW_BITS-1:0]   look_row;
+  logic [SLICES-1:0]                 look_half;
   logic [SLICES-1:0]                 look_take;
   logic [SLICES-1:0]                 request_push;
   logic [SLICES-1:0][ADDR_BITS-1:0]  request_base;
@@ -218,9 +219,10 @@ module rxp_top
     .swept            (ring_swept),
     .look_write       (look_write),
     .look_write_row   (look_write_row),
-    .look_write_value (look_write_value),
+    .look_write_half  (look_write_half),
     .look_valid       (look_valid),
     .look_row         (look_row),
+    .look_half        (look_half),
     .look_take        (look_take),
     .request_push     (request_push),
     .request_base     (request_base),
@@ -309,6 +311,7 @@ module rxp_top
   logic [SLICES-1:0]                       qr_ready;
   logic [SLICES-1:0][QUEUE_BITS-1:0]       qr_queue;
   logic [SLICES-1:0][COUNT_BITS-1:0]       qr_count;
+  logic [SLICES-1:0]                       qr_flush;
 
   logic [SLICES-1:0][DROP_COUNT_BITS-1:0]  slice_drop_count;
 
@@ -317,6 +320,7 @@ module rxp_top
     logic                  report_ready;
     logic [QUEUE_BITS-1:0] report_queue;
     logic [COUNT_BITS-1:0] report_count;
+    logic                  report_flush;
     fill_op_t              item_op;
     logic [QUEUE_BITS-1:0] item_queue;
     logic [SLOT_BITS-1:0]  item_slot;
@@ -342,9 +346,10 @@ module rxp_top
     );
 
     // HOST-WRITE REGISTERS
-    // These drain under BIST too, because a raised hw_valid must stay until
-    // its transfer.
-    rxp_port_register #(
+    // hw_ready arrives late, so it reaches only the stage's pointers, and the
+    // slice sees a registered ready. The stage drains under BIST too, because
+    // a raised hw_valid must stay until its transfer.
+    rxp_skid #(
       .WIDTH (WRITE_BITS)
     ) u_hw_stage (
       .clk           (top_clk),
@@ -374,10 +379,10 @@ module rxp_top
       .accept_enable (ports_open),
       .in_valid      (qr_valid[slice]),
       .in_ready      (qr_ready[slice]),
-      .in_data       ({qr_queue[slice], qr_count[slice]}),
+      .in_data       ({qr_queue[slice], qr_count[slice], qr_flush[slice]}),
       .out_valid     (report_valid),
       .out_ready     (report_ready),
-      .out_data      ({report_queue, report_count})
+      .out_data      ({report_queue, report_count, report_flush})
     );
 
     // RING INDEX
@@ -402,12 +407,14 @@ module rxp_top
       .report_ready     (report_ready),
       .report_queue     (report_queue),
       .report_count     (report_count),
+      .report_flush     (report_flush),
       .look_valid       (look_valid[slice]),
       .look_row         (look_row[slice]),
+      .look_half        (look_half[slice]),
       .look_take        (look_take[slice]),
       .look_write       (look_write[slice]),
       .look_write_row   (look_write_row[slice]),
-      .look_write_value (look_write_value[slice]),
+      .look_write_half  (look_write_half[slice]),
       .request_enable   (issue_enable),
       .request_push     (request_push[slice]),
       .request_base     (request_base[slice]),
@@ -494,6 +501,7 @@ module rxp_top
     .qr_ready      (qr_ready[0]),
     .qr_queue      (qr_queue[0]),
     .qr_count      (qr_count[0]),
+    .qr_flush      (qr_flush[0]),
     .bist_run      (bist_run),
     .bist_busy     (slice_bist_busy[0]),
     .bist_done     (slice_bist_done[0]),
@@ -536,6 +544,7 @@ module rxp_top
     .qr_ready      (qr_ready[1]),
     .qr_queue      (qr_queue[1]),
     .qr_count      (qr_count[1]),
+    .qr_flush      (qr_flush[1]),
     .bist_run      (bist_run),
     .bist_busy     (slice_bist_busy[1]),
     .bist_done     (slice_bist_done[1]),
@@ -578,6 +587,7 @@ module rxp_top
     .qr_ready      (qr_ready[2]),
     .qr_queue      (qr_queue[2]),
     .qr_count      (qr_count[2]),
+    .qr_flush      (qr_flush[2]),
     .bist_run      (bist_run),
     .bist_busy     (slice_bist_busy[2]),
     .bist_done     (slice_bist_done[2]),
@@ -620,6 +630,7 @@ module rxp_top
     .qr_ready      (qr_ready[3]),
     .qr_queue      (qr_queue[3]),
     .qr_count      (qr_count[3]),
+    .qr_flush      (qr_flush[3]),
     .bist_run      (bist_run),
     .bist_busy     (slice_bist_busy[3]),
     .bist_done     (slice_bist_done[3]),
@@ -632,6 +643,6 @@ module rxp_top
   );
 
   // The top's scan group is stitched after placement.
-  assign scan_out[SCAN_GROUPS*SCAN_CHAINS-1:SLICES*SCAN_CHAINS] = '0;
+  assign scan_out[SCAN_PORT_BITS-1:SLICES*SCAN_CHAINS] = '0;
 
 endmodule

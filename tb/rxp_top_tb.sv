@@ -53,8 +53,8 @@ module rxp_top_tb;
   logic trst_n;
   logic test_mode;
   logic scan_en;
-  logic [SCAN_GROUPS*SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_GROUPS*SCAN_CHAINS-1:0] scan_out;
+  logic [SCAN_PORT_BITS-1:0] scan_in;
+  logic [SCAN_PORT_BITS-1:0] scan_out;
   logic shift_phase;
 
   rxp_top dut (
@@ -413,7 +413,11 @@ module rxp_top_tb;
   // Each scan group takes new inputs half a cycle after its own shift edge.
   function automatic void drive_scan();
     for (int g = 0; g < SCAN_GROUPS; g++) begin
-      if (phase_cycle != 0 && cycle == phase_cycle + g) scan_in[g * SCAN_CHAINS +: SCAN_CHAINS] = model.below(1 << SCAN_CHAINS);
+      if (phase_cycle != 0 && cycle == phase_cycle + g && g < SCAN_GROUPS - 1) scan_in[g * SCAN_CHAINS +: SCAN_CHAINS] = model.below(1 << SCAN_CHAINS);
+      if (phase_cycle != 0 && cycle == phase_cycle + g && g == SCAN_GROUPS - 1) begin
+        scan_in[SCAN_PORT_BITS-1 -: 16] = model.below(1 << 16);
+        scan_in[SCAN_PORT_BITS-17 -: 16] = model.below(1 << 16);
+      end
     end
   endfunction
 
