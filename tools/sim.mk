@@ -2,9 +2,9 @@
 
 SIM_EXE ?= poppy
 
-# Four-state run of one bench: $(1) file list, $(2) top, $(3) seed, $(4) plusargs.
-# The bench files set their own time unit, and the RTL takes it from here.
-sim_bench = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)
+# Four-state run of one bench: $(1) file list, $(2) top, $(3) seed, $(4) plusargs
+# and $(5) the time unit and precision of files that set none (1ns/1ps if empty).
+sim_bench = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --timescale $(if $(5),$(5),1ns/1ps) $(4)
 
 # Failures that the simulator reports in its own words.
 SIM_FAILURE_PATTERN := ^poppy: error|: error:
