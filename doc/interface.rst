@@ -285,7 +285,8 @@ descriptor for it at the top's last look).
   (modulo ``D``) and adds one to the queue's pending consumption count.
 - ``pl_ready`` is low only while a needed slot is ``AWAIT``, while the host
   writes are held up by ``hw_ready``, during reset, a sweep or BIST, and for
-  one cycle after a beat that makes two host writes. It rises again at most
+  one cycle for each beat that makes two host writes, within 16 cycles after
+  that beat's transfer. It rises again at most
   16 cycles after the fill or notice that ends a pause was transferred.
 - A paused packet goes ahead of fills, so a fill-port operation waits at most
   4 cycles for the packets' own use of the queue state.

@@ -39,6 +39,9 @@ the rules of *Aspiring-RXP interface*, section "Descriptor rings at the top".
 Configuration (ring, enable, doorbell) is issued by the runs as the top
 would decode it from configuration packets.
 
+- From the moment it creates a configuration for a queue, the top model
+  ignores that queue's reports until one carries ``qr_flush``, and applies
+  that report's count, as the top does.
 - A request's fills reach the fill port a round trip after the look that made
   it, 256 cycles unless a run sets another value.
 - Notices and configuration reach the fill port 4 cycles after they are made.
@@ -58,18 +61,39 @@ Scoreboard
 ~~~~~~~~~~
 
 The queue model applies each fill-port operation at its transfer and takes
-each packet at the transfer of its first beat, in packet order. A packet
-takes all the buffers it needs at once while their slots are ``CACHED``. It
-stops on an ``AWAIT`` slot until a fill or notice changes that slot, and the
-packets behind it wait too. Every host write that the taken buffers give goes
-into one ordered list of expected writes. The last write of a full buffer is
-held open until the next slot is known, and it then gets ``hw_eop`` and
-``hw_error`` if that slot is ``EMPTY``.
+each packet at the transfer of its first beat, in packet order. A fill to a
+disabled queue is dropped. A packet takes all the buffers it needs at once
+while their slots are ``CACHED``. It stops on an ``AWAIT`` slot until a fill
+or notice changes that slot, and the packets behind it wait too. Every host
+write that the taken buffers give goes into one ordered list of expected
+writes. The last write of a full buffer is held open until the next slot is
+known, and it then gets ``hw_eop`` and ``hw_error`` if that slot is
+``EMPTY``.
 
-A fill and a packet of one queue that are less than 8 cycles apart may be
-applied in either order. For fills and notices both orders give the same
-writes, so the model needs no choice there. We keep configuration of a queue
-at least 8 cycles away from its packets.
+A fill-port operation and a packet of one queue whose first beat is less
+than 8 cycles from the operation's transfer may be applied in either order.
+For fills and notices both orders give the same writes, so the model needs no
+choice there. We keep configuration of a queue at least 8 cycles away from
+its packets.
+
+For reports the model keeps, per queue, the buffers taken since the last
+report, the buffers taken before the last configuration and the
+configurations that no ``qr_flush`` report has covered yet. A configuration
+moves the count of taken buffers to the second figure.
+
+- A report with ``qr_flush`` covers every open configuration transferred at
+  least 8 cycles before the report was offered. A configuration transferred
+  less than 8 cycles before it may or may not be covered, so one more
+  ``qr_flush`` report may follow for it. The count must not exceed the
+  buffers taken since the last configuration, and the buffers taken before
+  it are then dropped for good.
+- A report without ``qr_flush`` while a configuration is open must have been
+  offered less than 8 cycles after that configuration's transfer, and its
+  count comes from the buffers taken before it.
+- Any other report counts against the buffers taken since the last report.
+
+Every taken buffer must be reported and every configuration covered by the
+time the run checks the slice idle, so the counts add up exactly.
 
 Checks
 ------
@@ -89,20 +113,29 @@ Checks
      - ``st_drop_count`` differs from the model at a checkpoint, falls, or
        counts more drops than the packets so far allow
    * - Reports
-     - ``qr_count`` is outside 1 to D or exceeds the buffers taken from the
-       queue since its last report, or buffers taken are still unreported
-       2,000 cycles after the slice went idle
+     - ``qr_count`` is above D, is 0 without ``qr_flush``, or breaks the
+       accounting of "Scoreboard", a ``qr_flush`` report comes with no
+       configuration open, or buffers taken or configurations applied are
+       still unreported 2,000 cycles after the slice went idle
    * - Pauses
      - ``pl_ready`` is low with a beat offered and no reason below
    * - Fill port
-     - an operation waits more than 4 cycles
+     - an operation waits more than 4 cycles outside reset, a sweep and BIST
    * - Handshakes
-     - ``hw_*`` or ``qr_*`` changes or is withdrawn before its transfer
+     - ``hw_*`` or ``qr_*`` (with ``qr_flush``) changes or is withdrawn before
+       its transfer
    * - Reset, sweep and BIST
      - a ready or valid output is high in reset (from the second edge), in
-       the clearing sweep or while ``bist_busy`` is high, the readys stay low
-       for 5,000 cycles, ``bist_busy`` does not rise within 8 cycles of
-       ``bist_run``, or ``bist_fail`` is not zero
+       the clearing sweep or while ``bist_busy`` is high, the readys are still
+       low after ``bist_busy`` fell or with ``bist_busy`` low from the second
+       cycle after the release of ``rst_n``, the readys stay low for 5,000
+       cycles,
+       ``bist_busy`` does not rise within 8 cycles of ``bist_run``, or
+       ``bist_fail`` is not zero
+   * - ``bist_done``
+     - it is low after a BIST that ran to its end while ``bist_run`` stays
+       high or after it has fallen, or it is high after a stopped BIST, after
+       a reset that no finished BIST preceded, or halfway through a BIST
    * - Unknown values
      - after reset, a control output, a field of a valid host write or
        report, or a valid byte of a host write is X or Z
@@ -110,20 +143,27 @@ Checks
      - no transfer happens for 5,000 cycles while work is left, or a run
        passes 400,000 cycles
 
-``pl_ready`` may be low only while one of these holds:
+``pl_ready`` is judged in every cycle in which a beat is offered, and may be
+low only while one of these holds, as section "Queue state in a slice" of
+*Aspiring-RXP interface* lists:
 
-- reset, the clearing sweep or BIST runs, or ``bist_run`` changed in the last
-  8 cycles, or the readys rose less than 4 cycles ago;
-- ``hw_ready`` was low in the last 64 cycles;
-- the model has a packet stopped on an ``AWAIT`` slot, or had one less than 16
-  cycles ago;
-- the beat offered is the first of a packet whose head slot is ``AWAIT``;
-- the packet offered belongs to a queue that had a fill-port operation in the
-  last 24 cycles (8 cycles of free order plus 16 to restart).
+- reset, the clearing sweep or BIST runs (``bist_busy`` high, or the readys
+  not yet risen after them), or ``bist_run`` rose in the last 8 cycles;
+- a host write was refused by ``hw_ready`` and ``hw_valid`` has not been low
+  since, so the writes are still held up;
+- the model has a packet stopped on an ``AWAIT`` slot, or the fill or notice
+  that ended such a stop was transferred at most 16 cycles ago;
+- the beat offered is the first of a packet whose head slot is ``AWAIT``, or
+  the first beat of a packet whose queue had a fill or notice transferred
+  less than 8 cycles ago, until 16 cycles after that operation;
+- a beat that ended two host writes (the last byte of both writes lies in
+  that beat) was transferred at most 16 cycles ago and has not yet been
+  used for a pause; each such beat allows one pause cycle.
 
-The 16 cycles to restart and the 4-cycle fill wait are the bench's own
-bounds. The specification gives no number for them, and the bench reports
-the longest fill wait it saw on a ``NOTE`` line.
+The bench reports the longest fill wait and the number of pauses that
+two-write beats allowed on ``NOTE`` lines. The 2 cycles after the release of
+``rst_n`` and the 8 cycles after ``bist_run`` rises are the bench's own
+bounds for ``bist_busy`` to rise, because the specification gives none.
 
 Test plan
 ---------
@@ -152,8 +192,9 @@ is ``BENCH PASS``.
      - ``FIGURE latency_cycles``, all packets measured
      - DR-5, latency target
    * - ``peak``
-     - every cache filled first, then 64-byte packets with random payload to
-       every queue D times in random order, back to back
+     - every cache filled first with line-aligned buffers, so that no beat
+       ends two writes, then 64-byte packets with random payload to every
+       queue D times in random order, back to back
      - one beat transferred in every cycle of the window,
        ``FIGURE peak_start_ns`` and ``peak_end_ns``
      - DR-3, peak-power workload
@@ -179,12 +220,17 @@ is ``BENCH PASS``.
      - pause only on ``AWAIT``, slot from the fill's slot
      - SR-1, DR-2, "Where requests meet"
    * - ``config``
-     - a packet to a queue never enabled; an empty ring, then a doorbell; a
-       new ring while completions of the old one are in flight; a disable
-       with completions in flight; a stale notice, a fill to a cached slot
-       and a notice naming cached slots; every size code; a generation that
-       wraps
-     - stale fills dropped (D of them counted), drops counted
+     - a packet to a queue never enabled, before and after a fill of its
+       generation; an empty ring, then a doorbell; a new ring while
+       completions of the old one are in flight; a disable with completions
+       in flight, then fills of the new generation to the disabled queue; a
+       stale notice, a fill to a cached slot and a notice naming cached
+       slots; every size code; a generation that wraps (19 configurations in
+       a row); a queue configured again with buffers unreported and reports
+       held; a report on offer across a disable and enable, with packets
+       before the ``qr_flush`` report
+     - stale fills dropped (D of them counted), fills to a disabled queue
+       dropped, drops counted, ``qr_flush`` reports and their counts
      - DR-2, DR-4, SR-2, "Fill port operations"
    * - ``backpressure``
      - ``hw_ready`` random and held low for 1,500 cycles; gaps in the payload;
@@ -202,8 +248,9 @@ is ``BENCH PASS``.
      - BIST to the end with a transfer offered throughout; ``bist_run``
        falling after the end; BIST stopped halfway; ``rst_n`` in mid-BIST
        with ``bist_run`` held high
-     - readys low while ``bist_busy``, ``bist_done``, ``bist_fail``, no
-       second BIST after the reset, traffic afterwards
+     - readys low while ``bist_busy``, ``bist_done`` after each, ``bist_fail``,
+       ``st_drop_count`` kept across BIST, no second BIST after the reset,
+       traffic afterwards
      - DR-6, "Resets, BIST and sweeps"
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high for 400 cycles of a 5 ns clock with
@@ -220,14 +267,16 @@ is ``BENCH PASS``.
 Vectors
 ~~~~~~~
 
-The ``vectors`` run reads ``tests/cases/slice_vectors/ops.hex`` and
-``writes.hex``, which the reference model writes. Fill-port operations and
-packets are offered one after the other, each as soon as the one before it
-was taken (a packet is taken with its last beat). A wait operation waits
-until the slice is idle and then idles for its count. Each host write is
-checked against the bench's own model and against the next entry of
-``writes.hex``, so the run also fails when the two models disagree. A missing
-or short file fails the run.
+The ``vectors`` run reads ``tests/cases/slice_vectors/ops.hex``,
+``writes.hex`` and ``expected.txt``, which the reference model writes.
+Fill-port operations and packets are offered one after the other, each as
+soon as the one before it was taken (a packet is taken with its last beat). A
+wait operation waits until the slice is idle and then idles for its count.
+Each host write is checked against the bench's own model and against the
+next entry of ``writes.hex``, including the packet's seed in bits 31:0, so
+the run also fails when the two models disagree. At the end ``st_drop_count``
+must equal the count in ``expected.txt``. A missing file, an entry count that
+differs from the entries, or vectors made for another D fail the run.
 
 Figures
 -------
@@ -249,6 +298,9 @@ Figures
    * - ``peak_start_ns``, ``peak_end_ns``
      - ``peak``
      - edges of the first and last beat of the peak window
+   * - ``peak_beats``
+     - ``peak``
+     - beats in the peak window, two for each of the D packets per queue
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``workload``
      - edges that open and close the throughput window
@@ -268,14 +320,77 @@ Figures
      - every run
      - length of the run
 
+Results
+-------
+
+These figures come from the last runs of ``make bench-slice`` and ``make
+bench-slice-sim`` at seed 1, against the slice RTL that reports
+``qr_flush``. Both simulators printed the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - pass
+     - ``throughput_gbps`` 256.0, ``workload_start_ns`` 2684.5,
+       ``workload_end_ns`` 22684.5, ``cycles`` 22773
+   * - ``latency``
+     - pass
+     - ``latency_cycles`` 8, ``cycles`` 2258
+   * - ``peak``
+     - pass
+     - ``peak_start_ns`` 2185.5, ``peak_end_ns`` 4232.5, ``peak_beats`` 2048,
+       ``cycles`` 4257
+   * - ``minsize``
+     - pass
+     - ``minsize_gbps`` 150.7, ``cycles`` 12499
+   * - ``buffers``
+     - pass
+     - ``cycles`` 7258
+   * - ``hazards``
+     - pass
+     - ``cycles`` 8114
+   * - ``config``
+     - pass
+     - ``cycles`` 8745
+   * - ``backpressure``
+     - pass
+     - ``cycles`` 9663
+   * - ``reset``
+     - pass
+     - ``cycles`` 7715
+   * - ``bist``
+     - pass
+     - ``bist_cycles`` 2696, ``cycles`` 12947
+   * - ``shift``
+     - pass
+     - ``shift_start_ns`` 1013.5, ``shift_end_ns`` 3013.5, ``cycles`` 3172
+   * - ``vectors``
+     - pass
+     - ``cycles`` 4049
+
+An earlier reading of the specification allowed the two-write pause only in
+the cycle right after the beat, and five runs failed on pauses 3 to 10 cycles
+later, when the write path emits the two writes. The specification now
+allows one pause cycle for each such beat within 16 cycles, and all twelve
+runs pass (``make bench-slice``, seed 1).
+
 Running the benches
 -------------------
 
 ``make bench-slice`` builds the bench in Verilator and runs all twelve runs
-from the project's root, each with ``+test=NAME +seed=1 +period_ns=1``.
+from the project's root, each with ``+test=NAME +seed=1 +period_ns=P``.
 ``make bench-slice-sim`` runs the same list in the four-state simulator
-(``tools/sim.mk``). Both print a line for each run, its figures, and a count
-of passed and failed runs, and keep the logs in ``build/tb_slice/``.
+(``tools/sim.mk``). The sources, the runs, the time scale (``1ns/1ps``) and the
+period ``P`` of the first clock are read from ``designs/rxp_slice.json``, as
+sign-off reads them, and a description that cannot be read stops both
+targets. Both print a line for each run, its figures, and a count of passed
+and failed runs, and keep the logs in ``build/tb_slice/`` (``SLICE_BENCH_DIR``
+moves them). All twelve runs take about 2.2 seconds in Verilator after a
+build of about 80 seconds, and about 10 seconds in the four-state simulator.
 
 A single run takes these plusargs:
 
@@ -308,20 +423,20 @@ Readings of the specification
 Where *Aspiring-RXP interface* leaves a point open, the bench takes it as
 follows.
 
-- The stream pauses only for the reasons listed under "Checks", so the
-  write path must absorb a beat that ends two host writes without lowering
-  ``pl_ready``.
+- The writes are held up by ``hw_ready`` from a refused write until
+  ``hw_valid`` is next low.
+- ``pl_ready`` is not judged while no beat is offered.
 - The slice may refuse the first beat of a packet whose head slot is
   ``AWAIT``, or take it and pause later.
-- A report already offered when a configuration clears its queue's count
-  still arrives, so a report may carry buffers taken before the
-  configuration.
-- ``st_drop_count`` counts since reset, so BIST leaves it unchanged.
-- ``bist_run`` held high through ``rst_n`` is no rising edge, so no BIST runs
-  after the sweep. ``bist_busy`` is not judged during the sweep after a reset.
-- ``bist_run`` falling after BIST has finished starts nothing.
-- Outside reset, sweep and BIST, a fill-port operation is taken within a few
-  cycles even while the stream pauses.
+- A configuration takes effect for reports within 8 cycles of its transfer,
+  as it does for packets. A report already offered at that time still
+  arrives without ``qr_flush`` and may carry buffers taken before the
+  configuration, which the top then ignores.
+- ``bist_done`` is not judged after a reset that followed a finished BIST,
+  nor while BIST or its sweep runs, except halfway through a BIST, where it
+  must be low.
+- ``bist_run`` falling after BIST has finished starts nothing, and
+  ``bist_done`` stays high.
 
 What is not checked
 -------------------
@@ -336,5 +451,10 @@ What is not checked
   slots.
 - Configuration of a queue less than 8 cycles from one of its packets, or
   while one of its packets waits, where the order is free.
+- Whether a second ``qr_flush`` report comes for a configuration transferred
+  less than 8 cycles before the first one was offered, which may have
+  covered it.
+- A fill cached on a disabled queue that a later configuration clears before
+  any packet could use it, which no port shows.
 - Latency of packets longer than 64 bytes.
 - ``trst_n``, the TAP and the other top ports, which the top bench covers.

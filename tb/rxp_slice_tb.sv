@@ -11,8 +11,8 @@ module rxp_slice_tb;
   localparam int SWEEP_LIMIT = 5000;           // cycles from a reset or BIST to the readys
   localparam int BIST_LIMIT = 200000;
   localparam int BIST_START_LIMIT = 8;         // cycles from bist_run to bist_busy
+  localparam int RESET_SETTLE = 2;             // cycles from the release of rst_n to bist_busy
   localparam int PROGRESS_LIMIT = 5000;        // cycles without a transfer while work is left
-  localparam int BACKPRESSURE_GRACE = 64;      // cycles after hw_ready was low
   localparam int FILL_WAIT_LIMIT = 4;
   localparam int REPORT_LIMIT = 2000;
   localparam int ERROR_LIMIT = 1000;
@@ -59,6 +59,7 @@ module rxp_slice_tb;
   logic qr_ready = 1'b0;
   logic [QUEUE_BITS-1:0] qr_queue;
   logic [COUNT_BITS-1:0] qr_count;
+  logic qr_flush;
   logic bist_run = 1'b0;
   logic bist_busy;
   logic bist_done;
@@ -100,6 +101,7 @@ module rxp_slice_tb;
     .qr_ready      (qr_ready),
     .qr_queue      (qr_queue),
     .qr_count      (qr_count),
+    .qr_flush      (qr_flush),
     .bist_run      (bist_run),
     .bist_busy     (bist_busy),
     .bist_done     (bist_done),
@@ -118,6 +120,7 @@ module rxp_slice_tb;
 
   longint cycle = 0;
   int errors = 0;
+  bit finished = 1'b0;
   bit reset_level = 1'b0;
   bit bist_level = 1'b0;
   bit test_mode_level = 1'b0;
@@ -125,11 +128,16 @@ module rxp_slice_tb;
   bit shifting = 1'b0;
   bit judging = 1'b0;                          // outputs are checked from the first reset on
   int reset_edges = 0;
+  longint release_cycle = 0;
   bit sweeping = 1'b1;
+  bit sweep_reported = 1'b0;
   longint sweep_start = 0;
-  longint ready_cycle = 0;
-  longint bist_changed_cycle = 0;
+  longint bist_rise_cycle = -1000;
   bit bist_level_seen = 1'b0;
+  bit bist_busy_seen = 1'b0;
+  bit bist_running = 1'b0;                     // a BIST started by a rising edge of bist_run has not ended
+  int done_wanted = 0;                         // level that bist_done must have, or -1
+  bit done_reported = 1'b0;
   longint last_progress = 0;
 
   // payload driver
@@ -137,6 +145,9 @@ module rxp_slice_tb;
   slice_packet pl_current = null;
   int pl_beat = 0;
   bit pl_taken = 1'b0;
+  longint two_write_cycle = -1000;             // last beat that ended two host writes
+  longint two_write_beats[$];                  // beats that ended two writes, each good for one pause cycle
+  int two_write_pauses = 0;
   int pl_gap_percent = 0;
   int packet_id = 0;
   longint beats_taken = 0;
@@ -153,7 +164,7 @@ module rxp_slice_tb;
   // host write and report side
   int hw_percent = 100;
   bit hw_hold_low = 1'b0;
-  longint hw_low_cycle = -1000;
+  bit hw_held_up = 1'b0;                       // a write was refused and the output has not emptied since
   int qr_percent = 100;
   bit qr_hold_low = 1'b0;
   longint writes_seen = 0;
@@ -163,7 +174,8 @@ module rxp_slice_tb;
   logic [LINE_ADDR_BITS-1:0] hw_held_addr = '0;
   logic [23:0] hw_held_fields = '0;
   bit qr_waiting = 1'b0;
-  logic [QUEUE_BITS+COUNT_BITS-1:0] qr_held = '0;
+  logic [QUEUE_BITS+COUNT_BITS:0] qr_held = '0;
+  longint qr_offered = 0;
   int last_drop_count = 0;
 
   // measurements
@@ -188,6 +200,7 @@ module rxp_slice_tb;
   logic [127:0] vector_writes [VECTOR_DEPTH];
   int vector_write_count = 0;
   int vector_write_index = 0;
+  int vector_drop_count = -1;
 
   // REPORTING
 
@@ -195,12 +208,18 @@ module rxp_slice_tb;
     return $realtime;
   endfunction
 
+  // The closing lines are printed once, because Verilator runs on to the next time control after $finish.
   function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
     $display("NOTE %0d packets, %0d beats, %0d host writes, %0d reports, %0d fill port operations, %0d drops",
              packets_sent, beats_taken, writes_seen, reports_seen, fills_taken, model.drops);
     $display("NOTE %0d descriptor requests and %0d ring-empty notices from the top model, %0d fills dropped by the model",
              top.requests, top.notices, model.ignored_fills);
     $display("NOTE longest fill port wait %0d cycles", fl_wait_most);
+    $display("NOTE %0d pause cycles right after beats that ended two writes", two_write_pauses);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -211,6 +230,9 @@ module rxp_slice_tb;
   endfunction
 
   function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
     errors++;
     if (errors <= 20) begin
       $display("ERROR at %0.1f ns, cycle %0d: %s", now_ns(), cycle, message);
@@ -305,15 +327,39 @@ module rxp_slice_tb;
   endfunction
 
   function automatic bit stall_allowed();
-    return sweeping
-           || bist_busy === 1'b1
-           || cycle - bist_changed_cycle < 8
-           || cycle - ready_cycle < 4
-           || cycle - hw_low_cycle <= BACKPRESSURE_GRACE
-           || model.blocked()
-           || (pl_current != null && pl_beat == 0 && model.would_block(pl_current.queue))
-           || (pl_current != null && cycle - model.last_fill[pl_current.queue] < ORDER_FREE_CYCLES + model.unblock_grace)
-           || cycle <= model.grace_until;
+    bit first_beat;
+    longint operation;
+    first_beat = pl_current != null && pl_beat == 0;
+    operation = pl_current != null ? model.last_operation[pl_current.queue] : -1000;
+
+    // RESET, SWEEP AND BIST
+    if (sweeping || bist_busy === 1'b1 || cycle - bist_rise_cycle <= BIST_START_LIMIT) begin
+      return 1'b1;
+    end
+
+    // HOST WRITES HELD UP
+    if (hw_held_up) begin
+      return 1'b1;
+    end
+
+    // NEEDED SLOT AWAIT
+    if (model.blocked()
+        || (first_beat && model.would_block(pl_current.queue))
+        || (first_beat && cycle - operation < ORDER_FREE_CYCLES)
+        || cycle <= model.grace_until) begin
+      return 1'b1;
+    end
+
+    // ONE CYCLE FOR EACH BEAT THAT ENDED TWO WRITES
+    while (two_write_beats.size() > 0 && cycle - two_write_beats[0] > TWO_WRITE_WINDOW) begin
+      void'(two_write_beats.pop_front());
+    end
+    if (two_write_beats.size() > 0) begin
+      void'(two_write_beats.pop_front());
+      two_write_pauses++;
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void sample_fill();
@@ -326,13 +372,16 @@ module rxp_slice_tb;
       fl_taken = 1'b1;
       fills_taken++;
       last_progress = cycle;
+    end else if (fl_valid && (sweeping || bist_busy === 1'b1 || cycle - bist_rise_cycle <= BIST_START_LIMIT)) begin
+      fl_wait = 0;
     end else if (fl_valid) begin
       fl_wait++;
-      if (fl_wait > fl_wait_most && !sweeping) begin
+      if (fl_wait > fl_wait_most) begin
         fl_wait_most = fl_wait;
       end
-      if (fl_wait == FILL_WAIT_LIMIT + 1 && !sweeping && bist_busy !== 1'b1 && cycle - ready_cycle > 4) begin
-        fail($sformatf("fill port operation for queue %0d waited more than %0d cycles", fl_current.queue, FILL_WAIT_LIMIT));
+      if (fl_wait == FILL_WAIT_LIMIT + 1) begin
+        fail($sformatf("fill port operation %0d for queue %0d waited more than %0d cycles",
+                       fl_current.op, fl_current.queue, FILL_WAIT_LIMIT));
       end
     end
   endfunction
@@ -364,6 +413,10 @@ module rxp_slice_tb;
           peak_end_ns = now_ns() + clock_ns / 4.0;
         end
       end
+      if (pl_current.writes_ended(pl_beat) >= 2) begin
+        two_write_cycle = cycle;
+        two_write_beats.push_back(cycle);
+      end
       beats_taken++;
       pl_beat++;
       if (pl_beat == pl_current.beats()) begin
@@ -379,9 +432,9 @@ module rxp_slice_tb;
       end
       if (!stall_reported && !stall_allowed()) begin
         stall_reported = 1'b1;
-        fail($sformatf("pl_ready low with no packet waiting for a slot, no backpressure and no sweep (beat %0d of a packet to queue %0d, head slot %0d %s)",
+        fail($sformatf("pl_ready low with no slot awaited, no write held up, no sweep and no two-write beat (beat %0d of a packet to queue %0d, head slot %0d %s, last two-write beat %0d cycles ago)",
                        pl_beat, pl_current.queue, model.head[pl_current.queue],
-                       model.state[pl_current.queue][model.head[pl_current.queue]].name()));
+                       model.state[pl_current.queue][model.head[pl_current.queue]].name(), cycle - two_write_cycle));
       end
     end else if (peak_active) begin
       fail("payload idle inside the peak window");
@@ -397,10 +450,10 @@ module rxp_slice_tb;
     entry = vector_writes[vector_write_index + 1];
     if (entry[127:119] !== hw_queue || entry[118:61] !== hw_addr || entry[60:55] !== hw_first
         || entry[54:49] !== hw_last || entry[48] !== hw_sop || entry[47] !== hw_eop
-        || entry[46] !== hw_error || int'(entry[45:32]) != write.offset) begin
-      fail($sformatf("host write %0d differs from the vectors: queue %0d line %h first %0d last %0d sop %b eop %b error %b offset %0d",
+        || entry[46] !== hw_error || int'(entry[45:32]) != write.offset || entry[31:0] !== write.packet.seed) begin
+      fail($sformatf("host write %0d differs from the vectors: queue %0d line %h first %0d last %0d sop %b eop %b error %b offset %0d seed %h",
                      vector_write_index, entry[127:119], entry[118:61], entry[60:55], entry[54:49],
-                     entry[48], entry[47], entry[46], entry[45:32]));
+                     entry[48], entry[47], entry[46], entry[45:32], entry[31:0]));
     end
     vector_write_index++;
   endfunction
@@ -451,6 +504,11 @@ module rxp_slice_tb;
       fail("host write offered with none expected");
     end
     hw_waiting = hw_valid === 1'b1 && !hw_ready;
+    if (hw_waiting) begin
+      hw_held_up = 1'b1;
+    end else if (hw_valid !== 1'b1) begin
+      hw_held_up = 1'b0;
+    end
     hw_held_addr = hw_addr;
     hw_held_fields = {hw_first, hw_last, hw_queue, hw_sop, hw_eop, hw_error};
     hw_held_data = hw_data;
@@ -458,25 +516,28 @@ module rxp_slice_tb;
 
   function automatic void sample_report();
     string message;
-    if (qr_valid === 1'b1 && $isunknown({qr_queue, qr_count})) begin
+    if (qr_valid === 1'b1 && $isunknown({qr_queue, qr_count, qr_flush})) begin
       fail("report with unknown fields");
     end
-    if (qr_waiting && (qr_valid !== 1'b1 || {qr_queue, qr_count} !== qr_held)) begin
+    if (qr_waiting && (qr_valid !== 1'b1 || {qr_queue, qr_count, qr_flush} !== qr_held)) begin
       fail("report changed or withdrawn before its transfer");
+    end
+    if (qr_valid === 1'b1 && !qr_waiting) begin
+      qr_offered = cycle;
     end
     if (qr_valid === 1'b1 && qr_ready) begin
       if (trace) begin
-        $display("TRACE %0d report queue %0d count %0d", cycle, qr_queue, qr_count);
+        $display("TRACE %0d report queue %0d count %0d flush %b", cycle, qr_queue, qr_count, qr_flush);
       end
-      message = model.check_report(qr_queue, qr_count);
+      message = model.check_report(qr_queue, qr_count, qr_flush, qr_offered);
       if (message != "") begin
         fail(message);
       end
-      top.report(qr_queue, qr_count, cycle);
+      top.report(qr_queue, qr_count, qr_flush, cycle);
       reports_seen++;
     end
     qr_waiting = qr_valid === 1'b1 && !qr_ready;
-    qr_held = {qr_queue, qr_count};
+    qr_held = {qr_queue, qr_count, qr_flush};
   endfunction
 
   function automatic void sample();
@@ -488,19 +549,36 @@ module rxp_slice_tb;
       window_end_ns = now_ns() + clock_ns / 4.0;
     end
 
+    // A level of bist_run held through rst_n is no edge.
     if (bist_level != bist_level_seen) begin
       bist_level_seen = bist_level;
-      bist_changed_cycle = cycle;
+      if (bist_level && reset_level) begin
+        bist_rise_cycle = cycle;
+        bist_running = 1'b1;
+        done_wanted = -1;
+        done_reported = 1'b0;
+      end
     end
 
     if (!reset_level) begin
       reset_edges++;
       sweep_start = cycle;
       last_progress = cycle;
+      bist_running = 1'b0;
+      bist_busy_seen = 1'b0;
+      if (done_wanted != 1) begin
+        done_wanted = 0;
+      end else begin
+        done_wanted = -1;
+      end
       if (reset_edges >= 2) begin
         check_quiet("in reset");
       end
       return;
+    end
+    if (reset_edges > 0) begin
+      release_cycle = cycle;
+      sweep_reported = 1'b0;
     end
     reset_edges = 0;
 
@@ -516,19 +594,40 @@ module rxp_slice_tb;
 
     // SWEEP AND BIST
     if (bist_busy === 1'b1) begin
+      if (!sweeping) begin
+        sweep_reported = 1'b0;
+      end
       sweeping = 1'b1;
       sweep_start = cycle;
+      hw_waiting = 1'b0;
+      qr_waiting = 1'b0;
       check_quiet("while bist_busy is high");
     end else if (sweeping) begin
       if (pl_ready === 1'b1 || fl_ready === 1'b1) begin
         sweeping = 1'b0;
-        ready_cycle = cycle;
       end else begin
         check_quiet("in the clearing sweep");
+        if (cycle - release_cycle >= RESET_SETTLE && !sweep_reported) begin
+          sweep_reported = 1'b1;
+          fail("readys low after reset or BIST with bist_busy low");
+        end
         if (cycle - sweep_start > SWEEP_LIMIT) begin
           fatal($sformatf("readys still low %0d cycles after reset or BIST", SWEEP_LIMIT));
         end
       end
+    end
+
+    // BIST_DONE
+    if (bist_busy_seen && bist_busy === 1'b0 && bist_running) begin
+      bist_running = 1'b0;
+      done_wanted = bist_level ? 1 : 0;
+      done_reported = 1'b0;
+    end
+    bist_busy_seen = bist_busy === 1'b1;
+    if (done_wanted >= 0 && !bist_running && bist_done !== 1'(done_wanted) && !done_reported) begin
+      done_reported = 1'b1;
+      fail($sformatf("bist_done %b, expected %0d (%s)", bist_done, done_wanted,
+                     done_wanted == 1 ? "BIST ran to its end since bist_run rose" : "no BIST ran to its end since bist_run rose"));
     end
 
     // TRANSFERS
@@ -536,10 +635,6 @@ module rxp_slice_tb;
     sample_payload();
     sample_write();
     sample_report();
-
-    if (!hw_ready) begin
-      hw_low_cycle = cycle;
-    end
 
     // DROP COUNT
     if (int'(st_drop_count) < last_drop_count) begin
@@ -596,7 +691,10 @@ module rxp_slice_tb;
     top.reset();
     last_drop_count = 0;
     hw_waiting = 1'b0;
+    hw_held_up = 1'b0;
     qr_waiting = 1'b0;
+    two_write_cycle = -1000;
+    two_write_beats.delete();
     cycles(length);
     reset_level = 1'b1;
     judging = 1'b1;
@@ -633,8 +731,8 @@ module rxp_slice_tb;
     top.push(item);
   endfunction
 
-  function automatic address_mode_t any_mode();
-    return address_mode_t'(random.below(5));
+  function automatic address_mode_t any_mode(bit line_aligned);
+    return address_mode_t'(random.below(line_aligned ? 2 : 5));
   endfunction
 
   task automatic wait_fills();
@@ -660,11 +758,15 @@ module rxp_slice_tb;
     longint start;
     wait_idle();
     start = cycle;
-    while (model.pending_total() > 0 && !qr_hold_low && cycle - start < REPORT_LIMIT) begin
+    while (model.reports_owed() && !qr_hold_low && cycle - start < REPORT_LIMIT) begin
       @(posedge clk);
     end
     if (model.pending_total() > 0 && !qr_hold_low) begin
       fail($sformatf("%0d taken buffers never reported after %0d cycles (%s)", model.pending_total(), REPORT_LIMIT, where));
+    end
+    if (model.unflushed_total() > 0 && !qr_hold_low) begin
+      fail($sformatf("%0d applied configurations without a qr_flush report after %0d cycles (%s)",
+                     model.unflushed_total(), REPORT_LIMIT, where));
     end
     cycles(16);
     if (st_drop_count !== DROP_COUNT_BITS'(model.drop_count())) begin
@@ -689,9 +791,9 @@ module rxp_slice_tb;
     end
   endtask
 
-  task automatic open_range(int queue_low, int queue_high, int size_code, int producer);
+  task automatic open_range(int queue_low, int queue_high, int size_code, int producer, bit line_aligned = 1'b0);
     for (int queue = queue_low; queue <= queue_high; queue++) begin
-      open_queue(queue, 10, size_code, any_mode(), producer, 0);
+      open_queue(queue, 10, size_code, any_mode(line_aligned), producer, 0);
     end
     wait_fills();
   endtask
@@ -785,11 +887,12 @@ module rxp_slice_tb;
     $display("FIGURE latency_cycles %0d", latency_most);
   endtask
 
+  // Line-aligned buffers keep every beat to one host write, so the stream never pauses.
   task automatic run_peak();
     int queues [$];
     reset_slice(4);
     wait_ready();
-    open_range(0, QUEUES - 1, 3, 1000);
+    open_range(0, QUEUES - 1, 3, 1000, 1'b1);
     expect_cached(0, QUEUES - 1);
     for (int queue = 0; queue < QUEUES; queue++) begin
       for (int slot = 0; slot < D; slot++) begin
@@ -963,9 +1066,14 @@ module rxp_slice_tb;
     reset_slice(4);
     wait_ready();
 
-    // a queue never enabled
+    // a queue never enabled, also after a fill of its generation
     send(200, 128);
     checkpoint("packet to a disabled queue");
+    inject(0, 200, 0, 0, 64'h0000_1234_5678_0000);
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    send(200, 128);
+    checkpoint("packet to a disabled queue after a fill");
 
     // an empty ring, then a doorbell
     open_queue(201, 8, 3, ADDRESS_LINE, 0, 0);
@@ -1005,6 +1113,13 @@ module rxp_slice_tb;
     cycles(300);
     send(203, 64);
     checkpoint("packet to a disabled queue with stale fills");
+    for (int slot = 0; slot < D; slot++) begin
+      inject(0, 203, slot, top.generation[203], 64'h0000_4321_0000_0040 + 64'(slot));
+    end
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    send(203, 64);
+    checkpoint("packet to a disabled queue after fills of its generation");
     top.enable(203, 1'b1, cycle);
     wait_fills();
     send(203, 64);
@@ -1039,6 +1154,40 @@ module rxp_slice_tb;
     cycles(ORDER_FREE_CYCLES);
     repeat (3) send(205, 1000);
     checkpoint("generation wrap");
+
+    // reconfiguration with counts unreported, reports held
+    open_queue(206, 8, 2, ADDRESS_LINE, 100, 0);
+    wait_fills();
+    qr_hold_low = 1'b1;
+    repeat (D) send(206, 64);
+    wait_idle();
+    cycles(ORDER_FREE_CYCLES);
+    top.ring(206, 8, 1, ADDRESS_ODD, 0, cycle);
+    top.doorbell(206, 100, cycle);
+    top.enable(206, 1'b1, cycle);
+    cycles(40);
+    qr_hold_low = 1'b0;
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    send(206, 600);
+    send(206, 64);
+    checkpoint("reconfiguration with unreported buffers");
+
+    // reconfiguration with a report on offer, then packets before the flush report
+    open_queue(207, 8, 0, ADDRESS_ODD, 100, 0);
+    wait_fills();
+    qr_hold_low = 1'b1;
+    send(207, 64);
+    wait_idle();
+    cycles(ORDER_FREE_CYCLES);
+    top.enable(207, 1'b0, cycle);
+    top.enable(207, 1'b1, cycle);
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    send(207, 300);
+    cycles(20);
+    qr_hold_low = 1'b0;
+    checkpoint("reports held over a reconfiguration");
   endtask
 
   task automatic run_backpressure();
@@ -1240,6 +1389,53 @@ module rxp_slice_tb;
     reopen_and_run("traffic after shift");
   endtask
 
+  function automatic bit vector_unset(logic [127:0] entry);
+    return $isunknown(entry) || entry === '1;
+  endfunction
+
+  task automatic require_file(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fatal($sformatf("%s missing or unreadable", path));
+    end else begin
+      $fclose(file);
+    end
+  endtask
+
+  task automatic read_expected();
+    int file;
+    int value;
+    int desc_per_queue;
+    string line;
+    string key;
+    file = $fopen("tests/cases/slice_vectors/expected.txt", "r");
+    if (file == 0) begin
+      fatal("tests/cases/slice_vectors/expected.txt missing or unreadable");
+    end
+    desc_per_queue = -1;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%s %d", key, value) != 2) begin
+        fatal($sformatf("expected.txt: cannot read line %s", line));
+      end
+      if (key == "st_drop_count") begin
+        vector_drop_count = value;
+      end else if (key == "desc_per_queue") begin
+        desc_per_queue = value;
+      end
+    end
+    $fclose(file);
+    if (vector_drop_count < 0 || desc_per_queue < 0) begin
+      fatal("expected.txt lacks st_drop_count or desc_per_queue");
+    end
+    if (desc_per_queue != D) begin
+      fatal($sformatf("the vectors were made for %0d descriptors per queue, the slice has %0d", desc_per_queue, D));
+    end
+  endtask
+
   task automatic run_vectors();
     int count;
     logic [127:0] entry;
@@ -1250,30 +1446,37 @@ module rxp_slice_tb;
     wait_ready();
     top.answer = 1'b0;
 
+    // Entries that no line fills keep a value that no vector takes, since Verilator has no X.
     for (int index = 0; index < VECTOR_DEPTH; index++) begin
-      vector_ops[index] = 'x;
-      vector_writes[index] = 'x;
+      vector_ops[index] = '1;
+      vector_writes[index] = '1;
     end
+    require_file("tests/cases/slice_vectors/ops.hex");
+    require_file("tests/cases/slice_vectors/writes.hex");
     $readmemh("tests/cases/slice_vectors/ops.hex", vector_ops);
     $readmemh("tests/cases/slice_vectors/writes.hex", vector_writes);
-    if ($isunknown(vector_ops[0]) || $isunknown(vector_writes[0])) begin
-      fatal("tests/cases/slice_vectors/ops.hex or writes.hex missing or unreadable");
+    if (vector_unset(vector_ops[0]) || vector_unset(vector_writes[0])) begin
+      fatal("tests/cases/slice_vectors/ops.hex or writes.hex holds no entry count");
     end
-    if (vector_ops[0] == 0 || vector_ops[0] >= VECTOR_DEPTH || vector_writes[0] >= VECTOR_DEPTH) begin
+    if (vector_ops[0] == 0 || vector_ops[0] >= VECTOR_DEPTH - 1 || vector_writes[0] >= VECTOR_DEPTH - 1) begin
       fatal($sformatf("vector counts %0d and %0d out of range", vector_ops[0], vector_writes[0]));
     end
     count = int'(vector_ops[0]);
     vector_write_count = int'(vector_writes[0]);
     for (int index = 1; index <= vector_write_count; index++) begin
-      if ($isunknown(vector_writes[index])) begin
+      if (vector_unset(vector_writes[index])) begin
         fatal($sformatf("writes.hex holds fewer than %0d entries", vector_write_count));
       end
     end
+    if (!vector_unset(vector_ops[count + 1]) || !vector_unset(vector_writes[vector_write_count + 1])) begin
+      fatal("ops.hex or writes.hex holds more entries than its count");
+    end
+    read_expected();
     vectors_on = 1'b1;
 
     for (int index = 1; index <= count; index++) begin
       entry = vector_ops[index];
-      if ($isunknown(entry)) begin
+      if (vector_unset(entry)) begin
         fatal($sformatf("ops.hex holds fewer than %0d entries", count));
       end
       case (entry[127:124])
@@ -1307,6 +1510,9 @@ module rxp_slice_tb;
     checkpoint("vectors");
     if (vector_write_index != vector_write_count) begin
       fail($sformatf("%0d host writes, the vectors hold %0d", vector_write_index, vector_write_count));
+    end
+    if (int'(st_drop_count) != vector_drop_count) begin
+      fail($sformatf("st_drop_count %0d, the vectors expect %0d", st_drop_count, vector_drop_count));
     end
     $display("NOTE %0d operations and %0d host writes replayed", count, vector_write_count);
   endtask

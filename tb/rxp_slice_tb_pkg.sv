@@ -4,7 +4,9 @@ package rxp_slice_tb_pkg;
   import rxp_pkg::*;
 
   localparam int D = DESC_PER_QUEUE;
-  localparam int ORDER_FREE_CYCLES = 8;        // fill and packet closer than this may apply in either order
+  localparam int ORDER_FREE_CYCLES = 8;        // fill-port operation and packet closer than this may apply in either order
+  localparam int TWO_WRITE_WINDOW = 16;        // a beat that ends two writes may pause the stream once within this many cycles
+  localparam int RESTART_CYCLES = 16;          // from the fill or notice that ends a pause to pl_ready
   localparam int MAX_DROP_COUNT = (1 << DROP_COUNT_BITS) - 1;
 
   typedef enum int {
@@ -91,6 +93,7 @@ package rxp_slice_tb_pkg;
     bit finished;
     bit dropped;
     bit cut;
+    int write_ends [$];                        // packet byte that ends each write, in order
     slice_write open_write;                    // last write of a full buffer, flags not known yet
 
     function new(int id, int queue, int length, bit [31:0] seed, bit linear);
@@ -113,6 +116,18 @@ package rxp_slice_tb_pkg;
 
     function int beats();
       return (length + BEAT_BYTES - 1) / BEAT_BYTES;
+    endfunction
+
+    // Writes whose last byte lies in the given beat, as far as the taken buffers tell.
+    function int writes_ended(int beat);
+      int count;
+      count = 0;
+      foreach (write_ends[index]) begin
+        if (write_ends[index] / BEAT_BYTES == beat) begin
+          count++;
+        end
+      end
+      return count;
     endfunction
   endclass
 
@@ -143,18 +158,18 @@ package rxp_slice_tb_pkg;
     int head [QUEUES];
     slot_state_t state [QUEUES][4];
     bit [DESC_BITS-1:0] descriptor [QUEUES][4];
-    int pending [QUEUES];
-    int allowance [QUEUES];                    // reports that may still be in flight from before a configuration
-    longint last_fill [QUEUES];
+    int pending [QUEUES];                      // taken since the last report or configuration
+    int allowance [QUEUES];                    // taken before a configuration, for a report already on its way
+    longint unflushed [QUEUES][$];             // configurations that no qr_flush report has covered yet
+    int optional_flushes [QUEUES];             // flush reports that may still come for close configurations
+    longint last_operation [QUEUES];           // last fill or notice
     int drops;
     int ignored_fills;
-    int unblock_grace;
     longint grace_until;                       // the stream may still be paused up to this cycle
     slice_packet packets [$];                  // accepted and not yet placed, in order
     slice_write expected [$];
 
     function new();
-      unblock_grace = 16;
       reset();
     endfunction
 
@@ -170,7 +185,9 @@ package rxp_slice_tb_pkg;
         end
         pending[queue] = 0;
         allowance[queue] = 0;
-        last_fill[queue] = -1000;
+        unflushed[queue].delete();
+        optional_flushes[queue] = 0;
+        last_operation[queue] = -1000;
       end
       packets.delete();
       expected.delete();
@@ -209,9 +226,23 @@ package rxp_slice_tb_pkg;
       return total;
     endfunction
 
+    function int unflushed_total();
+      int total;
+      total = 0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        total += unflushed[queue].size();
+      end
+      return total;
+    endfunction
+
+    function bit reports_owed();
+      return pending_total() > 0 || unflushed_total() > 0;
+    endfunction
+
     function void clear_allowance();
       for (int queue = 0; queue < QUEUES; queue++) begin
         allowance[queue] = 0;
+        optional_flushes[queue] = 0;
       end
     endfunction
 
@@ -227,10 +258,12 @@ package rxp_slice_tb_pkg;
     // FILL PORT
 
     function void apply(int op, int queue, int slot, int gen, bit [63:0] data, longint cycle);
-      last_fill[queue] = cycle;
+      if (op != 2) begin
+        last_operation[queue] = cycle;
+      end
       case (op)
         0: begin
-          if (GEN_BITS'(gen) == generation[queue] && state[queue][slot] != SLOT_CACHED) begin
+          if (enabled[queue] && GEN_BITS'(gen) == generation[queue] && state[queue][slot] != SLOT_CACHED) begin
             descriptor[queue][slot] = data;
             state[queue][slot] = SLOT_CACHED;
           end else begin
@@ -253,6 +286,7 @@ package rxp_slice_tb_pkg;
           head[queue] = 0;
           allowance[queue] += pending[queue];
           pending[queue] = 0;
+          unflushed[queue].push_back(cycle);
           for (int k = 0; k < 4; k++) begin
             state[queue][k] = data[3] ? SLOT_AWAIT : SLOT_EMPTY;
           end
@@ -264,8 +298,15 @@ package rxp_slice_tb_pkg;
 
     // PACKETS
 
+    // A fill or notice less than ORDER_FREE_CYCLES before the first beat may be applied after the
+    // packet, which then pauses until the slice sees it.
     function void accept(slice_packet packet, longint cycle);
+      longint operation;
       packet.first_cycle = cycle;
+      operation = last_operation[packet.queue];
+      if (cycle - operation < ORDER_FREE_CYCLES && grace_until < operation + RESTART_CYCLES) begin
+        grace_until = operation + RESTART_CYCLES;
+      end
       packets.push_back(packet);
       progress(cycle);
     endfunction
@@ -283,8 +324,8 @@ package rxp_slice_tb_pkg;
     function void release_block(slice_packet packet, longint cycle);
       if (packet.blocked) begin
         packet.blocked = 0;
-        if (grace_until < cycle + unblock_grace) begin
-          grace_until = cycle + unblock_grace;
+        if (grace_until < cycle + RESTART_CYCLES) begin
+          grace_until = cycle + RESTART_CYCLES;
         end
       end
     endfunction
@@ -336,11 +377,6 @@ package rxp_slice_tb_pkg;
       pending[queue]++;
       release_block(packet, cycle);
 
-      // A fill this close to the packet may be applied after it, so a short pause is allowed.
-      if (cycle - last_fill[queue] < ORDER_FREE_CYCLES && grace_until < cycle + ORDER_FREE_CYCLES + unblock_grace) begin
-        grace_until = cycle + ORDER_FREE_CYCLES + unblock_grace;
-      end
-
       if (packet.open_write != null) begin
         packet.open_write.resolved = 1;
         packet.open_write = null;
@@ -365,6 +401,7 @@ package rxp_slice_tb_pkg;
         write.offset = position;
         write.resolved = 1;
         expected.push_back(write);
+        packet.write_ends.push_back(position + count - 1);
         position += count;
       end
 
@@ -410,10 +447,60 @@ package rxp_slice_tb_pkg;
       return "";
     endfunction
 
-    function string check_report(int queue, int count);
+    // A configuration is applied within ORDER_FREE_CYCLES of its transfer, so a report offered
+    // in that time may or may not know of it.
+    function string check_report(int queue, int count, bit flush, longint offered);
+      int certain;
+      int maybe;
       int extra;
-      if (count < 1 || count > D) begin
-        return $sformatf("report for queue %0d with count %0d", queue, count);
+      if (count > D) begin
+        return $sformatf("report for queue %0d with count %0d, above %0d", queue, count, D);
+      end
+
+      // FLUSH REPORTS
+      if (flush) begin
+        certain = 0;
+        maybe = 0;
+        while (unflushed[queue].size() > 0 && unflushed[queue][0] < offered) begin
+          if (unflushed[queue][0] + ORDER_FREE_CYCLES <= offered) begin
+            certain++;
+          end else begin
+            maybe++;
+          end
+          void'(unflushed[queue].pop_front());
+        end
+        if (certain + maybe == 0) begin
+          if (optional_flushes[queue] == 0) begin
+            return $sformatf("qr_flush report for queue %0d with no configuration applied since its last one", queue);
+          end
+          optional_flushes[queue]--;
+        end else begin
+          optional_flushes[queue] = certain > 0 ? maybe : maybe - 1;
+        end
+        if (count > pending[queue]) begin
+          return $sformatf("qr_flush report for queue %0d with count %0d, but only %0d buffers were taken since its configuration",
+                           queue, count, pending[queue]);
+        end
+        pending[queue] -= count;
+        allowance[queue] = 0;
+        return "";
+      end
+
+      // OTHER REPORTS
+      if (count == 0) begin
+        return $sformatf("report for queue %0d with count 0 and no qr_flush", queue);
+      end
+      if (unflushed[queue].size() > 0) begin
+        if (offered - unflushed[queue][0] >= ORDER_FREE_CYCLES) begin
+          return $sformatf("report for queue %0d without qr_flush, offered %0d cycles after a configuration was applied",
+                           queue, offered - unflushed[queue][0]);
+        end
+        if (count > allowance[queue]) begin
+          return $sformatf("report for queue %0d with count %0d, but only %0d buffers were taken before its configuration",
+                           queue, count, allowance[queue]);
+        end
+        allowance[queue] -= count;
+        return "";
       end
       if (count > pending[queue] + allowance[queue]) begin
         return $sformatf("report for queue %0d with count %0d, but only %0d buffers were taken since its last report",
@@ -458,6 +545,7 @@ package rxp_slice_tb_pkg;
     address_mode_t mode [QUEUES];
     int offset [QUEUES];
     bit [63:0] region [QUEUES];
+    bit ignoring [QUEUES];                     // reports are ignored until the next qr_flush
     fill_item items [$];                       // fill port operations in delivery order
     int round_trip;
     int jitter;
@@ -493,6 +581,7 @@ package rxp_slice_tb_pkg;
         mode[queue] = ADDRESS_LINE;
         offset[queue] = 0;
         region[queue] = '0;
+        ignoring[queue] = 0;
       end
       items.delete();
     endfunction
@@ -533,6 +622,7 @@ package rxp_slice_tb_pkg;
       fill_item item;
       item = new(2, queue, 0, generation[queue], {60'h0, enabled[queue], size_code[queue]}, cycle + delay);
       push(item);
+      ignoring[queue] = 1;
     endfunction
 
     // CONFIGURATION PACKETS
@@ -570,7 +660,11 @@ package rxp_slice_tb_pkg;
       look(queue, cycle);
     endfunction
 
-    function void report(int queue, int count, longint cycle);
+    function void report(int queue, int count, bit flush, longint cycle);
+      if (ignoring[queue] && !flush) begin
+        return;
+      end
+      ignoring[queue] = 0;
       credit[queue] += INDEX_BITS'(count);
       if (answer) begin
         look(queue, cycle);

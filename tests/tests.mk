@@ -3,18 +3,39 @@
 SLICE_BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(SLICE_BENCH_ROOT)/tools/sim.mk
 
+PYTHON ?= python3
 SLICE_BENCH_DIR ?= $(SLICE_BENCH_ROOT)/build/tb_slice
 SLICE_BENCH_THREADS ?= 4
 SLICE_BENCH_SEED ?= 1
-SLICE_BENCH_TESTS := workload latency peak minsize buffers hazards config backpressure reset bist shift vectors
 
-SLICE_BENCH_RTL := rtl/rxp_pkg.sv \
-  $(filter-out rtl/rxp_pkg.sv,$(patsubst $(SLICE_BENCH_ROOT)/%,%,$(sort $(wildcard $(SLICE_BENCH_ROOT)/rtl/*.sv))))
+# Sources, runs, time scale and clock period come from the design description,
+# which sign-off reads too.
+SLICE_BENCH_DESIGN := $(SLICE_BENCH_ROOT)/designs/rxp_slice.json
+slice_bench_field = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' \
+  $(SLICE_BENCH_DESIGN))
+SLICE_BENCH_RTL := $(call slice_bench_field," ".join(design["files"]))
+SLICE_BENCH_TOP := $(call slice_bench_field,design["bench"]["top"])
+SLICE_BENCH_SOURCES := $(call slice_bench_field," ".join(design["bench"]["files"]))
+SLICE_BENCH_TIMESCALE := $(call slice_bench_field,design["bench"]["timescale"])
+SLICE_BENCH_PERIOD := $(call slice_bench_field,design["clocks"][0]["period_ns"])
+SLICE_BENCH_TESTS := $(call slice_bench_field," ".join(word[6:] for entry in design["bench"]["plusargs"] \
+  for word in entry.split() if word.startswith("+test=")))
+
 SLICE_BENCH_MODELS := $(patsubst $(SLICE_BENCH_ROOT)/%,%,$(sort $(wildcard $(SLICE_BENCH_ROOT)/sim/*.sv))) \
   tests/models/ICGx1_ASAP7_75t_R.sv
-SLICE_BENCH_FILES := $(SLICE_BENCH_RTL) $(SLICE_BENCH_MODELS) tb/rxp_slice_tb_pkg.sv tb/rxp_slice_tb.sv
-SLICE_BENCH_DATA := tests/cases/slice_vectors/ops.hex tests/cases/slice_vectors/writes.hex
-SLICE_BENCH_BINARY := $(SLICE_BENCH_DIR)/verilator/Vrxp_slice_tb
+SLICE_BENCH_FILES := $(SLICE_BENCH_RTL) $(SLICE_BENCH_MODELS) $(SLICE_BENCH_SOURCES)
+SLICE_BENCH_DATA := tests/cases/slice_vectors/ops.hex tests/cases/slice_vectors/writes.hex \
+  tests/cases/slice_vectors/expected.txt
+SLICE_BENCH_BINARY := $(SLICE_BENCH_DIR)/verilator/V$(SLICE_BENCH_TOP)
+
+# A description that cannot be read stops the bench targets rather than
+# running an empty list.
+define slice_bench_require
+	@test -n "$(strip $(SLICE_BENCH_TOP))" -a -n "$(strip $(SLICE_BENCH_SOURCES))" -a -n "$(strip $(SLICE_BENCH_RTL))" \
+	  -a -n "$(strip $(SLICE_BENCH_TIMESCALE))" -a -n "$(strip $(SLICE_BENCH_PERIOD))" -a -n "$(strip $(SLICE_BENCH_TESTS))" \
+	  || (echo "cannot read the bench settings of $(SLICE_BENCH_DESIGN)"; exit 1)
+	@cd $(SLICE_BENCH_ROOT) && ls $(SLICE_BENCH_DATA) > /dev/null
+endef
 
 # A run passes when its last line, Verilator's closing report aside, is
 # BENCH PASS and nothing reports a failure.
@@ -40,20 +61,26 @@ define slice_bench_loop
 	test $$failed -eq 0
 endef
 
-$(SLICE_BENCH_BINARY): $(addprefix $(SLICE_BENCH_ROOT)/,$(SLICE_BENCH_FILES))
+$(SLICE_BENCH_BINARY): $(addprefix $(SLICE_BENCH_ROOT)/,$(SLICE_BENCH_FILES)) $(SLICE_BENCH_DESIGN)
+	$(slice_bench_require)
 	mkdir -p $(SLICE_BENCH_DIR)/verilator
-	cd $(SLICE_BENCH_ROOT) && verilator --binary --timing -Wno-fatal -Wno-WIDTH --timescale 1ns/1ps \
-	  -j $(SLICE_BENCH_THREADS) --top rxp_slice_tb -Mdir $(SLICE_BENCH_DIR)/verilator $(SLICE_BENCH_FILES) \
+	cd $(SLICE_BENCH_ROOT) && verilator --binary --timing -Wno-fatal -Wno-WIDTH --timescale $(SLICE_BENCH_TIMESCALE) \
+	  -j $(SLICE_BENCH_THREADS) --top $(SLICE_BENCH_TOP) -Mdir $(SLICE_BENCH_DIR)/verilator $(SLICE_BENCH_FILES) \
 	  > $(SLICE_BENCH_DIR)/verilator/build.log 2>&1 \
 	  || (grep -E '^%Error' $(SLICE_BENCH_DIR)/verilator/build.log | head -20; exit 1)
 
-$(SLICE_BENCH_DIR)/sim/files.f: $(addprefix $(SLICE_BENCH_ROOT)/,$(SLICE_BENCH_FILES))
+$(SLICE_BENCH_DIR)/sim/files.f: $(addprefix $(SLICE_BENCH_ROOT)/,$(SLICE_BENCH_FILES)) $(SLICE_BENCH_DESIGN)
+	$(slice_bench_require)
 	mkdir -p $(@D)
 	printf '%s\n' $(SLICE_BENCH_FILES) > $@
 
 .PHONY: bench-slice bench-slice-sim
 bench-slice: $(SLICE_BENCH_BINARY)
-	$(call slice_bench_loop,$(SLICE_BENCH_BINARY) +test=$$TEST +seed=$(SLICE_BENCH_SEED) +period_ns=1,$(SLICE_BENCH_DIR)/verilator)
+	$(slice_bench_require)
+	$(call slice_bench_loop,$(SLICE_BENCH_BINARY) +test=$$TEST +seed=$(SLICE_BENCH_SEED) \
+	  +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_DIR)/verilator)
 
 bench-slice-sim: $(SLICE_BENCH_DIR)/sim/files.f
-	$(call slice_bench_loop,$(call sim_bench,$(SLICE_BENCH_DIR)/sim/files.f,rxp_slice_tb,$(SLICE_BENCH_SEED),+test=$$TEST +seed=$(SLICE_BENCH_SEED) +period_ns=1),$(SLICE_BENCH_DIR)/sim)
+	$(slice_bench_require)
+	$(call slice_bench_loop,$(call sim_bench,$(SLICE_BENCH_DIR)/sim/files.f,$(SLICE_BENCH_TOP),$(SLICE_BENCH_SEED),\
+	  +test=$$TEST +seed=$(SLICE_BENCH_SEED) +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_TIMESCALE)),$(SLICE_BENCH_DIR)/sim)
