@@ -37,6 +37,8 @@ flow_value = $(call flow,$(1)) -s print-value VALUE_NAMES="$(2)"
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
+include signoff.mk
+-include checks.mk
 
 # FLOORPLAN PLAN
 # The top's plan places the slice by the size of its abstract.
@@ -72,6 +74,20 @@ $(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
 	$(call flow,$(1)) $(call results,$(1))/3_place.odb
 
 $(call results,$(1))/3_3_place_gp.v: $(call work,$(1))/checked_3_3_place_gp
+
+# Clock tree, global and detailed routing, and the final stage with its GDS,
+# each from the stage before
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb
+	$(call flow,$(1)) $$@
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+	$(call flow,$(1)) $$@
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call flow,$(1)) $$@
+
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
+	$(call flow,$(1)) $$@
 
 # Constraints, macros, supplies and the floorplan, held after global placement
 $(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(PROJECT_ROOT)/flow/check_placed.tcl \

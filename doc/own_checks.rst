@@ -1,0 +1,339 @@
+Aspiring-RXP own sign-off checks
+================================
+
+The sign-off command judges timing, layout, power, drop and the testbench at
+each level of Aspiring-RXP. Some targets of *Aspiring-RXP specification*
+(section "Sizes and margins") lie outside what it measures, and so do scan
+shift through the chains, the reset in four states and timing across the
+hierarchy. We cover them with short scripts in ``scripts/signoff`` and a scan
+bench in ``tests/scan``. Each script reads what the flow left for a level, never
+starts the flow, and ends with a line that says PASS or FAIL. A missing
+input, a report line that cannot be read or a crash is a failure.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Script
+     - Target
+   * - scan shift through every chain
+     - ``scan-shift-<level>``
+     - ``tests/scan/scan_tb.sv``, ``tests/scan/write_chains.py``
+     - scan shift passes in simulation on the final netlist
+   * - scan chain rules
+     - ``scan-rules-<level>``
+     - ``scan_rules.py``
+     - at most 400 flops a chain, each chain within one group, design
+       review DR-7
+   * - reset in four states
+     - ``reset-x-<level>``
+     - ``reset_tb.sv``
+     - no control output is unknown after reset, design review DR-12
+   * - SLVT share
+     - ``slvt-share-<level>``
+     - ``slvt_share.py``
+     - at most 28% of cells
+   * - hold buffers
+     - ``hold-buffers-<level>``
+     - ``hold_buffers.tcl``
+     - under 10% of cell area in functional and shift modes, design review
+       DR-9
+   * - clock skew and insertion delay
+     - ``clock-tree-<level>``
+     - ``clock_tree.tcl``
+     - reported for every clock of each level
+   * - flat timing across the hierarchy
+     - ``flat-timing``
+     - ``flat_timing.tcl``
+     - no negative slack in any mode at the slow and fast corners
+   * - static drop at 1.25 times the power
+     - ``ir-budget`` (with ``shift-ir-<level>``)
+     - ``ir_budget.py``, ``shift_ir.tcl``
+     - at most 3% per rail for the functional and the shift workload,
+       design review DR-10
+
+``<level>`` is ``rxp_slice`` or ``rxp_top``. The limits stand once, in
+``checks.mk``, and the scan groups of each level in
+``scripts/signoff/scan_groups.toml``.
+
+Running
+-------
+
+``make own-checks`` runs every check on both levels, goes on after a
+failure, and closes with a count of passed and failed checks. The checks
+read the stage named by ``OWN_CHECK_STAGE`` (``6_final`` by default) from
+each level's results folder. ``OWN_CHECK_RESULTS_<level>`` points a level
+at another folder, for example a copy of a placement that the flow is
+rebuilding:
+
+.. code-block:: sh
+
+   make scan-rules-rxp_top OWN_CHECK_STAGE=3_3_place_gp \
+     OWN_CHECK_RESULTS_rxp_top=build/own_checks/placed/rxp_top \
+     OWN_CHECK_RESULTS_rxp_slice=build/own_checks/placed/rxp_slice
+
+Everything is written under ``build/own_checks``, and layout sessions use
+four threads (``OWN_CHECK_THREADS``). ``make own-checks-cases`` shows each
+check failing on its bad input from ``tests/cases/own_checks`` and passes
+only when every check fails with the line that names the fault. The
+top-level ``Makefile`` includes ``checks.mk``. The simulator's command and
+the router's error format stand in ``tools/own_checks.mk``, and the layout
+checks run in the router through the stock flow's ``run`` target.
+
+Scan shift
+----------
+
+``write_chains.py`` traces every chain of the netlist from ``scan_in[k]``
+through the ``SI`` pins of the scan flops to ``scan_out[k]``. Buffers and
+inverters between links are followed, and each inverter and each flop (the
+kit's ``SDFH`` has only ``QN``) flips the chain's polarity. The result is a
+length and a polarity for each chain, which the bench includes. At the top
+the slices' netlists are read with the top's, so the slices' chains are
+traced through their ports.
+
+The bench loads the netlist in Verilator with cell models that Yosys writes
+from the kit's typical Liberty files at run time, the clock gate model in
+``tests/models`` and the macro models in ``sim/``. Flops start from random
+values. It holds ``test_mode`` and ``scan_en`` high and shifts a random
+pattern of the longest chain's length plus 200 bits into every chain. Before
+each shift edge of a chain's group it samples ``scan_out`` and compares it
+with the bit given that many edges earlier, after the chain's length in
+edges, in the chain's polarity.
+
+- At the slice ``clk`` is driven directly, so every edge shifts.
+- At the top the reset first sets up the clock control. The bench then
+  follows ``shift_phase``, as a tester does: group ``g`` shifts on the edge
+  that closes the cycle ``g`` cycles after one in which ``shift_phase`` is
+  high.
+
+A chain fails if any compared bit differs or if its group did not get all
+its edges within the time-out. The bench only counts rising edges, so a
+falling-edge scan flop in a chain stops the trace.
+
+Scan chain rules
+----------------
+
+``scan_rules.py`` traces the same chains and checks them against the scan
+groups that *Aspiring-RXP interface* gives in its port tables:
+
+- every group has its chains, and chain ``k`` ends at ``scan_out[k]``,
+- no chain holds more than 400 flops,
+- every flop of a chain lies in the group's instance and is clocked from
+  the group's clock (the slice's ``clk`` port, or the group's gate in the
+  clock control at the top), traced back through buffers and functional
+  clock gates,
+- no flop of the TAP, the clock control, the reset synchronizer or a
+  synchronizer's first stage is on a chain,
+- every scan flop is on a chain, and every other flop is one of those that
+  must not be scanned.
+
+Reset in four states
+--------------------
+
+``reset_tb.sv`` runs the RTL of a level, as its design description lists
+it, in the simulator, which starts every variable unknown. ``rst_n`` and
+``trst_n`` are held low for 16 cycles with every ready input low, then
+released together with the readies raised. Valid inputs are low, and every
+data input stays unknown, since no output may depend on data that no valid
+qualifies. When the clearing sweep has ended (``bist_busy`` low in the
+slice, every ``pl_ready`` and ``cp_ready`` high at the top, within 5,000
+cycles), the bench watches the control outputs for 200 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs watched
+   * - slice
+     - ``pl_ready``, ``hw_valid``, ``fl_ready``, ``qr_valid``, ``qr_queue``,
+       ``qr_count``, ``qr_flush``, ``bist_busy``, ``bist_done``,
+       ``bist_fail``, ``st_drop_count``
+   * - top
+     - ``pl_ready``, ``hw_valid``, ``dr_valid``, ``cp_ready``,
+       ``st_drop_count``, ``tdo``, ``shift_phase``
+
+``tdo`` is driven in every TAP state, so it is watched throughout.
+
+SLVT share
+----------
+
+``slvt_share.py`` counts the standard cells of a netlist by threshold, from
+the cell name's suffix (``_SL``). Tap, filler and decap cells, which have no
+pins, and macros are not counted. At the top the slices' netlists are read
+too, and each level, the top's own logic and each slice, must stay within
+28%, so the whole block does as well.
+
+Hold buffers
+------------
+
+The flow's hold repair names every buffer that it inserts ``hold<N>``.
+``hold_buffers.tcl`` sums their area against the area of every logic cell of
+the database (taps, fillers, decaps and macros left out). The flow repairs
+hold in one pass on constraints that hold every mode at once, so the one
+figure covers the functional and the shift mode. A database without a clock
+tree has had no hold repair and fails.
+
+Clock skew and insertion delay
+------------------------------
+
+``clock_tree.tcl`` reads a database with its tree and the constraints of the
+functional and the shift mode, one session each, and reports for every
+clock and corner the earliest and latest arrival at its registers' clock
+pins and their spread. The specification bounds neither, so the check fails
+only when the database has no tree, when a clock reaches no register, or
+when a report cannot be read.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` links the top's netlist with the slice's netlist (not its
+timing views), reads the top's parasitics and the slice's for each slice
+instance (``read_spef -path``), and times the functional, capture and shift
+mode constraints of the top at the slow and fast corners with propagated
+clocks. It fails on negative setup or hold slack and on any driver with a
+load but without parasitics. It needs both levels routed and extracted
+(``6_final.v`` and ``6_final.spef``).
+
+Static drop at 1.25 times the power
+-----------------------------------
+
+The specification allows 3% per rail at 1.25 times each workload's power.
+Drop is proportional to current, so the levels' drops at the workload's own
+power are added and scaled by 1.25. The shares of 0.3% (slice) and 2.1%
+(top) hold at the workload's own power and add up to exactly 3% / 1.25.
+
+- Functional peak: the drop per net comes from sign-off's own ir check in
+  ``build/signoff/<level>/report.json``. Sign-off already holds each level
+  to its share, so only the sum is judged here.
+- Shift workload: sign-off does not analyze it. ``shift_ir.tcl`` reads the
+  final database at the typical corner with the shift-mode constraints,
+  gives every register output an activity of one half per edge of its own
+  clock, holds the inputs and the SRAMs' inputs still (only their clocks
+  run), and runs the power grid analysis. The slice is fed at its M6 straps,
+  which are its supply pins. The top is fed at a 50 um bump array with 16 um
+  pads and every other bump on each net, and each slice instance draws the
+  slice's own shift power. Each level is held to its share and the sum to
+  3% at 1.25 times the power.
+
+The top's bump model stands in for the feed points that sign-off is given,
+so the shift figures of the top are estimates until both use the same
+sources.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected line
+   * - scan shift
+     - ``scan_enable_tied.sed``: the first scan flop's ``SE`` tied low
+     - ``SCAN FAIL: 1 of 16 chains``
+   * - scan chain rules
+     - ``clock_control_scanned.sed``: a top chain flop renamed into the
+       clock control
+     - ``FAULT: chain 70 holds u_clock_control...``
+   * - reset in four states
+     - ``drop_count_unreset.sed``: the reset of the slice's drop counter
+       removed
+     - ``RESET FAIL: 1 of 11 control outputs unknown``
+   * - SLVT share
+     - ``all_slvt.sed``: every RVT cell made SLVT
+     - ``SLVT FAIL: rxp_slice over the limit``
+   * - hold buffers
+     - ``hold_buffers_added.tcl``: one hold buffer added for every cell
+     - ``HOLD BUFFERS FAIL: ... of cell area``
+   * - clock tree
+     - ``clock_cut.tcl``: the clock port cut from its tree
+     - ``FAULT: clk reaches no register``
+   * - flat timing
+     - ``flat_derated.tcl``: late delays tripled
+     - ``FLAT TIMING FAIL: ... setup slack -...``
+   * - static drop
+     - ``ir_top_over_report.json``, ``ir_top_over_shift.tsv``: the top at
+       2.3% in both workloads, with ``ir_slice_report.json`` and
+       ``ir_slice_shift.tsv``
+     - ``FAULT: functional, VDD: 3.225% at 1.25 times the power, over 3%``
+
+Results
+-------
+
+Only the slice has a clock tree so far. We ran the checks on copies of the
+slice's and the top's global placement (``3_3_place_gp``, the top placed on
+the slice's abstract), of the slice's detailed placement (``3_place``) and of
+a first clock tree of the slice (``4_cts``), with wires estimated from the
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stage
+     - Slice
+     - Top
+   * - scan shift
+     - ``3_3_place_gp``
+     - pass, 16 chains, 6,203 flops, 588 shifts each
+     - pass, 96 chains, 34,926 flops, 588 shifts each
+   * - scan chain rules
+     - ``3_3_place_gp``
+     - pass, 387 to 388 flops a chain
+     - pass, the top's 10,114 flops in 32 chains of 315 to 317
+   * - reset in four states
+     - RTL
+     - pass, sweep over 128 cycles after reset
+     - pass, sweep over 259 cycles after reset
+   * - SLVT share
+     - ``3_3_place_gp``
+     - pass, 1.5% (378 of 25,687)
+     - pass, 3.2% of the top's own 37,421 cells, 1.9% with the slices
+   * - hold buffers
+     - ``4_cts``
+     - pass, 1,056 buffers, 83.7 of 4,156.5 um2, 2.0%
+     - no tree yet
+   * - clock tree
+     - ``4_cts``
+     - ``clk`` 222.8 to 374.6 ps (skew 151.8) at slow, 130.4 to 203.0 ps
+       (skew 72.6) at fast, in both modes
+     - no tree yet
+   * - flat timing
+     - ``3_3_place_gp``
+     -
+     - fails, no tree and no extracted parasitics
+   * - shift drop
+     - ``4_cts``
+     - 8.75 mW, VDD 0.21%, VSS 0.11%
+     - 70.1 mW with the slices at ``3_3_place_gp``, where the analysis
+       stops because the cells are not yet on the rails
+
+The scan bench took about 5 minutes to build at the slice and 12 at the top,
+and runs in seconds. Both chain checks confirm the stitch's lengths, and the
+top's bench confirms that the clock control gives each group its edges one
+cycle apart, as ``shift_phase`` tells.
+
+The flat timing ran to its end on the global placements with parasitics
+estimated from the placement, which shows that the netlists link and take
+the parasitics at every slice instance. Its slacks mean nothing before the
+tree is built (about -40 ns on unbuffered clock nets). It also listed 53 tie
+cell outputs without parasitics, which extraction of a routed layout should
+cover.
+
+At detailed placement the slice's shift drop was 0.47%, over its 0.3% share,
+with the worst pins beside a functional clock gate that still drove its whole
+clock net alone. With the tree built it fell to 0.21%, and the worst pin is
+now the cache-state SRAM. The SRAMs' shift power is only that of their clock
+pins, by their typical views, so these figures are estimates, and they have
+to be taken again on the routed slice with its parasitics.
+
+Not run yet:
+
+- hold buffers and the clock tree at the top, and both on the final layouts,
+- flat timing, which needs both levels routed and extracted,
+- the functional part of the drop budget, which needs sign-off's full runs,
+  and the top's shift drop on a legal placement.

@@ -1,0 +1,16 @@
+# REFERENCE MODEL
+.PHONY: model-tests
+check: model-tests
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) scripts/gen_slice_vectors.py --check
+
+# SIGN-OFF OF THE FUNCTION
+# Each level's lock, design description and bench, with mutants, as every landing runs them.
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+.PHONY: function-slice function-top
+check: function-slice function-top
+function-slice:
+	signoff run signoff/rxp_slice.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_slice
+function-top:
+	signoff run signoff/rxp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top

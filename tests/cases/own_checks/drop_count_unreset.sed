@@ -1,0 +1,1 @@
+/drop_count <= '0;/d
