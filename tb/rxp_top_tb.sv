@@ -1030,7 +1030,8 @@ module rxp_top_tb;
     longint start;
     longint finish;
     if (!$value$plusargs("packets=%d", count)) count = 900;
-    configure_slices(QUEUES, 4, 0, 16);
+    // Line-aligned buffers, because a beat that ends two host writes may pause its stream.
+    configure_slices(QUEUES, 4, 0, 16, PLACE_ALIGNED);
     settle("peak set-up", 60000);
     for (int s = 0; s < STREAMS; s++) begin
       order.delete();
