@@ -67,13 +67,16 @@ module rxp_clock_control (
 
   // MODE
   // Shift and capture change only at the end of a round, so every group gets
-  // the same number of shift edges.
-  always_comb begin
-    next_shift_mode = shift_mode;
-    if (round_end && next_hold_count == 3'd0) begin
-      next_shift_mode = test_mode & scan_en;
-    end
-  end
+  // the same number of shift edges. scan_en arrives late in the cycle, and
+  // once the hold-off has run out it can only equal scan_en_q, so the
+  // registered copy stands in for it everywhere but in the change itself.
+  logic                  hold_ending;
+  logic                  settled;
+  logic [GROUPS-1:0]     group_ready;
+
+  assign hold_ending = (hold_count[2:1] == 2'd0);
+  assign settled = !scan_en_change & hold_ending;
+  assign next_shift_mode = (round_end && settled) ? (test_mode & scan_en_q) : shift_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,13 +88,13 @@ module rxp_clock_control (
 
   // Groups stay off from the end of the hold-off until the mode has caught up
   // at a round boundary.
-  assign mode_settled = (next_hold_count == 3'd0) && (next_shift_mode == scan_en);
+  assign mode_settled = hold_ending & (round_end | (shift_mode == scan_en_q));
 
   // GROUP ENABLES
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      next_group_enable[group] = !test_mode
-                                 || (mode_settled && (!next_shift_mode || next_phase == 3'(group)));
+      group_ready[group] = mode_settled & (!scan_en_q | next_phase == 3'(group));
+      next_group_enable[group] = !test_mode | (!scan_en_change & group_ready[group]);
     end
   end
 
@@ -101,7 +104,7 @@ module rxp_clock_control (
       shift_phase <= 1'b0;
     end else begin
       group_enable <= next_group_enable;
-      shift_phase <= test_mode & next_shift_mode & next_group_enable[0];
+      shift_phase <= test_mode & scan_en_q & !scan_en_change & group_ready[0];
     end
   end
 

@@ -106,50 +106,56 @@ module rxp_completion
   );
 
   // QUEUE POINTERS
-  // The macro holds one queue of DEPTH entries per slice.
+  // The macro holds one queue of DEPTH entries per slice. Whether a queue
+  // holds anything, or is full, is kept in flags beside its count, because
+  // the choice of a read starts from them.
   logic [SLICES-1:0][DEPTH_BITS-1:0] write_pointer;
   logic [SLICES-1:0][DEPTH_BITS-1:0] read_pointer;
   logic [SLICES-1:0][DEPTH_BITS:0]   stored;
-  logic [SLICES-1:0]                 stored_none;
-  logic [SLICES-1:0]                 stored_full;
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      stored_none[slice] = (stored[slice] == '0);
-      stored_full[slice] = (stored[slice] == (DEPTH_BITS + 1)'(DEPTH));
-    end
-  end
+  logic [SLICES-1:0]                 holding;
+  logic [SLICES-1:0]                 filled;
 
   // READS
   // A read is made only for a free fill port, which its entry reaches two
-  // cycles later through the macro output register.
-  logic                  read_stage_valid;
-  logic [SLICE_BITS-1:0] read_stage_slice;
-  logic                  read_q_valid;
-  logic [SLICE_BITS-1:0] read_q_slice;
-  logic [META_BITS-1:0]  read_q_meta;
-  logic [DATA_BITS-1:0]  read_q_data;
-  logic [SLICES-1:0]     read_busy;
-  logic [SLICES-1:0]     read_want;
-  logic                  read_any;
-  logic [SLICE_BITS-1:0] read_slice;
-  logic [SLICE_BITS-1:0] read_pointer_rr;
+  // cycles later through the macro output register. Slices take turns from
+  // the one after the last read.
+  logic                   read_stage_valid;
+  logic [SLICE_BITS-1:0]  read_stage_slice;
+  logic                   read_q_valid;
+  logic [SLICE_BITS-1:0]  read_q_slice;
+  logic [META_BITS-1:0]   read_q_meta;
+  logic [DATA_BITS-1:0]   read_q_data;
+  logic [SLICES-1:0]      read_busy;
+  logic [SLICES-1:0]      read_want;
+  logic                   read_any;
+  logic [SLICES-1:0]      read_grant;
+  logic [SLICE_BITS-1:0]  read_slice;
+  logic [SLICE_BITS-1:0]  read_pointer_rr;
+  logic [2*SLICES-1:0]    want_twice;
+  logic [SLICES-1:0]      want_turned;
+  logic [SLICES-1:0]      first_turned;
+  logic [2*SLICES-1:0]    grant_twice;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       read_busy[slice] = (read_stage_valid && read_stage_slice == SLICE_BITS'(slice))
                          || (read_q_valid && read_q_slice == SLICE_BITS'(slice));
-      read_want[slice] = !stored_none[slice] & port_free[slice] & !read_busy[slice];
+      read_want[slice] = holding[slice] & port_free[slice] & !read_busy[slice];
     end
   end
 
   assign read_any = (read_want != '0);
+  assign want_twice = {read_want, read_want} >> read_pointer_rr;
+  assign want_turned = want_twice[SLICES-1:0];
+  assign first_turned = want_turned & (~want_turned + 1'b1);
+  assign grant_twice = {first_turned, first_turned} << read_pointer_rr;
+  assign read_grant = grant_twice[2*SLICES-1:SLICES];
 
   always_comb begin
-    read_slice = read_pointer_rr;
-    for (int offset = SLICES - 1; offset >= 0; offset--) begin
-      if (read_want[read_pointer_rr + offset[SLICE_BITS-1:0]]) begin
-        read_slice = read_pointer_rr + offset[SLICE_BITS-1:0];
+    read_slice = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (read_grant[slice]) begin
+        read_slice = SLICE_BITS'(slice);
       end
     end
   end
@@ -166,8 +172,8 @@ module rxp_completion
 
   assign head_empty = (head_clipped == '0);
   assign head_blocked = item_valid[head_slice];
-  assign bypass_ok = port_free[head_slice] & stored_none[head_slice] & !read_busy[head_slice] & !read_q_valid;
-  assign store_ok = !stored_full[head_slice] & !read_any;
+  assign bypass_ok = port_free[head_slice] & !holding[head_slice] & !read_busy[head_slice] & !read_q_valid;
+  assign store_ok = !filled[head_slice] & !read_any;
   assign head_bypass = head_valid & !head_empty & !head_blocked & bypass_ok;
   assign head_store = head_valid & !head_empty & !head_blocked & !bypass_ok & store_ok;
   assign head_done = head_valid & (head_empty | (!head_blocked & (bypass_ok | store_ok)));
@@ -175,7 +181,7 @@ module rxp_completion
   // ITEMS
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      item_load[slice] = item_valid[slice] & port_free[slice] & stored_none[slice] & !read_busy[slice];
+      item_load[slice] = item_valid[slice] & port_free[slice] & !holding[slice] & !read_busy[slice];
     end
   end
 
@@ -186,11 +192,24 @@ module rxp_completion
                                  : {read_slice, read_pointer[read_slice]};
 
   // POINTER UPDATE
+  // The counts step by one from a sum formed ahead of the choice of slice.
+  logic [SLICES-1:0] stored_up;
+  logic [SLICES-1:0] stored_down;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stored_up[slice] = head_store && head_slice == SLICE_BITS'(slice);
+      stored_down[slice] = read_grant[slice];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      holding <= '0;
+      filled <= '0;
       read_pointer_rr <= '0;
       read_stage_valid <= 1'b0;
       read_q_valid <= 1'b0;
@@ -199,13 +218,21 @@ module rxp_completion
         write_pointer[head_slice] <= write_pointer[head_slice] + 1'b1;
       end
       if (read_any) begin
-        read_pointer[read_slice] <= read_pointer[read_slice] + 1'b1;
         read_pointer_rr <= read_slice + 1'b1;
       end
       for (int slice = 0; slice < SLICES; slice++) begin
-        stored[slice] <= stored[slice]
-                         + (DEPTH_BITS + 1)'(head_store && head_slice == SLICE_BITS'(slice))
-                         - (DEPTH_BITS + 1)'(read_any && read_slice == SLICE_BITS'(slice));
+        if (stored_down[slice]) begin
+          read_pointer[slice] <= read_pointer[slice] + 1'b1;
+        end
+        if (stored_up[slice] && !stored_down[slice]) begin
+          stored[slice] <= stored[slice] + 1'b1;
+          holding[slice] <= 1'b1;
+          filled[slice] <= (stored[slice] == (DEPTH_BITS + 1)'(DEPTH - 1));
+        end else if (stored_down[slice] && !stored_up[slice]) begin
+          stored[slice] <= stored[slice] - 1'b1;
+          holding[slice] <= (stored[slice] != (DEPTH_BITS + 1)'(1));
+          filled[slice] <= 1'b0;
+        end
       end
       read_stage_valid <= read_any;
       read_q_valid <= read_stage_valid;
@@ -271,6 +298,6 @@ module rxp_completion
   assign {bus_queue, bus_gen, bus_slot, bus_count} = read_q_valid ? read_q_meta : head_meta;
   assign bus_data = read_q_valid ? read_q_data : head_data;
 
-  assign idle = (stored == '0) & !read_stage_valid & !read_q_valid & (port_free == '1);
+  assign idle = (holding == '0) & !read_stage_valid & !read_q_valid & (port_free == '1);
 
 endmodule

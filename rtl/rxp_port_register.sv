@@ -1,4 +1,4 @@
-// One register stage whose ready passes through, for a port stream at full throughput.
+// One register stage for a port stream at full throughput, with a single gate from the far ready to the near one.
 module rxp_port_register #(
   parameter int WIDTH = 8
 ) (
@@ -10,25 +10,23 @@ module rxp_port_register #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
-  input  logic             out_ready,
+  input  logic             out_ready,      // must come straight from a register
   output logic [WIDTH-1:0] out_data
 );
 
   logic in_take;
   logic data_clk;
 
-  // The ready passes straight through, so the register takes an entry only
-  // when the side behind it could take one too. An entry therefore never
-  // waits in an empty register while the far side is not ready, such as
-  // during its clearing sweep.
-  assign in_ready = accept_enable & out_ready;
+  assign in_ready = accept_enable & (!out_valid | out_ready);
   assign in_take = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else if (in_take) begin
+      out_valid <= 1'b1;
     end else if (out_ready) begin
-      out_valid <= in_take;
+      out_valid <= 1'b0;
     end
   end
 

@@ -13,9 +13,10 @@ module rxp_prefetch
   input  logic [SLICES-1:0]                      swept,
   input  logic [SLICES-1:0]                      look_write,
   input  logic [SLICES-1:0][QUEUE_BITS-2:0]      look_write_row,
-  input  logic [SLICES-1:0]                      look_write_value,
+  input  logic [SLICES-1:0]                      look_write_half,
   output logic [SLICES-1:0]                      look_valid,
   output logic [SLICES-1:0][QUEUE_BITS-2:0]      look_row,
+  output logic [SLICES-1:0]                      look_half,
   input  logic [SLICES-1:0]                      look_take,
 
   // requests from the ring indices
@@ -37,7 +38,10 @@ module rxp_prefetch
   output logic                                   drained
 );
 
-  localparam int REQUEST_BITS = ADDR_BITS + INDEX_BITS - 1 + COUNT_BITS + TAG_BITS;
+  // The slice number of a tag is given by the queue that holds the request.
+  localparam int SLICE_BITS = $clog2(SLICES);
+  localparam int LOCAL_TAG_BITS = TAG_BITS - SLICE_BITS;
+  localparam int REQUEST_BITS = ADDR_BITS + INDEX_BITS - 1 + COUNT_BITS + LOCAL_TAG_BITS;
   localparam int OUTSTANDING_BITS = 14;
 
   // LOOK MAPS AND REQUEST QUEUES
@@ -50,12 +54,14 @@ module rxp_prefetch
     ) u_look_map (
       .clk         (clk),
       .rst_n       (rst_n),
+      .test_mode   (test_mode),
       .scan_enable (swept[slice]),
       .write       (look_write[slice]),
       .write_row   (look_write_row[slice]),
-      .write_value (look_write_value[slice]),
+      .write_half  (look_write_half[slice]),
       .pick_valid  (look_valid[slice]),
       .pick_row    (look_row[slice]),
+      .pick_half   (look_half[slice]),
       .pick_take   (look_take[slice])
     );
 
@@ -67,7 +73,8 @@ module rxp_prefetch
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .push       (request_push[slice]),
-      .push_data  ({request_base[slice], request_position[slice], request_count[slice], request_tag[slice]}),
+      .push_data  ({request_base[slice], request_position[slice], request_count[slice],
+                    request_tag[slice][LOCAL_TAG_BITS-1:0]}),
       .pop        (request_pop[slice]),
       .head_valid (head_valid[slice]),
       .head_data  (head_data[slice])
@@ -75,20 +82,29 @@ module rxp_prefetch
   end
 
   // ARBITER
-  logic [SLICES-1:0]        grant;
-  logic [$clog2(SLICES)-1:0] pointer;
-  logic [$clog2(SLICES)-1:0] granted;
-  logic                     load;
+  // Slices take turns from the one after the last grant.
+  logic [SLICES-1:0]     grant;
+  logic [SLICE_BITS-1:0] pointer;
+  logic [SLICE_BITS-1:0] granted;
+  logic                  load;
+  logic [2*SLICES-1:0]   valid_twice;
+  logic [SLICES-1:0]     valid_turned;
+  logic [SLICES-1:0]     first_turned;
+  logic [2*SLICES-1:0]   grant_twice;
+
+  assign valid_twice = {head_valid, head_valid} >> pointer;
+  assign valid_turned = valid_twice[SLICES-1:0];
+  assign first_turned = valid_turned & (~valid_turned + 1'b1);
+  assign grant_twice = {first_turned, first_turned} << pointer;
+  assign grant = grant_twice[2*SLICES-1:SLICES];
 
   always_comb begin
-    grant = '0;
-    granted = pointer;
-    for (int offset = SLICES - 1; offset >= 0; offset--) begin
-      if (head_valid[pointer + offset[$clog2(SLICES)-1:0]]) begin
-        granted = pointer + offset[$clog2(SLICES)-1:0];
+    granted = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (grant[slice]) begin
+        granted = SLICE_BITS'(slice);
       end
     end
-    grant[granted] = head_valid[granted];
   end
 
   assign load = issue_enable & (head_valid != '0) & (!dr_valid | dr_ready);
@@ -111,13 +127,20 @@ module rxp_prefetch
 
   // The descriptor address is formed once here, after the arbiter, rather
   // than in each ring index.
-  logic [ADDR_BITS-1:0]  granted_base;
-  logic [INDEX_BITS-2:0] granted_position;
-  logic [COUNT_BITS-1:0] granted_count;
-  logic [TAG_BITS-1:0]   granted_tag;
-  logic                  read_clk;
+  logic [ADDR_BITS-1:0]      granted_base;
+  logic [INDEX_BITS-2:0]     granted_position;
+  logic [COUNT_BITS-1:0]     granted_count;
+  logic [LOCAL_TAG_BITS-1:0] granted_tag;
+  logic                      read_clk;
 
-  assign {granted_base, granted_position, granted_count, granted_tag} = head_data[granted];
+  always_comb begin
+    {granted_base, granted_position, granted_count, granted_tag} = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (grant[slice]) begin
+        {granted_base, granted_position, granted_count, granted_tag} = head_data[slice];
+      end
+    end
+  end
 
   rxp_clock_gate u_read_gate (
     .clk         (clk),
@@ -126,28 +149,46 @@ module rxp_prefetch
     .gated_clk   (read_clk)
   );
 
-  // The offset reaches bit 17 only, so the upper base bits need just the carry.
+  // The offset reaches bit 17 only, so the upper base bits need just the
+  // carry. Each part above the lowest is formed for both carries into it,
+  // and the carry from below picks one, which keeps the add after the
+  // arbiter short.
   localparam int OFFSET_BITS = INDEX_BITS + 2;
+  localparam int SPLIT = 11;
 
-  logic [OFFSET_BITS:0] low_sum;
+  logic [SPLIT:0]                 low_sum;
+  logic [OFFSET_BITS-SPLIT:0]     middle_sum;
+  logic [OFFSET_BITS-SPLIT:0]     middle_carried;
+  logic [OFFSET_BITS-SPLIT:0]     middle;
+  logic [ADDR_BITS-1:OFFSET_BITS] high_base;
+  logic [ADDR_BITS-1:OFFSET_BITS] high_carried;
 
-  assign low_sum = {1'b0, granted_base[OFFSET_BITS-1:0]} + {1'b0, granted_position, 3'b000};
+  assign low_sum = {1'b0, granted_base[SPLIT-1:0]} + {1'b0, granted_position[SPLIT-4:0], 3'b000};
+  assign middle_sum = {1'b0, granted_base[OFFSET_BITS-1:SPLIT]} + {1'b0, granted_position[INDEX_BITS-2:SPLIT-3]};
+  assign middle_carried = middle_sum + 1'b1;
+  assign middle = low_sum[SPLIT] ? middle_carried : middle_sum;
+  assign high_base = granted_base[ADDR_BITS-1:OFFSET_BITS];
+  assign high_carried = high_base + 1'b1;
 
   always_ff @(posedge read_clk) begin
-    dr_addr <= {granted_base[ADDR_BITS-1:OFFSET_BITS] + (ADDR_BITS - OFFSET_BITS)'(low_sum[OFFSET_BITS]),
-                low_sum[OFFSET_BITS-1:0]};
+    dr_addr <= {middle[OFFSET_BITS-SPLIT] ? high_carried : high_base, middle[OFFSET_BITS-SPLIT-1:0],
+                low_sum[SPLIT-1:0]};
     dr_count <= granted_count;
-    dr_tag <= granted_tag;
+    dr_tag <= {granted, granted_tag};
   end
 
   // OUTSTANDING READS
   // Both port events are registered first, because they arrive late in the
-  // cycle. A completion that no read accounts for, such as one from before a
-  // reset, leaves the count at zero.
-  logic [OUTSTANDING_BITS-1:0] outstanding;
+  // cycle. Reads issued and reads retired are counted apart, so each count
+  // only steps up and the test for a read out is a compare of the two. A
+  // completion that no read accounts for, such as one from before a reset,
+  // retires nothing.
+  logic [OUTSTANDING_BITS-1:0] issued_count;
+  logic [OUTSTANDING_BITS-1:0] retired_count;
   logic                        issued;
   logic                        completed;
   logic                        retired;
+  logic                        reads_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,16 +200,23 @@ module rxp_prefetch
     end
   end
 
-  assign retired = completed & ((outstanding != '0) | issued);
+  assign reads_out = (issued_count != retired_count);
+  assign retired = completed & (reads_out | issued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      issued_count <= '0;
+      retired_count <= '0;
     end else begin
-      outstanding <= outstanding + OUTSTANDING_BITS'(issued) - OUTSTANDING_BITS'(retired);
+      if (issued) begin
+        issued_count <= issued_count + 1'b1;
+      end
+      if (retired) begin
+        retired_count <= retired_count + 1'b1;
+      end
     end
   end
 
-  assign drained = (outstanding == '0) & !issued & !dr_valid;
+  assign drained = !reads_out & !issued & !dr_valid;
 
 endmodule

@@ -3,7 +3,7 @@ module rxp_ring_index
   import rxp_pkg::*;
 #(
   parameter int SLICE = 0,
-  parameter int REQUEST_DEPTH = 2
+  parameter int REQUEST_DEPTH = 1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,            // datapath reset, also held through BIST
@@ -26,14 +26,16 @@ module rxp_ring_index
   output logic                         report_ready,
   input  logic [QUEUE_BITS-1:0]        report_queue,
   input  logic [COUNT_BITS-1:0]        report_count,
+  input  logic                         report_flush,     // first report after a configuration
 
   // rows picked by the look map
   input  logic                         look_valid,
   input  logic [QUEUE_BITS-2:0]        look_row,
+  input  logic                         look_half,
   output logic                         look_take,
-  output logic                         look_write,
+  output logic                         look_write,       // a queue of the row still wants a look
   output logic [QUEUE_BITS-2:0]        look_write_row,
-  output logic                         look_write_value, // a queue of the row still wants a look
+  output logic                         look_write_half,  // the first queue of that row that does
 
   // descriptor requests into this slice's request queue
   input  logic                         request_enable,
@@ -71,47 +73,73 @@ module rxp_ring_index
   localparam int ITEM_CREDIT_BITS = $clog2(ITEM_DEPTH + 1);
   localparam int ITEM_BITS = 2 + QUEUE_BITS + SLOT_BITS + GEN_BITS + 4;
 
-  // Producer and credit are kept as distances from fetch, which is what a look needs.
+  // Producer and credit are kept as distances from fetch, which is what a look
+  // needs. Credit never runs more than D ahead of fetch, so its distance is a
+  // count. The ring geometry is set only by a ring op, so it sits apart from
+  // the fields that every op rewrites.
   typedef struct packed {
-    logic                      spare;
+    logic                      flushing;        // reports ignored until one carries the flush mark
     logic                      want_look;
     logic                      enable;
     logic [GEN_BITS-1:0]       generation;
     logic [SLOT_BITS-1:0]      next_slot;
-    logic [SIZE_CODE_BITS-1:0] size_code;
-    logic [3:0]                ring_code;
-    logic [INDEX_BITS-1:0]     room;            // credit - fetch
+    logic [COUNT_BITS-1:0]     room;            // credit - fetch, at most D
     logic [INDEX_BITS-1:0]     avail;           // producer - fetch
     logic [INDEX_BITS-1:0]     fetch;
+  } queue_state_t;
+
+  typedef struct packed {
     logic [ADDR_BITS-1:0]      base;
+    logic [3:0]                ring_code;
+    logic [SIZE_CODE_BITS-1:0] size_code;
+  } queue_geometry_t;
+
+  localparam int STATE_BITS = $bits(queue_state_t);
+  localparam int GEOMETRY_BITS = $bits(queue_geometry_t);
+
+  typedef struct packed {
+    logic [ENTRY_BITS-STATE_BITS-GEOMETRY_BITS-1:0] unused;
+    queue_geometry_t                                geometry;
+    queue_state_t                                   state;
   } queue_entry_t;
 
-  typedef enum logic [2:0] {
-    OP_RING,
-    OP_ENABLE,
-    OP_DOORBELL,
-    OP_REPORT,
-    OP_LOOK
+  // The op kind is one-hot, because S3 decodes it at the head of its longest path.
+  typedef struct packed {
+    logic ring;
+    logic enable;
+    logic doorbell;
+    logic report;
+    logic look;
   } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t              kind;
+    logic [ROW_BITS-1:0]   row;
+    logic                  half;
+    logic [COUNT_BITS-1:0] count;
+    logic                  flush;
+    logic                  look;            // also holds a request reservation
+    logic                  hold_item;
+  } op_t;
 
   // MACRO AND BIST ENGINE
   logic                     macro_ce;
   logic                     macro_we;
   logic [ROW_BITS-1:0]      macro_addr;
-  logic [ROW_DATA_BITS-1:0] macro_wdata;
   logic [ROW_DATA_BITS-1:0] macro_rdata;
   logic                     bist_active;
   logic                     bist_ce;
   logic                     bist_we;
   logic [ROW_BITS-1:0]      bist_addr;
   logic [ROW_DATA_BITS-1:0] bist_wdata;
+  logic [ROW_DATA_BITS-1:0] row_q;
 
   rxp_sram_256x256 u_ring_ram (
     .clk         (clk),
     .ce          (macro_ce),
     .we          (macro_we),
     .addr        (macro_addr),
-    .wdata       (macro_wdata),
+    .wdata       (row_q),
     .rdata       (macro_rdata),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -140,7 +168,8 @@ module rxp_ring_index
   );
 
   // CLEARING SWEEP
-  // The sweep waits for the BIST engine to let go of the macro.
+  // The sweep waits for the BIST engine to let go of the macro. It writes the
+  // row register, which the reset has cleared.
   logic [ROW_BITS-1:0] sweep_row;
 
   always_ff @(posedge clk) begin
@@ -153,41 +182,19 @@ module rxp_ring_index
     end
   end
 
-  // PIPELINE REGISTERS
-  // Stage 0 reads the row, stage 1 registers it, stage 2 decides the op and
-  // stage 3 forms the new indices and writes the row back. Ops issue at most
-  // every second cycle and never into a write cycle, so stages 2 and 3 are
-  // never busy together, and stage 3 still finds its op in the stage 2
-  // registers and its row in row_q.
-  logic                     p1_valid;
-  op_kind_t                 p1_kind;
-  logic [ROW_BITS-1:0]      p1_row;
-  logic                     p1_half;
-  logic [COUNT_BITS-1:0]    p1_count;
-  logic                     p1_look;
-  logic                     p1_hold_request;
-  logic                     p1_hold_item;
-
-  logic                     p2_valid;
-  op_kind_t                 p2_kind;
-  logic [ROW_BITS-1:0]      p2_row;
-  logic                     p2_half;
-  logic [COUNT_BITS-1:0]    p2_count;
-  logic                     p2_look;
-  logic                     p2_hold_request;
-  logic                     p2_hold_item;
-
-  logic [ROW_DATA_BITS-1:0] row_q;
-
-  logic                     p3_valid;
-  logic [COUNT_BITS-1:0]    p3_count;
-  logic [GEN_BITS-1:0]      p3_generation;
-  logic                     p3_enable;
-  logic                     p3_want_look;
-  logic                     p3_request;
-  logic                     p3_item;
-  fill_op_t                 p3_item_op;
-  logic [3:0]               p3_item_data;
+  // PIPELINE
+  // An op is chosen in one cycle and registered, S1 reads its row, S2
+  // registers the row, S3 updates the op's queue in the row register and S4
+  // writes the row back. Ops issue at most every second cycle and never when
+  // their read would meet a write, so S1 and S2 share one op register and S3
+  // and S4 another. An op whose row is in S2 waits, because its read would
+  // come before that row's write.
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic s4_valid;
+  op_t  read_op;       // S1 and S2
+  op_t  update_op;     // S3 and S4
 
   // CREDITS
   // A look reserves space for its request and its notice when it issues, so
@@ -203,12 +210,13 @@ module rxp_ring_index
   logic                           reserved_item;
   logic                           release_request;
   logic                           release_item;
+  logic                           request;
   logic                           item_push;
 
   assign request_free = (request_credit != '0);
   assign item_free = (item_credit != '0);
-  assign release_request = p3_valid & p2_hold_request & !p3_request;
-  assign release_item = p3_valid & p2_hold_item & !p3_item;
+  assign release_request = s3_valid & update_op.look & !request;
+  assign release_item = s3_valid & update_op.hold_item & !item_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,9 +234,7 @@ module rxp_ring_index
     end
   end
 
-  // STAGE 0: ISSUE
-  // A candidate whose row is still being decided waits, so no write-back is
-  // ever overtaken by a read of the same row.
+  // ISSUE
   logic                issue_free;
   logic                cfg_busy;
   logic                cfg_pending;
@@ -239,43 +245,44 @@ module rxp_ring_index
   logic                report_go;
   logic                prefer_look;
   logic                issue;
-  op_kind_t            issue_kind;
-  logic [ROW_BITS-1:0] issue_row;
-  logic                issue_half;
+  op_t                 issue_op;
 
-  assign issue_free = swept & !p1_valid & !p3_valid;
+  assign issue_free = swept & !s1_valid & !s3_valid;
   assign cfg_pending = cfg_valid & !cfg_busy;
   assign look_reservable = request_enable & request_free & item_free;
 
   assign cfg_go = issue_free & cfg_pending & item_free
-                  & !(p2_valid && p2_row == cfg_queue[QUEUE_BITS-1:1]);
-  assign report_can = report_valid & !(p2_valid && p2_row == report_queue[QUEUE_BITS-1:1]);
-  assign look_can = look_valid & look_reservable & !(p2_valid && p2_row == look_row);
+                  & !(s2_valid && read_op.row == cfg_queue[QUEUE_BITS-1:1]);
+  assign report_can = report_valid & !(s2_valid && read_op.row == report_queue[QUEUE_BITS-1:1]);
+  assign look_can = look_valid & look_reservable & !(s2_valid && read_op.row == look_row);
   assign report_go = issue_free & !cfg_go & report_can & !(look_can & prefer_look);
   assign look_take = issue_free & !cfg_go & look_can & !(report_can & !prefer_look);
   assign report_ready = report_go;
   assign issue = cfg_go | report_go | look_take;
 
   assign reserve_request = look_take | (report_go & look_reservable);
-  assign reserve_item = cfg_go | look_take | (report_go & look_reservable);
+  assign reserve_item = cfg_go | reserve_request;
 
   always_comb begin
+    issue_op.kind = '0;
+    issue_op.count = report_count;
+    issue_op.flush = report_flush;
+    issue_op.look = reserve_request;
+    issue_op.hold_item = reserve_item;
     if (cfg_go) begin
-      unique case (cfg_op)
-        CONFIG_RING:   issue_kind = OP_RING;
-        CONFIG_ENABLE: issue_kind = OP_ENABLE;
-        default:       issue_kind = OP_DOORBELL;
-      endcase
-      issue_row = cfg_queue[QUEUE_BITS-1:1];
-      issue_half = cfg_queue[0];
+      issue_op.kind.ring = (cfg_op == CONFIG_RING);
+      issue_op.kind.enable = (cfg_op == CONFIG_ENABLE);
+      issue_op.kind.doorbell = !(cfg_op inside {CONFIG_RING, CONFIG_ENABLE});
+      issue_op.row = cfg_queue[QUEUE_BITS-1:1];
+      issue_op.half = cfg_queue[0];
     end else if (report_go) begin
-      issue_kind = OP_REPORT;
-      issue_row = report_queue[QUEUE_BITS-1:1];
-      issue_half = report_queue[0];
+      issue_op.kind.report = 1'b1;
+      issue_op.row = report_queue[QUEUE_BITS-1:1];
+      issue_op.half = report_queue[0];
     end else begin
-      issue_kind = OP_LOOK;
-      issue_row = look_row;
-      issue_half = 1'b0;
+      issue_op.kind.look = 1'b1;
+      issue_op.row = look_row;
+      issue_op.half = look_half;
     end
   end
 
@@ -299,120 +306,101 @@ module rxp_ring_index
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
-      p2_valid <= 1'b0;
-      p3_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
     end else begin
-      p1_valid <= issue;
-      p2_valid <= p1_valid;
-      p3_valid <= p2_valid;
+      s1_valid <= issue;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
     end
   end
 
-  // Wide pipeline registers load through clock gates; the core reset opens
-  // every gate.
+  // Wide registers load through clock gates, which the core reset opens.
   logic gates_open;
-  logic p1_clk;
-  logic p2_clk;
-  logic p3_clk;
+  logic read_op_clk;
+  logic update_op_clk;
 
   assign gates_open = test_mode | !rst_n;
 
-  rxp_clock_gate u_p1_gate (
+  rxp_clock_gate u_read_op_gate (
     .clk         (clk),
     .enable      (issue),
     .test_enable (gates_open),
-    .gated_clk   (p1_clk)
+    .gated_clk   (read_op_clk)
   );
 
-  rxp_clock_gate u_p2_gate (
+  rxp_clock_gate u_update_op_gate (
     .clk         (clk),
-    .enable      (p1_valid),
+    .enable      (s2_valid),
     .test_enable (gates_open),
-    .gated_clk   (p2_clk)
+    .gated_clk   (update_op_clk)
   );
 
-  rxp_clock_gate u_p3_gate (
-    .clk         (clk),
-    .enable      (p2_valid),
-    .test_enable (gates_open),
-    .gated_clk   (p3_clk)
-  );
-
-  always_ff @(posedge p1_clk) begin
-    p1_kind <= issue_kind;
-    p1_row <= issue_row;
-    p1_half <= issue_half;
-    p1_count <= report_count;
-    p1_look <= look_take | (report_go & look_reservable);
-    p1_hold_request <= reserve_request;
-    p1_hold_item <= reserve_item;
+  always_ff @(posedge read_op_clk) begin
+    read_op <= issue_op;
   end
 
-  // STAGE 1: REGISTER THE ROW
-  // A look takes the first queue of its row that wants one, chosen from the
-  // macro output before it is registered.
-  queue_entry_t read_low_entry;
-
-  assign read_low_entry = macro_rdata[ENTRY_BITS-1:0];
-
-  always_ff @(posedge p2_clk) begin
-    p2_kind <= p1_kind;
-    p2_row <= p1_row;
-    p2_half <= (p1_kind == OP_LOOK) ? !read_low_entry.want_look : p1_half;
-    p2_count <= p1_count;
-    p2_look <= p1_look;
-    p2_hold_request <= p1_hold_request;
-    p2_hold_item <= p1_hold_item;
-    row_q <= macro_rdata;
+  always_ff @(posedge update_op_clk) begin
+    update_op <= read_op;
   end
 
+  // S3: THE OP'S QUEUE
   queue_entry_t low_entry;
   queue_entry_t high_entry;
+  logic         half;
   queue_entry_t entry;
+  op_kind_t     kind;
 
   assign low_entry = row_q[ENTRY_BITS-1:0];
   assign high_entry = row_q[ROW_DATA_BITS-1:ENTRY_BITS];
-  assign entry = p2_half ? high_entry : low_entry;
+  assign kind = update_op.kind;
+  assign half = update_op.half;
+  assign entry = half ? high_entry : low_entry;
 
   // RING GEOMETRY
   logic [INDEX_BITS-1:0] ring_mask;
-  logic [INDEX_BITS-1:0] to_end_less_one;
 
   always_comb begin
     for (int bit_index = 0; bit_index < INDEX_BITS; bit_index++) begin
-      ring_mask[bit_index] = (bit_index < entry.ring_code);
+      ring_mask[bit_index] = (bit_index < entry.geometry.ring_code);
     end
   end
 
-  assign to_end_less_one = ~entry.fetch & ring_mask;
-
-  // STAGE 2: LOOK
+  // S3: LOOK
   // Each limit is compared against 1 to D directly, which keeps the count
-  // shallow. Distances beyond the ring or a negative credit are undefined.
+  // shallow. A distance beyond the ring is undefined.
+  queue_state_t          old;
+  logic                  applied;
   logic [COUNT_BITS-1:0] added_count;
-  logic                  room_large;
-  logic [COUNT_BITS:0]   room_low_sum;
+  logic [COUNT_BITS-1:0] room_sum;
+  logic [INDEX_BITS-1:0] to_end_less_one;
   logic [D:1]            avail_reaches;
   logic [D:1]            room_reaches;
   logic [D:1]            end_reaches;
   logic [D:1]            count_reaches;
   logic [COUNT_BITS-1:0] fetch_count;
   logic                  look_now;
-  logic                  request;
   logic                  notice;
   logic                  avail_left;
   logic                  room_left;
   logic [COUNT_BITS-1:0] notice_count;
 
-  assign added_count = (p2_kind == OP_REPORT) ? p2_count : '0;
-  assign room_large = (entry.room[INDEX_BITS-1:3] != '0);
-  assign room_low_sum = {1'b0, entry.room[2:0]} + {1'b0, added_count};
+  assign old = entry.state;
+
+  // Between a configuration and the report that carries the flush mark,
+  // reports were made under the old credit and are ignored.
+  assign applied = kind.report & (!old.flushing | update_op.flush);
+  assign added_count = applied ? update_op.count : '0;
+  assign room_sum = old.room + added_count;
+  assign to_end_less_one = ~old.fetch & ring_mask;
 
   always_comb begin
     for (int step = 1; step <= D; step++) begin
-      avail_reaches[step] = (entry.avail >= INDEX_BITS'(step));
-      room_reaches[step] = room_large | (room_low_sum >= (COUNT_BITS + 1)'(step));
+      avail_reaches[step] = (old.avail >= INDEX_BITS'(step));
+      room_reaches[step] = (room_sum >= COUNT_BITS'(step));
       end_reaches[step] = (to_end_less_one >= INDEX_BITS'(step - 1));
     end
   end
@@ -428,178 +416,172 @@ module rxp_ring_index
     end
   end
 
-  assign look_now = p2_look & entry.want_look | p2_look & (p2_kind == OP_REPORT);
-  assign request = look_now & entry.enable & count_reaches[1];
-  assign notice = look_now & entry.enable & (entry.avail == '0) & room_reaches[1];
-  assign avail_left = (entry.avail != INDEX_BITS'(fetch_count));
-  assign room_left = room_large | (room_low_sum != (COUNT_BITS + 1)'(fetch_count));
-  assign notice_count = room_reaches[D] ? COUNT_BITS'(D) : room_low_sum[COUNT_BITS-1:0];
+  assign look_now = update_op.look & (old.want_look | kind.report);
+  assign request = s3_valid & look_now & old.enable & count_reaches[1];
+  assign notice = look_now & old.enable & (old.avail == '0) & room_reaches[1];
+  assign avail_left = (old.avail != INDEX_BITS'(fetch_count));
+  assign room_left = (room_sum != fetch_count);
+  assign notice_count = room_reaches[D] ? COUNT_BITS'(D) : room_sum;
 
-  // STAGE 2: OUTCOME
-  logic                 turn_on;
-  logic                 turn_off;
-  logic [GEN_BITS-1:0]  new_generation;
-  logic                 new_enable;
-  logic                 new_want_look;
-  logic                 new_item;
-  fill_op_t             new_item_op;
-  logic [3:0]           new_item_data;
+  // S3: NEW STATE
+  // The sums for every count that a request can take are formed beside the
+  // count itself, which then only picks one.
+  logic                                turn_on;
+  logic                                turn_off;
+  logic                                new_item;
+  fill_op_t                            new_item_op;
+  logic [3:0]                          new_item_data;
+  logic [COUNT_BITS-1:0]               taken;
+  logic [D:0][INDEX_BITS-1:0]          fetch_after;
+  logic [D:0][INDEX_BITS-1:0]          avail_after;
+  logic [D:0][SLOT_BITS-1:0]           slot_after;
+  queue_state_t                        next;
 
-  assign turn_on = cfg_enable & !entry.enable;
-  assign turn_off = !cfg_enable & entry.enable;
+  assign turn_on = cfg_enable & !old.enable;
+  assign turn_off = !cfg_enable & old.enable;
+  assign taken = request ? fetch_count : '0;
 
   always_comb begin
-    new_generation = entry.generation;
-    new_enable = entry.enable;
-    new_want_look = entry.want_look;
+    for (int step = 0; step <= D; step++) begin
+      fetch_after[step] = old.fetch + INDEX_BITS'(step);
+      avail_after[step] = old.avail - INDEX_BITS'(step);
+      slot_after[step] = SLOT_BITS'((int'(old.next_slot) + step) % D);
+    end
+  end
+
+  always_comb begin
+    next = old;
+    next.fetch = fetch_after[taken];
+    next.avail = avail_after[taken];
+    next.room = room_sum - taken;
+    next.next_slot = slot_after[taken];
     new_item = 1'b0;
     new_item_op = FILL_CONFIG;
-    new_item_data = {entry.enable, entry.size_code};
+    new_item_data = {old.enable, entry.geometry.size_code};
 
-    unique case (p2_kind)
-      OP_RING: begin
-        new_generation = entry.generation + 1'b1;
-        new_enable = 1'b0;
-        new_want_look = 1'b0;
+    if (kind.ring) begin
+      next = '0;
+      next.generation = old.generation + 1'b1;
+      next.flushing = 1'b1;
+      new_item = 1'b1;
+      new_item_data = {1'b0, cfg_size_code};
+    end
+    if (kind.enable) begin
+      if (turn_on) begin
+        // The slice's configuration returns its head to slot 0, so the
+        // requests restart there too.
+        next.enable = 1'b1;
+        next.want_look = 1'b1;
+        next.flushing = 1'b1;
+        next.room = COUNT_BITS'(D);
+        next.next_slot = '0;
         new_item = 1'b1;
-        new_item_data = {1'b0, cfg_size_code};
+        new_item_data = {1'b1, entry.geometry.size_code};
+      end else if (turn_off) begin
+        next.generation = old.generation + 1'b1;
+        next.enable = 1'b0;
+        next.want_look = 1'b0;
+        next.flushing = 1'b1;
+        new_item = 1'b1;
+        new_item_data = {1'b0, entry.geometry.size_code};
       end
-      OP_ENABLE: begin
-        if (turn_on) begin
-          new_enable = 1'b1;
-          new_want_look = 1'b1;
-          new_item = 1'b1;
-          new_item_data = {1'b1, entry.size_code};
-        end else if (turn_off) begin
-          new_generation = entry.generation + 1'b1;
-          new_enable = 1'b0;
-          new_want_look = 1'b0;
-          new_item = 1'b1;
-          new_item_data = {1'b0, entry.size_code};
-        end
+    end
+    if (kind.doorbell) begin
+      next.avail = cfg_producer - old.fetch;
+      next.want_look = old.want_look | old.enable;
+    end
+    if (kind.report || kind.look) begin
+      if (look_now) begin
+        next.want_look = request & avail_left & room_left;
+      end else if (kind.look) begin
+        next.want_look = old.want_look & !old.enable;
+      end else begin
+        next.want_look = old.want_look | old.enable;
       end
-      OP_DOORBELL: begin
-        new_want_look = entry.want_look | entry.enable;
+      if (kind.report && update_op.flush) begin
+        next.flushing = 1'b0;
       end
-      default: begin
-        // reports and looks
-        if (look_now) begin
-          new_want_look = request & avail_left & room_left;
-        end else if (p2_kind == OP_LOOK) begin
-          new_want_look = entry.want_look & !entry.enable;
-        end else begin
-          new_want_look = entry.want_look | entry.enable;
-        end
-        new_item = notice;
-        new_item_op = FILL_EMPTY;
-        new_item_data = {1'b0, notice_count};
-      end
-    endcase
-  end
-
-  always_ff @(posedge p3_clk) begin
-    p3_count <= request ? fetch_count : '0;
-    p3_generation <= new_generation;
-    p3_enable <= new_enable;
-    p3_want_look <= new_want_look;
-    p3_request <= request;
-    p3_item <= new_item;
-    p3_item_op <= new_item_op;
-    p3_item_data <= new_item_data;
-  end
-
-  // STAGE 3: NEW INDICES
-  logic                  ring_op;
-  logic [INDEX_BITS-1:0] new_fetch;
-  logic [INDEX_BITS-1:0] new_avail;
-  logic [INDEX_BITS-1:0] new_room;
-  logic [SLOT_BITS:0]    slot_sum;
-  logic [SLOT_BITS-1:0]  new_next_slot;
-
-  assign ring_op = (p2_kind == OP_RING);
-  assign slot_sum = {1'b0, entry.next_slot} + (SLOT_BITS + 1)'(p3_count);
-
-  always_comb begin
-    new_fetch = entry.fetch + INDEX_BITS'(p3_count);
-    new_avail = entry.avail - INDEX_BITS'(p3_count);
-    new_room = entry.room + INDEX_BITS'(added_count) - INDEX_BITS'(p3_count);
-    new_next_slot = (slot_sum >= (SLOT_BITS + 1)'(D)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(D))
-                                                      : slot_sum[SLOT_BITS-1:0];
-    if (ring_op) begin
-      new_fetch = '0;
-      new_avail = '0;
-      new_room = '0;
-      new_next_slot = '0;
-    end else if (p2_kind == OP_DOORBELL) begin
-      new_avail = cfg_producer - entry.fetch;
-    end else if (p2_kind == OP_ENABLE && turn_on) begin
-      new_room = INDEX_BITS'(D);
+      new_item = notice;
+      new_item_op = FILL_EMPTY;
+      new_item_data = {1'b0, notice_count};
     end
   end
 
-  // STAGE 3: WRITE-BACK
-  // The op's half takes the new indices and flags, and its ring geometry
-  // only from a ring op, which reads it from the configuration packet still
-  // held at the head of the stream. The other half is written back as read.
-  // The sweep writes zero.
-  logic other_wants_look;
+  // ROW REGISTER
+  // S2 loads the row as read. S3 loads the op's queue, its geometry only
+  // from a ring op, which takes it from the configuration packet still held
+  // at the head of the stream. Every load is an AND-OR of its sources, so the
+  // reset, which opens the gates, clears the row for the sweep.
+  for (genvar row_half = 0; row_half < 2; row_half++) begin : g_row_half
+    logic         mine;
+    logic         state_load;
+    logic         geometry_load;
+    logic         state_clk;
+    logic         geometry_clk;
+    queue_entry_t read_entry;
 
-  assign other_wants_look = p2_half ? low_entry.want_look : high_entry.want_look;
+    assign read_entry = macro_rdata[row_half*ENTRY_BITS +: ENTRY_BITS];
+    assign mine = s3_valid & (half == 1'(row_half));
+    assign state_load = s2_valid | mine;
+    assign geometry_load = s2_valid | (mine & kind.ring);
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      queue_entry_t old_entry;
-      queue_entry_t new_entry;
+    rxp_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_load),
+      .test_enable (gates_open),
+      .gated_clk   (state_clk)
+    );
 
-      old_entry = (half == 1) ? high_entry : low_entry;
-      new_entry = old_entry;
-      if (p2_half == 1'(half)) begin
-        new_entry.spare = 1'b0;
-        new_entry.want_look = p3_want_look;
-        new_entry.enable = p3_enable;
-        new_entry.generation = p3_generation;
-        new_entry.next_slot = new_next_slot;
-        new_entry.room = new_room;
-        new_entry.avail = new_avail;
-        new_entry.fetch = new_fetch;
-        if (ring_op) begin
-          new_entry.size_code = cfg_size_code;
-          new_entry.ring_code = cfg_ring_code;
-          new_entry.base = cfg_base;
-        end
-      end
-      if (!swept) begin
-        new_entry = '0;
-      end
-      macro_wdata[half*ENTRY_BITS +: ENTRY_BITS] = new_entry;
+    rxp_clock_gate u_geometry_gate (
+      .clk         (clk),
+      .enable      (geometry_load),
+      .test_enable (gates_open),
+      .gated_clk   (geometry_clk)
+    );
+
+    queue_state_t    state_q;
+    queue_geometry_t geometry_q;
+
+    always_ff @(posedge state_clk) begin
+      state_q <= ({STATE_BITS{s2_valid}} & read_entry.state) | ({STATE_BITS{mine}} & next);
     end
+
+    always_ff @(posedge geometry_clk) begin
+      geometry_q <= ({GEOMETRY_BITS{s2_valid}} & read_entry.geometry)
+                    | ({GEOMETRY_BITS{mine}} & {cfg_base, cfg_ring_code, cfg_size_code});
+    end
+
+    assign row_q[row_half*ENTRY_BITS +: ENTRY_BITS] = {{(ENTRY_BITS - STATE_BITS - GEOMETRY_BITS){1'b0}}, geometry_q, state_q};
   end
 
-  assign macro_ce = swept ? (issue | p3_valid) : 1'b1;
-  assign macro_we = !swept | p3_valid;
-  assign macro_addr = !swept ? sweep_row : (p3_valid ? p2_row : issue_row);
+  // MACRO PORT
+  assign macro_ce = !swept | s1_valid | s4_valid;
+  assign macro_we = !swept | s4_valid;
+  assign macro_addr = !swept ? sweep_row : (s4_valid ? update_op.row : read_op.row);
 
-  assign cfg_done = p3_valid & (p2_kind inside {OP_RING, OP_ENABLE, OP_DOORBELL});
-  assign look_write = swept ? p3_valid : !bist_active;
-  assign look_write_row = swept ? p2_row : sweep_row;
-  assign look_write_value = swept & (p3_want_look | other_wants_look);
+  assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell);
+
+  // LOOK MAP
+  // The row is offered again while either of its queues wants a look.
+  assign look_write = s4_valid & (low_entry.state.want_look | high_entry.state.want_look);
+  assign look_write_row = update_op.row;
+  assign look_write_half = !low_entry.state.want_look;
 
   // REQUEST
-  assign request_push = p3_valid & p3_request;
-  assign request_base = entry.base;
-  assign request_position = entry.fetch[INDEX_BITS-2:0] & ring_mask[INDEX_BITS-2:0];
-  assign request_count = p3_count;
-  assign request_tag = {2'(SLICE), p2_row, p2_half, entry.generation, entry.next_slot};
+  assign request_push = request;
+  assign request_base = entry.geometry.base;
+  assign request_position = old.fetch[INDEX_BITS-2:0] & ring_mask[INDEX_BITS-2:0];
+  assign request_count = fetch_count;
+  assign request_tag = {(GLOBAL_QUEUE_BITS - QUEUE_BITS)'(SLICE), update_op.row, half, old.generation, old.next_slot};
 
   // NOTICES AND CONFIGURATIONS
-  logic [ITEM_BITS-1:0] item_head;
-
   // A notice names the slots from the queue's next slot as read, a
   // configuration starts at slot 0.
+  logic [ITEM_BITS-1:0] item_head;
   logic [SLOT_BITS-1:0] item_slot_written;
 
-  assign item_push = p3_valid & p3_item;
-  assign item_slot_written = (p3_item_op == FILL_EMPTY) ? entry.next_slot : '0;
+  assign item_push = s3_valid & new_item;
+  assign item_slot_written = (new_item_op == FILL_EMPTY) ? old.next_slot : '0;
 
   rxp_fifo #(
     .WIDTH (ITEM_BITS),
@@ -609,7 +591,7 @@ module rxp_ring_index
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .push       (item_push),
-    .push_data  ({p3_item_op, p2_row, p2_half, item_slot_written, p3_generation, p3_item_data}),
+    .push_data  ({new_item_op, update_op.row, half, item_slot_written, next.generation, new_item_data}),
     .pop        (item_pop),
     .head_valid (item_valid),
     .head_data  (item_head)
@@ -617,6 +599,6 @@ module rxp_ring_index
 
   assign {item_op, item_queue, item_slot, item_gen, item_data} = item_head;
 
-  assign idle = !cfg_busy & !p1_valid & !p2_valid & !p3_valid & !item_valid;
+  assign idle = !cfg_busy & !s1_valid & !s2_valid & !s3_valid & !s4_valid & !item_valid;
 
 endmodule

@@ -47,8 +47,8 @@ module rxp_top
 
   input  logic                                test_mode,
   input  logic                                scan_en,
-  input  logic [SCAN_PORT_BITS-1:0]  scan_in,
-  output logic [SCAN_PORT_BITS-1:0]  scan_out,
+  input  logic [SCAN_PORT_BITS-1:0]           scan_in,
+  output logic [SCAN_PORT_BITS-1:0]           scan_out,
   output logic                                shift_phase
 );
 
@@ -141,7 +141,9 @@ module rxp_top
 
   // COMPLETION STREAM INPUT
   // Only the lanes of D descriptors and the fields of a configuration packet
-  // are kept, because the rest of cp_data means nothing to the block.
+  // are kept, because the rest of cp_data means nothing to the block. The
+  // head comes straight from a register, because the completion and
+  // configuration decisions start from its fields.
   logic                        stream_valid;
   logic                        stream_done;
   logic                        stream_kind;
@@ -152,7 +154,8 @@ module rxp_top
   logic                        completion_done;
 
   rxp_skid #(
-    .WIDTH (STREAM_BITS)
+    .WIDTH           (STREAM_BITS),
+    .OUTPUT_REGISTER (1'b1)
   ) u_cp_stage (
     .clk           (top_clk),
     .rst_n         (datapath_rst_n),
@@ -370,8 +373,10 @@ module rxp_top
     );
 
     // REPORT REGISTERS
+    // The ring index's choice of op starts from the report at the head.
     rxp_skid #(
-      .WIDTH (REPORT_BITS)
+      .WIDTH           (REPORT_BITS),
+      .OUTPUT_REGISTER (1'b1)
     ) u_qr_stage (
       .clk           (top_clk),
       .rst_n         (datapath_rst_n),
