@@ -28,3 +28,5 @@ receive queues, in four slices under one top, in ASAP7 at 1.0 GHz.
      - findings of the design reviews and the tests that cover them
    * - `Aspiring-RXP integration notes <integration.rst>`_
      - what chip integration and software need around the block
+   * - `Aspiring-RXP own sign-off checks <own_checks.rst>`_
+     - the project's own sign-off scripts and what each was seen to fail on

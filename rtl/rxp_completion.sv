@@ -186,10 +186,12 @@ module rxp_completion
   end
 
   // MACRO PORT
+  // A read always wins the port, so the choice of read alone steers the
+  // address and the write enable, and only the enable waits for the head.
   assign macro_ce = read_any | head_store;
-  assign macro_we = head_store;
-  assign macro_addr = head_store ? {head_slice, write_pointer[head_slice]}
-                                 : {read_slice, read_pointer[read_slice]};
+  assign macro_we = !read_any;
+  assign macro_addr = read_any ? {read_slice, read_pointer[read_slice]}
+                               : {head_slice, write_pointer[head_slice]};
 
   // POINTER UPDATE
   // The counts step by one from a sum formed ahead of the choice of slice.

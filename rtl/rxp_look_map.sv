@@ -59,7 +59,8 @@ module rxp_look_map #(
     end
   end
 
-  assign queued = (count != '0);
+  // Whether anything is queued is kept in a flag beside the count, because
+  // the ring index's choice of op starts from it.
   assign pop = taken_queued;
   assign push = write & !present & ((count != COUNT_BITS'(DEPTH)) | pop);
   assign write_place = count - COUNT_BITS'(pop);
@@ -67,8 +68,10 @@ module rxp_look_map #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      queued <= 1'b0;
     end else begin
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      queued <= push | (queued & !(pop && count == COUNT_BITS'(1)));
     end
   end
 

@@ -149,30 +149,16 @@ module rxp_prefetch
     .gated_clk   (read_clk)
   );
 
-  // The offset reaches bit 17 only, so the upper base bits need just the
-  // carry. Each part above the lowest is formed for both carries into it,
-  // and the carry from below picks one, which keeps the add after the
-  // arbiter short.
+  // The offset reaches bit 17 only, so the upper base bits need just the carry.
   localparam int OFFSET_BITS = INDEX_BITS + 2;
-  localparam int SPLIT = 11;
 
-  logic [SPLIT:0]                 low_sum;
-  logic [OFFSET_BITS-SPLIT:0]     middle_sum;
-  logic [OFFSET_BITS-SPLIT:0]     middle_carried;
-  logic [OFFSET_BITS-SPLIT:0]     middle;
-  logic [ADDR_BITS-1:OFFSET_BITS] high_base;
-  logic [ADDR_BITS-1:OFFSET_BITS] high_carried;
+  logic [OFFSET_BITS:0] low_sum;
 
-  assign low_sum = {1'b0, granted_base[SPLIT-1:0]} + {1'b0, granted_position[SPLIT-4:0], 3'b000};
-  assign middle_sum = {1'b0, granted_base[OFFSET_BITS-1:SPLIT]} + {1'b0, granted_position[INDEX_BITS-2:SPLIT-3]};
-  assign middle_carried = middle_sum + 1'b1;
-  assign middle = low_sum[SPLIT] ? middle_carried : middle_sum;
-  assign high_base = granted_base[ADDR_BITS-1:OFFSET_BITS];
-  assign high_carried = high_base + 1'b1;
+  assign low_sum = {1'b0, granted_base[OFFSET_BITS-1:0]} + {1'b0, granted_position, 3'b000};
 
   always_ff @(posedge read_clk) begin
-    dr_addr <= {middle[OFFSET_BITS-SPLIT] ? high_carried : high_base, middle[OFFSET_BITS-SPLIT-1:0],
-                low_sum[SPLIT-1:0]};
+    dr_addr <= {granted_base[ADDR_BITS-1:OFFSET_BITS] + (ADDR_BITS - OFFSET_BITS)'(low_sum[OFFSET_BITS]),
+                low_sum[OFFSET_BITS-1:0]};
     dr_count <= granted_count;
     dr_tag <= {granted, granted_tag};
   end
