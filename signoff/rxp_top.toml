@@ -23,6 +23,44 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# PORT BUDGETS
+# The locked budgets hold in func and capture; shift mode keeps the same
+# external delays, and every other port sees the chip's own registers.
+[[timing.port]]
+name = "pl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "hw_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "dr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# HARDENED SLICE
+[[macro]]
+name = "rxp_slice"
+
 # MODES
 [[mode]]
 name = "func"
