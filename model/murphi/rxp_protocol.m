@@ -1,5 +1,3 @@
--- Descriptor protocol between one slice and the top, at the smallest size where requests collide.
-
 -- SIZES
 const
   D : 2;                         -- DESC_PER_QUEUE
@@ -9,19 +7,22 @@ const
   GENERATIONS : 4;
   HOST_TAGS : 2;
   FILL_DEPTH : 3;                -- fill path entries, a completion is one
-  CHANGES : 1;                   -- generation changes in one run
 
 -- DECISIONS
--- Each is true as the interface now stands. Setting one false gives back the
--- protocol as first written, which the model shows to fail.
+-- Each is set as decided with this model. The other value gives back the
+-- interface as it was written, and the model then fails. REPORT_FLUSH is the
+-- top ignoring a queue's reports from a configuration until the report
+-- marked qr_flush, which the generation in each report replaces.
 const
   REPORT_CARRIES_GEN : true;
+  REPORT_FLUSH : false;
   ENABLE_CLEARS_NEXT_SLOT : true;
-  PACKET_KEEPS_GEN : true;
+  CUT_PACKET_ON_NEW_GEN : true;
   LOOK_WHILE_BELOW_CREDIT : true;
+  GEN_NOT_REUSED_IN_FLIGHT : true;
 
 -- BROKEN ON PURPOSE
--- Both false as designed. True holds the ring-index row across the request
+-- False as designed. True holds the ring-index row across the request
 -- handshake, or keeps the host's reads across a core reset.
 const
   ROW_LOCK_ACROSS_ISSUE : false;
@@ -36,6 +37,7 @@ type
   count_t : 1..D;
   pending_t : 0..D;
   tag_t : 0..HOST_TAGS-1;
+  rank_t : 0..10000000;
   slot_state_t : enum { EMPTY, AWAIT, CACHED };
 
   -- A descriptor is known by its ring index. Generations are kept relative
@@ -80,6 +82,7 @@ type
     next_slot : slot_t;
     enable : boolean;
     look : boolean;
+    ignore : boolean;            -- reports ignored until qr_flush
   end;
 
   queue_state_t : record
@@ -88,6 +91,7 @@ type
     head : slot_t;
     state : array [slot_t] of slot_state_t;
     pending : pending_t;
+    flush : boolean;             -- next report carries qr_flush
     expected : index_t;          -- next index in ring order
   end;
 
@@ -112,7 +116,6 @@ var
   fills : array [0..FILL_DEPTH-1] of fill_t;
   fill_count : 0..FILL_DEPTH;
   quiet : boolean;               -- software has stopped sending
-  changes : 0..CHANGES;
 
 -- HELPERS
 function distance(first : index_t; last : index_t) : distance_t;
@@ -164,6 +167,7 @@ begin
     entry.start := top[q].fetch;
   end;
   push_fill(entry);
+  top[q].ignore := REPORT_FLUSH;
 end;
 
 -- Every index of a queue moves down by one ring length once fetch passes
@@ -247,6 +251,9 @@ end;
 -- is generation 1 here, the oldest after the next change.
 function gen_in_use(q : queue_t) : boolean;
 begin
+  if !GEN_NOT_REUSED_IN_FLIGHT then
+    return false;
+  end;
   if slice[q].gen = 1 then
     return true;
   end;
@@ -267,6 +274,110 @@ begin
     end;
   end;
   return false;
+end;
+
+-- PROGRESS
+-- Once software stops, every step must lower this rank, so the run ends.
+-- The rank is read as digits, most significant first, each the amount of
+-- one kind of work still to do.
+function rank() : rank_t;
+var
+  value : rank_t;
+  digit : 0..100;
+begin
+  value := 0;
+  if stream_valid then
+    value := 1;
+  end;
+
+  digit := 0;
+  for q : queue_t do
+    digit := digit + distance(top[q].fetch, top[q].producer);
+  end;
+  value := value * (QUEUES*RING + 1) + digit;
+
+  value := value * 2;
+  if issuing then
+    value := value + 1;
+  end;
+
+  digit := 0;
+  for q : queue_t do
+    for t : tag_t do
+      if t < read_count[q] then
+        digit := digit + reads[q][t].count;
+      end;
+    end;
+  end;
+  value := value * (HOST_TAGS*D + 1) + digit;
+
+  digit := 0;
+  for i : 0..FILL_DEPTH-1 do
+    if i < fill_count then
+      if fills[i].op = FILL then
+        digit := digit + fills[i].count;
+      elsif fills[i].op = CONFIG then
+        digit := digit + 1;
+      end;
+    end;
+  end;
+  value := value * (FILL_DEPTH*D + 1) + digit;
+
+  digit := 0;
+  for q : queue_t do
+    for s : slot_t do
+      if slice[q].state[s] = CACHED then
+        digit := digit + 1;
+      end;
+    end;
+  end;
+  value := value * (QUEUES*D + 1) + digit;
+
+  digit := 0;
+  for q : queue_t do
+    digit := digit + slice[q].pending;
+    if slice[q].flush then
+      digit := digit + 1;
+    end;
+  end;
+  value := value * (QUEUES*(D + 1) + 1) + digit;
+
+  digit := 0;
+  for q : queue_t do
+    if top[q].look then
+      digit := digit + 1;
+    end;
+  end;
+  value := value * (QUEUES + 1) + digit;
+
+  digit := 0;
+  for i : 0..FILL_DEPTH-1 do
+    if i < fill_count & fills[i].op = NOTICE then
+      digit := digit + 1;
+    end;
+  end;
+  value := value * (FILL_DEPTH + 1) + digit;
+
+  value := value * 2;
+  if packet.active then
+    value := value + 1;
+  end;
+  return value;
+end;
+
+function quiet_rank() : rank_t;
+begin
+  if quiet then
+    return rank();
+  end;
+  return 0;
+end;
+
+procedure check_progress(before : rank_t);
+begin
+  if quiet then
+    assert rank() < before "a step after software stopped leaves as much work";
+  end;
 end;
 
 -- SCHEDULER
@@ -308,7 +419,9 @@ ruleset q : queue_t do
     to_end : distance_t;
     request : request_t;
     notice : fill_t;
+    before : rank_t;
   begin
+    before := quiet_rank();
     top[q].look := false;
     if top[q].enable then
       available := distance(top[q].fetch, top[q].producer);
@@ -354,20 +467,31 @@ ruleset q : queue_t do
         push_fill(notice);
       end;
     end;
+    check_progress(before);
   end;
 end;
 
 -- CONSUMPTION REPORTS
 ruleset q : queue_t do
   rule "slice reports consumption"
-    slice[q].pending > 0 & !row_busy()
+    (slice[q].pending > 0 | slice[q].flush) & !row_busy()
   ==>
+  var
+    current : boolean;
+    before : rank_t;
   begin
-    if top[q].enable & (!REPORT_CARRIES_GEN | slice[q].gen = 0) then
+    before := quiet_rank();
+    current := !REPORT_CARRIES_GEN | slice[q].gen = 0;
+    if current & slice[q].flush then
+      top[q].ignore := false;
+    end;
+    if current & !top[q].ignore & top[q].enable & slice[q].pending > 0 then
       top[q].credit := (top[q].credit + slice[q].pending) % INDEX_SPAN;
       top[q].look := true;
     end;
     slice[q].pending := 0;
+    slice[q].flush := false;
+    check_progress(before);
   end;
 end;
 
@@ -377,12 +501,16 @@ end;
 rule "host takes request"
   issuing & tags_used() < HOST_TAGS
 ==>
+var
+  before : rank_t;
 begin
+  before := quiet_rank();
   reads[issue_queue][read_count[issue_queue]] := issue;
   read_count[issue_queue] := read_count[issue_queue] + 1;
   issuing := false;
   undefine issue_queue;
   undefine issue;
+  check_progress(before);
 end;
 
 -- A completion goes from the host into the fill path in one step, because
@@ -393,7 +521,9 @@ ruleset q : queue_t; t : tag_t do
   ==>
   var
     entry : fill_t;
+    before : rank_t;
   begin
+    before := quiet_rank();
     undefine entry;
     entry.op := FILL;
     entry.queue := q;
@@ -412,6 +542,7 @@ ruleset q : queue_t; t : tag_t do
     end;
     read_count[q] := read_count[q] - 1;
     undefine reads[q][read_count[q]];
+    check_progress(before);
   end;
 end;
 
@@ -471,7 +602,10 @@ end;
 rule "top takes configuration packet"
   stream_valid & !row_busy() & fill_count < FILL_DEPTH
 ==>
+var
+  before : rank_t;
 begin
+  before := quiet_rank();
   if stream.kind = DOORBELL then
     apply_config(stream.kind, stream.queue, stream.producer);
   else
@@ -479,6 +613,7 @@ begin
   end;
   undefine stream;
   stream_valid := false;
+  check_progress(before);
 end;
 
 -- SOFTWARE
@@ -490,10 +625,9 @@ end;
 
 ruleset q : queue_t do
   rule "software configures ring"
-    can_send() & changes < CHANGES & !gen_in_use(q)
+    can_send() & !gen_in_use(q)
   ==>
   begin
-    changes := changes + 1;
     send_packet(RING_CONFIG, q, 0);
   end;
 
@@ -505,10 +639,9 @@ ruleset q : queue_t do
   end;
 
   rule "software disables queue"
-    can_send() & top[q].enable & changes < CHANGES & !gen_in_use(q)
+    can_send() & top[q].enable & !gen_in_use(q)
   ==>
   begin
-    changes := changes + 1;
     send_packet(DISABLE, q, 0);
   end;
 
@@ -546,7 +679,9 @@ var
   entry : fill_t;
   q : queue_t;
   slot : slot_t;
+  before : rank_t;
 begin
+  before := quiet_rank();
   entry := fills[0];
   q := entry.queue;
 
@@ -589,6 +724,7 @@ begin
     slice[q].enable := entry.enable;
     slice[q].head := 0;
     slice[q].pending := 0;
+    slice[q].flush := REPORT_FLUSH;
     for s : slot_t do
       if entry.enable then
         slice[q].state[s] := AWAIT;
@@ -603,6 +739,7 @@ begin
     end;
     pop_fill();
   end;
+  check_progress(before);
 end;
 
 -- PACKETS
@@ -632,7 +769,7 @@ begin
 
   if !slice[q].enable | slice[q].state[head] = EMPTY then
     end_packet();
-  elsif PACKET_KEEPS_GEN & packet.started & packet.gen != slice[q].gen then
+  elsif CUT_PACKET_ON_NEW_GEN & packet.started & packet.gen != slice[q].gen then
     end_packet();
   else
     if packet.started then
@@ -669,8 +806,12 @@ ruleset last : boolean do
   rule "packet takes buffer"
     packet.active & !paused()
   ==>
+  var
+    before : rank_t;
   begin
+    before := quiet_rank();
     take_buffer(last);
+    check_progress(before);
   end;
 end;
 
@@ -687,6 +828,7 @@ begin
     top[q].next_slot := 0;
     top[q].enable := false;
     top[q].look := false;
+    top[q].ignore := false;
     slice[q].enable := false;
     slice[q].gen := 0;
     slice[q].head := 0;
@@ -694,6 +836,7 @@ begin
       slice[q].state[s] := EMPTY;
     end;
     slice[q].pending := 0;
+    slice[q].flush := false;
     undefine slice[q].expected;
   end;
   end_packet();
@@ -714,7 +857,6 @@ begin
     read_count[q] := 0;
   end;
   quiet := false;
-  changes := 0;
 end;
 
 rule "core reset"
@@ -744,7 +886,7 @@ begin
     return false;
   end;
   for q : queue_t do
-    if top[q].look | slice[q].pending > 0 | read_count[q] > 0 then
+    if top[q].look | slice[q].pending > 0 | slice[q].flush | read_count[q] > 0 then
       return false;
     end;
   end;
@@ -790,3 +932,4 @@ invariant "credit runs at most D ahead of fetch"
 
 invariant "posted descriptors are cached once traffic stops"
   (quiet & idle()) -> all_posted_cached();
+
