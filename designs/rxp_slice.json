@@ -50,8 +50,8 @@
       "+test=config +seed=1",
       "+test=backpressure +seed=1",
       "+test=reset +seed=1",
-      "+test=bist +seed=1",
-      "+test=shift +seed=1",
+      "+test=bist +seed=1 +sram_fault=fakeram_256x64",
+      "+test=shift +seed=1 +sram_fault=fakeregfile_128x64",
       "+test=vectors +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -77,7 +77,7 @@
       "+test=order +seed=1",
       "+test=backpressure +seed=1",
       "+test=reset +seed=1",
-      "+test=bist +seed=1",
+      "+test=bist +seed=1 +sram_fault",
       "+test=bist_reset +seed=1",
       "+test=shift +seed=1"
     ],

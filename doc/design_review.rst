@@ -264,3 +264,35 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - The specification allows that one-cycle drop and bounds every other
        one. Aligned buffers still run at one beat a cycle.
      - slice ``+test=buffers``, ``+test=minsize``
+   * - CR-5
+     - serious
+     - Two configurations of one queue in flight (disable and enable, then
+       again) let the ``qr_flush`` report of the first close the top's
+       ignore window while it still carries consumption of the old ring, so
+       the new ring gets credit more than D ahead of fetch. Found by the
+       Murphi message model (check ``protocol_flush_window``).
+     - Open. The model passes when every report carries the queue's
+       generation and the top adds only reports of the current one. The
+       slice would need the generation of every queue with a pending
+       report, and its sixteen scan chains have room for about 200 more
+       flops, so the fix is not built yet.
+     - ``make model`` (the check fails as expected today)
+   * - CR-6
+     - serious
+     - A request that takes fetch to the producer while credit remains leaves
+       slots that no request covers, and no ring-empty notice follows. A
+       packet that waits on such a slot pauses its slice until the next
+       doorbell. Found by the Murphi message model (check
+       ``protocol_no_look_below_credit``).
+     - The queue is looked at again after any request that leaves fetch
+       below credit.
+     - ``make model``; top ``+test=config``
+   * - CR-7
+     - serious
+     - A packet between buffers when its queue is disabled and enabled again
+       takes its next buffer from the new ring, so host memory of the new
+       ring holds the tail of an old packet. Found by the Murphi message
+       model (check ``protocol_packet_across_gen``).
+     - A later buffer taken after the queue's generation changed cuts the
+       packet short, as an ``EMPTY`` slot does.
+     - ``make model``; slice ``+test=config``

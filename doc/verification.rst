@@ -57,6 +57,24 @@ would decode it from configuration packets.
   must before it releases ``rst_n``. BIST empties it too, because the top's
   ring memories are tested and swept with the slice's.
 
+Macro faults
+~~~~~~~~~~~~
+
+The macro models in ``sim/`` can hold a fault, so that BIST has something to
+find. ``+sram_fault`` makes every model faulty, and ``+sram_fault=NAMES``
+only the models named in the comma list (``fakeregfile_128x64`` for the cache
+state, ``fakeram_256x64`` for the descriptor cache). The fault couples two
+rows: a write that turns row 40 from all zeros to all ones also sets bit 0 of
+row 20. Only BIST writes a whole row of ones over a row of zeros, so traffic
+never meets the fault.
+
+March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) finds this
+fault in exactly one place: the fourth element raises row 40 before it reads
+row 20. An engine that skips reads, stops early, or turns back before row 0
+in a downward element passes the macro. The bench reads the same plusarg and
+expects ``bist_fail`` to name exactly the faulty macros after every BIST that
+ran to its end.
+
 Scoreboard
 ~~~~~~~~~~
 
@@ -117,6 +135,10 @@ Checks
        accounting of "Scoreboard", a ``qr_flush`` report comes with no
        configuration open, or buffers taken or configurations applied are
        still unreported 2,000 cycles after the slice went idle
+   * - Report drain
+     - with D buffers taken on each of 32 queues while ``qr_ready`` was low,
+       the reports take more than 80 cycles after it rises, or more than 34
+       transfers
    * - Pauses
      - ``pl_ready`` is low with a beat offered and no reason below
    * - Fill port
@@ -131,7 +153,8 @@ Checks
        cycle after the release of ``rst_n``, the readys stay low for 5,000
        cycles,
        ``bist_busy`` does not rise within 8 cycles of ``bist_run``, or
-       ``bist_fail`` is not zero
+       ``bist_fail`` after a BIST that ran to its end differs from the
+       faulty macros of "Macro faults"
    * - ``bist_done``
      - it is low after a BIST that ran to its end while ``bist_run`` stays
        high or after it has fallen, or it is high after a stopped BIST, after
@@ -164,6 +187,13 @@ The bench reports the longest fill wait and the number of pauses that
 two-write beats allowed on ``NOTE`` lines. The 2 cycles after the release of
 ``rst_n`` and the 8 cycles after ``bist_run`` rises are the bench's own
 bounds for ``bist_busy`` to rise, because the specification gives none.
+
+The report drain bound follows from "Reports never hold up the stream". The
+stream can take a buffer every second cycle (64-byte packets), so the report
+port must keep that pace. The 32 queues therefore get 64 cycles and 16 more
+for the report pipeline. Two of the reports may have been chosen before the
+last take of their queue, while ``qr_ready`` was still low, and carry part of
+its count, so 34 transfers are allowed.
 
 Test plan
 ---------
@@ -235,8 +265,12 @@ is ``BENCH PASS``.
    * - ``backpressure``
      - ``hw_ready`` random and held low for 1,500 cycles; gaps in the payload;
        ``qr_ready`` held low for about 1,500 cycles with full caches, then
-       with packets that need a refill; both sides random
-     - no pause while reports are held and slots are cached
+       with packets that need a refill; D packets to each of queues 64 to 95
+       (one group of the report search) with ``qr_ready`` low, then released;
+       bursts of 3 to 10 back-to-back 64-byte packets while ``hw_ready`` is
+       held low, so that several takes are resolved before the oldest leaves;
+       both sides random
+     - no pause while reports are held and slots are cached, report drain
      - "Reports never hold up the stream"
    * - ``reset``
      - ``rst_n`` in mid-traffic, under long ``hw_ready`` backpressure, and for
@@ -245,19 +279,22 @@ is ``BENCH PASS``.
      - no stale write or report after reset, first transfer served
      - DR-12, "Resets, BIST and sweeps", "Where requests meet"
    * - ``bist``
-     - BIST to the end with a transfer offered throughout; ``bist_run``
-       falling after the end; BIST stopped halfway; ``rst_n`` in mid-BIST
-       with ``bist_run`` held high
-     - readys low while ``bist_busy``, ``bist_done`` after each, ``bist_fail``,
+     - run with ``+sram_fault=fakeram_256x64``: BIST to the end with a
+       transfer offered throughout; ``bist_run`` falling after the end; BIST
+       stopped halfway, then started again and run to the end; ``rst_n`` in
+       mid-BIST with ``bist_run`` held high
+     - readys low while ``bist_busy``, ``bist_done`` after each, ``bist_fail``
+       of the four descriptor macros and not of the cache state,
        ``st_drop_count`` kept across BIST, no second BIST after the reset,
        traffic afterwards
      - DR-6, "Resets, BIST and sweeps"
    * - ``shift``
-     - ``test_mode`` and ``scan_en`` high for 400 cycles of a 5 ns clock with
-       random ``scan_in``, then a reset
-     - traffic after the reset, ``FIGURE shift_start_ns`` and
-       ``shift_end_ns``
-     - shift workload
+     - run with ``+sram_fault=fakeregfile_128x64``: ``test_mode`` and
+       ``scan_en`` high for 400 cycles of a 5 ns clock with random
+       ``scan_in``, then a reset, traffic and a BIST to the end
+     - traffic after the reset and after BIST, ``bist_fail`` of the cache
+       state alone, ``FIGURE shift_start_ns`` and ``shift_end_ns``
+     - shift workload, DR-6
    * - ``vectors``
      - replay of the reference model's operations, with reports taken and
        not answered
@@ -323,8 +360,9 @@ Figures
 Results
 -------
 
-These figures come from the last runs of ``make bench-slice`` and ``make
-bench-slice-sim`` at seed 1, against the slice RTL that reports
+These figures come from the last runs at seed 1 with the plusargs of the
+design description (``+sram_fault`` in ``bist`` and ``shift``), in Verilator
+and in the four-state simulator, against the slice RTL that reports
 ``qr_flush``. Both simulators printed the same lines.
 
 .. list-table::
@@ -358,16 +396,16 @@ bench-slice-sim`` at seed 1, against the slice RTL that reports
      - ``cycles`` 8745
    * - ``backpressure``
      - pass
-     - ``cycles`` 9663
+     - ``cycles`` 12622
    * - ``reset``
      - pass
      - ``cycles`` 7715
    * - ``bist``
      - pass
-     - ``bist_cycles`` 2696, ``cycles`` 12947
+     - ``bist_cycles`` 2696, ``cycles`` 17310
    * - ``shift``
      - pass
-     - ``shift_start_ns`` 1013.5, ``shift_end_ns`` 3013.5, ``cycles`` 3172
+     - ``shift_start_ns`` 1013.5, ``shift_end_ns`` 3013.5, ``cycles`` 7526
    * - ``vectors``
      - pass
      - ``cycles`` 4049
@@ -377,6 +415,66 @@ the cycle right after the beat, and five runs failed on pauses 3 to 10 cycles
 later, when the write path emits the two writes. The specification now
 allows one pause cycle for each such beat within 16 cycles, and all twelve
 runs pass (``make bench-slice``, seed 1).
+
+Mutation check
+~~~~~~~~~~~~~~
+
+Sign-off's mutant check draws 30 mutants over all modules of the slice and
+20 more in its control logic, and the bench must catch 26 and 14 of them. It
+caught only 13 of the control mutants at first. The survivors needed a take
+queue with several resolved takes behind its oldest one (the descriptor
+registers' clock-gate enables, mutants 6, 100 and 101) and a BIST that has a
+fault to find (the engines' read checks and element sequence, mutants 16, 21
+and 107). The ``backpressure`` run now sends short packets behind held host
+writes, and the ``bist`` and ``shift`` runs use faulty macro models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 26 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 13 of 20
+     - 16 of 20
+     - 14
+
+Five mutants survive. As far as we can tell, none of them breaks a rule of
+the specification that a bench can check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 0
+     - the report search always takes the lowest pending queue of a group
+       instead of the next one after the last report
+     - only the order and timing of reports change. ``backpressure`` drains
+       its report group in 36 cycles instead of 34, inside the bound of 80
+   * - 90
+     - the first stage of ``change_valid`` loses its reset
+     - it is written on the first edge after reset, before any report can be
+       chosen
+   * - 99
+     - bit 9 of the beat count within a buffer is held at 0
+     - the count reaches 512 only on the last beat of a 16,383-byte packet
+       in a 32 KB buffer, where it is no longer used. ``config`` sends that
+       packet
+   * - 102
+     - the report search always sees a pending group
+     - a report can be chosen up to two cycles earlier, and the stale check
+       still covers it
+   * - 106
+     - the last March C- element writes 0 after each read
+     - BIST takes 256 cycles longer and finds the models' fault just the
+       same. The specification gives no BIST length
 
 Running the benches
 -------------------
@@ -391,6 +489,9 @@ targets. Both print a line for each run, its figures, and a count of passed
 and failed runs, and keep the logs in ``build/tb_slice/`` (``SLICE_BENCH_DIR``
 moves them). All twelve runs take about 2.2 seconds in Verilator after a
 build of about 80 seconds, and about 10 seconds in the four-state simulator.
+The ``bist`` and ``shift`` runs find their faulty macros only with the
+``+sram_fault`` plusargs of their entries in the design description. Without
+them the bench expects fault-free macros.
 
 A single run takes these plusargs:
 
@@ -416,6 +517,10 @@ A single run takes these plusargs:
      - off
      - a ``TRACE`` line for every packet, fill-port operation, host write and
        report
+   * - ``+sram_fault[=NAMES]``
+     - off
+     - the fault of "Macro faults" in every macro model, or in the models
+       named
 
 Readings of the specification
 -----------------------------
@@ -442,8 +547,10 @@ What is not checked
 -------------------
 
 - Scan chains and ``scan_out``, which are not stitched in RTL.
-- ``bist_fail`` for a faulty macro, because the bench cannot reach the
-  macros.
+- Faults other than the one coupling fault of "Macro faults", and the
+  length of BIST, which the specification does not give.
+- The order in which pending queues are reported, and when a report leaves
+  beyond the drain bound.
 - Saturation of ``st_drop_count`` at 65,535.
 - Beat streams that break the payload rules.
 - Host-write bytes outside ``hw_first`` to ``hw_last``.

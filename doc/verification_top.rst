@@ -59,6 +59,20 @@ and drops its outstanding reads before it releases ``rst_n``. Writes and
 requests that still leave on the edges before the reset takes hold are
 checked against the state before the reset.
 
+Macro faults
+~~~~~~~~~~~~
+
+The macro models in ``sim/`` hold a fault when the run has ``+sram_fault``
+(every model) or ``+sram_fault=NAMES`` (the models in the comma list). A write
+that turns row 40 from all zeros to all ones also sets bit 0 of row 20, which
+only BIST does and which March C- finds only in its downward r0 w1 element.
+The bench reads the same plusarg and maps the models to the ``BIST_STATUS``
+fail bits. At D = 2, bit ``5s`` is the cache state of slice ``s``
+(``fakeregfile_128x64``) and bits ``5s + 1`` to ``5s + 4`` are its descriptor
+macros (``fakeram_256x64``). Bits 20 to 23 are the ring index macros
+(``fakeram7_256x256``) and bit 24 is the completion buffer
+(``fakeram7_64x256``).
+
 Scoreboard
 ~~~~~~~~~~
 
@@ -126,8 +140,9 @@ Checks
    * - BIST
      - once every ready is low a ready rises and falls again, a valid is
        high, a request leaves more than 16 cycles after the start bit was
-       written, the readys fall with completions outstanding, or the status
-       is not done and pass with no fail bit
+       written, the readys fall with completions outstanding, the status
+       shows pass before done, or from done on its fail bits differ from the
+       faulty macros or pass is not set exactly when there are none
    * - First transfer
      - a transfer offered through the sweep or BIST is not taken on the first
        edge at which its ready is high
@@ -197,9 +212,11 @@ configures what it needs.
    * - ``backpressure``
      - random ``hw_ready``, ``dr_ready`` and completion-stream gaps with gaps
        between beats; every ``hw_ready`` and ``dr_ready`` held low for 3,000
-       cycles under traffic; ``dr_ready`` held low for 2,500 cycles, with the
-       host out of tags, while doorbells for both queues of one ring-index row
-       wait and completions keep arriving
+       cycles under traffic; bursts of 3 to 10 back-to-back 64-byte packets
+       on every stream while its ``hw_ready`` is held low, so that several
+       takes are resolved before the oldest leaves; ``dr_ready`` held low for
+       2,500 cycles, with the host out of tags, while doorbells for both
+       queues of one ring-index row wait and completions keep arriving
      - DR-15, *Where requests meet*
    * - ``reset``
      - ``rst_n`` alone in mid-traffic with reads outstanding, a packet and a
@@ -208,15 +225,17 @@ configures what it needs.
        each
      - DR-4, DR-12, *Resets, BIST and sweeps*
    * - ``bist``
-     - IDCODE after ``trst_n``, instruction capture, BYPASS; BIST started with
-       reads outstanding, which it must wait for; status polled to done and
-       pass; a packet and a configuration packet offered through BIST; traffic
-       after it
+     - run with ``+sram_fault``: IDCODE after ``trst_n``, instruction capture,
+       BYPASS; BIST started with reads outstanding, which it must wait for;
+       status polled while busy and to done, with all 25 fail bits set; a
+       packet and a configuration packet offered through BIST; traffic after
+       it
      - *Test access port*, *Resets, BIST and sweeps*
    * - ``bist_reset``
      - ``trst_n`` alone in mid-BIST, then traffic; ``rst_n`` alone in mid-BIST
        with the start bit still set, which must not start BIST again; a new
-       start edge after a reset, which must
+       start edge after a reset, which must, and passes with fault-free
+       macros
      - DR-6, *Resets, BIST and sweeps*
    * - ``shift``
      - capture mode, then 2,000 cycles of shift with random ``scan_in`` on
@@ -274,11 +293,74 @@ From the project's root, as sign-off runs it::
       tests/models/ICGx1_ASAP7_75t_R.sv tb/rxp_top_tb_pkg.sv tb/rxp_top_tb.sv
     build/tb_top/verilator/Vrxp_top_tb +test=workload +seed=1 +period_ns=1
 
+The ``bist`` run needs ``+sram_fault``, as its entry in the design
+description gives it. Without it the bench expects every macro to pass.
+
 The four-state simulator runs the same file list through ``sim_bench`` of
 the simulator's make include in ``tools/``. All twelve runs take about
 17 seconds in Verilator. ``+trace_queue=N`` prints the configuration,
 requests, completions and packets of one queue, and ``+trace_from=A
 +trace_to=B`` every transfer between two cycles.
+
+Mutation check
+--------------
+
+Sign-off's mutant check draws 30 mutants over all modules of the top and 20
+more in its control logic, and the bench must catch 26 and 14 of them. The
+bench passed both bars before, and three of its survivors needed cases of
+their own. A status synchronizer stuck at 0 (mutant 20) and a March C-
+engine that stops after its first step (mutant 96) pass fault-free macros,
+so the ``bist`` run now has every macro model faulty. A take queue entry
+whose outcome is read from the wrong register (mutant 108) shows only when
+several takes are resolved before the oldest leaves, which the bursts behind
+held host writes in ``backpressure`` now give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 27 of 30
+     - 28 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 17 of 20
+     - 14
+
+Five mutants survive. As far as we can tell, none of them changes what a
+bench can see at the top's ports within the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 12
+     - a slice forgets a BIST start that arrives in its reset sweep, and
+       remembers one that arrives in traffic
+     - the top raises a slice's ``bist_run`` only after every slice has left
+       its sweep, and lowers it before the sweep that follows BIST ends
+   * - 26
+     - the first stage of the reset synchronizer loses its reset
+     - every release of ``rst_n`` reaches the core one cycle earlier. The
+       specification gives no release latency
+   * - 92
+     - the rotator loads its lower-half register on every beat, not only on
+       beats that start in the lower half
+     - the extra load is replaced before it is used, and only the bytes
+       below ``hw_first`` of a line that starts in its upper half change
+   * - 100
+     - the rotator's lower-half register is no longer clocked in reset
+     - the register holds data only and is loaded before it is used
+   * - 104
+     - a March C- engine counts its element past the last one when it ends
+     - the engine stops all the same, and the element is not read again
+       before the next start
 
 Readings of the specification
 -----------------------------
@@ -315,3 +397,7 @@ Not checked
 - The outcome of a packet that meets a configuration or a refill inside the
   windows above, which the specification leaves free.
 - Any D other than the built value.
+- Faults other than the one coupling fault of "Macro faults", and the length
+  of BIST.
+- The number of cycles from the release of ``rst_n`` to the core, which the
+  specification does not give.

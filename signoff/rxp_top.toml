@@ -74,6 +74,12 @@ sdc = ["constraints/rxp_top_capture.sdc"]
 name = "shift"
 sdc = ["constraints/rxp_top_shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["pl_len"]
+reason = "a packet ends at pl_eop, so only the byte count of its last beat, pl_len[4:0], is read"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -84,6 +90,6 @@ reason = "scan chains are stitched after placement, so the RTL ties scan_out low
 # POWER
 [power]
 mode = "func"
-workload = "test=peak"
+workload = "test=peak,seed=1"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"

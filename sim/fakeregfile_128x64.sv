@@ -13,6 +13,34 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // FAULT
+  // +sram_fault, alone or with a comma list that names this macro, adds a coupling fault: a
+  // write that turns row 40 from all zeros to all ones also sets bit 0 of row 20. Only BIST
+  // writes whole rows of ones, and March C- sees this fault only in its downward element r0 w1.
+  localparam int AGGRESSOR = 40;
+  localparam int VICTIM = 20;
+
+  bit faulty;
+  logic [63:0] written;
+
+  function automatic bit named(string names, string name);
+    for (int start = 0; start + name.len() <= names.len(); start++) begin
+      if (names.substr(start, start + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string names;
+    if ($value$plusargs("sram_fault=%s", names)) begin
+      faulty = named(names, "fakeregfile_128x64");
+    end else begin
+      faulty = $test$plusargs("sram_fault");
+    end
+  end
+
   // A read of the row being written returns the old contents.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
@@ -22,9 +50,14 @@ module fakeregfile_128x64 (
     end
   end
 
+  assign written = (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      mem[waddr_in] <= written;
+      if (faulty && waddr_in == 7'(AGGRESSOR) && mem[AGGRESSOR] == '0 && written == '1) begin
+        mem[VICTIM][0] <= 1'b1;
+      end
     end
   end
 

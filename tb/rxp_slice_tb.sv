@@ -17,6 +17,9 @@ module rxp_slice_tb;
   localparam int REPORT_LIMIT = 2000;
   localparam int ERROR_LIMIT = 1000;
   localparam int VECTOR_DEPTH = 32768;
+  localparam int REPORT_GROUP = 64;            // first queue of a report search group
+  localparam int GROUP_QUEUES = 32;
+  localparam int DRAIN_LIMIT = 2 * GROUP_QUEUES + 16;  // reports keep pace with one take every second cycle
 
   // SETTINGS
   string test_name = "workload";
@@ -834,6 +837,23 @@ module rxp_slice_tb;
     top.reset();
   endtask
 
+  // Waits for the end of a BIST that runs with bist_run high, then checks the failed macros.
+  task automatic finish_bist(string where);
+    longint start;
+    logic [2*D:0] expected;
+    start = cycle;
+    while (!(bist_done === 1'b1 && bist_busy === 1'b0) && cycle - start < BIST_LIMIT) begin
+      @(posedge clk);
+    end
+    if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
+      fatal($sformatf("%s not done after %0d cycles", where, BIST_LIMIT));
+    end
+    expected = faulty_macros();
+    if (bist_fail !== expected) begin
+      fail($sformatf("bist_fail %b after %s, expected %b from the macro models", bist_fail, where, expected));
+    end
+  endtask
+
   task automatic offer_through_sweep(int packet_queue, int config_queue);
     send(packet_queue, 96);
     top.ring(config_queue, 4, 2, ADDRESS_ODD, 0, cycle);
@@ -1192,6 +1212,8 @@ module rxp_slice_tb;
 
   task automatic run_backpressure();
     int queues [$];
+    longint drain_start;
+    longint drain_reports;
     reset_slice(4);
     wait_ready();
     open_range(0, 63, 2, 30000);
@@ -1230,6 +1252,49 @@ module rxp_slice_tb;
     cycles(1000);
     qr_hold_low = 1'b0;
     checkpoint("long report backpressure");
+
+    // one report group pending, then released
+    open_range(REPORT_GROUP, REPORT_GROUP + GROUP_QUEUES - 1, 2, 30000);
+    qr_hold_low = 1'b1;
+    queues.delete();
+    for (int queue = REPORT_GROUP; queue < REPORT_GROUP + GROUP_QUEUES; queue++) begin
+      for (int slot = 0; slot < D; slot++) begin
+        queues.push_back(queue);
+      end
+    end
+    shuffle(queues);
+    foreach (queues[index]) begin
+      send(queues[index], 64);
+    end
+    wait_idle();
+    cycles(20);
+    drain_start = cycle;
+    drain_reports = reports_seen;
+    qr_hold_low = 1'b0;
+    while (model.pending_total() > 0 && cycle - drain_start <= DRAIN_LIMIT) begin
+      @(posedge clk);
+    end
+    if (model.pending_total() > 0) begin
+      fail($sformatf("%0d buffers of one report group still unreported %0d cycles after qr_ready rose",
+                     model.pending_total(), DRAIN_LIMIT));
+    end
+    if (reports_seen - drain_reports > GROUP_QUEUES + 2) begin
+      fail($sformatf("%0d reports for %0d queues of one report group, whose counts were complete before qr_ready rose",
+                     reports_seen - drain_reports, GROUP_QUEUES));
+    end
+    $display("NOTE %0d queues of one report group reported in %0d cycles with %0d reports",
+             GROUP_QUEUES, cycle - drain_start, reports_seen - drain_reports);
+    checkpoint("one report group");
+
+    // deep take queue: short packets queue up behind held host writes
+    for (int burst = 3; burst <= 10; burst++) begin
+      wait_fills();
+      hw_hold_low = 1'b1;
+      repeat (burst) send(random.range(0, 63), 64);
+      cycles(40 + random.below(40));
+      hw_hold_low = 1'b0;
+      checkpoint($sformatf("%0d short packets behind held writes", burst));
+    end
 
     // both sides random
     hw_percent = 70;
@@ -1295,16 +1360,8 @@ module rxp_slice_tb;
     start = cycle;
     start_bist();
     offer_through_sweep(3, 4);
-    while (!(bist_done === 1'b1 && bist_busy === 1'b0) && cycle - start < BIST_LIMIT) begin
-      @(posedge clk);
-    end
-    if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
-      fatal($sformatf("BIST not done after %0d cycles", BIST_LIMIT));
-    end
+    finish_bist("BIST");
     $display("FIGURE bist_cycles %0d", cycle - start);
-    if (bist_fail !== '0) begin
-      fail($sformatf("bist_fail %b with fault-free macros", bist_fail));
-    end
     wait_ready();
     checkpoint("transfer after BIST");
     reopen_and_run("traffic after BIST");
@@ -1333,6 +1390,14 @@ module rxp_slice_tb;
     wait_ready();
     checkpoint("transfer after a stopped BIST");
     reopen_and_run("traffic after a stopped BIST");
+
+    // BIST started again after the stop, to its end
+    start_bist();
+    finish_bist("BIST after a stopped one");
+    wait_ready();
+    reopen_and_run("traffic after BIST started again");
+    bist_level = 1'b0;
+    cycles(20);
 
     // rst_n alone in mid-BIST, bist_run held high
     start_bist();
@@ -1387,6 +1452,14 @@ module rxp_slice_tb;
     reset_slice(4);
     wait_ready();
     reopen_and_run("traffic after shift");
+
+    // BIST after scan, as a production test runs it
+    start_bist();
+    finish_bist("BIST after shift");
+    wait_ready();
+    reopen_and_run("traffic after BIST");
+    bist_level = 1'b0;
+    cycles(20);
   endtask
 
   function automatic bit vector_unset(logic [127:0] entry);

@@ -42,6 +42,32 @@ package rxp_slice_tb_pkg;
     return x[7:0];
   endfunction
 
+  // MACRO FAULTS
+
+  // True when a comma list of macro names holds the given one.
+  function automatic bit named(string names, string name);
+    for (int start = 0; start + name.len() <= names.len(); start++) begin
+      if (names.substr(start, start + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The bist_fail bits of the macros that +sram_fault makes faulty, alone or with a list of names.
+  function automatic logic [2*D:0] faulty_macros();
+    string names;
+    logic [2*D:0] fail_bits;
+    fail_bits = '0;
+    if ($value$plusargs("sram_fault=%s", names)) begin
+      fail_bits[0] = named(names, "fakeregfile_128x64");
+      fail_bits[2*D:1] = {(2*D){named(names, "fakeram_256x64")}};
+    end else if ($test$plusargs("sram_fault")) begin
+      fail_bits = '1;
+    end
+    return fail_bits;
+  endfunction
+
   // RANDOM SOURCE
 
   class slice_random;

@@ -918,22 +918,31 @@ module rxp_top_tb;
     status = value[STATUS_BITS-1:0];
   endtask
 
-  // Poll until done, then expect a pass with no fail bit and the readys up again.
+  // Poll until done and idle. Pass reads 0 before done. From done on, the fail
+  // bits name the macros that the models were told to fail, and pass is set
+  // only when there are none.
   task automatic bist_finish(string where, int limit = 300000);
     logic [STATUS_BITS-1:0] status;
+    logic [FAIL_BITS-1:0] expected;
     longint start;
+    expected = faulty_macros();
     start = cycle;
     status = '0;
     while (status[1] !== 1'b1 || status[0] !== 1'b0) begin
       bist_status(status);
       if ($isunknown(status)) model.error($sformatf("%s: BIST status unknown (%b)", where, status));
+      if (status[1] === 1'b0 && status[2] !== 1'b0)
+        model.error($sformatf("%s: BIST status %h shows pass before done", where, status));
+      if (status[1] === 1'b1 && status[STATUS_BITS-1:3] !== expected)
+        model.error($sformatf("%s: BIST status %h while finishing, expected fail bits %h", where, status, expected));
       if (cycle > start + limit) begin
         model.error($sformatf("%s: BIST not done after %0d cycles, status %h", where, limit, status));
         return;
       end
     end
-    if (status[2] !== 1'b1 || status[27:3] !== '0)
-      model.error($sformatf("%s: BIST status %h, pass %b, fail bits %h", where, status, status[2], status[27:3]));
+    if (status[STATUS_BITS-1:3] !== expected || status[2] !== (expected == '0))
+      model.error($sformatf("%s: BIST status %h, pass %b, fail bits %h, expected fail bits %h from the macro models",
+                            where, status, status[2], status[STATUS_BITS-1:3], expected));
     if (bist_watch == 1) model.error($sformatf("%s: BIST reported done without holding the readys low", where));
     wait_readys(where);
   endtask
@@ -1477,6 +1486,20 @@ module rxp_top_tb;
     wait_cycles(1500);
     dr_hold = 0;
     settle("long stalls");
+
+    // deep take queue: short packets queue up behind held host writes
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 300, s * QUEUES + 331, 6, 0, 64);
+    settle("deep take queue set-up");
+    for (int burst = 3; burst <= 10; burst++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        hw_hold[s] = 1;
+        for (int k = 0; k < burst; k++) send(s, model.between(300, 331), 64);
+      end
+      wait_cycles(model.between(40, 80));
+      for (int s = 0; s < STREAMS; s++) hw_hold[s] = 0;
+      wait_stream_written();
+    end
+    settle("deep take queue");
 
     // DR-15: dr_ready held low with doorbells for both queues of one ring-index
     // row, while completions for earlier reads keep arriving. The host takes no

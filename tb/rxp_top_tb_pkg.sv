@@ -83,6 +83,37 @@ package rxp_top_tb_pkg;
     longint cycle;
   } request_record_t;
 
+  // MACRO FAULTS
+  localparam int SLICE_MACROS = 2 * D + 1;
+  localparam int FAIL_BITS = SLICES * SLICE_MACROS + SLICES + 1;
+
+  function automatic bit named(string names, string name);
+    for (int start = 0; start + name.len() <= names.len(); start++) begin
+      if (names.substr(start, start + name.len() - 1) == name) return 1;
+    end
+    return 0;
+  endfunction
+
+  // BIST_STATUS fail bits of the macros that +sram_fault makes faulty, alone or
+  // with a list of names: each slice's cache state and descriptor macros, then
+  // the ring index macros and the completion buffer.
+  function automatic logic [FAIL_BITS-1:0] faulty_macros();
+    string names;
+    logic [FAIL_BITS-1:0] fail_bits;
+    fail_bits = '0;
+    if ($value$plusargs("sram_fault=%s", names)) begin
+      for (int s = 0; s < SLICES; s++) begin
+        fail_bits[s * SLICE_MACROS] = named(names, "fakeregfile_128x64");
+        for (int k = 1; k < SLICE_MACROS; k++) fail_bits[s * SLICE_MACROS + k] = named(names, "fakeram_256x64");
+        fail_bits[SLICES * SLICE_MACROS + s] = named(names, "fakeram7_256x256");
+      end
+      fail_bits[FAIL_BITS - 1] = named(names, "fakeram7_64x256");
+    end else if ($test$plusargs("sram_fault")) begin
+      fail_bits = '1;
+    end
+    return fail_bits;
+  endfunction
+
   // PAYLOAD CONTENT
   function automatic logic [7:0] packet_byte(int unsigned seq, int offset);
     logic [31:0] x;

@@ -6,7 +6,6 @@ include $(SLICE_BENCH_ROOT)/tools/sim.mk
 PYTHON ?= python3
 SLICE_BENCH_DIR ?= $(SLICE_BENCH_ROOT)/build/tb_slice
 SLICE_BENCH_THREADS ?= 4
-SLICE_BENCH_SEED ?= 1
 
 # Sources, runs, time scale and clock period come from the design description,
 # which sign-off reads too.
@@ -18,8 +17,7 @@ SLICE_BENCH_TOP := $(call slice_bench_field,design["bench"]["top"])
 SLICE_BENCH_SOURCES := $(call slice_bench_field," ".join(design["bench"]["files"]))
 SLICE_BENCH_TIMESCALE := $(call slice_bench_field,design["bench"]["timescale"])
 SLICE_BENCH_PERIOD := $(call slice_bench_field,design["clocks"][0]["period_ns"])
-SLICE_BENCH_TESTS := $(call slice_bench_field," ".join(word[6:] for entry in design["bench"]["plusargs"] \
-  for word in entry.split() if word.startswith("+test=")))
+SLICE_BENCH_RUNS := $(call slice_bench_field," ".join(",".join(entry.split()) for entry in design["bench"]["plusargs"]))
 
 SLICE_BENCH_MODELS := $(patsubst $(SLICE_BENCH_ROOT)/%,%,$(sort $(wildcard $(SLICE_BENCH_ROOT)/sim/*.sv))) \
   tests/models/ICGx1_ASAP7_75t_R.sv
@@ -32,7 +30,7 @@ SLICE_BENCH_BINARY := $(SLICE_BENCH_DIR)/verilator/V$(SLICE_BENCH_TOP)
 # running an empty list.
 define slice_bench_require
 	@test -n "$(strip $(SLICE_BENCH_TOP))" -a -n "$(strip $(SLICE_BENCH_SOURCES))" -a -n "$(strip $(SLICE_BENCH_RTL))" \
-	  -a -n "$(strip $(SLICE_BENCH_TIMESCALE))" -a -n "$(strip $(SLICE_BENCH_PERIOD))" -a -n "$(strip $(SLICE_BENCH_TESTS))" \
+	  -a -n "$(strip $(SLICE_BENCH_TIMESCALE))" -a -n "$(strip $(SLICE_BENCH_PERIOD))" -a -n "$(strip $(SLICE_BENCH_RUNS))" \
 	  || (echo "cannot read the bench settings of $(SLICE_BENCH_DESIGN)"; exit 1)
 	@cd $(SLICE_BENCH_ROOT) && ls $(SLICE_BENCH_DATA) > /dev/null
 endef
@@ -42,12 +40,13 @@ endef
 slice_bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
   && ! grep -qE 'BENCH FAIL|^%Error|^%Fatal|Assertion failed|$(SIM_FAILURE_PATTERN)' $(1)
 
-# $(1) is the command of one run, with TEST set by the loop, and $(2) the
-# folder of its logs. Runs start from the project's root with the clock period
-# last, as sign-off runs them.
+# $(1) is the command of one run, with ARGS set by the loop to the run's
+# plusargs, and $(2) the folder of its logs. Runs start from the project's root
+# with the clock period last, as sign-off runs them.
 define slice_bench_loop
 	@cd $(SLICE_BENCH_ROOT) && passed=0 && failed=0 && \
-	for TEST in $(SLICE_BENCH_TESTS); do \
+	for RUN in $(SLICE_BENCH_RUNS); do \
+	  TEST=$${RUN%%,*}; TEST=$${TEST#+test=}; ARGS=$$(echo $$RUN | tr , ' '); \
 	  log=$(2)/$$TEST.log; \
 	  timeout 600 $(1) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && $(call slice_bench_verdict,$$log); then \
@@ -77,10 +76,9 @@ $(SLICE_BENCH_DIR)/sim/files.f: $(addprefix $(SLICE_BENCH_ROOT)/,$(SLICE_BENCH_F
 .PHONY: bench-slice bench-slice-sim
 bench-slice: $(SLICE_BENCH_BINARY)
 	$(slice_bench_require)
-	$(call slice_bench_loop,$(SLICE_BENCH_BINARY) +test=$$TEST +seed=$(SLICE_BENCH_SEED) \
-	  +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_DIR)/verilator)
+	$(call slice_bench_loop,$(SLICE_BENCH_BINARY) $$ARGS +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_DIR)/verilator)
 
 bench-slice-sim: $(SLICE_BENCH_DIR)/sim/files.f
 	$(slice_bench_require)
-	$(call slice_bench_loop,$(call sim_bench,$(SLICE_BENCH_DIR)/sim/files.f,$(SLICE_BENCH_TOP),$(SLICE_BENCH_SEED),\
-	  +test=$$TEST +seed=$(SLICE_BENCH_SEED) +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_TIMESCALE)),$(SLICE_BENCH_DIR)/sim)
+	$(call slice_bench_loop,$(call sim_bench,$(SLICE_BENCH_DIR)/sim/files.f,$(SLICE_BENCH_TOP),1,\
+	  $$ARGS +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_TIMESCALE)),$(SLICE_BENCH_DIR)/sim)
