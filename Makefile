@@ -5,6 +5,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
 PYTHON ?= python3
+# The viewer leaves out cells smaller than a pixel, so pictures are drawn
+# three times as wide and then reduced.
+IMAGE_SHRINK ?= magick
 
 .PHONY: all
 all: slice-place
@@ -50,8 +53,9 @@ $(call work,$(1))/floorplan/floorplan.mk: $(PROJECT_ROOT)/flow/floorplan.py $(AB
 endef
 
 # SLICE ABSTRACT
-# One session for each corner, from the stage named here.
-SLICE_ABSTRACT_SOURCE ?= 3_place
+# One session for each corner, from the stage named here: the routed slice,
+# with its extracted parasitics.
+SLICE_ABSTRACT_SOURCE ?= 6_final
 $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTRACT_SOURCE).odb \
     $(PROJECT_ROOT)/flow/write_abstract.tcl
 	for corner in slow typ fast; do \
@@ -89,6 +93,8 @@ $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
 	$(call flow,$(1)) $$@
 
+$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.def: $(call results,$(1))/6_final.gds ;
+
 # Constraints, macros, supplies and the floorplan, held after global placement
 $(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(PROJECT_ROOT)/flow/check_placed.tcl \
     $(PROJECT_ROOT)/scripts/check_floorplan.py
@@ -106,8 +112,19 @@ $(call work,$(1))/checked_3_place: $(call results,$(1))/3_place.odb $(PROJECT_RO
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $(1) $(call results,$(1))/3_place.def --placed \
 	  $(addprefix --lef-dir ,$(dir $(ABSTRACT_$(1)))) --config $(PROJECT_ROOT)/flow/$(1)/config.mk --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml
 	QT_QPA_PLATFORM=offscreen $(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/save_image.tcl \
-	  RUN_LOG_NAME_STEM=3_image CHECK_STAGE=3_place IMAGE_WIDTH=400 IMAGE_FILE=$(call work,$(1))/3_place.png \
+	  RUN_LOG_NAME_STEM=3_image CHECK_STAGE=3_place IMAGE_WIDTH=1200 IMAGE_FILE=$(call work,$(1))/3_place_full.png \
 	  $(VIEW_TOOL_ARGS) run
+	$(IMAGE_SHRINK) $(call work,$(1))/3_place_full.png -resize 400x -colors 64 $(call work,$(1))/3_place.png
+	touch $$@
+endef
+
+# Timing with the tree and the stage's parasitics, hold-buffer area, and the
+# router's overflow and violations where the stage has them. $(1) is the
+# level, $(2) the stage and $(3) the file that the stage ends with.
+define clocked_check_rule
+$(call work,$(1))/checked_$(2): $(call results,$(1))/$(3) $(PROJECT_ROOT)/flow/check_clocked.tcl
+	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_clocked.tcl RUN_LOG_NAME_STEM=$(2)_check \
+	  CHECK_STAGE=$(2) CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
 	touch $$@
 endef
 
@@ -115,17 +132,32 @@ $(foreach level,rxp_slice rxp_top,$(eval $(call plan_rule,$(level))))
 $(foreach level,rxp_slice rxp_top,$(eval $(call synthesis_rule,$(level))))
 $(foreach level,rxp_slice rxp_top,$(eval $(call layout_rule,$(level))))
 $(foreach level,rxp_slice rxp_top,$(eval $(call equivalence_rule,$(level),3_3_place_gp)))
+$(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),4_cts,4_cts.odb)))
+$(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_1_grt,5_1_grt.odb)))
+$(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_route,5_route.odb)))
+$(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),6_final,6_final.gds)))
 
 # TARGETS
-.PHONY: slice-synth slice-gp slice-equiv slice-place top-synth top-gp top-equiv top-place
+# Each level from synthesis to its GDS, stage by stage
+.PHONY: slice-synth slice-gp slice-equiv slice-place slice-cts slice-grt slice-route slice-final slice-abstract
+.PHONY: top-synth top-gp top-equiv top-place top-cts top-grt top-route top-final
 slice-synth: $(call results,rxp_slice)/1_2_yosys.v
 slice-gp: $(call work,rxp_slice)/checked_3_3_place_gp
 slice-equiv: $(call work,rxp_slice)/equiv/3_3_place_gp.verdict
 slice-place: $(call work,rxp_slice)/checked_3_place
+slice-cts: $(call work,rxp_slice)/checked_4_cts
+slice-grt: $(call work,rxp_slice)/checked_5_1_grt
+slice-route: $(call work,rxp_slice)/checked_5_route
+slice-final: $(call work,rxp_slice)/checked_6_final
+slice-abstract: $(call results,rxp_slice)/rxp_slice.lef
 top-synth: $(call results,rxp_top)/1_2_yosys.v
 top-gp: $(call work,rxp_top)/checked_3_3_place_gp
 top-equiv: $(call work,rxp_top)/equiv/3_3_place_gp.verdict
 top-place: $(call work,rxp_top)/checked_3_place
+top-cts: $(call work,rxp_top)/checked_4_cts
+top-grt: $(call work,rxp_top)/checked_5_1_grt
+top-route: $(call work,rxp_top)/checked_5_route
+top-final: $(call work,rxp_top)/checked_6_final
 
 # SIGN-OFF'S EARLY RUNS
 # The slice is judged on its global placement, the top on its netlist.

@@ -1,6 +1,6 @@
 # The mode files set rxp_mode before they source this file. Read alone, it is
-# the flow's file: test_mode and scan_en stay free and the shift clocks are
-# added, so that repair sees every mode at once.
+# the flow's file: test_mode and scan_en stay free, so that repair sees every
+# mode at once.
 if {![info exists rxp_mode]} {
   set rxp_mode flow
 }
@@ -11,7 +11,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 # SHIFT CLOCKS
 # In shift mode the clock control lets one clk pulse in five through each
 # group's gate, group g at g ns, so each group is a generated clock on its
-# gate's output. Their edges are clk edges 2g+1, 2g+2 and 2g+11.
+# gate's output. Their edges are clk edges 2g+1, 2g+2 and 2g+11. The flow's
+# file leaves them out: a clock defined on a gate's output stops clk there,
+# and clk times the same shift paths at the tighter period.
 set group_gates {
   shift_slice0 u_clock_control.u_gate_slice0.u_gate
   shift_slice1 u_clock_control.u_gate_slice1.u_gate
@@ -19,7 +21,7 @@ set group_gates {
   shift_slice3 u_clock_control.u_gate_slice3.u_gate
   shift_top u_clock_control.u_gate_top.u_gate
 }
-if {$rxp_mode in {flow shift}} {
+if {$rxp_mode eq "shift"} {
   set group 0
   foreach {name gate} $group_gates {
     set first [expr {2 * $group + 1}]
@@ -27,8 +29,6 @@ if {$rxp_mode in {flow shift}} {
       -edges [list $first [expr {$first + 1}] [expr {$first + 10}]] [get_pins $gate/GCLK]
     incr group
   }
-}
-if {$rxp_mode eq "shift"} {
   foreach {name gate} $group_gates {
     # In shift mode the groups see only their own shift clock; clk runs on
     # only in the clock control.
@@ -164,8 +164,11 @@ set_multicycle_path 1 -setup -from [get_ports scan_en] -to $clock_control
 set_multicycle_path 0 -hold -from [get_ports scan_en] -to $clock_control
 
 if {$rxp_mode eq "flow"} {
-  # The shift clocks run only in shift mode, where test_mode and scan_en are
-  # held at 1, so neither port has a path to them. The flow's file alone has
-  # both the shift clocks and free scan controls.
-  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks shift_*]
+  # test_mode is constant in every mode that sign-off times (case analysis in
+  # the mode files), and stays free here only so that repair sees the logic of
+  # both values. Its own paths cross the die to every slice, so they get four
+  # cycles: still timed, but not worth repair.
+  set_multicycle_path 4 -setup -from [get_ports test_mode]
+  set_multicycle_path 3 -hold -from [get_ports test_mode]
 }
+

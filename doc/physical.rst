@@ -30,13 +30,13 @@ across it.
      - Lower left (um)
    * - 256x64, west column
      - MY
-     - (1.08, 118.80) and (1.08, 76.14)
+     - (1.08, 118.896) and (1.08, 76.32)
    * - 256x64, east column
      - R0
-     - (63.18, 118.80) and (63.18, 76.14)
+     - (63.18, 118.896) and (63.18, 76.32)
    * - 128x64
      - R0
-     - (36.29, 127.17)
+     - (36.288, 127.296)
 
 The outline follows from the areas. The plan estimated 3,700 um2 of cells
 and the macros take 3,090 um2, so at 52% the slice needs
@@ -54,8 +54,10 @@ growth has to go into width.
 
 - The central channel is 45.4 um wide between the macros' pin edges. The
   cache-state and descriptor logic sits there, next to every macro pin.
-- Macros are flush with the core edges and stacked 0.54 um apart, so no
-  slivers of rows are left between them and the die's edge.
+- Macros are flush with the core edges and stacked 0.55 um apart, so no
+  slivers of rows are left between them and the die's edge. Their origins
+  lie on the M4 track pitch (0.048 um) in y, so that their pins are on
+  tracks.
 - Rows stop 2 um short of every macro. That keep-out leaves room for the
   macro's pin escapes on M4 and for the macro grid's vias.
 - The south half, 75 um tall below the macros, holds the 256-bit delay
@@ -99,7 +101,7 @@ pins are the M6 straps.
 Top floorplan
 -------------
 
-The top is 140 x 700 um. From west to east it holds a strip of payload
+The top is 160 x 700 um. From west to east it holds a strip of payload
 input registers, the stack of the four slices and a column of top logic.
 
 .. list-table::
@@ -110,29 +112,51 @@ input registers, the stack of the four slices and a column of top logic.
      - Lower left (um)
    * - ``u_slice0`` to ``u_slice3``
      - R0
-     - (13.07, 9.72), (13.07, 179.82), (13.07, 349.92), (13.07, 520.02)
+     - (13.056, 9.6), (13.056, 179.712), (13.056, 349.824), (13.056, 519.936)
    * - ring-index macros of slices 0 to 3
-     - R0
-     - (105.62, 9.72), (105.62, 179.82), (105.62, 427.68), (105.62, 597.78)
+     - MY
+     - (98.064, 87.6), (98.064, 257.712), (98.064, 427.824), (98.064, 597.936)
    * - completion macro
-     - R0
-     - (105.62, 326.43)
+     - MY
+     - (98.064, 349.824)
 
-- The slices stand south to north from ``u_slice0``, 170.1 um apart (630
-  rows), so each has a plain channel of 8.1 um above it and the stack is
-  680.4 um. Rows stop 4 um above and below every macro, and a placement
-  blockage covers each channel, so the channels hold no cells. They carry
-  the fill and report buses east to one register stage beside each slice.
+- The slices stand south to north from ``u_slice0``, 170.112 um apart, so
+  each has a channel of 8.112 um above it and the stack is 680.4 um. Rows
+  stop 2 um above and below every macro, so a channel holds four rows, where
+  the fill, report and scan wires that leave the slice's north edge get
+  their buffers and first gates.
 - The west strip is 10 um of rows for the payload input registers, 2 um
   clear of the slices.
-- The column of top logic holds 7.5 um of rows beside each slice and the
-  ring-index macros (33.25 x 84 um) at the east core edge, pin edges west.
-  Each ring-index macro stands beside the half of its slice that is further
-  from the middle of the top, so the middle of the column, between slices 1
-  and 2, is left to the completion macro, the prefetch scheduler,
-  configuration, TAP, clock control and reset.
-- Every row piece, the 7.5 um ones included, ends in tap cells, so no row is
-  untapped.
+- The column is 60.9 um wide. Its macros (ring index 33.25 x 84 um,
+  completion 33.25 x 46.8 um) stand 4 um from the slices, mirrored so that
+  their pins face east. East of them 25.6 um of rows run the whole height,
+  and the whole east edge is left to pins.
+- Each ring-index macro is level with the north half of its slice, beside
+  the channel that brings the slice's reports and takes its fills. The south
+  half of each slice is left to its host-write registers, which stand
+  between the slice's east pins and their own pins on the top's east edge.
+  The completion macro takes the column beside the south half of slice 2, in
+  the middle of the top, next to the prefetch scheduler, configuration, TAP,
+  clock control and reset.
+- Each slice's fill port is held by a region of the plan in the channel
+  above its slice, over the ``fl_*`` pins that its output gates drive.
+  Without it the fill ports stood in the column, up to 100 um from those
+  pins.
+- Every row piece ends in tap cells, so no row is untapped.
+
+The widths follow from the logic. The top's synthesis now gives about
+10,200 registers (two-entry host-write stages, scan flops), 6,600 um2 of
+cells with taps and repair, which at 140 um wide filled 74.7% of the core
+with the macros against a limit of 75%, before the clock tree and hold
+repair. In the 140 um outline the column was 42.8 um wide, so a macro left
+7.5 um beside it, and the host-write registers of slices 0 and 1 had to
+stand on the far side of their ring-index macros. At 160 um the top fills
+65% of its core, and every host-write register can stand beside its pin.
+
+The macros' origins are on the pitch of the tracks that their pins use, or
+the router finds no access point on pins that lie between tracks: the SRAMs
+on 0.048 um (M4) in y, and the slices on 0.048 um in x (M5) and 0.192 um in
+y (M4 and M6).
 
 Pins of the top:
 
@@ -146,45 +170,71 @@ Pins of the top:
      - each slice's ``pl_*`` bits, then its ``scan_in`` and ``scan_out`` bits
      - slice's y + 4 to + 74, then + 78 to + 98
    * - west
-     - the top group's ``scan_in[79:64]`` and ``scan_out[79:64]``
-     - 281.8 to 349.9
+     - the top group's ``scan_in`` and ``scan_out``, 8 of its 32 chains
+       beside each channel (bits 64 to 71 beside the channel above
+       ``u_slice0``, and so on)
+     - slice's y + 162 to + 170.1
    * - east
      - each slice's ``hw_*`` bits
      - slice's y + 4 to + 74
    * - east
      - ``clk``, ``rst_n``, ``dr_*``, ``cp_*``, TAP, ``st_drop_count``,
        ``shift_phase``, ``scan_en``, ``test_mode``
-     - 281.8 to 349.9
+     - 281.7 to 349.8
 
 Every pin is on M4 or M6. The payload and host-write bits of a slice stand
 level with the slice's own pins, so the port registers of the strip and the
 column lie on a straight run. ``scan_en`` and ``test_mode`` go to the clock
 control, so their pins are on the east edge, not beside the scan groups.
 
-The top's scan group does not fit yet: its chains hold at most
-16 x 400 = 6,400 flops, and the top has 7,750 flops to scan (7,869
-registers, less those of the TAP, clock control and reset synchronizer).
+Routing near dense pins
+-----------------------
+
+The register file of the slice and the ring-index macros have a pin every
+three M4 tracks, and the completion macro one on every track. On such pins
+the router reached the pin with a via to M5 and broke the spacing rules
+against the neighbouring pin and the macro's own M4 supply bars (322
+violations in the slice). An M5 routing blockage along each such pin edge,
+from 0.1 um inside the macro to 0.5 um outside it (1.5 um for pins on every
+track), makes the router leave each pin on M4 first. The plan places these
+blockages with the macros.
 
 Clocking
 --------
 
 ``clk`` enters the slice on the north edge. The tree is built by the flow's
-clock-tree step on M4 to M6 after placement; until then every timing figure
-is taken with ideal clocks.
+clock-tree step after detailed placement, with the clock wires estimated as
+M5 and a skew limit of 30 ps. Until then every timing figure is taken with
+ideal clocks.
 
-- The macros need 50 ps of hold at every corner on about 3,100 inputs in the
-  block. We clock each macro about 50 ps ahead of the registers around it
-  instead of padding those inputs. The macros' clock pins are taken off
-  ``clk`` before the tree is built, so that the tree builder does not put them
-  on a tree of their own, and are joined afterwards to a tap of the register
-  tree whose arrival is about 50 ps below the mean of the register sinks.
-  Reads gain that time, and writes, which start at a register, have slack
-  for it.
+- The SRAMs need 50 ps of hold at every corner on about 3,100 inputs in the
+  slice. We clock each SRAM about 50 ps ahead of the registers around it
+  instead of padding those inputs. Their clock pins are taken off the clock
+  before the tree is built (``flow/cts_prepare.tcl``), so that the tree
+  builder does not put them on a tree of their own. Afterwards
+  (``flow/cts_repair.tcl``) each SRAM gets a buffer beside its clock pins,
+  fed from the net of the register tree, within 80 um, whose arrival puts
+  the SRAM 50 ps ahead of the registers' mean at the slow corner. The tap
+  and the buffer's size are chosen by an estimate and then measured, since
+  the buffer's load moves the tap. Reads gain that time, and writes, which
+  start at a register, have slack for it.
+- At the top, the SRAMs are behind the clock control's gate of the top
+  group, so their taps are searched below that gate only.
 - The functional clock gates (``rxp_clock_gate``) stand in the tree with
   their registers behind them. In capture and shift mode their test input is
   held by the constraints' case analysis in sign-off only.
 - In shift mode the top's clock control gives each group one ``clk`` pulse
   in five, 1 ns apart, so the slice's ``clk`` port is timed at 5.0 ns there.
+- The slice's timing views carry its clock tree (``min_clock_tree_path`` and
+  ``max_clock_tree_path``, about 195 and 290 ps at the slow corner), so the
+  top's tree builder clocks each slice that much ahead of the top's
+  registers.
+
+The top's first tree did not close, as *First clock tree of the top*
+records. Its registers come about 610 ps after ``clk`` at the slow corner,
+and every input port, whose minimum delay of 0 counts from the register
+nearest that mean, then needs about 100 ps of hold padding. The top needs a
+shorter tree for its own registers before its layout can go on.
 
 Scan
 ----
@@ -197,20 +247,26 @@ ASAP7, so two hooks do it:
   ``SE`` on ``scan_en``. Both have the same QN function on the D path. A flop
   without a scan twin, such as one with an asynchronous reset, stops the flow
   unless ``SCAN_EXCLUDE`` names it.
-- After the first global placement, ``flow/scan_stitch.tcl`` cuts the die
-  into 16 strips of equal flop count, west to east, and runs chain k down
-  the west half of strip k and back up its east half, from ``scan_in[k]`` to
-  ``scan_out[k]``. Both ends lie near the north edge. The tie cells that held
-  ``scan_out`` low in the RTL are removed.
+- After the first global placement, ``flow/scan_stitch.tcl`` stitches the
+  chains by location. The chains whose pins share a stretch of the plan form
+  a pin group, anchored at the middle of that stretch. Each group takes a
+  share of the flops in proportion to its chains, and the flops that lie much
+  closer to one group than to any other choose first. Within a group the
+  flops are cut by their bearing from the anchor into one wedge a chain. A
+  chain runs out along one half of its wedge and back along the other,
+  walked in 2 um bands of distance, so that the links stay short. The two
+  flops nearest the anchor of each chain are kept for its ends, so that
+  every chain starts and ends beside its pins however far its wedge
+  reaches. The tie cells that held ``scan_out`` low in the RTL are removed.
 
-Sixteen chains of at most 400 flops hold 6,400 flops in each group. The
-slice of run 5 had 6,207, 387 or 388 a chain, but the RTL has since grown to
-6,769, and the top has 7,750 to scan. Neither fits until the RTL keeps fewer
-registers or the specification allows longer or more chains; the stitch
-stops the flow until then.
+The slice has one pin group of 16 chains on its north edge. The top's own
+group has 32 chains (``scan_in[95:64]``), 8 beside each channel on the west
+edge. Every chain holds at most 400 flops: 6,400 in the slice's group and
+12,800 in the top's. The current slice has about 6,200 flops, 388 a chain,
+and the top about 10,100, 316 a chain.
 
 ``SDFH`` has only QN, so each link inverts and the tester counts the
-inversions. The top's chains are the fifth group of the scan ports
+inversions. The top's chains follow the slices' 64 on the scan ports
 (``SCAN_PORT_OFFSET`` of 64). Its TAP, clock control, reset synchronizer and
 the first stages of its synchronizers stay out of the chains through
 ``SCAN_EXCLUDE``. ``scan_en`` and ``test_mode`` get their buffer trees from
@@ -289,12 +345,12 @@ The vias from M6 to M7 and from M8 to M9 are given a cut pitch of 0.078 and
 
 The top's share is 2.1%, 14.7 mV at 0.7 V. The bumps stand on a 50 um grid
 with VDD and VSS alternating, so each VDD bump feeds about 5,000 um2. At
-115 mW over the 0.098 mm2 of the top, 1.67 A/mm2, that is 8.4 mA a bump. The
+115 mW over the 0.112 mm2 of the top, 1.46 A/mm2, that is 7.3 mA a bump. The
 mesh of one net has a 1.6 um strap every 10 um on M8 and on M9. At 0.4 ohm a
 square that is 0.25 ohm/um a strap, about 2.5 ohm a square for the mesh. We
 take the current as spreading from the straps under a 16 um pad (radius
 8 um) to the edge of the bump's area (radius 40 um):
-8.4 mA x 2.5 ohm / 2 pi x (ln(40 / 8) - 0.5) = 3.7 mV, 0.5%. The M7 straps
+7.3 mA x 2.5 ohm / 2 pi x (ln(40 / 8) - 0.5) = 3.2 mV, 0.5%. The M7 straps
 and the vias down to the slices' pins come on top. The estimate leaves room
 under 2.1%, but it is only a sheet model, and sign-off's drop analysis with
 the bumps as sources is what decides it.
@@ -401,14 +457,17 @@ modes. Each mode file sets the mode and reads the flow's file. All are in ps
 and fF. Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and
 nets are derated by 5% early and late, and the typical-only macros by 10%.
 
-At the top, the flow's file and the shift mode add the five shift clocks
-``shift_slice0`` to ``shift_slice3`` and ``shift_top`` on the outputs of the
-clock control's gates. Each is ``clk`` edges 2g+1, 2g+2 and 2g+11 of group g,
-a 5 ns clock that rises g ns after group 0. In shift mode ``clk`` is stopped
-at those gates, so each group sees only its own shift clock. ``tck`` is
-20 ns. ``tck`` and ``clk`` meet only at the first stages of the BIST start
-and status synchronizers, and each crossing is bounded by one period of the
-capturing clock with ``set_max_delay -ignore_clock_latency``.
+At the top, the shift mode adds the five shift clocks ``shift_slice0`` to
+``shift_slice3`` and ``shift_top`` on the outputs of the clock control's
+gates. Each is ``clk`` edges 2g+1, 2g+2 and 2g+11 of group g, a 5 ns clock
+that rises g ns after group 0, and ``clk`` is stopped at those gates, so
+each group sees only its own shift clock. The flow's file leaves them out:
+a clock defined on a gate's output stops ``clk`` there, which in an earlier
+version left every register of the top timed at 5 ns in the flow. With
+``clk`` alone the shift paths are timed at the shorter period, which covers
+them. ``tck`` is 20 ns. ``tck`` and ``clk`` meet only at the first stages of
+the BIST start and status synchronizers, and each crossing is bounded by one
+period of the capturing clock with ``set_max_delay -ignore_clock_latency``.
 
 The slice has one exception, on ``scan_en``. The clock control holds every
 group off for 8 cycles after ``scan_en`` changes, so ``scan_en`` has a setup
@@ -416,9 +475,12 @@ multicycle of 8, and its hold check stays at the launching edge. The
 assertions ``a_scan_en_hold_off_rise`` and ``a_scan_en_hold_off_fall`` in
 ``rxp_clock_control`` cover the hold-off. At the top the same multicycle
 applies, except into the clock control itself, which decodes a change of
-``scan_en`` in the cycle in which it comes and so keeps one cycle. In the
-flow's file alone, ``test_mode`` and ``scan_en`` have no paths to the shift
-clocks, since the shift clocks run only while both are held at 1.
+``scan_en`` in the cycle in which it comes and so keeps one cycle.
+
+In the top's flow file alone, ``test_mode`` has a setup multicycle of 4. It
+is constant in every mode that sign-off times, and is free there only so
+that repair sees the logic of both values, but its paths run from the middle
+of the east edge to the north pins of every slice, up to 420 um away.
 
 Flow and checks
 ---------------
@@ -442,7 +504,58 @@ placement, reports the placed timing at the slow corner and draws the
 picture. ``make check-floorplan-cases`` shows the floorplan check failing on
 the cases in ``tests/cases/check_floorplan``.
 
+Placement ends with a setup repair on the placement's wire estimate
+(``flow/place_repair.tcl``), because the buffers that the design repair puts
+on long nets cost the top's port paths more than their slack, and the stock
+flow repairs only after the tree.
+
+The later stages each have their own target, which builds everything before
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Parasitics of its check
+   * - ``slice-cts``
+     - clock tree, SRAM taps, setup and hold repair
+     - placement estimate
+   * - ``slice-grt``
+     - global routing and its repair
+     - global routes
+   * - ``slice-route``
+     - detailed routing and fill cells
+     - extraction
+   * - ``slice-final``
+     - the final database, DEF, SPEF and GDS
+     - the final SPEF, read for each corner
+
+The tree step builds the tree only (``SKIP_CTS_REPAIR_TIMING``). Its hook
+reads the level's SDC again with ``::clock_tree_built`` set, so that port
+budgets count from the registers' mean clock arrival, hangs the SRAMs on
+their taps, and repairs setup and then hold with a margin of 10 ps. The
+flow's SDC leaves ``test_mode`` and ``scan_en`` free, so hold is repaired in
+the functional and shift modes at once. The check of each of these stages
+(``flow/check_clocked.tcl``) reads the committed SDC with the tree built and
+stops on:
+
+- a pattern in the committed SDC that matches nothing, or an illegal
+  placement,
+- setup or hold slack below 0 at either corner,
+- hold buffers over ``HOLD_AREA_LIMIT`` (10%) of the cell area,
+- from global routing on, a congestion table without a zero overflow, and
+  from detailed routing on, any violation in the router's report,
+- at the final stage, a missing or empty DEF or GDS.
+
+The GDS leaves the SRAMs' cells empty (``GDS_ALLOW_EMPTY``), because the kit
+has no layout for them.
+
 The top is placed on the slice's abstract: its LEF and one timing view for
-each of the slow, typical and fast corners, each written in a session of its
-own from the placed slice (``SLICE_ABSTRACT_SOURCE``, ``3_place`` for now).
-``make top-gp`` runs the same steps and checks on the top.
+each of the slow, typical and fast corners. Each is written in a session of
+its own with one corner loaded, from an SDC without the driving cell on
+``clk`` (``flow/write_abstract.tcl``), from the routed slice with its
+extracted parasitics (``SLICE_ABSTRACT_SOURCE``, ``6_final``; ``make
+slice-abstract``). The slice takes about three minutes from synthesis to its
+GDS, so even the top's early check is made on the final abstract. ``make
+top-gp`` and the later top targets run the same steps and checks on the top.

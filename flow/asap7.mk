@@ -20,7 +20,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The kit ships no layout for the register file, so its GDS cell stays empty.
+# The kit ships no layout for its fake SRAMs, so their GDS cells stay empty.
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
@@ -41,8 +41,27 @@ export SCAN_CHAIN_LENGTH = 400
 export SCAN_PORT_OFFSET ?= 0
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_regions.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The tree step only builds the tree. Its hooks take the SRAMs' clock pins off
+# before and hang them on a tap after, read the level's SDC again and repair.
+# The tree builder's own arguments, with its skew limit, are in the tool layer.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC ?= $(SDC_FILE)
+# Each SRAM is clocked this many ps ahead of the registers' mean, through one
+# of these buffers.
+export SRAM_CLOCK_ADVANCE = 50
+export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# Hold is repaired to 10 ps, and the buffers that it takes may be at most 10%
+# of the cell area.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_AREA_LIMIT = 10
 

@@ -10,6 +10,13 @@ from dataclasses import dataclass, field
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
+# Macro pins stand on the routing tracks only if the macro's origin is on the
+# tracks' pitch: M4 (0.048 um) for the SRAMs' pins, and M4, M5 and M6 (0.048,
+# 0.048 and 0.064 um) for a hardened block's.
+SRAM_STEP = 0.048
+BLOCK_STEP_X = 0.048
+BLOCK_STEP_Y = 0.192
+PIN_GUARD = 1.5               # um of M5 blockage beside pins on every M4 track, less for sparser pins
 
 
 @dataclass
@@ -32,7 +39,8 @@ class Plan:
     keepout: float        # rows kept away from each macro's sides, in um
     slots: list = field(default_factory=list)       # (master, x, y, orientation)
     pin_edges: list = field(default_factory=list)
-    blockages: list = field(default_factory=list)   # (x0, y0, x1, y1), no cells
+    route_blockages: list = field(default_factory=list)   # (layer, x0, y0, x1, y1)
+    regions: list = field(default_factory=list)   # (instance pattern, x0, y0, x1, y1)
 
     def core(self):
         return (CORE_MARGIN, CORE_MARGIN, self.width - CORE_MARGIN, self.height - CORE_MARGIN)
@@ -40,6 +48,10 @@ class Plan:
 
 def snap(value, step, origin=CORE_MARGIN):
     return round(origin + math.floor((value - origin) / step + 1e-6) * step, 3)
+
+
+def snap_up(value, step, origin=CORE_MARGIN):
+    return round(origin + math.ceil((value - origin) / step - 1e-6) * step, 3)
 
 
 def lef_size(platform, master, lef_dirs=()):
@@ -52,6 +64,32 @@ def lef_size(platform, master, lef_dirs=()):
             if match:
                 return float(match.group(1)), float(match.group(2))
     sys.exit(f"floorplan.py: no LEF size for {master}")
+
+
+def pin_pitch(platform, master):
+    """Closest spacing of an SRAM's signal pins along its pin edge."""
+    with open(os.path.join(platform, "lef", master + ".lef")) as lef:
+        text = lef.read()
+    places = sorted(float(match.group(1)) for name, body in re.findall(r"^\s*PIN (\S+)(.*?)END \1", text, re.M | re.S)
+                    if name not in ("VDD", "VSS")
+                    for match in [re.search(r"RECT\s+[\d.]+\s+([\d.]+)", body)] if match)
+    return min(round(second - first, 3) for first, second in zip(places, places[1:]))
+
+
+def guard_pins(plan, platform):
+    """M5 blockages along the pin edge of each SRAM whose pins stand closer
+    than six M4 tracks. The router then leaves such pins on M4 before it
+    turns up, where vias on the pins themselves broke the spacing rules."""
+    for master, x, y, orientation in plan.slots:
+        if master.startswith("rxp_") or pin_pitch(platform, master) >= round(6 * SRAM_STEP, 3):
+            continue
+        width, height = lef_size(platform, master)
+        reach = PIN_GUARD * SRAM_STEP / pin_pitch(platform, master)
+        if orientation == "MY":
+            plan.route_blockages.append(("M5", round(x + width - 0.1, 3), y, round(x + width + reach, 3),
+                                         round(y + height, 3)))
+        else:
+            plan.route_blockages.append(("M5", round(x - reach, 3), y, round(x + 0.1, 3), round(y + height, 3)))
 
 
 def bits(name, width, index):
@@ -77,14 +115,15 @@ def slice_plan(platform):
     file_width, file_height = lef_size(platform, "fakeregfile_128x64")
     stack_gap = 0.54
 
-    upper = snap(top - ram_height, ROW_HEIGHT)
-    lower = snap(upper - stack_gap - ram_height, ROW_HEIGHT)
+    upper = snap(top - ram_height, SRAM_STEP, 0)
+    lower = snap(upper - stack_gap - ram_height, SRAM_STEP, 0)
     east = snap(right - ram_width, SITE_WIDTH)
     for y in (upper, lower):
         plan.slots.append(("fakeram_256x64", left, y, "MY"))
         plan.slots.append(("fakeram_256x64", east, y, "R0"))
     middle = snap((left + right - file_width) / 2, SITE_WIDTH)
-    plan.slots.append(("fakeregfile_128x64", middle, snap(top - file_height, ROW_HEIGHT), "R0"))
+    plan.slots.append(("fakeregfile_128x64", middle, snap(top - file_height, SRAM_STEP, 0), "R0"))
+    guard_pins(plan, platform)
 
     plan.pin_edges = [
         PinEdge("west", ["pl_*"], *SLICE_PAYLOAD, ["M4", "M6"]),
@@ -98,16 +137,20 @@ def slice_plan(platform):
 # TOP
 # A west strip of payload input registers, the four slices stacked south to
 # north in one orientation with a plain channel above each, and an east
-# column of top logic. Each slice's ring-index macro stands in the column
-# beside the half of its slice that is further from the middle of the top, so
-# that the middle of the column, between slices 1 and 2, is left to the
-# completion macro and the logic beside the pins of the descriptor request,
-# completion, TAP, clock and reset ports.
-TOP_WIDTH = 140.0
+# column of top logic. The column's macros stand against the slices, mirrored
+# so that their pins face east, which leaves the whole east edge to pins and
+# a strip of rows beside it. Each slice's ring-index macro is level with the
+# north half of its slice, next to the channel that carries its reports and
+# fills. The south half is left to the host-write registers, level with
+# their pins. The completion macro takes the south half of slice 2, at the
+# middle of the column.
+TOP_WIDTH = 160.0
 TOP_HEIGHT = 700.0
 WEST_STRIP = 10.0             # rows of payload input registers
 CHANNEL = 8.0                 # plain channel above each slice
 SLICES = 4
+SLICE_CHAINS = 16             # scan chains of each slice's group
+TOP_CHAINS = 32               # the top's own group, after the slices' groups
 SLICE_PORTS = {               # name: width per slice
     "pl_valid": 1, "pl_ready": 1, "pl_data": 256, "pl_sop": 1, "pl_eop": 1, "pl_queue": 9, "pl_len": 14,
 }
@@ -123,36 +166,38 @@ def top_plan(platform, lef_dirs=()):
     left, bottom, right, top = plan.core()
     slice_width, slice_height = lef_size(platform, "rxp_slice", lef_dirs)
     ring_width, ring_height = lef_size(platform, "fakeram7_256x256")
-    buffer_width, buffer_height = lef_size(platform, "fakeram7_64x256")
 
-    pitch = math.ceil((slice_height + CHANNEL) / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
-    base = snap(bottom + (top - bottom - SLICES * pitch) / 2, ROW_HEIGHT)
-    slice_x = snap(left + WEST_STRIP + plan.keepout, SITE_WIDTH)
-    ring_x = snap(right - ring_width, SITE_WIDTH)
+    pitch = round(math.ceil((slice_height + CHANNEL) / BLOCK_STEP_Y - 1e-6) * BLOCK_STEP_Y, 3)
+    base = snap(bottom + (top - bottom - SLICES * pitch) / 2, BLOCK_STEP_Y, 0)
+    slice_x = snap(left + WEST_STRIP + plan.keepout, BLOCK_STEP_X, 0)
+    column_x = snap_up(slice_x + slice_width + 2 * plan.keepout, SITE_WIDTH)
     slice_y = [round(base + index * pitch, 3) for index in range(SLICES)]
     for index, y in enumerate(slice_y):
         plan.slots.append(("rxp_slice", slice_x, y, "R0"))
-        ring_y = y if index < SLICES // 2 else snap(y + slice_height - ring_height, ROW_HEIGHT)
-        plan.slots.append(("fakeram7_256x256", ring_x, ring_y, "R0"))
-        # Channels carry wires only, across the slice's width.
-        plan.blockages.append((slice_x - plan.keepout, y + slice_height, slice_x + slice_width + plan.keepout,
-                               round(y + pitch, 3)))
-    middle = (slice_y[1] + slice_height + CHANNEL + slice_y[2]) / 2
-    plan.slots.append(("fakeram7_64x256", snap(right - buffer_width, SITE_WIDTH),
-                       snap(middle - buffer_height / 2, ROW_HEIGHT), "R0"))
+        plan.slots.append(("fakeram7_256x256", column_x, snap(y + slice_height - ring_height, SRAM_STEP, 0), "MY"))
+    plan.slots.append(("fakeram7_64x256", column_x, slice_y[2], "MY"))
+    guard_pins(plan, platform)
+    # Each slice's fill port stands in the channel above it, over the pins
+    # that it drives.
+    for index, y in enumerate(slice_y):
+        plan.regions.append((f"g_slice[{index}].u_fill_port.*", slice_x, round(y + slice_height, 3),
+                             round(slice_x + slice_width, 3), round(y + pitch, 3)))
 
     low, high = SLICE_PAYLOAD
     for index, y in enumerate(slice_y):
         payload = [bit for name, width in SLICE_PORTS.items() for bit in bits(name, width, index)]
         writes = [bit for name, width in HOST_PORTS.items() for bit in bits(name, width, index)]
-        scan = bits("scan_in", 16, index) + bits("scan_out", 16, index)
+        scan = bits("scan_in", SLICE_CHAINS, index) + bits("scan_out", SLICE_CHAINS, index)
         plan.pin_edges.append(PinEdge("west", payload, y + low, y + high, ["M4", "M6"]))
         plan.pin_edges.append(PinEdge("west", scan, y + high + 4.0, y + high + 24.0, ["M4", "M6"]))
         plan.pin_edges.append(PinEdge("east", writes, y + low, y + high, ["M4", "M6"]))
+        # A quarter of the top's own chains ends beside each channel.
+        share = TOP_CHAINS // SLICES
+        first = SLICES * SLICE_CHAINS + index * share
+        top_scan = [f"{name}[{bit}]" for name in ("scan_in", "scan_out") for bit in range(first, first + share)]
+        plan.pin_edges.append(PinEdge("west", top_scan, y + slice_height, y + pitch, ["M4", "M6"]))
     centre_low = slice_y[1] + high + 28.0
     centre_high = slice_y[2]
-    plan.pin_edges.append(PinEdge("west", bits("scan_in", 16, 4) + bits("scan_out", 16, 4),
-                                  centre_low, centre_high, ["M4", "M6"]))
     # The scan controls go to the clock control in the east column.
     plan.pin_edges.append(PinEdge("east", ["clk", "rst_n", "dr_*", "cp_*", "tck", "tms", "tdi", "tdo", "trst_n",
                                            "st_drop_count*", "shift_phase", "scan_en", "test_mode"],
@@ -185,9 +230,13 @@ def write_tcl(plan, path):
         for edge in plan.pin_edges:
             out.write(f"  {{{edge.side} {tcl_list(edge.ports)} {edge.start:g} {edge.end:g} {tcl_list(edge.layers)}}}\n")
         out.write("}\n")
-        out.write("set floorplan_blockages {\n")
-        for box in plan.blockages:
-            out.write(f"  {tcl_list(f'{value:g}' for value in box)}\n")
+        out.write("set floorplan_regions {\n")
+        for pattern, *box in plan.regions:
+            out.write(f"  {{{pattern} {' '.join(f'{value:g}' for value in box)}}}\n")
+        out.write("}\n")
+        out.write("set floorplan_route_blockages {\n")
+        for layer, *box in plan.route_blockages:
+            out.write(f"  {{{layer} {' '.join(f'{value:g}' for value in box)}}}\n")
         out.write("}\n")
 
 

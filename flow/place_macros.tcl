@@ -39,10 +39,12 @@ foreach master [dict keys $macros] {
   }
 }
 
-# CHANNELS
-# Channels of the plan hold no cells.
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach box $floorplan_blockages {
-  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+# PIN GUARDS
+# M5 blockages beside the pins of the densest SRAMs, from the plan
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+foreach guard $floorplan_route_blockages {
+  lassign $guard layer x0 y0 x1 y1
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}] x0 y0 x1 y1
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }

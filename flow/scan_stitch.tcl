@@ -1,4 +1,7 @@
+source $::env(FLOORPLAN_PLAN)
+
 set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_LENGTH)
 set port_offset $::env(SCAN_PORT_OFFSET)
@@ -7,8 +10,8 @@ set port_offset $::env(SCAN_PORT_OFFSET)
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }
 }
 set flop_count [llength $flops]
@@ -19,21 +22,140 @@ if {$flop_count > $chain_count * $chain_limit} {
   utl::error FLW 921 "$flop_count scan flops do not fit $chain_count chains of $chain_limit"
 }
 
-# ORDER BY STRIP
-# The die is cut into one strip a chain, west to east, each with an equal
-# share of the flops. A chain runs south down the west half of its strip and
-# back north up the east half, so that both of its ends lie near the scan
-# pins on the north edge.
-set flops [lsort -integer -index 0 $flops]
-set chains {}
+# PIN GROUPS
+# The chains whose scan_in pins share a stretch of the plan form a group,
+# anchored at the middle of that stretch, with the edge's inward direction.
+set die [$block getDieArea]
+set groups {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 1 [lrange $strip $half end]]
-  lappend chains [concat $down $up]
+  set port "scan_in\[[expr {$port_offset + $chain}]\]"
+  set found 0
+  foreach edge $floorplan_pin_edges {
+    lassign $edge side patterns start end
+    set listed [lmap pattern $patterns {
+      expr {[regexp {\[\d+\]$} $pattern] ? $pattern eq $port : [string match $pattern $port]}
+    }]
+    if {1 ni $listed} {
+      continue
+    }
+    set middle [expr {round(($start + $end) / 2.0 * $units)}]
+    switch $side {
+      west { set anchor [list [$die xMin] $middle 1 0] }
+      east { set anchor [list [$die xMax] $middle -1 0] }
+      south { set anchor [list $middle [$die yMin] 0 1] }
+      north { set anchor [list $middle [$die yMax] 0 -1] }
+    }
+    dict lappend groups $anchor $chain
+    set found 1
+    break
+  }
+  if {!$found} {
+    utl::error FLW 924 "$port is on no edge of the floorplan plan"
+  }
+}
+
+# SHARE OF EACH GROUP
+# Each group takes flops in proportion to its chains. Flops that lie much
+# closer to one group than to any other choose first.
+set anchors [dict keys $groups]
+set room {}
+set members {}
+foreach anchor $anchors {
+  set share [expr {($flop_count * [llength [dict get $groups $anchor]] + $chain_count - 1) / $chain_count}]
+  dict set room $anchor $share
+  dict set members $anchor {}
+}
+set choices {}
+foreach flop $flops {
+  lassign $flop x y
+  set distances {}
+  foreach anchor $anchors {
+    lassign $anchor ax ay
+    lappend distances [list [expr {abs($x - $ax) + abs($y - $ay)}] $anchor]
+  }
+  set distances [lsort -integer -index 0 $distances]
+  set regret 0
+  if {[llength $distances] > 1} {
+    set regret [expr {[lindex $distances 1 0] - [lindex $distances 0 0]}]
+  }
+  lappend choices [list $regret $flop [lmap entry $distances {lindex $entry 1}]]
+}
+foreach choice [lsort -integer -decreasing -index 0 $choices] {
+  lassign $choice regret flop order
+  foreach anchor $order {
+    if {[dict get $room $anchor] > 0} {
+      dict lappend members $anchor $flop
+      dict incr room $anchor -1
+      break
+    }
+  }
+}
+
+# ORDER WITHIN A GROUP
+# The group's flops are cut into one wedge a chain by their bearing from the
+# anchor. A chain runs out along one half of its wedge and back along the
+# other, so that both of its ends lie near its pins. Each half is walked in
+# bands of distance, alternately left and right, to keep the links short.
+set band [expr {2.0 * $units}]
+proc order_half {flops anchor band outward} {
+  lassign $anchor ax ay nx ny
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y
+    set dx [expr {$x - $ax}]
+    set dy [expr {$y - $ay}]
+    set level [expr {int(hypot($dx, $dy) / $band)}]
+    set bearing [expr {atan2(-$ny * $dx + $nx * $dy, $nx * $dx + $ny * $dy)}]
+    if {$level % 2} {
+      set bearing [expr {-$bearing}]
+    }
+    lappend keyed [list $level $bearing $flop]
+  }
+  # lsort is stable, so the bearing order holds within each band.
+  set keyed [lsort -real -index 1 $keyed]
+  if {$outward} {
+    set keyed [lsort -integer -index 0 $keyed]
+  } else {
+    set keyed [lsort -integer -decreasing -index 0 $keyed]
+  }
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+set chains [lrepeat $chain_count {}]
+foreach anchor $anchors {
+  lassign $anchor ax ay nx ny
+  set group_chains [dict get $groups $anchor]
+  set wedges [llength $group_chains]
+
+  # The flops nearest the anchor are kept for the ends of the chains, two a
+  # chain, so that every chain starts and ends beside its pins however far
+  # its wedge reaches.
+  set keyed {}
+  foreach flop [dict get $members $anchor] {
+    lassign $flop x y
+    set dx [expr {$x - $ax}]
+    set dy [expr {$y - $ay}]
+    lappend keyed [list [expr {hypot($dx, $dy)}] [expr {atan2(-$ny * $dx + $nx * $dy, $nx * $dx + $ny * $dy)}] $flop]
+  }
+  if {[llength $keyed] < 2 * $wedges} {
+    utl::error FLW 925 "[llength $keyed] flops are too few for the ends of $wedges chains"
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set ends [lsort -real -index 1 [lrange $keyed 0 [expr {2 * $wedges - 1}]]]
+  set sorted [lmap entry [lsort -real -index 1 [lrange $keyed [expr {2 * $wedges}] end]] {lindex $entry 2}]
+
+  set count [llength $sorted]
+  for {set wedge 0} {$wedge < $wedges} {incr wedge} {
+    set first [expr {$wedge * $count / $wedges}]
+    set last [expr {($wedge + 1) * $count / $wedges - 1}]
+    set members_of_wedge [lrange $sorted $first $last]
+    set half [expr {[llength $members_of_wedge] / 2}]
+    set out [order_half [lrange $members_of_wedge 0 [expr {$half - 1}]] $anchor $band 1]
+    set back [order_half [lrange $members_of_wedge $half end] $anchor $band 0]
+    set start [lindex $ends [expr {2 * $wedge}] 2]
+    set end [lindex $ends [expr {2 * $wedge + 1}] 2]
+    lset chains [lindex $group_chains $wedge] [concat [list $start] $out $back [list $end]]
+  }
 }
 
 # Drivers that only fed a port that the stitch takes over, such as the tie
@@ -89,11 +211,18 @@ proc output_net {block inst} {
 
 # STITCH
 set lengths {}
+set wire 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [expr {$port_offset + $chain}]
   set previous [port_net $block "scan_in\[$port\]"]
+  set last_x {}
   foreach flop [lindex $chains $chain] {
-    set inst [lindex $flop 2]
+    lassign $flop x y inst
+    if {$last_x ne ""} {
+      set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last_x $x
+    set last_y $y
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
       $scan_input disconnect
@@ -113,4 +242,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths [llength [lindex $chains $chain]]
 }
-utl::info FLW 923 "scan stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+utl::info FLW 923 "scan stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength $anchors] pin groups, [format %.0f [expr {$wire / $units}]] um between flops"

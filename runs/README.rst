@@ -88,6 +88,17 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      -
      - `Slice scan chains over their limit <rxp_slice_03_scan_capacity.rst>`_
+   * - 7
+     - slice
+     - GDS
+     - 23,710 (6,203)
+     - +34.2
+     - 0
+     - +9.1
+     - 0.098; routed 0
+     - 0
+     - 7,339 (58.2%)
+     - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
    * - 1
      - top
      - scan stitch failed
@@ -111,6 +122,68 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 70,503 (73.3%)
      - `First placement of the top <rxp_top_01_first_placement.rst>`_
 
+   * - 3
+     - top
+     - global placement, 140 um outline, 32 chains
+     - 26,045 (10,208)
+     - -92.1
+     - -532
+     - -1.1
+     - 0.099
+     - not routed
+     - 71,807 (74.7%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 4
+     - top
+     - detailed placement, 160 um outline
+     - 26,045 (10,208)
+     - -427.2
+     - -1,453
+     - +1.2
+     - 0.099
+     - not routed
+     - 71,834 (65.2%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 5
+     - top
+     - detailed placement, repaired; internal paths at 5 ns
+     - 26,045 (10,208)
+     - 0.0
+     - 0
+     - +0.8
+     - 0.099
+     - not routed
+     - 71,758 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 6
+     - top
+     - detailed placement
+     - 26,235 (10,227)
+     - -1.6
+     - -1.6
+     - +1.1
+     - 0.094
+     - not routed
+     - 71,769 (65.2%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 7
+     - top
+     - global routing, stopped: hold and overflow
+     - 26,456 (10,227)
+     - -319.4
+     - -29,524
+     - -24.2
+     - 0.091; routed 270 tiles
+     - not routed
+     - 75,203 (68.3%)
+     - `First clock tree of the top <rxp_top_03_clock_tree.rst>`_
+
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan. The picture of run 5 is ``rxp_slice_placed.png``. The
-top's runs place the slice's abstract from its run 5.
+top's runs 1 and 2 place the slice's abstract from its run 5, runs 3 to 5 the
+placed slice of the current RTL, and run 6 the final abstract of slice run 7.
+Slice run 7's overflow is the global placer's, followed by that of global
+routing. In top runs 3 and 4 the flow's SDC left the top's own registers
+timed at 5 ns, as *Top placement within the period* explains, so their
+figures cover only the paths to and from ports; run 5's WNS of 0 rests on
+that too. The picture of top run 6 is ``rxp_top_placed.png``.

@@ -180,7 +180,7 @@ def check_macros(plan, design, blocks):
 
 def check_keepouts(plan, design, sizes, blocks, placed):
     """Rows stop short of the keep-out around each macro, and after detailed
-    placement no cell lies in it or in a blockage of the plan."""
+    placement no cell lies in it."""
     faults = []
     margin = plan.keepout - 0.001
     boxes = macro_boxes(design, sizes, blocks)
@@ -199,14 +199,6 @@ def check_keepouts(plan, design, sizes, blocks, placed):
             width, height = sizes[master]
             if overlaps((location[0], location[1], location[0] + width, location[1] + height), outer):
                 faults.append(f"{cell} lies in the keep-out of {name}")
-    for box in plan.blockages if placed else []:
-        inner = (box[0] + 0.001, box[1] + 0.001, box[2] - 0.001, box[3] - 0.001)
-        for cell, (master, location) in design.components.items():
-            if master in blocks or location is None:
-                continue
-            width, height = sizes[master]
-            if overlaps((location[0], location[1], location[0] + width, location[1] + height), inner):
-                faults.append(f"{cell} lies in the channel {box}")
     return faults
 
 

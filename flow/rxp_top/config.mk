@@ -16,9 +16,6 @@ export ADDITIONAL_LIBS += $(SLICE_RESULTS)/rxp_slice_slow.lib
 
 # FLOORPLAN
 export PDN_TCL = $(PROJECT_ROOT)/flow/rxp_top/pdn.tcl
-# Rows stop 4 um above and below each macro, so the 8 um channels between the
-# slices hold no rows.
-export MACRO_ROWS_HALO_Y = 4
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -29,8 +26,9 @@ export PLACE_DENSITY = 0.55
 export IO_PLACER_V = M5 M7
 
 # SCAN
-# The top's own chains are the fifth group of the scan ports. The TAP, the
-# clock control, the reset synchronizer and the first stages of the
-# synchronizers stay out of them.
+# The top's own chains are the fifth group of the scan ports, 32 chains after
+# the slices' 64. The TAP, the clock control, the reset synchronizer and the
+# first stages of the synchronizers stay out of them.
+export SCAN_CHAINS = 32
 export SCAN_PORT_OFFSET = 64
 export SCAN_EXCLUDE = u_tap.* u_clock_control.* u_reset_sync.* *.first_stage*
