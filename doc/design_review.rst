@@ -286,7 +286,7 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        ``protocol_no_look_below_credit``).
      - The queue is looked at again after any request that leaves fetch
        below credit.
-     - ``make model``; top ``+test=config``
+     - ``make model``. No bench case reaches it yet.
    * - CR-7
      - serious
      - A packet between buffers when its queue is disabled and enabled again
@@ -295,4 +295,4 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        model (check ``protocol_packet_across_gen``).
      - A later buffer taken after the queue's generation changed cuts the
        packet short, as an ``EMPTY`` slot does.
-     - ``make model``; slice ``+test=config``
+     - ``make model``. No bench case reaches it yet.

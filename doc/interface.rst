@@ -280,7 +280,9 @@ descriptor for it at the top's last look).
 - If the slot needed (first or later buffer) is ``AWAIT``, the stream pauses
   (``pl_ready`` low) until it turns ``CACHED`` or ``EMPTY``. A later buffer
   that is ``EMPTY`` cuts the packet short as above, and ``st_drop_count``
-  increments.
+  increments. So does a later buffer of a queue whose generation changed
+  since the packet's first buffer was taken, because a packet never spans
+  two generations.
 - Taking a buffer marks its slot ``AWAIT``, moves the head to the next slot
   (modulo ``D``) and adds one to the queue's pending consumption count.
 - ``pl_ready`` is low only while a needed slot is ``AWAIT``, while the host
@@ -344,7 +346,9 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   which the top created them. A notice is created when the queue is looked
   at, a fill when its completion is accepted.
 - A queue is looked at after a report, a doorbell, an enable, and a request
-  that stopped at the ring end or left ``fetch`` below both limits.
+  that left ``fetch`` below ``credit``. Without the last, slots that no
+  request covers would get no ring-empty notice once the producer is
+  reached.
 
 Completions carry the request's tag and count, with descriptor ``k`` in bits
 ``[64k +: 64]``. The top turns descriptor ``k`` into a fill of slot

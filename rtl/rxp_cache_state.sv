@@ -341,6 +341,8 @@ module rxp_cache_state
   logic [1:0]           fill_state;
   logic [SLOT_BITS-1:0] head_after;
   logic                 gen_match;
+  logic [GEN_BITS-1:0]  packet_gen;        // generation of the last first buffer taken
+  logic                 stale;
   logic                 take;
   logic                 pause;
   logic                 fill_ok;
@@ -373,9 +375,14 @@ module rxp_cache_state
     end
   end
 
-  // A packet's first buffer also needs the queue enabled, while later buffers look at the slot alone.
-  assign take = stream & (enable_now | ~op3_kind[0]) & (head_state == SLOT_CACHED);
-  assign pause = stream & (enable_now | ~op3_kind[0]) & (head_state == SLOT_AWAIT);
+  // A packet's first buffer also needs the queue enabled, while later buffers look at the slot and
+  // the generation. A later buffer of a generation other than the packet's first is treated as an
+  // EMPTY slot, so the packet is cut. Takes reach S3 in stream order and a packet's later takes
+  // follow its first with no other packet's take between them, so one register holds the
+  // generation of the packet whose later takes can arrive.
+  assign stale = (op3_kind == KIND_NEXT) & (gen_now != packet_gen);
+  assign take = stream & (enable_now | ~op3_kind[0]) & ~stale & (head_state == SLOT_CACHED);
+  assign pause = stream & (enable_now | ~op3_kind[0]) & ~stale & (head_state == SLOT_AWAIT);
   assign fill_ok = (op3_kind == KIND_FILL) & enable_now & gen_match & (|fill_hot) & (fill_state != SLOT_CACHED);
 
   // S3 UPDATE
@@ -475,6 +482,14 @@ module rxp_cache_state
   assign outcome_valid = live & stream;
   assign outcome_pause = pause;
   assign outcome_entry = op3_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_gen <= '0;
+    end else if (live && take && op3_kind == KIND_FIRST) begin
+      packet_gen <= gen_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -384,7 +384,6 @@ module rxp_ring_index
   logic [COUNT_BITS-1:0] fetch_count;
   logic                  look_now;
   logic                  notice;
-  logic                  avail_left;
   logic                  room_left;
   logic [COUNT_BITS-1:0] notice_count;
 
@@ -419,7 +418,6 @@ module rxp_ring_index
   assign look_now = update_op.look & (old.want_look | kind.report);
   assign request = s3_valid & look_now & old.enable & count_reaches[1];
   assign notice = look_now & old.enable & (old.avail == '0) & room_reaches[1];
-  assign avail_left = (old.avail != INDEX_BITS'(fetch_count));
   assign room_left = (room_sum != fetch_count);
   assign notice_count = room_reaches[D] ? COUNT_BITS'(D) : room_sum;
 
@@ -491,8 +489,12 @@ module rxp_ring_index
       next.want_look = old.want_look | old.enable;
     end
     if (kind.report || kind.look) begin
+      // A request that leaves fetch below credit is looked at again, which
+      // sends the notice for the slots beyond it once the producer is
+      // reached. A look that finds no descriptor makes no request, so the
+      // notice ends the looks.
       if (look_now) begin
-        next.want_look = request & avail_left & room_left;
+        next.want_look = request & room_left;
       end else if (kind.look) begin
         next.want_look = old.want_look & !old.enable;
       end else begin
