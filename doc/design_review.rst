@@ -286,7 +286,9 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        ``protocol_no_look_below_credit``).
      - The queue is looked at again after any request that leaves fetch
        below credit.
-     - ``make model``. No bench case reaches it yet.
+     - ``make model``, top ``+test=config`` (one descriptor posted below a
+       credit of D, a packet over two buffers), which the top without the
+       fix passes as well
    * - CR-7
      - serious
      - A packet between buffers when its queue is disabled and enabled again
@@ -295,4 +297,5 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        model (check ``protocol_packet_across_gen``).
      - A later buffer taken after the queue's generation changed cuts the
        packet short, as an ``EMPTY`` slot does.
-     - ``make model``. No bench case reaches it yet.
+     - ``make model``, slice ``+test=config`` (a new generation while a
+       packet waits between buffers)

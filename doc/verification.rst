@@ -42,6 +42,9 @@ would decode it from configuration packets.
 - From the moment it creates a configuration for a queue, the top model
   ignores that queue's reports until one carries ``qr_flush``, and applies
   that report's count, as the top does.
+- After a request that leaves fetch below credit, the top model looks at the
+  queue again at once, so the slots past the producer get their ring-empty
+  notice without waiting for a report.
 - A request's fills reach the fill port a round trip after the look that made
   it, 256 cycles unless a run sets another value.
 - Notices and configuration reach the fill port 4 cycles after they are made.
@@ -86,7 +89,9 @@ or notice changes that slot, and the packets behind it wait too. Every host
 write that the taken buffers give goes into one ordered list of expected
 writes. The last write of a full buffer is held open until the next slot is
 known, and it then gets ``hw_eop`` and ``hw_error`` if that slot is
-``EMPTY``.
+``EMPTY``, or if the queue's generation has changed since the packet took its
+first buffer. In the second case the slot is left as it is, so a fill of the
+new generation stays cached for the next packet.
 
 A fill-port operation and a packet of one queue whose first beat is less
 than 8 cycles from the operation's transfer may be applied in either order.
@@ -258,10 +263,15 @@ is ``BENCH PASS``.
        slots; every size code; a generation that wraps (19 configurations in
        a row); a queue configured again with buffers unreported and reports
        held; a report on offer across a disable and enable, with packets
-       before the ``qr_flush`` report
+       before the ``qr_flush`` report; a 600-byte packet waiting for its
+       second 256-byte buffer while its queue is configured with a new
+       generation 17 cycles after its first beat, then a fill of slot 0
+       with the new generation and a 200-byte packet
      - stale fills dropped (D of them counted), fills to a disabled queue
-       dropped, drops counted, ``qr_flush`` reports and their counts
-     - DR-2, DR-4, SR-2, "Fill port operations"
+       dropped, drops counted, ``qr_flush`` reports and their counts; the
+       waiting packet cut short at its first buffer and the next packet
+       written whole into the new buffer
+     - DR-2, DR-4, SR-2, CR-7, "Fill port operations"
    * - ``backpressure``
      - ``hw_ready`` random and held low for 1,500 cycles; gaps in the payload;
        ``qr_ready`` held low for about 1,500 cycles with full caches, then
@@ -393,7 +403,7 @@ and in the four-state simulator, against the slice RTL that reports
      - ``cycles`` 8114
    * - ``config``
      - pass
-     - ``cycles`` 8745
+     - ``cycles`` 9064
    * - ``backpressure``
      - pass
      - ``cycles`` 12622
@@ -415,6 +425,13 @@ the cycle right after the beat, and five runs failed on pauses 3 to 10 cycles
 later, when the write path emits the two writes. The specification now
 allows one pause cycle for each such beat within 16 cycles, and all twelve
 runs pass (``make bench-slice``, seed 1).
+
+The ``config`` figure includes the case of a new generation while a packet
+waits between buffers, which has been run in Verilator only so far. The
+other eleven runs printed the same figures after the top model's second
+look was added. With the cache-state block from before the generation rule
+in place of the current one, ``config`` fails: the waiting packet takes the
+new buffer and its write at byte 192 lacks ``hw_eop`` and ``hw_error``.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -556,8 +573,9 @@ What is not checked
 - Host-write bytes outside ``hw_first`` to ``hw_last``.
 - Fill-port operation 3, slots of D or above, and notices naming more than D
   slots.
-- Configuration of a queue less than 8 cycles from one of its packets, or
-  while one of its packets waits, where the order is free.
+- Configuration of a queue less than 8 cycles from one of its packets,
+  where the order is free, and configuration while a packet waits for its
+  first buffer.
 - Whether a second ``qr_flush`` report comes for a configuration transferred
   less than 8 cycles before the first one was offered, which may have
   covered it.

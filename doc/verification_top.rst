@@ -95,6 +95,18 @@ race in the stimulus cannot pass as a design fault. A packet that finds its
 slot ``AWAIT`` may pause, and the bench only checks that it is then served
 with the right buffer.
 
+One case of ``config`` does judge a pause. After an enable with one
+descriptor posted, the request reaches the producer below credit, and the
+look that follows it sends the ring-empty notice for slot 1 long before the
+packet arrives. The buffers are line aligned, so no beat makes two writes,
+and ``pl_ready`` has no reason to fall while that packet is offered.
+
+The case does not tell the top with that look from the top without it. The
+ring-index block without the second look, run in its place, passes it too.
+The ``qr_flush`` report that follows the enable makes the top look at the
+queue as well. Holding the request at ``dr_ready`` until that report had
+been taken did not change the outcome.
+
 Host writes are built one buffer at a time, when the first write of that
 buffer arrives, because a later buffer's descriptor may be read only after
 the packet has started.
@@ -148,6 +160,11 @@ Checks
        edge at which its ready is high
    * - Peak window
      - a stream misses a beat inside the window
+   * - Slot past the producer
+     - in the case of ``config`` with one descriptor posted, the packet that
+       needs the second slot pauses its stream at all or is not written
+       within 2,000 cycles, or the queue makes a second request before its
+       next doorbell
    * - Scan
      - ``shift_phase`` is high in the 7 edges after a change of ``scan_en``,
        or in steady shift is not high exactly once in every five cycles
@@ -202,8 +219,11 @@ configures what it needs.
        after an empty enable, during the new ring's reads, and while
        disabled); an enable without a ring at an odd fetch; enables again
        while a report may be on its way; back-to-back doorbells on one queue
-       and on one ring-index row; unknown operations and a second enable
-     - DR-2, DR-4, *Configuration packets*, *Queue state in a slice*
+       and on one ring-index row; unknown operations and a second enable;
+       one descriptor posted below a credit of D, with 256-byte line-aligned
+       buffers, then a 300-byte packet, a 64-byte packet and no doorbell, then
+       a doorbell and three packets
+     - DR-2, DR-4, CR-6, *Configuration packets*, *Queue state in a slice*
    * - ``order``
      - two requests of one queue completed in reverse order; random
        completion delays of 20 to 700 cycles with multi-buffer packets, the

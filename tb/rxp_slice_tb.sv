@@ -1083,6 +1083,9 @@ module rxp_slice_tb;
 
   task automatic run_config();
     int stale;
+    longint start;
+    slice_packet waiting;
+    slice_packet after;
     reset_slice(4);
     wait_ready();
 
@@ -1208,6 +1211,40 @@ module rxp_slice_tb;
     cycles(20);
     qr_hold_low = 1'b0;
     checkpoint("reports held over a reconfiguration");
+
+    // new generation while a packet waits between buffers
+    inject(2, 208, 0, 3, 64'h8);
+    inject(0, 208, 0, 3, 64'h0000_0001_2345_6000);
+    wait_fills();
+    cycles(ORDER_FREE_CYCLES);
+    waiting = make_packet(208, 600, 1'b0);
+    pl_items.push_back(waiting);
+    start = cycle;
+    while (!model.blocked() && cycle - start < PROGRESS_LIMIT) begin
+      @(posedge clk);
+    end
+    if (!model.blocked() || waiting.buffers != 1) begin
+      fatal("packet to queue 208 is not waiting for its second buffer");
+    end
+    cycles(2 * ORDER_FREE_CYCLES);
+    inject(2, 208, 0, 4, 64'h8);
+    inject(0, 208, 0, 4, 64'h0000_0001_2345_9040);
+    wait_fills();
+    wait_sent();
+    if (!waiting.cut || waiting.buffers != 1) begin
+      fail($sformatf("packet to queue 208 took %0d buffers and was %0scut short after its generation changed",
+                     waiting.buffers, waiting.cut ? "" : "not "));
+    end
+    if (model.state[208][0] != SLOT_CACHED || model.descriptor[208][0] != 64'h0000_0001_2345_9040) begin
+      fail("the fill of the new generation is not left cached in slot 0 of queue 208");
+    end
+    cycles(ORDER_FREE_CYCLES);
+    after = make_packet(208, 200, 1'b0);
+    pl_items.push_back(after);
+    checkpoint("packet cut by a generation change");
+    if (after.dropped || after.cut || after.buffers != 1) begin
+      fail("packet after the generation change not written whole into the new buffer");
+    end
   endtask
 
   task automatic run_backpressure();

@@ -119,6 +119,7 @@ package rxp_slice_tb_pkg;
     bit finished;
     bit dropped;
     bit cut;
+    bit [GEN_BITS-1:0] generation;             // of the queue when the first buffer was taken
     int write_ends [$];                        // packet byte that ends each write, in order
     slice_write open_write;                    // last write of a full buffer, flags not known yet
 
@@ -137,6 +138,7 @@ package rxp_slice_tb_pkg;
       finished = 0;
       dropped = 0;
       cut = 0;
+      generation = '0;
       open_write = null;
     endfunction
 
@@ -367,7 +369,11 @@ package rxp_slice_tb_pkg;
           packet.dropped = 1;
           packet.finished = 1;
           drops++;
-        end else if (state[queue][slot] == SLOT_EMPTY) begin
+        end else if (state[queue][slot] == SLOT_AWAIT) begin
+          packet.blocked = 1;
+          return;
+        end else if (state[queue][slot] == SLOT_EMPTY
+                     || (packet.buffers > 0 && generation[queue] != packet.generation)) begin
           release_block(packet, cycle);
           packet.open_write.eop = 1;
           packet.open_write.error = 1;
@@ -376,9 +382,6 @@ package rxp_slice_tb_pkg;
           packet.cut = 1;
           packet.finished = 1;
           drops++;
-        end else if (state[queue][slot] == SLOT_AWAIT) begin
-          packet.blocked = 1;
-          return;
         end else begin
           take(packet, slot, cycle);
         end
@@ -398,6 +401,9 @@ package rxp_slice_tb_pkg;
       size = 256 << size_code[queue];
       stop = packet.length < packet.placed + size ? packet.length : packet.placed + size;
       address = descriptor[queue][slot];
+      if (packet.buffers == 0) begin
+        packet.generation = generation[queue];
+      end
       state[queue][slot] = SLOT_AWAIT;
       head[queue] = (slot + 1) % D;
       pending[queue]++;
@@ -731,9 +737,11 @@ package rxp_slice_tb_pkg;
           requests++;
           fetch[queue] += INDEX_BITS'(count);
           next_slot[queue] = (next_slot[queue] + count) % D;
-          ahead = producer[queue] - fetch[queue];
+
+          // A request that leaves fetch below credit is followed by another look, so slots
+          // past the producer get their ring-empty notice without waiting for a report.
           room = credit[queue] - fetch[queue];
-          if ((fetch[queue] & (size - 1)) != 0 && !(ahead != 0 && room != 0 && !ahead[INDEX_BITS-1] && !room[INDEX_BITS-1])) begin
+          if (room == 0 || room[INDEX_BITS-1]) begin
             return;
           end
         end else if (ahead == 0 && room != 0 && !room[INDEX_BITS-1]) begin

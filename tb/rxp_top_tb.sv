@@ -161,6 +161,8 @@ module rxp_top_tb;
   longint stream_window_end [STREAMS];
   bit every_cycle_check;
   int peak_beats;
+  int pause_stream;            // stream whose pl_ready low cycles are counted, or -1
+  int pause_cycles;
 
   // RESET AND BIST WATCH
   bit functional;
@@ -213,6 +215,8 @@ module rxp_top_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
     cycle = 0;
     peak_beats = 0;
+    pause_stream = -1;
+    pause_cycles = 0;
     restart_watch = 0;
     all_low_cycles = 0;
     release_cycle = 0;
@@ -524,6 +528,7 @@ module rxp_top_tb;
     packet_t p;
     for (int s = 0; s < STREAMS; s++) begin
       pl_fired[s] = pl_valid[s] && (pl_ready[s] === 1'b1);
+      if (s == pause_stream && pl_valid[s] && pl_ready[s] !== 1'b1) pause_cycles++;
       if (every_cycle_check) begin
         if (stream_window_start[s] < 0) begin
           if (pl_fired[s]) begin
@@ -1399,6 +1404,31 @@ module rxp_top_tb;
     if (model.requests_for(q) != requests_before) model.error("an operation without effect caused a descriptor request");
     for (int k = 0; k < 5; k++) send(3, 50, 200);
     settle("no-effect served");
+
+    // One descriptor posted below a credit of D: the request reaches the producer, and
+    // the look that follows it marks slot 1 empty with no report or doorbell. Aligned
+    // buffers keep every beat to one write, so the stream has no reason to pause.
+    q = 3 * QUEUES + 80;
+    model.placement[q] = PLACE_ALIGNED;
+    model.configure(q, 3, 0, 1);
+    settle("slot past the producer set-up");
+    if (model.requests_for(q) != 1) model.error($sformatf("queue %0d made %0d requests for one posted descriptor, expected 1", q, model.requests_for(q)));
+    pause_cycles = 0;
+    pause_stream = 3;
+    send(3, 80, 300);
+    wait_stream_written(UNCOVERED_LIMIT);
+    pause_stream = -1;
+    if (pause_cycles != 0)
+      model.error($sformatf("queue %0d: the packet paused %0d cycles on a slot past the producer", q, pause_cycles));
+    settle("slot past the producer cut short");
+    send(3, 80, 64);
+    settle("slot past the producer drop");
+    if (model.requests_for(q) != 1) model.error($sformatf("queue %0d made %0d requests before its next doorbell, expected 1", q, model.requests_for(q)));
+    model.post_doorbell(q, 5);
+    settle("slot past the producer doorbell");
+    if (model.requests_for(q) < 2) model.error($sformatf("queue %0d made no request after its doorbell", q));
+    for (int k = 0; k < 3; k++) send(3, 80, 200);
+    settle("slot past the producer served");
   endtask
 
   task automatic wait_request(int q, int count, int limit = 5000);

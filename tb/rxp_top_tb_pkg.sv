@@ -16,6 +16,7 @@ package rxp_top_tb_pkg;
   // to reach its slot, so a packet sent inside these windows has no single outcome.
   localparam int CONFIG_SETTLE = 24;
   localparam int FILL_SETTLE = 32;
+  localparam int UNCOVERED_LIMIT = 2000;   // cycles for a packet cut short on a slot past the producer
 
   // buffer placement modes
   localparam int PLACE_ALIGNED = 0;
