@@ -122,9 +122,9 @@ input registers, the stack of the four slices and a column of top logic.
 
 - The slices stand south to north from ``u_slice0``, 170.112 um apart, so
   each has a channel of 8.112 um above it and the stack is 680.4 um. Rows
-  stop 2 um above and below every macro, so a channel holds four rows, where
-  the fill, report and scan wires that leave the slice's north edge get
-  their buffers and first gates.
+  stop 2 um above and below every macro, so a channel holds 4.1 um of rows
+  (15 rows), where the fill, report and scan wires that leave the slice's
+  north edge get their buffers and first gates.
 - The west strip is 10 um of rows for the payload input registers, 2 um
   clear of the slices.
 - The column is 60.9 um wide. Its macros (ring index 33.25 x 84 um,
@@ -139,9 +139,11 @@ input registers, the stack of the four slices and a column of top logic.
   the middle of the top, next to the prefetch scheduler, configuration, TAP,
   clock control and reset.
 - Each slice's fill port is held by a region of the plan in the channel
-  above its slice, over the ``fl_*`` pins that its output gates drive.
-  Without it the fill ports stood in the column, up to 100 um from those
-  pins.
+  above its slice, over the ``fl_*`` pins that its output gates drive, and
+  in the column's rows at the same height, beside the ring index that loads
+  it. Without the region the fill ports stood in the column, up to 100 um
+  from those pins, and without the column's part the handshake with the
+  ring index went there and back.
 - Every row piece ends in tap cells, so no row is untapped.
 
 The widths follow from the logic. The top's synthesis now gives about
@@ -203,9 +205,10 @@ Clocking
 --------
 
 ``clk`` enters the slice on the north edge. The tree is built by the flow's
-clock-tree step after detailed placement, with the clock wires estimated as
-M5 and a skew limit of 30 ps. Until then every timing figure is taken with
-ideal clocks.
+clock-tree step after detailed placement, from the three largest buffers
+(BUFx24, BUFx16f, BUFx12f), with the clock wires estimated as M5 and a skew
+limit of 30 ps. With the smaller buffers as well it came 80 ps later. Until
+then every timing figure is taken with ideal clocks.
 
 - The SRAMs need 50 ps of hold at every corner on about 3,100 inputs in the
   slice. We clock each SRAM about 50 ps ahead of the registers around it
@@ -213,11 +216,11 @@ ideal clocks.
   before the tree is built (``flow/cts_prepare.tcl``), so that the tree
   builder does not put them on a tree of their own. Afterwards
   (``flow/cts_repair.tcl``) each SRAM gets a buffer beside its clock pins,
-  fed from the net of the register tree, within 80 um, whose arrival puts
-  the SRAM 50 ps ahead of the registers' mean at the slow corner. The tap
-  and the buffer's size are chosen by an estimate and then measured, since
-  the buffer's load moves the tap. Reads gain that time, and writes, which
-  start at a register, have slack for it.
+  fed from the net of the register tree, within 80 um where one serves,
+  whose arrival puts the SRAM 50 ps ahead of the registers' mean at the slow
+  corner. The tap and the buffer's size are chosen by an estimate and then
+  measured, since the buffer's load moves the tap. Reads gain that time, and
+  writes, which start at a register, have slack for it.
 - At the top, the SRAMs are behind the clock control's gate of the top
   group, so their taps are searched below that gate only.
 - The functional clock gates (``rxp_clock_gate``) stand in the tree with
@@ -226,7 +229,7 @@ ideal clocks.
 - In shift mode the top's clock control gives each group one ``clk`` pulse
   in five, 1 ns apart, so the slice's ``clk`` port is timed at 5.0 ns there.
 - The slice's timing views carry its clock tree (``min_clock_tree_path`` and
-  ``max_clock_tree_path``, about 195 and 290 ps at the slow corner), so the
+  ``max_clock_tree_path``, about 145 and 230 ps at the slow corner), so the
   top's tree builder clocks each slice that much ahead of the top's
   registers.
 
@@ -269,8 +272,11 @@ and the top about 10,100, 316 a chain.
 inversions. The top's chains follow the slices' 64 on the scan ports
 (``SCAN_PORT_OFFSET`` of 64). Its TAP, clock control, reset synchronizer and
 the first stages of its synchronizers stay out of the chains through
-``SCAN_EXCLUDE``. ``scan_en`` and ``test_mode`` get their buffer trees from
-the flow's repair after placement.
+``SCAN_EXCLUDE``. The scan swap hangs the scan flops' enables on a net of
+their own, driven by one buffer (``SCAN_ENABLE_BUFFER``) from ``scan_en``, and
+the repair after placement builds the enable's tree on that net. The tree then
+stays off the logic that reads ``scan_en`` within the cycle, the top's clock
+control. ``test_mode`` gets its tree from the same repair.
 
 Power grid
 ----------
@@ -289,35 +295,52 @@ Power grid
    * - M5
      - VDD and VSS straps
      - 0.12
-     - 5.4
+     - 2.7
+   * - M5 over the register file
+     - VDD and VSS straps of its own macro grid
+     - 0.12
+     - 1.08
    * - M6
      - VDD and VSS straps, the slice's supply pins
      - 0.288
      - 5.4
    * - M4 to M5
-     - macro grid: the macros' M4 supply bars joined to the M5 straps
+     - every macro's M4 supply bars joined to the M5 straps above them
      -
      -
 
 The slice's share of the static drop is 0.3% of 0.7 V, 2.1 mV, from its M6
-pins down. The top's M7 straps feed every M6 pin, so we take the slice as fed
-at every M5-M6 crossing. At about 20 mW per slice (7.8 mW of macros and the
-logic's share of the 115 mW estimate) the cell rows draw about 1.8 uA/um2:
+pins down. The top's M7 straps feed every M6 pin, so the drop analysis holds
+every M6 pin at the supply, and only the path from an M5-M6 crossing down to a
+cell or a macro pin counts. The average load is small. At about 20 mW per
+slice the cell rows draw about 1.8 uA/um2, and a rail of M1 and M2 in parallel
+(about 28 ohm/um) drops well under 0.1 mV between via stacks. Two kinds of
+load are far above the average and set the pitch:
 
-- Rails: each VDD rail serves 0.27 um of height, 0.49 uA per um of length, and
-  runs at most 2.7 um to a strap. M1 and M2 in parallel have about
-  28 ohm/um, so the rail drops 0.49 uA x 28 ohm/um x 2.7 um x 2.7 um / 2
-  = 0.05 mV.
-- Via stack from M2 to M5: each stack collects 5.4 um of rail, 2.6 uA,
-  through about 46 ohm, 0.12 mV.
-- M5 straps between M6 crossings: 52 uA per crossing over 5.4 um of about
-  3.9 ohm/um, 0.14 mV.
+- The register file. The drop analysis takes its power from its Liberty view,
+  5.5 mW (7.9 mA) at the peak-power workload rather than the 1.8 mW of the
+  SRAM estimate, drawn from an 8.4 um wide macro. Its M4 bars are 0.096 um
+  wide, about 5 ohm/um. Under M5 straps at 5.4 um only one strap of each net
+  crossed it, and the whole current rose through six M5-M6 crossings of
+  1.25 mA each, for 4.7 mV. Its own straps at 1.08 um give eight of each net
+  and 48 crossings, and the macro then reads 1.1 mV.
+- Clock buffers. A leaf or root buffer draws tens of times the average from
+  one spot on a 0.018 um rail, and at a 5.4 um strap pitch the worst of them
+  read 2.2 mV, most of it in the rail. A 2.7 um pitch halves the rail to the
+  nearest via stack, and the worst buffer reads 1.6 mV.
 
-That is about 0.3 mV, well under 2.1 mV, so the straps could be sparser. We
-keep the stock pitch because the M6 straps are also the pins that the top
-joins, and a denser set of pins makes that joint shorter.
+The memories keep the core's M5 straps, six of each net over each 16.7 um
+fakeram. Note that a macro grid with straps of its own cuts the core's straps
+at its halo. Below the lower memories that cut fell 0.02 um above the top
+rail of the last row, so its via stacks were dropped and that rail read
+2.4 mV. The register file's halo ends 0.27 um from the nearest rail, and
+its grid loses no via.
 
-The top keeps the slice's grid for its own cells and adds three layers:
+The M5 straps take about 11% of the M5 routing resource, which the slice can
+spare (M5 is about 15% used).
+
+The top keeps the slice's grid for its own cells, with its M5 straps still
+at 5.4 um and no grid of the register file's kind, and adds three layers:
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +377,13 @@ take the current as spreading from the straps under a 16 um pad (radius
 and the vias down to the slices' pins come on top. The estimate leaves room
 under 2.1%, but it is only a sheet model, and sign-off's drop analysis with
 the bumps as sources is what decides it.
+
+The bumps of the 160 x 700 um top stand in 14 rows of 3, 50 um apart and
+centred on the die, VDD where the row and column numbers add up to an even
+number. ``scripts/bump_sources.py`` reads the top's DEF and gives, for each
+bump, three feed points on each M9 strap of its net under its 16 um pad, as
+the ``sources`` of sign-off's ``[power]`` table. It stops if a bump has no
+strap of its net under it.
 
 Port budgets
 ------------

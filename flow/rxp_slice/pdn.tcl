@@ -10,16 +10,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
+# MACRO GRIDS
 # The macros' supply pins are M4 bars across the whole macro, reached from the
 # M5 straps above them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-
+# The register file draws more than the other macros from a width of 8.4 um,
+# so it gets M5 straps at 1.08 um of its own. With the core's straps alone its
+# current rises through too few M5-M6 vias.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
