@@ -12,9 +12,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Arguments that every call of the stock flow gets, and those of a call that
 # draws a picture. The router's tree builder spends skew on timing unless
-# -max_skew (ps) bounds it, and its arguments replace the stock ones.
-CTS_TOOL_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_ARGS="$(CTS_TOOL_ARGS)"
+# -max_skew (ps) bounds it; the flow adds this to the tree's arguments.
+CTS_TOOL_OPTIONS := -max_skew 30
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)"
 VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
 
 # SYNTHESIS
