@@ -66,8 +66,10 @@ $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTR
 
 # LAYOUT THROUGH PLACEMENT
 # Any change upstream reruns the flow from the netlist, so that no stage is
-# left from an older run.
-FLOW_SOURCES := $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk)
+# left from an older run. The scripts of the checks, pictures and abstract
+# are not part of the layout.
+FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/save_image.tcl %/write_abstract.tcl, \
+  $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
     $(FLOW_SOURCES) $(wildcard $(PROJECT_ROOT)/flow/$(1)/*)

@@ -55,7 +55,7 @@ typical-only models are estimates, as the specification explains under
 Placement in the chip
 ---------------------
 
-- The top is about 140 x 700 um, as estimated in the specification. It is
+- The top is 160 x 700 um, as the specification gives. It is
   placed with its west edge toward the packet buffer and its east edge
   toward the host interface.
 - Payload pins are spread along the west edge and host-write pins along the

@@ -216,9 +216,8 @@ then every timing figure is taken with ideal clocks.
   before the tree is built (``flow/cts_prepare.tcl``), so that the tree
   builder does not put them on a tree of their own. Afterwards
   (``flow/cts_repair.tcl``) each SRAM gets a buffer beside its clock pins,
-  fed from the net of the register tree, within 80 um where one serves,
-  whose arrival puts the SRAM 50 ps ahead of the registers' mean at the slow
-  corner. The tap and the buffer's size are chosen by an estimate and then
+  fed from the net of the register tree whose arrival puts the SRAM 50 ps
+  ahead of the registers' mean at the slow corner. The tap and the buffer's size are chosen by an estimate and then
   measured, since the buffer's load moves the tap. Reads gain that time, and
   writes, which start at a register, have slack for it.
 - At the top, the SRAMs are behind the clock control's gate of the top
@@ -229,14 +228,14 @@ then every timing figure is taken with ideal clocks.
 - In shift mode the top's clock control gives each group one ``clk`` pulse
   in five, 1 ns apart, so the slice's ``clk`` port is timed at 5.0 ns there.
 - The slice's timing views carry its clock tree (``min_clock_tree_path`` and
-  ``max_clock_tree_path``, about 145 and 230 ps at the slow corner), so the
+  ``max_clock_tree_path``, about 140 and 240 ps at the slow corner), so the
   top's tree builder clocks each slice that much ahead of the top's
   registers.
 
-The top's first tree did not close, as *First clock tree of the top*
-records. Its registers come about 610 ps after ``clk`` at the slow corner,
+The top's first trees did not close, as *First clock trees of the top*
+records. Its registers come about 550 ps after ``clk`` at the slow corner,
 and every input port, whose minimum delay of 0 counts from the register
-nearest that mean, then needs about 100 ps of hold padding. The top needs a
+nearest that mean, then needs about five hold buffers. The top needs a
 shorter tree for its own registers before its layout can go on.
 
 Scan

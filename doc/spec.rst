@@ -603,7 +603,7 @@ slice* records. The top has not been synthesized yet.
      - 2,000
      - 12,730
      -
-     - 140 x 700
+     - 160 x 700
    * - whole block, placed
      - 110,000
      - 16,800
@@ -615,8 +615,10 @@ The slice needs (3,700 + 3,090) / 0.52 = 13,060 um2. At twice as tall as
 wide that is 81 x 162 um. Four slices with their channels stack to 680 um,
 which the 700 um top holds. The top's width adds the payload register strip
 on the west side and the column of top logic and ring-index macros on the
-east side. The floorplan itself is laid out in *Aspiring-RXP physical
-design*. The cell estimates include the hold buffers left after the early
+east side. The first estimate was 140 um wide. At that width the placed top
+filled 74.7% of its core and its column of macros left too little room for
+the registers beside their pins, so the top is 160 um wide. The floorplan
+itself is laid out in *Aspiring-RXP physical design*. The cell estimates include the hold buffers left after the early
 macro clock.
 
 Timing targets:

@@ -35,6 +35,7 @@ export REMOVE_ABC_BUFFERS = 0
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LENGTH = 400
@@ -51,11 +52,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # CLOCK TREE
 # The tree step only builds the tree. Its hooks take the SRAMs' clock pins off
 # before and hang them on a tap after, read the level's SDC again and repair.
-# The tree builder's own arguments, with its skew limit, are in the tool layer.
+# The tree's arguments replace the stock ones, and the tool layer adds its
+# tree builder's own options, such as its skew limit.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC ?= $(SDC_FILE)
+# The tree takes the three largest buffers only. With the small ones as well
+# the slice's registers were clocked 321 to 325 ps after its pin, with these
+# 234 to 248 ps.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_OPTIONS)
 # Each SRAM is clocked this many ps ahead of the registers' mean, through one
 # of these buffers.
 export SRAM_CLOCK_ADVANCE = 50

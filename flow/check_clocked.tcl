@@ -18,7 +18,13 @@ switch -glob $stage {
     estimate_parasitics -global_routing
   }
   5_* {
+    # The kit has one set of extraction rules, which serves both corners.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_check.spef
+    foreach scene {slow fast} {
+      read_spef -corner $scene $::env(RESULTS_DIR)/${stage}_check.spef
+    }
   }
   6_* {
     foreach scene {slow fast} {

@@ -178,10 +178,11 @@ def top_plan(platform, lef_dirs=()):
     plan.slots.append(("fakeram7_64x256", column_x, slice_y[2], "MY"))
     guard_pins(plan, platform)
     # Each slice's fill port stands in the channel above it, over the pins
-    # that it drives.
+    # that it drives, and in the rows of the column at the channel's height,
+    # beside the ring index that feeds it.
     for index, y in enumerate(slice_y):
-        plan.regions.append((f"g_slice[{index}].u_fill_port.*", slice_x, round(y + slice_height, 3),
-                             round(slice_x + slice_width, 3), round(y + pitch, 3)))
+        plan.regions.append((f"g_slice[{index}].u_fill_port.*", slice_x, round(y + slice_height, 3), right,
+                             round(y + pitch, 3)))
 
     low, high = SLICE_PAYLOAD
     for index, y in enumerate(slice_y):

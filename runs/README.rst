@@ -99,6 +99,50 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 7,339 (58.2%)
      - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
+   * - 8
+     - slice
+     - GDS
+     - 23,392 (6,207)
+     - +49.2
+     - 0
+     - +10.9
+     - 0.099; routed 0
+     - 0
+     - 7,323 (58.1%)
+     -
+   * - 9
+     - slice
+     - GDS, scan enable buffered
+     - 23,392 (6,207)
+     - +79.6
+     - 0
+     - +10.2
+     - 0.098; routed 0
+     - 0
+     - 7,345 (58.3%)
+     - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
+   * - 10
+     - slice
+     - GDS, clock tree of large buffers
+     - 23,392 (6,207)
+     - +97.0
+     - 0
+     - +10.3
+     - 0.098; routed 0
+     - 0
+     - 7,281 (57.8%)
+     - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
+   * - 11
+     - slice
+     - GDS, denser M5 straps, taps from the whole tree
+     - 23,392 (6,207)
+     - +65.5
+     - 0
+     - +5.3
+     - 0.098; routed 0
+     - 0
+     - 7,277 (57.7%)
+     - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
    * - 1
      - top
      - scan stitch failed
@@ -176,14 +220,108 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0.091; routed 270 tiles
      - not routed
      - 75,203 (68.3%)
-     - `First clock tree of the top <rxp_top_03_clock_tree.rst>`_
+     - `First clock trees of the top <rxp_top_03_clock_tree.rst>`_
+
+   * - 8
+     - top
+     - detailed placement
+     - 26,456 (10,227)
+     - -66.0
+     - -79.5
+     - +1.3
+     - 0.091
+     - not routed
+     - 71,755 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 9
+     - top
+     - detailed placement, scan enable buffered
+     - 26,283 (10,227)
+     - 0.0
+     - 0
+     - +1.3
+     - 0.091
+     - not routed
+     - 71,738 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+
+   * - 10
+     - top
+     - global routing, stopped: congestion
+     - 26,283 (10,227)
+     - -521.0
+     - -2,280
+     - -160.9
+     - 0.091; not routed
+     - not routed
+     -
+     - `First clock trees of the top <rxp_top_03_clock_tree.rst>`_
+
+   * - 11
+     - top
+     - detailed placement
+     - 26,221 (10,227)
+     - -282.9
+     - -36,602
+     - +1.1
+     - 0.089
+     - not routed
+     - 71,720 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 12
+     - top
+     - detailed placement, fill ports' regions into the column
+     - 26,221 (10,227)
+     - 0.0
+     - 0
+     - +1.2
+     - 0.097
+     - not routed
+     - 71,741 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 13
+     - top
+     - clock tree, stopped: scan_en into the gates, hold buffers
+     - 26,221 (10,227)
+     - -328.4
+     - -1,268
+     - +5.9
+     - 0.097
+     - not routed
+     - 72,787 (66.1%)
+     - `First clock trees of the top <rxp_top_03_clock_tree.rst>`_
+   * - 14
+     - top
+     - global routing, stopped: congestion
+     - 26,253 (10,227)
+     - -298.3
+     - -1,036
+     - +8.4
+     - 0.094; not routed
+     - not routed
+     -
+     - `First clock trees of the top <rxp_top_03_clock_tree.rst>`_
+   * - 15
+     - top
+     - detailed placement
+     - 26,529 (10,227)
+     - -12.1
+     - -30.6
+     - -0.3
+     - 0.095
+     - not routed
+     - 71,758 (65.1%)
+     - `Top placement within the period <rxp_top_02_placement.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
-same flow and plan. The picture of run 5 is ``rxp_slice_placed.png``. The
-top's runs 1 and 2 place the slice's abstract from its run 5, runs 3 to 5 the
-placed slice of the current RTL, and run 6 the final abstract of slice run 7.
-Slice run 7's overflow is the global placer's, followed by that of global
-routing. In top runs 3 and 4 the flow's SDC left the top's own registers
-timed at 5 ns, as *Top placement within the period* explains, so their
-figures cover only the paths to and from ports; run 5's WNS of 0 rests on
-that too. The picture of top run 6 is ``rxp_top_placed.png``.
+same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
+picture of slice run 5 is ``rxp_slice_placed.png``. The top's runs 1 and 2
+place the slice's abstract from its run 5, runs 3 to 5 the placed slice of
+the RTL of their day, and runs 6 to 15 the final abstract of the slice run
+before them. Top runs 7, 10, 13 and 14 take the placements of runs 8, 9 and
+12, and one of the current RTL, on to the clock tree, and their figures are those of the stage at which they
+stopped. The overflow of a routed slice is the global placer's, followed by
+that of global routing. In top runs 3 and 4 the flow's SDC left the top's
+own registers timed at 5 ns, as *Top placement within the period* explains,
+so their figures cover only the paths to and from ports, and run 5's WNS of
+0 rests on that too. The picture of top run 15 is ``rxp_top_placed.png``.

@@ -55,6 +55,89 @@ unit (``u_take_queue.head_desc[5]`` to ``u_split.next_addr[61]``, +34.2 ps),
 and the worst hold, at the fast corner, runs from the payload inputs into
 the ingress stage (+9.1 ps), the margin that the repair keeps.
 
+Later runs
+----------
+
+Runs 8 to 11 repeated run 7 on the next RTL (6,207 registers). Run 9 also
+gives the scan flops' enable a buffer of its own, on whose net repair builds
+the enable's tree, which the top needed, as *Top placement within the
+period* records. Run 10 builds the clock tree from the three largest buffers
+alone (BUFx24, BUFx16f, BUFx12f), which takes 80 ps off the tree and, at the
+top, off every slice's share of the tree there. Run 11 has the denser M5
+straps of *Static IR drop of the slice*, and searches the SRAMs' taps over
+the whole tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 7
+     - Run 8
+     - Run 9
+     - Run 10
+     - Run 11
+   * - WNS after extraction (ps)
+     - +34.2
+     - +49.2
+     - +79.6
+     - +97.0
+     - +65.5
+   * - worst hold (ps)
+     - +9.1
+     - +10.9
+     - +10.2
+     - +10.3
+     - +5.3
+   * - hold buffers (um2, share of cells)
+     - 1,478, 123.5 (2.9%)
+     - 1,580, 125.9 (3.0%)
+     - 1,695, 131.4 (3.1%)
+     - 1,062, 91.7 (2.2%)
+     - 1,050, 83.3 (2.0%)
+   * - cells (um2)
+     - 27,142 (4,192)
+     - 26,867 (4,176)
+     - 27,108 (4,198)
+     - 26,304 (4,134)
+     - 26,319 (4,130)
+   * - SLVT share
+     - 0.3%
+     - 0.5%
+     - 0.4%
+     - 0.5%
+     - 0.3%
+   * - tree latency, skew (ps)
+     - 302 to 315, 12
+     - 309 to 315, 5
+     - 321 to 325, 5
+     - 234 to 248, 13
+     - 227 to 245, 18
+   * - SRAMs ahead of the registers' mean (ps)
+     - 44 to 56
+     - 36 to 48
+     - 45 to 53
+     - 35 to 53
+     - 43 to 57
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The setup figures move with the placement: the worst path of runs 9 and 10
+is the pending-report count of ``u_report`` (``members_status[93]`` to
+``candidate_count[0]``), run 11's the cache state's match into
+``u_take_queue.open_registered``, and run 7's the next-address sum. The
+shallower tree of run 10 leaves fewer taps near each SRAM: searched within
+80 um, two descriptor macros of the next build came only 14 and 17 ps
+ahead, and run 11 takes taps from anywhere, at 0.02 ps/um for the distance.
+Its worst hold, +5.3 ps at the fast corner, is on the payload inputs
+(``pl_data[138]`` into ``u_ingress.s0_data[138]``), below the 10 ps that the
+repair aims for. Run 11 fills 7,277 um2 with taps and macros, 57.7% of the
+core, with 145,006 um of wire, and is the layout that the top's abstract and
+sign-off read.
+
 SRAM clocks
 -----------
 
@@ -142,11 +225,11 @@ Abstract
 --------
 
 ``rxp_slice.lef`` and ``rxp_slice_slow.lib``, ``_typ.lib`` and ``_fast.lib``
-were written from the final database and its SPEF, one corner a session. The
-views differ as they should (clock to ``hw_valid`` at the smallest load:
-426, 293 and 219 ps) and carry the clock tree (``max_clock_tree_path`` 290
-to 300 ps at the slow corner). The slice's minimum period at the slow
-corner is 966 ps.
+are written from the final database and its SPEF, one corner a session. The
+views of run 11 differ as they should (clock to ``hw_valid`` at the smallest
+load: 373, 271 and 214 ps) and carry the clock tree (``min_clock_tree_path``
+136 ps and ``max_clock_tree_path`` 239 ps at the slow corner). The slice's
+minimum period at the slow corner is 935 ps.
 
 Checks
 ------

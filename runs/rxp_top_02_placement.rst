@@ -1,12 +1,11 @@
 Top placement within the period
 ===============================
 
-Runs 3 to 6 took the top, with its scan group at 32 chains, through detailed
+Runs 3 to 15 took the top, with its scan group at 32 chains, through detailed
 placement (``make top-place``). They decided the top's outline, where its
 macros stand, how the top's chains are stitched, and that placement ends
 with a setup repair. They also found that the flow's SDC timed every
-register of the top at 5 ns. Run 6 is on the current RTL (26,235 cells,
-10,227 registers, 10,108 of them scanned) and the slice's final abstract.
+register of the top at 5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +50,41 @@ register of the top at 5 ns. Run 6 is on the current RTL (26,235 cells,
      - detailed placement
      - -1.6
      - ``u_slice3`` to ``scan_out[53]``
+   * - 8
+     - the next RTL
+     - detailed placement
+     - -66.0
+     - ``scan_en`` to ``u_clock_control.scan_en_q``
+   * - 9
+     - scan flops' enable behind a buffer of its own
+     - detailed placement
+     - 0.0
+     - (worst +102.3, ``g_slice[3].u_fill_port.high_bits[57]``)
+   * - 11
+     - the next RTL, slice tree of large buffers
+     - detailed placement
+     - -282.9
+     - ``g_slice[3].u_fill_port.fl_valid`` to ``fl_queue[4]``
+   * - 12
+     - fill ports' regions reach into the column
+     - detailed placement
+     - 0.0
+     - (worst +50.9, ``u_slice1`` to ``pl_ready[1]``)
+   * - 15
+     - the next RTL, slice run 11
+     - detailed placement
+     - -12.1
+     - ``g_slice[1].u_fill_port.lane`` to ``u_slice1/fl_data[3]``
 
 All figures are at the slow corner with ideal clocks, placement-estimated
-wires, scan flops, clock gates, the 5% derates and 30 ps of uncertainty. In
-run 6 the top has TNS -1.6 ps, a worst hold slack of +1.1 ps and fills 65.2%
-of its core. The picture of run 6 is ``rxp_top_placed.png``.
+wires, scan flops, clock gates, the 5% derates and 30 ps of uncertainty. Run
+15 is on the current RTL (26,529 cells, 10,227 registers, 10,108 of them
+scanned in 32 chains of 315 or 316) and the abstract of slice run 11. Its
+WNS is -12.1 ps and its TNS -30.6 ps over four paths, three into slice 1's
+fill pins from the fill port's ``lane`` select and one to ``pl_ready[0]``.
+Its worst hold slack, -0.3 ps into a ring-index macro's write data, is left
+to the clock tree, which clocks the macros early. The top fills 65.1% of its
+core. The picture of run 15 is ``rxp_top_placed.png``.
 
 Outline and macros
 ------------------
@@ -105,7 +134,7 @@ The placement blockages over the channels did not keep the global placer
 out of them: the fill ports' output gates sat in the channels beside the
 slices' north pins, and legalization moved them up to 100 um, into the west
 strip. Run 4 went from -38.8 ps at global placement to -173.3 ps at detailed
-placement. The channels now have rows (2 um from each macro, four rows in
+placement. The channels now have rows (2 um from each macro, 15 rows in
 each), and each slice's fill port is held in the channel above its slice by
 a region of the plan.
 
@@ -113,6 +142,47 @@ The design repair after placement then buffered the long nets with strings
 of BUFx2, each 60 to 90 ps, which took run 4 to -427 ps on ``pl_ready``.
 A setup repair on the placement's estimate now follows it, so run 5 met
 timing. The stock flow repairs setup only after the clock tree.
+
+Scan enable
+-----------
+
+Run 8 stopped short on the clock control's copy of ``scan_en``, which the
+hold-off compares with the port within the cycle. The port fed the scan
+flops' 10,108 enable pins too, and repair had built their tree as a chain
+of buffers, at whose end the clock control stood::
+
+  scan_en (in)                          500.0   503.1
+  input1401/Y (BUFx6f)                   16.4   519.6
+  ... 4 buffers                                 659.2
+  rebuffer9686/Y (BUFx3)    fanout 20    53.3   713.9
+  ... 4 buffers             fanout 8-22         931.6
+  rebuffer12536/Y (BUFx2)   fanout 7     44.5   985.8
+  _42846_/Y (AND2x2)                     24.9  1020.0
+  u_clock_control.scan_en_q$_SDFF_PP0_/D        1020.0
+  slack (VIOLATED)                               -66.0
+
+The scan swap now hangs the flops' enables on a net of their own, driven by
+one buffer from the port, so the enable's tree stays off the clock
+control's path. Run 9 meets every path.
+
+Fill ports and the ring index
+-----------------------------
+
+With the next RTL, run 11 held the fill ports in the channels west of the
+column, while the ring index that loads them stands in the column, and the
+handshake between the two went there and back within the cycle::
+
+  g_slice[3].u_fill_port.fl_valid$_DFFE_PP_/QN            72.6
+  ... 4 buffers                                          264.6
+  rebuffer4372/Y (BUFx3)    57.7 fF        87.0          440.8
+  remap12802/Y (AND3x1), after the wire   308.9          749.7
+  ... 9 gates and buffers                               1210.8
+  g_slice[3].u_fill_port.fl_queue[4]$_DFFE_PP_/D        1211.0
+  slack (VIOLATED)                                      -282.9
+
+The fill ports' regions now take in the rows of the column at the channel's
+height too, beside the top of each ring-index macro, and run 12 meets every
+path.
 
 Flow SDC
 --------
@@ -164,12 +234,13 @@ These paths are left to the RTL:
      - the slice's ready passes the top's payload stage to the port in the
        same cycle
    * - ``g_slice[3].u_fill_port.high_bits[26]`` to ``u_slice3/fl_data[26]``
-     - -76.7 before the fill ports were held in the channels
+     - -76.7 before the fill ports were held in the channels, -12.1 in
+       run 15 (from ``lane``)
      - ``fl_data`` is a multiplexer of ``high_bits`` and ``low_bits``
        selected by ``lane``, after the registers; registering the selected
        word would put a register right at the slice's pins
    * - ``scan_en`` to ``u_clock_control.u_gate_slice3.u_gate/ENA``
-     - -426.5 after the clock tree (run of the next record)
+     - -426.5 after the clock tree (*First clock trees of the top*)
      - ``scan_en_change`` is decoded from the port and enters the gate
        enables in the cycle of the change; the root gates are clocked about
        450 ps before the top's registers, so the path has about 600 ps less
@@ -203,4 +274,5 @@ slices' ``test_mode`` pins unconstrained, and the check stopped::
 Not checked yet
 ---------------
 
-Everything after placement; the next record has the first clock tree.
+Everything after placement. *First clock trees of the top* has the first
+clock trees.
