@@ -14,7 +14,15 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # draws a picture. The router's tree builder spends skew on timing unless
 # -max_skew (ps) bounds it; the flow adds this to the tree's arguments.
 CTS_TOOL_OPTIONS := -max_skew 30
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)"
+# The router's repair also buffers nets against switching neighbours, which
+# no limit of the specification asks for. At the top, where most signal
+# wires run over the slices, that put 23,616 buffers into the column and
+# global routing overflowed, so a hook turns those cures off at the top
+# before global routing. The setting stays in the database for the later
+# stages.
+GRT_HOOK_rxp_top := $(PROJECT_ROOT)/tools/hooks/noise_cures_off.tcl
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" \
+  $(if $(GRT_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(GRT_HOOK_$(1)))
 VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
 
 # SYNTHESIS
