@@ -185,6 +185,34 @@ check-floorplan-cases: $(call work,rxp_slice)/checked_3_3_place_gp
 	grep -E "^FAIL: macros: .* is R0, the plan has MY" $(call work,rxp_slice)/turned_macro.log
 	@echo "check-floorplan-cases: 1 passed, 0 failed"
 
+# SIGN-OFF OF EVERY LEVEL
+# The slice goes first, because the top's run asks for the slice's whole run
+# on the same GDS. Every step runs, whatever failed before it, and the target
+# fails if any did. SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for level in rxp_slice rxp_top; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level, from
+# the final stage, in one folder.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: slice-abstract slice-final top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rxp_slice $(HANDOFF)/rxp_top
+	cp $(addprefix $(call results,rxp_slice)/,6_final.gds 6_final.v 6_final.spef \
+	  rxp_slice.lef rxp_slice_slow.lib rxp_slice_typ.lib rxp_slice_fast.lib) $(HANDOFF)/rxp_slice/
+	cp $(addprefix $(call results,rxp_top)/,6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/rxp_top/
+	cp constraints/rxp_slice_*.sdc constraints/rxp_top_*.sdc constraints/rxp_slice.sdc constraints/rxp_top.sdc \
+	  $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
 .PHONY: clean-slice clean-top
 clean-slice:
 	rm -rf $(call work,rxp_slice)

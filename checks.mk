@@ -164,10 +164,21 @@ ir-budget:
 	  $(foreach level,$(OWN_LEVELS),--level $(level) $(OWN_IR_SHARE_$(level)) $(BUILD)/signoff/$(level)/report.json \
 	    $(OWN_CHECK_DIR)/$(level)/shift_ir.tsv)
 
+# SLICE UTILIZATION
+# Cells, taps and macros of the final slice over its core, against the
+# specification's 52%.
+OWN_UTILIZATION_PCT := 52
+OWN_UTILIZATION_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_rxp_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
+.PHONY: utilization-rxp_slice
+utilization-rxp_slice:
+	@$(PYTHON) scripts/signoff/utilization.py rxp_slice $(call own_file,rxp_slice,def) --limit $(OWN_UTILIZATION_PCT) \
+	  $(addprefix --lef ,$(OWN_UTILIZATION_LEFS))
+
 # ALL OWN CHECKS
 # Every check runs, whatever failed before it.
 OWN_CHECKS := $(foreach check,scan-rules scan-shift reset-x slvt-share hold-buffers clock-tree,\
-  $(foreach level,$(OWN_LEVELS),$(check)-$(level))) flat-timing ir-budget
+  $(foreach level,$(OWN_LEVELS),$(check)-$(level))) utilization-rxp_slice flat-timing ir-budget
 
 .PHONY: own-checks
 own-checks:
@@ -193,7 +204,7 @@ own_expect_failure = mkdir -p $(OWN_CASE_DIR) && if ($(2)) > $(OWN_CASE_DIR)/$(1
 own_edit = mkdir -p $(dir $(3)) && sed -f $(OWN_CASES)/$(1) $(2) > $(3) && ! cmp -s $(2) $(3)
 
 .PHONY: case-scan-rules case-scan-shift case-reset-x case-slvt-share case-hold-buffers case-clock-tree \
-  case-flat-timing case-ir-budget
+  case-utilization case-flat-timing case-ir-budget
 case-scan-rules:
 	@$(call own_edit,clock_control_scanned.sed,$(call own_file,rxp_top,v),$(OWN_CASE_DIR)/rxp_top/$(OWN_CHECK_STAGE).v)
 	@$(call own_expect_failure,scan-rules,$(OWN_MAKE) scan-rules-rxp_top \
@@ -242,8 +253,13 @@ case-ir-budget:
 	  --level rxp_top $(OWN_IR_SHARE_rxp_top) $(OWN_CASES)/ir_top_over_report.json $(OWN_CASES)/ir_top_over_shift.tsv,\
 	  ^FAULT: functional$(OWN_COMMA) VDD: .* over 3%)
 
+case-utilization:
+	@$(call own_edit,unknown_master.sed,$(call own_file,rxp_slice,def),$(OWN_CASE_DIR)/rxp_slice/$(OWN_CHECK_STAGE).def)
+	@$(call own_expect_failure,utilization,$(OWN_MAKE) utilization-rxp_slice \
+	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/rxp_slice,^UTILIZATION FAIL: no LEF size for)
+
 OWN_CASE_TARGETS := case-scan-rules case-scan-shift case-reset-x case-slvt-share case-hold-buffers case-clock-tree \
-  case-flat-timing case-ir-budget
+  case-utilization case-flat-timing case-ir-budget
 
 .PHONY: own-checks-cases
 own-checks-cases:
