@@ -52,12 +52,19 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # MODES
+# The scan flops' enables hang on the sampled copy of scan_en, whose register
+# case analysis does not pass. Their loads (the slices' pins and the buffer
+# that the scan swap puts ahead of the top's scan flops) take the port's
+# value in the modes that hold it.
+set scan_enable_loads {u_slice*/scan_en scan_en_flops_buffer/A}
 switch $rxp_mode {
   func {
     # Functional mode holds both scan controls low.
     set_case_analysis 0 [get_ports test_mode]
     # Functional mode never shifts.
     set_case_analysis 0 [get_ports scan_en]
+    # The sampled scan enable follows the port.
+    set_case_analysis 0 [get_pins $scan_enable_loads]
   }
   capture {
     # Capture mode keeps test_mode high and leaves scan_en free.
@@ -68,6 +75,8 @@ switch $rxp_mode {
     set_case_analysis 1 [get_ports test_mode]
     # Shift mode keeps scan_en high.
     set_case_analysis 1 [get_ports scan_en]
+    # The sampled scan enable follows the port.
+    set_case_analysis 1 [get_pins $scan_enable_loads]
   }
 }
 
@@ -150,18 +159,21 @@ set status_sync [get_cells u_tap.g_status_sync*.u_status_sync.first_stage*]
 set_max_delay 20000 -ignore_clock_latency -to $status_sync
 set_false_path -hold -to $status_sync
 
-# The clock control holds every group's clock off for 8 clk cycles after
-# scan_en changes (assertions a_scan_en_hold_off_rise and a_scan_en_hold_off_fall
-# in rxp_clock_control), so scan_en has 8 cycles to reach the scan flops and the
-# slices. Its hold check stays at the launching edge.
-set_multicycle_path 8 -setup -from [get_ports scan_en]
-set_multicycle_path 7 -hold -from [get_ports scan_en]
+# Every scan flop takes scan_en as the clock control sampled it, and the
+# clock control holds every group's clock off for the 8 clk edges after the
+# one that sampled a change (assertions a_scan_en_hold_off_rise and
+# a_scan_en_hold_off_fall in rxp_clock_control). The sampled copy so has 8
+# cycles to reach the scan flops and the slices. Its hold check stays at the
+# launching edge.
+set scan_en_sample [get_cells u_clock_control.scan_en_sample*]
+set_multicycle_path 8 -setup -from $scan_en_sample
+set_multicycle_path 7 -hold -from $scan_en_sample
 
-# The clock control itself decodes the change of scan_en in the cycle in which
-# it comes, to hold the groups off, so its own paths from scan_en keep one cycle.
+# Within the clock control the sampled copy feeds the hold-off itself, which
+# must act at the next edge, so those paths keep one cycle.
 set clock_control [get_cells u_clock_control.*]
-set_multicycle_path 1 -setup -from [get_ports scan_en] -to $clock_control
-set_multicycle_path 0 -hold -from [get_ports scan_en] -to $clock_control
+set_multicycle_path 1 -setup -from $scan_en_sample -to $clock_control
+set_multicycle_path 0 -hold -from $scan_en_sample -to $clock_control
 
 if {$rxp_mode eq "flow"} {
   # test_mode is constant in every mode that sign-off times (case analysis in
@@ -170,5 +182,13 @@ if {$rxp_mode eq "flow"} {
   # cycles: still timed, but not worth repair.
   set_multicycle_path 4 -setup -from [get_ports test_mode]
   set_multicycle_path 3 -hold -from [get_ports test_mode]
+
+  # The input ports' minimum delay of 0 counts from the register nearest the
+  # mean clock arrival, while their own registers come up to 130 ps later, so
+  # hold repair put about five buffers on every input bit and the buffers
+  # filled the column beside the completion macro past what routing can take.
+  # The flow leaves hold at the input ports unrepaired. The mode files keep
+  # every hold check, and sign-off reports these ports.
+  set_false_path -hold -from [all_inputs -no_clocks]
 }
 

@@ -132,8 +132,9 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - minor
      - ``scan_en`` held constant in all modes fails the constraint check,
        and its fall before capture is not timed.
-     - In capture ``scan_en`` is free and timed with a multicycle that the
-       clock control enforces by holding the groups off.
+     - In capture ``scan_en`` is free. The clock control samples it, and the
+       sampled copy is timed with a multicycle that the clock control
+       enforces by holding the groups off.
      - top ``+test=shift`` with the clock-control assertions
    * - DR-12
      - minor
@@ -197,9 +198,11 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - serious
      - The group clocks are not stopped when ``scan_en`` rises, so a captured
        response can be disturbed before it is unloaded.
-     - With ``test_mode`` high, any change of ``scan_en`` holds all groups
-       off. Clock-control assertions cover both edges, and the multicycle
-       on ``scan_en`` in the constraints cites them.
+     - With ``test_mode`` high, the edges after the one that samples a
+       change of ``scan_en`` are held off for all groups, and every scan
+       flop takes the sampled copy. Clock-control assertions cover both
+       edges, and the multicycle on the sampled copy in the constraints
+       cites them.
      - top ``+test=shift`` and the assertions
    * - SR-4
      - serious

@@ -95,15 +95,18 @@ given in *Aspiring-RXP interface*, section "Scan and clock control".
 A pattern runs as follows:
 
 1. Hold ``test_mode`` high and keep ``clk`` running at 1.0 GHz.
-2. Raise ``scan_en``. It takes effect at the end of a round of five cycles,
-   and all groups are then held off for the hold-off that the interface
-   gives.
+2. Raise ``scan_en``. The clock control samples it at the next edge, which
+   still clocks the groups in capture mode. All groups are then held off for
+   the hold-off that the interface gives, and shift starts at the end of a
+   round of five cycles.
 3. Shift. Each group is clocked once per round. The tester changes
    ``scan_in`` and samples ``scan_out`` of group ``g`` relative to the edge
    that ``shift_phase`` marks, plus ``g`` cycles. A chain of 400 flops takes
    400 rounds, or 2.0 us.
-4. Lower ``scan_en``. After the round ends and the hold-off has passed,
-   all groups capture on ``clk``.
+4. Lower ``scan_en`` so that the edge of group 4, four cycles after the
+   edge that ``shift_phase`` marks, samples it. Every group has then shifted
+   equally often. After the round ends and the hold-off has passed, all
+   groups capture on ``clk``.
 5. Raise ``scan_en`` again to unload, as in step 2.
 
 Macros are idle in shift and BIST is off. The shift-mode port timing is

@@ -509,11 +509,21 @@ ungated ``clk``, are not scanned, and reset to every group enabled.
      - 1
      - group ``g`` gets one ``clk`` pulse in five, ``g`` cycles after group 0
 
-With ``test_mode`` high, any change of ``scan_en`` holds every group off for
-the next 8 ``clk`` cycles, so no group is clocked until ``scan_en`` has settled
-everywhere. The constraints time ``scan_en`` with the same multicycle. A
-change of ``scan_en`` takes effect only at the end of a round of five cycles, so
-every group has shifted equally often when shift ends. ``shift_phase`` marks
+The clock control samples ``scan_en`` at every ``clk`` edge, and every scan
+flop, in the slices and in the top, takes that sampled copy as its scan
+enable. The edge that samples a change of ``scan_en`` still clocks the groups
+in the old mode. With ``test_mode`` high, the 8 edges after it are held off
+for every group, so no group is clocked until the new scan enable has settled
+everywhere. ``shift_phase`` stays low in the 8 cycles that end with those
+edges. In the cycle in which ``scan_en`` changes it still follows the old
+mode, because that cycle's closing edge does. The constraints time the
+sampled scan enable with the same multicycle, and ``scan_en`` itself within
+one cycle into the clock control. A change of ``scan_en`` takes effect only
+at the end of a round of five cycles. The groups that the sampling edge and
+the edges before it in that round clock get one shift edge more than the
+rest, so every group has shifted equally often when shift ends only if the
+fall of ``scan_en`` is sampled by the round's last edge (group 4's, four
+cycles after the edge that ``shift_phase`` marks). ``shift_phase`` marks
 the cycle that ends with group 0's edge. The tester changes ``scan_in`` and
 samples ``scan_out`` of group ``g`` relative to that edge plus ``g`` cycles.
 

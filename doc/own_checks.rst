@@ -46,6 +46,10 @@ Checks
      - ``clock-tree-<level>``
      - ``clock_tree.tcl``
      - reported for every clock of each level
+   * - slice utilization
+     - ``utilization-rxp_slice``
+     - ``utilization.py``
+     - cells, taps and macros over the core, at most 52%
    * - flat timing across the hierarchy
      - ``flat-timing``
      - ``flat_timing.tcl``
@@ -167,6 +171,14 @@ pins, and macros are not counted. At the top the slices' netlists are read
 too, and each level, the top's own logic and each slice, must stay within
 28%, so the whole block does as well.
 
+Slice utilization
+-----------------
+
+``utilization.py`` reads the slice's final DEF and sums the LEF areas of its
+cells, taps and macros. Fill and decap cells, which the flow puts into the
+empty rows after routing, are left out. The core is the box of the rows.
+The specification asks for slices at 52%, which we read as an upper bound.
+
 Hold buffers
 ------------
 
@@ -252,6 +264,9 @@ Bad inputs
    * - clock tree
      - ``clock_cut.tcl``: the clock port cut from its tree
      - ``FAULT: clk reaches no register``
+   * - slice utilization
+     - ``unknown_master.sed``: a macro's master renamed
+     - ``UTILIZATION FAIL: no LEF size for ...``
    * - flat timing
      - ``flat_derated.tcl``: late delays tripled
      - ``FLAT TIMING FAIL: ... setup slack -...``

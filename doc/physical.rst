@@ -235,8 +235,13 @@ then every timing figure is taken with ideal clocks.
 The top's first trees did not close, as *First clock trees of the top*
 records. Its registers come about 550 ps after ``clk`` at the slow corner,
 and every input port, whose minimum delay of 0 counts from the register
-nearest that mean, then needs about five hold buffers. The top needs a
-shorter tree for its own registers before its layout can go on.
+nearest that mean, then needs about five hold buffers. Those buffers
+filled the column beside the completion macro past what routing can take,
+so the top's flow constraints leave hold at the input ports unrepaired and
+the layout goes on to the GDS. Sign-off times every input port's hold in
+each mode and lists the misses. A shorter tree for the top's own registers,
+so that the port registers come near the mean, is the fix that the top
+still needs.
 
 Scan
 ----
@@ -272,10 +277,12 @@ inversions. The top's chains follow the slices' 64 on the scan ports
 (``SCAN_PORT_OFFSET`` of 64). Its TAP, clock control, reset synchronizer and
 the first stages of its synchronizers stay out of the chains through
 ``SCAN_EXCLUDE``. The scan swap hangs the scan flops' enables on a net of
-their own, driven by one buffer (``SCAN_ENABLE_BUFFER``) from ``scan_en``, and
-the repair after placement builds the enable's tree on that net. The tree then
-stays off the logic that reads ``scan_en`` within the cycle, the top's clock
-control. ``test_mode`` gets its tree from the same repair.
+their own, driven by one buffer (``SCAN_ENABLE_BUFFER``), and the repair after
+placement builds the enable's tree on that net. In the slice the buffer takes
+the ``scan_en`` pin. At the top it takes the clock control's sampled copy
+(``SCAN_ENABLE_SOURCE``, the net of ``u_slice0/scan_en``), so the port reaches
+only the clock control's sampling flop. ``test_mode`` gets its tree from the
+same repair.
 
 Power grid
 ----------
@@ -502,9 +509,14 @@ The slice has one exception, on ``scan_en``. The clock control holds every
 group off for 8 cycles after ``scan_en`` changes, so ``scan_en`` has a setup
 multicycle of 8, and its hold check stays at the launching edge. The
 assertions ``a_scan_en_hold_off_rise`` and ``a_scan_en_hold_off_fall`` in
-``rxp_clock_control`` cover the hold-off. At the top the same multicycle
-applies, except into the clock control itself, which decodes a change of
-``scan_en`` in the cycle in which it comes and so keeps one cycle.
+``rxp_clock_control`` cover the hold-off. At the top the port goes only to
+the clock control, which samples it at every edge and keeps one cycle. The
+multicycle of 8 starts at the sampling flop, ``scan_en_sample``, whose copy
+every scan flop takes as its enable, and the paths from that flop back into
+the clock control, which starts the hold-off at the next edge, keep one
+cycle. The top run 13 report had the port reach the slice 3 clock gate
+within the cycle, 328.4 ps late, and sampling the port first removes that
+path.
 
 In the top's flow file alone, ``test_mode`` has a setup multicycle of 4. It
 is constant in every mode that sign-off times, and is free there only so

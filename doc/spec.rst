@@ -421,11 +421,14 @@ about half the flops every shift cycle.
 The clock control's phase counter and enable registers run on the ungated
 ``clk``, are not scanned and reset to all groups enabled. ``shift_phase``
 brings the phase of the shift clocks to the boundary, so scan ports can be
-timed against it. A change of ``scan_en`` takes effect only at the end of a
-round of five cycles, and with ``test_mode`` high any change of
-``scan_en`` holds all groups off for the hold-off that the interface gives.
-Assertions in the clock control cover both edges, and the multicycle on
-``scan_en`` in the capture constraints cites them.
+timed against it. The clock control samples ``scan_en`` at every edge, and
+every scan flop takes the sampled copy, ``scan_enable``, so no path runs from
+the port to a clock gate or a scan flop within a cycle. A change of
+``scan_en`` takes effect only at the end of a round of five cycles, and with
+``test_mode`` high the edges after the one that samples a change are held
+off for every group for the hold-off that the interface gives. Assertions
+in the clock control cover both edges, and the multicycle on
+``scan_enable`` in the constraints cites them.
 
 The flow times one constraint set with ``test_mode`` and ``scan_en`` free
 and the shift clocks added. OpenSTA passes no edge through a clock gate

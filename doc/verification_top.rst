@@ -166,8 +166,11 @@ Checks
        within 2,000 cycles, or the queue makes a second request before its
        next doorbell
    * - Scan
-     - ``shift_phase`` is high in the 7 edges after a change of ``scan_en``,
-       or in steady shift is not high exactly once in every five cycles
+     - with ``test_mode`` high, ``shift_phase`` does not follow the old mode
+       in the cycle in which ``scan_en`` changes, is high in any of the 8
+       cycles after it or in capture, is not high on the first edge of a
+       round after that hold-off when ``scan_en`` rose, or in steady shift is
+       not high once in every five cycles
    * - Watchdog
      - a run is still going after 200,000 cycles, or a wait for a settled
        state, a ready or a BIST status passes its own limit
@@ -259,8 +262,10 @@ configures what it needs.
      - DR-6, *Resets, BIST and sweeps*
    * - ``shift``
      - capture mode, then 2,000 cycles of shift with random ``scan_in`` on
-       each group after its own edge, then changes of ``scan_en`` in
-       mid-round, then functional operation after a core reset
+       each group after its own edge, then falls and rises of ``scan_en`` at
+       every offset from group 0's edge, then rises at every offset, each
+       followed by a fall sampled on its first group 0 edge, then functional
+       operation after a core reset
      - DR-11, *Scan and clock control*
 
 Figures
@@ -360,7 +365,7 @@ bench can see at the top's ports within the specification.
    * - Mutant
      - Change
      - Why it survives
-   * - 12
+   * - 13
      - a slice forgets a BIST start that arrives in its reset sweep, and
        remembers one that arrives in traffic
      - the top raises a slice's ``bist_run`` only after every slice has left
@@ -391,9 +396,17 @@ readings.
 - A configuration packet or a refill of an empty slot takes effect at the
   slice at most 24 and 32 cycles after its transfer. The specification gives
   no such bound, and the runs keep their packets outside these windows.
-- With ``test_mode`` high, the 8 cycles of hold-off after a change of
-  ``scan_en`` start with the cycle in which it changes, so group 0 may next be
-  clocked on the eighth edge after the change.
+- The bench changes ``scan_en`` on the falling edge, so the cycle in which it
+  changes is the one that ends with the edge that samples it. ``shift_phase``
+  is sampled at the edge that ends its cycle. On that sampling edge it must
+  follow the old mode, which means high when the edge is group 0's in shift,
+  and it must be low on the 8 edges after it.
+- The phase counter runs on the ungated ``clk``, so rounds keep their
+  five-cycle grid through the hold-off. A rise takes effect at the first end
+  of a round after the hold-off, and group 0 is next clocked on the first
+  edge of its grid past the 8 held-off edges, one of edges 9 to 13 after the
+  change. Before the first group 0 edge of a run the grid is not known, and
+  any of these edges is accepted.
 - After BIST every queue is disabled with generation 0, as after a reset.
   Whether BIST clears ``st_drop_count`` is not stated, so the runs drop no
   packet between a reset and the next BIST.
@@ -407,9 +420,12 @@ Not checked
 -----------
 
 - ``scan_out``, since the chains are stitched only in the netlist.
-- ``shift_phase`` outside steady shift and the hold-off, and the group clocks
-  themselves, which are not ports.
-- The hold-off after ``scan_en`` falls for groups other than group 0.
+- The group clocks and the sampled scan enable of the scan flops, which are
+  not ports. The hold-off of every group but group 0 and the number of shift
+  edges each group gets are therefore not checked.
+- A change of ``scan_en`` sampled within the hold-off of the one before it,
+  which the specification does not cover. The runs keep changes at least
+  9 edges apart.
 - Index wrap at 2^16, producer values that pass ``fetch + size``, and
   completions whose count differs from their request's.
 - Payload that breaks the beat rules of *Payload*, and packet lengths over

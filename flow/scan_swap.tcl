@@ -14,11 +14,36 @@ set scan_en_port [$block findBTerm scan_en]
 if {$scan_en_port eq "NULL"} {
   utl::error FLW 910 "no scan_en port"
 }
-set scan_en [$scan_en_port getNet]
-if {$scan_en eq "NULL"} {
-  set scan_en [odb::dbNet_create $block scan_en]
-  $scan_en_port connect $scan_en
+set scan_en_port_net [$scan_en_port getNet]
+if {$scan_en_port_net eq "NULL"} {
+  set scan_en_port_net [odb::dbNet_create $block scan_en]
+  $scan_en_port connect $scan_en_port_net
 }
+
+# SCAN ENABLE TREE
+# The scan flops take scan_en through a buffer of their own. The tree that
+# repair builds on their thousands of pins then stays off the logic that
+# reads scan_en within the cycle, such as the clock control's hold-off. Where
+# the level samples scan_en first, the buffer takes the sampled copy from the
+# net of the pin that SCAN_ENABLE_SOURCE names.
+set scan_en_source $scan_en_port_net
+if {[info exists ::env(SCAN_ENABLE_SOURCE)] && $::env(SCAN_ENABLE_SOURCE) ne ""} {
+  lassign [split $::env(SCAN_ENABLE_SOURCE) /] source_inst source_pin
+  set source_iterm NULL
+  set inst [$block findInst $source_inst]
+  if {$inst ne "NULL"} {
+    set source_iterm [$inst findITerm $source_pin]
+  }
+  if {$source_iterm eq "NULL" || [$source_iterm getNet] eq "NULL"} {
+    utl::error FLW 912 "no net on $::env(SCAN_ENABLE_SOURCE)"
+  }
+  set scan_en_source [$source_iterm getNet]
+}
+set scan_en [odb::dbNet_create $block scan_en_flops]
+set scan_en_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_BUFFER)] scan_en_flops_buffer]
+[$scan_en_buffer findITerm A] connect $scan_en_source
+[$scan_en_buffer findITerm Y] connect $scan_en
+$scan_en_buffer setDoNotTouch 1
 
 set swapped 0
 set excluded 0

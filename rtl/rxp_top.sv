@@ -68,6 +68,7 @@ module rxp_top
   logic              core_rst_n;
   logic [SLICES-1:0] slice_clk;
   logic              top_clk;
+  logic              scan_enable;
 
   rxp_reset_sync u_reset_sync (
     .clk        (clk),
@@ -81,6 +82,7 @@ module rxp_top
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
+    .scan_enable (scan_enable),
     .slice_clk   (slice_clk),
     .top_clk     (top_clk),
     .shift_phase (shift_phase)
@@ -513,7 +515,7 @@ module rxp_top
     .bist_fail     (slice_bist_fail[0]),
     .st_drop_count (slice_drop_count[0]),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable),
     .scan_in       (scan_in[15:0]),
     .scan_out      (scan_out[15:0])
   );
@@ -556,7 +558,7 @@ module rxp_top
     .bist_fail     (slice_bist_fail[1]),
     .st_drop_count (slice_drop_count[1]),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable),
     .scan_in       (scan_in[31:16]),
     .scan_out      (scan_out[31:16])
   );
@@ -599,7 +601,7 @@ module rxp_top
     .bist_fail     (slice_bist_fail[2]),
     .st_drop_count (slice_drop_count[2]),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable),
     .scan_in       (scan_in[47:32]),
     .scan_out      (scan_out[47:32])
   );
@@ -642,7 +644,7 @@ module rxp_top
     .bist_fail     (slice_bist_fail[3]),
     .st_drop_count (slice_drop_count[3]),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable),
     .scan_in       (scan_in[63:48]),
     .scan_out      (scan_out[63:48])
   );

@@ -195,6 +195,7 @@ module rxp_top_tb;
   logic last_scan_en;
   longint scan_change_cycle;
   longint phase_cycle;
+  longint group0_cycle;        // last cycle with shift_phase high, kept across changes
   int phase_count;
 
   // OUTPUT HOLD CHECK
@@ -267,6 +268,7 @@ module rxp_top_tb;
     last_scan_en = 1'b0;
     scan_change_cycle = 0;
     phase_cycle = 0;
+    group0_cycle = 0;
     phase_count = 0;
     held_hw_valid = '0;
     held_dr_valid = 1'b0;
@@ -642,37 +644,58 @@ module rxp_top_tb;
     last_drop_count = st_drop_count;
   endfunction
 
-  // With test_mode high, no group is clocked in the 8 cycles that start with the
-  // one in which scan_en changes, so edges 1 to 7 after the change stay quiet.
-  // In steady shift, group 0 is clocked exactly once in every five cycles.
+  // With test_mode high, the edge that samples a change of scan_en still
+  // clocks the old mode, and the next 8 edges are held off. After a rise,
+  // group 0 is next clocked on the first edge of its five-cycle grid past the
+  // hold-off. Until a group 0 edge has been seen the grid is not known, and
+  // any of edges 9 to 13 after the rise is taken.
   function automatic void watch_shift();
+    logic mode;
+    longint since_change;
+    bit held;
+    bit expected;
     if (test_mode !== 1'b1) return;
+
+    // mode and hold-off of this cycle's closing edge
+    mode = last_scan_en;
+    since_change = cycle - scan_change_cycle;
+    held = since_change >= 1 && since_change <= 8;
     if (scan_en !== last_scan_en) begin
       last_scan_en = scan_en;
       scan_change_cycle = cycle;
-      phase_cycle = 0;
     end
+
     if ($isunknown(shift_phase)) begin
-      model.error("shift_phase unknown in test mode");
-      return;
+      model.error($sformatf("shift_phase unknown in test mode at %0.1f ns", edge_ns(cycle)));
+    end else if (held) begin
+      if (shift_phase) model.error($sformatf("shift_phase high at %0.1f ns, on held-off edge %0d after scan_en changed to %b", edge_ns(cycle),
+                                             since_change, mode));
+    end else if (!mode) begin
+      if (shift_phase) model.error($sformatf("shift_phase high in capture mode at %0.1f ns", edge_ns(cycle)));
+    end else begin
+      // steady shift, or the first round after a rise
+      if (phase_cycle != 0) expected = (cycle - phase_cycle == 5);
+      else if (group0_cycle != 0) expected = ((cycle - group0_cycle) % 5 == 0);
+      else expected = shift_phase || since_change >= 13;
+
+      if (shift_phase && !expected) begin
+        if (phase_cycle != 0) model.error($sformatf("shift_phase pulses %0d cycles apart at %0.1f ns", cycle - phase_cycle, edge_ns(cycle)));
+        else model.error($sformatf("shift_phase high at %0.1f ns, %0d edges after scan_en rose, off the rounds of group 0", edge_ns(cycle), since_change));
+      end else if (!shift_phase && expected) begin
+        if (phase_cycle != 0) model.error($sformatf("shift_phase missed a round in shift mode at %0.1f ns", edge_ns(cycle)));
+        else model.error($sformatf("shift_phase not high at %0.1f ns, %0d edges after scan_en rose, in the first round after the hold-off", edge_ns(cycle),
+                                   since_change));
+      end
+
+      if (shift_phase) begin
+        group0_cycle = cycle;
+        phase_count++;
+      end
+      if (shift_phase || expected) phase_cycle = cycle;
     end
-    if (cycle <= scan_change_cycle + 7) begin
-      if (cycle > scan_change_cycle && shift_phase) model.error($sformatf("shift_phase high %0d cycles after scan_en changed", cycle - scan_change_cycle));
-      return;
-    end
-    if (!scan_en) return;
-    if (shift_phase) begin
-      if (phase_cycle != 0 && cycle - phase_cycle != 5)
-        model.error($sformatf("shift_phase pulses %0d cycles apart", cycle - phase_cycle));
-      phase_cycle = cycle;
-      phase_count++;
-    end else if (phase_cycle != 0 && cycle - phase_cycle > 5) begin
-      model.error("shift_phase missed a round in shift mode");
-      phase_cycle = cycle;
-    end else if (phase_cycle == 0 && cycle > scan_change_cycle + 7 + 10) begin
-      model.error("shift_phase never rose after shift began");
-      phase_cycle = cycle;
-    end
+
+    // new shift stretch after the hold-off
+    if (cycle == scan_change_cycle) phase_cycle = 0;
   endfunction
 
   // RUN END
@@ -1758,6 +1781,13 @@ module rxp_top_tb;
   endtask
 
   // SCAN SHIFT
+  // Changes scan_en on the falling edge before the edge that lies offset
+  // cycles after a group 0 edge on its five-cycle grid.
+  task automatic toggle_scan_en(int offset);
+    do @(negedge clk); while ((cycle + 1 - group0_cycle) % 5 != offset);
+    scan_en = ~scan_en;
+  endtask
+
   task automatic test_shift();
     int window;
     longint shift_start;
@@ -1786,14 +1816,24 @@ module rxp_top_tb;
     $display("FIGURE shift_end_ns %0.1f", edge_ns(cycle));
     if (phase_count < window / 5 - 1) model.error($sformatf("only %0d shift rounds in %0d cycles", phase_count, window));
 
-    // scan_en changes in mid-round, each followed by the hold-off
-    for (int k = 0; k < 6; k++) begin
-      @(negedge clk);
-      scan_en = ~scan_en;
+    // scan_en falls and rises at every offset from group 0's edge. Each change
+    // is sampled at least 9 edges after the last, clear of its hold-off, and
+    // each fall comes after the first group 0 edge of the rise before it.
+    for (int offset = 0; offset < 5; offset++) begin
+      toggle_scan_en(offset);
       wait_cycles(model.between(9, 23));
+      toggle_scan_en(offset);
+      wait_cycles(model.between(14, 23));
     end
-    @(negedge clk);
-    scan_en = 1'b0;
+
+    // rises at every offset, each with a fall sampled on its first group 0 edge
+    toggle_scan_en(model.below(5));
+    for (int offset = 0; offset < 5; offset++) begin
+      wait_cycles(model.between(9, 23));
+      toggle_scan_en(offset);
+      wait_cycles(9);
+      toggle_scan_en(0);
+    end
     wait_cycles(20);
 
     // back to functional operation through a core reset
