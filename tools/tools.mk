@@ -21,9 +21,11 @@ CTS_TOOL_OPTIONS := -max_skew 30
 # before global routing. The setting stays in the database for the later
 # stages.
 GRT_HOOK_rxp_top := $(PROJECT_ROOT)/tools/hooks/noise_cures_off.tcl
-# The slice's abstract keeps the real shapes within 1 um of its edges
-# (-edge_detail, the router's own option) and closes the rest.
-ABSTRACT_LEF_OPTIONS := -bloat_factor 1 -edge_detail 1.0
+# The slice's abstract closes every layer in use over the whole slice. With
+# the real shapes kept within 1 um of the edges (-edge_detail 1.0 and
+# -bloat_factor 1), the wires that join the pins came out as obstructions
+# over the pins, and 128 pins had no access point (DRT-0073).
+ABSTRACT_LEF_OPTIONS := -bloat_occupied_layers
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" \
   ABSTRACT_LEF_OPTIONS="$(ABSTRACT_LEF_OPTIONS)" $(if $(GRT_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(GRT_HOOK_$(1)))
 VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
