@@ -26,4 +26,4 @@ set_clock_latency -source 0 [all_clocks]
 # view gets the slow corner's clock to output.
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef {*}$::env(ABSTRACT_LEF_OPTIONS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

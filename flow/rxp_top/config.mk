@@ -13,9 +13,16 @@ export ADDITIONAL_LEFS += $(SLICE_RESULTS)/rxp_slice.lef
 export SLOW_LIB_FILES += $(SLICE_RESULTS)/rxp_slice_slow.lib
 export FAST_LIB_FILES += $(SLICE_RESULTS)/rxp_slice_fast.lib
 export ADDITIONAL_LIBS += $(SLICE_RESULTS)/rxp_slice_slow.lib
+export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final.gds
 
 # FLOORPLAN
 export PDN_TCL = $(PROJECT_ROOT)/flow/rxp_top/pdn.tcl
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, so the stock drop analysis of
+# the mesh stops. Sign-off analyses the drop from the bumps instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -32,3 +39,6 @@ export IO_PLACER_V = M5 M7
 export SCAN_CHAINS = 32
 export SCAN_PORT_OFFSET = 64
 export SCAN_EXCLUDE = u_tap.* u_clock_control.* u_reset_sync.* *.first_stage*
+# The top's scan flops take the sampled scan enable that the clock control
+# gives the slices.
+export SCAN_ENABLE_SOURCE = u_slice0/scan_en

@@ -14,8 +14,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0
+# Wires of M8 and M9 over 1 um wide need 1 um to their neighbours along a
+# run of 1.8 um or more, so the pairs stand 1.0 um apart.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -26,7 +28,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rxp_slice -halo {0 0 0 0}
+# The top's straps stop 1 um short of each slice. Without that gap the M6
+# straps of the payload strip ended 0.1 um from the slice's west pins and an
+# M7 strap lay over them, and the router shorted 32 pin wires to VSS.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rxp_slice -halo {1 1 1 1}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
