@@ -24,8 +24,6 @@ foreach corner $::env(CORNERS) {
 read_verilog $::env(OWN_CHECK_BLOCK_NETLIST)
 read_verilog $::env(OWN_CHECK_TOP_NETLIST)
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(OWN_CHECK_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(OWN_CHECK_TOP_SPEF)
 set instances [lmap cell [get_cells -filter "ref_name == $block"] {get_full_name $cell}]
 if {[llength $instances] == 0} {
@@ -35,6 +33,13 @@ if {[llength $instances] == 0} {
 foreach instance $instances {
   read_spef -path $instance $::env(OWN_CHECK_BLOCK_SPEF)
 }
+
+# The constraints are read with the tree built, after the parasitics, so
+# that port budgets count from the registers' mean clock arrival. Read
+# before, they counted from the clock port.
+set ::clock_tree_built 1
+read_sdc $::env(OWN_CHECK_SDC)
+set_propagated_clock [all_clocks]
 if {[info exists ::env(OWN_CHECK_EDIT)] && $::env(OWN_CHECK_EDIT) ne ""} {
   source $::env(OWN_CHECK_EDIT)
 }

@@ -34,6 +34,11 @@ read_db $database
 read_sdc $::env(OWN_CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's RC script gives M8 and M9 no resistance, which stops the
+# drop analysis of the top's mesh (PSM-0021). These are the values of the
+# kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 if {[file exists $::env(OWN_CHECK_SPEF)]} {
   read_spef $::env(OWN_CHECK_SPEF)
 } else {
