@@ -185,6 +185,22 @@ check-floorplan-cases: $(call work,rxp_slice)/checked_3_3_place_gp
 	grep -E "^FAIL: macros: .* is R0, the plan has MY" $(call work,rxp_slice)/turned_macro.log
 	@echo "check-floorplan-cases: 1 passed, 0 failed"
 
+# PICTURES OF THE ROUTED LEVELS
+# runs/ keeps a small copy of each.
+define picture_rule
+$(call work,$(1))/6_final.png: $(call results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_image CHECK_STAGE=6_final IMAGE_WIDTH=1200 IMAGE_FILE=$(call work,$(1))/6_final_full.png \
+	  $(VIEW_TOOL_ARGS) run
+	$(IMAGE_SHRINK) $(call work,$(1))/6_final_full.png -resize 400x -colors 64 $$@
+endef
+$(foreach level,rxp_slice rxp_top,$(eval $(call picture_rule,$(level))))
+
+.PHONY: pictures
+pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
+	cp $(call work,rxp_slice)/6_final.png runs/rxp_slice_routed.png
+	cp $(call work,rxp_top)/6_final.png runs/rxp_top_routed.png
+
 # SIGN-OFF OF EVERY LEVEL
 # The slice goes first, because the top's run asks for the slice's whole run
 # on the same GDS. Every step runs, whatever failed before it, and the target
