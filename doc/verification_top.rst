@@ -55,9 +55,8 @@ page boundary, a few bytes below a 4 GB boundary, with the top address bits
 set, or at a fixed offset.
 
 At a core reset the host stops its completion stream when ``rst_n`` falls
-and drops its outstanding reads before it releases ``rst_n``. Writes and
-requests that still leave on the edges before the reset takes hold are
-checked against the state before the reset.
+and drops its outstanding reads before it releases ``rst_n``. The monitors
+count no write, request, payload beat or completion while ``rst_n`` is low.
 
 Macro faults
 ~~~~~~~~~~~~
@@ -413,8 +412,11 @@ readings.
 - After ``rst_n`` in mid-BIST the readys must rise no later than twice the
   first sweep's time after release. A longer wait is taken as a BIST that ran
   again.
-- Ready and valid outputs may stay high for four edges after ``rst_n`` falls,
-  while the reset reaches the slices. The bench offers nothing in that time.
+- A valid and ready pair that is high while ``rst_n`` is low is not a
+  transfer. The core registers reset synchronously, at the edges after the
+  reset synchronizer asserts, so outputs are checked low only from the fifth
+  edge of ``rst_n`` low. Until then they can hold the values from before the
+  reset, or the random start values in the netlist.
 
 Not checked
 -----------

@@ -529,7 +529,7 @@ module rxp_top_tb;
   function automatic void watch_payload();
     packet_t p;
     for (int s = 0; s < STREAMS; s++) begin
-      pl_fired[s] = pl_valid[s] && (pl_ready[s] === 1'b1);
+      pl_fired[s] = rst_n && pl_valid[s] && (pl_ready[s] === 1'b1);
       if (s == pause_stream && pl_valid[s] && pl_ready[s] !== 1'b1) pause_cycles++;
       if (every_cycle_check) begin
         if (stream_window_start[s] < 0) begin
@@ -558,7 +558,11 @@ module rxp_top_tb;
     end
   endfunction
 
+  // Core registers reset at clk edges, so outputs can hold their old or start
+  // values for the first edges of a reset. A handshake while rst_n is low is
+  // not counted, and watch_reset() checks that the outputs are low by edge 5.
   function automatic void watch_host_writes();
+    if (!rst_n) return;
     for (int s = 0; s < STREAMS; s++) begin
       if (hw_valid[s] === 1'b1 && hw_ready[s]) begin
         if ($isunknown({hw_addr[s * LINE_ADDR_BITS +: LINE_ADDR_BITS], hw_first[s * 6 +: 6], hw_last[s * 6 +: 6],
@@ -572,6 +576,7 @@ module rxp_top_tb;
   endfunction
 
   function automatic void watch_requests();
+    if (!rst_n) return;
     if (dr_valid === 1'b1 && dr_ready) begin
       if ($isunknown({dr_addr, dr_count, dr_tag})) model.error("descriptor request with unknown fields");
       if (cycle >= trace_from && cycle <= trace_to)
@@ -582,6 +587,7 @@ module rxp_top_tb;
   endfunction
 
   function automatic void watch_completions();
+    if (!rst_n) return;
     if (cp_valid && cp_ready === 1'b1) begin
       if (cycle >= trace_from && cycle <= trace_to)
         $display("trace %0d completion stream: kind %b tag %h", cycle, cp_kind, cp_tag);

@@ -313,9 +313,8 @@ package rxp_top_tb_pkg;
     endfunction
 
     // A core reset: the host stops its completion stream when rst_n falls.
-    // Writes and requests that still leave on the edges before the reset takes
-    // hold are checked against the old state, and everything goes at release,
-    // when the host has dropped its outstanding reads.
+    // Nothing offered while rst_n is low counts as a transfer, and the rest of
+    // the state goes at release, when the host has dropped its outstanding reads.
     function void reset_asserted();
       outstanding.delete();
       config_queue.delete();
