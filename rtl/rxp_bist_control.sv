@@ -61,6 +61,8 @@ module rxp_bist_control
   logic [1:0]           run_age;
   logic                 run_settled;
   logic                 done_flag;
+  logic                 pass_flag;
+  logic                 busy_flag;
   logic [FAIL_BITS-1:0] fail_flags;
 
   always_ff @(posedge clk) begin
@@ -114,6 +116,8 @@ module rxp_bist_control
       start_pending <= 1'b0;
       run_age <= '0;
       done_flag <= 1'b0;
+      pass_flag <= 1'b0;
+      busy_flag <= 1'b1;
       fail_flags <= '0;
       issue_enable <= 1'b0;
       ports_open <= 1'b0;
@@ -132,11 +136,14 @@ module rxp_bist_control
       end
       if (state == IDLE && next_state == DRAIN) begin
         done_flag <= 1'b0;
+        pass_flag <= 1'b0;
         fail_flags <= '0;
       end else if (state == RUN && run_settled && all_done) begin
         done_flag <= 1'b1;
+        pass_flag <= ({engine_fail, slice_fail} == '0);
         fail_flags <= {engine_fail, slice_fail};
       end
+      busy_flag <= (next_state != IDLE);
       issue_enable <= (next_state == IDLE);
       ports_open <= (next_state == IDLE) | (next_state == DRAIN);
       bist_run <= (next_state == RUN);
@@ -148,6 +155,9 @@ module rxp_bist_control
   assign datapath_rst_n = rst_n & !bist_run;
 
   // STATUS
-  assign status = {fail_flags, done_flag & (fail_flags == '0), done_flag, state != IDLE};
+  // Every status bit comes straight from a register, because the TAP takes
+  // each one through a synchronizer on tck, and a decoded bit could glitch
+  // while the state changes.
+  assign status = {fail_flags, pass_flag, done_flag, busy_flag};
 
 endmodule
