@@ -31,8 +31,11 @@ if {$rxp_mode eq "shift"} {
   }
   foreach {name gate} $group_gates {
     # In shift mode the groups see only their own shift clock; clk runs on
-    # only in the clock control.
-    set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins $gate/GCLK]
+    # only in the clock control. clk is stopped at the loads of the gate's
+    # output, not at the output itself, because a stop there also cut the
+    # shift clock's own latency from clk to the gate, which then counted 0.
+    set gate_loads [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk] $gate_loads
   }
 }
 
@@ -129,10 +132,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Test access port, sampled on the rising edge of tck; tdo changes on the
 # falling edge.
-set_input_delay -clock tck -max 4000 $tck_inputs
-set_input_delay -clock tck -min 0 $tck_inputs
-set_output_delay -clock tck -max 4000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tck_outside [at_mean_arrival tck]
+set_input_delay {*}$tck_outside -max 4000 $tck_inputs
+set_input_delay {*}$tck_outside -min 0 $tck_inputs
+set_output_delay {*}$tck_outside -max 4000 [get_ports tdo]
+set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # Asynchronous resets, each referred to the clock of the logic that it clears
 set_input_delay -clock clk 0 [get_ports rst_n]
