@@ -58,8 +58,9 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # The scan flops' enables hang on the sampled copy of scan_en, whose register
 # case analysis does not pass. Their loads (the slices' pins and the buffer
 # that the scan swap puts ahead of the top's scan flops) take the port's
-# value in the modes that hold it.
-set scan_enable_loads {u_slice*/scan_en scan_en_flops_buffer/A}
+# value in the modes that hold it. The buffer comes with the scan swap, so
+# the synthesized netlist has none.
+set scan_enable_loads [get_pins -quiet {u_slice*/scan_en scan_en_flops_buffer/A}]
 switch $rxp_mode {
   func {
     # Functional mode holds both scan controls low.
@@ -67,7 +68,7 @@ switch $rxp_mode {
     # Functional mode never shifts.
     set_case_analysis 0 [get_ports scan_en]
     # The sampled scan enable follows the port.
-    set_case_analysis 0 [get_pins $scan_enable_loads]
+    set_case_analysis 0 $scan_enable_loads
   }
   capture {
     # Capture mode keeps test_mode high and leaves scan_en free.
@@ -79,7 +80,7 @@ switch $rxp_mode {
     # Shift mode keeps scan_en high.
     set_case_analysis 1 [get_ports scan_en]
     # The sampled scan enable follows the port.
-    set_case_analysis 1 [get_pins $scan_enable_loads]
+    set_case_analysis 1 $scan_enable_loads
   }
 }
 
