@@ -143,6 +143,17 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 7,277 (57.7%)
      - `The slice from the clock tree to its GDS <rxp_slice_04_to_gds.rst>`_
+   * - 12
+     - slice
+     - GDS and abstract from a clean checkout, whole sign-off
+     - 23,387 (6,207)
+     - +65.5
+     - 0
+     - +10.4
+     - 0.098; routed 0
+     - 0
+     - 7,277 (57.7%)
+     - `The slice's first full pass <rxp_slice_09_full_pass.rst>`_
    * - 1
      - top
      - scan stitch failed
@@ -312,6 +323,61 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 71,758 (65.1%)
      - `Top placement within the period <rxp_top_02_placement.rst>`_
+   * - 16
+     - top
+     - global routing, congestion (``GRT-0232``)
+     - 26,013 (10,228)
+     - -62.9 after the tree
+     - not kept
+     - -24.4 after the tree
+     - 54,727 gcell edges
+     - not routed
+     - not kept
+     - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
+   * - 17
+     - top
+     - detailed routing, 181 violations; no parasitics
+     - 26,013 (10,228)
+     - -17.0 at global routing
+     - -24.0
+     - not kept
+     - 7 gcell edges
+     - 181
+     - 73,378 (67%)
+     - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
+   * - 18
+     - top
+     - global routing, no pin access (``DRT-0073``)
+     - 26,013 (10,228)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not kept
+     - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
+   * - 19
+     - top
+     - GDS; whole sign-off stopped in its DRC
+     - 26,013 (10,228)
+     - -54.0
+     - -2,489.7
+     - +2.4 flow, -155.0 sign-off
+     - 35 tiles
+     - 0
+     - 73,510 (67%)
+     - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
+   * - 20
+     - top
+     - GDS, whole sign-off in every mode
+     - 26,284 (10,230)
+     - 0.0 flow, +7.9 sign-off
+     - 0
+     - +7.5 flow, -131.6 sign-off
+     - 13 tiles
+     - 0
+     - 73,463 (67%)
+     - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -325,3 +391,8 @@ that of global routing. In top runs 3 and 4 the flow's SDC left the top's
 own registers timed at 5 ns, as *Top placement within the period* explains,
 so their figures cover only the paths to and from ports, and run 5's WNS of
 0 rests on that too. The picture of top run 15 is ``rxp_top_placed.png``.
+Slice run 12 and top runs 16 to 20 form the first full pass. Top runs 19
+and 20 give the WNS, TNS and hold of the flow's final check on the flow's constraints, in
+which the input ports' hold is not repaired; sign-off's figures in every
+mode stand in *First full pass of the top*. The routed pictures are
+``rxp_slice_routed.png`` and ``rxp_top_routed.png``.
