@@ -96,8 +96,10 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - These registers and the reset synchronizer are not scanned, run on
        the ungated clock and reset to all groups enabled.
      - Scan shift simulation through every chain on each level's final
-       netlist, and the layout check that these flops are on no chain. Both
-       come with the first full layout pass and have not been run yet.
+       netlist (``scan-shift-rxp_slice``, ``scan-shift-rxp_top``) and the
+       check that these flops are on no chain (``scan-rules-rxp_top``), in
+       the first full pass of *First full pass of the top*. Both pass: 96
+       chains of 34,938 flops at the top.
    * - DR-8
      - serious
      - Functional clock gates held open by case analysis pass no edge in
@@ -106,8 +108,9 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - The flow times one constraint set with ``test_mode`` and ``scan_en``
        free and the shift clocks added. Only sign-off applies case analysis.
      - Sign-off timing in capture and shift at both levels with no unclocked
-       register. It comes with the first full layout pass and has not been
-       run yet.
+       register: the slice's whole run passes, and the top's whole run of
+       the first full pass passes ``constrained`` in every mode. The top's
+       slack misses stand in ``signoff/pending``.
    * - DR-9
      - serious
      - About 3,100 macro inputs each need 50 ps of hold at all corners,
@@ -115,9 +118,9 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        area against a 10% limit.
      - Macro clock pins are clocked about 50 ps early from a planned tap.
        Hold cells are counted in the estimates.
-     - The hold-buffer area script in functional and shift mode at each
-       level. It comes with the first full layout pass and has not been run
-       yet.
+     - The hold-buffer area script (``hold-buffers-<level>``) in the first
+       full pass: 2.0% in the slice, 19.4% at the top, which is open in
+       ``signoff/pending``.
    * - DR-10
      - serious
      - About 115 mW over the top is near 1.2 W/mm2. With one feed point per
@@ -125,9 +128,12 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - The share is 0.3% in the slice and 2.1% at the top. M8 and M9 are a
        power-only mesh sized from the target, and each bump is given as
        source points under its pad.
-     - Sign-off IR drop of both workloads at both levels, with bumps as
-       pad-shaped sources. It comes with the first full layout pass and has
-       not been run yet.
+     - Sign-off IR drop of the functional peak at both levels, with the top
+       fed at 126 points under the bumps' pads, and the shift workload by
+       ``shift-ir-<level>``, in the first full pass. Both levels pass: the
+       top reads 1.81% at the functional peak and 0.47% in shift, and both
+       levels together 2.48% and 0.65% at 1.25 times the power
+       (``ir-budget``).
    * - DR-11
      - minor
      - ``scan_en`` held constant in all modes fails the constraint check,

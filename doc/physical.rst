@@ -371,6 +371,12 @@ at 5.4 um and no grid of the register file's kind, and adds three layers:
 
 The vias from M6 to M7 and from M8 to M9 are given a cut pitch of 0.078 and
 0.114 um, because the stock via arrays there break the cut spacing rules.
+The VDD and VSS straps of a pair on M8 and M9 stand 1.0 um apart, because
+wires over 1 um wide need that much along a run of 1.8 um or more. The top's
+straps stop 1 um short of each slice (the slices' grid has a 1 um halo).
+Without that gap the M6 straps of the payload strip ended 0.1 um from the
+slice's west pins, under an M7 strap on the slice's edge, and the router
+shorted 32 pin wires to VSS.
 
 The top's share is 2.1%, 14.7 mV at 0.7 V. The bumps stand on a 50 um grid
 with VDD and VSS alternating, so each VDD bump feeds about 5,000 um2. At

@@ -12,8 +12,12 @@ in-band configuration and fills the slices. The block is built in ASAP7 at
 macros.
 
 What is seen at the ports and in the configuration packets is specified in
-*Aspiring-RXP interface*, and this note does not repeat it. The RTL is not
-frozen yet, so module boundaries below may still move.
+*Aspiring-RXP interface*, and this note does not repeat it.
+
+The RTL is frozen since the first full layout pass, at the commit that
+takes the BIST status from registers only (``34a6cc5``). A change to it after
+that needs a reason from a sign-off report, a review finding or a failing
+test, which its commit gives.
 
 Levels and names
 ----------------
