@@ -279,76 +279,57 @@ Bad inputs
 Results
 -------
 
-Only the slice has a clock tree so far. We ran the checks on copies of the
-slice's and the top's global placement (``3_3_place_gp``, the top placed on
-the slice's abstract), of the slice's detailed placement (``3_place``) and of
-a first clock tree of the slice (``4_cts``), with wires estimated from the
-placement:
+In the first full pass the checks ran on the final stage (``6_final``) of
+slice run 12 and top run 20, with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Stage
      - Slice
      - Top
    * - scan shift
-     - ``3_3_place_gp``
-     - pass, 16 chains, 6,203 flops, 588 shifts each
-     - pass, 96 chains, 34,926 flops, 588 shifts each
+     - pass, 16 chains, 6,207 flops, 588 shifts each
+     - pass, 96 chains, 34,938 flops, 588 shifts each
    * - scan chain rules
-     - ``3_3_place_gp``
      - pass, 387 to 388 flops a chain
-     - pass, the top's 10,114 flops in 32 chains of 315 to 317
+     - pass, the top's 10,110 flops in 32 chains of 315 to 316
    * - reset in four states
-     - RTL
-     - pass, sweep over 128 cycles after reset
-     - pass, sweep over 259 cycles after reset
+     - pass, 11 control outputs known 128 cycles after reset
+     - pass, 7 control outputs known 259 cycles after reset
    * - SLVT share
-     - ``3_3_place_gp``
-     - pass, 1.5% (378 of 25,687)
-     - pass, 3.2% of the top's own 37,421 cells, 1.9% with the slices
+     - pass, 0.3% (92 of 26,319)
+     - pass, 3.2% of the top's own 56,099 cells, 1.4% with the slices
    * - hold buffers
-     - ``4_cts``
-     - pass, 1,056 buffers, 83.7 of 4,156.5 um2, 2.0%
-     - no tree yet
-   * - clock tree
-     - ``4_cts``
-     - ``clk`` 222.8 to 374.6 ps (skew 151.8) at slow, 130.4 to 203.0 ps
-       (skew 72.6) at fast, in both modes
-     - no tree yet
-   * - flat timing
-     - ``3_3_place_gp``
+     - pass, 1,050 buffers, 83.3 of 4,129.8 um2, 2.0%
+     - fails, 18,514 buffers, 1,528.8 of 7,890.5 um2, 19.4%
+   * - clock tree, slow corner
+     - ``clk`` 144.1 to 269.9 ps, skew 125.9 ps
+     - ``clk`` 226.9 to 628.7 ps, skew 401.9 ps
+   * - slice utilization
+     - fails, 57.7% of the 12,602 um2 core
      -
-     - fails, no tree and no extracted parasitics
-   * - shift drop
-     - ``4_cts``
-     - 8.75 mW, VDD 0.21%, VSS 0.11%
-     - 70.1 mW with the slices at ``3_3_place_gp``, where the analysis
-       stops because the cells are not yet on the rails
+   * - flat timing
+     -
+     - fails, func and capture -33.4 ps setup and -135.1 ps hold, shift
+       -20.5 ps and -122.3 ps
+   * - shift drop, typical corner
+     - pass, 8.63 mW, 0.048% on both rails
+     - pass, 61.1 mW, 0.45% on VDD, 0.47% on VSS
+   * - drop at 1.25 times the power, both levels
+     - pass, functional 2.48% and shift 0.65%, both on VSS
+     -
 
-The scan bench took about 5 minutes to build at the slice and 12 at the top,
-and runs in seconds. Both chain checks confirm the stitch's lengths, and the
-top's bench confirms that the clock control gives each group its edges one
-cycle apart, as ``shift_phase`` tells.
+``make own-checks-cases`` ran on the results of top run 19 and slice run 12,
+and every check failed on its bad input with the expected line.
 
-The flat timing ran to its end on the global placements with parasitics
-estimated from the placement, which shows that the netlists link and take
-the parasitics at every slice instance. Its slacks mean nothing before the
-tree is built (about -40 ns on unbuffered clock nets). It also listed 53 tie
-cell outputs without parasitics, which extraction of a routed layout should
-cover.
-
-At detailed placement the slice's shift drop was 0.47%, over its 0.3% share,
-with the worst pins beside a functional clock gate that still drove its whole
-clock net alone. With the tree built it fell to 0.21%, and the worst pin is
-now the cache-state SRAM. The SRAMs' shift power is only that of their clock
-pins, by their typical views, so these figures are estimates, and they have
-to be taken again on the routed slice with its parasitics.
-
-Not run yet:
-
-- hold buffers and the clock tree at the top, and both on the final layouts,
-- flat timing, which needs both levels routed and extracted,
-- the functional part of the drop budget, which needs sign-off's full runs,
-  and the top's shift drop on a legal placement.
+The flat timing's port budgets count from the mean clock arrival over all
+registers, the slices' included, while sign-off reads the slice's timing
+views and counts from the top's registers alone, so the two differ. Its
+worst hold paths are those of the input ports that sign-off also reports,
+and its worst setup path is a host-write output with hold buffers on it.
+The top's shift drop first stopped on the mesh (PSM-0021), because the
+platform gives M8 and M9 no resistance; the script now sets the values of
+the kit's extraction rules for them. The SRAMs' power and timing rest on
+typical-only views, so the drop and the timing figures that touch them are
+estimates. The misses stand in ``signoff/pending``.
