@@ -28,3 +28,8 @@ min = 255.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+min = 14200.0
+max = 15500.0

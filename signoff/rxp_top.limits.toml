@@ -58,3 +58,7 @@ min = 1020.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 127000.0
