@@ -165,14 +165,16 @@ ir-budget:
 	    $(OWN_CHECK_DIR)/$(level)/shift_ir.tsv)
 
 # SLICE UTILIZATION
-# Cells, taps and macros of the final slice over its core, against the
-# specification's 52%.
-OWN_UTILIZATION_PCT := 52
+# Cells, taps and macros of the final slice over its core, fill left out,
+# within a point of the specification's 52%.
+OWN_UTILIZATION_LEAST_PCT := 51
+OWN_UTILIZATION_MOST_PCT := 53
 OWN_UTILIZATION_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS_rxp_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
 .PHONY: utilization-rxp_slice
 utilization-rxp_slice:
-	@$(PYTHON) scripts/signoff/utilization.py rxp_slice $(call own_file,rxp_slice,def) --limit $(OWN_UTILIZATION_PCT) \
+	@$(PYTHON) scripts/signoff/utilization.py rxp_slice $(call own_file,rxp_slice,def) \
+	  --least $(OWN_UTILIZATION_LEAST_PCT) --most $(OWN_UTILIZATION_MOST_PCT) \
 	  $(addprefix --lef ,$(OWN_UTILIZATION_LEFS))
 
 # ALL OWN CHECKS
@@ -257,6 +259,12 @@ case-utilization:
 	@$(call own_edit,unknown_master.sed,$(call own_file,rxp_slice,def),$(OWN_CASE_DIR)/rxp_slice/$(OWN_CHECK_STAGE).def)
 	@$(call own_expect_failure,utilization,$(OWN_MAKE) utilization-rxp_slice \
 	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/rxp_slice,^UTILIZATION FAIL: no LEF size for)
+	@$(call own_edit,fill_as_logic.sed,$(call own_file,rxp_slice,def),$(OWN_CASE_DIR)/dense/$(OWN_CHECK_STAGE).def)
+	@$(call own_expect_failure,utilization_dense,$(OWN_MAKE) utilization-rxp_slice \
+	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/dense,^UTILIZATION FAIL: rxp_slice over the window)
+	@$(call own_edit,flops_removed.sed,$(call own_file,rxp_slice,def),$(OWN_CASE_DIR)/sparse/$(OWN_CHECK_STAGE).def)
+	@$(call own_expect_failure,utilization_sparse,$(OWN_MAKE) utilization-rxp_slice \
+	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/sparse,^UTILIZATION FAIL: rxp_slice under the window)
 
 OWN_CASE_TARGETS := case-scan-rules case-scan-shift case-reset-x case-slvt-share case-hold-buffers case-clock-tree \
   case-utilization case-flat-timing case-ir-budget

@@ -15,10 +15,11 @@ FILLER = re.compile(r"^(FILLER|DECAP)")
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Utilization of a level's core by its cells and macros, fill left out, against a limit.")
+        description="Utilization of a level's core by its cells, taps and macros, fill left out, against a window.")
     parser.add_argument("level")
     parser.add_argument("def_file")
-    parser.add_argument("--limit", type=float, required=True, help="the utilization, in percent, not to exceed")
+    parser.add_argument("--least", type=float, required=True, help="the lowest utilization allowed, in percent")
+    parser.add_argument("--most", type=float, required=True, help="the highest utilization allowed, in percent")
     parser.add_argument("--lef", action="append", default=[], help="a LEF file with cell or macro sizes")
     args = parser.parse_args()
 
@@ -58,8 +59,11 @@ def main():
 
     share = 100.0 * used / core
     print(f"utilization: {args.level} {share:.1f}% of a {core:.0f} um2 core, {used:.0f} um2 of cells and macros")
-    if share > args.limit:
-        print(f"UTILIZATION FAIL: {args.level} over the limit of {args.limit:g}%")
+    if share > args.most:
+        print(f"UTILIZATION FAIL: {args.level} over the window's top of {args.most:g}%")
+        return 1
+    if share < args.least:
+        print(f"UTILIZATION FAIL: {args.level} under the window's bottom of {args.least:g}%")
         return 1
     print(f"UTILIZATION PASS: {args.level}")
     return 0
