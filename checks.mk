@@ -177,10 +177,49 @@ utilization-rxp_slice:
 	  --least $(OWN_UTILIZATION_LEAST_PCT) --most $(OWN_UTILIZATION_MOST_PCT) \
 	  $(addprefix --lef ,$(OWN_UTILIZATION_LEFS))
 
+# MEMORY BIST ON THE FINAL NETLISTS
+# The top's netlist runs with the slice's, the macro models and the cell
+# models, and starts BIST through the TAP. Each fault case sticks one bit of
+# one macro (+sram_stuck) and must see that macro's fail bit alone.
+OWN_BIST_DIR = $(OWN_CHECK_DIR)/bist
+OWN_BIST_CASES := fault_free cache_state descriptor ring_index completion
+# Stuck bits (instance and data bit) in slices 1 to 3 and in the top
+OWN_BIST_STUCK_cache_state := u_slice1.u_state_ram.u_macro 63
+OWN_BIST_STUCK_descriptor := u_slice2.g_desc[3].u_desc_ram.u_macro 37
+OWN_BIST_STUCK_ring_index := dut.g_slice[3].u_ring_index.u_ring_ram.u_macro 130
+OWN_BIST_STUCK_completion := dut.u_completion.u_buffer_ram.u_macro 255
+OWN_BIST_TIMEOUT := 600
+OWN_BIST_MODELS = $(OWN_CELL_MODELS) $(addprefix $(PROJECT_ROOT)/tests/models/,ICGx1_ASAP7_75t_R.sv \
+  asap7_clock_gates.sv asap7_physical.sv) $(wildcard $(PROJECT_ROOT)/sim/*.sv)
+
+.PHONY: bist-final
+bist-final: $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_BIST_DIR)
+	@$(PYTHON) tests/bist/cell_models.py $(call own_netlists,rxp_top) --models $(OWN_BIST_MODELS)
+	@printf '%s\n' $(OWN_BIST_MODELS) $(call own_netlists,rxp_top) $(PROJECT_ROOT)/tests/bist/bist_tb.sv \
+	  > $(OWN_BIST_DIR)/files.f
+	@failed=0; for item in $(foreach name,$(OWN_BIST_CASES),'$(name):$(OWN_BIST_STUCK_$(name))'); do \
+	  name=$${item%%:*}; fault=$${item#*:}; path=$${fault% *}; bit=$${fault##* }; \
+	  log=$(OWN_BIST_DIR)/$$name.log; start=$$(date +%s); \
+	  timeout $(OWN_BIST_TIMEOUT) $(call own_bist_sim,$(OWN_BIST_DIR)/files.f,+case=$$name \
+	    $${path:+"+sram_stuck=$$path" "+sram_stuck_bit=$$bit"},$$log); \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  line=$$(grep -m 1 -E "^$$name: (PASS|FAIL)" $$log); \
+	  stuck=$$(grep -c '^stuck bit:' $$log); \
+	  if [ $$status -eq 124 ]; then line="$$name: FAIL, time-out after $(OWN_BIST_TIMEOUT) s"; \
+	  elif grep -qE '$(OWN_SIM_FAILURE)' $$log; then line="$$name: FAIL, $$(grep -m 1 -E '$(OWN_SIM_FAILURE)' $$log)"; \
+	  elif [ -z "$$line" ]; then line="$$name: FAIL, the bench stopped (exit $$status)"; \
+	  elif [ $$stuck -ne $$([ -n "$$path" ] && echo 1 || echo 0) ]; then line="$$name: FAIL, $$stuck macros took the stuck bit"; \
+	  elif [ $$status -ne 0 ]; then line="$$name: FAIL, exit $$status after its line"; fi; \
+	  echo "$$line ($$seconds s)"; \
+	  case "$$line" in "$$name: PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "BIST PASS"; else echo "BIST FAIL: $$failed of $(words $(OWN_BIST_CASES)) cases"; exit 1; fi
+
 # ALL OWN CHECKS
 # Every check runs, whatever failed before it.
 OWN_CHECKS := $(foreach check,scan-rules scan-shift reset-x slvt-share hold-buffers clock-tree,\
-  $(foreach level,$(OWN_LEVELS),$(check)-$(level))) utilization-rxp_slice flat-timing ir-budget
+  $(foreach level,$(OWN_LEVELS),$(check)-$(level))) utilization-rxp_slice flat-timing ir-budget bist-final
 
 .PHONY: own-checks
 own-checks:
@@ -206,7 +245,7 @@ own_expect_failure = mkdir -p $(OWN_CASE_DIR) && if ($(2)) > $(OWN_CASE_DIR)/$(1
 own_edit = mkdir -p $(dir $(3)) && sed -f $(OWN_CASES)/$(1) $(2) > $(3) && ! cmp -s $(2) $(3)
 
 .PHONY: case-scan-rules case-scan-shift case-reset-x case-slvt-share case-hold-buffers case-clock-tree \
-  case-utilization case-flat-timing case-ir-budget
+  case-utilization case-flat-timing case-ir-budget case-bist-final
 case-scan-rules:
 	@$(call own_edit,clock_control_scanned.sed,$(call own_file,rxp_top,v),$(OWN_CASE_DIR)/rxp_top/$(OWN_CHECK_STAGE).v)
 	@$(call own_expect_failure,scan-rules,$(OWN_MAKE) scan-rules-rxp_top \
@@ -266,8 +305,14 @@ case-utilization:
 	@$(call own_expect_failure,utilization_sparse,$(OWN_MAKE) utilization-rxp_slice \
 	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/sparse,^UTILIZATION FAIL: rxp_slice under the window)
 
+case-bist-final:
+	@$(call own_edit,bist_fail_tied.sed,$(call own_file,rxp_slice,v),$(OWN_CASE_DIR)/bist/rxp_slice/$(OWN_CHECK_STAGE).v)
+	@$(call own_expect_failure,bist-final,$(OWN_MAKE) bist-final OWN_BIST_DIR=$(OWN_CASE_DIR)/bist \
+	  OWN_CHECK_RESULTS_rxp_slice=$(OWN_CASE_DIR)/bist/rxp_slice OWN_BIST_CASES=descriptor,\
+	  ^descriptor: FAIL$(OWN_COMMA) .*fail bits 0000000.*expected fail bits 0004000)
+
 OWN_CASE_TARGETS := case-scan-rules case-scan-shift case-reset-x case-slvt-share case-hold-buffers case-clock-tree \
-  case-utilization case-flat-timing case-ir-budget
+  case-utilization case-flat-timing case-ir-budget case-bist-final
 
 .PHONY: own-checks-cases
 own-checks-cases:

@@ -4,11 +4,12 @@ Aspiring-RXP own sign-off checks
 The sign-off command judges timing, layout, power, drop and the testbench at
 each level of Aspiring-RXP. Some targets of *Aspiring-RXP specification*
 (section "Sizes and margins") lie outside what it measures, and so do scan
-shift through the chains, the reset in four states and timing across the
-hierarchy. We cover them with short scripts in ``scripts/signoff`` and a scan
-bench in ``tests/scan``. Each script reads what the flow left for a level, never
-starts the flow, and ends with a line that says PASS or FAIL. A missing
-input, a report line that cannot be read or a crash is a failure.
+shift through the chains, memory BIST on the final netlists, the reset in
+four states and timing across the hierarchy. We cover them with short scripts
+in ``scripts/signoff`` and benches in ``tests/scan`` and ``tests/bist``. Each
+script reads what the flow left for a level, never starts the flow, and ends
+with a line that says PASS or FAIL. A missing input, a report line that
+cannot be read or a crash is a failure.
 
 Checks
 ------
@@ -24,6 +25,11 @@ Checks
      - ``scan-shift-<level>``
      - ``tests/scan/scan_tb.sv``, ``tests/scan/write_chains.py``
      - scan shift passes in simulation on the final netlist
+   * - memory BIST of all 25 macros
+     - ``bist-final``
+     - ``tests/bist/bist_tb.sv``, ``tests/bist/cell_models.py``
+     - BIST passes through the TAP on the final netlists of both levels, and a
+       stuck bit in one macro sets that macro's fail bit alone
    * - scan chain rules
      - ``scan-rules-<level>``
      - ``scan_rules.py``
@@ -235,6 +241,88 @@ The top's bump model stands in for the feed points that sign-off is given,
 so the shift figures of the top are estimates until both use the same
 sources.
 
+Memory BIST on the final netlists
+---------------------------------
+
+``bist_tb.sv`` runs the routed top's ``6_final.v`` with the routed slice's
+``6_final.v`` in its four instances, the macro models in ``sim/``, the cell
+models of the scan bench, and the models in ``tests/models`` for the clock
+gates and for the tap, filler and decap cells, which are empty modules. Before
+the first case, ``cell_models.py`` reads both netlists and fails if any cell
+has no model. The check runs in the simulator, which takes the whole netlist
+and starts every variable unknown. Each case is a run of its own at four
+threads.
+
+The bench holds every valid input low and every ready input high, with
+``test_mode`` and ``scan_en`` low. It releases ``rst_n`` and ``trst_n``
+together and waits until every ``pl_ready`` and ``cp_ready`` is high after
+the clearing sweep. Through the TAP it then reads ``IDCODE``, sets the start
+bit of ``BIST_CONTROL`` and polls ``BIST_STATUS`` until done is set and busy
+is clear. ``clk`` runs at 1 ns and ``tck`` at 20 ns. A case passes when
+
+- no status bit is unknown and pass never shows before done,
+- the fail bits are exactly those of the case, and pass is set only when
+  there are none,
+- BIST ends within 200,000 cycles and the readys rise again after the
+  sweep that follows it.
+
+March C- is the only pattern that the engines have. A fault case sets
+``+sram_stuck`` to the end of one macro's instance path and
+``+sram_stuck_bit`` to a data bit, and that macro's model then reads this bit
+of row 20 as one, which the r0 reads find. The bits lie in different compare
+groups of the engines. Every
+model that takes the fault prints a line, and the check wants exactly one
+such line in a fault case and none in the fault-free case. The faulty macros
+lie in different slices, so a slice order swapped between ``bist_fail`` and
+``BIST_STATUS`` shows as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stuck bit in
+     - Data bit
+     - Expected fail bits
+   * - ``fault_free``
+     - none
+     -
+     - none, pass set
+   * - ``cache_state``
+     - slice 1, cache state (``u_slice1``, ``u_state_ram``)
+     - 63
+     - 5
+   * - ``descriptor``
+     - slice 2, descriptor cache macro 3 (``g_desc[3]``)
+     - 37
+     - 14
+   * - ``ring_index``
+     - ring index macro of slice 3
+     - 130
+     - 23
+   * - ``completion``
+     - completion buffer
+     - 255
+     - 24
+
+Each case prints one line with its status, and the check ends with
+``BIST PASS`` or ``BIST FAIL: N of 5 cases``. A missing netlist, a cell
+without a model, an error of the simulator and a case that runs longer than
+600 s fail.
+
+*Aspiring-RXP top verification* (section "Gate-level runs") lists which
+netlist each gate-level run reads. Sign-off's runs of the top simulate the
+slices from their RTL and complete BIST only with every macro faulty, so they
+already check that all 25 fail bits can be set and read through the TAP on
+the routed top. Sign-off's runs of the slice tell a faulty descriptor cache
+from a faulty cache state on the routed slice. At the top none of them runs
+a fault-free BIST to its end or a fault in one macro alone, and none
+simulates the slices' netlists inside the top. These are what
+``bist-final`` adds.
+
+In its first runs every case passed, each BIST was seen done within 4,620
+cycles of the start bit (the figure includes the TAP's polling), and the
+whole check took 38 to 137 s at four threads, depending on the machine's load.
+
 Bad inputs
 ----------
 
@@ -247,6 +335,11 @@ Bad inputs
    * - scan shift
      - ``scan_enable_tied.sed``: the first scan flop's ``SE`` tied low
      - ``SCAN FAIL: 1 of 16 chains``
+   * - memory BIST
+     - ``bist_fail_tied.sed``: the output buffer of the slice's ``bist_fail[4]``
+       fed from 0, run with the ``descriptor`` case alone
+     - ``descriptor: FAIL, ... fail bits 0000000 ... expected fail bits
+       0004000``
    * - scan chain rules
      - ``clock_control_scanned.sed``: a top chain flop renamed into the
        clock control

@@ -14,10 +14,14 @@ module fakeram_256x64 (
   // +sram_fault, alone or with a comma list that names this macro, adds a coupling fault: a
   // write that turns row 40 from all zeros to all ones also sets bit 0 of row 20. Only BIST
   // writes whole rows of ones, and March C- sees this fault only in its downward element r0 w1.
+  // +sram_stuck=PATH sticks one bit of row 20 at one in the instance whose path ends in PATH,
+  // bit 0 or the one that +sram_stuck_bit gives.
   localparam int AGGRESSOR = 40;
   localparam int VICTIM = 20;
 
   bit faulty;
+  bit stuck;
+  int stuck_bit;
 
   function automatic bit named(string names, string name);
     for (int start = 0; start + name.len() <= names.len(); start++) begin
@@ -28,12 +32,35 @@ module fakeram_256x64 (
     return 1'b0;
   endfunction
 
+  // Escaped names print differently from one simulator to the next, so the
+  // path is compared without backslashes and blanks.
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int k = 0; k < path.len(); k++) begin
+      if (path[k] != "\\" && path[k] != " ") plain = {plain, string'(path[k])};
+    end
+    return plain;
+  endfunction
+
+  function automatic bit ends_with(string path, string tail);
+    if (tail.len() == 0 || tail.len() > path.len()) return 1'b0;
+    return path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+  endfunction
+
+  // A block with declarations would add its own scope to %m.
+  string names;
+
   initial begin
-    string names;
     if ($value$plusargs("sram_fault=%s", names)) begin
       faulty = named(names, "fakeram_256x64");
     end else begin
       faulty = $test$plusargs("sram_fault");
+    end
+    if ($value$plusargs("sram_stuck=%s", names)) begin
+      stuck = ends_with(plain_path($sformatf("%m")), names);
+      if (!$value$plusargs("sram_stuck_bit=%d", stuck_bit)) stuck_bit = 0;
+      if (stuck) $display("stuck bit: row %0d bit %0d of %s reads 1", VICTIM, stuck_bit, plain_path($sformatf("%m")));
     end
   end
 
@@ -47,6 +74,9 @@ module fakeram_256x64 (
       rd_out <= 'x;
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
+      if (stuck && addr_in == 8'(VICTIM)) begin
+        rd_out[stuck_bit] <= 1'b1;
+      end
     end else begin
       rd_out <= 'x;
     end
