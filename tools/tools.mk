@@ -38,8 +38,9 @@ VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
 # synthesis finished replaces every result of the layout, so that no stage of
 # an older run is left; a failed synthesis leaves them as they were.
 define synthesis_rule
-$(call results,$(1))/1_2_yosys.v: $(RTL_$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl \
-    $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/asap7.mk $(call work,$(1))/floorplan/floorplan.mk $(ABSTRACT_$(1))
+$(eval $(call stamp_rule,synth_$(1),$(RTL_$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl \
+  $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/asap7.mk))
+$(call results,$(1))/1_2_yosys.v: $(call stamp,synth_$(1)) $(call work,$(1))/floorplan/floorplan.mk $(ABSTRACT_$(1))
 	rm -rf $(call work,$(1))/synth
 	mkdir -p $(call work,$(1))/synth/stages $(call work,$(1))/synth/reports $(call work,$(1))/synth/rtl
 	cd $(PROJECT_ROOT) && cp --parents $(RTL_$(1)) $(call work,$(1))/synth/rtl/
