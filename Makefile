@@ -37,6 +37,22 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 flow_value = $(call flow,$(1)) -s print-value VALUE_NAMES="$(2)"
 
+# CONTENT STAMPS
+# A stage depends on stamps of its sources, not on the sources themselves. A
+# stamp is rewritten only when the content of its files changes, so an edit
+# reruns the stage and a newer date alone (a fresh checkout, a copy) does
+# not. $(1) names the stamp, $(2) lists its files.
+STAMPS := $(BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha
+define stamp_rule
+$(call stamp,$(1)): stamps-force
+	@mkdir -p $(STAMPS)
+	@cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: stamps-force
+stamps-force:
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
@@ -47,32 +63,42 @@ include signoff.mk
 # The top's plan places the slice by the size of its abstract.
 ABSTRACT_rxp_top := $(call results,rxp_slice)/rxp_slice.lef
 define plan_rule
-$(call work,$(1))/floorplan/floorplan.mk: $(PROJECT_ROOT)/flow/floorplan.py $(ABSTRACT_$(1))
+$(call work,$(1))/floorplan/floorplan.mk: $(call stamp,plan) $(ABSTRACT_$(1))
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py $(1) $(addprefix --lef-dir ,$(dir $(ABSTRACT_$(1)))) \
-	  --out $(call work,$(1))/floorplan
+	  --out $(call work,$(1))/floorplan/new
+	for file in floorplan.mk floorplan.tcl; do \
+	  cmp -s $(call work,$(1))/floorplan/new/$$$$file $(call work,$(1))/floorplan/$$$$file \
+	    || cp $(call work,$(1))/floorplan/new/$$$$file $(call work,$(1))/floorplan/$$$$file; \
+	done
 endef
+$(eval $(call stamp_rule,plan,$(PROJECT_ROOT)/flow/floorplan.py))
 
 # SLICE ABSTRACT
 # One session for each corner, from the stage named here: the routed slice,
-# with its extracted parasitics.
+# with its extracted parasitics. The slice's insertion delay at the slow
+# corner goes with it, for the top's clock tree.
 SLICE_ABSTRACT_SOURCE ?= 6_final
-$(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTRACT_SOURCE).odb \
-    $(PROJECT_ROOT)/flow/write_abstract.tcl
+$(eval $(call stamp_rule,abstract,$(PROJECT_ROOT)/flow/write_abstract.tcl $(PROJECT_ROOT)/flow/clock_map.tcl))
+$(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTRACT_SOURCE).odb $(call stamp,abstract)
 	for corner in slow typ fast; do \
 	  $(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner \
 	    CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_slice.sdc run > /dev/null || exit 1; \
 	done
+	$(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_map.tcl RUN_LOG_NAME_STEM=abstract_clock_map \
+	  CHECK_STAGE=$(SLICE_ABSTRACT_SOURCE) CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_slice.sdc \
+	  CLOCK_MAP_FILE=$(call work,rxp_slice)/clock_map_$(SLICE_ABSTRACT_SOURCE).tsv \
+	  CLOCK_INSERTION_FILE=$(call results,rxp_slice)/rxp_slice_clock_insertion.txt run | grep "^clock map: insertion"
 
 # LAYOUT THROUGH PLACEMENT
 # Any change upstream reruns the flow from the netlist, so that no stage is
 # left from an older run. The scripts of the checks, pictures and abstract
 # are not part of the layout.
-FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/save_image.tcl %/write_abstract.tcl, \
+FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl, \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
-    $(FLOW_SOURCES) $(wildcard $(PROJECT_ROOT)/flow/$(1)/*)
+    $(call stamp,layout_$(1))
 	rm -f $(call results,$(1))/[2-6]_* $(call results,$(1))/1_synth.*
 	$(call flow,$(1)) $(call results,$(1))/3_3_place_gp.odb
 
@@ -98,8 +124,7 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
 $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.def: $(call results,$(1))/6_final.gds ;
 
 # Constraints, macros, supplies and the floorplan, held after global placement
-$(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(PROJECT_ROOT)/flow/check_placed.tcl \
-    $(PROJECT_ROOT)/scripts/check_floorplan.py
+$(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(call stamp,checks)
 	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check \
 	  CHECK_STAGE=3_3_place_gp CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $(1) $(call results,$(1))/3_3_place_gp.def \
@@ -107,8 +132,7 @@ $(call work,$(1))/checked_3_3_place_gp: $(call results,$(1))/3_3_place_gp.odb $(
 	touch $$@
 
 # Timing of the detailed placement, and its picture
-$(call work,$(1))/checked_3_place: $(call results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/check_placed.tcl \
-    $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/flow/save_image.tcl
+$(call work,$(1))/checked_3_place: $(call results,$(1))/3_place.odb $(call stamp,checks)
 	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_STAGE=3_place CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $(1) $(call results,$(1))/3_place.def --placed \
@@ -124,12 +148,16 @@ endef
 # router's overflow and violations where the stage has them. $(1) is the
 # level, $(2) the stage and $(3) the file that the stage ends with.
 define clocked_check_rule
-$(call work,$(1))/checked_$(2): $(call results,$(1))/$(3) $(PROJECT_ROOT)/flow/check_clocked.tcl
+$(call work,$(1))/checked_$(2): $(call results,$(1))/$(3) $(call stamp,checks)
 	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_clocked.tcl RUN_LOG_NAME_STEM=$(2)_check \
 	  CHECK_STAGE=$(2) CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc run
 	touch $$@
 endef
 
+$(foreach level,rxp_slice rxp_top,$(eval $(call stamp_rule,layout_$(level),$(FLOW_SOURCES) \
+  $(wildcard $(PROJECT_ROOT)/flow/$(level)/*))))
+$(eval $(call stamp_rule,checks,$(addprefix $(PROJECT_ROOT)/,flow/check_placed.tcl flow/check_clocked.tcl \
+  flow/save_image.tcl scripts/check_floorplan.py)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call plan_rule,$(level))))
 $(foreach level,rxp_slice rxp_top,$(eval $(call synthesis_rule,$(level))))
 $(foreach level,rxp_slice rxp_top,$(eval $(call layout_rule,$(level))))
@@ -138,6 +166,16 @@ $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),4_ct
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_1_grt,5_1_grt.odb)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_route,5_route.odb)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),6_final,6_final.gds)))
+
+# CLOCK MAP
+# Each clock sink's arrival and slew at the slow corner, in ps, with its row, region
+# and driving gate, for a stage named by MAP_STAGE (4_cts by default).
+MAP_STAGE ?= 4_cts
+.PHONY: slice-clock-map top-clock-map
+slice-clock-map top-clock-map: %-clock-map:
+	$(call flow,rxp_$*) RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_map.tcl RUN_LOG_NAME_STEM=$(MAP_STAGE)_clock_map \
+	  CHECK_STAGE=$(MAP_STAGE) CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_$*.sdc \
+	  CLOCK_MAP_FILE=$(call work,rxp_$*)/clock_map_$(MAP_STAGE).tsv run | grep "^clock map:"
 
 # TARGETS
 # Each level from synthesis to its GDS, stage by stage
@@ -188,7 +226,7 @@ check-floorplan-cases: $(call work,rxp_slice)/checked_3_3_place_gp
 # PICTURES OF THE ROUTED LEVELS
 # runs/ keeps a small copy of each.
 define picture_rule
-$(call work,$(1))/6_final.png: $(call results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/save_image.tcl
+$(call work,$(1))/6_final.png: $(call results,$(1))/6_final.gds $(call stamp,checks)
 	QT_QPA_PLATFORM=offscreen $(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/save_image.tcl \
 	  RUN_LOG_NAME_STEM=6_image CHECK_STAGE=6_final IMAGE_WIDTH=1200 IMAGE_FILE=$(call work,$(1))/6_final_full.png \
 	  $(VIEW_TOOL_ARGS) run

@@ -187,13 +187,5 @@ if {$rxp_mode eq "flow"} {
   # cycles: still timed, but not worth repair.
   set_multicycle_path 4 -setup -from [get_ports test_mode]
   set_multicycle_path 3 -hold -from [get_ports test_mode]
-
-  # The input ports' minimum delay of 0 counts from the register nearest the
-  # mean clock arrival, while their own registers come up to 130 ps later, so
-  # hold repair put about five buffers on every input bit and the buffers
-  # filled the column beside the completion macro past what routing can take.
-  # The flow leaves hold at the input ports unrepaired. The mode files keep
-  # every hold check, and sign-off reports these ports.
-  set_false_path -hold -from [all_inputs -no_clocks]
 }
 

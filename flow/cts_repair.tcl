@@ -187,9 +187,20 @@ foreach buffer $buffers {
 }
 set_dont_touch [lmap buffer $buffers {get_cells [lindex $buffer 1]}]
 
+# HARDENED BLOCKS AND CLOCK SLEW
+if {[info exists ::env(BLOCK_CLOCK_INSERTION)]} {
+  source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+}
+
 # REPAIR
 # Setup first, then hold in every mode at once: the flow's SDC leaves
-# test_mode and scan_en free, so shift paths are held too.
+# test_mode and scan_en free, so shift paths are held too. Where
+# HOLD_DELAY_CELLS names the kit's delay cells, which the platform bars,
+# hold repair may use them: one gives the delay of two or three of the
+# smallest buffers in less area.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

@@ -102,8 +102,11 @@ def bits(name, width, index):
 # edges facing a central channel, with the 128x64 register file at the top of
 # that channel. Payload and host writes use the south half of the side edges,
 # beside the delay line and the rotator.
-SLICE_WIDTH = 81.0
-SLICE_HEIGHT = 162.0
+# The routed slice holds 7,277 um2 of cells, taps and macros (slice run 12).
+# At 52% that needs 13,994 um2 of core: 1,549 sites by 620 rows, 83.646 x
+# 167.4 um, inside the core margin on every side.
+SLICE_WIDTH = 85.806
+SLICE_HEIGHT = 169.56
 SLICE_PAYLOAD = (4.0, 74.0)   # stretch of the west and east pins
 
 
@@ -144,10 +147,10 @@ def slice_plan(platform):
 # fills. The south half is left to the host-write registers, level with
 # their pins. The completion macro takes the south half of slice 2, at the
 # middle of the column.
-TOP_WIDTH = 160.0
-TOP_HEIGHT = 700.0
 WEST_STRIP = 10.0             # rows of payload input registers
 CHANNEL = 8.0                 # plain channel above each slice
+COLUMN = 64.0                 # east column of top logic, its macros included
+STACK_MARGIN = 10.0           # south of the first slice and north of the last channel
 SLICES = 4
 SLICE_CHAINS = 16             # scan chains of each slice's group
 TOP_CHAINS = 32               # the top's own group, after the slices' groups
@@ -161,13 +164,18 @@ HOST_PORTS = {
 
 
 def top_plan(platform, lef_dirs=()):
-    plan = Plan("rxp_top", TOP_WIDTH, TOP_HEIGHT, utilization=(0.30, 0.75), signal_layers=("M2", "M7"),
-                supply_pin_layer="M9", keepout=2.0)
-    left, bottom, right, top = plan.core()
+    # The outline follows the slice: its height is the stack of four slices
+    # and channels, its width the west strip, a slice and the column.
     slice_width, slice_height = lef_size(platform, "rxp_slice", lef_dirs)
     ring_width, ring_height = lef_size(platform, "fakeram7_256x256")
-
     pitch = round(math.ceil((slice_height + CHANNEL) / BLOCK_STEP_Y - 1e-6) * BLOCK_STEP_Y, 3)
+    keepout = 2.0
+    width = math.ceil(2 * CORE_MARGIN + WEST_STRIP + slice_width + 3 * keepout + COLUMN)
+    height = math.ceil(SLICES * pitch + 2 * STACK_MARGIN)
+    plan = Plan("rxp_top", width, height, utilization=(0.30, 0.75), signal_layers=("M2", "M7"),
+                supply_pin_layer="M9", keepout=keepout)
+    left, bottom, right, top = plan.core()
+
     base = snap(bottom + (top - bottom - SLICES * pitch) / 2, BLOCK_STEP_Y, 0)
     slice_x = snap(left + WEST_STRIP + plan.keepout, BLOCK_STEP_X, 0)
     column_x = snap_up(slice_x + slice_width + 2 * plan.keepout, SITE_WIDTH)
