@@ -6,8 +6,8 @@ model-tests:
 	$(PYTHON) scripts/gen_slice_vectors.py --check
 
 # SIGN-OFF OF THE FUNCTION
-# Each level's lock, design description and bench, with mutants, as every landing runs them.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# Each level's lock, design description and bench, with mutants and coverage, as every landing runs them.
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 .PHONY: function-slice function-top
 check: function-slice function-top
 function-slice:
