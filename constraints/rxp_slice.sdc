@@ -74,8 +74,13 @@ set outside [at_mean_arrival clk]
 # Payload in and host writes out, to the top's port registers beside the west and east edges
 set_input_delay {*}$outside -max 300 [concat $west_inputs $east_inputs]
 set_input_delay {*}$outside -min 20 [concat $west_inputs $east_inputs]
-set_output_delay {*}$outside -max 300 [concat $west_outputs $east_outputs]
+set_output_delay {*}$outside -max 300 $east_outputs
 set_output_delay {*}$outside -min 0 [concat $west_outputs $east_outputs]
+# pl_ready passes through the top to its own port, which has 400 ps outside,
+# with no register between. The slice leaves 50 ps more for the top's output
+# buffer, its wire and the skew between the slice's and the top's registers
+# (top run 27 missed by 37.9 ps with 300 here).
+set_output_delay {*}$outside -max 450 $west_outputs
 
 # Fill, reports, BIST, status, reset and scan, from and to the channel above the slice
 set_input_delay {*}$outside -max 450 $north_inputs

@@ -72,3 +72,9 @@ export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_7
 export HOLD_SLACK_MARGIN = 10
 export HOLD_AREA_LIMIT = 10
 
+# ROUTING
+# Setup and hold are repaired once more on the extracted routed layout, with
+# this hold margin (ps), and the router reroutes what the repair changed.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN = 3
+

@@ -59,6 +59,8 @@ proc delay_pin {pin target prefix} {
   return [list [llength $chain] $arrival]
 }
 
+# Nets of a clock tree below a root net, through its buffers, with the mean
+# arrival at each net's loads and its driver's place.
 proc tree_nets {root} {
   set nets {}
   set queue [list $root]
@@ -99,31 +101,9 @@ proc tree_root {pin} {
   }
 }
 
-proc gate_group {gate} {
-  set pins {}
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  foreach net [tree_nets [get_nets -of_objects $output]] {
-    foreach load [get_pins -quiet -of_objects [lindex $net 0] -filter "direction == input"] {
-      if {[get_property $load is_clock] && ![regexp {^(BUF|ICG)} [get_property [get_cells -of_objects $load] ref_name]]} {
-        lappend pins $load
-      }
-    }
-  }
-  return $pins
-}
-
-proc gate_group_mean {gate} {
-  set pins [gate_group $gate]
-  if {![llength $pins]} {
-    return ""
-  }
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
+# The net of a pin's own tree whose arrival, with 0.1 ps/um for the way
+# there, best meets the aim. Nets are weighed with 0.02 ps/um more against
+# distance, so that taps stay near.
 proc best_net {pin want} {
   lassign [pin_centre $pin] x y
   set best ""
@@ -196,99 +176,6 @@ foreach pass {1 2} {
   utl::info FLW 953 "clock slew pass $pass: $changed tree buffers made larger"
 }
 
-# LATE AND EARLY GROUPS
-# The tree builder balances each gate's registers among themselves, but the
-# gates' groups and a few single registers end up to 80 ps from the others
-# (top run 20: u_pl_stage.out_valid of slice 1, the read-op registers of its
-# ring index). Each clock gate whose registers' mean, and each register off
-# the gates whose own arrival, lies more than CLOCK_GROUP_WINDOW (ps) from
-# the mean of all is moved to another net of the same tree: the one whose
-# arrival, with 0.1 ps/um for the way there, best puts it on the mean. Nets
-# are weighed with 0.02 ps/um more against distance, so that taps stay near.
-set window $::env(CLOCK_GROUP_WINDOW)
-foreach pass {1 2} {
-  estimate_parasitics -placement
-  set mean [clock_register_mean $clock]
-  set moves {}
-  foreach sink [all_registers -clock_pins -clock [get_clocks $clock]] {
-    set cell [get_cells -of_objects $sink]
-    if {[string match rxp_* [get_property $cell ref_name]] || [get_property $cell is_memory]} {
-      continue
-    }
-    set root_driver [get_pins -quiet -of_objects [tree_root $sink] -filter "direction == output"]
-    if {$root_driver eq ""} {
-      continue
-    }
-    set root_gate [get_cells -of_objects $root_driver]
-    if {[regexp {^ICG} [get_property $root_gate ref_name]] && ![string match u_clock_control.* [get_full_name $root_gate]]} {
-      continue
-    }
-    set off [expr {[get_property $sink arrival_max_rise] - $mean}]
-    if {abs($off) > $window / 2.0} {
-      lappend moves [list $sink $off]
-    }
-  }
-  foreach gate [get_cells *] {
-    if {![regexp {^ICG} [get_property $gate ref_name]] || [string match u_clock_control.* [get_full_name $gate]]} {
-      continue
-    }
-    set group [gate_group_mean $gate]
-    if {$group eq ""} {
-      continue
-    }
-    set off [expr {$group - $mean}]
-    if {abs($off) > $window / 2.0} {
-      lappend moves [list [get_pins -of_objects $gate -filter "is_clock"] $off]
-    }
-  }
-
-  set done {}
-  foreach move $moves {
-    lassign $move sink off
-    set arrival [get_property $sink arrival_max_rise]
-    set want [expr {$arrival - $off}]
-    lassign [pin_centre $sink] x y
-    set current [get_nets -of_objects $sink]
-    set best ""
-    foreach candidate [tree_nets [tree_root $sink]] {
-      lassign $candidate net tap tap_x tap_y
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      set cost [expr {abs($tap + 0.1 * $distance - $want) + 0.02 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net]
-      }
-    }
-    set net [lindex $best 1]
-    if {[get_full_name $net] ne [get_full_name $current]} {
-      disconnect_pin [get_full_name $current] $sink
-      connect_pin [get_full_name $net] $sink
-      lappend done [list $sink $off $current $net]
-    }
-  }
-
-  # A move that left its sink further from the mean is taken back.
-  estimate_parasitics -placement
-  set undone 0
-  foreach move $done {
-    lassign $move sink off old new
-    set cell [get_cells -of_objects $sink]
-    if {[regexp {^ICG} [get_property $cell ref_name]]} {
-      set now [gate_group_mean $cell]
-    } else {
-      set now [get_property $sink arrival_max_rise]
-    }
-    if {abs($now - $mean) >= abs($off)} {
-      disconnect_pin [get_full_name $new] $sink
-      connect_pin [get_full_name $old] $sink
-      incr undone
-    }
-  }
-  utl::info FLW 955 "clock groups pass $pass: [llength $done] moves, $undone taken back"
-  utl::info FLW 954 [format "clock groups pass %d: %d gates and registers off the mean of %.1f ps by more than %g ps" \
-    $pass [llength $moves] $mean [expr {$window / 2.0}]]
-}
-estimate_parasitics -placement
-
 # SLICE CLOCK PINS
 # A slice's registers are clocked its insertion delay after its clock pin
 # (BLOCK_CLOCK_INSERTION, ps at the slow corner, from the slice's own
@@ -300,7 +187,7 @@ estimate_parasitics -placement
 # earlier net of the clock port's tree; a move that does not bring the pin
 # nearer its target is taken back. A chain of buffers then delays an early
 # pin.
-set window $::env(CLOCK_GROUP_WINDOW)
+set window $::env(BLOCK_CLOCK_WINDOW)
 set mean [clock_register_mean $clock]
 set target [expr {$mean - $::env(BLOCK_CLOCK_INSERTION)}]
 foreach inst [[ord::get_db_block] getInsts] {

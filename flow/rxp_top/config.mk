@@ -17,13 +17,13 @@ export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final.gds
 
 # CLOCK TREE
 # Each slice's clock pin is hung its insertion delay ahead of the top's
-# registers, through a chain of these buffers. Gates and registers more than
-# half of CLOCK_GROUP_WINDOW ps from the mean move to another net of the
-# tree. Tree drivers whose loads see more slew than the limit (ps, slow
-# corner) are made larger. Hold repair may use the kit's delay cells.
+# registers, through a chain of these buffers, and a pin later than that by
+# more than half of BLOCK_CLOCK_WINDOW ps first moves to an earlier net. Tree
+# drivers whose loads see more slew than the limit (ps, slow corner) are
+# made larger. Hold repair may use the kit's delay cells.
 export BLOCK_CLOCK_INSERTION = $(shell cat $(SLICE_RESULTS)/rxp_slice_clock_insertion.txt)
 export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_GROUP_WINDOW = 25
+export BLOCK_CLOCK_WINDOW = 25
 export CLOCK_BALANCE_CLOCK = clk
 export CLOCK_SLEW_LIMIT = 60
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -57,7 +57,8 @@ export SCAN_EXCLUDE = u_tap.* u_clock_control.* u_reset_sync.* *.first_stage*
 export SCAN_ENABLE_SOURCE = u_slice0/scan_en
 
 # HOLD
-# Over 5,000 of the top's endpoints need hold repair, and each one padded to
-# the platform's 10 ps took about one more delay cell than at 5 ps. The
-# routed stages repair hold again on their own parasitics.
-export HOLD_SLACK_MARGIN = 5
+# Before routing, hold is repaired to no margin. Every endpoint within the
+# margin takes a whole delay cell (about 25 ps), and at 5 ps the repair of
+# global routing put 6,041 cells on 208 failing endpoints and thousands that
+# met (top run 27). The repair on the extracted routed layout keeps a margin.
+export HOLD_SLACK_MARGIN = 0
