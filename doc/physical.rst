@@ -12,15 +12,17 @@ typical-only views or on an abstract of the slice.
 Slice floorplan
 ---------------
 
-The slice is 81 x 162 um, with the core 1.08 um (20 sites and 4 rows) inside
-the die on every side. The five macros sit in the north half. The four
-256x64 descriptor macros stand in two columns against the west and east core
-edges, with their pin edges facing a central channel: the west column is
-mirrored (MY), the east column is not (R0). The 128x64 register file of the
-cache state stands at the top of that channel, pins west. The payload enters
-on the west edge, runs east through the delay line and the rotator in the
-south half, and leaves as host writes on the east edge, so no macro lies
-across it.
+The slice is 85.806 x 169.56 um, with the core 1.08 um (20 sites and 4
+rows) inside the die on every side. The five macros sit in the north half.
+The four 256x64 descriptor macros stand in two columns against the west and
+east core edges, with their pin edges facing a central channel: the west
+column is mirrored (MY), the east column is not (R0). The 128x64 register
+file of the cache state stands at the top of that channel, pins west. The
+payload enters on the west edge, runs east through the delay line and the
+rotator in the south half, and leaves as host writes on the east edge, so no
+macro lies across it. The plan places every macro from the core's edges and
+the macros' own sizes (``flow/floorplan.py``), so none of the coordinates
+below is typed in.
 
 .. list-table::
    :header-rows: 1
@@ -30,29 +32,34 @@ across it.
      - Lower left (um)
    * - 256x64, west column
      - MY
-     - (1.08, 118.896) and (1.08, 76.32)
+     - (1.08, 126.48) and (1.08, 83.904)
    * - 256x64, east column
      - R0
-     - (63.18, 118.896) and (63.18, 76.32)
+     - (67.986, 126.48) and (67.986, 83.904)
    * - 128x64
      - R0
-     - (36.288, 127.296)
+     - (38.718, 134.88)
 
-The outline follows from the areas. The plan estimated 3,700 um2 of cells
-and the macros take 3,090 um2, so at 52% the slice needs
-(3,700 + 3,090) / 0.52 = 13,060 um2, which is 81 x 162 um at twice as tall
-as wide. That is exactly 1,500 sites by 600 rows. The core is 78.84 x 159.84
-= 12,602 um2. The first synthesis gave 3,456 um2 of cells, 51.9% of the core
-with the macros, so the outline stands.
+The specification asks for 52% utilization, which we take on the routed
+slice: cells, taps and macros over the core, with fill and decaps left out.
+The first outline (81 x 162 um) was sized from the plan's estimate of 3,700
+um2 of cells and came out at 57.7% once routed (slice run 12), because
+scan, port buffers, repair and taps add to what synthesis gives. The
+outline is now sized from that routed content:
 
-Scan flops, port buffers, repair and 1,953 tap cells then bring the placed
-slice to 56 to 58% of the core. The floorplan check holds the placed slice
-between 45% and 60% (cells, taps and macros over the core), which leaves the
-clock tree and hold repair about 4 points. The slice cannot grow taller,
-because four of them and their channels must fit the 700 um top, so any
-growth has to go into width.
+- Slice run 12 holds 7,277 um2 of cells, taps and macros.
+- At 52% that needs 7,277 / 0.52 = 13,994 um2 of core.
+- At twice as tall as wide, on the site (0.054 um) and row (0.27 um) grid,
+  that is 1,549 sites by 620 rows, a core of 83.646 x 167.4 um =
+  14,002 um2.
+- With the 1.08 um margin the die is 85.806 x 169.56 um = 14,549 um2,
+  inside the specification's window of 14,200 to 15,500 um2.
 
-- The central channel is 45.4 um wide between the macros' pin edges. The
+The own check ``utilization-rxp_slice`` holds the routed slice between 51%
+and 53%. The floorplan check holds the placed slice between 45% and 60%,
+before the clock tree and hold repair.
+
+- The central channel is 50.2 um wide between the macros' pin edges. The
   cache-state and descriptor logic sits there, next to every macro pin.
 - Macros are flush with the core edges and stacked 0.55 um apart, so no
   slivers of rows are left between them and the die's edge. Their origins
@@ -60,7 +67,7 @@ growth has to go into width.
   tracks.
 - Rows stop 2 um short of every macro. That keep-out leaves room for the
   macro's pin escapes on M4 and for the macro grid's vias.
-- The south half, 75 um tall below the macros, holds the 256-bit delay
+- The south half, 82.8 um tall below the macros, holds the 256-bit delay
   line, the rotator and merge and the east port register.
 
 Slice pins
