@@ -21,6 +21,7 @@ module rxp_bist_control
 
   output logic                      issue_enable,
   output logic                      ports_open,
+  output logic                      reports_open,   // stays high through QUIET
   output logic                      datapath_rst_n,
   output logic                      bist_run
 );
@@ -121,6 +122,7 @@ module rxp_bist_control
       fail_flags <= '0;
       issue_enable <= 1'b0;
       ports_open <= 1'b0;
+      reports_open <= 1'b0;
       bist_run <= 1'b0;
     end else begin
       state <= next_state;
@@ -146,6 +148,10 @@ module rxp_bist_control
       busy_flag <= (next_state != IDLE);
       issue_enable <= (next_state == IDLE);
       ports_open <= (next_state == IDLE) | (next_state == DRAIN);
+      // A configuration held at the head of the stream waits for a flush
+      // report, and QUIET waits for the stream to empty, so reports are
+      // taken until the run starts.
+      reports_open <= (next_state == IDLE) | (next_state == DRAIN) | (next_state == QUIET);
       bist_run <= (next_state == RUN);
     end
   end

@@ -234,6 +234,11 @@ module rxp_report
       spare_queue <= '0;
       spare_count <= '0;
       spare_flush <= 1'b0;
+    end else if (clear_all) begin
+      // The registers outlive BIST, which resets only the top's side, so the
+      // sweep drops a report still waiting in them.
+      qr_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (port_free) begin
       qr_valid <= spare_valid | report;
       qr_queue <= spare_valid ? spare_queue : candidate;

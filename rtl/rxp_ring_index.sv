@@ -212,6 +212,7 @@ module rxp_ring_index
   logic                           release_item;
   logic                           request;
   logic                           item_push;
+  logic                           held;
 
   assign request_free = (request_credit != '0);
   assign item_free = (item_credit != '0);
@@ -237,6 +238,7 @@ module rxp_ring_index
   // ISSUE
   logic                issue_free;
   logic                cfg_busy;
+  logic                waiting;         // a held op waits for a flush report
   logic                cfg_pending;
   logic                look_reservable;
   logic                cfg_go;
@@ -248,7 +250,7 @@ module rxp_ring_index
   op_t                 issue_op;
 
   assign issue_free = swept & !s1_valid & !s3_valid;
-  assign cfg_pending = cfg_valid & !cfg_busy;
+  assign cfg_pending = cfg_valid & !cfg_busy & !waiting;
   assign look_reservable = request_enable & request_free & item_free;
 
   assign cfg_go = issue_free & cfg_pending & item_free
@@ -290,6 +292,7 @@ module rxp_ring_index
     if (!rst_n) begin
       prefer_look <= 1'b0;
       cfg_busy <= 1'b0;
+      waiting <= 1'b0;
     end else begin
       if (report_go) begin
         prefer_look <= 1'b1;
@@ -298,8 +301,16 @@ module rxp_ring_index
       end
       if (cfg_go) begin
         cfg_busy <= 1'b1;
-      end else if (cfg_done) begin
+      end else if (cfg_done || held) begin
         cfg_busy <= 1'b0;
+      end
+
+      // Any flush report wakes the held op, which then looks at its queue
+      // again and may be held once more.
+      if (held) begin
+        waiting <= 1'b1;
+      end else if (s3_valid && update_op.kind.report && update_op.flush) begin
+        waiting <= 1'b0;
       end
     end
   end
@@ -439,6 +450,15 @@ module rxp_ring_index
   assign turn_off = !cfg_enable & old.enable;
   assign taken = request ? fetch_count : '0;
 
+  // HOLD
+  // A ring op or an enable with effect waits while the queue's window is
+  // open, so the report that closes a window is always the flush report of
+  // the last configuration. The flush report of an earlier one would close
+  // the window while reports of the enable were still to come, and those
+  // would add to the next enable's credit. The held op leaves the row and
+  // the packet untouched and returns its item reservation.
+  assign held = s3_valid & old.flushing & (kind.ring | (kind.enable & (turn_on | turn_off)));
+
   always_comb begin
     for (int step = 0; step <= D; step++) begin
       fetch_after[step] = old.fetch + INDEX_BITS'(step);
@@ -524,8 +544,8 @@ module rxp_ring_index
 
     assign read_entry = macro_rdata[row_half*ENTRY_BITS +: ENTRY_BITS];
     assign mine = s3_valid & (half == 1'(row_half));
-    assign state_load = s2_valid | mine;
-    assign geometry_load = s2_valid | (mine & kind.ring);
+    assign state_load = s2_valid | (mine & !held);
+    assign geometry_load = s2_valid | (mine & kind.ring & !held);
 
     rxp_clock_gate u_state_gate (
       .clk         (clk),
@@ -561,7 +581,7 @@ module rxp_ring_index
   assign macro_we = !swept | s4_valid;
   assign macro_addr = !swept ? sweep_row : (s4_valid ? update_op.row : read_op.row);
 
-  assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell);
+  assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell) & !held;
 
   // LOOK MAP
   // The row is offered again while either of its queues wants a look.
@@ -582,7 +602,7 @@ module rxp_ring_index
   logic [ITEM_BITS-1:0] item_head;
   logic [SLOT_BITS-1:0] item_slot_written;
 
-  assign item_push = s3_valid & new_item;
+  assign item_push = s3_valid & new_item & !held;
   assign item_slot_written = (new_item_op == FILL_EMPTY) ? old.next_slot : '0;
 
   rxp_fifo #(
@@ -601,6 +621,6 @@ module rxp_ring_index
 
   assign {item_op, item_queue, item_slot, item_gen, item_data} = item_head;
 
-  assign idle = !cfg_busy & !s1_valid & !s2_valid & !s3_valid & !s4_valid & !item_valid;
+  assign idle = !cfg_busy & !waiting & !s1_valid & !s2_valid & !s3_valid & !s4_valid & !item_valid;
 
 endmodule

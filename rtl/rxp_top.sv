@@ -93,6 +93,7 @@ module rxp_top
   logic [STATUS_BITS-1:0] bist_status;
   logic              issue_enable;
   logic              ports_open;
+  logic              reports_open;
   logic              datapath_rst_n;
   logic              bist_run;
   logic              drained;
@@ -137,6 +138,7 @@ module rxp_top
     .engine_fail    (engine_fail),
     .issue_enable   (issue_enable),
     .ports_open     (ports_open),
+    .reports_open   (reports_open),
     .datapath_rst_n (datapath_rst_n),
     .bist_run       (bist_run)
   );
@@ -383,7 +385,7 @@ module rxp_top
       .clk           (top_clk),
       .rst_n         (datapath_rst_n),
       .test_mode     (test_mode),
-      .accept_enable (ports_open),
+      .accept_enable (reports_open),
       .in_valid      (qr_valid[slice]),
       .in_ready      (qr_ready[slice]),
       .in_data       ({qr_queue[slice], qr_count[slice], qr_flush[slice]}),

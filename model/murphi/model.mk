@@ -61,7 +61,8 @@ endef
 # its shortest trace.
 $(eval $(call model_check,protocol_one_queue,rxp_protocol,QUEUES=1,,$(MODEL_THREADS),pass))
 $(eval $(call model_check,protocol_two_queues,rxp_protocol,,--bound $(MODEL_TWO_QUEUE_DEPTH),1,pass))
-$(eval $(call model_check,protocol_flush_window,rxp_protocol,QUEUES=1 REPORT_CARRIES_GEN=false REPORT_FLUSH=true,,1,credit runs at most D ahead of fetch))
+$(eval $(call model_check,protocol_flush_window,rxp_protocol,QUEUES=1 REPORT_CARRIES_GEN=false REPORT_FLUSH=true CONFIG_WAITS_FOR_FLUSH=false DISABLED_WAITS_FOR_FLUSH=false,,1,credit runs at most D ahead of fetch))
+$(eval $(call model_check,protocol_flush_hold_enabled_only,rxp_protocol,QUEUES=1 DISABLED_WAITS_FOR_FLUSH=false,,1,credit runs at most D ahead of fetch))
 $(eval $(call model_check,protocol_next_slot_kept,rxp_protocol,QUEUES=1 ENABLE_CLEARS_NEXT_SLOT=false,,1,fill carries another descriptor than ring order gives its slot))
 $(eval $(call model_check,protocol_packet_across_gen,rxp_protocol,QUEUES=1 CUT_PACKET_ON_NEW_GEN=false,,1,a packet takes buffers of two generations))
 $(eval $(call model_check,protocol_no_look_below_credit,rxp_protocol,QUEUES=1 LOOK_WHILE_BELOW_CREDIT=false,,1,posted descriptors are cached once traffic stops))

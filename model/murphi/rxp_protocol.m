@@ -12,10 +12,16 @@ const
 -- Each is set as decided with this model. The other value gives back the
 -- interface as it was written, and the model then fails. REPORT_FLUSH is the
 -- top ignoring a queue's reports from a configuration until the report
--- marked qr_flush, which the generation in each report replaces.
+-- marked qr_flush. CONFIG_WAITS_FOR_FLUSH holds a ring op or a disable of an
+-- enabled queue at the head of the stream while that window is open, and
+-- DISABLED_WAITS_FOR_FLUSH does the same for a ring op or an enable of a
+-- disabled queue. REPORT_CARRIES_GEN, a generation in each report, is the
+-- alternative that was not built.
 const
-  REPORT_CARRIES_GEN : true;
-  REPORT_FLUSH : false;
+  REPORT_CARRIES_GEN : false;
+  REPORT_FLUSH : true;
+  CONFIG_WAITS_FOR_FLUSH : true;
+  DISABLED_WAITS_FOR_FLUSH : true;
   ENABLE_CLEARS_NEXT_SLOT : true;
   CUT_PACKET_ON_NEW_GEN : true;
   LOOK_WHILE_BELOW_CREDIT : true;
@@ -582,12 +588,25 @@ begin
   end;
 end;
 
--- A configuration packet waits at the head of the completion stream only
--- while the row is locked. Otherwise the top takes it as soon as the fill
--- path has room, so the model applies it when software sends it.
+-- A configuration packet waits at the head of the completion stream while
+-- the row is locked, or while it is held for a flush report. Otherwise the
+-- top takes it as soon as the fill path has room, so the model applies it
+-- when software sends it. Completions and later packets queue behind a
+-- packet at the head.
+function held(kind : config_kind_t; q : queue_t) : boolean;
+begin
+  if !top[q].ignore | kind = DOORBELL then
+    return false;
+  end;
+  if top[q].enable then
+    return CONFIG_WAITS_FOR_FLUSH;
+  end;
+  return DISABLED_WAITS_FOR_FLUSH;
+end;
+
 procedure send_packet(kind : config_kind_t; q : queue_t; producer : index_t);
 begin
-  if row_busy() then
+  if row_busy() | held(kind, q) then
     stream_valid := true;
     stream.kind := kind;
     stream.queue := q;
@@ -600,7 +619,7 @@ begin
 end;
 
 rule "top takes configuration packet"
-  stream_valid & !row_busy() & fill_count < FILL_DEPTH
+  stream_valid & !row_busy() & fill_count < FILL_DEPTH & !held(stream.kind, stream.queue)
 ==>
 var
   before : rank_t;
