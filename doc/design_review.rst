@@ -12,8 +12,8 @@ specification* and *Aspiring-RXP interface* carry the fixes below.
 
 The table records status. The last column names the test or run that will
 cover each finding. At the time of writing none of them has been run,
-except the one run named in row DR-16, and a row names a result only once
-its run has been made. Bench runs are written as ``+test=NAME`` of the
+except the runs named in rows DR-16 and CR-5, and a row names a result only
+once its run has been made. Bench runs are written as ``+test=NAME`` of the
 slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
 ``make model`` runs the Murphi models.
 
@@ -280,12 +280,81 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        ignore window while it still carries consumption of the old ring, so
        the new ring gets credit more than D ahead of fetch. Found by the
        Murphi message model (check ``protocol_flush_window``).
-     - Open. The model passes when every report carries the queue's
-       generation and the top adds only reports of the current one. The
-       slice would need the generation of every queue with a pending
-       report, and its sixteen scan chains have room for about 200 more
-       flops, so the fix is not built yet.
-     - ``make model`` (the check fails as expected today)
+     - Closed. The ring index holds a ring op or an enable op with effect
+       at the head of the completion stream while its queue's window is
+       open, and tries it again after each flush report of its slice.
+       Holding only ring ops and disables of enabled queues is not enough,
+       because the count-0 flush report of a ring op then closes a
+       following enable's window (check
+       ``protocol_flush_hold_enabled_only``).
+     - ``make model``: ``protocol_one_queue`` and ``protocol_two_queues``
+       pass with the hold, ``protocol_flush_window`` and
+       ``protocol_flush_hold_enabled_only`` fail as expected. Slice and top
+       ``+test=reconfig`` (two configurations of one queue while its
+       consumption is still reported) pass on the fixed RTL. The top run
+       does not provoke the fault on the RTL before the fix: there the
+       first flush report always arrived before the second configuration.
+   * - CR-5.1
+     - serious
+     - BIST is started while a configuration is held. BIST's quiet state
+       closes the report registers and waits for the completion stream to
+       empty, so the flush report that the held packet needs is never
+       taken, and BIST hangs with every ready low.
+     - Closed. The report registers stay open through the quiet state
+       (``reports_open``), so the held packet is applied before the run.
+     - top case "BIST during a hold" of *Aspiring-RXP protocol models*, not
+       yet run. The model leaves BIST out.
+   * - CR-5.2
+     - serious
+     - A held ring op still loads its ring geometry into the row register,
+       which is written back with the old state, and a held op that gives
+       no ``cfg_done`` keeps ``cfg_busy`` set and never issues again.
+     - Closed. The hold gates the row register's state and geometry loads,
+       the item push and ``cfg_done``, and clears ``cfg_busy``. A separate
+       ``waiting`` bit stops configuration ops until a flush report.
+     - top case "configuration held for the flush report" (a ring packet
+       with a new base held behind an enable), not yet run
+   * - CR-5.3
+     - minor
+     - The hold stops every completion and configuration of all four
+       slices. It lasts about 17 cycles without other traffic and can reach
+       1,000 to 2,000 cycles behind a report backlog of a few hundred
+       queues, from the RTL's timing. A ring packet and an enable sent back
+       to back, the usual bring-up, are held too.
+     - Open. The cost is stated in *Aspiring-RXP interface*, section "Held
+       configuration packets", with the advice to send a batch's ring
+       packets before its enables. Whether the host tolerates ``cp_ready``
+       low for 1 to 2 us is not known, and the longest hold has not been
+       measured.
+     - top sustained-workload run with reconfigurations, not yet written
+   * - CR-5.4
+     - minor
+     - The first model of the hold guarded software's send rules with the
+       top's ignore bit, which software cannot see, and never explored
+       completions stopped behind a held packet.
+     - Closed. The model puts a held packet at the head of the stream, with
+       completions and later packets behind it, and software sends freely.
+     - ``make model``, ``protocol_one_queue`` and ``protocol_two_queues``
+   * - CR-5.5
+     - minor
+     - A core reset while a packet is held was described as applying it
+       afterwards. The completion stage is on the datapath reset, so the
+       packet is lost.
+     - Closed. *Aspiring-RXP interface*, section "Resets, BIST and sweeps",
+       says that a held packet is discarded with the queue state.
+     - top ``+test=reset`` with a packet held, not yet run
+   * - CR-5.6
+     - minor
+     - A flush report made during BIST's drain or quiet state stays in the
+       slice's report and spare registers, which only ``rst_n`` cleared,
+       and closes a window of the first configuration after BIST. It also
+       kept ``qr_valid`` high through the sweep.
+     - Closed in part. The slice's sweep clears both registers. ``qr_valid``
+       can still be high during the slice's BIST and falls in the first
+       cycle of its sweep, which *Aspiring-RXP interface* now states. The
+       top's report registers are closed then.
+     - top case "report across BIST" of *Aspiring-RXP protocol models*,
+       not yet run
    * - CR-6
      - serious
      - A request that takes fetch to the producer while credit remains leaves
@@ -308,3 +377,18 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        packet short, as an ``EMPTY`` slot does.
      - ``make model``, slice ``+test=config`` (a new generation while a
        packet waits between buffers)
+   * - CR-8
+     - minor
+     - A look that finds the four-row look map full goes to the map's scan
+       of all 256 rows, which moves only while the map is empty. With
+       repeated doorbells and minimum-size packets a queue was looked at
+       1,082 cycles after the report that asked for it (1,093 to 1,433
+       cycles a scan pass under that load). No look is lost, but a packet
+       that meets an ``AWAIT`` slot of such a queue pauses its stream for
+       that time. Found by the top bench (``+test=reconfig``).
+     - Open. *Aspiring-RXP interface*, section "Descriptor rings at the
+       top", states the bound when idle (two scan passes, 2,048 cycles)
+       and that there is none under sustained load. A deeper look map, or a
+       scan that moves beside queued rows, would bound it.
+     - top ``+test=reconfig`` waits up to 2,500 cycles of a quiet block for
+       late looks; a bench mutant that loses looks fails it

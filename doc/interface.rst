@@ -338,7 +338,10 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   configuration can still be on their way when a queue is configured again,
   so the top ignores a queue's reports from the moment it sends the slice a
   configuration until the report that carries ``qr_flush``. That report's
-  count is applied.
+  count is applied. We call this interval the queue's flush window.
+- A ring packet or an enable packet with effect is held at the head of the
+  completion stream while its queue's flush window is open (see "Held
+  configuration packets").
 - When a queue is looked at with ``fetch`` equal to ``producer`` and below
   ``credit``, a ring-empty notice goes to its slice. It names the
   ``credit - fetch`` slots from the next slot, which no request covers.
@@ -349,6 +352,10 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   that left ``fetch`` below ``credit``. Without the last, slots that no
   request covers would get no ring-empty notice once the producer is
   reached.
+- A look waits in a queue of four rows. When that is full it is taken by a
+  scan of every row, which moves only while the queue of rows is empty. On
+  a quiet block a look therefore comes within two scan passes (2,048
+  cycles); under sustained load no bound is given.
 
 Completions carry the request's tag and count, with descriptor ``k`` in bits
 ``[64k +: 64]``. The top turns descriptor ``k`` into a fill of slot
@@ -404,6 +411,46 @@ A configuration packet is a ``cp_*`` transfer with ``cp_kind`` high. Its
 
 Configuration for a slice reaches it in order with that slice's fills.
 
+Held configuration packets
+--------------------------
+
+The report that closes a flush window must be the flush report of the
+queue's last configuration. The flush report of an enable carries the
+buffers that packets took under it, and more reports of that enable can
+follow it. If another configuration were applied before that flush report
+arrived, the report would close the new window, and the enable's later
+reports would count toward the credit of the next enable. A flush report of
+a ring packet or a disable carries a count of 0, but it would still close
+the window of an enable applied after it. The top therefore holds every
+configuration that takes effect while the window is open:
+
+- A ring packet, or an enable packet that enables or disables its queue, is
+  held when it finds the queue's flush window open.
+- A held packet changes nothing. It stays at the head of the completion
+  stream, so ``cp_ready`` is low behind it, and no descriptor completion or
+  other configuration packet of any slice is accepted meanwhile.
+  Consumption reports and the scheduler's looks go on.
+- The top tries a held packet again after each report with ``qr_flush``
+  from the same slice. It is applied once its queue's window has closed,
+  and is held again otherwise.
+- Doorbells and enable packets without effect are never held.
+
+A configuration of a queue is held only when it follows another
+configuration of the same queue closely. This includes the bring-up of a
+queue, a ring packet followed by an enable, when both are sent back to
+back. Without other traffic the hold lasts about 17 cycles, so a ring
+packet and an enable take about 22 cycles of the completion stream instead
+of 8. Under load the hold also waits for the slice's buffered fills ahead
+of the configuration (about 50 cycles) and for the slice's reports of other
+queues ahead of the flush report, which can take 1,000 to 2,000 cycles when
+a few hundred queues of the slice have counts pending. These figures come
+from the RTL's timing, not from a simulation. Software that configures many
+queues should send the ring packets of all of them before their enables,
+so that each enable finds its window closed.
+
+Note that nothing acknowledges a disable. While a disable is held, the queue
+is still fetched and packets are still written into its buffers.
+
 Where requests meet
 -------------------
 
@@ -430,6 +477,9 @@ Where requests meet
    * - A configuration packet and a completion back to back
      - Applied in arrival order. A completion for a generation that the
        configuration ended is dropped by the slice.
+   * - Two configuration packets with effect for one queue back to back
+     - The second is held, with ``cp_ready`` low, until the first one's
+       ``qr_flush`` report has been applied, and is then applied.
    * - A memory access during BIST
      - None is made: every ready is low while BIST or its sweep runs.
    * - A transfer in the first cycle after a reset or BIST
@@ -444,7 +494,8 @@ the sweep runs every ``*_ready`` and every ``*_valid`` output is low. After it,
 every queue is disabled with generation 0 and empty slots, and every ring
 index is zero. Descriptor reads that were outstanding at the reset must be
 dropped by the host before it releases ``rst_n``, because generations restart
-at 0.
+at 0. A configuration packet that was held or in the completion stage at the
+reset is discarded with the rest of the queue state.
 
 ``st_drop_count`` is cleared only by ``rst_n``.
 
@@ -453,8 +504,12 @@ on. If BIST was running it stops, and the clearing sweep follows.
 
 BIST starts on a rising edge of the ``BIST_CONTROL`` start bit, which a core
 reset does not see as an edge. The top first stops issuing requests and waits
-until every outstanding request has completed, then holds every ready low,
-tests all 25 macros with a March C- pattern, and ends with the clearing sweep.
+until every outstanding request has completed, then holds every ready low
+except ``qr_ready``, which stays open until every packet in the completion
+stage, a held one included, has been applied. It then tests all 25 macros
+with a March C- pattern, and ends with the clearing sweep. A report still
+waiting in a slice is dropped by the slice's sweep, and that slice's
+``qr_valid`` falls in the first cycle of the sweep.
 Clearing the start bit stops a running BIST, which also ends with the sweep.
 All queue state is lost, so software configures every queue again.
 

@@ -22,7 +22,11 @@ a slice", "Descriptor rings at the top" and "Configuration packets". Every
 actor moves on its own, in any order:
 
 - software sends ring configurations, enables, disables and doorbells, one
-  descriptor a doorbell
+  descriptor a doorbell, and does not know whether the top will hold them
+- the top applies a configuration packet when it arrives, or holds it at the
+  head of the completion stream while its queue's flush window is open.
+  Completions and later packets wait behind a held packet, and reports and
+  looks go on.
 - the prefetch scheduler looks at a queue after a report, a doorbell, an
   enable or a request, and issues a request or a ring-empty notice
 - the host takes a request when it has a free tag and returns completions in
@@ -153,9 +157,11 @@ protocol never sends, which only widens the check.
 Runs
 ----
 
-The table gives one run of ``make model``. The two complete runs use two
-verifier threads and the others one. Seconds are the verifier's own time,
-and generating and compiling each verifier adds about 10 seconds.
+The table gives one run of ``make model`` with four verifier threads for
+the one-queue and pipeline checks and one for the others. Seconds are the
+verifier's own time, and generating and compiling each verifier adds 8 to
+16 seconds. The one-queue and two-queue checks run the decided setting,
+which holds a configuration while its queue's flush window is open.
 
 .. list-table:: Results of make model
    :header-rows: 1
@@ -166,54 +172,59 @@ and generating and compiling each verifier adds about 10 seconds.
      - Seconds
      - Result
    * - ``protocol_one_queue``
-     - one queue, complete
-     - 3,871,972
-     - 44
+     - one queue, complete, as decided
+     - 5,328,120
+     - 30
      - no error
    * - ``protocol_two_queues``
-     - two queues, 16 steps
-     - 2,152,475
-     - 43
+     - two queues, 16 steps, as decided
+     - 2,809,569
+     - 71
      - no error
    * - ``protocol_flush_window``
-     - reports without generation, ignored up to ``qr_flush``
+     - reports ignored up to ``qr_flush``, no hold
      - 9,009
+     - 0
+     - credit runs more than D ahead of fetch
+   * - ``protocol_flush_hold_enabled_only``
+     - hold only ring packets and disables of enabled queues
+     - 27,304
      - 0
      - credit runs more than D ahead of fetch
    * - ``protocol_next_slot_kept``
      - enable keeps the next slot
-     - 13,852
+     - 31,501
      - 0
      - a fill carries another descriptor than ring order gives its slot
    * - ``protocol_packet_across_gen``
      - packet goes on into a new generation
-     - 61,747
-     - 1
+     - 96,352
+     - 2
      - a packet takes buffers of two generations
    * - ``protocol_no_look_below_credit``
      - no look after a request that reaches the producer
-     - 634
+     - 1,167
      - 0
      - posted descriptors are not cached once traffic stops
    * - ``protocol_gen_reused``
      - software may wrap the generation
-     - 30,622
-     - 1
+     - 107,767
+     - 2
      - a fill of an ended generation passes the generation check
    * - ``protocol_reads_kept_at_reset``
      - host keeps its reads across a core reset
-     - 433
+     - 436
      - 0
      - a fill of an ended generation passes the generation check
    * - ``protocol_row_lock``
      - row lock held across the request handshake
-     - 764,344
-     - 16
+     - 883,426
+     - 20
      - deadlock
    * - ``cache_pipe``
      - as specified
      - 640,952
-     - 67
+     - 34
      - no error
    * - ``cache_pipe_no_two_ahead``
      - no bypass from the write two cycles ahead
@@ -221,15 +232,19 @@ and generating and compiling each verifier adds about 10 seconds.
      - 1
      - written field differs from the atomic result
 
-All checks of the message model took 187 seconds with compilation, and those
-of the pipeline model 89 seconds. The whole target took 4 minutes 36 seconds
-on a busy machine.
+The checks of the message model took 262 seconds in all with compilation,
+and those of the pipeline model 56 seconds. The hold nearly doubles the
+two-queue check's time (43 seconds before it), so the message model has
+less than 40 seconds of its five-minute budget left. A run that also checked the decided
+setting under its own name took 326 seconds and failed the budget, so that
+check was left out, since it explores exactly the states of
+``protocol_one_queue``.
 We also ran, outside ``make model``, the one-queue model with the ignore
 window and the generation check together (6,767,570 states, no error) and
 with the look rule as written but the settled check allowing ``AWAIT`` slots
-(3,484,908 states, no error). A setting that lets the scheduler look again
-after every notice fails the progress check, and a check whose verifier is
-stopped by the time limit fails ``make model``.
+(3,484,908 states, no error), both before the hold was added. A setting that
+lets the scheduler look again after every notice fails the progress check,
+and a check whose verifier is stopped by the time limit fails ``make model``.
 
 Decisions
 ---------
@@ -237,18 +252,30 @@ Decisions
 Each decision below is a constant of the message model. The checks above set
 it back to the interface as written and show the failure.
 
-Reports carry the generation
+The top holds a configuration while the flush window is open
   ``protocol_flush_window``. A queue is enabled, one descriptor is fetched
   and its completion returned, and then a ring configuration and an enable
   follow before the report that carries ``qr_flush`` of the first enable has
   left the slice. A packet takes the old buffer, so that report carries a
   count of 1. It reaches the top after the second enable, ends the ignore
   window and adds one credit to the new ring, and the top may then request
-  three descriptors for two slots. We decided that each report carries the queue's
-  generation in the slice (``qr_gen``, 4 bits), and that the top adds a
-  report's count to credit only when ``qr_gen`` equals the queue's
-  generation. The ignore window and ``qr_flush`` are then not needed. The
-  model passes with the generation check alone and with both.
+  three descriptors for two slots. A generation in each report also passes
+  the model, but the slice would need it for every queue with a pending
+  report, and its scan chains have room for about 200 more flops. We decided instead that the top
+  holds a ring packet or an enable with effect at the head of the
+  completion stream while its queue's window is open
+  (``CONFIG_WAITS_FOR_FLUSH`` and ``DISABLED_WAITS_FOR_FLUSH``), so the
+  report that closes a window is always the last configuration's. Reports
+  keep ``qr_flush`` and carry no generation.
+
+  ``protocol_flush_hold_enabled_only`` holds only a ring packet or a
+  disable of an enabled queue, which leaves the bring-up of a queue (ring
+  packet, then enable) unheld. It fails. A ring packet is followed at once
+  by an enable and by a second ring packet, which is held. The ring
+  packet's flush report, with a count of 0, closes the enable's window, so
+  the held ring packet is applied while the enable's reports are still to
+  come. After a few more configurations such a report adds to a new
+  enable's credit.
 
 The enable restarts the next slot
   ``protocol_next_slot_kept``. A disable and an enable with one descriptor
@@ -331,13 +358,28 @@ Each case gives the port events in order and the expected outcome. Queue
        with backlogs of several sizes.
      - Until a packet takes a buffer of the new ring, requests for ``q``
        cover at most 2 descriptors of it, and no buffer is skipped.
-   * - report generation
-     - slice
-     - Configure ``q`` with generation 1 and fill slot 0. Hold ``qr_ready``
-       low, send a one-buffer packet to ``q``, configure ``q`` with
-       generation 2, then release ``qr_ready``.
-     - Every report carries the generation under which its buffers were
-       taken, and no report of generation 2 counts the first packet.
+   * - configuration held for the flush report
+     - top
+     - With a report backlog in slice 0 as above, send a ring packet of
+       ``q``, an enable of ``q``, a ring packet of ``q``, a ring packet of a
+       queue of slice 1 and a completion, back to back. Repeat with a
+       disable in place of the second ring packet.
+     - Each configuration of ``q`` after the first is applied only after
+       the ``qr_flush`` report of the one before it, and ``cp_ready`` stays
+       low meanwhile. No packet is lost and the last configuration of
+       ``q`` holds.
+   * - BIST during a hold
+     - top
+     - Send a ring packet and an enable of ``q`` back to back and start
+       BIST 0 to 40 cycles after the enable, one run per offset, then again
+       under a report backlog.
+     - BIST runs to done and passes, and the enable was applied before it.
+   * - report across BIST
+     - top
+     - Enable ``q``, start BIST 0 to 20 cycles later, and after BIST send a
+       ring packet and an enable of ``q`` back to back.
+     - No report of slice 0 is taken after BIST before the ring packet's
+       own flush report, and the enable is held until then.
    * - packet across a reconfiguration
      - slice
      - Configure ``q`` with generation 1, enabled, size code 0 (256-byte
@@ -396,7 +438,14 @@ Left out
   configurations and doorbells are each one step on their row
 - a request FIFO apart from the host's tags, and a fill path longer than 3
   entries
-- BIST, its sweep, ``trst_n`` and the test access port
+- BIST, its sweep, ``trst_n`` and the test access port, so the report
+  registers kept open in BIST's quiet state and the reports dropped by the
+  slice's sweep are covered by testbench cases only
+- the report channel's order (the slice's report and spare registers and
+  the top's report stage), since a report is one step taken from the
+  slice's state, and the slice's report scan order
+- the ring index's retry of a held op after any flush report of its slice,
+  since the model applies a held packet as soon as its window closes
 - completions whose count differs from the request's, which the interface
   leaves undefined
 - two queues beyond 16 steps

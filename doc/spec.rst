@@ -345,6 +345,20 @@ the top would fetch more than D descriptors. This rule and the restart of
 the next slot were found with the reference model, as *Reference model*
 records under "Findings".
 
+The window only works if the report that closes it belongs to the last
+configuration, so the ring index applies at most one configuration of a
+queue at a time. A ring op, or an enable op that turns the queue on or off,
+that finds the queue's ``flushing`` bit set at S3 is held. It writes
+nothing into the row register (the ring geometry included), pushes no item,
+returns its item reservation and does not give ``cfg_done``, so the packet
+stays at the head of the completion stream. The unit clears ``cfg_busy`` and
+sets ``waiting``, which stops configuration ops from issuing while reports
+and looks go on. Any report with ``qr_flush`` applied in the unit clears
+``waiting``, and the held op issues again and is applied or held once more.
+Doorbells and enable ops without effect are never held. The hold and its
+cost are given in *Aspiring-RXP interface*, section "Held configuration
+packets".
+
 The prefetch scheduler looks at a queue after a doorbell, an enable, a
 consumption report, or a request that left more to fetch. Looking is one
 read-modify-write of the queue's ring-index row. If there is something to
@@ -484,7 +498,14 @@ Before it touches a macro, the top stops issuing requests and waits until
 all outstanding requests have completed and their fills have been
 delivered, and each slice lets the operations in flight finish. A
 completion from before BIST would otherwise pass the generation check after
-the sweep. The data path is then held in reset while the engines run
+the sweep. The BIST control's QUIET state, which waits for the completion
+stream to empty, closes every port except the report registers. A held
+configuration waits for a flush report, so reports are taken until the run
+starts, and the held packet is applied before BIST. A report that a slice
+makes after that stays in its report registers through BIST, and the
+slice's sweep drops it, because it would otherwise close a flush window
+after BIST. A core reset discards a held packet, since the completion
+stage is on the datapath reset. The data path is then held in reset while the engines run
 March C- on all macros, and the TAP reports pass, fail and done. A BIST
 run, finished or stopped, ends with the clearing sweep, so no test data can be
 read as a descriptor.
@@ -627,6 +648,14 @@ filled 74.7% of its core and its column of macros left too little room for
 the registers beside their pins, so the top is 160 um wide. The floorplan
 itself is laid out in *Aspiring-RXP physical design*. The cell estimates include the hold buffers left after the early
 macro clock.
+
+**Floorplan as built.** Both built outlines are larger than these
+estimates. The slice is sized from its routed content rather than from the
+plan's cell area, and the top's outline follows from the slice's, with a
+channel above each slice. The outlines, slots and pins as built are given in
+*Aspiring-RXP integration notes*, sections "Outlines" and "Pins, supply and
+keep-outs". The slice's outline is derived in *Aspiring-RXP physical
+design*, section "Slice floorplan".
 
 Timing targets:
 
