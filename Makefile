@@ -94,7 +94,8 @@ $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTR
 # Any change upstream reruns the flow from the netlist, so that no stage is
 # left from an older run. The scripts of the checks, pictures and abstract
 # are not part of the layout.
-FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl, \
+FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl \
+  %/write_netlist.tcl, \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
@@ -254,19 +255,44 @@ signoff:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level, from
-# the final stage, in one folder.
+# For each level, in build/handoff/<level>: the GDS, the final netlist
+# without and with physical-only cells, SPEF of each corner and SDC of each
+# mode (each mode's file reads the level's base file beside it), the timing reports of every mode at SS and FF and the IR-drop
+# reports of both workloads; for the slice its abstract too (LEF and Liberty
+# of each corner). The reports come from the last sign-off run and the own
+# checks (make signoff), which must have run on the same layout: a missing
+# report stops the target. It takes the final stage whatever the flow's own
+# final check says of it, so a layout with open items still hands off.
 HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT = $(BUILD)/signoff/$(1)
+define handoff_rule
+$(call results,$(1))/6_final_physical.v: $(call results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/write_netlist.tcl
+	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=6_netlist run > /dev/null
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(call results,$(1))/6_final_physical.v
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/timing $(HANDOFF)/$(1)/ir $(HANDOFF)/$(1)/sdc
+	cp $(addprefix $(call results,$(1))/,6_final.gds 6_final.v 6_final_physical.v) $(HANDOFF)/$(1)/
+	for corner in SS TT FF; do cp $(call SIGNOFF_OUT,$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/6_final_$$$$corner.spef || exit 1; done
+	cp constraints/$(1).sdc $(HANDOFF)/$(1)/sdc/
+	for mode in func capture shift; do cp constraints/$(1)_$$$$mode.sdc $(HANDOFF)/$(1)/sdc/ || exit 1; \
+	  for corner in SS FF; do for check in setup hold; do \
+	    cp $(call SIGNOFF_OUT,$(1))/timing/$$$$mode/$$$$corner/$$$$check.rpt $(HANDOFF)/$(1)/timing/$$$${mode}_$$$${corner}_$$$$check.rpt || exit 1; \
+	  done; done; done
+	$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  [print(f"{key}\t{value}") for key, value in sorted(figures.items()) if "slack" in key or "clock" in key]' \
+	  $(call SIGNOFF_OUT,$(1))/report.json > $(HANDOFF)/$(1)/timing/summary.tsv
+	cp $(call SIGNOFF_OUT,$(1))/ir/VDD.voltage.csv $(call SIGNOFF_OUT,$(1))/ir/VSS.voltage.csv $(HANDOFF)/$(1)/ir/
+	for net in VDD VSS; do cp $(call SIGNOFF_OUT,$(1))/ir/$$$$net.voltage.csv $(HANDOFF)/$(1)/ir/functional_$$$$net.csv \
+	  && cp $(OWN_CHECK_DIR)/$(1)/shift_ir_$$$$net.csv $(HANDOFF)/$(1)/ir/shift_$$$$net.csv || exit 1; done
+	rm -f $(HANDOFF)/$(1)/ir/VDD.voltage.csv $(HANDOFF)/$(1)/ir/VSS.voltage.csv
+endef
+$(foreach level,rxp_slice rxp_top,$(eval $(call handoff_rule,$(level))))
+
 .PHONY: handoff
-# It takes the files of the final stage, whatever the flow's own final
-# check says of them, so a layout with open items still hands off.
-handoff: $(call results,rxp_slice)/rxp_slice.lef $(call results,rxp_slice)/6_final.gds $(call results,rxp_top)/6_final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rxp_slice $(HANDOFF)/rxp_top
-	cp $(addprefix $(call results,rxp_slice)/,6_final.gds 6_final.v 6_final.spef \
-	  rxp_slice.lef rxp_slice_slow.lib rxp_slice_typ.lib rxp_slice_fast.lib) $(HANDOFF)/rxp_slice/
-	cp $(addprefix $(call results,rxp_top)/,6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/rxp_top/
-	cp constraints/rxp_slice_*.sdc constraints/rxp_top_*.sdc constraints/rxp_slice.sdc constraints/rxp_top.sdc \
-	  $(HANDOFF)/
+handoff: handoff-rxp_slice handoff-rxp_top $(call results,rxp_slice)/rxp_slice.lef
+	cp $(addprefix $(call results,rxp_slice)/,rxp_slice.lef rxp_slice_slow.lib rxp_slice_typ.lib rxp_slice_fast.lib) \
+	  $(HANDOFF)/rxp_slice/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 .PHONY: clean-slice clean-top

@@ -74,7 +74,11 @@ export HOLD_AREA_LIMIT = 10
 
 # ROUTING
 # Setup and hold are repaired once more on the extracted routed layout, with
-# this hold margin (ps), and the router reroutes what the repair changed.
+# these margins (ps), and the router reroutes what the repair changed. The
+# setup margin covers the difference between the flow's extraction and
+# sign-off's: the top's completion inputs ended at -1.2 ps with none (top run
+# 30).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN = 3
 

@@ -182,14 +182,14 @@ foreach pass {1 2} {
 # tree). The tree builder takes the pin for a register, so in top run 20 the
 # slices' registers came 30 to 70 ps before the top's, and 10,492 hold
 # buffers stood between slice outputs and top registers. Each pin is put at
-# the top registers' mean less that delay. A late pin moves to an earlier
-# net of its own gate's tree, and if that is not enough its gate moves to an
-# earlier net of the clock port's tree; a move that does not bring the pin
-# nearer its target is taken back. A chain of buffers then delays an early
-# pin.
+# the top registers' mean less that delay, plus BLOCK_CLOCK_LATE. A late pin
+# moves to an earlier net of its own gate's tree, and if that is not enough
+# its gate moves to an earlier net of the clock port's tree; a move that does
+# not bring the pin nearer its target is taken back. A chain of buffers then
+# delays an early pin.
 set window $::env(BLOCK_CLOCK_WINDOW)
 set mean [clock_register_mean $clock]
-set target [expr {$mean - $::env(BLOCK_CLOCK_INSERTION)}]
+set target [expr {$mean - $::env(BLOCK_CLOCK_INSERTION) + $::env(BLOCK_CLOCK_LATE)}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rxp_* [[$inst getMaster] getName]]} {
     continue

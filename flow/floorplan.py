@@ -207,6 +207,12 @@ def top_plan(platform, lef_dirs=()):
         plan.pin_edges.append(PinEdge("west", top_scan, y + slice_height, y + pitch, ["M4", "M6"]))
     centre_low = slice_y[1] + high + 28.0
     centre_high = slice_y[2]
+    # The descriptor-request queues of all four slices stand in the column's
+    # rows east of the completion macro, level with the dr_* pins: dr_ready
+    # gates their shift within the cycle, and from slice 3's queue beside its
+    # ring index it missed setup by up to 59 ps (top run 28).
+    queue_x = round(column_x + ring_width + plan.keepout, 3)
+    plan.regions.append(("u_prefetch.g_slice[*].u_request_fifo.*", queue_x, centre_low, right, centre_high))
     # The scan controls go to the clock control in the east column.
     plan.pin_edges.append(PinEdge("east", ["clk", "rst_n", "dr_*", "cp_*", "tck", "tms", "tdi", "tdo", "trst_n",
                                            "st_drop_count*", "shift_phase", "scan_en", "test_mode"],

@@ -30,7 +30,9 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -repair_tns 100
+repair_design
+repair_timing -setup -hold -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) \
+  -repair_tns 100
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {

@@ -96,12 +96,26 @@ foreach choice [lsort -integer -decreasing -index 0 $choices] {
 # anchor. A chain runs out along one half of its wedge and back along the
 # other, so that both of its ends lie near its pins. Each half is walked in
 # bands of distance, alternately left and right, to keep the links short.
+# Within a band the flops behind one clock gate follow each other: the
+# two-entry host-write stages put the flops of two gates side by side, and a
+# chain that went back and forth between them took 2,206 hold buffers at
+# the top (top run 29).
 set band [expr {2.0 * $units}]
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      set net [$iterm getNet]
+      return [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return ""
+}
+
 proc order_half {flops anchor band outward} {
   lassign $anchor ax ay nx ny
   set keyed {}
   foreach flop $flops {
-    lassign $flop x y
+    lassign $flop x y inst
     set dx [expr {$x - $ax}]
     set dy [expr {$y - $ay}]
     set level [expr {int(hypot($dx, $dy) / $band)}]
@@ -109,10 +123,12 @@ proc order_half {flops anchor band outward} {
     if {$level % 2} {
       set bearing [expr {-$bearing}]
     }
-    lappend keyed [list $level $bearing $flop]
+    lappend keyed [list $level $bearing $flop [clock_net $inst]]
   }
-  # lsort is stable, so the bearing order holds within each band.
+  # lsort is stable, so the bearing order holds within each gate's flops and
+  # the gates' order within each band.
   set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -index 3 $keyed]
   if {$outward} {
     set keyed [lsort -integer -index 0 $keyed]
   } else {

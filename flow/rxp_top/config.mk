@@ -23,6 +23,11 @@ export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final.gds
 # made larger. Hold repair may use the kit's delay cells.
 export BLOCK_CLOCK_INSERTION = $(shell cat $(SLICE_RESULTS)/rxp_slice_clock_insertion.txt)
 export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# The slices' registers are clocked 20 ps after the top's. With them level,
+# the 2,400 host-write bits from the slices into the top's host-write stages
+# took 1,992 delay cells for hold (top run 29). The paths into the slices
+# and the slices' pl_ready, which has 50 ps to spare, give up that time.
+export BLOCK_CLOCK_LATE = 20
 export BLOCK_CLOCK_WINDOW = 25
 export CLOCK_BALANCE_CLOCK = clk
 export CLOCK_SLEW_LIMIT = 60
@@ -57,8 +62,9 @@ export SCAN_EXCLUDE = u_tap.* u_clock_control.* u_reset_sync.* *.first_stage*
 export SCAN_ENABLE_SOURCE = u_slice0/scan_en
 
 # HOLD
-# Before routing, hold is repaired to no margin. Every endpoint within the
-# margin takes a whole delay cell (about 25 ps), and at 5 ps the repair of
-# global routing put 6,041 cells on 208 failing endpoints and thousands that
-# met (top run 27). The repair on the extracted routed layout keeps a margin.
+# Hold is repaired to no margin after the clock tree, and not at global
+# routing: there the repair put 6,001 delay cells on 171 failing endpoints,
+# over 2,600 of them after the last one was met (top run 28). The repair on
+# the extracted routed layout takes what is left, with its own margin.
 export HOLD_SLACK_MARGIN = 0
+export SKIP_INCREMENTAL_REPAIR = 1
