@@ -114,6 +114,12 @@ moves the count of taken buffers to the second figure.
   offered less than 8 cycles after that configuration's transfer, and its
   count comes from the buffers taken before it.
 - Any other report counts against the buffers taken since the last report.
+- A configuration applied while ``qr_valid`` is held low by ``qr_ready``
+  allows the queue two reports that break the timing rules above, because
+  the port and the spare register behind it hold reports that were chosen
+  before it. One of them can be the ``qr_flush`` report of an earlier
+  configuration, so a second ``qr_flush`` report follows for the later one.
+  The counts are still checked.
 
 Every taken buffer must be reported and every configuration covered by the
 time the run checks the slice idle, so the counts add up exactly.
@@ -266,12 +272,30 @@ is ``BENCH PASS``.
        before the ``qr_flush`` report; a 600-byte packet waiting for its
        second 256-byte buffer while its queue is configured with a new
        generation 17 cycles after its first beat, then a fill of slot 0
-       with the new generation and a 200-byte packet
+       with the new generation and a 200-byte packet; then a reset and the
+       ``reconfig`` sequence below
      - stale fills dropped (D of them counted), fills to a disabled queue
        dropped, drops counted, ``qr_flush`` reports and their counts; the
        waiting packet cut short at its first buffer and the next packet
        written whole into the new buffer
      - DR-2, DR-4, SR-2, CR-7, "Fill port operations"
+   * - ``reconfig``
+     - the second part of ``config``, which can also be run alone with
+       ``+test=reconfig``. Eight rounds on eight queues with ``qr_ready`` held low: 1 or D
+       buffers taken, then a disable and an enable (or a ring, a doorbell
+       and an enable) applied back to back, in two rounds twice with one
+       buffer taken in between, then 0, 1 or D buffers taken before the
+       reports are let go. In every second round two other queues take a
+       buffer first, so that their reports fill the port and the spare
+       register.
+     - the queue's reports before its last ``qr_flush`` report are at most
+       two (none with the fillers) and count no more than the buffers taken
+       before the last configuration; from the last ``qr_flush`` report on
+       the counts add up to exactly the buffers taken after it, with no
+       second ``qr_flush`` report; with the fillers, the queue's only report
+       is that ``qr_flush`` report, with count 0 where no buffer was taken;
+       no report without ``qr_flush`` has count 0
+     - CR-5, "Queue state in a slice"
    * - ``backpressure``
      - ``hw_ready`` random and held low for 1,500 cycles; gaps in the payload;
        ``qr_ready`` held low for about 1,500 cycles with full caches, then
@@ -403,7 +427,7 @@ and in the four-state simulator, against the slice RTL that reports
      - ``cycles`` 8114
    * - ``config``
      - pass
-     - ``cycles`` 9064
+     - ``cycles`` 14970, of which 9064 before the ``reconfig`` sequence
    * - ``backpressure``
      - pass
      - ``cycles`` 12622
@@ -426,12 +450,54 @@ later, when the write path emits the two writes. The specification now
 allows one pause cycle for each such beat within 16 cycles, and all twelve
 runs pass (``make bench-slice``, seed 1).
 
+The ``reconfig`` run was added later and has been run in Verilator only, by
+sign-off's bench step (16 of 16 items passed) on the slice RTL with the
+report registers cleared by the sweep. Two changes of the report block,
+run in its place, make it fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing line of the run's own check
+   * - a configuration sets the flush mark but keeps the count
+     - ``queue 107: reports from the qr_flush report on count 3 buffers, 1
+       were taken after the last configuration``
+   * - a flush mark with a count of 0 is not reported
+     - ``queue 241: no qr_flush report after its last configuration``
+
+Before the reading on held reports in "Scoreboard" was added, ``reconfig``
+failed on the current RTL with ``qr_flush report for queue 174 with no
+configuration applied since its last one``. The slice had put the
+``qr_flush`` report of the first enable into its spare register while the
+port was held, and sent a second one for the later configuration.
+
 The ``config`` figure includes the case of a new generation while a packet
 waits between buffers, which has been run in Verilator only so far. The
 other eleven runs printed the same figures after the top model's second
 look was added. With the cache-state block from before the generation rule
 in place of the current one, ``config`` fails: the waiting packet takes the
 new buffer and its write at byte 192 lacks ``hw_eop`` and ``hw_error``.
+
+Sign-off's bench step takes at most 12 runs, so ``reconfig`` is no longer an
+entry of the design description. The ``config`` run resets the slice after
+its own last check and then runs the ``reconfig`` sequence, which keeps all
+of its checks. The ``config`` figure above comes from that run, in Verilator
+only, and it took 0.24 seconds of simulation, well inside the bench's time
+limit. Sign-off's lock, design, bench, coverage and mutant steps passed with
+these lines:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 180 s
+   PASS  coverage     3 of 3 items passed, 187 s
+         lines: 99.164 % (at least 90), 830 of 837 covered
+         branches: 98.056 % (at least 90), 353 of 360 covered
+   PASS  mutants      2 of 2 items passed, 727 s
+         all: 96.667 % (at least 85), 29 of 30 caught (1 others proved
+         equivalent, 2 set aside)
+         control: 80 % (at least 70), 16 of 20 caught (1 others proved
+         equivalent)
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -462,7 +528,9 @@ writes, and the ``bist`` and ``shift`` runs use faulty macro models.
      - 14
 
 Five mutants survive. As far as we can tell, none of them breaks a rule of
-the specification that a bench can check.
+the specification that a bench can check. The last draw, with ``reconfig``
+inside ``config``, gave the same counts, and its survivors are the same five
+changes, numbered 0, 90, 100, 103 and 108 in that draw.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +572,10 @@ period ``P`` of the first clock are read from ``designs/rxp_slice.json``, as
 sign-off reads them, and a description that cannot be read stops both
 targets. Both print a line for each run, its figures, and a count of passed
 and failed runs, and keep the logs in ``build/tb_slice/`` (``SLICE_BENCH_DIR``
-moves them). All twelve runs take about 2.2 seconds in Verilator after a
-build of about 80 seconds, and about 10 seconds in the four-state simulator.
+moves them). The twelve runs took 2.6 seconds of simulation in Verilator in
+the last sign-off bench step (``config`` 0.24 seconds) after a build of about
+80 seconds. The four-state simulator took about 10 seconds for the runs as
+they were before ``reconfig`` was added.
 The ``bist`` and ``shift`` runs find their faulty macros only with the
 ``+sram_fault`` plusargs of their entries in the design description. Without
 them the bench expects fault-free macros.

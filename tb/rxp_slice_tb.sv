@@ -181,6 +181,17 @@ module rxp_slice_tb;
   longint qr_offered = 0;
   int last_drop_count = 0;
 
+  // report log of the reconfig run
+  typedef struct {
+    int queue;
+    int count;
+    bit flush;
+    longint offered;
+  } report_entry;
+  report_entry report_log [$];
+  bit log_reports = 1'b0;
+  longint config_cycle [QUEUES];
+
   // measurements
   bit measure_latency = 1'b0;
   int latency_most = 0;
@@ -372,6 +383,14 @@ module rxp_slice_tb;
                  fl_current.slot, fl_current.gen, fl_current.data);
       end
       model.apply(fl_current.op, fl_current.queue, fl_current.slot, fl_current.gen, fl_current.data, cycle);
+      if (fl_current.op == 2) begin
+        config_cycle[fl_current.queue] = cycle;
+        // The port and its spare register may hold reports of the queue chosen
+        // before this configuration, a qr_flush report of an earlier one among them.
+        if (qr_waiting) begin
+          model.held_reports[fl_current.queue] = 2;
+        end
+      end
       fl_taken = 1'b1;
       fills_taken++;
       last_progress = cycle;
@@ -537,6 +556,9 @@ module rxp_slice_tb;
         fail(message);
       end
       top.report(qr_queue, qr_count, qr_flush, cycle);
+      if (log_reports) begin
+        report_log.push_back('{int'(qr_queue), int'(qr_count), qr_flush, qr_offered});
+      end
       reports_seen++;
     end
     qr_waiting = qr_valid === 1'b1 && !qr_ready;
@@ -1247,6 +1269,154 @@ module rxp_slice_tb;
     end
   endtask
 
+  // TWO CONFIGURATIONS WHILE REPORTS ARE HELD
+  // Each round holds qr_ready low, takes buffers, applies two configurations
+  // (disable and enable, or ring and enable), sometimes twice with buffers
+  // taken in between, and takes more buffers before the reports are let go.
+  task automatic run_reconfig();
+    int queue;
+    int rounds;
+    int stages;
+    int early_taken;
+    int late_taken;
+    int old_taken;
+    int count;
+    bit fillers;
+    bit ring_first;
+    int log_start;
+    longint last_config;
+    reset_slice(4);
+    wait_ready();
+    log_reports = 1'b1;
+    rounds = 8;
+    for (int round = 0; round < rounds; round++) begin
+      queue = 40 + 67 * round;
+      fillers = round % 2 == 1;
+      ring_first = round % 4 >= 2;
+      stages = round % 3 == 2 ? 2 : 1;
+      early_taken = 1 + round % D;
+      late_taken = round % (D + 1);
+
+      open_queue(queue, 8, 0, ADDRESS_ODD, 100, 0);
+      if (fillers) begin
+        open_queue(queue + 1, 8, 0, ADDRESS_LINE, 100, 0);
+        open_queue(queue + 2, 8, 0, ADDRESS_LINE, 100, 0);
+      end
+      wait_fills();
+      cycles(ORDER_FREE_CYCLES);
+
+      // reports held, buffers taken
+      log_start = report_log.size();
+      qr_hold_low = 1'b1;
+      if (fillers) begin
+        // The filler reports take the port and its spare register, so every
+        // report of the queue under test is still chosen from its status.
+        send(queue + 1, 64);
+        wait_idle();
+        cycles(16);
+        send(queue + 2, 64);
+        wait_idle();
+        cycles(16);
+      end
+      repeat (early_taken) send(queue, 64);
+      wait_idle();
+      cycles(ORDER_FREE_CYCLES);
+      old_taken = early_taken;
+
+      // configurations, and buffers taken under each
+      for (int stage = 0; stage < stages; stage++) begin
+        if (ring_first && stage == stages - 1) begin
+          top.ring(queue, 8, 0, ADDRESS_ODD, 0, cycle);
+          top.doorbell(queue, 60, cycle);
+        end else begin
+          top.enable(queue, 1'b0, cycle);
+        end
+        top.enable(queue, 1'b1, cycle);
+        wait_fills();
+        cycles(ORDER_FREE_CYCLES);
+        count = stage == stages - 1 ? late_taken : 1;
+        repeat (count) send(queue, 64);
+        wait_idle();
+        cycles(ORDER_FREE_CYCLES);
+        if (stage != stages - 1) begin
+          old_taken += count;
+        end
+      end
+      last_config = config_cycle[queue];
+      cycles(40);
+      qr_hold_low = 1'b0;
+      checkpoint($sformatf("reconfig round %0d", round));
+      check_reconfig(queue, log_start, last_config, old_taken, late_taken, fillers);
+    end
+
+    // every report of the run
+    foreach (report_log[index]) begin
+      if (report_log[index].count == 0 && !report_log[index].flush) begin
+        fail($sformatf("report of queue %0d with count 0 and no qr_flush", report_log[index].queue));
+      end
+    end
+    log_reports = 1'b0;
+  endtask
+
+  // Reports of one queue after its reports were released. Up to two reports
+  // chosen before the last configuration (the port and its spare register)
+  // may come first, with buffers taken before it. From the last qr_flush
+  // report on, the counts add up to exactly the buffers taken after the last
+  // configuration. With filler reports in both registers, the queue has just
+  // one report, its qr_flush report.
+  task automatic check_reconfig(int queue, int log_start, longint last_config, int old_taken, int late_taken, bit fillers);
+    int last_flush;
+    int early;
+    int early_count;
+    int late_count;
+    report_entry entry;
+    last_flush = -1;
+    for (int index = log_start; index < report_log.size(); index++) begin
+      if (report_log[index].queue == queue && report_log[index].flush) begin
+        last_flush = index;
+      end
+    end
+    if (last_flush < 0) begin
+      fail($sformatf("queue %0d: no qr_flush report after its last configuration", queue));
+      return;
+    end
+    if (report_log[last_flush].offered < last_config) begin
+      fail($sformatf("queue %0d: last qr_flush report offered at cycle %0d, before the last configuration at %0d",
+                     queue, report_log[last_flush].offered, last_config));
+    end
+
+    early = 0;
+    early_count = 0;
+    late_count = 0;
+    for (int index = log_start; index < report_log.size(); index++) begin
+      entry = report_log[index];
+      if (entry.queue != queue) begin
+        continue;
+      end
+      if (index < last_flush) begin
+        early++;
+        early_count += entry.count;
+      end else begin
+        late_count += entry.count;
+        if (index > last_flush && entry.flush) begin
+          fail($sformatf("queue %0d: second qr_flush report after its last configuration", queue));
+        end
+      end
+    end
+    if (early > (fillers ? 0 : 2) || early_count > old_taken) begin
+      fail($sformatf("queue %0d: %0d reports with %0d buffers before its last qr_flush report, at most %0d reports with the %0d buffers taken before the last configuration",
+                     queue, early, early_count, fillers ? 0 : 2, old_taken));
+    end
+    if (late_count != late_taken) begin
+      fail($sformatf("queue %0d: reports from the qr_flush report on count %0d buffers, %0d were taken after the last configuration",
+                     queue, late_count, late_taken));
+    end
+    if (fillers && report_log[last_flush].count != late_taken) begin
+      fail($sformatf("queue %0d: qr_flush report counts %0d buffers, %0d were taken after the last configuration",
+                     queue, report_log[last_flush].count, late_taken));
+    end
+  endtask
+
   task automatic run_backpressure();
     int queues [$];
     longint drain_start;
@@ -1647,7 +1817,11 @@ module rxp_slice_tb;
       "minsize": run_minsize();
       "buffers": run_buffers();
       "hazards": run_hazards();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_reconfig();
+      end
+      "reconfig": run_reconfig();
       "backpressure": run_backpressure();
       "reset": run_reset();
       "bist": run_bist();

@@ -190,6 +190,7 @@ package rxp_slice_tb_pkg;
     int allowance [QUEUES];                    // taken before a configuration, for a report already on its way
     longint unflushed [QUEUES][$];             // configurations that no qr_flush report has covered yet
     int optional_flushes [QUEUES];             // flush reports that may still come for close configurations
+    int held_reports [QUEUES];                 // reports chosen before a configuration applied while the port was held
     longint last_operation [QUEUES];           // last fill or notice
     int drops;
     int ignored_fills;
@@ -215,6 +216,7 @@ package rxp_slice_tb_pkg;
         allowance[queue] = 0;
         unflushed[queue].delete();
         optional_flushes[queue] = 0;
+        held_reports[queue] = 0;
         last_operation[queue] = -1000;
       end
       packets.delete();
@@ -271,6 +273,7 @@ package rxp_slice_tb_pkg;
       for (int queue = 0; queue < QUEUES; queue++) begin
         allowance[queue] = 0;
         optional_flushes[queue] = 0;
+        held_reports[queue] = 0;
       end
     endfunction
 
@@ -501,7 +504,9 @@ package rxp_slice_tb_pkg;
           end
           void'(unflushed[queue].pop_front());
         end
-        if (certain + maybe == 0) begin
+        if (certain + maybe == 0 && held_reports[queue] > 0) begin
+          held_reports[queue]--;
+        end else if (certain + maybe == 0) begin
           if (optional_flushes[queue] == 0) begin
             return $sformatf("qr_flush report for queue %0d with no configuration applied since its last one", queue);
           end
@@ -523,7 +528,9 @@ package rxp_slice_tb_pkg;
         return $sformatf("report for queue %0d with count 0 and no qr_flush", queue);
       end
       if (unflushed[queue].size() > 0) begin
-        if (offered - unflushed[queue][0] >= ORDER_FREE_CYCLES) begin
+        if (offered - unflushed[queue][0] >= ORDER_FREE_CYCLES && held_reports[queue] > 0) begin
+          held_reports[queue]--;
+        end else if (offered - unflushed[queue][0] >= ORDER_FREE_CYCLES) begin
           return $sformatf("report for queue %0d without qr_flush, offered %0d cycles after a configuration was applied",
                            queue, offered - unflushed[queue][0]);
         end

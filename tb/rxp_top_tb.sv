@@ -144,6 +144,7 @@ module rxp_top_tb;
   int auto_length_high [STREAMS];
   int auto_gap_percent [STREAMS];
   int auto_beat_gap [STREAMS];
+  bit auto_reserved [STREAMS][QUEUES];     // left out of the random choice
 
   // host readiness
   int hw_ready_percent [STREAMS];
@@ -151,6 +152,8 @@ module rxp_top_tb;
   int dr_ready_percent;
   bit dr_hold;
   bit cp_fired;
+  int config_wait;             // cycles the configuration packet at the head has waited
+  int config_wait_most;
 
   // MEASUREMENT
   longint window_start;
@@ -185,6 +188,8 @@ module rxp_top_tb;
   bit replenish;
   int replenish_low;
   int replenish_high;
+  int flood_stream;            // slice whose queues get back-to-back doorbells, or -1
+  int flood_next;
 
   // TRANSFER TRACE
   longint trace_from;
@@ -226,6 +231,8 @@ module rxp_top_tb;
     replenish = 0;
     replenish_low = 0;
     replenish_high = -1;
+    flood_stream = -1;
+    flood_next = 0;
     rst_n = 1'b0;
     trst_n = 1'b0;
     tms = 1'b1;
@@ -247,6 +254,8 @@ module rxp_top_tb;
     cp_count = '0;
     cp_data = '0;
     cp_fired = 0;
+    config_wait = 0;
+    config_wait_most = 0;
     dr_ready_percent = 100;
     dr_hold = 0;
     window_start = -1;
@@ -317,6 +326,7 @@ module rxp_top_tb;
   // that both simulators draw the same random numbers.
   always @(negedge clk) begin
     if (cycle != 0 && functional && replenish && cycle % 16 == 0) model.replenish(replenish_low, replenish_high);
+    if (cycle != 0 && functional && flood_stream >= 0 && model.config_queue.size() == 0) flood_doorbell();
     if (cycle != 0 && functional) begin
       drive_payload();
       drive_completions();
@@ -325,10 +335,21 @@ module rxp_top_tb;
     if (scan_watch) drive_scan();
   end
 
+  // A doorbell that repeats the producer index changes nothing but the ring
+  // index's work, which then takes the slice's reports more slowly.
+  function automatic void flood_doorbell();
+    int q;
+    q = flood_stream * QUEUES + flood_next % 64;
+    flood_next++;
+    if (!auto_reserved[flood_stream][q % QUEUES] && model.enabled[q] && model.host_epoch[q] == model.epoch[q])
+      model.post_doorbell(q, model.host_producer[q]);
+  endfunction
+
   function automatic void refill_traffic(int s);
     send_t item;
     while (auto_traffic[s] && send_queue[s].size() < 2) begin
       item.queue = model.between(auto_queue_low[s], auto_queue_high[s]);
+      while (auto_reserved[s][item.queue]) item.queue = model.between(auto_queue_low[s], auto_queue_high[s]);
       item.length = model.between(auto_length_low[s], auto_length_high[s]);
       item.gap = model.chance(auto_gap_percent[s]) ? model.between(1, 8) : 0;
       item.beat_gap = auto_beat_gap[s];
@@ -478,7 +499,8 @@ module rxp_top_tb;
   endfunction
 
   // BIST runs from the start bit until every ready rises again. Once every ready
-  // is low they must all stay low, with no valid, until the sweep ends.
+  // is low they must all stay low until the sweep ends, with no request and no
+  // host write beyond those of packets already taken.
   function automatic void watch_bist();
     logic [SLICES:0] readys;
     readys = {cp_ready, pl_ready};
@@ -499,7 +521,13 @@ module rxp_top_tb;
         end
       end
       2: begin
-        if ({hw_valid, dr_valid} !== '0) model.error("valid during BIST");
+        // A slice lets the packets in flight finish before its engines start,
+        // and their last writes can leave a few cycles into the run.
+        if (dr_valid !== 1'b0) model.error($sformatf("dr_valid during BIST at cycle %0d", cycle));
+        for (int s = 0; s < STREAMS; s++) begin
+          if (hw_valid[s] !== 1'b0 && !model.stream_busy(s))
+            model.error($sformatf("stream %0d: hw_valid during BIST at cycle %0d with no packet left to write", s, cycle));
+        end
         if (readys !== '0) begin
           if ($isunknown(readys)) model.error("ready unknown during BIST");
           bist_watch = 3;
@@ -588,6 +616,14 @@ module rxp_top_tb;
 
   function automatic void watch_completions();
     if (!rst_n) return;
+    if (cp_valid && model.cp_is_config) begin
+      if (cp_ready !== 1'b1) begin
+        config_wait++;
+      end else begin
+        if (config_wait > config_wait_most) config_wait_most = config_wait;
+        config_wait = 0;
+      end
+    end
     if (cp_valid && cp_ready === 1'b1) begin
       if (cycle >= trace_from && cycle <= trace_to)
         $display("trace %0d completion stream: kind %b tag %h", cycle, cp_kind, cp_tag);
@@ -744,11 +780,18 @@ module rxp_top_tb;
   endtask
 
   // Settled: nothing offered, outstanding or owed, and no output activity for a while.
+  // A queue still short of min(producer, credit) in a quiet block may be
+  // waiting for the look map's scan, so the run stays until it is fetched or
+  // LOOK_LIMIT has passed, and then settles again behind the request.
   task automatic settle(string where, int limit = 30000);
     int quiet;
     longint start;
+    longint look_start;
+    bit timed_out;
     quiet = 0;
     start = cycle;
+    look_start = -1;
+    timed_out = 0;
     while (quiet < 48) begin
       @(posedge clk);
       if (!sources_idle() || model.outstanding.size() != 0 || model.cp_busy || model.config_queue.size() != 0 ||
@@ -759,9 +802,16 @@ module rxp_top_tb;
       if (cycle > start + limit) begin
         model.error($sformatf("%s: no settled state after %0d cycles (outstanding %0d, hw_valid %b, dr_valid %b, pl_ready %b)",
                               where, limit, model.outstanding.size(), hw_valid, dr_valid, pl_ready));
+        timed_out = 1;
         break;
       end
+      if (quiet == 48 && model.queues_short() != 0) begin
+        if (look_start < 0) look_start = cycle;
+        if (cycle < look_start + LOOK_LIMIT) quiet = 0;
+      end
     end
+    if (!timed_out && look_start >= 0)
+      $display("%s: queues short of min(producer, credit) for %0d cycles of a quiet block", where, cycle - look_start);
     model.check_settled(st_drop_count, where);
   endtask
 
@@ -1000,7 +1050,12 @@ module rxp_top_tb;
       "peak": test_peak();
       "minsize": test_minsize();
       "buffers": test_buffers();
-      "config": test_config();
+      "config": begin
+        test_config();
+        reset_core();
+        test_reconfig();
+      end
+      "reconfig": test_reconfig();
       "order": test_order();
       "backpressure": test_backpressure();
       "reset": test_reset();
@@ -1471,6 +1526,142 @@ module rxp_top_tb;
       end
     end
     wait_cycles(2);
+  endtask
+
+  // CONFIGURATION BEHIND AN OPEN FLUSH REPORT
+  // A queue is enabled again (E1) under load and takes a buffer. It is then
+  // disabled and enabled again, or given a new ring, while the slice may still
+  // hold its qr_flush report for E1. The queue is the last member of its report
+  // group and minimum-size traffic keeps the members below it pending, so that
+  // report leaves late. If it closes the ignore window of the later
+  // configuration, the credit check of the scoreboard fails.
+  task automatic test_reconfig();
+    int q;
+    int s;
+    int local_queue;
+    int unsigned first;
+
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int k = 0; k < 64; k++) begin
+        q = stream * QUEUES + k;
+        model.completion_delay[q] = 8;
+        if (k % 32 == 31) begin
+          auto_reserved[stream][k] = 1;
+          model.completion_delay[q] = 4;
+          configure_range(q, q, 7, 0, 120);
+        end else begin
+          configure_range(q, q, 6, 0, 48);
+        end
+      end
+    end
+    settle("reconfig set-up", 40000);
+    replenish_low = 0;
+    replenish_high = 63;
+    replenish = 1;
+
+    for (int round = 0; round < 2 * STREAMS; round++) begin
+      s = round % STREAMS;
+      local_queue = round < STREAMS ? 31 : 63;
+      q = s * QUEUES + local_queue;
+      stop_auto();
+      start_auto(s, 0, 63, 64, 64);
+      wait_cycles(400);
+
+      // enabled and consuming, then enabled again
+      flood_stream = s;
+      first = model.consume[q];
+      send(s, local_queue, 64);
+      wait_taken(q, first);
+      model.post_enable(q, 0);
+      model.post_enable(q, 1);
+      wait_applied(q);
+
+      // one buffer taken under the new enable, the packet waiting for its fill
+      first = model.consume[q];
+      wait_cycles(CONFIG_SETTLE);
+      send(s, local_queue, 64);
+      wait_taken(q, first);
+
+      // disable and enable, or a new ring, right behind the take
+      if (round % 2 == 0) begin
+        model.post_enable(q, 0);
+        model.post_enable(q, 1);
+      end else begin
+        model.post_ring(q, 7, 0);
+        model.post_doorbell(q, 120);
+        model.post_enable(q, 1);
+      end
+      config_wait_most = 0;
+      wait_applied(q);
+      flood_stream = -1;
+      $display("reconfig round %0d queue %0d: configuration packets waited up to %0d cycles at the head of the stream", round, q, config_wait_most);
+      wait_cycles(CONFIG_SETTLE + 8);
+
+      // the queue works normally again
+      for (int k = 0; k < 3; k++) send(s, local_queue, 64);
+    end
+
+    stop_auto();
+    replenish = 0;
+    settle("reconfig", 40000);
+    for (int round = 0; round < 2 * STREAMS; round++) begin
+      s = round % STREAMS;
+      local_queue = round < STREAMS ? 31 : 63;
+      for (int k = 0; k < 2 * D + 1; k++) send(s, local_queue, 200);
+    end
+    settle("reconfig served");
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      auto_reserved[stream][31] = 0;
+      auto_reserved[stream][63] = 0;
+    end
+  endtask
+
+  // Configuration packets posted so far have been transferred, while the
+  // doorbells posted after them may still wait.
+  // A ring or enable packet can be held at the head of the completion stage
+  // until its queue's flush report, and the stage still takes one packet
+  // behind it. Two packets without effect are sent after it, and the transfer
+  // of the second shows that it has been applied, so the queue's settling
+  // time is counted from there.
+  task automatic wait_applied(int q);
+    wait_posted_sent();
+    model.post_config(0, q, 0, 0, 0, 0);
+    model.post_config(0, q, 0, 0, 0, 0);
+    wait_posted_sent();
+    model.settle_cycle[q] = cycle + CONFIG_SETTLE;
+  endtask
+
+  task automatic wait_posted_sent(int limit = 20000);
+    int target;
+    longint start;
+    target = model.config_total + model.config_queue.size() + (model.cp_busy && model.cp_is_config ? 1 : 0);
+    start = cycle;
+    while (model.config_total < target) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error("configuration packets not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  // The queue's next packet has been taken at the top's port and written. Its
+  // first beat can wait in the slice behind a paused stream, and only its host
+  // writes show that the slice has taken its buffer.
+  task automatic wait_taken(int q, int unsigned first, int limit = 5000);
+    longint start;
+    bit written;
+    start = cycle;
+    written = 0;
+    while (!written) begin
+      @(posedge clk);
+      written = model.consume[q] != first;
+      foreach (model.expected[q / QUEUES][i]) if (model.expected[q / QUEUES][i].queue == q && !model.expected[q / QUEUES][i].dropped) written = 0;
+      if (cycle > start + limit) begin
+        model.error($sformatf("queue %0d: packet not written within %0d cycles", q, limit));
+        return;
+      end
+    end
   endtask
 
   // COMPLETIONS OUT OF ORDER

@@ -18,6 +18,11 @@ package rxp_top_tb_pkg;
   localparam int FILL_SETTLE = 32;
   localparam int UNCOVERED_LIMIT = 2000;   // cycles for a packet cut short on a slot past the producer
 
+  // A look that finds the look map's row queue full waits for the scan of all
+  // 256 rows of its slice, which takes 1,024 cycles a pass in a quiet block and
+  // may have just passed the row. Two passes and a margin bound it.
+  localparam int LOOK_LIMIT = 2500;
+
   // buffer placement modes
   localparam int PLACE_ALIGNED = 0;
   localparam int PLACE_ODD = 1;
@@ -649,7 +654,8 @@ package rxp_top_tb_pkg;
       if (position + count > size)
         error($sformatf("request for queue %0d wraps past the ring end (position %0d count %0d size %0d)", q, position, count, size));
       if (fetch[q] + count > credit)
-        error($sformatf("request for queue %0d reads past its credit (fetch %0d count %0d credit at most %0d)", q, fetch[q], count, credit));
+        error($sformatf("request for queue %0d reads past its credit: %0d descriptors requested since its last enable, %0d consumed since then, D = %0d (fetch %0d count %0d)",
+                        q, fetch[q] + count - enable_fetch[q], consume[q] - enable_consume[q], D, fetch[q], count));
 
       item.tag = tag;
       item.count = count;
@@ -854,11 +860,26 @@ package rxp_top_tb_pkg;
     endfunction
 
     // SETTLED STATE
+    function bit stream_busy(int s);
+      foreach (expected[s][i]) if (!expected[s][i].dropped) return 1;
+      return 0;
+    endfunction
+
     function bit streams_idle();
       for (int s = 0; s < STREAMS; s++) begin
         foreach (expected[s][i]) if (!expected[s][i].dropped) return 0;
       end
       return 1;
+    endfunction
+
+    function int queues_short();
+      int short_count;
+      short_count = 0;
+      for (int q = 0; q < ALL_QUEUES; q++) begin
+        if (configured[q] && enabled[q] && fetch[q] != (credit_limit(q) < producer[q] ? credit_limit(q) : producer[q]))
+          short_count++;
+      end
+      return short_count;
     endfunction
 
     function void check_settled(logic [SLICES*DROP_COUNT_BITS-1:0] drop_count, string where);
