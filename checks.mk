@@ -69,11 +69,12 @@ scan-shift-$(1): $(OWN_CELL_MODELS)
 	@$(PYTHON) tests/scan/write_chains.py $(1) $(call own_netlists,$(1)) --groups $(OWN_SCAN_GROUPS) \
 	  --out $(OWN_CHECK_DIR)/$(1)/scan/chains.svh --stubs $(OWN_CHECK_DIR)/$(1)/scan/stubs.v
 	@cd $(OWN_CHECK_DIR)/$(1)/scan && sha256sum $(call own_netlists,$(1)) $(PROJECT_ROOT)/tests/scan/scan_tb.sv \
-	  $(OWN_CELL_MODELS) chains.svh > inputs.new && (cmp -s inputs.new inputs.sha && test -x obj/Vscan_tb || { \
+	  $(OWN_CELL_MODELS) $(PROJECT_ROOT)/tests/models/asap7_clock_gates.sv chains.svh > inputs.new && (cmp -s inputs.new inputs.sha && test -x obj/Vscan_tb || { \
 	  echo "building the scan bench of $(1)"; rm -rf obj; \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-assign unique --x-initial unique \
 	    --timescale 1ns/1ps -j $(OWN_CHECK_THREADS) --top-module scan_tb -Mdir obj -I. $(if $(BLOCKS_$(1)),+define+SCAN_TOP) \
-	    $(OWN_CELL_MODELS) $(PROJECT_ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(wildcard $(PROJECT_ROOT)/sim/*.sv) \
+	    $(OWN_CELL_MODELS) $(PROJECT_ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(PROJECT_ROOT)/tests/models/asap7_clock_gates.sv \
+	    $(wildcard $(PROJECT_ROOT)/sim/*.sv) \
 	    stubs.v $(call own_netlists,$(1)) $(PROJECT_ROOT)/tests/scan/scan_tb.sv > build.log 2>&1 \
 	  || { grep -m 10 '%Error' build.log; echo "SCAN FAIL: the bench of $(1) does not build"; exit 1; }; \
 	  mv inputs.new inputs.sha; })
