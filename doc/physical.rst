@@ -94,22 +94,30 @@ Slice pins
    * - north
      - ``clk``, ``rst_n``, ``fl_*``, ``qr_*``, ``bist_*``, ``st_*``,
        ``scan_*``, ``test_mode``
-     - 157
-     - 20 to 61
+     - 158
+     - 19.8 to 66.0
      - M5
 
 The payload and host-write pins use the south stretch of their edges, beside
 the logic that they feed. At two tracks apart the 70 um stretch holds 729
 pins on M4 and 547 on M6, so the east edge, the fullest, is 47% used. The
 north pins lie over the central channel, where the fill and report buses of
-the channel above the slice come down, and M5 holds 427 of them there. Supply
+the channel above the slice come down, and M5 holds 481 of them there. Supply
 pins are the M6 straps.
 
 Top floorplan
 -------------
 
-The top is 160 x 700 um. From west to east it holds a strip of payload
-input registers, the stack of the four slices and a column of top logic.
+The top is 168 x 731 um = 122,808 um2, within the specification's 127,000
+um2. From west to east it holds a strip of payload input registers, the
+stack of the four slices and a column of top logic. The plan derives the
+outline from the slice's abstract (``flow/floorplan.py``):
+
+- The height is the stack: four slice pitches of 177.6 um (the slice's
+  169.56 um and a plain channel of 8 um, rounded up to the 0.192 um grid of
+  the slices' origins) and 10 um south and north of it, 731 um rounded up.
+- The width is the core margins, the 10 um west strip, the slice's
+  85.806 um, three 2 um keep-outs and a 64 um column, 168 um rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -119,25 +127,27 @@ input registers, the stack of the four slices and a column of top logic.
      - Lower left (um)
    * - ``u_slice0`` to ``u_slice3``
      - R0
-     - (13.056, 9.6), (13.056, 179.712), (13.056, 349.824), (13.056, 519.936)
+     - (13.056, 10.176), (13.056, 187.776), (13.056, 365.376),
+       (13.056, 542.976)
    * - ring-index macros of slices 0 to 3
      - MY
-     - (98.064, 87.6), (98.064, 257.712), (98.064, 427.824), (98.064, 597.936)
+     - (102.87, 95.712), (102.87, 273.312), (102.87, 450.912),
+       (102.87, 628.512)
    * - completion macro
      - MY
-     - (98.064, 349.824)
+     - (102.87, 365.376)
 
-- The slices stand south to north from ``u_slice0``, 170.112 um apart, so
-  each has a channel of 8.112 um above it and the stack is 680.4 um. Rows
-  stop 2 um above and below every macro, so a channel holds 4.1 um of rows
-  (15 rows), where the fill, report and scan wires that leave the slice's
-  north edge get their buffers and first gates.
+- Each slice has a plain channel of 8.04 um above it. Rows stop 2 um above
+  and below every macro, so a channel holds about 4 um of rows, where the
+  fill, report and scan wires that leave the slice's north edge get their
+  buffers and first gates.
 - The west strip is 10 um of rows for the payload input registers, 2 um
   clear of the slices.
-- The column is 60.9 um wide. Its macros (ring index 33.25 x 84 um,
-  completion 33.25 x 46.8 um) stand 4 um from the slices, mirrored so that
-  their pins face east. East of them 25.6 um of rows run the whole height,
-  and the whole east edge is left to pins.
+- The column's macros (ring index 33.25 x 84 um, completion 33.25 x
+  46.8 um) stand 4 um from the slices, mirrored so that their pins face
+  east. East of them 30.8 um of rows run the whole height, 5.2 um more than
+  in the 160 um outline, whose column beside the completion macro overflowed in global
+  routing (top run 16). The whole east edge is left to pins.
 - Each ring-index macro is level with the north half of its slice, beside
   the channel that brings the slice's reports and takes its fills. The south
   half of each slice is left to its host-write registers, which stand
@@ -153,14 +163,12 @@ input registers, the stack of the four slices and a column of top logic.
   ring index went there and back.
 - Every row piece ends in tap cells, so no row is untapped.
 
-The widths follow from the logic. The top's synthesis now gives about
-10,200 registers (two-entry host-write stages, scan flops), 6,600 um2 of
-cells with taps and repair, which at 140 um wide filled 74.7% of the core
-with the macros against a limit of 75%, before the clock tree and hold
-repair. In the 140 um outline the column was 42.8 um wide, so a macro left
-7.5 um beside it, and the host-write registers of slices 0 and 1 had to
-stand on the far side of their ring-index macros. At 160 um the top fills
-65% of its core, and every host-write register can stand beside its pin.
+The widths follow from the logic. At 140 um wide (an early outline) the
+top's cells filled 74.7% of the core with the macros before the clock tree
+and hold repair, and the host-write registers of slices 0 and 1 had to
+stand on the far side of their ring-index macros. The 160 um outline gave
+every host-write register room beside its pin, and the present one keeps
+that column and widens its free rows.
 
 The macros' origins are on the pitch of the tracks that their pins use, or
 the router finds no access point on pins that lie between tracks: the SRAMs
@@ -182,14 +190,14 @@ Pins of the top:
      - the top group's ``scan_in`` and ``scan_out``, 8 of its 32 chains
        beside each channel (bits 64 to 71 beside the channel above
        ``u_slice0``, and so on)
-     - slice's y + 162 to + 170.1
+     - slice's y + 169.56 to + 177.6
    * - east
      - each slice's ``hw_*`` bits
      - slice's y + 4 to + 74
    * - east
      - ``clk``, ``rst_n``, ``dr_*``, ``cp_*``, TAP, ``st_drop_count``,
        ``shift_phase``, ``scan_en``, ``test_mode``
-     - 281.7 to 349.8
+     - 289.8 to 365.4
 
 Every pin is on M4 or M6. The payload and host-write bits of a slice stand
 level with the slice's own pins, so the port registers of the strip and the
@@ -234,21 +242,67 @@ then every timing figure is taken with ideal clocks.
   held by the constraints' case analysis in sign-off only.
 - In shift mode the top's clock control gives each group one ``clk`` pulse
   in five, 1 ns apart, so the slice's ``clk`` port is timed at 5.0 ns there.
-- The slice's timing views carry its clock tree (``min_clock_tree_path`` and
-  ``max_clock_tree_path``, about 140 and 240 ps at the slow corner), so the
-  top's tree builder clocks each slice that much ahead of the top's
-  registers.
+- The slice's insertion delay, the mean arrival at its registers from its
+  clock pin at the slow corner, is written with its abstract
+  (``rxp_slice_clock_insertion.txt``, 260.8 ps for slice run 15).
 
-The top's first trees did not close, as *First clock trees of the top*
-records. Its registers come about 550 ps after ``clk`` at the slow corner,
-and every input port, whose minimum delay of 0 counts from the register
-nearest that mean, then needs about five hold buffers. Those buffers
-filled the column beside the completion macro past what routing can take,
-so the top's flow constraints leave hold at the input ports unrepaired and
-the layout goes on to the GDS. Sign-off times every input port's hold in
-each mode and lists the misses. A shorter tree for the top's own registers,
-so that the port registers come near the mean, is the fix that the top
-still needs.
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree is built by the same step, and then balanced by
+``flow/clock_balance.tcl``, which finds every object by query:
+
+- Each slice's clock pin is put at the top registers' mean, less the
+  slice's insertion delay, plus 20 ps. A pin that comes late moves to an
+  earlier net of its own gate's tree, and if that is not enough its gate
+  moves to an earlier net of the clock port's tree. An early pin gets a
+  chain of buffers. The 20 ps take hold delay cells off the 2,400
+  host-write bits from the slices into the top's host-write stages.
+- A driver of the tree whose loads see more than 60 ps of slew at the slow
+  corner takes the next larger buffer or clock gate.
+- The SRAMs are tapped 50 ps ahead of the registers' mean, as in the slice.
+- Hold repair may use the kit's delay cells, and is left out at global
+  routing, where it put cells on thousands of endpoints that met. The
+  routed layout is extracted and repaired once more (``flow/route_eco.tcl``)
+  with 5 ps of setup and 3 ps of hold margin, and the router reroutes only
+  the nets it changed.
+
+The latency budget of the routed top (run 31), at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Top registers (ps)
+     - Slice registers (ps)
+   * - ``clk`` port to the clock control's gate
+     - 219.5
+     - 335.4 to 374.3
+   * - the gate itself
+     - 36.6
+     - 37.7 to 43.1
+   * - gate to the registers, or to the slice's clock pin
+     - about 460, to a mean of 716
+     - 93 to 114, to 490.8 to 505.2
+   * - the slice's own tree
+     -
+     - 260.8, to about 752 to 766
+
+The top's registers lie from 664 to 791 ps, 71 of 10,116 more than 50 ps
+from their mean, and the largest slew at a register is 49.2 ps at the slow
+corner. Under the 5% derates each 100 ps of latency costs about 5 ps of
+hold on every path that shares none of it, which is every port and every
+path between a slice and the top. That is why the top carries 8,865 hold
+buffers, 9.7% of its cell area, most of them on the payload inputs (1,126)
+and on the host-write bits from the slices (1,515).
+
+The tree is long for the stack's reach. A trunk of the largest buffers
+60 um apart takes 47 ps a stage (top run 22), so the 340 um from the clock
+control to the clock pin of ``u_slice3`` costs about 270 ps before the
+slice's own 261 ps, and the top's registers are balanced to the slices.
+Moving the slices' clock pins nearer the middle of the stack would shorten
+it; we have not tried that. *The top's clock tree* in the run records has
+the runs that led here.
 
 Scan
 ----
@@ -456,11 +510,16 @@ are counted from the mean clock arrival at the slice's registers.
      - Top side
      - Input delay, max and min (ps)
      - Output delay, max and min (ps)
-   * - ``pl_*``, ``hw_ready``, ``pl_ready``, ``hw_*``
+   * - ``pl_*``, ``hw_ready``, ``hw_*``
      - the top's port registers next to the west and east edges, within
        about 30 um
      - 300, 20
      - 300, 0
+   * - ``pl_ready``
+     - the top's own ``pl_ready`` port, through a gate and the top's port
+       buffer, with no register between
+     - none
+     - 450, 0
    * - ``fl_*``, ``qr_*``, ``bist_*``, ``st_*``, ``rst_n``, ``test_mode``,
        ``scan_*``
      - the register stage beside the slice in the east column, about 80 um

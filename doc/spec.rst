@@ -8,8 +8,8 @@ identical slices each own 512 queues and one 256-bit payload stream at one
 beat per cycle, which is 256 Gb/s per slice and 1.02 Tb/s in all. The top
 keeps the descriptor rings, fetches descriptors ahead of use, decodes
 in-band configuration and fills the slices. The block is built in ASAP7 at
-1.0 GHz from SystemVerilog RTL, with about 110,000 placed cells and 25 SRAM
-macros.
+1.0 GHz from SystemVerilog RTL, with about 150,000 placed cells (the
+requirements estimated 110,000) and 25 SRAM macros.
 
 What is seen at the ports and in the configuration packets is specified in
 *Aspiring-RXP interface*, and this note does not repeat it.
@@ -606,48 +606,63 @@ not fit the 700 um top. Only D = 2 is built.
 Sizes and margins
 -----------------
 
-These figures are estimates from the plan until synthesis replaces them.
-The first synthesis of the slice gave about 26,000 cells and 3,456 um2 of
-cell area, which keeps the planned outline, as *First placement of the
-slice* records. The top has not been synthesized yet.
+The requirements estimate about 24,000 cells a slice, 14,000 in the top's
+own logic and 110,000 placed cells in all. The closed layout corrects that
+plan as below: placed cells are taken from the routed layouts (slice run 15,
+top run 31), with taps, fill and decaps left out, and hold buffers counted
+apart, because they are no part of the function and their number follows
+the clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Requirements' estimate
+     - Synthesized cells (registers)
+     - Placed cells
+     - Of which hold buffers
      - Cell area (um2)
      - Macro area (um2)
-     - Utilization
      - Outline (um)
    * - slice
      - 24,000
-     - 3,700
+     - 22,837 (6,207)
+     - 26,083
+     - 1,419
+     - 4,134
      - 3,090
-     - 52%
-     - 81 x 162
+     - 85.806 x 169.56
    * - top, own logic
      - 14,000
-     - 2,000
+     - 26,533 (10,235)
+     - 46,838
+     - 8,865
+     - 7,119
      - 12,730
-     -
-     - 160 x 700
+     - 168 x 731
    * - whole block, placed
      - 110,000
-     - 16,800
+     -
+     - 151,170
+     - 14,541
+     -
      - 25,090
      -
-     -
 
-The slice needs (3,700 + 3,090) / 0.52 = 13,060 um2. At twice as tall as
-wide that is 81 x 162 um. Four slices with their channels stack to 680 um,
-which the 700 um top holds. The top's width adds the payload register strip
-on the west side and the column of top logic and ring-index macros on the
-east side. The first estimate was 140 um wide. At that width the placed top
-filled 74.7% of its core and its column of macros left too little room for
-the registers beside their pins, so the top is 160 um wide. The floorplan
-itself is laid out in *Aspiring-RXP physical design*. The cell estimates include the hold buffers left after the early
-macro clock.
+Without hold buffers the block has 136,629 placed cells. The estimate left
+out two parts of the top: the two-entry host-write stages (594 bits a
+slice, about 7,500 cells) and the ring-index pipelines (about 9,300), which
+*Cell count and the descriptors per queue* in the run records counts. The
+slice is close to its estimate. Hold buffers aside, placement adds port
+buffers, repair and the clock tree to what synthesis gives, 8% in the slice
+and 43% in the top, whose clock tree alone has 738 buffers.
+
+The slice needs its routed content over 52% of its core:
+7,277 / 0.52 = 13,994 um2, built as 83.646 x 167.4 um (*Aspiring-RXP
+physical design*, section "Slice floorplan"). Four slices with their
+channels stack to 710.4 um, and the top's width adds the payload register
+strip on the west side and the column of top logic and ring-index macros on
+the east side.
 
 **Floorplan as built.** Both built outlines are larger than these
 estimates. The slice is sized from its routed content rather than from the

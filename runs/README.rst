@@ -378,6 +378,61 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 73,463 (67%)
      - `First full pass of the top <rxp_top_04_first_full_pass.rst>`_
+   * - 13
+     - slice
+     - GDS, 85.806 x 169.56 um
+     - 22,837 (6,207)
+     - +69.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 7,297 (52.1%)
+     - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
+   * - 14
+     - slice
+     - GDS; ``pl_ready`` at 450 ps, repair on the routed layout
+     - 22,837 (6,207)
+     - +63.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 7,310 (52.2%)
+     - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
+   * - 15
+     - slice
+     - GDS; scan links grouped by clock gate; whole sign-off
+     - 22,837 (6,207)
+     - +34.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 7,283 (52.0%)
+     - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
+   * - 21 to 30
+     - top
+     - clock tree, global routing or GDS
+     - 26,533 (10,235)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
+   * - 31
+     - top
+     - GDS, 168 x 731 um; whole sign-off
+     - 26,533 (10,235)
+     - -16.5 flow (+5.1 before fill)
+     - -16.5
+     - +9.0 flow
+     - 63 tiles
+     - 0
+     - 78,417 (65%)
+     - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -396,3 +451,9 @@ and 20 give the WNS, TNS and hold of the flow's final check on the flow's constr
 which the input ports' hold is not repaired; sign-off's figures in every
 mode stand in *First full pass of the top*. The routed pictures are
 ``rxp_slice_routed.png`` and ``rxp_top_routed.png``.
+Slice runs 13 to 15 and top runs 21 to 31 close the layout on the new
+outlines; top runs 22 to 31 carry the RTL with the held configuration
+packets, and top run 21 ran on the 160 x 700 um top of run 20. Their rows
+stand in *The top's clock tree*. Top run 31's flow figures are those of the
+flow's own constraints, which time the scan ports at 1 GHz with the scan
+enable free; sign-off's figures in every mode stand in the same record.
