@@ -30,8 +30,10 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # The stock flow, for one level. It never synthesizes: the netlist and SDC
-# that it would make are passed as old files.
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/flow/print.mk \
+# that it would make are passed as old files. It runs one step at a time
+# even under make -j, because some of its files come out of another step's
+# recipe with no rule of their own.
+flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/flow/print.mk \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
   NUM_CORES=$(NUM_CORES) RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(RTL_$(1)))" $(FLOW_TOOL_ARGS) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
