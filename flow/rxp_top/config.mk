@@ -68,3 +68,6 @@ export SCAN_ENABLE_SOURCE = u_slice0/scan_en
 # the extracted routed layout takes what is left, with its own margin.
 export HOLD_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_regions.tcl
