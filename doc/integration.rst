@@ -284,10 +284,10 @@ and it must keep it running through reset and in every test mode.
    * - insertion delay of the slice, from its ``clk`` pin to its registers'
        mean, SS
      - 260.8 ps
-     - slice run 14
+     - slice run 15
    * - clock latency and skew of the top's registers at sign-off, SS
-     - 537 ps and 112 ps
-     - top run 20
+     - 682 ps and 127 ps
+     - top run 31
    * - clock advance of each SRAM ahead of the registers around it, SS
      - 50 ps
      - flow setting ``SRAM_CLOCK_ADVANCE``
@@ -307,8 +307,8 @@ every input, and the advance gives it without hold buffers.
 
 The port budgets below count from the mean arrival at the block's
 registers. The chip's registers that face the block's ports should
-therefore be clocked near that arrival, which was 537 ps after the ``clk``
-pin in top run 20.
+therefore be clocked near that arrival, which was 682 ps after the ``clk``
+pin in top run 31.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. In shift mode
 ``clk`` stays at 1.0 GHz at the pin, and the clock control passes one pulse
@@ -475,12 +475,12 @@ samples ``scan_out``.
    * - ``u_slice0`` to ``u_slice3``
      - ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
      - 16 each
-     - 387 or 388 (slice run 12)
+     - 387 or 388 (slice run 15)
      - west edge beside each slice
    * - top
      - ``[95:64]``
      - 32
-     - 315 or 316 (top run 20)
+     - 316 or 317 (top run 31)
      - west edge, 8 chains beside each channel
 
 A chain of 400 flops takes 400 rounds of five cycles, 2.0 us. Each link of a
@@ -515,21 +515,20 @@ Power
      - Static IR drop, slice and top
      - Runs
    * - functional peak, the bench's peak window in functional mode
-     - 31.9 mW
-     - 170.7 mW
-     - 0.18% and 1.81%
-     - slice run 12, top run 20
+     - 32.0 mW
+     - 170.3 mW
+     - 0.42% and 1.22%
+     - slice run 15, top run 31
    * - shift, half the flops toggling on each edge of their own shift clock
-     - 8.63 mW
-     - 61.1 mW
-     - 0.048% and 0.47%
-     - slice run 12, top run 20
+     - 8.72 mW
+     - 60.9 mW
+     - 0.105% and 0.579%
+     - slice run 15, top run 31
 
 Power is taken at the typical corner. The whole block's figures include the
-four slices. At 1.25 times the power the two levels' drops add up to 2.48%
-in the functional peak and 0.65% in shift, both on VSS, against the limit of
-3% per rail. The top's drop in top run 20 was analysed on the earlier
-160 x 700 um outline with its own bump array.
+four slices. The slice's functional drop is over its own limit of 0.3%
+(``signoff/pending``). At 1.25 times the power the two levels' drops add up
+as *Aspiring-RXP own sign-off checks* describes (own check ``ir-budget``).
 
 Typical-only SRAM views
 -----------------------

@@ -470,7 +470,8 @@ E1 to the second configuration is longer, about 90 cycles. E1's request
 leaves 27 to 39 cycles after E1, the fill and the take follow, and the
 second configuration waits for the packet's host writes. So the flush
 report came in before the second configuration in the rounds we probed,
-and the credit check never fired. A run that reaches it is still owed.
+and the credit check never fired. No run has yet made it fire on the RTL
+before the fix.
 
 On the RTL with the hold, round 1 fails at its second packet. The enable
 E1 follows a disable of an enabled queue, and the top holds it while the
@@ -525,9 +526,12 @@ its bench and coverage steps gave these lines:
    PASS  bench        16 of 16 items passed, 262 s
    PASS  coverage     3 of 3 items passed, 438 s
 
-The coverage step prints its line and branch figures only in its report,
-and the mutant step had not ended after 20 minutes, so both the coverage
-figures and the mutant counts of this run are still owed.
+The whole sign-off run of top run 31, on the same RTL and bench, gave
+98.9% of lines and 95.9% of branches covered, and caught 28 of 30 mutants
+and 17 of 20 in control logic. Its survivors were mutants 13, 26, 92 and
+100 of that draw: a sweep-mode compare inverted in the slice control, the
+reset synchronizer's first stage left without reset, and two stuck inputs
+of the rotator's phase logic and of a ring index's BIST reset.
 
 Mutation check
 --------------

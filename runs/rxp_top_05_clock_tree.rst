@@ -113,7 +113,16 @@ Runs
      - +5.1 after the routed repair, -16.5 in the final report on one
        ``scan_in`` port into ``u_slice2``, which the flow's constraints time
        at 1 GHz with the scan enable free
-     - the layout that the sign-off run judges
+     - the layout that the sign-off run judges; its final database drops
+       the placement regions, whose groups had taken 162 of the routed
+       repair's hold buffers outside their boxes
+   * - 32
+     - the routed repair also buffers long clock nets and keeps 10% of the
+       slew limit
+     - 13,928
+     - +4.7, hold -2.5, routed
+     - the new clock buffers moved the balanced tree: 690 failing hold
+       endpoints took 7,159 delay cells; taken back
 
 Latency
 -------
