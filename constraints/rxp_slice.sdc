@@ -54,11 +54,12 @@ set east_outputs [get_ports -filter "direction == output" hw_*]
 set north_outputs [get_ports -filter "direction == output" {fl_* qr_* bist_* st_* scan_out*}]
 
 # Every slice input, clk too, is driven by a top register, a repair buffer or
-# a buffer of the top's clock tree of at least this strength.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $east_inputs $north_inputs]
-# The slice's abstract is written without a driver on clk, which the timing
-# model would otherwise add to every arc.
+# a buffer of the top's clock tree of at least this strength. The slice's
+# abstract is written without these drivers: the timing model would count a
+# driver into every arc of its pin (about 25 ps on clk), while the top times
+# its own drivers into the model's pins.
 if {![info exists rxp_abstract]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $west_inputs $east_inputs $north_inputs]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 
