@@ -36,7 +36,7 @@ own_netlists = $(call own_file,$(1),v) $(foreach block,$(BLOCKS_$(1)),$(call own
 # script, $(3) log name, $(4) inputs in the environment. Only the check's own
 # lines are shown, with the first error of a session that stopped on its own,
 # and the exit status is kept.
-own_layout_run = mkdir -p $(OWN_CHECK_DIR)/$(1) && env $(4) $(call flow,$(1)) NUM_CORES=$(OWN_CHECK_THREADS) \
+own_layout_run = mkdir -p $(OWN_CHECK_DIR)/$(1) && env $(4) $(call flow,$(1)) NUM_CORES=$(OWN_CHECK_THREADS) $(5) \
   LOG_DIR=$(OWN_CHECK_DIR)/$(1) REPORTS_DIR=$(OWN_CHECK_DIR)/$(1) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/signoff/$(2) \
   RUN_LOG_NAME_STEM=$(3) run > $(OWN_CHECK_DIR)/$(1)/$(3).out 2>&1; status=$$?; \
   grep -E '^(FAULT: |(hold buffers|clock tree|flat timing|shift drop): |[A-Z][A-Z ]+ (PASS|FAIL))' $(OWN_CHECK_DIR)/$(1)/$(3).out; \
@@ -141,17 +141,19 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_check_rules,$(level))))
 
 # FLAT TIMING
 # The top with each slice's netlist and parasitics, in every mode, at the slow
-# and fast corners.
+# and fast corners, one corner a session as sign-off times them: with both
+# loaded, the port budgets count from a register that is nearest the mean at
+# both corners at once, which at the slow corner stood 49 ps from the mean.
 .PHONY: flat-timing
 flat-timing:
-	@failed=0; for mode in func capture shift; do \
-	  $(call own_layout_run,rxp_top,flat_timing.tcl,flat_timing_$$mode,OWN_CHECK_MODE=$$mode OWN_CHECK_BLOCK=rxp_slice \
+	@failed=0; for mode in func capture shift; do for corner in slow fast; do \
+	  $(call own_layout_run,rxp_top,flat_timing.tcl,flat_timing_$${mode}_$$corner,OWN_CHECK_MODE=$$mode OWN_CHECK_BLOCK=rxp_slice \
 	    OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) \
 	    OWN_CHECK_TOP_SPEF=$(call own_file,rxp_top,spef) \
 	    OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) \
 	    OWN_CHECK_BLOCK_SPEF=$(call own_file,rxp_slice,spef) \
-	    OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_$$mode.sdc) || failed=1; \
-	done; test $$failed -eq 0
+	    OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_$$mode.sdc,CORNERS=$$corner) || failed=1; \
+	done; done; test $$failed -eq 0
 
 # IR DROP AT 1.25 TIMES THE POWER
 # The functional figures come from sign-off's own runs and the shift ones from
@@ -286,7 +288,7 @@ case-flat-timing:
 	  OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) OWN_CHECK_TOP_SPEF=$(call own_file,rxp_top,spef) \
 	  OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) OWN_CHECK_BLOCK_SPEF=$(call own_file,rxp_slice,spef) \
 	  OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_func.sdc \
-	  OWN_CHECK_EDIT=$(PROJECT_ROOT)/$(OWN_CASES)/flat_derated.tcl),^FLAT TIMING FAIL: .*setup slack -)
+	  OWN_CHECK_EDIT=$(PROJECT_ROOT)/$(OWN_CASES)/flat_derated.tcl,CORNERS=slow),^FLAT TIMING FAIL: .*setup slack -)
 
 case-ir-budget:
 	@$(call own_expect_failure,ir-budget,$(PYTHON) scripts/signoff/ir_budget.py --factor $(OWN_IR_POWER_FACTOR) \

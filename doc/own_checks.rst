@@ -212,9 +212,19 @@ Flat timing
 timing views), reads the top's parasitics and the slice's for each slice
 instance (``read_spef -path``), and times the functional, capture and shift
 mode constraints of the top at the slow and fast corners with propagated
-clocks. It fails on negative setup or hold slack and on any driver with a
-load but without parasitics. It needs both levels routed and extracted
-(``6_final.v`` and ``6_final.spef``).
+clocks, one corner a session, as sign-off times them. With both corners in
+one session the port budgets count from the register nearest the mean at
+both corners at once, which at the slow corner stood 49 ps from that
+corner's mean (top run 31). It fails on negative setup or hold slack and on
+any driver with a load but without parasitics. It needs both levels routed
+and extracted (``6_final.v`` and ``6_final.spef``).
+
+Its port budgets count from the mean clock arrival of every register of
+the flat design, the slices' registers included, while the top's sign-off
+counts from the top's own registers with each slice as its timing view. The
+slices' registers are clocked 32 ps after the top's (``BLOCK_CLOCK_LATE``),
+so the flat budgets start later: the top's inputs lose that time here and
+its outputs gain it.
 
 Static drop at 1.25 times the power
 -----------------------------------
