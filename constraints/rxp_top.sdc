@@ -98,10 +98,21 @@ set_load 10 [concat $clk_outputs [get_ports tdo]]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The flow's extraction clocks the tree about 3% faster than sign-off's at the
+# slow corner, so the register that the budgets count from comes about 16 ps
+# sooner there, and an input's path read up to 28 ps better in the flow than
+# at sign-off (top run 37: scan_in[5] into u_slice0, +5.1 ps in the flow and
+# -22.8 ps at sign-off). Once the tree stands, the flow's file asks that
+# much more of every input's setup budget; the modes that sign-off times add
+# nothing.
+set flow_input_margin 0
+if {$rxp_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set flow_input_margin 28
+}
 
 # Payload in, on the west edge
 set payload_inputs [get_ports -filter "direction == input" pl_*]
-set_input_delay {*}$outside -max 400 $payload_inputs
+set_input_delay {*}$outside -max [expr {400 + $flow_input_margin}] $payload_inputs
 set_input_delay {*}$outside -min 0 $payload_inputs
 set_output_delay {*}$outside -max 400 [get_ports pl_ready]
 set_output_delay {*}$outside -min 0 [get_ports pl_ready]
@@ -109,27 +120,44 @@ set_output_delay {*}$outside -min 0 [get_ports pl_ready]
 # Host writes out, on the east edge
 set_output_delay {*}$outside -max 450 [get_ports -filter "direction == output" hw_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" hw_*]
-set_input_delay {*}$outside -max 450 [get_ports hw_ready]
+set_input_delay {*}$outside -max [expr {450 + $flow_input_margin}] [get_ports hw_ready]
 set_input_delay {*}$outside -min 0 [get_ports hw_ready]
 
 # Descriptor requests out and completions in, in the middle of the east edge
 set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" {dr_* cp_ready}]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {dr_* cp_ready}]
-set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" {cp_* dr_ready}]
+set_input_delay {*}$outside -max [expr {500 + $flow_input_margin}] [get_ports -filter "direction == input" {cp_* dr_ready}]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {cp_* dr_ready}]
 
 # Status and test controls, static in operation, with the widest of the budgets
 set_output_delay {*}$outside -max 500 [get_ports {st_drop_count* shift_phase}]
 set_output_delay {*}$outside -min 0 [get_ports {st_drop_count* shift_phase}]
-set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {500 + $flow_input_margin}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # Scan data, against the core clock in every mode; the tester places shift
 # data on the group's own edge, which comes at least 1 ns later.
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {500 + $flow_input_margin}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# In shift mode clk runs on only in the clock control, so that mode counts
+# every input's budget from one of the clock control's registers, which the
+# tree clocks about 17 ps ahead of the registers' mean at the fast corner
+# (top run 31: ten inputs missed hold in shift by up to 5.8 ps after the
+# flow had held them against the mean). The flow's file holds the inputs
+# from such a register too, once the tree stands, so that its hold repair
+# covers shift mode. Setup keeps the mean.
+if {$rxp_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set shift_reference [lindex [lsort [lmap pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match u_clock_control.* [get_full_name $pin]]} continue
+    get_full_name $pin
+  }]] 0]
+  if {$shift_reference ne ""} {
+    set_input_delay -clock clk -min 0 -reference_pin [get_pins $shift_reference] $clk_inputs
+  }
+}
 
 # Test access port, sampled on the rising edge of tck; tdo changes on the
 # falling edge.

@@ -222,7 +222,7 @@ and extracted (``6_final.v`` and ``6_final.spef``).
 Its port budgets count from the mean clock arrival of every register of
 the flat design, the slices' registers included, while the top's sign-off
 counts from the top's own registers with each slice as its timing view. The
-slices' registers are clocked 32 ps after the top's (``BLOCK_CLOCK_LATE``),
+slices' registers are clocked 40 ps after the top's (``BLOCK_CLOCK_LATE``),
 so the flat budgets start later: the top's inputs lose that time here and
 its outputs gain it.
 

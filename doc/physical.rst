@@ -234,7 +234,16 @@ then every timing figure is taken with ideal clocks.
   fed from the net of the register tree whose arrival puts the SRAM 50 ps
   ahead of the registers' mean at the slow corner. The tap and the buffer's size are chosen by an estimate and then
   measured, since the buffer's load moves the tap. Reads gain that time, and
-  writes, which start at a register, have slack for it.
+  writes, which start at a register, have slack for it. Taps more than
+  150 um from the buffer are left out while a nearer one exists
+  (``SRAM_CLOCK_TAP_REACH``): a tap 345 um away broke the slew limit after
+  routing (top run 31). An SRAM still more than 10 ps early then gets a
+  chain of buffers in front of its own (``flow/clock_chain.tcl``).
+- A buffer that switches an SRAM's clock pins draws the most current of its
+  row, so it stands on the nearest vertical supply strap of its row, at most
+  one strap pitch further from the SRAM (``SRAM_CLOCK_STRAP_REACH``): 1.9 um
+  of M1 rail between the register file's buffer and its strap held the
+  slice's worst drop (slice run 15).
 - At the top, the SRAMs are behind the clock control's gate of the top
   group, so their taps are searched below that gate only.
 - The functional clock gates (``rxp_clock_gate``) stand in the tree with
@@ -253,19 +262,34 @@ The top's tree is built by the same step, and then balanced by
 ``flow/clock_balance.tcl``, which finds every object by query:
 
 - Each slice's clock pin is put at the top registers' mean, less the
-  slice's insertion delay, plus 20 ps. A pin that comes late moves to an
-  earlier net of its own gate's tree, and if that is not enough its gate
-  moves to an earlier net of the clock port's tree. An early pin gets a
-  chain of buffers. The 20 ps take hold delay cells off the 2,400
-  host-write bits from the slices into the top's host-write stages.
+  slice's insertion delay, plus 40 ps (``BLOCK_CLOCK_LATE``). A pin that
+  comes late moves to an earlier net of its own gate's tree, and if that is
+  not enough its gate moves to an earlier net of the clock port's tree. An
+  early pin gets a chain of buffers. The 40 ps take hold delay cells off the
+  2,400 host-write bits from the slices into the top's host-write stages;
+  the paths into the slices keep over 40 ps of hold margin at the fast
+  corner, and the slices' ``pl_ready`` over 60 ps of setup slack at
+  sign-off.
 - A driver of the tree whose loads see more than 60 ps of slew at the slow
   corner takes the next larger buffer or clock gate.
 - The SRAMs are tapped 50 ps ahead of the registers' mean, as in the slice.
 - Hold repair may use the kit's delay cells, and is left out at global
   routing, where it put cells on thousands of endpoints that met. The
-  routed layout is extracted and repaired once more (``flow/route_eco.tcl``)
-  with 5 ps of setup and 3 ps of hold margin, and the router reroutes only
-  the nets it changed.
+  routed layout is extracted and repaired once more (``flow/route_eco.tcl``):
+  slew and load kept 10% inside their limits, 5 ps of setup margin and
+  8 ps of hold margin, with delay given only to the ends that miss the
+  margin (padding every end inside it took 4,393 to 4,859 delay cells for
+  182 to 231 ends that missed, top runs 38 to 40). Slew and load are mended
+  once more after the delay cells, and a second round mends them again on
+  the routed wires, since the legaliser can set two delay cells apart. The
+  router reroutes only the nets that changed.
+- In shift mode ``clk`` runs on only in the clock control, so sign-off
+  counts the inputs' budgets from one of its registers, about 17 ps ahead of
+  the registers' mean at the fast corner. The flow's constraints hold the
+  inputs from such a register too once the tree stands, and ask 28 ps more
+  of every input's setup budget, since the flow's extraction and its
+  two-corner session read the port paths up to 28 ps better than sign-off
+  (``runs/rxp_top_07_closing.rst``).
 
 The latency budget of the routed top (run 31), at the slow corner:
 

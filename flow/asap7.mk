@@ -67,6 +67,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # of these buffers.
 export SRAM_CLOCK_ADVANCE = 50
 export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# A buffer takes its clock from a tap within this many um where one exists,
+# and stands on a supply strap at most this many um further out from its
+# SRAM.
+export SRAM_CLOCK_TAP_REACH = 150
+export SRAM_CLOCK_STRAP_REACH = 5.4
+# An SRAM still early by more than half this window (ps) after its tap gets
+# a chain of these buffers in front of its own.
+export SRAM_CLOCK_WINDOW = 20
+export SRAM_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Hold is repaired to 10 ps, and the buffers that it takes may be at most 10%
 # of the cell area.
 export HOLD_SLACK_MARGIN = 10
@@ -81,4 +90,6 @@ export HOLD_AREA_LIMIT = 10
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 export ROUTE_ECO_SETUP_MARGIN = 5
 export ROUTE_ECO_HOLD_MARGIN = 3
+# Slew and load limits are kept with this margin (%).
+export ROUTE_ECO_SLEW_MARGIN = 10
 

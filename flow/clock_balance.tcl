@@ -1,4 +1,5 @@
-# MEASURES AND CHAINS
+# MEASURES
+# The chains of buffers in front of clock pins are in flow/clock_chain.tcl.
 proc clock_register_mean {clock} {
   set sum 0.0
   set count 0
@@ -17,46 +18,6 @@ proc pin_centre {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-
-proc pin_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# A chain of buffers in front of a clock pin, one stage at a time while the
-# pin is early by more than half a stage's delay. That starts at the 24 ps of
-# one buffer and its wire at the slow corner and is then measured.
-proc delay_pin {pin target prefix} {
-  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-  lassign [pin_centre [get_pins $pin]] x y
-  set chain {}
-  set arrival [pin_arrival $pin]
-  set stage 24.0
-  while {$target - $arrival > $stage / 2.0 && [llength $chain] < 12} {
-    set index 0
-    while {[[ord::get_db_block] findInst [string map {. _ / _} ${prefix}_clock_delay_$index]] ne "NULL"} {
-      incr index
-    }
-    set cell [string map {. _ / _} ${prefix}_clock_delay_$index]
-    make_instance $cell $::env(BLOCK_CLOCK_BUFFER)
-    place_inst -name $cell -location [list $x [expr {$y + 2.0}]] -status PLACED
-    set inner ${cell}_net
-    make_net $inner
-    disconnect_pin $net [get_pins $pin]
-    connect_pin $net [get_pins $cell/A]
-    connect_pin $inner [get_pins $cell/Y]
-    connect_pin $inner [get_pins $pin]
-    set net $inner
-    lappend chain $cell
-    estimate_parasitics -placement
-    set before $arrival
-    set arrival [pin_arrival $pin]
-    set stage [expr {$arrival - $before}]
-  }
-  if {[llength $chain]} {
-    set_dont_touch [get_cells $chain]
-  }
-  return [list [llength $chain] $arrival]
 }
 
 # Nets of a clock tree below a root net, through its buffers, with the mean
@@ -205,7 +166,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   set moved [pin_arrival $name/clk]
-  lassign [delay_pin $name/clk $target $name] count arrival
+  lassign [delay_pin $name/clk $target $name $::env(BLOCK_CLOCK_BUFFER)] count arrival
   utl::info FLW 952 [format "%s: clock pin at %.1f ps, %.1f after moves, %d buffers put it at %.1f for a target of %.1f (top registers' mean %.1f)" \
     $name $start $moved $count $arrival $target $mean]
 }

@@ -72,6 +72,42 @@ foreach root [lsort -unique [dict values $::macro_clock_nets]] {
 # Buffers beside the SRAMs. Each size is first fed from the root to measure
 # its delay to the SRAM's pins, because the taps' arrivals come in steps of a
 # tree level and the buffer's size fills in between.
+#
+# A buffer that switches an SRAM's clock pins draws the most current of its
+# row, and a row that ends at a macro's halo is fed from one side only. So
+# the buffer stands on the nearest vertical supply strap of its row that lies
+# up to one strap pitch further out from the SRAM, where the strap's via
+# stack feeds it directly (slice run 15: 2.92 mV of drop at a buffer 1.9 um
+# along the rail from its strap).
+proc supply_strap_x {x y outward} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net [[ord::get_db_block] findNet VDD]
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL" || [$layer getRoutingLevel] < 3} {
+        continue
+      }
+      if {[$box yMin] > $y * $units || [$box yMax] < $y * $units} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set step [expr {($centre - $x) * $outward}]
+      if {$step < 0 || $step > $::env(SRAM_CLOCK_STRAP_REACH)} {
+        continue
+      }
+      if {$best eq "" || $step < [lindex $best 0]} {
+        set best [list $step $centre]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return $x
+  }
+  return [lindex $best 1]
+}
+
 set sizes $::env(SRAM_CLOCK_BUFFERS)
 set buffers {}
 set index 0
@@ -80,9 +116,9 @@ dict for {cell pins} $::macro_clock_pins {
   set sram_box [[sta::sta_to_db_inst $cell] getBBox]
   lassign [pin_centre [lindex $pins 0]] x y
   if {$x - [$sram_box xMin] / double($units) < [$sram_box xMax] / double($units) - $x} {
-    set x [expr {[$sram_box xMin] / double($units) - 3.0}]
+    set x [supply_strap_x [expr {[$sram_box xMin] / double($units) - 3.0}] $y -1]
   } else {
-    set x [expr {[$sram_box xMax] / double($units) + 3.0}]
+    set x [supply_strap_x [expr {[$sram_box xMax] / double($units) + 3.0}] $y 1]
   }
   set name sram_clock_buffer_$index
   set net_name sram_clock_$index
@@ -132,7 +168,22 @@ foreach pass {1 2} {
       set best [list $miss [dict get $feeds $name] [get_property [get_cells $name] ref_name]]
     }
     set taken [dict values [dict remove $feeds $name]]
-    set taps [dict get $taps_of [dict get $::macro_clock_nets $cell]]
+    # Taps further than SRAM_CLOCK_TAP_REACH um are left out while a nearer
+    # one exists: a tap 345 um away gave 323 ps of slew at the buffer after
+    # routing, over the limit (top run 31).
+    set taps {}
+    set far {}
+    foreach tap [dict get $taps_of [dict get $::macro_clock_nets $cell]] {
+      lassign $tap net arrival tap_x tap_y
+      if {abs($tap_x - $x) + abs($tap_y - $y) <= $::env(SRAM_CLOCK_TAP_REACH)} {
+        lappend taps $tap
+      } else {
+        lappend far $tap
+      }
+    }
+    if {![llength $taps]} {
+      set taps $far
+    }
     foreach shared {0 1} {
       set choices {}
       foreach size $sizes {
@@ -174,6 +225,20 @@ foreach pass {1 2} {
     connect_pin [get_full_name $net] [get_pins $name/A]
   }
 }
+
+# Where every tap within reach is early, a chain of buffers in front of the
+# SRAM's buffer takes up the difference: with the reach alone, four of the
+# top's five SRAMs were clocked 17 to 83 ps earlier than planned (top run 33).
+source $::env(PROJECT_ROOT)/flow/clock_chain.tcl
+estimate_parasitics -placement
+foreach buffer $buffers {
+  lassign $buffer cell name pins
+  set early [expr {$target - [clock_arrival [lindex $pins 0]]}]
+  if {$early > $::env(SRAM_CLOCK_WINDOW) / 2.0} {
+    delay_pin $name/A [expr {[pin_arrival $name/A] + $early}] $name $::env(SRAM_CLOCK_DELAY_BUFFER)
+  }
+}
+
 estimate_parasitics -placement
 foreach buffer $buffers {
   lassign $buffer cell name pins

@@ -23,11 +23,16 @@ export ADDITIONAL_GDS += $(SLICE_RESULTS)/6_final.gds
 # made larger. Hold repair may use the kit's delay cells.
 export BLOCK_CLOCK_INSERTION = $(shell cat $(SLICE_RESULTS)/rxp_slice_clock_insertion.txt)
 export BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-# The slices' registers are clocked 20 ps after the top's. With them level,
+# The slices' registers are clocked 40 ps after the top's. With them level,
 # the 2,400 host-write bits from the slices into the top's host-write stages
-# took 1,992 delay cells for hold (top run 29). The paths into the slices
-# and the slices' pl_ready, which has 50 ps to spare, give up that time.
-export BLOCK_CLOCK_LATE = 20
+# took 1,992 delay cells for hold (top run 29). At 20 ps the slice's views,
+# now written without input drivers and from a layout whose host-write
+# outputs came 12 ps sooner at the fast corner, left those bits with 4,378
+# delay cells (top run 34), at 32 ps with 2,672 and four of them 1.0 ps
+# short of hold at sign-off (top run 38). The paths into the slices, with
+# over 80 ps of hold margin at the fast corner, and the slices' pl_ready,
+# with 69.6 ps of setup slack at sign-off (top run 38), give up that time.
+export BLOCK_CLOCK_LATE = 40
 export BLOCK_CLOCK_WINDOW = 25
 export CLOCK_BALANCE_CLOCK = clk
 export CLOCK_SLEW_LIMIT = 60
@@ -68,6 +73,17 @@ export SCAN_ENABLE_SOURCE = u_slice0/scan_en
 # the extracted routed layout takes what is left, with its own margin.
 export HOLD_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
+# The routed repair mends slew once more after its delay cells, and runs a
+# second round for slew and load alone on the first one's routed wires. It
+# gives delay only to the ends that miss its hold margin, 8 ps: sign-off's
+# extraction read a scan link between two request queues 4 ps worse than
+# the flow's, and at 5 ps it missed by 0.08 ps (top run 41). Padding every
+# end within the margin instead put 4,393 to 4,859 delay cells in (top runs
+# 38 to 40), against 202 for the ends that missed (top run 41).
+export ROUTE_ECO_SLEW_AFTER_HOLD = 1
+export ROUTE_ECO_ROUNDS = 2
+export ROUTE_ECO_HOLD_MARGIN = 8
+export ROUTE_ECO_HOLD_MISSED_ONLY = 1
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_regions.tcl
