@@ -144,14 +144,21 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_check_rules,$(level))))
 # and fast corners, one corner a session as sign-off times them: with both
 # loaded, the port budgets count from a register that is nearest the mean at
 # both corners at once, which at the slow corner stood 49 ps from the mean.
+# The parasitics are sign-off's own extraction of each level at SS and FF,
+# so the check runs after the levels' sign-off runs. On the flow's
+# extraction it counted the budgets at the slow corner from a register
+# clocked 592 ps after clk, where the top's sign-off counts from one about
+# 690 ps after it (top run 42).
+OWN_FLAT_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 .PHONY: flat-timing
 flat-timing:
 	@failed=0; for mode in func capture shift; do for corner in slow fast; do \
+	  case $$corner in slow) rc=SS;; fast) rc=FF;; esac; \
 	  $(call own_layout_run,rxp_top,flat_timing.tcl,flat_timing_$${mode}_$$corner,OWN_CHECK_MODE=$$mode OWN_CHECK_BLOCK=rxp_slice \
 	    OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) \
-	    OWN_CHECK_TOP_SPEF=$(call own_file,rxp_top,spef) \
+	    OWN_CHECK_TOP_SPEF=$(call OWN_FLAT_SPEF,rxp_top,$$rc) \
 	    OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) \
-	    OWN_CHECK_BLOCK_SPEF=$(call own_file,rxp_slice,spef) \
+	    OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,$$rc) \
 	    OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_$$mode.sdc,CORNERS=$$corner) || failed=1; \
 	done; done; test $$failed -eq 0
 
@@ -285,8 +292,8 @@ case-clock-tree:
 case-flat-timing:
 	@$(call own_expect_failure,flat-timing,$(call own_layout_run,rxp_top,flat_timing.tcl,case_flat_timing,\
 	  OWN_CHECK_MODE=func OWN_CHECK_BLOCK=rxp_slice \
-	  OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) OWN_CHECK_TOP_SPEF=$(call own_file,rxp_top,spef) \
-	  OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) OWN_CHECK_BLOCK_SPEF=$(call own_file,rxp_slice,spef) \
+	  OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) OWN_CHECK_TOP_SPEF=$(call OWN_FLAT_SPEF,rxp_top,SS) \
+	  OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,SS) \
 	  OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_func.sdc \
 	  OWN_CHECK_EDIT=$(PROJECT_ROOT)/$(OWN_CASES)/flat_derated.tcl,CORNERS=slow),^FLAT TIMING FAIL: .*setup slack -)
 

@@ -98,6 +98,41 @@ set_load 10 [concat $clk_outputs [get_ports tdo]]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The own check flat-timing links the slices' netlists into the top's, which
+# puts the slices' registers, clocked 40 ps after the top's, among clk's.
+# Sign-off times the top with each slice as its timing view and counts the
+# budgets from the top's own registers, so where the check names the slice
+# instances in rxp_flat_blocks, the budgets count from the top's register
+# nearest the mean of the top's own rising-edge registers, clock gates and
+# macros left out, as sign-off's helper does.
+proc rxp_top_reference {clock blocks fallback} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $blocks [lindex [split $name /] 0]] >= 0 || [get_property $cell is_macro]
+        || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+      continue
+    }
+    lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+  }
+  if {![llength $arrivals]} {
+    return $fallback
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap item $arrivals {
+    list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]
+  }]] 0 1]
+  return [list -clock $clock -reference_pin $best]
+}
+if {[info exists rxp_flat_blocks]} {
+  set outside [rxp_top_reference clk $rxp_flat_blocks $outside]
+}
 # The flow's extraction clocks the tree about 3% faster than sign-off's at the
 # slow corner, so the register that the budgets count from comes about 16 ps
 # sooner there, and an input's path read up to 28 ps better in the flow than

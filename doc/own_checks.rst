@@ -216,15 +216,21 @@ clocks, one corner a session, as sign-off times them. With both corners in
 one session the port budgets count from the register nearest the mean at
 both corners at once, which at the slow corner stood 49 ps from that
 corner's mean (top run 31). It fails on negative setup or hold slack and on
-any driver with a load but without parasitics. It needs both levels routed
-and extracted (``6_final.v`` and ``6_final.spef``).
+any driver with a load but without parasitics, or on a missing netlist or
+parasitics file.
 
-Its port budgets count from the mean clock arrival of every register of
-the flat design, the slices' registers included, while the top's sign-off
-counts from the top's own registers with each slice as its timing view. The
-slices' registers are clocked 40 ps after the top's (``BLOCK_CLOCK_LATE``),
-so the flat budgets start later: the top's inputs lose that time here and
-its outputs gain it.
+The top's sign-off counts the port budgets from the top's own registers,
+with each slice as its timing view. In the flat design the slices'
+registers, clocked 40 ps after the top's (``BLOCK_CLOCK_LATE``), are clk's
+registers too, so the check names the slice instances in
+``rxp_flat_blocks`` before it reads the constraints, and the top's SDC then
+counts the budgets from the top's register nearest the mean of the top's own
+registers (``rxp_top_reference``). It prints the register of each mode.
+The parasitics are sign-off's own extraction of each level at SS and FF
+(``build/signoff/<level>/parasitics``), so the check runs after both
+levels' sign-off runs. On the flow's extraction it counted the budgets at
+the slow corner from a register clocked 592 ps after ``clk``, where the
+top's sign-off counts from one about 690 ps after it (top run 42).
 
 Static drop at 1.25 times the power
 -----------------------------------

@@ -38,7 +38,12 @@ foreach instance $instances {
 # that port budgets count from the registers' mean clock arrival. Read
 # before, they counted from the clock port.
 set ::clock_tree_built 1
+# The top's constraints then count the port budgets from the top's own
+# registers, as the top's sign-off does, and not from the slices' as well.
+set rxp_flat_blocks $instances
 read_sdc $::env(OWN_CHECK_SDC)
+set reference [lsearch -inline -not -glob [lrange $outside 2 end] -*]
+puts "flat timing: $mode: port budgets count from [expr {$reference eq {} ? {the clock} : [get_full_name $reference]}]"
 set_propagated_clock [all_clocks]
 if {[info exists ::env(OWN_CHECK_EDIT)] && $::env(OWN_CHECK_EDIT) ne ""} {
   source $::env(OWN_CHECK_EDIT)
