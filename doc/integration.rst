@@ -296,10 +296,13 @@ The flow writes the slice's insertion delay with its abstract, to
 ``build/rxp_slice/results/asap7/rxp_slice/base/rxp_slice_clock_insertion.txt``.
 After the top's tree is built, ``flow/clock_balance.tcl`` hangs each slice's
 ``clk`` pin that much ahead of the mean arrival at the top's own registers,
-so the registers of both levels share one mean. A pin that is late by more
-than 12.5 ps first moves to an earlier net of the tree, and an early pin
-gets a chain of delay buffers. The same step makes larger every tree driver
-whose loads see more than 60 ps of slew.
+less 40 ps (``BLOCK_CLOCK_LATE``), so the slices' registers are clocked 40 ps
+after the top's at the slow corner. That spares the 2,400 host-write bits
+from the slices most of their hold delay cells in the top's host-write
+stages. A pin that is late by more than 12.5 ps first moves to an earlier
+net of the tree, and an early pin gets a chain of delay buffers. The same
+step makes larger every tree driver whose loads see more than 60 ps of
+slew.
 
 Each SRAM's clock pin is fed from the tree net that puts it 50 ps ahead of
 the registers' mean at the slow corner. The macros need 50 ps of hold on

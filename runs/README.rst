@@ -434,6 +434,52 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 78,417 (65%)
      - `The top's clock tree <rxp_top_05_clock_tree.rst>`_
 
+   * - 16
+     - slice
+     - GDS; M6 pairs centred, SRAM clock buffers on straps, views without
+       input drivers
+     - 22,837 (6,207)
+     - +53.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 7,281 (52.0%)
+     - `Static IR drop of the slice on its 52% outline <rxp_slice_10_ir_drop.rst>`_
+   * - 17
+     - slice
+     - GDS; host-write outputs held 70 ps; taken back
+     - 22,837 (6,207)
+     - +63.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 7,405 (52.9%)
+     - `Static IR drop of the slice on its 52% outline <rxp_slice_10_ir_drop.rst>`_
+   * - 33 to 41
+     - top
+     - GDS
+     - 26,533 (10,235)
+     -
+     -
+     -
+     - 170 to 379 tiles
+     - 0
+     -
+     - `Closing the top <rxp_top_07_closing.rst>`_
+   * - 42
+     - top
+     - GDS on slice run 16; whole sign-off
+     - 26,533 (10,235)
+     - -14.1 flow, +22.6 sign-off
+     - -31.3 flow
+     - +4.2 flow, +2.0 sign-off
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `Closing the top <rxp_top_07_closing.rst>`_
+
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
 picture of slice run 5 is ``rxp_slice_placed.png``. The top's runs 1 and 2
@@ -457,3 +503,10 @@ packets, and top run 21 ran on the 160 x 700 um top of run 20. Their rows
 stand in *The top's clock tree*. Top run 31's flow figures are those of the
 flow's own constraints, which time the scan ports at 1 GHz with the scan
 enable free; sign-off's figures in every mode stand in the same record.
+Slice runs 16 and 17 and top runs 33 to 42 close the remaining misses; their
+rows stand in *Static IR drop of the slice on its 52% outline* and *Closing
+the top*. Top runs 33 to 41 stopped at the GDS and were judged by sign-off's
+slack and electrical checks only. The top's flow figures come from the flow's
+own constraints, whose port budgets count from a register chosen for both
+corners at once; the overflow of a routed top is that of global routing,
+after which detailed routing ended with no violation in every run.
