@@ -92,6 +92,13 @@ $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTR
 	  CLOCK_MAP_FILE=$(call work,rxp_slice)/clock_map_$(SLICE_ABSTRACT_SOURCE).tsv \
 	  CLOCK_INSERTION_FILE=$(call results,rxp_slice)/rxp_slice_clock_insertion.txt run | grep "^clock map: insertion"
 
+# HARDENED BLOCKS
+# A block's GDS gets its via cells renamed with the block's name, so that
+# the top's GDS merge cannot join one of them with a via of the same name
+# that the top generates with other shapes (flow/prefix_vias.py).
+BLOCK_rxp_slice := 1
+$(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
+
 # LAYOUT THROUGH PLACEMENT
 # Any change upstream reruns the flow from the netlist, so that no stage is
 # left from an older run. The scripts of the checks, pictures and abstract
@@ -121,8 +128,9 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 	$(call flow,$(1)) $$@
 
-$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(if $(BLOCK_$(1)),$(call stamp,gds_names))
 	$(call flow,$(1)) $$@
+	$(if $(BLOCK_$(1)),$(PYTHON) $(PROJECT_ROOT)/flow/prefix_vias.py $$@ $(1)_)
 
 $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.def: $(call results,$(1))/6_final.gds ;
 

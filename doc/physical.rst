@@ -688,6 +688,14 @@ stops on:
 The GDS leaves the SRAMs' cells empty (``GDS_ALLOW_EMPTY``), because the kit
 has no layout for them.
 
+The slice's GDS has its via cells renamed with the prefix ``rxp_slice_``
+(``flow/prefix_vias.py``, run by make after the slice's final stage). The
+layout tools name a generated via by its layers, cuts and enclosure, and on
+slice run 16 and top run 42 both levels defined ``VIA_VIA56_2_2_66_58``,
+with M6 enclosures of 74 and 76 nm. The top's GDS merge joins cells by name,
+so the slice inside the top's GDS carried both shapes and sign-off's LVS
+found it not drawn as in its own GDS. The renaming moves no shape.
+
 The top is placed on the slice's abstract: its LEF and one timing view for
 each of the slow, typical and fast corners. Each is written in a session of
 its own with one corner loaded, from an SDC without the driving cell on
