@@ -160,19 +160,35 @@ sign-off runs of both levels on this layout are in
 Flat timing
 -----------
 
-``make flat-timing`` on runs 16 and 42, one corner a session::
+``make flat-timing`` on runs 16 and 42, one corner a session. On the flow's
+extraction, with the port budgets counted from the mean of every register of
+the flat design, it failed hold by 3.6 ps on ``scan_out[68]`` to ``[73]``
+(func and capture, FF) and setup by 22.8 ps on ``pl_ready[0]`` (shift, SS),
+ports that the top's sign-off passes (``pl_ready[0]`` in shift: +47.7 ps).
+Two causes stood out:
 
-  flat timing: func at slow: worst setup slack 9.7 ps, worst hold slack 11.6 ps
-  flat timing: func at fast: worst setup slack 211.9 ps, worst hold slack -3.6 ps
-  flat timing: shift at slow: worst setup slack -22.8 ps, worst hold slack 11.6 ps
-  flat timing: shift at fast: worst setup slack 219.4 ps, worst hold slack 7.1 ps
+- the flat design puts the slices' registers, clocked 40 ps after the
+  top's, among ``clk``'s registers, so the budgets started later than the
+  top's sign-off starts them;
+- the flow's extraction clocked the top's registers sooner than sign-off's:
+  the budgets of ``pl_ready`` counted from a register at 592 ps at the slow
+  corner, where the top's sign-off counts from one at about 690 ps.
 
-(capture as func). The five worst paths of each failing mode and corner
-all start or end at a port: ``scan_out[68]`` to ``[73]`` for hold, from the
-top's last flops of their chains, and ``pl_ready[0]`` to ``[2]`` for setup in
-shift mode. The flat check counts the port budgets from the mean of every
-register of the flat design, the slices' registers, clocked 40 ps after the
-top's, included, and reads the flow's extraction; the top's sign-off counts
-from the top's own registers and reads its own. It passes these ports
-(``pl_ready[0]`` in shift: +47.7 ps). The miss stays in ``signoff/pending``
-as ``flat_timing``.
+The check now counts the budgets from the top's own registers (the top's
+SDC does so where the check names the slice instances) and reads sign-off's
+SS and FF extraction of both levels. In the clean checkout of ``cf0b69d``,
+after both levels' sign-off runs::
+
+  flat timing: func at slow: worst setup slack -1.7 ps, worst hold slack 13.5 ps
+  flat timing: func at fast: worst setup slack 212.1 ps, worst hold slack 3.3 ps
+  flat timing: shift at slow: worst setup slack -1.4 ps, worst hold slack 13.5 ps
+  flat timing: shift at fast: worst setup slack 211.5 ps, worst hold slack -1.9 ps
+
+(capture as func). The setup misses are ``u_slice0`` to ``pl_ready[0]`` and
+the hold misses ``scan_out[68]`` to ``[73]``, from the top's last flops of
+their chains; every failing path among the five worst of each mode and
+corner ends at a port. The top's sign-off times each slice by its Liberty
+views, which are written from the flow's extraction of the slice, while the
+flat check reads sign-off's extraction inside the slice too. We have not
+measured how much of the difference each part holds. The miss stays in
+``signoff/pending`` as ``flat_timing``.

@@ -11,19 +11,19 @@ rxp_slice,bench_shift_start_ns,1013.5
 rxp_slice,bench_throughput_gbps,256
 rxp_slice,bench_workload_end_ns,22684.5
 rxp_slice,bench_workload_start_ns,2684.5
-rxp_slice,cell_area_um2,4133.72
+rxp_slice,cell_area_um2,4131.05
 rxp_slice,core_area_um2,14002.3
 rxp_slice,die_area_um2,14549.3
 rxp_slice,excepted_endpoints,12414
 rxp_slice,exceptions,7
-rxp_slice,hold_slack_ns,0.008149
+rxp_slice,hold_slack_ns,0.011973
 rxp_slice,multicycles,15
 rxp_slice,period_ns,1
-rxp_slice,power_mw,31.9935
-rxp_slice,setup_slack_ns,0.043264
+rxp_slice,power_mw,32.0885
+rxp_slice,setup_slack_ns,0.062233
 rxp_slice,synth_cells,22832
 rxp_slice,timed_endpoints,46770
-rxp_slice,wire_length_um,147628
+rxp_slice,wire_length_um,148268
 rxp_top,bench_cycles,62296
 rxp_top,bench_latency_cycles,10
 rxp_top,bench_minsize_gbps,215.2
@@ -35,17 +35,17 @@ rxp_top,bench_shift_start_ns,1058.5
 rxp_top,bench_throughput_gbps,1023.7
 rxp_top,bench_workload_end_ns,97472.5
 rxp_top,bench_workload_start_ns,57472.5
-rxp_top,cell_area_um2,7119.09
+rxp_top,cell_area_um2,6929.01
 rxp_top,core_area_um2,120848
 rxp_top,die_area_um2,122808
 rxp_top,excepted_endpoints,20832
 rxp_top,exceptions,20
-rxp_top,hold_slack_ns,-0.005821
+rxp_top,hold_slack_ns,0.00203
 rxp_top,max_delays_ns,21
 rxp_top,multicycles,16
 rxp_top,period_ns,1
-rxp_top,power_mw,170.327
-rxp_top,setup_slack_ns,-0.040742
-rxp_top,synth_cells,26524
+rxp_top,power_mw,170.357
+rxp_top,setup_slack_ns,0.02255
+rxp_top,synth_cells,26659
 rxp_top,timed_endpoints,88018
-rxp_top,wire_length_um,767352
+rxp_top,wire_length_um,761158
