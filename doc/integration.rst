@@ -6,8 +6,9 @@ west edge toward the packet buffer and its east edge toward the host
 interface. The top contains four hardened ``rxp_slice`` instances, which the
 chip does not see. The ports and their protocol are specified in
 *Aspiring-RXP interface*, and the layout is described in *Aspiring-RXP
-physical design*. The block is not signed off yet, and its open items are
-listed at the end of these notes.
+physical design*. Both levels sign off (slice run 16 and top run 42, from a
+clean checkout of commit ``cf0b69d``); the open items are listed at the end
+of these notes.
 
 Hand-off views
 --------------
@@ -283,11 +284,11 @@ and it must keep it running through reset and in every test mode.
      - Source
    * - insertion delay of the slice, from its ``clk`` pin to its registers'
        mean, SS
-     - 260.8 ps
-     - slice run 15
+     - 253.8 ps
+     - slice run 16
    * - clock latency and skew of the top's registers at sign-off, SS
-     - 682 ps and 127 ps
-     - top run 31
+     - 654 ps and 136 ps
+     - top run 42
    * - clock advance of each SRAM ahead of the registers around it, SS
      - 50 ps
      - flow setting ``SRAM_CLOCK_ADVANCE``
@@ -310,8 +311,8 @@ every input, and the advance gives it without hold buffers.
 
 The port budgets below count from the mean arrival at the block's
 registers. The chip's registers that face the block's ports should
-therefore be clocked near that arrival, which was 682 ps after the ``clk``
-pin in top run 31.
+therefore be clocked near that arrival, which was 654 ps after the ``clk``
+pin at SS in top run 42.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. In shift mode
 ``clk`` stays at 1.0 GHz at the pin, and the clock control passes one pulse
@@ -478,12 +479,12 @@ samples ``scan_out``.
    * - ``u_slice0`` to ``u_slice3``
      - ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
      - 16 each
-     - 387 or 388 (slice run 15)
+     - 387 or 388 (slice run 16)
      - west edge beside each slice
    * - top
      - ``[95:64]``
      - 32
-     - 316 or 317 (top run 31)
+     - 316 or 317 (top run 42)
      - west edge, 8 chains beside each channel
 
 A chain of 400 flops takes 400 rounds of five cycles, 2.0 us. Each link of a
@@ -518,19 +519,18 @@ Power
      - Static IR drop, slice and top
      - Runs
    * - functional peak, the bench's peak window in functional mode
-     - 32.0 mW
-     - 170.3 mW
-     - 0.42% and 1.22%
-     - slice run 15, top run 31
+     - 32.1 mW
+     - 170.4 mW
+     - 0.224% and 1.154%
+     - slice run 16, top run 42
    * - shift, half the flops toggling on each edge of their own shift clock
-     - 8.72 mW
-     - 60.9 mW
-     - 0.105% and 0.579%
-     - slice run 15, top run 31
+     - 8.67 mW
+     - 60.6 mW
+     - 0.079% and 0.593%
+     - slice run 16, top run 42
 
 Power is taken at the typical corner. The whole block's figures include the
-four slices. The slice's functional drop is over its own limit of 0.3%
-(``signoff/pending``). At 1.25 times the power the two levels' drops add up
+four slices. At 1.25 times the power the two levels' drops add up
 as *Aspiring-RXP own sign-off checks* describes (own check ``ir-budget``).
 
 Typical-only SRAM views
@@ -551,15 +551,12 @@ Open items
 ----------
 
 The known misses are listed in ``signoff/pending``, each with its figure
-and run. They fall in these classes:
-
-- the queue generation in consumption reports (design review CR-5),
-- the placed cell count against the requirements' estimate,
-- hold at the top's input ports in every mode,
-- the hold-buffer area of the top,
-- flat timing across the hierarchy,
-- the slice's utilization,
-- clock skew and slew at some of the top's registers.
+and run. One is left: flat timing across the hierarchy, which misses by up
+to 1.9 ps on the ports ``pl_ready[0]`` (setup) and ``scan_out[68]`` to
+``[73]`` (hold in shift mode) when the top is timed with the slices'
+netlists and sign-off's extraction, while the top's sign-off, with the
+slices' timing views, passes them. The look latency under sustained load
+(design review CR-8) has no bound.
 
 The block also gives no sign that a disable has reached its slice, so the
 time after which a disabled queue's buffers can be reclaimed is not yet

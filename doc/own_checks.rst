@@ -388,6 +388,14 @@ Bad inputs
 Results
 -------
 
+On the released layouts (slice run 16 and top run 42, in a clean checkout
+of commit ``cf0b69d`` after both levels' sign-off runs) every own check
+passes but flat timing, which misses by up to 1.9 ps on port paths; the
+lines stand in ``runs/rxp_top_08_signoff.rst``. ``make case-flat-timing``
+failed there on its bad input as expected (``FLAT TIMING FAIL: mode func:
+setup slack -2423.5 ps``). The other cases were not run again on these
+layouts.
+
 In the first full pass the checks ran on the final stage (``6_final``) of
 slice run 12 and top run 20, with extracted parasitics:
 

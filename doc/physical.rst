@@ -253,7 +253,7 @@ then every timing figure is taken with ideal clocks.
   in five, 1 ns apart, so the slice's ``clk`` port is timed at 5.0 ns there.
 - The slice's insertion delay, the mean arrival at its registers from its
   clock pin at the slow corner, is written with its abstract
-  (``rxp_slice_clock_insertion.txt``, 260.8 ps for slice run 15).
+  (``rxp_slice_clock_insertion.txt``, 253.8 ps for slice run 16).
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -316,9 +316,16 @@ The top's registers lie from 664 to 791 ps, 71 of 10,116 more than 50 ps
 from their mean, and the largest slew at a register is 49.2 ps at the slow
 corner. Under the 5% derates each 100 ps of latency costs about 5 ps of
 hold on every path that shares none of it, which is every port and every
-path between a slice and the top. That is why the top carries 8,865 hold
-buffers, 9.7% of its cell area, most of them on the payload inputs (1,126)
-and on the host-write bits from the slices (1,515).
+path between a slice and the top. That is why the top of run 31 carried
+8,865 hold buffers, 9.7% of its cell area, most of them on the payload
+inputs (1,126) and on the host-write bits from the slices (1,515).
+
+On the closing top (run 42, ``make top-clock-map MAP_STAGE=6_final``, the
+flow's extraction at the slow corner) the register rows' means lie from 667
+to 726 ps, the slices' clock pins at 447 to 474 ps, so their registers at
+about 700 to 728 ps, and the SRAMs at 593 to 655 ps. The top carries 6,358
+hold buffers, 7.2% of its cell area: the routed repair gives delay only to
+the ends that miss its margin (``runs/rxp_top_07_closing.rst``).
 
 The tree is long for the stack's reach. A trunk of the largest buffers
 60 um apart takes 47 ps a stage (top run 22), so the 340 um from the clock

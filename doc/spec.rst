@@ -608,10 +608,11 @@ Sizes and margins
 
 The requirements estimate about 24,000 cells a slice, 14,000 in the top's
 own logic and 110,000 placed cells in all. The closed layout corrects that
-plan as below: placed cells are taken from the routed layouts (slice run 15,
-top run 31), with taps, fill and decaps left out, and hold buffers counted
-apart, because they are no part of the function and their number follows
-the clock tree.
+plan as below: placed cells are taken from the routed layouts (slice run 16,
+top run 42, sign-off's ``placed_cells``), with taps, fill and decaps left
+out, and hold buffers counted apart (own check ``hold-buffers-<level>``),
+because they are no part of the function and their number follows the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -627,35 +628,35 @@ the clock tree.
    * - slice
      - 24,000
      - 22,837 (6,207)
-     - 26,083
-     - 1,419
-     - 4,134
+     - 25,916
+     - 1,208
+     - 4,131
      - 3,090
      - 85.806 x 169.56
    * - top, own logic
      - 14,000
      - 26,533 (10,235)
-     - 46,838
-     - 8,865
-     - 7,119
+     - 44,572
+     - 6,358
+     - 6,928
      - 12,730
      - 168 x 731
    * - whole block, placed
      - 110,000
      -
-     - 151,170
-     - 14,541
+     - 148,236
+     - 11,190
      -
      - 25,090
      -
 
-Without hold buffers the block has 136,629 placed cells. The estimate left
+Without hold buffers the block has 137,046 placed cells. The estimate left
 out two parts of the top: the two-entry host-write stages (594 bits a
 slice, about 7,500 cells) and the ring-index pipelines (about 9,300), which
 *Cell count and the descriptors per queue* in the run records counts. The
 slice is close to its estimate. Hold buffers aside, placement adds port
 buffers, repair and the clock tree to what synthesis gives, 8% in the slice
-and 43% in the top, whose clock tree alone has 738 buffers.
+and 44% in the top.
 
 The slice needs its routed content over 52% of its core:
 7,277 / 0.52 = 13,994 um2, built as 83.646 x 167.4 um (*Aspiring-RXP
