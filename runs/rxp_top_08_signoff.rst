@@ -195,5 +195,16 @@ Not run
 -------
 
 - ``signoff run --release`` on the top: the whole run takes about an hour,
-  and was not made before this record. It was made on the slice; its lines
-  stand in *Release runs* below where they exist.
+  and was not made.
+
+Release run of the slice
+------------------------
+
+``signoff run signoff/rxp_slice.toml --release -j 6`` in the same checkout
+(26 minutes, while other work ran beside it)::
+
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS rxp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compares the run's figures with ``runs/signoff.csv``
+and found them within the record bar.
