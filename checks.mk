@@ -150,6 +150,11 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_check_rules,$(level))))
 # clocked 592 ps after clk, where the top's sign-off counts from one about
 # 690 ps after it (top run 42).
 OWN_FLAT_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+# The slice's SRAMs are timed from their own views. Without them they were
+# empty boxes, and every path through them went untimed (before slice run 16
+# and top run 42 were checked again).
+OWN_FLAT_BLOCK_VIEWS = OWN_CHECK_BLOCK_MACROS="$(MACROS_rxp_slice)" \
+  OWN_CHECK_BLOCK_LIBS="$(foreach macro,$(MACROS_rxp_slice),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)"
 .PHONY: flat-timing
 flat-timing:
 	@failed=0; for mode in func capture shift; do for corner in slow fast; do \
@@ -158,7 +163,7 @@ flat-timing:
 	    OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) \
 	    OWN_CHECK_TOP_SPEF=$(call OWN_FLAT_SPEF,rxp_top,$$rc) \
 	    OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) \
-	    OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,$$rc) \
+	    OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,$$rc) $(OWN_FLAT_BLOCK_VIEWS) \
 	    OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_$$mode.sdc,CORNERS=$$corner) || failed=1; \
 	done; done; test $$failed -eq 0
 
@@ -294,8 +299,14 @@ case-flat-timing:
 	  OWN_CHECK_MODE=func OWN_CHECK_BLOCK=rxp_slice \
 	  OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) OWN_CHECK_TOP_SPEF=$(call OWN_FLAT_SPEF,rxp_top,SS) \
 	  OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,SS) \
-	  OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_func.sdc \
+	  OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_func.sdc $(OWN_FLAT_BLOCK_VIEWS) \
 	  OWN_CHECK_EDIT=$(PROJECT_ROOT)/$(OWN_CASES)/flat_derated.tcl,CORNERS=slow),^FLAT TIMING FAIL: .*setup slack -)
+	@$(call own_expect_failure,flat-timing,$(call own_layout_run,rxp_top,flat_timing.tcl,case_flat_timing_boxes,\
+	  OWN_CHECK_MODE=func OWN_CHECK_BLOCK=rxp_slice \
+	  OWN_CHECK_TOP_NETLIST=$(call own_file,rxp_top,v) OWN_CHECK_TOP_SPEF=$(call OWN_FLAT_SPEF,rxp_top,SS) \
+	  OWN_CHECK_BLOCK_NETLIST=$(call own_file,rxp_slice,v) OWN_CHECK_BLOCK_SPEF=$(call OWN_FLAT_SPEF,rxp_slice,SS) \
+	  OWN_CHECK_SDC=$(PROJECT_ROOT)/constraints/rxp_top_func.sdc \
+	  OWN_CHECK_BLOCK_MACROS="$(MACROS_rxp_slice)" OWN_CHECK_BLOCK_LIBS=,CORNERS=slow),^FLAT TIMING FAIL: .*no timing model)
 
 case-ir-budget:
 	@$(call own_expect_failure,ir-budget,$(PYTHON) scripts/signoff/ir_budget.py --factor $(OWN_IR_POWER_FACTOR) \

@@ -10,13 +10,21 @@ foreach input $inputs {
 }
 
 # LIBRARIES
-# The block is timed from its own netlist, so its timing views are not read.
+# The block is timed from its own netlist, so its timing views are not read,
+# and its macros' views are read beside the top's.
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     if {![string match ${block}_* [file tail $library]]} {
       read_liberty -corner $corner $library
     }
+  }
+  foreach library $::env(OWN_CHECK_BLOCK_LIBS) {
+    if {![file exists $library]} {
+      puts "FLAT TIMING FAIL: no $library"
+      exit 1
+    }
+    read_liberty -corner $corner $library
   }
 }
 
@@ -25,6 +33,22 @@ read_verilog $::env(OWN_CHECK_BLOCK_NETLIST)
 read_verilog $::env(OWN_CHECK_TOP_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(OWN_CHECK_TOP_SPEF)
+
+# Every leaf instance must have a timing model, or the paths through it go
+# untimed with only a warning.
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
+    lappend boxes [get_full_name $cell]
+  }
+}
+if {[llength $boxes]} {
+  puts "FLAT TIMING FAIL: [llength $boxes] instances have no timing model, such as [lindex $boxes 0]"
+  exit 1
+}
 set instances [lmap cell [get_cells -filter "ref_name == $block"] {get_full_name $cell}]
 if {[llength $instances] == 0} {
   puts "FLAT TIMING FAIL: no instance of $block in $::env(DESIGN_NAME)"
@@ -45,6 +69,12 @@ read_sdc $::env(OWN_CHECK_SDC)
 set reference [lsearch -inline -not -glob [lrange $outside 2 end] -*]
 puts "flat timing: $mode: port budgets count from [expr {$reference eq {} ? {the clock} : [get_full_name $reference]}]"
 set_propagated_clock [all_clocks]
+
+# The block's macros have a typical view only and take twice the derate, as
+# in the block's own constraints.
+set block_macros [get_lib_cells [lmap library $::env(OWN_CHECK_BLOCK_MACROS) {string cat */ $library}]]
+set_timing_derate -early -cell_delay 0.90 $block_macros
+set_timing_derate -late -cell_delay 1.10 $block_macros
 if {[info exists ::env(OWN_CHECK_EDIT)] && $::env(OWN_CHECK_EDIT) ne ""} {
   source $::env(OWN_CHECK_EDIT)
 }
