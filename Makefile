@@ -99,12 +99,38 @@ $(call results,rxp_slice)/rxp_slice.lef: $(call results,rxp_slice)/$(SLICE_ABSTR
 BLOCK_rxp_slice := 1
 $(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
 
+# PORT REPAIR
+# The top's routed and filled database is repaired once more in sign-off's
+# modes before its final reports and GDS, one session for each step named
+# here as mode:corner:check:margin:port, with the margin of every end and a
+# stricter hold budget of the output ports (ps). The latter covers the flow's
+# extraction, which read the scan outputs' hold 12.5 ps better than
+# sign-off's (flow/port_eco.tcl).
+PORT_ECO_rxp_top := shift:fast:hold:0:15 func:slow:setup:5:0 shift:slow:setup:5:0
+# A gate on a failing path from a slice's pin to a port that stands more
+# than this (um) off the straight line between the two is moved onto it.
+PORT_ECO_DETOUR := 10
+$(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl))
+define port_eco
+rm -f $(call results,$(1))/6_*
+	$(call flow,$(1)) $(call results,$(1))/6_1_fill.odb $(call results,$(1))/6_1_fill.sdc
+	for step in $(PORT_ECO_$(1)); do \
+	  set -- $$$$(echo $$$$step | tr : ' '); \
+	  env ECO_NAME=$$$$1_$$$$2_$$$$3 ECO_SDC=$(PROJECT_ROOT)/constraints/$(1)_$$$$1.sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
+	    ECO_INPUT=$(call results,$(1))/6_1_fill.odb ECO_OUTPUT=$(call results,$(1))/6_1_fill_eco.odb \
+	    $(call flow,$(1)) CORNERS=$$$$2 RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$1_$$$$2_$$$$3 run \
+	    | grep -E '^(\[INFO FLW-098|\[ERROR|  +-?[0-9])' || exit 1; \
+	  test -s $(call results,$(1))/6_1_fill_eco.odb || exit 1; \
+	  mv $(call results,$(1))/6_1_fill_eco.odb $(call results,$(1))/6_1_fill.odb; \
+	done
+endef
+
 # LAYOUT THROUGH PLACEMENT
 # Any change upstream reruns the flow from the netlist, so that no stage is
 # left from an older run. The scripts of the checks, pictures and abstract
 # are not part of the layout.
 FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl \
-  %/write_netlist.tcl, \
+  %/write_netlist.tcl %/port_eco.tcl, \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
@@ -128,7 +154,9 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 	$(call flow,$(1)) $$@
 
-$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(if $(BLOCK_$(1)),$(call stamp,gds_names))
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(if $(BLOCK_$(1)),$(call stamp,gds_names)) \
+    $(if $(PORT_ECO_$(1)),$(call stamp,port_eco))
+	$(if $(PORT_ECO_$(1)),$(call port_eco,$(1)))
 	$(call flow,$(1)) $$@
 	$(if $(BLOCK_$(1)),$(PYTHON) $(PROJECT_ROOT)/flow/prefix_vias.py $$@ $(1)_)
 

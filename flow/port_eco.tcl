@@ -1,0 +1,151 @@
+# PORT REPAIR IN SIGN-OFF'S MODES
+# The flow's constraints time every mode at once and count each port's
+# budget from the registers' mean clock arrival. Sign-off's modes count them
+# from other registers: in shift mode from a clock-control register clocked
+# after the mean at the fast corner, so that the scan outputs of the top's
+# last chain flops kept up to 1.9 ps less hold than the flow had given them
+# (top run 42). Timed alone in this timer on sign-off's extraction, the top
+# also read pl_ready[0] 7.4 ps short of its setup budget in func mode at
+# the slow corner. Each session here times one mode at one corner on the
+# routed database, repairs the ends that lie within its margin, and routes
+# what the repair changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
+# EXTRACTION AND MODE
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco_$::env(ECO_NAME).spef
+write_spef $spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set kind $::env(ECO_CHECK)
+set margin $::env(ECO_MARGIN)
+# Output ports may be held to a hold budget ECO_PORT_HOLD ps stricter than
+# the mode's, and only the ends that then miss are repaired.
+if {$::env(ECO_PORT_HOLD) != 0} {
+  set_output_delay {*}$outside -min [expr {-$::env(ECO_PORT_HOLD)}] $clk_outputs
+}
+set path_delay [expr {$kind eq "setup" ? "max" : "min"}]
+proc eco_report {label} {
+  upvar path_delay path_delay margin margin
+  set ends [find_timing_paths -path_delay $path_delay -group_path_count 1000 -slack_max $margin]
+  utl::info FLW 980 "port repair $::env(ECO_NAME), $label: worst $::env(ECO_CHECK) slack [format %.1f [sta::worst_slack -$path_delay]] ps, [llength $ends] ends within $margin ps"
+  foreach path [lrange $ends 0 19] {
+    puts [format "  %7.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  return [llength $ends]
+}
+if {[eco_report before] == 0} {
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# REPAIR
+# Only new, moved and resized cells may move.
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+if {$kind eq "setup"} {
+  # The gates between a slice's pin and a port stand on a straight line
+  # between the two. The OR-AND gate of pl_ready[0] stood 41 um off that
+  # line, beside the other registers that it reads, which have slack.
+  foreach path [find_timing_paths -to $clk_outputs -path_delay max -group_path_count 20 -slack_max $margin] {
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    set start [lsearch -all -regexp [lmap pin $pins {get_full_name $pin}] {^u_slice[0-9]+/}]
+    if {![llength $start]} {
+      continue
+    }
+    set cells {}
+    foreach pin [lrange $pins [expr {[lindex $start end] + 1}] end] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    set from [[$block findITerm [get_full_name [lindex $pins [lindex $start end]]]] getBBox]
+    set to [[$block findBTerm [get_full_name [lindex $pins end]]] getBBox]
+    set x0 [$from xMin]; set y0 [$from yMin]
+    set x1 [$to xMin]; set y1 [$to yMin]
+    # Only a gate more than ECO_DETOUR um off the line moves, to its foot
+    # on the line. Gates near the line stay, since moving them lengthens
+    # their other inputs for nothing.
+    set length2 [expr {max(1.0, double($x1 - $x0) ** 2 + double($y1 - $y0) ** 2)}]
+    set detour [expr {$::env(ECO_DETOUR) * [$block getDbUnitsPerMicron]}]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      set share [expr {max(0.0, min(1.0, (($x - $x0) * ($x1 - $x0) + ($y - $y0) * ($y1 - $y0)) / $length2))}]
+      set foot_x [expr {$x0 + ($x1 - $x0) * $share}]
+      set foot_y [expr {$y0 + ($y1 - $y0) * $share}]
+      set distance [expr {hypot($x - $foot_x, $y - $foot_y)}]
+      if {$distance <= $detour} {
+        continue
+      }
+      $inst setLocation [expr {int($foot_x)}] [expr {int($foot_y)}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 982 [format "port repair: %s moved %.1f um onto the line to %s" [$inst getName] \
+        [expr {$distance / [$block getDbUnitsPerMicron]}] [get_full_name [lindex $pins end]]]
+    }
+  }
+  # The ends are few, so area is cheap here.
+  set_opt_config -area_per_period 30
+  repair_timing -setup -setup_margin $margin
+} else {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+set locked {}
+repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+utl::info FLW 981 "port repair $::env(ECO_NAME): [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets taken up"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_$::env(ECO_NAME)_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+eco_report after
+write_db $::env(ECO_OUTPUT)
