@@ -26,8 +26,13 @@ GRT_HOOK_rxp_top := $(PROJECT_ROOT)/tools/hooks/noise_cures_off.tcl
 # -bloat_factor 1), the wires that join the pins came out as obstructions
 # over the pins, and 128 pins had no access point (DRT-0073).
 ABSTRACT_LEF_OPTIONS := -bloat_occupied_layers
+# The routed repairs give hold delay only to the ends that miss their margin,
+# and the port repair lets setup repair spend area on its few ends; both are
+# the router's own options, which this hook sets.
+REPAIR_OPTIONS_TCL := $(PROJECT_ROOT)/tools/hooks/repair_options.tcl
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" \
-  ABSTRACT_LEF_OPTIONS="$(ABSTRACT_LEF_OPTIONS)" $(if $(GRT_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(GRT_HOOK_$(1)))
+  ABSTRACT_LEF_OPTIONS="$(ABSTRACT_LEF_OPTIONS)" $(if $(GRT_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(GRT_HOOK_$(1))) \
+  REPAIR_OPTIONS_TCL=$(REPAIR_OPTIONS_TCL)
 VIEW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(VIEW_EXE))
 
 # SYNTHESIS
