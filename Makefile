@@ -110,7 +110,7 @@ PORT_ECO_rxp_top := shift:fast:hold:0:15 func:slow:setup:5:0 shift:slow:setup:5:
 # A gate on a failing path from a slice's pin to a port that stands more
 # than this (um) off the straight line between the two is moved onto it.
 PORT_ECO_DETOUR := 10
-$(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl))
+$(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl $(REPAIR_OPTIONS_TCL)))
 define port_eco
 rm -f $(call results,$(1))/6_*
 	$(call flow,$(1)) $(call results,$(1))/6_1_fill.odb $(call results,$(1))/6_1_fill.sdc
@@ -194,7 +194,7 @@ $(call work,$(1))/checked_$(2): $(call results,$(1))/$(3) $(call stamp,checks)
 endef
 
 $(foreach level,rxp_slice rxp_top,$(eval $(call stamp_rule,layout_$(level),$(FLOW_SOURCES) \
-  $(wildcard $(PROJECT_ROOT)/flow/$(level)/*))))
+  $(wildcard $(PROJECT_ROOT)/flow/$(level)/*) $(wildcard $(PROJECT_ROOT)/tools/hooks/*.tcl))))
 $(eval $(call stamp_rule,checks,$(addprefix $(PROJECT_ROOT)/,flow/check_placed.tcl flow/check_clocked.tcl \
   flow/save_image.tcl scripts/check_floorplan.py)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call plan_rule,$(level))))

@@ -14,6 +14,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(REPAIR_OPTIONS_TCL)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
@@ -101,11 +102,10 @@ if {$kind eq "setup"} {
         [expr {$distance / [$block getDbUnitsPerMicron]}] [get_full_name [lindex $pins end]]]
     }
   }
-  # The ends are few, so area is cheap here.
-  set_opt_config -area_per_period 30
+  port_setup_options
   repair_timing -setup -setup_margin $margin
 } else {
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_timing -hold -hold_margin $margin {*}$hold_options
 }
 set locked {}
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)

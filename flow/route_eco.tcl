@@ -61,7 +61,8 @@ repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUT
 # margin get delay.
 set hold_args {}
 if {[info exists ::env(ROUTE_ECO_HOLD_MISSED_ONLY)] && $::env(ROUTE_ECO_HOLD_MISSED_ONLY)} {
-  lappend hold_args -hold_missed_only
+  source $::env(REPAIR_OPTIONS_TCL)
+  set hold_args $hold_options
 }
 if {$round == 1} {
   repair_timing -setup -hold -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) \
