@@ -10,10 +10,10 @@ the reference model, the testbenches and the flow are CR-1 onward, each a
 change of the plan. *Aspiring-RXP
 specification* and *Aspiring-RXP interface* carry the fixes below.
 
-The table records status. The last column names the test or run that will
-cover each finding. At the time of writing none of them has been run,
-except the runs named in rows DR-16 and CR-5, and a row names a result only
-once its run has been made. Bench runs are written as ``+test=NAME`` of the
+The table records status. The last column names the test or run that
+covers each finding, and gives a result only where that run has been made
+and read; a row without a result names a run that was not checked against
+the finding itself. Bench runs are written as ``+test=NAME`` of the
 slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
 ``make model`` runs the Murphi models.
 
@@ -302,8 +302,12 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        taken, and BIST hangs with every ready low.
      - Closed. The report registers stay open through the quiet state
        (``reports_open``), so the held packet is applied before the run.
-     - top case "BIST during a hold" of *Aspiring-RXP protocol models*, not
-       yet run. The model leaves BIST out.
+     - top ``+test=bist``, three starts 4 to 20 cycles after a ring packet
+       and an enable sent back to back: BIST runs to done with the expected
+       status and the packets behind the held enable are the first transfers
+       after it. Passes on the RTL. With the report registers closed in the
+       quiet state, BIST hangs (``BIST not done after 30000 cycles``). The
+       model leaves BIST out.
    * - CR-5.2
      - serious
      - A held ring op still loads its ring geometry into the row register,
@@ -312,8 +316,11 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
      - Closed. The hold gates the row register's state and geometry loads,
        the item push and ``cfg_done``, and clears ``cfg_busy``. A separate
        ``waiting`` bit stops configuration ops until a flush report.
-     - top case "configuration held for the flush report" (a ring packet
-       with a new base held behind an enable), not yet run
+     - top ``+test=config``, a ring packet with a new base held behind an
+       enable, with configurations of two other queues right behind. Passes
+       on the RTL. A held ring op that loads its geometry fails it
+       (``request for queue 602, which is not enabled``), and so does one
+       that keeps ``cfg_busy`` set
    * - CR-5.3
      - minor
      - The hold stops every completion and configuration of all four
@@ -326,7 +333,10 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        packets before its enables. Whether the host tolerates ``cp_ready``
        low for 1 to 2 us is not known, and the longest hold has not been
        measured.
-     - top sustained-workload run with reconfigurations, not yet written
+     - top ``+test=workload``, eight reconfigurations under full load after
+       the throughput window. The longest hold seen was 20 cycles with the
+       workload's lengths and with minimum-size packets. No bound is stated,
+       so the run only prints it
    * - CR-5.4
      - minor
      - The first model of the hold guarded software's send rules with the
@@ -342,7 +352,10 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        packet is lost.
      - Closed. *Aspiring-RXP interface*, section "Resets, BIST and sweeps",
        says that a held packet is discarded with the queue state.
-     - top ``+test=reset`` with a packet held, not yet run
+     - top ``+test=reset``, ``rst_n`` while an enable holds the stream, then
+       a doorbell alone, which must not make the queue fetch. Passes on the
+       RTL. A completion stage that keeps its packet through the reset fails
+       it (``queue 120 fetched after the reset``)
    * - CR-5.6
      - minor
      - A flush report made during BIST's drain or quiet state stays in the
@@ -353,8 +366,11 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        can still be high during the slice's BIST and falls in the first
        cycle of its sweep, which *Aspiring-RXP interface* now states. The
        top's report registers are closed then.
-     - top case "report across BIST" of *Aspiring-RXP protocol models*,
-       not yet run
+     - top ``+test=bist``, an enable just before the start behind a burst of
+       completions for its slice, then a ring packet and an enable of the
+       queue after BIST, with the credit and buffer checks. Passes on the
+       RTL, and also on the RTL with the slice's sweep no longer clearing
+       the report registers, so the case does not show the fault
    * - CR-6
      - serious
      - A request that takes fetch to the producer while credit remains leaves
@@ -391,4 +407,6 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        and that there is none under sustained load. A deeper look map, or a
        scan that moves beside queued rows, would bound it.
      - top ``+test=reconfig`` waits up to 2,500 cycles of a quiet block for
-       late looks; a bench mutant that loses looks fails it
+       late looks; a bench mutant that loses looks fails it. The ``config``
+       and ``workload`` runs print the longest look latency, 1,618 and
+       2,491 cycles

@@ -155,6 +155,91 @@ scoreboard accepts it for 16 cycles if it matches the old state exactly, and
 on the same ring it moves the re-enabled queue's indices past it, as the top
 counted it when the enable arrived.
 
+Held configurations
+~~~~~~~~~~~~~~~~~~~
+
+The cases of *Aspiring-RXP protocol models*, section "Testbench cases",
+that involve a held packet run as phases of existing runs. Where the ports
+show it, a case makes sure that it reached the state it is written for and
+fails with a message naming the case when it did not, so that a change of
+the RTL's timing cannot turn it into one that passes without testing
+anything.
+In an idle block a ring packet, a doorbell and an enable of one queue sent
+back to back hold the stream for about 17 cycles. The completion stage
+takes one packet behind the held enable, so the bench sends two packets
+without effect after it, and the second one waits at the port for as long
+as the enable is held.
+
+- *BIST during a hold* (``bist``, CR-5.1). The start bit is shifted in and
+  the TAP is left in Update-DR, so the write that starts BIST lands on a
+  known ``tck`` edge. The three packets and the two probes are offered 20,
+  12 and 4 cycles before that edge, one BIST run each. BIST must reach done
+  with the expected status within 30,000 cycles, and the probes must be the
+  first transfers after it. The run counts a start as landing in the hold
+  when the second probe was still waiting as the readys fell, and fails
+  when none did. After BIST the three queues are disabled with generation 0,
+  so none of them is fetched until it is configured again.
+- *Configuration held for the flush report* (``config``, CR-5.2). A
+  disabled queue of slice 1 with 4 descriptors posted on an 8-entry ring is
+  enabled, and a ring packet with a new base and a 4-entry ring of 256-byte
+  buffers follows at once, then a doorbell of 3 and a second enable. The
+  other queue of the same ring-index row and a queue of slice 2 are
+  configured right behind. All ten packets must be taken within 2,000
+  cycles, which a held op that kept ``cfg_busy`` set would stop, and some
+  packet must have waited behind the held ring packet. The held packet
+  changes nothing, so the request that the first enable makes meanwhile
+  must read the old ring exactly as before, and the scoreboard accepts it
+  as a late request for as long as the hold lasts instead of the usual 16
+  cycles. The new ring must then be read exactly once before its first
+  packet, D descriptors from its position 0, with the generation of two
+  ring packets in the tag, which a held op applied twice would raise. Seven
+  packets of one buffer then wrap the new ring, and the scoreboard checks
+  each buffer against the new ring's order.
+- *Core reset during a hold* (``reset``, CR-5.5). The bring-up packets of
+  a queue of slice 0 go back to back, and ``rst_n`` falls once the second
+  probe has waited 8 cycles behind the held enable. After the sweep a
+  doorbell alone must not make the queue fetch, and a packet to it is
+  dropped. A new ring, doorbell and enable then serve packets with
+  generation 1 in the tags, and traffic on eight queues of each slice
+  follows.
+- *Report across BIST* (``bist``, CR-5.6). Sixteen queues of slice 1
+  each consume a buffer, and the host holds back the completions of the
+  refills. They are released, with an enable of another queue of slice 1
+  behind them, 10 cycles before the start bit is written, so that the
+  slice applies the enable behind the refills while BIST starts. Slice 0
+  meanwhile has a packet whose host writes stay held until 500 cycles
+  after the readys fell. After BIST the queue takes a ring packet, a
+  doorbell and an enable back to back, and seven packets that wrap its
+  4-entry ring. The credit and buffer checks fail if a report from before
+  BIST closed the new window and added to the new credit. The case does not
+  show the fault it was written for (see "Results of the held-configuration
+  cases").
+- *Reconfiguration under load* (``workload``, CR-5.3). After the
+  throughput window the four streams keep running to random queues, and
+  one queue per slice at a time (queue 511, then queue 479) is brought up
+  again or disabled and enabled again, with two probes behind it. The run
+  prints the longest time that ``cp_ready`` was low with a transfer
+  offered while these packets were in the stream, once for the workload's
+  lengths and once for minimum-size packets. *Aspiring-RXP interface*
+  estimates 1,000 to 2,000 cycles behind a backlog of a few hundred
+  queues' reports but states no bound, so the figure is only printed.
+
+The ``shift`` run ends with a check of the reset synchronizer. Test mode
+holds the core released, and *Aspiring-RXP integration notes*, section
+"Resets", says that the synchronizer lets the core out of reset two
+``clk`` edges after ``rst_n`` rises. The run pulses ``rst_n`` in capture
+mode and drops ``test_mode`` half a cycle after the first edge that follows
+the release. The core is then still in reset at the second edge, so every
+ready must fall within 16 cycles and rise again after the clearing sweep.
+
+The ``config`` and ``workload`` runs also print the longest look latency
+(CR-8). A queue waits for a look from the cycle in which the rules of
+"Descriptor rings at the top" let it be fetched until its next request.
+Consumption counts from the first host write of each buffer, because the
+top learns of a take only from the slice's report. The figure therefore
+includes the time an enable was held. No bound under load is stated, so it
+is only printed.
+
 Checks
 ------
 
@@ -214,6 +299,14 @@ Checks
        cycles after it or in capture, is not high on the first edge of a
        round after that hold-off when ``scan_en`` rose, or in steady shift is
        not high once in every five cycles
+   * - Held configuration
+     - a case of "Held configurations" does not reach the state it is
+       written for, its packets are not all taken within 2,000 cycles, the
+       held queue makes other requests than its new ring allows, or a queue
+       whose held enable was lost in a core reset is fetched after it
+   * - Release in test mode
+     - with ``test_mode`` dropped one edge after ``rst_n`` rose, the readys
+       do not all fall within 16 cycles, or do not rise again within 20,000
    * - Watchdog
      - a run is still going after 200,000 cycles, or a wait for a settled
        state, a ready or a BIST status passes its own limit
@@ -233,8 +326,10 @@ configures what it needs.
    * - ``workload``
      - all 2,048 queues with 32-entry rings and 2 KB buffers, caches filled,
        then all four streams offered one beat a cycle for 40,000 cycles,
-       lengths uniform from 64 to 1,518 bytes, random queues
-     - DR-13, *Latency and throughput*
+       lengths uniform from 64 to 1,518 bytes, random queues; then eight
+       reconfigurations under the same load, four of them with minimum-size
+       packets
+     - DR-13, CR-5.3, CR-8, *Latency and throughput*
    * - ``latency``
      - one packet at a time in each slice, into cached buffers at offsets 0,
        1, 17, 31, 32, 33, 62 and 63, lengths 64 to 1,518 bytes, each packet's
@@ -268,9 +363,11 @@ configures what it needs.
        and on one ring-index row; unknown operations and a second enable;
        one descriptor posted below a credit of D, with 256-byte line-aligned
        buffers, then a 300-byte packet, a 64-byte packet and no doorbell, then
-       a doorbell and three packets; then a core reset and the ``reconfig``
-       sequence below
-     - DR-2, DR-4, CR-6, *Configuration packets*, *Queue state in a slice*
+       a doorbell and three packets; a ring packet with a new base held
+       behind an enable; then a core reset and the ``reconfig`` sequence
+       below
+     - DR-2, DR-4, CR-5.2, CR-6, CR-8, *Configuration packets*, *Queue
+       state in a slice*
    * - ``reconfig``
      - the second part of ``config``, which can also be run alone with
        ``+test=reconfig``. Eight rounds, two per slice, on queue 31 or 63 of the slice, with
@@ -299,16 +396,18 @@ configures what it needs.
    * - ``reset``
      - ``rst_n`` alone in mid-traffic with reads outstanding, a packet and a
        configuration packet offered through the sweep; ``rst_n`` under 1,500
-       cycles of ``hw_ready`` low, with no stale write after it; traffic after
-       each
-     - DR-4, DR-12, *Resets, BIST and sweeps*
+       cycles of ``hw_ready`` low, with no stale write after it; ``rst_n``
+       while an enable holds the stream; traffic after each
+     - DR-4, DR-12, CR-5.5, *Resets, BIST and sweeps*
    * - ``bist``
      - run with ``+sram_fault``: IDCODE after ``trst_n``, instruction capture,
        BYPASS; BIST started with reads outstanding, which it must wait for;
        status polled while busy and to done, with all 25 fail bits set; a
        packet and a configuration packet offered through BIST; traffic after
-       it
-     - *Test access port*, *Resets, BIST and sweeps*
+       it; three starts while an enable is held; one start with the host
+       writes of slice 0 held back and an enable of a slice 1 queue just
+       before it
+     - CR-5.1, CR-5.6, *Test access port*, *Resets, BIST and sweeps*
    * - ``bist_reset``
      - ``trst_n`` alone in mid-BIST, then traffic; ``rst_n`` alone in mid-BIST
        with the start bit still set, which must not start BIST again; a new
@@ -319,8 +418,9 @@ configures what it needs.
      - capture mode, then 2,000 cycles of shift with random ``scan_in`` on
        each group after its own edge, then falls and rises of ``scan_en`` at
        every offset from group 0's edge, then rises at every offset, each
-       followed by a fall sampled on its first group 0 edge, then functional
-       operation after a core reset
+       followed by a fall sampled on its first group 0 edge, then ``rst_n``
+       pulsed in capture mode with ``test_mode`` dropped one edge after its
+       release, then functional operation after a core reset
      - DR-11, *Scan and clock control*
 
 Figures
@@ -377,10 +477,14 @@ The ``bist`` run needs ``+sram_fault``, as its entry in the design
 description gives it. Without it the bench expects every macro to pass.
 
 The four-state simulator runs the same file list through ``sim_bench`` of
-the simulator's make include in ``tools/``. The twelve runs took 43 seconds
-of simulation in Verilator in the last sign-off bench step. The longest were
-``workload`` (11.6 seconds) and ``peak`` (6.8 seconds), and ``config`` took
-3.9 seconds. ``+trace_queue=N`` prints the configuration,
+the simulator's make include in ``tools/``. The twelve runs took 39 seconds
+of simulation in Verilator in our last bench step, four at a time. The
+longest were ``workload`` (8.1 seconds, 103,815 cycles) and ``minsize``
+(6.4 seconds), and ``bist``, ``config`` and ``reset`` took 4.0, 3.5 and
+2.6 seconds. The held-configuration cases added about 6,000 cycles to
+``workload``, 23,000 to ``bist``, 3,500 to ``reset`` and 2,000 to
+``config``.
+``+trace_queue=N`` prints the configuration,
 requests, completions and packets of one queue, and ``+trace_from=A
 +trace_to=B`` every transfer between two cycles.
 
@@ -533,6 +637,85 @@ and 17 of 20 in control logic. Its survivors were mutants 13, 26, 92 and
 reset synchronizer's first stage left without reset, and two stuck inputs
 of the rotator's phase logic and of a ring index's BIST reset.
 
+Results of the held-configuration cases
+---------------------------------------
+
+We ran the cases of "Held configurations" at seed 1 in Verilator on the
+top RTL of commit ``dfe3bb3e96c77ccf71599f06e4b888a6f52091d4`` and on
+copies of it with one fix taken out or one fault put in. The copies stood
+outside the project, and the bench was unchanged. Every case passes on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Top RTL
+     - First failing line
+   * - CR-5.1 (``bist``)
+     - report registers closed in the quiet state
+     - ``BIST during a hold, start 12 cycles after the enable: BIST not
+       done after 30000 cycles, status 0000001``
+   * - CR-5.2 (``config``)
+     - held ring op loads its geometry
+     - ``request for queue 602, which is not enabled (addr
+       00000809684c0030 count 2)``, then ``configuration held for the
+       flush report: 2 requests read the new ring before its first
+       packet, expected 1``
+   * - CR-5.2 (``config``)
+     - held op keeps ``cfg_busy`` set
+     - ``disabled set-up: queue 523 fetched to index 0, expected 2
+       (producer 8, credit 2)``, long before the case, since every
+       bring-up holds its enable
+   * - CR-5.5 (``reset``)
+     - completion stage not reset by ``rst_n``
+     - ``request for queue 120, which is not enabled (addr
+       0000000000000000 count 1)``, then ``core reset during a hold: queue
+       120 fetched after the reset, so the held enable survived it``
+   * - CR-5.6 (``bist``)
+     - slice's sweep keeps its report registers
+     - none, the run passes
+
+On the RTL with the report registers closed in the quiet state, the start
+20 cycles after the enable still passes, because the enable is applied
+before the ports close. The other two starts hang.
+
+The CR-5.6 case misses the fault it was written for. On the RTL with the
+slice's report registers kept through the sweep, the enable after BIST
+waited as long as on the RTL (16 cycles at the head of the stream), and
+the credit check did not fire. A display added to that copy's report
+block showed why. In this case the flush report of the enable leaves
+slice 1 before the run starts, so nothing is left to keep. The starts of
+CR-5.1 do leave the enable's flush report (count 0) in slice 0, and on
+that copy it stays through the sweep, but the ring index takes it as soon
+as BIST ends, before any configuration of its queue, where it closes no
+window. Even when such a report closes the window of a ring packet, the
+enable behind it is only applied sooner. It adds nothing to the credit
+after BIST, because an enable sets the credit afresh, so the credit check
+cannot see it, and the interface gives no time for a hold that the ports
+could be held to. The case stays in as a listed miss.
+
+The runs print these result lines:
+
+.. code-block:: text
+
+   BIST during a hold, start 20 cycles after the enable: readys fell with 4 of 5 packets taken
+   BIST during a hold, start 12 cycles after the enable: readys fell with 4 of 5 packets taken
+   BIST during a hold, start 4 cycles after the enable: readys fell with 3 of 5 packets taken
+   configuration held for the flush report: queue 602 made 2 requests, 1 of them on the new ring
+   longest held configuration: 20 cycles (cp_ready low with a transfer offered, cycle 98661, packets of 64 to 1518 bytes, no bound stated)
+   longest held configuration: 20 cycles (cp_ready low with a transfer offered, cycle 100983, packets of 64 bytes, no bound stated)
+   longest look latency: 2491 cycles (queue 510)
+
+The last line is from ``workload``, and ``config`` printed ``longest look
+latency: 1618 cycles (queue 39)``. The holds under load stayed far below
+the 1,000 to 2,000 cycles that *Aspiring-RXP interface* estimates for a
+backlog of a few hundred queues. Under the workload the ring index takes
+the slices' reports as fast as they come, so no such backlog formed, and
+the figure says nothing about that worst case. The look latency of
+``workload`` is above the 2,048 cycles that bound a look on a quiet block,
+which the interface allows under load.
+
 Mutation check
 --------------
 
@@ -552,46 +735,84 @@ held host writes in ``backpressure`` now give.
    * - Draw
      - Before
      - After
+     - With the reset release check
      - Bar
    * - all modules
      - 27 of 30
      - 28 of 30
+     - 29 of 30
      - 26
    * - control logic
      - 15 of 20
      - 17 of 20
+     - 17 of 20
      - 14
 
-Five mutants survive. As far as we can tell, none of them changes what a
-bench can see at the top's ports within the specification.
+The sign-off run of top run 42 left five survivors: mutants 13, 26, 92,
+100 and 104 of that draw. Only mutant 26 changes what the ports show within
+the specification, and the ``shift`` run now catches it. We applied mutants
+13 and 26 by hand to a copy of the RTL outside the project, in the one
+instance that the draw names, and ran the bench on it. The sign-off mutant
+check on the current bench draws the same 50 mutants, catches mutant 26 and leaves
+the other four.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why it survives
+     - At the ports
+     - Bench on the mutant
    * - 13
      - a slice forgets a BIST start that arrives in its reset sweep, and
        remembers one that arrives in traffic
-     - the top raises a slice's ``bist_run`` only after every slice has left
-       its sweep, and lowers it before the sweep that follows BIST ends
+     - a slice that ended its test and its 128-cycle sweep while
+       ``bist_run`` is still high would run March C- again and clear its
+       fail bits. The top raises ``bist_run`` only after every slice has
+       left its sweep, every engine tests a 256-row macro from the same
+       start, and a slice's drain waits only for its queue-state pipeline,
+       which ``hw_ready`` does not hold. No stimulus at the ports reaches
+       that state
+     - survives the sign-off mutant check
    * - 26
      - the first stage of the reset synchronizer loses its reset
-     - every release of ``rst_n`` reaches the core one cycle earlier. The
-       specification gives no release latency
+     - the core leaves reset one ``clk`` edge after ``rst_n`` rises
+       instead of two
+     - caught by ``shift``: ``test_mode falling one edge after rst_n
+       rose: readys 11111 stayed up, so the core left reset on the first
+       edge``
    * - 92
      - the rotator loads its lower-half register on every beat, not only on
        beats that start in the lower half
-     - the extra load is replaced before it is used, and only the bytes
-       below ``hw_first`` of a line that starts in its upper half change
+     - only the bytes below ``hw_first`` of a line that a fresh buffer
+       starts in its upper half change, and *Aspiring-RXP interface*
+       leaves them undefined
+     - survives the sign-off mutant check
    * - 100
      - the rotator's lower-half register is no longer clocked in reset
-     - the register holds data only and is loaded before it is used
+     - none. The register holds data only, has no reset, and is loaded
+       before it is used
+     - survives the sign-off mutant check
    * - 104
      - a March C- engine counts its element past the last one when it ends
-     - the engine stops all the same, and the element is not read again
-       before the next start
+     - none. The element reaches 6 only while the engine is idle, where the
+       macro's enables are low and its write data equals that of element
+       5, and every start loads element 0. The proof is likely undecided
+       because a full March C- run is about 2,600 cycles deep
+     - survives the sign-off mutant check
+
+The sign-off steps below were separate ``--only`` runs from a clone of
+the project at commit ``dfe3bb3e96c77ccf71599f06e4b888a6f52091d4``, with
+the bench of this note in its working tree and the RTL of that commit.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 89 s
+   PASS  coverage     3 of 3 items passed, 108 s
+         lines 99 % (1386 of 1400), branches 96.979 % (610 of 629)
+   PASS  mutants      2 of 2 items passed, 1229 s
+         all 29 of 30 caught (at least 85 %), control 17 of 20 caught (at least 70 %)
+         survivors 13 (all), 92, 100 and 104 (control)
 
 Readings of the specification
 -----------------------------
@@ -621,6 +842,18 @@ readings.
 - After BIST every queue is disabled with generation 0, as after a reset.
   Whether BIST clears ``st_drop_count`` is not stated, so the runs drop no
   packet between a reset and the next BIST.
+- A held packet changes nothing until it is applied, so the queue it
+  configures is still fetched on its old state meanwhile. The scoreboard
+  applies a configuration packet at its transfer and accepts a request of
+  the old state for 16 cycles after a ring or disable packet. The case of
+  CR-5.2 stretches that to 2,000 cycles, because there the ring packet is
+  held.
+- *Aspiring-RXP integration notes*, section "Resets", says that the core
+  leaves reset two ``clk`` edges after ``rst_n`` rises. The bench checks
+  this only through test mode, as described under "Held configurations".
+- The hold of a configuration is taken as the longest stretch of
+  ``cp_ready`` low while the bench offers a transfer. The held packet
+  itself is transferred, so the stretch is seen on the packets behind it.
 - After ``rst_n`` in mid-BIST the readys must rise no later than twice the
   first sweep's time after release. A longer wait is taken as a BIST that ran
   again.
@@ -649,5 +882,8 @@ Not checked
 - Any D other than the built value.
 - Faults other than the one coupling fault of "Macro faults", and the length
   of BIST.
-- The number of cycles from the release of ``rst_n`` to the core, which the
-  specification does not give.
+- The number of cycles from the release of ``rst_n`` to the first ready,
+  which the specification does not give.
+- Whether a report made by a slice after BIST's run has started is
+  dropped, which the case of CR-5.6 did not show (see "Results of the
+  held-configuration cases").

@@ -154,6 +154,11 @@ module rxp_top_tb;
   bit cp_fired;
   int config_wait;             // cycles the configuration packet at the head has waited
   int config_wait_most;
+  int stall_run;               // cycles cp_ready has been low with a transfer offered
+  int stall_most;
+  longint stall_most_cycle;
+  bit stall_watch;
+  longint bist_quiet_configs;  // configuration packets taken when every ready fell for BIST
 
   // MEASUREMENT
   longint window_start;
@@ -256,6 +261,11 @@ module rxp_top_tb;
     cp_fired = 0;
     config_wait = 0;
     config_wait_most = 0;
+    stall_run = 0;
+    stall_most = 0;
+    stall_most_cycle = 0;
+    stall_watch = 0;
+    bist_quiet_configs = 0;
     dr_ready_percent = 100;
     dr_hold = 0;
     window_start = -1;
@@ -516,6 +526,7 @@ module rxp_top_tb;
         if (readys === '0) begin
           bist_watch = 2;
           bist_quiet_cycle = cycle;
+          bist_quiet_configs = model.config_total;
           if (model.outstanding.size() != 0 || (model.cp_busy && !model.cp_is_config))
             model.error($sformatf("readys fell for BIST with %0d completions outstanding", model.outstanding.size()));
         end
@@ -616,6 +627,15 @@ module rxp_top_tb;
 
   function automatic void watch_completions();
     if (!rst_n) return;
+    if (cp_valid && cp_ready !== 1'b1 && !sweep_watch && bist_watch == 0) begin
+      stall_run++;
+      if (stall_watch && stall_run > stall_most) begin
+        stall_most = stall_run;
+        stall_most_cycle = cycle;
+      end
+    end else begin
+      stall_run = 0;
+    end
     if (cp_valid && model.cp_is_config) begin
       if (cp_ready !== 1'b1) begin
         config_wait++;
@@ -995,6 +1015,27 @@ module rxp_top_tb;
     end
   endtask
 
+  // The start bit is shifted in and the TAP is left in Update-DR, so that the
+  // write that starts BIST lands on the next tck rising edge, 20 cycles on.
+  task automatic bist_start_prepare();
+    logic unused;
+    bist_start(0);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  task automatic bist_start_release();
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+    bist_watch = 1;
+    bist_armed_cycle = cycle;
+  endtask
+
   task automatic bist_status(output logic [STATUS_BITS-1:0] status);
     logic [63:0] value;
     tap_instruction(IR_BIST_STATUS);
@@ -1054,6 +1095,7 @@ module rxp_top_tb;
         test_config();
         reset_core();
         test_reconfig();
+        $display("longest look latency: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
       end
       "reconfig": test_reconfig();
       "order": test_order();
@@ -1086,7 +1128,69 @@ module rxp_top_tb;
     $display("FIGURE throughput_gbps %0.1f", rate);
     $display("workload: %0d beats and %0d packets in %0d cycles", window_beats, window_packets, window);
     if (rate < 1020.0) model.error($sformatf("throughput %0.1f Gb/s, limit 1020", rate));
+    reconfigure_under_load();
     settle("workload end", 20000);
+    $display("longest look latency: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
+  endtask
+
+  // CR-5.3: RECONFIGURATION UNDER LOAD
+  // After the throughput window the four streams keep running at full rate
+  // to random queues, and one queue of a slice at a time is brought up again
+  // (a ring packet, a doorbell and an enable back to back) or disabled and
+  // enabled again. Every other queue of the slice has consumption to report,
+  // so the held enable waits behind those reports. The interface gives no
+  // bound for the hold, so the longest one is only printed.
+  task automatic reconfigure_under_load();
+    int q;
+    int s;
+    int local_queue;
+    longint start;
+    wait_sources();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      auto_reserved[stream][QUEUES - 1] = 1;
+      auto_reserved[stream][QUEUES - 33] = 1;
+    end
+    for (int round = 0; round < 2 * STREAMS; round++) begin
+      s = round % STREAMS;
+      if (round == 0 || round == STREAMS) begin
+        stop_auto();
+        for (int stream = 0; stream < STREAMS; stream++) start_auto(stream, 0, QUEUES - 1, 64, round == 0 ? 1518 : 64);
+        stall_most = 0;
+      end
+      local_queue = round < STREAMS ? QUEUES - 1 : QUEUES - 33;
+      q = s * QUEUES + local_queue;
+      wait_cycles(500);
+
+      // no packet or request of the queue left in flight
+      start = cycle;
+      while (model.stream_has(q) || model.fetchable(q)) begin
+        @(posedge clk);
+        if (cycle > start + 5000) begin
+          model.error($sformatf("reconfiguration under load: queue %0d not quiet after 5000 cycles", q));
+          break;
+        end
+      end
+
+      stall_watch = 1;
+      if (round % 2 == 0) begin
+        model.configure(q, 5, 3, 32);
+      end else begin
+        model.post_enable(q, 0);
+        model.post_enable(q, 1);
+      end
+      wait_applied(q);
+      stall_watch = 0;
+      wait_cycles(CONFIG_SETTLE + 8);
+      for (int k = 0; k < 2; k++) send(s, local_queue, 600);
+      if (round == STREAMS - 1 || round == 2 * STREAMS - 1)
+        $display("longest held configuration: %0d cycles (cp_ready low with a transfer offered, cycle %0d, packets of %0s bytes, no bound stated)",
+                 stall_most, stall_most_cycle, round < STREAMS ? "64 to 1518" : "64");
+    end
+    stop_auto();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      auto_reserved[stream][QUEUES - 1] = 0;
+      auto_reserved[stream][QUEUES - 33] = 0;
+    end
   endtask
 
   // LATENCY
@@ -1513,6 +1617,83 @@ module rxp_top_tb;
     if (model.requests_for(q) < 2) model.error($sformatf("queue %0d made no request after its doorbell", q));
     for (int k = 0; k < 3; k++) send(3, 80, 200);
     settle("slot past the producer served");
+
+    config_held_for_flush();
+  endtask
+
+  // CR-5.2: CONFIGURATION HELD FOR THE FLUSH REPORT
+  // An enable of a disabled queue and a ring packet with a new base and a
+  // smaller ring go back to back, so the ring packet is held until the
+  // enable's flush report. The held packet changes nothing, so a request
+  // that the enable makes meanwhile must still read the old ring, and the
+  // scoreboard accepts it as a late request for as long as the hold lasts.
+  // A doorbell and a second enable follow, and configurations of the other
+  // queue of the ring-index row and of another slice come right behind. The
+  // new ring must then be read exactly once from its start, and the tag must
+  // carry the generation of two ring packets, one more than a held op issued
+  // twice would give. Packets that wrap the new ring must use its buffers in
+  // ring order.
+  task automatic config_held_for_flush();
+    int q;
+    int partner;
+    int other;
+    int taken_before;
+    int new_ring;
+    longint start;
+    string where;
+    where = "configuration held for the flush report";
+    q = QUEUES + 90;
+    partner = q + 1;
+    other = 2 * QUEUES + 90;
+    model.placement[q] = PLACE_ALIGNED;
+    model.post_ring(q, 3, 1);
+    model.post_doorbell(q, 4);
+    settle("held ring set-up");
+
+    config_wait_most = 0;
+    model.late_window = 2000;
+    taken_before = model.config_total;
+    model.post_enable(q, 1);
+    model.post_ring(q, 2, 0);
+    model.post_doorbell(q, 3);
+    model.post_enable(q, 1);
+    model.configure(partner, 3, 1, 8);
+    model.configure(other, 3, 1, 8);
+    start = cycle;
+    while (model.config_total < taken_before + 10) begin
+      @(posedge clk);
+      if (cycle > start + 2000) begin
+        model.error($sformatf("%s: %0d of 10 configuration packets taken after 2000 cycles", where, model.config_total - taken_before));
+        break;
+      end
+    end
+    wait_applied(q);
+    wait_applied(other);
+    if (config_wait_most == 0) model.error($sformatf("%s: no packet waited behind the held ring packet", where));
+    $display("%s: configuration packets waited up to %0d cycles at the head of the stream", where, config_wait_most);
+    settle("held ring applied");
+    model.late_window = LATE_WINDOW;
+    new_ring = 0;
+    foreach (model.request_log[i]) begin
+      if (model.request_log[i].queue != q || model.request_log[i].addr < model.ring_base[q] || model.request_log[i].addr >= model.ring_base[q] + 32)
+        continue;
+      new_ring++;
+      if (model.request_log[i].addr != model.ring_base[q] || model.request_log[i].count != D)
+        model.error($sformatf("%s: the new ring's first request read position %0d count %0d, expected position 0 count %0d", where,
+                              (model.request_log[i].addr - model.ring_base[q]) / 8, model.request_log[i].count, D));
+    end
+    if (new_ring != 1) model.error($sformatf("%s: %0d requests read the new ring before its first packet, expected 1", where, new_ring));
+    $display("%s: queue %0d made %0d requests, %0d of them on the new ring", where, q, model.requests_for(q), new_ring);
+
+    // the new ring wraps after four entries
+    for (int k = 0; k < 3; k++) send(1, 90, 200);
+    settle("held ring first packets");
+    model.post_doorbell(q, 7);
+    settle("held ring refill");
+    for (int k = 0; k < 4; k++) send(1, 90, 200);
+    for (int k = 0; k < 3; k++) send(1, 91, 300);
+    for (int k = 0; k < 3; k++) send(2, 90, 300);
+    settle("held ring served");
   endtask
 
   task automatic wait_request(int q, int count, int limit = 5000);
@@ -1848,6 +2029,59 @@ module rxp_top_tb;
     stop_auto();
     send(3, 9, 64);
     settle("traffic after reset under backpressure");
+
+    reset_during_hold();
+  endtask
+
+  // CR-5.5: CORE RESET WHILE A PACKET IS HELD
+  // A ring packet, a doorbell and an enable of one queue go back to back, and
+  // rst_n falls once the enable holds the stream. The held enable is lost
+  // with the queue state, so after the reset a doorbell alone must not make
+  // the queue fetch, and a packet to it is dropped. A new configuration then
+  // counts its generation from 0 again, which the request tags show.
+  task automatic reset_during_hold();
+    int q;
+    int taken_before;
+    longint start;
+    bit held;
+    string where;
+    where = "core reset during a hold";
+    q = 120;
+    taken_before = model.config_total;
+    model.post_ring(q, 3, 1);
+    model.post_doorbell(q, 4);
+    model.post_enable(q, 1);
+    model.post_config(0, q, 0, 0, 0, 0);
+    model.post_config(0, q, 0, 0, 0, 0);
+    start = cycle;
+    held = 0;
+    while (!held) begin
+      @(posedge clk);
+      held = model.config_total >= taken_before + 4 && config_wait >= 8;
+      if (model.config_total == taken_before + 5 || cycle > start + 500) break;
+    end
+    if (!held) model.error($sformatf("%s: the enable never held the stream (%0d of 5 packets taken)", where, model.config_total - taken_before));
+    assert_reset(0.5);
+    wait_cycles(8);
+    release_reset();
+    wait_readys(where);
+
+    // the held enable and the ring are gone
+    model.post_config(CONFIG_DOORBELL, q, 0, 0, 0, 4);
+    settle("doorbell after a reset during a hold");
+    if (model.requests_for(q) != 0) model.error($sformatf("%s: queue %0d fetched after the reset, so the held enable survived it", where, q));
+    send(0, q, 64);
+    settle("packet after a reset during a hold");
+
+    // normal operation from a new configuration
+    model.configure(q, 3, 1, 8);
+    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 130, s * QUEUES + 137, 4, 1, 16);
+    settle("configured after a reset during a hold");
+    for (int k = 0; k < 4; k++) send(0, q, 300);
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 130, 137, 64, 1518);
+    wait_cycles(800);
+    stop_auto();
+    settle("traffic after a reset during a hold");
   endtask
 
   // BIST
@@ -1898,6 +2132,120 @@ module rxp_top_tb;
     stop_auto();
     settle("traffic after BIST");
     check_idcode("after BIST", 1);
+
+    bist_during_hold();
+    report_across_bist();
+  endtask
+
+  // CR-5.1: BIST DURING A HOLD
+  // A ring packet, a doorbell and an enable of one queue go back to back, and
+  // the enable is held until the ring packet's flush report. The start bit is
+  // written 4 to 20 cycles after the packets are offered. BIST must still run
+  // to its end, because the report registers stay open until the run and the
+  // held enable is applied first. Two packets without effect follow the
+  // enable. When the second one is still waiting as the readys fall, BIST was
+  // started while the enable held the stream.
+  task automatic bist_during_hold();
+    int offsets [3];
+    int q;
+    int taken_before;
+    int hits;
+    string where;
+    offsets = '{20, 12, 4};
+    hits = 0;
+    for (int k = 0; k < 3; k++) begin
+      q = 100 + k;
+      where = $sformatf("BIST during a hold, start %0d cycles after the enable", offsets[k]);
+      bist_start_prepare();
+      taken_before = model.config_total;
+      fork
+        begin
+          wait_cycles(20 - offsets[k]);
+          model.post_ring(q, 3, 1);
+          model.post_doorbell(q, 4);
+          model.post_enable(q, 1);
+          model.post_config(0, q, 0, 0, 0, 0);
+          model.post_config(0, q, 0, 0, 0, 0);
+        end
+        bist_start_release();
+      join
+      bist_finish(where, 30000);
+      wait_cycles(4);
+      if (bist_quiet_configs < taken_before + 5) begin
+        hits++;
+        check_first_transfer(SLICES, where);
+      end
+      if (model.config_total != taken_before + 5)
+        model.error($sformatf("%s: %0d of 5 configuration packets taken", where, model.config_total - taken_before));
+      if (model.requests_for(q) != 0) model.error($sformatf("%s: queue %0d fetched after BIST", where, q));
+      $display("%s: readys fell with %0d of 5 packets taken", where, bist_quiet_configs - taken_before);
+    end
+    if (hits == 0) model.error("BIST during a hold: no start reached the top while the enable was held");
+
+    // the queues were cleared by BIST and work again from a new configuration
+    for (int k = 0; k < 3; k++) model.configure(100 + k, 3, 1, 8);
+    settle("after BIST during a hold");
+    for (int k = 0; k < 3; k++) for (int n = 0; n < 3; n++) send(0, 100 + k, 300);
+    settle("served after BIST during a hold");
+  endtask
+
+  // CR-5.6: REPORT ACROSS BIST
+  // An enable of a queue of slice 1 goes just before the start, behind a
+  // burst of held completions for that slice, so that its flush report is
+  // made while BIST starts. After BIST the queue takes a ring packet and an
+  // enable back to back, and the credit and buffer checks show whether a
+  // report from before BIST closed the new window. Slice 0 meanwhile holds a
+  // packet whose host writes are held back until well into the run, and the
+  // fail bits must still name every faulty macro.
+  task automatic report_across_bist();
+    int q;
+    int local_queue;
+    string where;
+    where = "report across BIST";
+    local_queue = 110;
+    q = QUEUES + local_queue;
+    model.configure(local_queue, 3, 1, 8);
+    model.post_ring(q, 3, 1);
+    model.post_doorbell(q, 8);
+    settle("report across BIST, before");
+
+    for (int k = 0; k < 16; k++) send(1, 32 + k, 64);
+    wait_sources();
+    model.hold_completions = 1;
+    wait_cycles(300);
+    hw_hold[0] = 1;
+    send(0, local_queue, 128);
+    wait_sources();
+    wait_cycles(20);
+    if (pl_ready[0] !== 1'b1) model.error($sformatf("%s: stream 0 still holds beats before the start", where));
+    bist_start_prepare();
+    fork
+      begin
+        wait_cycles(10);
+        model.hold_completions = 0;
+        model.post_enable(q, 1);
+      end
+      bist_start_release();
+    join
+    wait (bist_watch == 2);
+    wait_cycles(500);
+    hw_hold[0] = 0;
+    bist_finish(where, 30000);
+    wait_cycles(4);
+
+    config_wait_most = 0;
+    model.post_ring(q, 2, 0);
+    model.post_doorbell(q, 3);
+    model.post_enable(q, 1);
+    wait_applied(q);
+    $display("report across BIST: configuration packets waited up to %0d cycles at the head of the stream", config_wait_most);
+    settle("report across BIST set-up");
+    for (int k = 0; k < 3; k++) send(1, local_queue, 200);
+    settle("report across BIST, first ring");
+    model.post_doorbell(q, 7);
+    settle("report across BIST, refill");
+    for (int k = 0; k < 4; k++) send(1, local_queue, 200);
+    settle("report across BIST served");
   endtask
 
   // RESETS IN MID-BIST
@@ -1985,6 +2333,41 @@ module rxp_top_tb;
     scan_en = ~scan_en;
   endtask
 
+  // Test mode holds the core released, and the synchronizer lets the core out
+  // of reset two clk edges after rst_n rises. So when rst_n is pulsed in test
+  // mode and test_mode falls after the first of those edges, the core is in
+  // reset for the second one, and every ready must fall for a clearing sweep.
+  task automatic release_in_test_mode();
+    longint start;
+    bit fell;
+    string where;
+    where = "test_mode falling one edge after rst_n rose";
+    @(negedge clk);
+    scan_watch = 0;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.5);
+    test_mode = 1'b0;
+    start = cycle;
+    fell = 0;
+    while (cycle < start + 16) begin
+      @(posedge clk);
+      if ({cp_ready, pl_ready} === '0) fell = 1;
+    end
+    if (!fell) model.error($sformatf("%s: readys %b stayed up, so the core left reset on the first edge", where, {cp_ready, pl_ready}));
+    start = cycle;
+    while ({cp_ready, pl_ready} !== '1) begin
+      @(posedge clk);
+      if (cycle > start + 20000) begin
+        model.error($sformatf("%s: readys %b did not rise after the sweep", where, {cp_ready, pl_ready}));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_shift();
     int window;
     longint shift_start;
@@ -2032,6 +2415,8 @@ module rxp_top_tb;
       toggle_scan_en(0);
     end
     wait_cycles(20);
+
+    release_in_test_mode();
 
     // back to functional operation through a core reset
     @(negedge clk);

@@ -17,6 +17,7 @@ package rxp_top_tb_pkg;
   localparam int CONFIG_SETTLE = 24;
   localparam int FILL_SETTLE = 32;
   localparam int UNCOVERED_LIMIT = 2000;   // cycles for a packet cut short on a slot past the producer
+  localparam int LATE_WINDOW = 16;         // cycles a request of the old state may follow a ring or disable packet
 
   // A look that finds the look map's row queue full waits for the scan of all
   // 256 rows of its slice, which takes 1,024 cycles a pass in a quiet block and
@@ -150,6 +151,7 @@ package rxp_top_tb_pkg;
       end
       delay_low = 0;
       delay_high = 0;
+      late_window = LATE_WINDOW;
       clear_state();
       clear_host();
       errors = 0;
@@ -161,6 +163,8 @@ package rxp_top_tb_pkg;
       write_total = 0;
       latency_max = 0;
       latency_count = 0;
+      look_latency_most = 0;
+      look_latency_queue = -1;
       cp_idle_percent = 0;
       tag_limit = 0;
     endfunction
@@ -243,6 +247,7 @@ package rxp_top_tb_pkg;
     int delay_low;
     int delay_high;
     int delay_plan [ALL_QUEUES][$];
+    int late_window;
 
     // HOST MEMORY
     longint unsigned ring_memory [longint unsigned];
@@ -276,6 +281,15 @@ package rxp_top_tb_pkg;
     int latency_count;
     bit measure_latency;
 
+    // LOOK LATENCY
+    // A queue counts as waiting for a look from the cycle it can be fetched by
+    // the rules until its next request. Consumption counts from the first host
+    // write of each buffer, because the top learns of a take only from the
+    // slice's report.
+    longint short_since [ALL_QUEUES];
+    int look_latency_most;
+    int look_latency_queue;
+
     // QUEUE STATE AFTER A RESET OR A SWEEP
     function void clear_state();
       for (int q = 0; q < ALL_QUEUES; q++) begin
@@ -295,6 +309,7 @@ package rxp_top_tb_pkg;
         epoch[q] = epoch_counter;
         settle_cycle[q] = 0;
         old_cycle[q] = -1000;
+        short_since[q] = -1;
         exposed_low[q] = 0;
         exposed_high[q] = 0;
         delay_plan[q].delete();
@@ -508,6 +523,7 @@ package rxp_top_tb_pkg;
       q = int'(bits[14:4]);
       trace(q, cycle, $sformatf("configuration %h", bits[86:0]));
       if ((bits[3:0] == CONFIG_RING || (bits[3:0] == CONFIG_ENABLE && !bits[16])) && enabled[q]) save_old(q, cycle);
+      if (bits[3:0] == CONFIG_RING || (bits[3:0] == CONFIG_ENABLE && !bits[16])) short_since[q] = -1;
       case (bits[3:0])
         CONFIG_RING: begin
           configured[q] = 1;
@@ -557,6 +573,7 @@ package rxp_top_tb_pkg;
         end
         default: ;
       endcase
+      look_due(q, cycle);
     endfunction
 
     function void save_old(int q, longint cycle);
@@ -575,7 +592,7 @@ package rxp_top_tb_pkg;
     function bit late_request(int q, int g, int slot, longint unsigned addr, int count, longint cycle, output int unsigned first);
       int unsigned size;
       first = old_fetch[q];
-      if (cycle > old_cycle[q] + 16 || g != old_gen[q]) return 0;
+      if (cycle > old_cycle[q] + late_window || g != old_gen[q]) return 0;
       size = 1 << old_ring_code[q];
       if (slot != old_next_slot[q] || addr != old_base[q] + 8 * longint'(old_fetch[q] % size) ||
           count < 1 || count > D || old_fetch[q] + count > old_limit[q] || (old_fetch[q] % size) + count > size)
@@ -587,6 +604,26 @@ package rxp_top_tb_pkg;
 
     function int unsigned credit_limit(int q);
       return enable_fetch[q] + D + (consume[q] - enable_consume[q]);
+    endfunction
+
+    function bit fetchable(int q);
+      int unsigned limit;
+      if (!configured[q] || !enabled[q]) return 0;
+      limit = credit_limit(q) < producer[q] ? credit_limit(q) : producer[q];
+      return fetch[q] < limit;
+    endfunction
+
+    function void look_due(int q, longint cycle);
+      if (short_since[q] < 0 && fetchable(q)) short_since[q] = cycle;
+    endfunction
+
+    function void look_seen(int q, longint cycle);
+      if (short_since[q] >= 0 && cycle - short_since[q] > look_latency_most) begin
+        look_latency_most = int'(cycle - short_since[q]);
+        look_latency_queue = q;
+      end
+      short_since[q] = -1;
+      look_due(q, cycle);
     endfunction
 
     // DESCRIPTOR REQUESTS
@@ -671,6 +708,7 @@ package rxp_top_tb_pkg;
       item.first_index = fetch[q];
       fetch[q] = fetch[q] + count;
       next_slot[q] = (next_slot[q] + count) % D;
+      look_seen(q, cycle);
 
       if (delay_plan[q].size() != 0) item.due = cycle + delay_plan[q].pop_front();
       else if (delay_high != 0) item.due = cycle + between(delay_low, delay_high);
@@ -823,6 +861,7 @@ package rxp_top_tb_pkg;
           build_offset[s] = 0;
         end
         build_writes(s);
+        look_due(expected[s][0].queue, cycle);
       end
       p = expected[s][0];
       w = writes[s].pop_front();
@@ -862,6 +901,11 @@ package rxp_top_tb_pkg;
     // SETTLED STATE
     function bit stream_busy(int s);
       foreach (expected[s][i]) if (!expected[s][i].dropped) return 1;
+      return 0;
+    endfunction
+
+    function bit stream_has(int q);
+      foreach (expected[q / QUEUES][i]) if (expected[q / QUEUES][i].queue == q && !expected[q / QUEUES][i].dropped) return 1;
       return 0;
     endfunction
 
