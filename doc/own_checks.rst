@@ -212,12 +212,15 @@ Flat timing
 timing views), reads the top's parasitics and the slice's for each slice
 instance (``read_spef -path``), and times the functional, capture and shift
 mode constraints of the top at the slow and fast corners with propagated
-clocks, one corner a session, as sign-off times them. With both corners in
+clocks, one corner a session, as sign-off times them. The slice's SRAMs are
+timed from their own views, with the slice's 10% derate on them. With both corners in
 one session the port budgets count from the register nearest the mean at
 both corners at once, which at the slow corner stood 49 ps from that
-corner's mean (top run 31). It fails on negative setup or hold slack and on
-any driver with a load but without parasitics, or on a missing netlist or
-parasitics file.
+corner's mean (top run 31). It fails on negative setup or hold slack, on
+any driver with a load but without parasitics, on any leaf instance without
+a timing model, and on a missing netlist, view or parasitics file. Before
+the last of these was added, the slice's SRAMs were empty boxes in the check
+and the paths through them went untimed with only a warning.
 
 The top's sign-off counts the port budgets from the top's own registers,
 with each slice as its timing view. In the flat design the slices'
@@ -231,6 +234,14 @@ The parasitics are sign-off's own extraction of each level at SS and FF
 levels' sign-off runs. On the flow's extraction it counted the budgets at
 the slow corner from a register clocked 592 ps after ``clk``, where the
 top's sign-off counts from one about 690 ps after it (top run 42).
+
+The check reads the port budgets more strictly than sign-off. The router's
+timer, in which it runs, derates the clock path of a budget's reference
+register against the check (late for hold, early for setup), while
+sign-off's report shows that register's clock early for hold, without
+common-path credit. On ``scan_out[68]`` in shift mode at FF that put the
+reference 52.5 ps later than sign-off did (top run 42, *Port repair in
+sign-off's modes* in ``runs/``). We keep the stricter reading.
 
 Static drop at 1.25 times the power
 -----------------------------------
@@ -379,6 +390,9 @@ Bad inputs
    * - flat timing
      - ``flat_derated.tcl``: late delays tripled
      - ``FLAT TIMING FAIL: ... setup slack -...``
+   * - flat timing
+     - the slice's SRAM views left out
+     - ``FLAT TIMING FAIL: ... no timing model``
    * - static drop
      - ``ir_top_over_report.json``, ``ir_top_over_shift.tsv``: the top at
        2.3% in both workloads, with ``ir_slice_report.json`` and
@@ -426,7 +440,7 @@ slice run 12 and top run 20, with extracted parasitics:
    * - slice utilization
      - fails, 57.7% of the 12,602 um2 core
      -
-   * - flat timing
+    * - flat timing
      -
      - fails, func and capture -33.4 ps setup and -135.1 ps hold, shift
        -20.5 ps and -122.3 ps

@@ -283,6 +283,16 @@ The top's tree is built by the same step, and then balanced by
   once more after the delay cells, and a second round mends them again on
   the routed wires, since the legaliser can set two delay cells apart. The
   router reroutes only the nets that changed.
+- After routing and fill, the top is repaired once more in sign-off's own
+  modes, one mode and corner a session (``flow/port_eco.tcl``, steps in
+  ``PORT_ECO_rxp_top``). In shift mode at FF the output ports are held to a
+  hold budget 15 ps stricter than the mode's, because the flow's extraction
+  read the scan outputs' hold 12.5 ps better than sign-off's. In func and
+  shift mode at SS, a gate on a failing path from a slice's pin to a port
+  that stands more than 10 um off the line between the two is moved onto
+  it, and setup is repaired to 5 ps. The stage moved ``pl_ready[0]``'s
+  OR-AND gate 39 um and resized a few scan output buffers
+  (``runs/rxp_top_09_port_repair.rst``).
 - In shift mode ``clk`` runs on only in the clock control, so sign-off
   counts the inputs' budgets from one of its registers, about 17 ps ahead of
   the registers' mean at the fast corner. The flow's constraints hold the
