@@ -6,9 +6,12 @@ west edge toward the packet buffer and its east edge toward the host
 interface. The top contains four hardened ``rxp_slice`` instances, which the
 chip does not see. The ports and their protocol are specified in
 *Aspiring-RXP interface*, and the layout is described in *Aspiring-RXP
-physical design*. Both levels sign off (slice run 16 and top run 42, from a
-clean checkout of commit ``cf0b69d``); the open items are listed at the end
-of these notes.
+physical design*. Both levels sign off in release runs (slice run 16 and
+top run 44, from a clean checkout of commit ``8d8a8b7``). Top run 44 is top
+run 42 with a port repair that moved three gates and resized a few cells, and the
+figures given here for run 42 are those of its whole sign-off run, which
+the release run of run 44 matched within the record bar. The open items are
+listed at the end of these notes.
 
 Hand-off views
 --------------
@@ -550,13 +553,15 @@ estimates:
 Open items
 ----------
 
-The known misses are listed in ``signoff/pending``, each with its figure
-and run. One is left: flat timing across the hierarchy, which misses by up
-to 1.9 ps on the ports ``pl_ready[0]`` (setup) and ``scan_out[68]`` to
-``[73]`` (hold in shift mode) when the top is timed with the slices'
-netlists and sign-off's extraction, while the top's sign-off, with the
-slices' timing views, passes them. The look latency under sustained load
-(design review CR-8) has no bound.
+Known misses are listed in ``signoff/pending``, each with its figure and
+run, and none is left. Flat timing across the hierarchy, the top timed with
+the slices' netlists and sign-off's extraction, passes in every mode and
+corner with the top's port repair (setup +7.8 ps, hold +2.8 ps). The
+margins on ``pl_ready`` and the scan outputs are thin there: the integrating
+chip should time those ports with its own registers' clocking. The look
+latency under sustained load (design review CR-8) has no bound, and the
+hold of configuration packets behind a backlog of slice reports (CR-5.3)
+has not been measured.
 
 The block also gives no sign that a disable has reached its slice, so the
 time after which a disabled queue's buffers can be reclaimed is not yet

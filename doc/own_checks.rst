@@ -402,13 +402,15 @@ Bad inputs
 Results
 -------
 
-On the released layouts (slice run 16 and top run 42, in a clean checkout
-of commit ``cf0b69d`` after both levels' sign-off runs) every own check
-passes but flat timing, which misses by up to 1.9 ps on port paths; the
-lines stand in ``runs/rxp_top_08_signoff.rst``. ``make case-flat-timing``
-failed there on its bad input as expected (``FLAT TIMING FAIL: mode func:
-setup slack -2423.5 ps``). The other cases were not run again on these
-layouts.
+On the layouts of release 1.0 (slice run 16 and top run 44, in a clean
+checkout of commit ``8d8a8b7`` after both levels' release runs) every own
+check passes, flat timing included (setup +7.8 ps, hold +2.8 ps); the lines
+stand in ``runs/rxp_top_10_release.rst``. ``make case-flat-timing`` failed
+there on both of its bad inputs as expected (``FLAT TIMING FAIL: mode func:
+setup slack -2423.5 ps`` and ``20 instances have no timing model``). The
+other cases were not run again on these layouts. On slice run 16 and top
+run 42, before the port repair, flat timing missed by up to 1.9 ps on port
+paths (``runs/rxp_top_08_signoff.rst``).
 
 In the first full pass the checks ran on the final stage (``6_final``) of
 slice run 12 and top run 20, with extracted parasitics:
@@ -463,4 +465,5 @@ The top's shift drop first stopped on the mesh (PSM-0021), because the
 platform gives M8 and M9 no resistance; the script now sets the values of
 the kit's extraction rules for them. The SRAMs' power and timing rest on
 typical-only views, so the drop and the timing figures that touch them are
-estimates. The misses stand in ``signoff/pending``.
+estimates. Misses stand in ``signoff/pending``, which is empty for
+release 1.0.

@@ -291,7 +291,8 @@ The top's tree is built by the same step, and then balanced by
   shift mode at SS, a gate on a failing path from a slice's pin to a port
   that stands more than 10 um off the line between the two is moved onto
   it, and setup is repaired to 5 ps. The stage moved ``pl_ready[0]``'s
-  OR-AND gate 39 um and resized a few scan output buffers
+  OR-AND gate 39 um and two buffers of ``scan_out[38]``, and resized a few
+  cells on the scan outputs' paths
   (``runs/rxp_top_09_port_repair.rst``).
 - In shift mode ``clk`` runs on only in the clock control, so sign-off
   counts the inputs' budgets from one of its registers, about 17 ps ahead of

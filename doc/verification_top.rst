@@ -814,6 +814,11 @@ the bench of this note in its working tree and the RTL of that commit.
          all 29 of 30 caught (at least 85 %), control 17 of 20 caught (at least 70 %)
          survivors 13 (all), 92, 100 and 104 (control)
 
+The release run of top run 44 (whole, ``--release``, on commit ``8d8a8b7``,
+*Release runs* in ``runs/``) gave the same: bench 16 of 16, 99.0% of lines
+and 97.0% of branches, and 29 of 30 and 17 of 20 mutants, with the same
+survivors.
+
 Readings of the specification
 -----------------------------
 

@@ -479,6 +479,28 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 78,227 (65%)
      - `Closing the top <rxp_top_07_closing.rst>`_
+   * - 43
+     - top
+     - run 42's routed database, port repair
+     - 26,533 (10,235)
+     - -4.5 flow
+     - -17.1 flow
+     - +4.2 flow
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `Port repair in sign-off's modes <rxp_top_09_port_repair.rst>`_
+   * - 44
+     - top
+     - GDS from a clean checkout of ``8d8a8b7``; release run
+     - 26,533 (10,235)
+     - -4.5 flow, +22.6 sign-off
+     - -17.1 flow
+     - +4.2 flow, +2.0 sign-off
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `Port repair in sign-off's modes <rxp_top_09_port_repair.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -510,3 +532,7 @@ slack and electrical checks only. The top's flow figures come from the flow's
 own constraints, whose port budgets count from a register chosen for both
 corners at once; the overflow of a routed top is that of global routing,
 after which detailed routing ended with no violation in every run.
+Top run 43 applied the port repair to the routed database of run 42, and
+top run 44 built the same layout from a clean checkout; the two final DEFs
+have one hash. Their flow figures are those of the flow's final check after
+the repair.
