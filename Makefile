@@ -105,18 +105,26 @@ $(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
 # here as mode:corner:check:margin:port, with the margin of every end and a
 # stricter hold budget of the output ports (ps). The latter covers the flow's
 # extraction, which read the scan outputs' hold 12.5 ps better than
-# sign-off's (flow/port_eco.tcl).
-PORT_ECO_rxp_top := shift:fast:hold:0:15 func:slow:setup:5:0 shift:slow:setup:5:0
+# sign-off's (flow/port_eco.tcl). The last step repairs setup on the flow's
+# own constraints, which the final stage's check reads (mode flow).
+PORT_ECO_rxp_top := shift:fast:hold:0:15 func:slow:setup:5:0 shift:slow:setup:5:0 flow:slow:setup:2:0
 # A gate on a failing path from a slice's pin to a port that stands more
 # than this (um) off the straight line between the two is moved onto it.
 PORT_ECO_DETOUR := 10
 $(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl $(REPAIR_OPTIONS_TCL)))
+# The steps themselves are settings of this file, so they get a stamp of
+# their own.
+$(STAMPS)/port_eco_steps.txt: stamps-force
+	@mkdir -p $(STAMPS)
+	@echo "$(foreach level,rxp_slice rxp_top,$(level): $(PORT_ECO_$(level))) detour $(PORT_ECO_DETOUR)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 define port_eco
 rm -f $(call results,$(1))/6_*
 	$(call flow,$(1)) $(call results,$(1))/6_1_fill.odb $(call results,$(1))/6_1_fill.sdc
 	for step in $(PORT_ECO_$(1)); do \
 	  set -- $$$$(echo $$$$step | tr : ' '); \
-	  env ECO_NAME=$$$$1_$$$$2_$$$$3 ECO_SDC=$(PROJECT_ROOT)/constraints/$(1)_$$$$1.sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
+	  sdc=$(PROJECT_ROOT)/constraints/$(1)_$$$$1.sdc; test $$$$1 = flow && sdc=$(PROJECT_ROOT)/constraints/$(1).sdc; \
+	  env ECO_NAME=$$$$1_$$$$2_$$$$3 ECO_SDC=$$$$sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
 	    ECO_INPUT=$(call results,$(1))/6_1_fill.odb ECO_OUTPUT=$(call results,$(1))/6_1_fill_eco.odb \
 	    $(call flow,$(1)) CORNERS=$$$$2 RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$1_$$$$2_$$$$3 run \
 	    | grep -E '^(\[INFO FLW-098|\[ERROR|  +-?[0-9])' || exit 1; \
@@ -155,7 +163,7 @@ $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 	$(call flow,$(1)) $$@
 
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(if $(BLOCK_$(1)),$(call stamp,gds_names)) \
-    $(if $(PORT_ECO_$(1)),$(call stamp,port_eco))
+    $(if $(PORT_ECO_$(1)),$(call stamp,port_eco) $(STAMPS)/port_eco_steps.txt)
 	$(if $(PORT_ECO_$(1)),$(call port_eco,$(1)))
 	$(call flow,$(1)) $$@
 	$(if $(BLOCK_$(1)),$(PYTHON) $(PROJECT_ROOT)/flow/prefix_vias.py $$@ $(1)_)
@@ -262,6 +270,20 @@ check-floorplan-cases: $(call work,rxp_slice)/checked_3_3_place_gp
 	grep -E "^FAIL: macros: .* is R0, the plan has MY" $(call work,rxp_slice)/turned_macro.log
 	@echo "check-floorplan-cases: 1 passed, 0 failed"
 
+# The final stage's check must fail on a routed slice whose first signal
+# net has lost its wires.
+FINAL_CASE_DIR := $(call work,rxp_slice)/cases
+.PHONY: check-final-cases
+check-final-cases: $(call work,rxp_slice)/checked_6_final
+	mkdir -p $(FINAL_CASE_DIR)
+	$(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/check_final/unrouted_net.tcl RUN_LOG_NAME_STEM=case_unrouted \
+	  CASE_INPUT=$(call results,rxp_slice)/6_final.odb CASE_OUTPUT=$(FINAL_CASE_DIR)/unrouted.odb run | grep "^case:"
+	! $(call flow,rxp_slice) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_clocked.tcl RUN_LOG_NAME_STEM=case_unrouted_check \
+	  CHECK_STAGE=6_final CHECK_DB=$(FINAL_CASE_DIR)/unrouted.odb CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_slice.sdc \
+	  run > $(FINAL_CASE_DIR)/unrouted.log 2>&1
+	grep -E "^FAULT: net .* has no detailed route" $(FINAL_CASE_DIR)/unrouted.log
+	@echo "check-final-cases: 1 passed, 0 failed"
+
 # PICTURES OF THE ROUTED LEVELS
 # runs/ keeps a small copy of each.
 define picture_rule
@@ -279,12 +301,15 @@ pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
 	cp $(call work,rxp_top)/6_final.png runs/rxp_top_routed.png
 
 # SIGN-OFF OF EVERY LEVEL
-# The slice goes first, because the top's run asks for the slice's whole run
-# on the same GDS. Every step runs, whatever failed before it, and the target
-# fails if any did. SIGNOFF_ARGS can add --record or --release.
+# Both levels are built to GDS first, the slice's abstract and the top's
+# repairs included; a tree built before is reused through the content
+# stamps. The slice goes first, because the top's run asks for the slice's
+# whole run on the same GDS. Every step after the build runs, whatever
+# failed before it, and the target fails if any did. SIGNOFF_ARGS can add
+# --record or --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff:
+signoff: slice-final slice-abstract top-final
 	@failed=0; \
 	for level in rxp_slice rxp_top; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \

@@ -293,7 +293,10 @@ The top's tree is built by the same step, and then balanced by
   it, and setup is repaired to 5 ps. The stage moved ``pl_ready[0]``'s
   OR-AND gate 39 um and two buffers of ``scan_out[38]``, and resized a few
   cells on the scan outputs' paths
-  (``runs/rxp_top_09_port_repair.rst``).
+  (``runs/rxp_top_09_port_repair.rst``). A last session repairs setup to
+  2 ps on the flow's own constraints at SS, which the final stage's check
+  reads. It resized five cells on the scan inputs', ``dr_ready``'s and
+  ``pl_ready[1]``'s paths (``runs/rxp_top_11_clean_build.rst``).
 - In shift mode ``clk`` runs on only in the clock control, so sign-off
   counts the inputs' budgets from one of its registers, about 17 ps ahead of
   the registers' mean at the fast corner. The flow's constraints hold the
@@ -699,9 +702,15 @@ stops on:
   placement,
 - setup or hold slack below 0 at either corner,
 - hold buffers over ``HOLD_AREA_LIMIT`` (10%) of the cell area,
-- from global routing on, a congestion table without a zero overflow, and
-  from detailed routing on, any violation in the router's report,
+- at global routing, a congestion table without a zero overflow,
+- from detailed routing on, a signal net of two or more pins without wires,
+  or any violation in the router's report or, at the final stage, in a
+  report of the port repair,
 - at the final stage, a missing or empty DEF or GDS.
+
+Once detailed routing has run, global routing's overflow is printed but not
+judged. It counts edges over the capacity that the layer adjustments leave,
+and the top's 197 such edges all have free tracks and route clean.
 
 The GDS leaves the SRAMs' cells empty (``GDS_ALLOW_EMPTY``), because the kit
 has no layout for them.

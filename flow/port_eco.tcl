@@ -8,7 +8,9 @@
 # also read pl_ready[0] 7.4 ps short of its setup budget in func mode at
 # the slow corner. Each session here times one mode at one corner on the
 # routed database, repairs the ends that lie within its margin, and routes
-# what the repair changed.
+# what the repair changed. A last session times the flow's own constraints
+# (mode flow), which ask 28 ps more of every input and count every budget
+# from the registers' mean, because the final stage's check reads those.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -501,6 +501,28 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 78,227 (65%)
      - `Port repair in sign-off's modes <rxp_top_09_port_repair.rst>`_
+   * - 45
+     - top
+     - GDS from a clean checkout of ``7732f27`` on a new machine; slack
+     - 26,533 (10,235)
+     - -4.5 flow, +22.6 sign-off
+     - -17.1 flow
+     - +4.2 flow, +2.0 sign-off
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `The top's build ends clean <rxp_top_11_clean_build.rst>`_
+   * - 46
+     - top
+     - run 45's routed database, port repair with the flow's session
+     - 26,533 (10,235)
+     - +4.2 flow, +32.0 sign-off
+     - 0 flow
+     - +4.2 flow, +2.0 sign-off
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `The top's build ends clean <rxp_top_11_clean_build.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -535,4 +557,6 @@ after which detailed routing ended with no violation in every run.
 Top run 43 applied the port repair to the routed database of run 42, and
 top run 44 built the same layout from a clean checkout; the two final DEFs
 have one hash. Their flow figures are those of the flow's final check after
-the repair.
+the repair. Top run 45 repeats run 44 on another machine, and top run 46
+adds the port repair's session on the flow's own constraints, after which
+the flow's final check passes.
