@@ -58,6 +58,7 @@ stamps-force:
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
+-include tests/trace/trace.mk
 include signoff.mk
 -include checks.mk
 
