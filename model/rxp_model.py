@@ -15,6 +15,8 @@ INDEX_MASK = 0xFFFF
 GEN_MASK = 0xF
 ADDRESS_MASK = (1 << 64) - 1
 DROP_COUNT_MAX = 0xFFFF
+REQUEST_QUEUE_DEPTH = 1  # request-queue entries of each slice's ring index
+LOOK_MAP_ROWS = 4  # rows queued for a look in each slice, with the scan behind them
 
 # FILL PORT OPERATIONS
 
