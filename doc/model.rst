@@ -192,19 +192,51 @@ end and with bit 63 set. Packet lengths run from 64 to 9,000 bytes.
 Derived rates
 -------------
 
-The three figures below come from::
+The figures below come from::
 
     python3 scripts/derive_rates.py
 
-which runs for about half a minute. It simulates the four slices cycle by
-cycle with ``D`` = 2, one offered beat a cycle on each stream, queues chosen
-at random over 512, every ring well stocked and the host always ready. A
-completion returns 256 cycles after its request, and the report, request and
-fill path adds 16 cycles. Each slice sends one report a cycle, each slice's
-ring index handles one report every two cycles, one request a cycle is
-issued for all four slices, and a fill is applied only in a cycle in which
-the slice takes no buffer. Every queue starts with its slots ``CACHED``.
-Each figure is taken over 100,000 cycles, for five seeds.
+which runs for about two and a half minutes. It simulates the four slices
+and the top cycle by cycle with ``D`` = 2, one offered beat a cycle on each
+stream, queues chosen at random over 512, every ring well stocked and the
+host always ready. Every queue starts with its slots ``CACHED``. Each figure
+is taken over 100,000 cycles after 10,000 cycles of warm-up, for five seeds.
+
+The top is simulated as built:
+
+- Each slice sends at most one report a cycle, which reaches its ring index
+  4 cycles later. The top holds two reports of a slice, and the slice's
+  pending counts merge while those wait.
+- Each slice's ring index starts an op at most every second cycle and never
+  while an op is in S3. An op waits while its row is in S2, and a report and
+  a look take turns when both could go.
+- A look, and a report that finds the slice's request-queue entry free,
+  reserve that entry when they issue. The entry is free again the cycle after
+  the read port takes the request, or after S3 if no request was made. A
+  report without the entry only adds its count to the credit, and its queue
+  then wants a look.
+- A row with a queue that wants a look goes into the slice's look map of four
+  rows at S4. A row that finds the map full is left to the scan, which starts
+  once the map is empty, looks at the first queue of each of the 256 rows in
+  turn and moves only while the map is empty.
+- The read port takes one request a cycle from the slices in turn, and the
+  host answers 256 cycles later.
+- Completions arrive one a cycle and pass the completion stage as
+  *Aspiring-RXP specification* describes it. A completion goes straight to a
+  free fill port, or else into the shared single-port buffer, and a read of
+  that buffer for a free fill port wins the macro. Each fill port gives out
+  one descriptor a transfer into the slice's two-entry fill buffer.
+- A fill is applied in a cycle in which the slice neither takes a buffer nor
+  retries a paused take. A paused take is retried one cycle in three.
+
+Configuration packets, ring-empty notices and requests cut at the ring end
+are left out, because the simulated traffic makes none.
+
+``--scheduler ideal`` puts back the scheduler that an earlier version of
+this section assumed. Every report makes its request in the same update,
+queued requests have no limit, and a fill lands a fixed 12 cycles after its
+completion. ``--request-depth`` and ``--look-rows`` change the two sizes,
+and ``--minsize`` runs the minimum-size case alone and prints its counts.
 
 Smallest buffer size
 ~~~~~~~~~~~~~~~~~~~~
@@ -234,27 +266,27 @@ average, so about 11 packets arrive in a round trip of 272 cycles.
    * - 0
      - 256
      - 6
-     - 21.4
-     - 87.2
+     - 21.3
+     - 87.3
    * - 1
      - 512
      - 3
-     - 55.3
-     - 234.2
+     - 57.3
+     - 235.1
    * - 2
      - 1,024
      - 2
-     - 239.6
-     - 969.4
+     - 238.2
+     - 967.0
    * - 3
      - 2,048
      - 1
-     - 255.2
+     - 255.1
      - 1,022.7
    * - 4
      - 4,096
      - 1
-     - 255.2
+     - 255.1
      - 1,022.7
 
 The smallest size code that keeps line rate at ``D`` = 2 is therefore 3
@@ -269,17 +301,260 @@ needs 0.5 descriptors a cycle in each slice and 2 in all. At random over 512
 queues a report nearly always carries a count of one, so each descriptor
 costs one request. The supply limits are:
 
-- one request a cycle for four slices, 0.25 descriptors a cycle a slice,
-- one ring-index read-modify-write every two cycles, 0.5 a cycle a slice if
-  a report and its request share one update (0.25 if they take one each),
-- one fill in each free state-pipeline cycle, at most 0.5 a cycle when
-  packets arrive every two cycles.
+- one request a cycle for four slices, 0.25 a cycle a slice,
+- one request-queue entry a slice. A look holds it from its issue until the
+  read port takes the request 4 cycles later, and it is free from the fifth.
+  Under load a report issues in between and its S3 takes that cycle, so a
+  slice makes at most one request every 6 cycles. This is 0.67 requests a
+  cycle in all and, at one descriptor a request, 341 Gb/s,
+- one ring-index op every two cycles. A report that finds the entry held
+  needs a look of its own, so each descriptor then costs two ops,
+- the completion stage, whose single-port buffer passes at most one
+  completion every two cycles and takes every completion that finds its fill
+  port busy,
+- one fill in each free state-pipeline cycle.
 
-The request port is the bound. At 0.25 packets a cycle a slice takes 0.5
-beats a cycle, which is 128 Gb/s a slice and 512 Gb/s in all. The simulation
-gives 125.1 Gb/s a slice on average (lowest slice 120.2) and 500.3 Gb/s in
-all. The request port was idle in about 2% of the cycles, because a stream
-that waits on a slot consumes nothing and at times no request is ready.
+The request-queue entry is the bound, and the look map lowers the rate
+further. Nearly every report finds the entry held by a look, so nearly every
+request comes from a look of its own. The look map of four rows then
+overflows, and the scan runs without a break. Its looks hold the entry as
+well, although 86% of them find nothing to fetch. A queue left to the scan
+waits about 960 cycles for its look, and a packet that meets one of its
+``AWAIT`` slots pauses its stream for that long.
+
+The simulation gives 53.1 Gb/s a slice on average (lowest slice 50.7) and
+212.5 Gb/s in all (lowest 209.1). The top bench's ``minsize`` run gives
+215.2 Gb/s (``FIGURE minsize_gbps``, seed 1, 4,000 cycles), and windows of
+20,000 cycles after 10,000 cycles of warm-up gave 213.8, 210.3 and
+217.2 Gb/s at seeds 1 to 3. With ``--scheduler ideal`` the simulation gives
+499.9 Gb/s, with the request port as the bound at 512 Gb/s. That scheduler is
+not the one built, so the 500.3 Gb/s that an earlier version of this section
+gave is not the rate to expect.
+
+We traced the top bench's run with ``make trace-minsize`` on the RTL and
+bench of commit ``7732f27``. The make target builds the bench in Verilator
+with the trace module of ``tests/trace`` bound into the top and runs
+``+test=minsize +seed=1 +trace_window=59472:63472 +period_ns=1``, which is
+the run's own measurement window. The trace's rate, 215.168 Gb/s, is the
+run's figure, and ``make trace-minsize-sim`` gives the same counts in the
+four-state simulator. The model's columns come from
+``python3 scripts/derive_rates.py --minsize`` and its ``--scheduler ideal``
+form, over the 100,000 cycles of seed 1.
+
+Each cycle of a stream either takes a beat or is held. A held cycle in which
+the stream is paused on an ``AWAIT`` slot is charged to the place of the
+descriptor that the slot waits for.
+
+.. list-table:: Cycles of the four streams (top bench: 16,000)
+   :header-rows: 1
+
+   * - Cause
+     - Top bench (cycles)
+     - Top bench
+     - Model as built
+     - Model, ideal scheduler
+   * - beat taken
+     - 3,362
+     - 21.0%
+     - 20.4%
+     - 48.7%
+   * - paused, report still in the slice
+     - 173
+     - 1.1%
+     - 0
+     - 0
+   * - paused, report waiting in the top
+     - 16
+     - 0.1%
+     - 0
+     - 0
+   * - paused, look waiting with its row in the look map
+     - 191
+     - 1.2%
+     - 0.7%
+     -
+   * - paused, look waiting for the scan
+     - 6,834
+     - 42.7%
+     - 42.5%
+     -
+   * - paused, request queued or in the read port
+     - 34
+     - 0.2%
+     - 0.1%
+     - 2.6%
+   * - paused, host round trip (256 cycles)
+     - 4,911
+     - 30.7%
+     - 35.4%
+     - 44.2%
+   * - paused, completion stream held
+     - 0
+     - 0
+     - 0.3%
+     - 0.6%
+   * - paused, completion stage and fill port
+     - 39
+     - 0.2%
+     - 0.6%
+     - 3.9%
+   * - paused, slice retry after the fill
+     - 149
+     - 0.9%
+     -
+     -
+   * - held otherwise, not split further
+     - 291
+     - 1.8%
+     - 0
+     - 0
+
+The ring index of each slice can start an op in every second cycle, which
+gives 2,000 op slots a slice in the window.
+
+.. list-table:: Ring-index ops, the request port and looks (top bench: 8,000 op slots, 4,000 cycles)
+   :header-rows: 1
+
+   * - Item
+     - Top bench
+     - Top bench
+     - Model as built
+     - Model, ideal scheduler
+   * - report with its request
+     - 9
+     - 0.1% of slots
+     - 0.1%
+     - 48.7%
+   * - report alone, request entry held
+     - 1,655
+     - 20.7% of slots
+     - 19.7%
+     -
+   * - look from the look map
+     - 1,253
+     - 15.7% of slots
+     - 15.1%
+     -
+   * - look from the scan
+     - 2,101
+     - 26.3% of slots
+     - 27.2%
+     -
+   * - of which found nothing to fetch
+     - 1,797
+     - 22.5% of slots
+     - 23.8%
+     -
+   * - slot without an op
+     - 2,982
+     - 37.3% of slots
+     - 37.9%
+     - 51.3%
+   * - request port busy
+     - 1,565
+     - 39.1% of cycles
+     - 37.1%
+     - 97.3%
+   * - looks made, with their rows left to the scan
+     - 1,557, 741
+     -
+     - 36,843, 17,118
+     -
+   * - mean wait of a look left to the scan, of the others (cycles)
+     - 963, 24
+     -
+     - 930, 24
+     -
+   * - scan busy, one pass (cycles)
+     - 99.9%, 1,780
+     -
+     - 99.5%, 1,870
+     -
+
+In the top bench's window, every free ring-index cycle without an op but 9
+had a look waiting for the request-queue entry. The look map was full in 24%
+of the cycles and overflowed 821 times, and 173 queues in all wanted a look on
+average (at most 111 in one slice).
+
+.. list-table:: Pauses on an ``AWAIT`` slot, by length (cycles)
+   :header-rows: 1
+
+   * - Length
+     - Top bench, 4,000 cycles
+     - Model as built, 100,000 cycles
+     - Model, ideal scheduler, 100,000 cycles
+   * - 0 to 63
+     - 1
+     - 57
+     - 363
+   * - 64 to 255
+     - 4
+     - 238
+     - 772
+   * - 256 to 511
+     - 4
+     - 170
+     - 243
+   * - 512 to 1,023
+     - 7
+     - 135
+     - 0
+   * - 1,024 to 2,047
+     - 4
+     - 91
+     - 0
+   * - mean (cycles)
+     - 663
+     - 460
+     - 149
+
+Streams are paused in 77% of their cycles in the top bench and 80% in the
+model as built, against 51% with the ideal scheduler. The difference lies
+in the looks. 55% of the paused cycles wait for a look of a row that the
+look map could not hold, and every look, whether it finds work or not, holds
+the one request-queue entry of its slice. With the ideal scheduler the
+streams wait almost only for the host round trip.
+
+To size each cause we changed copies of the RTL outside the project and ran
+the top bench's ``minsize`` run on them with ``+warm=10000 +window=20000``.
+The model ran the same sizes.
+
+.. list-table:: Minimum-size rate with other sizes (Gb/s in all)
+   :header-rows: 1
+
+   * - Look-map rows, request-queue entries a slice
+     - Top bench, seeds 1, 2, 3
+     - Model, mean of five seeds
+   * - 4, 1 (as built)
+     - 213.8, 210.3, 217.2
+     - 212.5
+   * - 256, 1 (the scan never runs)
+     - 346.9, 345.9, 345.2
+     - 347.8
+   * - 4, 2
+     - 286.5, 257.9, 296.9
+     - 280.3
+   * - 4, 4
+     - 219.0, 209.5, 194.8
+     - 270.8
+   * - 256, 4
+     - 219.0, 209.5, 194.8
+     - 270.8
+   * - ideal scheduler
+     -
+     - 499.9
+
+Of the 285 Gb/s between the ideal scheduler and the top bench's figure,
+looks that wait for the scan account for about 130 Gb/s, 46%. With a look
+map that never overflows the rate rises to 346 Gb/s, and the looks still
+wait 220 cycles on average in the model, because the request-queue entry
+drains the map at one look every 6 cycles. The other 54% is that entry. A
+deeper request queue removes it, but then requests of one slice follow each
+other, their completions meet a busy fill port and go through the stage's
+buffer, and the completion stream is held in about half of the cycles. At
+two entries the stage is the bound at about 280 Gb/s. At four the top
+bench gave less than as built, which the model does not reproduce, so its
+completion stage is not exact for that case.
 
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
@@ -290,10 +565,10 @@ same run would give 251.1 Gb/s, because the last beat of a packet is only
 partly used.
 
 At size code 3 and ``D`` = 2 we expect 255.8 Gb/s a slice on average and
-1,023.2 Gb/s in all. The lowest slice over the five runs was 255.2 Gb/s and
+1,023.2 Gb/s in all. The lowest slice over the five runs was 255.1 Gb/s and
 the lowest total 1,022.7 Gb/s. These meet the limits of 255 Gb/s a slice and
 1,020 Gb/s in all, but the margin at one slice is small. With a 48-cycle
-path one slice of one run fell to 254.4 Gb/s, and with ``D`` = 3 every run
+path one slice of one run fell to 254.8 Gb/s, and with ``D`` = 3 every run
 gave 256.0 Gb/s. The figure also assumes that every queue's slots are filled
 before the measurement window opens.
 
