@@ -309,11 +309,13 @@ pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
 # failed before it, and the target fails if any did. SIGNOFF_ARGS can add
 # --record or --release.
 SIGNOFF_ARGS ?=
+# Cores of each sign-off run, as the release runs of release 1.0 used at the top
+SIGNOFF_JOBS ?= 12
 .PHONY: signoff
 signoff: slice-final slice-abstract top-final
 	@failed=0; \
 	for level in rxp_slice rxp_top; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	test $$failed -eq 0
