@@ -916,16 +916,30 @@ module rxp_top_tb;
     wait_readys("reset");
   endtask
 
-  task automatic configure_range(int first, int last, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED);
+  task automatic post_rings(int first, int last, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED);
     for (int q = first; q <= last; q++) begin
       model.placement[q] = mode;
-      model.configure(q, ring, size, producer_value);
+      model.configure(q, ring, size, producer_value, 0);
     end
   endtask
 
-  // every queue of every slice in one sweep of the completion stream
-  task automatic configure_slices(int per_slice, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + per_slice - 1, ring, size, producer_value, mode);
+  // Local queues first to last of every slice. Every ring goes before the
+  // enables, so that no enable finds its ring's flush window open and holds
+  // the stream, and the slices take turns, so that each ring index has room
+  // for its next configuration. Back to back, every enable is held.
+  task automatic configure_slices(int first, int last, int ring, int size, int unsigned producer_value, int mode = PLACE_MIXED,
+                                  bit back_to_back = 0);
+    if (back_to_back) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int q = s * QUEUES + first; q <= s * QUEUES + last; q++) begin
+          model.placement[q] = mode;
+          model.configure(q, ring, size, producer_value);
+        end
+      end
+    end else begin
+      for (int k = first; k <= last; k++) for (int s = 0; s < STREAMS; s++) post_rings(s * QUEUES + k, s * QUEUES + k, ring, size, producer_value, mode);
+      for (int k = first; k <= last; k++) for (int s = 0; s < STREAMS; s++) model.post_enable(s * QUEUES + k, 1);
+    end
   endtask
 
   function automatic void start_auto(int s, int queue_low, int queue_high, int length_low, int length_high, int gap_percent = 0, int beat_gap = 0);
@@ -1114,7 +1128,7 @@ module rxp_top_tb;
     int window;
     real rate;
     if (!$value$plusargs("window=%d", window)) window = 40000;
-    configure_slices(QUEUES, 5, 3, 32);
+    configure_slices(0, QUEUES - 1, 5, 3, 32);
     settle("workload set-up", 60000);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 0, QUEUES - 1, 64, 1518);
     wait_cycles(2);
@@ -1201,14 +1215,8 @@ module rxp_top_tb;
     int q;
     offsets = '{0, 1, 17, 31, 32, 33, 62, 63};
     lengths = '{64, 65, 96, 128, 200, 1518};
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int k = 0; k < 48; k++) begin
-        q = s * QUEUES + k;
-        model.placement[q] = PLACE_FIXED;
-        model.fixed_offset[q] = offsets[k % 8] + 64 * s;
-        model.configure(q, 3, 3, 8);
-      end
-    end
+    for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 48; k++) model.fixed_offset[s * QUEUES + k] = offsets[k % 8] + 64 * s;
+    configure_slices(0, 47, 3, 3, 8, PLACE_FIXED);
     settle("latency set-up");
     model.measure_latency = 1;
     for (int k = 0; k < 48; k++) begin
@@ -1233,7 +1241,7 @@ module rxp_top_tb;
     longint finish;
     if (!$value$plusargs("packets=%d", count)) count = 900;
     // Line-aligned buffers, because a beat that ends two host writes may pause its stream.
-    configure_slices(QUEUES, 4, 0, 16, PLACE_ALIGNED);
+    configure_slices(0, QUEUES - 1, 4, 0, 16, PLACE_ALIGNED);
     settle("peak set-up", 60000);
     for (int s = 0; s < STREAMS; s++) begin
       order.delete();
@@ -1272,7 +1280,7 @@ module rxp_top_tb;
     real rate;
     if (!$value$plusargs("window=%d", window)) window = 4000;
     if (!$value$plusargs("warm=%d", warm)) warm = 2000;
-    configure_slices(QUEUES, 6, 0, 64);
+    configure_slices(0, QUEUES - 1, 6, 0, 64);
     settle("minimum-size set-up", 60000);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 0, QUEUES - 1, 64, 64);
     wait_cycles(warm);
@@ -1722,19 +1730,20 @@ module rxp_top_tb;
     int local_queue;
     int unsigned first;
 
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < 64; k++) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
         q = stream * QUEUES + k;
         model.completion_delay[q] = 8;
         if (k % 32 == 31) begin
           auto_reserved[stream][k] = 1;
           model.completion_delay[q] = 4;
-          configure_range(q, q, 7, 0, 120);
+          post_rings(q, q, 7, 0, 120);
         end else begin
-          configure_range(q, q, 6, 0, 48);
+          post_rings(q, q, 6, 0, 48);
         end
       end
     end
+    for (int k = 0; k < 64; k++) for (int stream = 0; stream < STREAMS; stream++) model.post_enable(stream * QUEUES + k, 1);
     settle("reconfig set-up", 40000);
     replenish_low = 0;
     replenish_high = 63;
@@ -1863,7 +1872,7 @@ module rxp_top_tb;
     settle("out of order use");
 
     // random return order over many queues, with packets over several buffers
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 64, s * QUEUES + 95, 6, 1, 32);
+    configure_slices(64, 95, 6, 1, 32);
     settle("random order set-up");
     replenish_low = 64;
     replenish_high = 95;
@@ -1883,7 +1892,8 @@ module rxp_top_tb;
   // BACKPRESSURE
   task automatic test_backpressure();
     int row_queue;
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 63, 7, 1, 48);
+    // the one bulk set-up with every enable held
+    configure_slices(0, 63, 7, 1, 48, PLACE_MIXED, 1);
     settle("backpressure set-up", 40000);
     replenish_low = 0;
     replenish_high = 63;
@@ -1919,7 +1929,7 @@ module rxp_top_tb;
     settle("long stalls");
 
     // deep take queue: short packets queue up behind held host writes
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 300, s * QUEUES + 331, 6, 0, 64);
+    configure_slices(300, 331, 6, 0, 64);
     settle("deep take queue set-up");
     for (int burst = 3; burst <= 10; burst++) begin
       for (int s = 0; s < STREAMS; s++) begin
@@ -1974,7 +1984,7 @@ module rxp_top_tb;
   // CORE RESET
   task automatic test_reset();
     int q;
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 63, 5, 1, 32);
+    configure_slices(0, 63, 5, 1, 32);
     settle("reset set-up", 40000);
 
     // in mid-traffic with reads outstanding
@@ -2000,7 +2010,7 @@ module rxp_top_tb;
     settle("after reset in traffic");
     send(0, 7, 64);
     send(0, 7, 900);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 64, s * QUEUES + 95, 5, 1, 32);
+    configure_slices(64, 95, 5, 1, 32);
     settle("reconfigured after reset");
     for (int s = 0; s < STREAMS; s++) start_auto(s, 64, 95, 64, 1518);
     wait_cycles(1500);
@@ -2022,7 +2032,7 @@ module rxp_top_tb;
     wait_cycles(300);
     q = 3 * QUEUES + 9;
     model.configure(q, 3, 1, 8);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 100, s * QUEUES + 115, 5, 1, 32);
+    configure_slices(100, 115, 5, 1, 32);
     settle("after reset under backpressure");
     for (int s = 0; s < STREAMS; s++) start_auto(s, 100, 115, 64, 1518);
     wait_cycles(1000);
@@ -2075,7 +2085,7 @@ module rxp_top_tb;
 
     // normal operation from a new configuration
     model.configure(q, 3, 1, 8);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 130, s * QUEUES + 137, 4, 1, 16);
+    configure_slices(130, 137, 4, 1, 16);
     settle("configured after a reset during a hold");
     for (int k = 0; k < 4; k++) send(0, q, 300);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 130, 137, 64, 1518);
@@ -2097,7 +2107,7 @@ module rxp_top_tb;
     check_idcode("after IDCODE instruction", 1);
 
     // BIST waits for outstanding reads
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 31, 4, 1, 16);
+    configure_slices(0, 31, 4, 1, 16);
     settle("BIST set-up");
     for (int s = 0; s < STREAMS; s++) start_auto(s, 0, 31, 64, 600);
     wait_cycles(400);
@@ -2124,7 +2134,7 @@ module rxp_top_tb;
     // traffic resumes on a new configuration
     model.post_doorbell(9, 4);
     model.post_enable(9, 1);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 32, s * QUEUES + 63, 4, 1, 16);
+    configure_slices(32, 63, 4, 1, 16);
     settle("after BIST");
     send(0, 9, 64);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 32, 63, 64, 1518);
@@ -2253,7 +2263,7 @@ module rxp_top_tb;
     logic [STATUS_BITS-1:0] status;
     logic [3:0] captured;
 
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES, s * QUEUES + 15, 4, 1, 16);
+    configure_slices(0, 15, 4, 1, 16);
     settle("BIST reset set-up");
     for (int s = 0; s < STREAMS; s++) start_auto(s, 0, 15, 64, 1518);
     wait_cycles(500);
@@ -2276,7 +2286,7 @@ module rxp_top_tb;
     if (status[0] !== 1'b0) model.error($sformatf("BIST still busy after trst_n, status %h", status));
     model.post_doorbell(20, 8);
     model.post_enable(20, 1);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 16, s * QUEUES + 31, 4, 1, 16);
+    configure_slices(16, 31, 4, 1, 16);
     settle("after trst_n in mid-BIST");
     for (int k = 0; k < 4; k++) send(0, 20, 200);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 16, 31, 64, 1518);
@@ -2300,7 +2310,7 @@ module rxp_top_tb;
     all_low_cycles = 0;
     wait_cycles(4);
     check_first_transfer(1, "after rst_n in mid-BIST");
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 32, s * QUEUES + 47, 4, 1, 16);
+    configure_slices(32, 47, 4, 1, 16);
     settle("after rst_n in mid-BIST");
     for (int s = 0; s < STREAMS; s++) start_auto(s, 32, 47, 64, 1518);
     for (int k = 0; k < 3; k++) begin
@@ -2319,7 +2329,7 @@ module rxp_top_tb;
     bist_start(1);
     bist_finish("BIST after a new start edge");
     wait_cycles(4);
-    for (int s = 0; s < STREAMS; s++) configure_range(s * QUEUES + 48, s * QUEUES + 55, 4, 1, 16);
+    configure_slices(48, 55, 4, 1, 16);
     settle("after the last BIST");
     for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 6; k++) send(s, 48 + k, 300);
     settle("traffic after the last BIST");
