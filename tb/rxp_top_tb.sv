@@ -2200,55 +2200,90 @@ module rxp_top_tb;
   endtask
 
   // CR-5.6: REPORT ACROSS BIST
-  // An enable of a queue of slice 1 goes just before the start, behind a
-  // burst of held completions for that slice, so that its flush report is
-  // made while BIST starts. After BIST the queue takes a ring packet and an
-  // enable back to back, and the credit and buffer checks show whether a
-  // report from before BIST closed the new window. Slice 0 meanwhile holds a
-  // packet whose host writes are held back until well into the run, and the
-  // fail bits must still name every faulty macro.
+  // Two queues of slice 1 are enabled as BIST starts, so that both flush
+  // reports are made after the top has stopped taking reports and wait in
+  // the slice's report registers, which the sweep must clear. The first
+  // queue's ring packet, doorbell and enable go back to back, and BIST starts
+  // while the enable is held, as in the case of CR-5.1. The enable of the
+  // second queue, whose ring went long before, follows at once. After BIST
+  // the second queue gets a new ring and an enable, which must be held until
+  // the new ring's own flush report. Slice 0 meanwhile has a packet whose
+  // host writes are held until 500 cycles into the run.
   task automatic report_across_bist();
+    int held_queue;
+    int other_queue;
     int q;
     int local_queue;
+    int taken_before;
+    int longest_gap;
+    longint taken_at [7];
     string where;
     where = "report across BIST";
-    local_queue = 110;
+    local_queue = 112;
     q = QUEUES + local_queue;
+    held_queue = QUEUES + 110;
+    other_queue = 120;
     model.configure(local_queue, 3, 1, 8);
     model.post_ring(q, 3, 1);
-    model.post_doorbell(q, 8);
+    model.post_doorbell(q, 4);
     settle("report across BIST, before");
 
-    for (int k = 0; k < 16; k++) send(1, 32 + k, 64);
-    wait_sources();
-    model.hold_completions = 1;
-    wait_cycles(300);
     hw_hold[0] = 1;
     send(0, local_queue, 128);
     wait_sources();
     wait_cycles(20);
     if (pl_ready[0] !== 1'b1) model.error($sformatf("%s: stream 0 still holds beats before the start", where));
+
+    // both enables are applied as the run starts
     bist_start_prepare();
+    taken_before = model.config_total;
     fork
       begin
-        wait_cycles(10);
-        model.hold_completions = 0;
+        wait_cycles(8);
+        model.post_ring(held_queue, 3, 1);
+        model.post_doorbell(held_queue, 4);
+        model.post_enable(held_queue, 1);
         model.post_enable(q, 1);
+        model.post_config(0, q, 0, 0, 0, 0);
       end
       bist_start_release();
     join
     wait (bist_watch == 2);
-    wait_cycles(500);
-    hw_hold[0] = 0;
-    bist_finish(where, 30000);
-    wait_cycles(4);
+    $display("%s: readys fell with %0d of 5 packets taken", where, bist_quiet_configs - taken_before);
+    if (bist_quiet_configs >= taken_before + 5) model.error($sformatf("%s: BIST started after the held enable had been applied", where));
 
-    config_wait_most = 0;
+    // The new configuration waits through BIST. A ring packet of a slice 0
+    // queue between the queue's ring packet and its enable gives slice 1's
+    // ring index a free cycle, in which a report kept through the sweep
+    // would close the new window. The stream takes two packets behind a held
+    // enable, so the third probe shows the hold at the port.
+    taken_before = model.config_total;
     model.post_ring(q, 2, 0);
-    model.post_doorbell(q, 3);
+    model.post_ring(other_queue, 3, 1);
     model.post_enable(q, 1);
-    wait_applied(q);
-    $display("report across BIST: configuration packets waited up to %0d cycles at the head of the stream", config_wait_most);
+    model.post_doorbell(q, 3);
+    for (int k = 0; k < 3; k++) model.post_config(0, q, 0, 0, 0, 0);
+    fork
+      begin
+        wait_cycles(500);
+        hw_hold[0] = 0;
+        bist_finish(where, 30000);
+      end
+      for (int k = 0; k < 7; k++) begin
+        while (model.config_total <= taken_before + k) @(posedge clk);
+        taken_at[k] = cycle;
+      end
+    join
+    wait_cycles(4);
+    check_first_transfer(SLICES, where);
+    longest_gap = 0;
+    for (int k = 1; k < 7; k++) if (taken_at[k] - taken_at[k - 1] > longest_gap) longest_gap = int'(taken_at[k] - taken_at[k - 1]);
+    $display("%s: the enable after BIST held the stream for %0d cycles", where, longest_gap);
+    if (longest_gap < 8)
+      model.error($sformatf("%s: the enable after BIST held the stream for %0d cycles, so a flush report from before BIST closed the ring packet's window",
+                            where, longest_gap));
+
+    // the new ring wraps after four entries
     settle("report across BIST set-up");
     for (int k = 0; k < 3; k++) send(1, local_queue, 200);
     settle("report across BIST, first ring");
