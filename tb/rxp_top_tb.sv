@@ -1144,7 +1144,47 @@ module rxp_top_tb;
     if (rate < 1020.0) model.error($sformatf("throughput %0.1f Gb/s, limit 1020", rate));
     reconfigure_under_load();
     settle("workload end", 20000);
+    hold_behind_backlog();
     $display("longest look latency: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
+  endtask
+
+  // CR-5.3: HOLD BEHIND A REPORT BACKLOG
+  // Minimum-size packets take a buffer of every queue of slice 0 but the
+  // last, while repeated doorbells keep the slice's ring index busy, so that
+  // the slice makes reports faster than the ring index takes them. The
+  // report search takes the pending groups in turn, one member each, so the
+  // other members of the last queue's group go last and keep that queue
+  // waiting longest. The queue is then disabled and enabled again, and the
+  // enable is held until the disable's flush report. The hold is the longest
+  // time that cp_ready is low with a transfer offered.
+  task automatic hold_behind_backlog();
+    int q;
+    int order [$];
+    int pick;
+    int swap;
+    q = QUEUES - 1;
+    for (int k = 0; k < QUEUES - 32; k++) order.push_back(k);
+    for (int k = order.size() - 1; k > 0; k--) begin
+      pick = model.below(k + 1);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    for (int k = QUEUES - 32; k < QUEUES - 1; k++) order.push_back(k);
+    flood_stream = 0;
+    foreach (order[k]) send(0, order[k], 64);
+    wait_sources();
+    stall_most = 0;
+    stall_watch = 1;
+    model.post_enable(q, 0);
+    model.post_enable(q, 1);
+    wait_applied(q);
+    stall_watch = 0;
+    flood_stream = -1;
+    $display("FIGURE config_hold_max_cycles %0d", stall_most);
+    $display("hold behind a report backlog: %0d cycles (cycle %0d, behind packets to %0d queues of slice 0)", stall_most, stall_most_cycle,
+             order.size());
+    settle("hold behind a backlog", 20000);
   endtask
 
   // CR-5.3: RECONFIGURATION UNDER LOAD
