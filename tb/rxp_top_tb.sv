@@ -1144,8 +1144,9 @@ module rxp_top_tb;
     if (rate < 1020.0) model.error($sformatf("throughput %0.1f Gb/s, limit 1020", rate));
     reconfigure_under_load();
     settle("workload end", 20000);
-    hold_behind_backlog();
     $display("longest look latency: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
+    hold_behind_backlog();
+    $display("longest look latency with the report backlog: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
   endtask
 
   // CR-5.3: HOLD BEHIND A REPORT BACKLOG
