@@ -1933,7 +1933,7 @@ module rxp_top_tb;
   // BACKPRESSURE
   task automatic test_backpressure();
     int row_queue;
-    // the one bulk set-up with every enable held
+    // a bulk set-up with every enable held
     configure_slices(0, 63, 7, 1, 48, PLACE_MIXED, 1);
     settle("backpressure set-up", 40000);
     replenish_low = 0;
@@ -1969,8 +1969,10 @@ module rxp_top_tb;
     dr_hold = 0;
     settle("long stalls");
 
-    // deep take queue: short packets queue up behind held host writes
-    configure_slices(300, 331, 6, 0, 64);
+    // Deep take queue: short packets queue up behind held host writes. The
+    // set-up goes back to back, because with its buffer placements several
+    // takes of slice 3 are resolved before the oldest leaves.
+    configure_slices(300, 331, 6, 0, 64, PLACE_MIXED, 1);
     settle("deep take queue set-up");
     for (int burst = 3; burst <= 10; burst++) begin
       for (int s = 0; s < STREAMS; s++) begin
