@@ -330,13 +330,16 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        to back, the usual bring-up, are held too.
      - Open. The cost is stated in *Aspiring-RXP interface*, section "Held
        configuration packets", with the advice to send a batch's ring
-       packets before its enables. Whether the host tolerates ``cp_ready``
-       low for 1 to 2 us is not known, and the longest hold has not been
-       measured.
+       packets before its enables, and the hold measured behind a backlog.
+       Whether the host tolerates ``cp_ready`` low for about 1 us is not
+       known.
      - top ``+test=workload``, eight reconfigurations under full load after
-       the throughput window. The longest hold seen was 20 cycles with the
-       workload's lengths and with minimum-size packets. No bound is stated,
-       so the run only prints it
+       the throughput window, then an enable held behind the reports of a
+       few hundred queues of slice 0. The longest hold was 20 cycles under
+       the workload and 735 cycles behind the counts of 318 queues
+       (``FIGURE config_hold_max_cycles 735``), where the interface
+       estimates 1,000 to 2,000. No bound is stated, so the run only prints
+       it
    * - CR-5.4
      - minor
      - The first model of the hold guarded software's send rules with the
@@ -366,11 +369,14 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        can still be high during the slice's BIST and falls in the first
        cycle of its sweep, which *Aspiring-RXP interface* now states. The
        top's report registers are closed then.
-     - top ``+test=bist``, an enable just before the start behind a burst of
-       completions for its slice, then a ring packet and an enable of the
-       queue after BIST, with the credit and buffer checks. Passes on the
-       RTL, and also on the RTL with the slice's sweep no longer clearing
-       the report registers, so the case does not show the fault
+     - top ``+test=bist``, two enables of slice 1 applied as BIST starts,
+       so that their flush reports wait in the slice, then a ring packet and
+       an enable of one of the queues offered through BIST, which must hold
+       the stream until the new ring's flush report, with the credit and
+       buffer checks. Passes on the RTL. With the slice's sweep no longer
+       clearing the report registers it fails (``report across BIST: the
+       enable after BIST held the stream for 5 cycles, so a flush report
+       from before BIST closed the ring packet's window``)
    * - CR-6
      - serious
      - A request that takes fetch to the producer while credit remains leaves
@@ -408,5 +414,6 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        scan that moves beside queued rows, would bound it.
      - top ``+test=reconfig`` waits up to 2,500 cycles of a quiet block for
        late looks; a bench mutant that loses looks fails it. The ``config``
-       and ``workload`` runs print the longest look latency, 1,618 and
-       2,491 cycles
+       and ``workload`` runs print the longest look latency, 1,599 and
+       2,334 cycles, and ``workload`` 4,082 cycles behind the report
+       backlog of CR-5.3

@@ -444,9 +444,13 @@ of 8. Under load the hold also waits for the slice's buffered fills ahead
 of the configuration (about 50 cycles) and for the slice's reports of other
 queues ahead of the flush report, which can take 1,000 to 2,000 cycles when
 a few hundred queues of the slice have counts pending. These figures come
-from the RTL's timing, not from a simulation. Software that configures many
-queues should send the ring packets of all of them before their enables,
-so that each enable finds its window closed.
+from the RTL's timing. The top bench measured a hold of 735 cycles with
+counts of 318 queues of the slice pending. The flush report left after 242
+of them, at about one report every 3 cycles while the packet was held
+(*Aspiring-RXP top verification*, section "Results of the
+held-configuration cases"). Software that configures many queues should
+send the ring packets of all of them before their enables, so that each
+enable finds its window closed.
 
 Note that nothing acknowledges a disable. While a disable is held, the queue
 is still fetched and packets are still written into its buffers.
