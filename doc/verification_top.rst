@@ -202,18 +202,23 @@ as the enable is held.
   dropped. A new ring, doorbell and enable then serve packets with
   generation 1 in the tags, and traffic on eight queues of each slice
   follows.
-- *Report across BIST* (``bist``, CR-5.6). Sixteen queues of slice 1
-  each consume a buffer, and the host holds back the completions of the
-  refills. They are released, with an enable of another queue of slice 1
-  behind them, 10 cycles before the start bit is written, so that the
-  slice applies the enable behind the refills while BIST starts. Slice 0
-  meanwhile has a packet whose host writes stay held until 500 cycles
-  after the readys fell. After BIST the queue takes a ring packet, a
-  doorbell and an enable back to back, and seven packets that wrap its
-  4-entry ring. The credit and buffer checks fail if a report from before
-  BIST closed the new window and added to the new credit. The case does not
-  show the fault it was written for (see "Results of the held-configuration
-  cases").
+- *Report across BIST* (``bist``, CR-5.6). Two queues of slice 1 are
+  enabled as BIST starts, so that both flush reports are made after the top
+  has stopped taking reports and wait in the slice's report registers. The
+  first queue's ring packet, doorbell and enable go back to back, and the
+  start lands while the enable is held, as in CR-5.1. The enable of the
+  second queue, whose ring packet went long before, follows at once. The run
+  fails when all five packets were taken before the readys fell. The second
+  queue's new ring packet, a ring packet of a slice 0 queue, its enable, its
+  doorbell and three probes wait through BIST, and the ring packet must be
+  the first transfer after it. The slice 0 packet gives slice 1's ring index
+  a free cycle between the ring packet and the enable, in which a report
+  kept through the sweep would close the new window. The enable must then
+  hold the stream for at least 8 cycles, until the new ring's own flush
+  report. The stream takes two packets behind a held enable, so the third
+  probe shows the hold at the port. Seven packets then wrap the new 4-entry
+  ring under the credit and buffer checks. Slice 0 meanwhile has a packet
+  whose host writes are held until 500 cycles after the readys fell.
 - *Reconfiguration under load* (``workload``, CR-5.3). After the
   throughput window the four streams keep running to random queues, and
   one queue per slice at a time (queue 511, then queue 479) is brought up
@@ -223,6 +228,15 @@ as the enable is held.
   lengths and once for minimum-size packets. *Aspiring-RXP interface*
   estimates 1,000 to 2,000 cycles behind a backlog of a few hundred
   queues' reports but states no bound, so the figure is only printed.
+- *Hold behind a report backlog* (``workload``, CR-5.3). The run then
+  builds that backlog in slice 0. Minimum-size packets take a buffer of
+  every queue of the slice but queue 511, in random order with the other
+  members of queue 511's group last, while doorbells that repeat the
+  producer index keep the slice's ring index busy. The slice's report search
+  takes the pending groups in turn, one member each, so queue 511 comes late.
+  Queue 511 is then disabled and enabled again, and the enable is held until
+  the disable's flush report. The longest time that ``cp_ready`` is low with
+  a transfer offered is printed as ``FIGURE config_hold_max_cycles``.
 
 The ``shift`` run ends with a check of the reset synchronizer. Test mode
 holds the core released, and *Aspiring-RXP integration notes*, section
@@ -302,8 +316,10 @@ Checks
    * - Held configuration
      - a case of "Held configurations" does not reach the state it is
        written for, its packets are not all taken within 2,000 cycles, the
-       held queue makes other requests than its new ring allows, or a queue
-       whose held enable was lost in a core reset is fetched after it
+       held queue makes other requests than its new ring allows, a queue
+       whose held enable was lost in a core reset is fetched after it, or the
+       enable after BIST in the case of CR-5.6 holds the stream for fewer
+       than 8 cycles
    * - Release in test mode
      - with ``test_mode`` dropped one edge after ``rst_n`` rose, the readys
        do not all fall within 16 cycles, or do not rise again within 20,000
@@ -315,7 +331,14 @@ Runs
 ----
 
 Each run starts with ``trst_n`` and ``rst_n``, waits for the readys and then
-configures what it needs.
+configures what it needs. A set-up of many queues sends the ring packets and
+doorbells of all of them before their enables, the slices in turn, so that
+no enable finds its ring packet's flush window open and holds the stream.
+Only ``backpressure`` sends each queue's three packets back to back, in both
+of its set-ups, so that all 384 of their enables are held. The second one,
+of the deep take queue, keeps the buffer placements under which several
+takes are resolved before the oldest leaves, which the ring-first order
+lost (mutant 108 survived it).
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +351,8 @@ configures what it needs.
        then all four streams offered one beat a cycle for 40,000 cycles,
        lengths uniform from 64 to 1,518 bytes, random queues; then eight
        reconfigurations under the same load, four of them with minimum-size
-       packets
+       packets; then an enable held behind the reports of a few hundred
+       queues of slice 0
      - DR-13, CR-5.3, CR-8, *Latency and throughput*
    * - ``latency``
      - one packet at a time in each slice, into cached buffers at offsets 0,
@@ -405,8 +429,9 @@ configures what it needs.
        status polled while busy and to done, with all 25 fail bits set; a
        packet and a configuration packet offered through BIST; traffic after
        it; three starts while an enable is held; one start with the host
-       writes of slice 0 held back and an enable of a slice 1 queue just
-       before it
+       writes of slice 0 held back and two enables of slice 1 queues
+       applied as it lands, then a ring packet and an enable of one of them
+       offered through BIST
      - CR-5.1, CR-5.6, *Test access port*, *Resets, BIST and sweeps*
    * - ``bist_reset``
      - ``trst_n`` alone in mid-BIST, then traffic; ``rst_n`` alone in mid-BIST
@@ -451,6 +476,10 @@ Figures
    * - ``shift_start_ns``, ``shift_end_ns``
      - ``shift``
      - window of the shift workload
+   * - ``config_hold_max_cycles``
+     - ``workload``
+     - none stated, compared with the estimate of *Aspiring-RXP interface*,
+       section "Held configuration packets"
    * - ``cycles``
      - every run
      - length of the run
@@ -477,16 +506,114 @@ The ``bist`` run needs ``+sram_fault``, as its entry in the design
 description gives it. Without it the bench expects every macro to pass.
 
 The four-state simulator runs the same file list through ``sim_bench`` of
-the simulator's make include in ``tools/``. The twelve runs took 39 seconds
-of simulation in Verilator in our last bench step, four at a time. The
-longest were ``workload`` (8.1 seconds, 103,815 cycles) and ``minsize``
-(6.4 seconds), and ``bist``, ``config`` and ``reset`` took 4.0, 3.5 and
-2.6 seconds. The held-configuration cases added about 6,000 cycles to
-``workload``, 23,000 to ``bist``, 3,500 to ``reset`` and 2,000 to
-``config``.
+the simulator's make include in ``tools/``. All twelve runs pass there, and
+a given seed prints the same figures as in Verilator.
 ``+trace_queue=N`` prints the configuration,
 requests, completions and packets of one queue, and ``+trace_from=A
 +trace_to=B`` every transfer between two cycles.
+
+Run time
+~~~~~~~~
+
+Sign-off's bench step runs the twelve runs four at a time and adds up their
+simulation times, which the design description bounds at 40 seconds. Most
+of the time went into set-ups of many queues sent back to back, about 28
+cycles a queue, because every enable was held for its ring packet's flush
+report. A set-up now sends the ring packets and doorbells of all its queues
+before their enables, the slices in turn, and takes about 13 cycles a
+queue, which is about 4 cycles for each configuration packet at the head
+of the stream. The table gives sign-off's bench step on the released bench
+and on this one, each on a lightly loaded machine (load 2 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Seconds before
+     - Seconds after
+   * - ``workload``
+     - 103,815
+     - 78,344
+     - 11.2
+     - 7.8
+   * - ``latency``
+     - 7,716
+     - 4,649
+     - 0.8
+     - 0.4
+   * - ``peak``
+     - 62,296
+     - 32,513
+     - 7.7
+     - 2.6
+   * - ``minsize``
+     - 64,859
+     - 35,236
+     - 5.9
+     - 3.6
+   * - ``buffers``
+     - 19,173
+     - 19,173
+     - 1.7
+     - 2.0
+   * - ``config``
+     - 37,341
+     - 34,005
+     - 3.3
+     - 3.0
+   * - ``order``
+     - 11,136
+     - 8,650
+     - 0.7
+     - 0.6
+   * - ``backpressure``
+     - 27,366
+     - 27,366
+     - 2.5
+     - 2.4
+   * - ``reset``
+     - 26,729
+     - 18,359
+     - 1.8
+     - 1.9
+   * - ``bist``
+     - 43,092
+     - 38,303
+     - 3.2
+     - 3.6
+   * - ``bist_reset``
+     - 26,401
+     - 22,838
+     - 2.6
+     - 1.4
+   * - ``shift``
+     - 4,627
+     - 4,627
+     - 0.3
+     - 0.3
+   * - all twelve
+     - 434,551
+     - 324,063
+     - 41.5
+     - 29.6
+
+The backlog phase of CR-5.3 adds about 4,500 cycles to ``workload``. The
+rewritten case of CR-5.6 is about 900 cycles shorter than the one it
+replaces. ``backpressure`` keeps its set-ups back to back (see "Runs"), and
+``buffers`` and ``shift`` have no bulk set-up, so they did not change.
+The seconds of a single run move by up to a third with the machine's load,
+so the cycles are the firmer figure.
+
+The shorter set-ups move the recorded figures. The windows of ``workload``
+and ``peak`` start at 27,780 and 27,778 ns instead of 57,472 ns,
+``minsize_gbps`` rises from 215.2 to 221.1 and ``bench_cycles`` (from
+``peak``) falls from 62,296 to 32,513, and ``config_hold_max_cycles`` is
+new. Sign-off's record check therefore needs ``runs/signoff.csv`` written
+again with ``--record``. ``throughput_gbps`` (1,023.6) and
+``latency_cycles`` (10) did not change. The power figure is taken over the
+window of ``peak``, whose traffic is the same, and was not measured again.
 
 Gate-level runs
 ---------------
@@ -617,10 +744,10 @@ because the top's bench step fails.
 Sign-off's bench step takes at most 12 runs, so ``reconfig`` is no longer an
 entry of the design description. The ``config`` run resets the core after
 its own last check and then runs the ``reconfig`` sequence, which keeps all
-of its checks. On the current RTL and bench this run passes in Verilator
-after 35,385 cycles and 3.9 seconds of simulation, well inside the bench's
-time limit, and ``reconfig`` alone passes after 15,570 cycles. Both still
-wait in a quiet block for queues short of ``min(producer, credit)``, for
+of its checks. On the RTL and bench of that change this run passed in
+Verilator after 35,385 cycles and 3.9 seconds of simulation, well inside
+the bench's time limit, and ``reconfig`` alone after 15,570 cycles. Both
+waited in a quiet block for queues short of ``min(producer, credit)``, for
 1,017 cycles in ``config`` and 804 cycles alone, which the settle check now
 allows up to ``LOOK_LIMIT``. Sign-off's lock and design steps passed, and
 its bench and coverage steps gave these lines:
@@ -641,10 +768,12 @@ Results of the held-configuration cases
 ---------------------------------------
 
 We ran the cases of "Held configurations" at seed 1 in Verilator on the
-top RTL of commit ``dfe3bb3e96c77ccf71599f06e4b888a6f52091d4`` and on
-copies of it with one fix taken out or one fault put in. The copies stood
-outside the project, and the bench was unchanged. Every case passes on the
-RTL.
+top RTL of commit ``dfe3bb3e96c77ccf71599f06e4b888a6f52091d4``, which is
+still the released RTL, and on copies of it with one fix taken out or one
+fault put in. The copies stood outside the project. Every case passes on
+the RTL. The rows of CR-5.1, CR-5.2 and CR-5.6 are from the bench of this
+note, and the first two gave the same lines as on the bench before it. The
+CR-5.5 row is from the bench before it.
 
 .. list-table::
    :header-rows: 1
@@ -674,26 +803,29 @@ RTL.
        120 fetched after the reset, so the held enable survived it``
    * - CR-5.6 (``bist``)
      - slice's sweep keeps its report registers
-     - none, the run passes
+     - ``report across BIST: the enable after BIST held the stream for 5
+       cycles, so a flush report from before BIST closed the ring packet's
+       window``
 
 On the RTL with the report registers closed in the quiet state, the start
 20 cycles after the enable still passes, because the enable is applied
 before the ports close. The other two starts hang.
 
-The CR-5.6 case misses the fault it was written for. On the RTL with the
-slice's report registers kept through the sweep, the enable after BIST
-waited as long as on the RTL (16 cycles at the head of the stream), and
-the credit check did not fire. A display added to that copy's report
-block showed why. In this case the flush report of the enable leaves
-slice 1 before the run starts, so nothing is left to keep. The starts of
-CR-5.1 do leave the enable's flush report (count 0) in slice 0, and on
-that copy it stays through the sweep, but the ring index takes it as soon
-as BIST ends, before any configuration of its queue, where it closes no
-window. Even when such a report closes the window of a ring packet, the
-enable behind it is only applied sooner. It adds nothing to the credit
-after BIST, because an enable sets the credit afresh, so the credit check
-cannot see it, and the interface gives no time for a hold that the ports
-could be held to. The case stays in as a listed miss.
+The CR-5.6 row is from the case as it now stands. Its first version missed
+the fault, because the flush report of its enable left slice 1 before the
+run started, and the one report that the starts of CR-5.1 leave in slice 0
+reached the ring index after BIST ahead of any configuration of its queue,
+where it closed no window. A display added to the faulty copy's report
+module shows that the case now leaves the flush reports of queues 110 and
+112 in the port and spare registers of slice 1 as the sweep starts, on the
+RTL as on the copy. After BIST the copy's ring index takes the report of
+queue 110 first. The ring packet of queue 112 wins the next turn, and the
+report of queue 112 takes the turn of the slice 0 ring packet. It is
+applied 4 cycles after the ring packet and 4 cycles before the enable,
+which then goes through. On the RTL the enable is held for 13 cycles until
+the new ring's flush report, and the third probe waits 17 cycles. A kept
+report cannot add to the credit after BIST, because an enable sets the
+credit afresh, so the hold is the only sign at the ports.
 
 The runs print these result lines:
 
@@ -702,19 +834,34 @@ The runs print these result lines:
    BIST during a hold, start 20 cycles after the enable: readys fell with 4 of 5 packets taken
    BIST during a hold, start 12 cycles after the enable: readys fell with 4 of 5 packets taken
    BIST during a hold, start 4 cycles after the enable: readys fell with 3 of 5 packets taken
+   report across BIST: readys fell with 4 of 5 packets taken
+   report across BIST: the enable after BIST held the stream for 17 cycles
    configuration held for the flush report: queue 602 made 2 requests, 1 of them on the new ring
-   longest held configuration: 20 cycles (cp_ready low with a transfer offered, cycle 98661, packets of 64 to 1518 bytes, no bound stated)
-   longest held configuration: 20 cycles (cp_ready low with a transfer offered, cycle 100983, packets of 64 bytes, no bound stated)
-   longest look latency: 2491 cycles (queue 510)
+   longest held configuration: 21 cycles (cp_ready low with a transfer offered, cycle 70100, packets of 64 to 1518 bytes, no bound stated)
+   longest held configuration: 20 cycles (cp_ready low with a transfer offered, cycle 71231, packets of 64 bytes, no bound stated)
+   longest look latency: 2334 cycles (queue 1530)
+   FIGURE config_hold_max_cycles 735
+   hold behind a report backlog: 735 cycles (cycle 75718, behind packets to 511 queues of slice 0)
+   longest look latency with the report backlog: 4082 cycles (queue 158)
 
-The last line is from ``workload``, and ``config`` printed ``longest look
-latency: 1618 cycles (queue 39)``. The holds under load stayed far below
-the 1,000 to 2,000 cycles that *Aspiring-RXP interface* estimates for a
-backlog of a few hundred queues. Under the workload the ring index takes
-the slices' reports as fast as they come, so no such backlog formed, and
-the figure says nothing about that worst case. The look latency of
-``workload`` is above the 2,048 cycles that bound a look on a quiet block,
-which the interface allows under load.
+The look latencies are from ``workload``, and ``config`` printed ``longest
+look latency: 1599 cycles (queue 36)``. The reconfigurations under load
+held the stream for 20 and 21 cycles, far below the 1,000 to 2,000 cycles
+that *Aspiring-RXP interface* estimates for a backlog of a few hundred
+queues, because under the workload the ring index takes the slices'
+reports as fast as they come and no backlog forms. The backlog phase
+builds one. A display added to a copy of the report module counted 318
+queues of slice 0 with counts pending when the disable was applied and 76
+when the enable was, so the flush report left after 242 reports, about one
+every 3 cycles, and the hold was 735 cycles. In earlier trials with the
+members of queue 511's group spread among the others, the search came to
+the queue sooner and the hold was 363 to 707 cycles, so the figure stands
+for a held queue that the search reaches late.
+
+The look latency of ``workload`` is above the 2,048 cycles that bound a
+look on a quiet block, which the interface allows under load. Behind the
+backlog it reaches 4,082 cycles, because a queue's report, and so its
+look, waits there as long as the held packet.
 
 Mutation check
 --------------
@@ -750,11 +897,21 @@ held host writes in ``backpressure`` now give.
 
 The sign-off run of top run 42 left five survivors: mutants 13, 26, 92,
 100 and 104 of that draw. Only mutant 26 changes what the ports show within
-the specification, and the ``shift`` run now catches it. We applied mutants
-13 and 26 by hand to a copy of the RTL outside the project, in the one
-instance that the draw names, and ran the bench on it. The sign-off mutant
-check on the current bench draws the same 50 mutants, catches mutant 26 and leaves
-the other four.
+the specification, and the ``shift`` run now catches it. The sign-off
+mutant check on the current bench draws the same 50 mutants, catches
+mutant 26 and leaves the other four, whose exact changes it gives as
+follows.
+
+.. code-block:: text
+
+   survivor 13 (all): rtl/rxp_slice_control.sv:95: 'mode == MODE_SWEEP' inverted, in the logic of u_slice2.u_control.start_pending
+   survivor 92 (control): rtl/rxp_rotator.sv:254: u_slice2.u_rotator.phase stuck at 0 in '~phase', in the logic of u_slice2.u_rotator.lo_load
+   survivor 100 (control): rtl/rxp_rotator.sv:265: g_slice[0].u_ring_index.u_mbist.rst_n stuck at 1 in '!rst_n', in the logic of u_slice0.u_rotator.u_lo_gate.enable
+   survivor 104 (control): rtl/rxp_mbist.sv:93: 'element == 3'(ELEMENTS - 1)' stuck at 0 as the condition of 'end else if (element == 3'(ELEMENTS - 1)) begin', in the logic of u_slice2.g_desc[1].u_desc_bist.element
+
+We applied each of them by hand to a copy of the RTL outside the project,
+in the one instance that the draw names, and ran the twelve runs on it.
+All four copies pass every run.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +919,7 @@ the other four.
    * - Mutant
      - Change
      - At the ports
-     - Bench on the mutant
+     - Outcome
    * - 13
      - a slice forgets a BIST start that arrives in its reset sweep, and
        remembers one that arrives in traffic
@@ -773,7 +930,8 @@ the other four.
        start, and a slice's drain waits only for its queue-state pipeline,
        which ``hw_ready`` does not hold. No stimulus at the ports reaches
        that state
-     - survives the sign-off mutant check
+     - survives. Not equivalent at the slice control's own ports, and not
+       proved at the top
    * - 26
      - the first stage of the reset synchronizer loses its reset
      - the core leaves reset one ``clk`` edge after ``rst_n`` rises
@@ -786,38 +944,54 @@ the other four.
        beats that start in the lower half
      - only the bytes below ``hw_first`` of a line that a fresh buffer
        starts in its upper half change, and *Aspiring-RXP interface*
-       leaves them undefined
-     - survives the sign-off mutant check
+       leaves them undefined. In the twelve runs 433 of 119,320 host
+       writes differ from the RTL's, all in those bytes alone
+     - survives, not equivalent
    * - 100
      - the rotator's lower-half register is no longer clocked in reset
-     - none. The register holds data only, has no reset, and is loaded
-       before it is used
-     - survives the sign-off mutant check
+     - the register keeps its value from before a core reset, which shows
+       only in the bytes below ``hw_first`` of the first such line after
+       the reset. In the twelve runs 3 of 119,320 host writes differ from
+       the RTL's, after core resets of ``reset`` and ``bist_reset``, all in
+       those bytes alone
+     - survives, not equivalent
    * - 104
      - a March C- engine counts its element past the last one when it ends
      - none. The element reaches 6 only while the engine is idle, where the
        macro's enables are low and its write data equals that of element
-       5, and every start loads element 0. The proof is likely undecided
-       because a full March C- run is about 2,600 cycles deep
-     - survives the sign-off mutant check
+       5, and every start loads element 0
+     - survives the sign-off check, proved equivalent from a reset
 
-The sign-off steps below were separate ``--only`` runs from a clone of
-the project at commit ``dfe3bb3e96c77ccf71599f06e4b888a6f52091d4``, with
-the bench of this note in its working tree and the RTL of that commit.
+None of the four changes a value that *Aspiring-RXP interface* defines at
+the ports, so a check at the ports that caught one of them would also fail
+a correct top. A check on the slices' registers would need the bench to
+refer into ``dut``, which sign-off's design check refuses (``bench/inside``,
+places where the bench reaches inside the design), so the bench has none.
+*Mutant proofs of the top* in ``runs/`` holds the proofs. The equivalence
+checker proved mutant 104 equal to the RTL from a reset, and found mutant
+13 different at the slice control's own ports, because there ``bist_run``
+may stay high through the sweep. A proof at the top would have to relate
+the progress of all 25 BIST engines and was not tried. The sign-off mutant
+check replaces a mutant only on its own proof, which leaves 104 undecided,
+so it still counts all four as survivors.
+
+The sign-off steps below were separate ``--only`` runs, 4 cores each,
+from a clone of the project with the bench of this note and the released
+RTL. Design, gate-level and power steps were not run on this bench.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 89 s
-   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  bench        16 of 16 items passed, 78 s
+         rtl_simulation_s 29.561
+   PASS  coverage     3 of 3 items passed, 98 s
          lines 99 % (1386 of 1400), branches 96.979 % (610 of 629)
-   PASS  mutants      2 of 2 items passed, 1229 s
+   PASS  mutants      2 of 2 items passed, 1020 s
          all 29 of 30 caught (at least 85 %), control 17 of 20 caught (at least 70 %)
          survivors 13 (all), 92, 100 and 104 (control)
 
 The release run of top run 44 (whole, ``--release``, on commit ``8d8a8b7``,
-*Release runs* in ``runs/``) gave the same: bench 16 of 16, 99.0% of lines
-and 97.0% of branches, and 29 of 30 and 17 of 20 mutants, with the same
-survivors.
+*Release runs* in ``runs/``) gave bench 16 of 16, 99.0% of lines and 97.0%
+of branches, and 29 of 30 and 17 of 20 mutants, with the same survivors.
 
 Readings of the specification
 -----------------------------
@@ -889,6 +1063,8 @@ Not checked
   of BIST.
 - The number of cycles from the release of ``rst_n`` to the first ready,
   which the specification does not give.
-- Whether a report made by a slice after BIST's run has started is
-  dropped, which the case of CR-5.6 did not show (see "Results of the
-  held-configuration cases").
+- The bytes outside ``hw_first`` to ``hw_last`` of a host write, which the
+  interface leaves undefined. Mutants 92 and 100 change only these.
+- Whether every report that a slice makes during BIST is dropped. The case
+  of CR-5.6 sees a kept report only through the hold of the next enable of
+  its queue, and only for the report in the slice's spare register.
