@@ -560,3 +560,6 @@ have one hash. Their flow figures are those of the flow's final check after
 the repair. Top run 45 repeats run 44 on another machine, and top run 46
 adds the port repair's session on the flow's own constraints, after which
 the flow's final check passes.
+
+*Mutant proofs of the top* builds no layout and has no row. It holds the
+proofs and comparisons of the mutants that the top bench does not catch.
