@@ -341,6 +341,12 @@ four-state simulator. The model's columns come from
 ``python3 scripts/derive_rates.py --minsize`` and its ``--scheduler ideal``
 form, over the 100,000 cycles of seed 1.
 
+The bench's set-up now sends every ring packet before its enable, which
+moves the run's window to cycles 29,779 to 33,779 (the default of ``make
+trace-minsize``). The run then gives 221.1 Gb/s, 12,253 of its 16,000 stream
+cycles are paused on ``AWAIT`` slots (77% as before), and the tables below
+stay those of commit ``7732f27``.
+
 Each cycle of a stream either takes a beat or is held. A held cycle in which
 the stream is paused on an ``AWAIT`` slot is charged to the place of the
 descriptor that the slot waits for.

@@ -863,6 +863,129 @@ look on a quiet block, which the interface allows under load. Behind the
 backlog it reaches 4,082 cycles, because a queue's report, and so its
 look, waits there as long as the held packet.
 
+Trace of the ``minsize`` run
+----------------------------
+
+The ``minsize`` run's figure has no limit, and *Reference model*, section
+"Minimum-size packets", compares it with the model. To see where the cycles
+of that run go we attach a trace module to the bench without changing it.
+``tests/trace/rxp_top_trace.sv`` is bound into ``rxp_top`` and reads the
+top's ports, the ring indices, the look maps, the request queues and the
+slices' take queues by name. It drives nothing and draws no random numbers,
+so the run keeps its stimulus, its checks and its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Build and run
+   * - ``make trace-minsize``
+     - the bench with the trace in Verilator, ``+test=minsize +seed=1``
+       with the trace window, log and ``TRACE`` lines in ``build/trace``
+   * - ``make trace-minsize-sim``
+     - the same files and run in the four-state simulator, in
+       ``build/trace/sim``
+
+Both targets fail unless the run ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+trace_window=START:END``
+     - bench cycles counted, from ``START`` up to ``END`` but not
+       including it; without it nothing is counted or printed
+   * - ``+trace_round_trip=N``
+     - the host's completion delay (default 256), which parts the host's
+       time from a held completion stream
+
+At ``END`` the trace prints one line ``TRACE name value`` for each counter,
+a line for each slice (``slice0.`` to ``slice3.``) and their sum
+(``all.``) where the counter belongs to a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Names
+     - Counted in the window
+   * - ``window.*``
+     - the window, its op slots a slice and its rate (``window.gbps``)
+   * - ``stream.*``
+     - beats and packets at each slice's port, cycles with ``pl_valid``
+       and not ``pl_ready`` at the top, cycles paused on an ``AWAIT`` slot
+   * - ``request_port.*``, ``request_queue.*``, ``requests.*``
+     - ``dr_*`` busy, held by the host and idle, request-queue occupancy,
+       requests by the op that made them
+   * - ``ring_index.op.*``, ``ring_index.cycle.*``
+     - ops issued by kind (configuration, report with or without its
+       request, look from the map or the scan), and free cycles without an
+       op by reason
+   * - ``reports.*``, ``fills``, ``completions``, ``*.held_cycles``
+     - reports taken and waiting, fills and completions, and cycles that
+       each port was held
+   * - ``look_map.*``, ``look_wait.*``
+     - occupancy, full cycles, pushes, overflows, scan cycles and passes,
+       queues that want a look, and how long each look was waited for,
+       apart for those whose row was left to the scan
+   * - ``pause.*``
+     - pauses started and ended, their lengths and the paused cycles by
+       stage
+
+A paused cycle is charged to the place of the descriptor that the paused
+slot waits for. The trace keeps running totals for every queue of the
+counts reported, applied, fetched, sent, answered and filled, and the first
+total that falls short of that descriptor names the stage. A look that is
+due is charged to the look map while its row is queued there and to the
+scan otherwise. Answers later than the round trip are charged to the
+completion stream. The totals run from the start of the run, so a run that
+resets or configures a queue again inside it is not traced correctly, and
+completions out of order or ring-empty notices would also confuse the
+stage. The ``minsize`` run has none of these.
+
+Results of the trace
+~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make trace-minsize`` on the RTL and bench of commit ``7732f27``,
+with the window set to the run's own, ``59472:63472``. The run passed, its
+figure was 215.2 Gb/s and the trace's rate 215.168 Gb/s, and the four-state
+simulator printed the same ``TRACE`` lines. *Reference model*, section
+"Minimum-size packets", tables the counts beside the model's. On the
+current bench, whose set-up sends every ring packet before its enable, the
+window is ``29779:33779`` and the run gives 221.1 Gb/s (trace 221.056).
+
+The streams were paused on ``AWAIT`` slots in 77% of their cycles, and 55%
+of those paused cycles waited for a look whose row the four-row look map
+could not hold. The scan ran in all but 9 of the 16,000 cycles of the four slices. Nearly every
+report issued while its slice's single request-queue entry was held by a
+look, so it could not make its request, and 86% of the scan's looks found
+nothing to fetch while holding that entry. The request port was busy in
+39% of the cycles, so it was not the bound.
+
+To size the causes we built copies of the RTL outside the project with a
+256-row look map, or two or four request-queue entries, and ran
+``minsize`` on them with ``+warm=10000 +window=20000``. Their rates are
+tabled in the same section. Without the scan the rate rose from about 214 to
+346 Gb/s, which is 46% of the gap to the model's ideal scheduler. Deeper
+request queues moved the bound to the completion stage. The changes were
+simulated only, and none of them was synthesized or timed.
+
+The trace does not split the 291 held cycles that were not pauses (1.8%),
+and it charges the slice's report search and ``qr_*`` port together to the
+report in the slice. Only seed 1 was traced in the 4,000-cycle window. The
+other seeds and the longer windows were used only for the rate.
+
+The model's earlier figure of 500.3 Gb/s assumed a scheduler that was
+never built, and the model now simulates the ring index, look map, request
+queue and completion stage as they are. The specification states no rate
+for minimum-size packets, so no target is missed. The plan bounds that rate
+by descriptor supply alone (one request a cycle in all, one ring-index op
+every second cycle a slice), which allows 512 Gb/s, and the built design
+reaches 43% of it. We list that as a miss for release 1.1. The look map's
+scan accounts for about 46% of the gap and is the subject of the look
+latency change of that release. The slice's single request-queue entry
+accounts for the rest and lies outside it.
+
 Mutation check
 --------------
 

@@ -11,7 +11,7 @@ TRACE_THREADS ?= 4
 # own measurement window at seed 1, so that window.gbps repeats the run's
 # minsize_gbps figure.
 TRACE_SEED ?= 1
-TRACE_WINDOW ?= 59472:63472
+TRACE_WINDOW ?= 29779:33779
 
 TRACE_DESIGN := $(TRACE_ROOT)/designs/rxp_top.json
 trace_field = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(TRACE_DESIGN))
