@@ -24,17 +24,18 @@ rxp_slice,setup_slack_ns,0.062233
 rxp_slice,synth_cells,22832
 rxp_slice,timed_endpoints,46770
 rxp_slice,wire_length_um,148268
-rxp_top,bench_cycles,62296
+rxp_top,bench_config_hold_max_cycles,735
+rxp_top,bench_cycles,32513
 rxp_top,bench_latency_cycles,10
-rxp_top,bench_minsize_gbps,215.2
-rxp_top,bench_minsize_packets_per_cycle,0.42
-rxp_top,bench_peak_end_ns,59271.5
-rxp_top,bench_peak_start_ns,57471.5
+rxp_top,bench_minsize_gbps,221.1
+rxp_top,bench_minsize_packets_per_cycle,0.432
+rxp_top,bench_peak_end_ns,29578.5
+rxp_top,bench_peak_start_ns,27778.5
 rxp_top,bench_shift_end_ns,3058.5
 rxp_top,bench_shift_start_ns,1058.5
-rxp_top,bench_throughput_gbps,1023.7
-rxp_top,bench_workload_end_ns,97472.5
-rxp_top,bench_workload_start_ns,57472.5
+rxp_top,bench_throughput_gbps,1023.6
+rxp_top,bench_workload_end_ns,67779.5
+rxp_top,bench_workload_start_ns,27779.5
 rxp_top,cell_area_um2,6929.01
 rxp_top,core_area_um2,120848
 rxp_top,die_area_um2,122808
