@@ -59,6 +59,7 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
 -include tests/trace/trace.mk
+-include tests/formal/formal.mk
 include signoff.mk
 -include checks.mk
 

@@ -1,0 +1,1 @@
+44s/mode_next = (bist_run && (start || start_pending))/mode_next = (start || start_pending)/
