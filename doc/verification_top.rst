@@ -1053,8 +1053,9 @@ All four copies pass every run.
        start, and a slice's drain waits only for its queue-state pipeline,
        which ``hw_ready`` does not hold. No stimulus at the ports reaches
        that state
-     - survives. Not equivalent at the slice control's own ports, and not
-       proved at the top
+     - survives, undecided. Equal to the RTL at the slice control's ports
+       while ``bist_run`` is low at every end of a sweep, which the top
+       gives but no proof shows
    * - 26
      - the first stage of the reset synchronizer loses its reset
      - the core leaves reset one ``clk`` edge after ``rst_n`` rises
@@ -1069,7 +1070,8 @@ All four copies pass every run.
        starts in its upper half change, and *Aspiring-RXP interface*
        leaves them undefined. In the twelve runs 433 of 119,320 host
        writes differ from the RTL's, all in those bytes alone
-     - survives, not equivalent
+     - survives, proved to change no field and no byte from ``hw_first``
+       to ``hw_last`` of any host write, given the split's beat stream
    * - 100
      - the rotator's lower-half register is no longer clocked in reset
      - the register keeps its value from before a core reset, which shows
@@ -1077,26 +1079,32 @@ All four copies pass every run.
        the reset. In the twelve runs 3 of 119,320 host writes differ from
        the RTL's, after core resets of ``reset`` and ``bist_reset``, all in
        those bytes alone
-     - survives, not equivalent
+     - survives, proved as mutant 92
    * - 104
      - a March C- engine counts its element past the last one when it ends
      - none. The element reaches 6 only while the engine is idle, where the
        macro's enables are low and its write data equals that of element
        5, and every start loads element 0
-     - survives the sign-off check, proved equivalent from a reset
+     - survives the sign-off check, proved equivalent from a reset, RTL
+       against RTL and through a synthesized netlist
 
 None of the four changes a value that *Aspiring-RXP interface* defines at
 the ports, so a check at the ports that caught one of them would also fail
 a correct top. A check on the slices' registers would need the bench to
 refer into ``dut``, which sign-off's design check refuses (``bench/inside``,
 places where the bench reaches inside the design), so the bench has none.
-*Mutant proofs of the top* in ``runs/`` holds the proofs. The equivalence
-checker proved mutant 104 equal to the RTL from a reset, and found mutant
-13 different at the slice control's own ports, because there ``bist_run``
-may stay high through the sweep. A proof at the top would have to relate
-the progress of all 25 BIST engines and was not tried. The sign-off mutant
-check replaces a mutant only on its own proof, which leaves 104 undecided,
-so it still counts all four as survivors.
+*Mutant proofs of the top* in ``runs/`` holds the proofs, which ``make
+mutant-proofs`` runs at module level, each beside a bad input that must
+fail. Mutants 92 and 100 give the same host-write fields and the same bytes
+from ``hw_first`` to ``hw_last`` as the RTL, for every beat stream that
+the split can send, and the split's stream is proved too. Mutant 104 is
+equal to the RTL at every output from a reset. Mutant 13 is equal at the
+slice control's ports only while ``bist_run`` is low at every end of a
+sweep. The top gives that, because the four slices end their tests within
+a few cycles of each other and ``bist_run`` falls long before a 128-cycle
+sweep ends, but a proof would have to relate the progress of the engines of
+four slices and was not attempted. The sign-off mutant check replaces a
+mutant only on its own proof, so it still counts all four as survivors.
 
 The sign-off steps below were separate ``--only`` runs, 4 cores each,
 from a clone of the project with the bench of this note and the released
