@@ -416,4 +416,8 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        late looks; a bench mutant that loses looks fails it. The ``config``
        and ``workload`` runs print the longest look latency, 1,599 and
        2,334 cycles, and ``workload`` 4,082 cycles behind the report
-       backlog of CR-5.3
+       backlog of CR-5.3. The trace of the ``minsize`` run (*Aspiring-RXP
+       verification of the top*) charges 43% of its stream cycles to looks
+       left to the scan, and a copy of the RTL with no scan gave 346 Gb/s
+       against 214, so bounding the look latency also moves the
+       minimum-size rate
