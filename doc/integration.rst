@@ -6,12 +6,16 @@ west edge toward the packet buffer and its east edge toward the host
 interface. The top contains four hardened ``rxp_slice`` instances, which the
 chip does not see. The ports and their protocol are specified in
 *Aspiring-RXP interface*, and the layout is described in *Aspiring-RXP
-physical design*. Both levels sign off in release runs (slice run 16 and
-top run 44, from a clean checkout of commit ``8d8a8b7``). Top run 44 is top
-run 42 with a port repair that moved three gates and resized a few cells, and the
-figures given here for run 42 are those of its whole sign-off run, which
-the release run of run 44 matched within the record bar. The open items are
-listed at the end of these notes.
+physical design*. Release 1.0.1 signs off both levels in one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+``fd0ee96`` (slice run 18 and top run 47). Its slice is that of release 1.0
+(slice run 16), and its top differs from release 1.0's top run 44 only by
+five cells that the port repair's last session resized, so ports, pins,
+outline, abstract and timing views are unchanged for integration. Top run 44
+is top run 42 with a port repair that moved three gates and resized a few
+cells, and the figures given here for run 42 are those of its whole sign-off
+run, which the release runs matched within the record bar. The open items
+are listed at the end of these notes.
 
 Hand-off views
 --------------

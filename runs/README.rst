@@ -523,6 +523,28 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 78,227 (65%)
      - `The top's build ends clean <rxp_top_11_clean_build.rst>`_
+   * - 18
+     - slice
+     - GDS from a clean checkout of ``fd0ee96``; release 1.0.1 run
+     - 22,837 (6,207)
+     - +53.4 flow, +62.2 sign-off
+     - 0
+     - +12.5 flow, +12.0 sign-off
+     - 0
+     - 0
+     - 7,281 (52.0%)
+     - `Release 1.0.1 run <rxp_top_13_release_1_0_1.rst>`_
+   * - 47
+     - top
+     - GDS from a clean checkout of ``fd0ee96``; release 1.0.1 run
+     - 26,533 (10,235)
+     - +4.2 flow, +32.0 sign-off
+     - 0 flow
+     - +4.2 flow, +2.0 sign-off
+     - 197 tiles
+     - 0
+     - 78,227 (65%)
+     - `Release 1.0.1 run <rxp_top_13_release_1_0_1.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -559,7 +581,9 @@ top run 44 built the same layout from a clean checkout; the two final DEFs
 have one hash. Their flow figures are those of the flow's final check after
 the repair. Top run 45 repeats run 44 on another machine, and top run 46
 adds the port repair's session on the flow's own constraints, after which
-the flow's final check passes.
+the flow's final check passes. Slice run 18 and top run 47 are the layouts
+of the release 1.0.1 run, built and judged by one ``make signoff`` from a
+clean checkout; slice run 18 repeats slice run 16.
 
 *Mutant proofs of the top* builds no layout and has no row. It holds the
 proofs and comparisons of the mutants that the top bench does not catch.
