@@ -194,6 +194,11 @@ mutant check still counts survivors 13, 92, 100 and 104. Outside it,
 ``make mutant-proofs`` proves mutants 92, 100 and 104 and leaves mutant 13
 undecided (*Mutant proofs of the top*).
 
+Commits after ``fd0ee96`` add the mutant proofs, the draft plan of release
+1.1 and these records. None of them changes a source, setting or
+configuration that the build or the sign-off command reads. The Makefile
+only gains the include of the proofs' targets.
+
 Not run
 -------
 
