@@ -436,6 +436,11 @@ Left out
 - more than one slice, and the order between slices on the fill path
 - the timing of the top's ring-index read-modify-write, since reports, looks,
   configurations and doorbells are each one step on their row
+- the look map, its scan and the ring index's choice among ops, since a
+  look may be taken in any state after it is asked for. The model says
+  nothing of how long a look takes, and neither the missing bound under
+  load of releases 1.0 and 1.0.1 nor the arbitration planned for release
+  1.1 (*Look latency*) changes a rule of it
 - a request FIFO apart from the host's tags, and a fill path longer than 3
   entries
 - BIST, its sweep, ``trst_n`` and the test access port, so the report
