@@ -421,3 +421,110 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        left to the scan, and a copy of the RTL with no scan gave 346 Gb/s
        against 214, so bounding the look latency also moves the
        minimum-size rate
+
+   * - CR-9.1
+     - serious
+     - The release 1.1 bound counts from the S3 of the asking op, so the
+       time a report waits to issue is not part of it, and that wait has no
+       bound. A configuration op goes first, and while its row is in S2 a
+       report to the same row cannot issue. Doorbells to one row every four
+       cycles therefore keep a report for the other queue of that row out
+       for as long as they come. The plan's own search prints ``report
+       offered to taken unbounded`` for the patched arbitration. A copy of
+       the patched RTL was run in the top bench with back-to-back doorbells
+       to queue 0 of slice 0, which has a ring but is not enabled, while
+       queue 1 consumed four packets. Over 20,000 cycles there were 5,000
+       doorbells. The report of queue 1 waited 19,987 cycles at the ring
+       index with every later report of slice 0 behind it, and stream 0
+       paused for 19,990 cycles on an ``AWAIT`` slot of queue 1. The bench
+       still passed. The released RTL behaves the same. With one more rule
+       of the kind that ``look_due`` is for a pick (a report that lost a
+       free cycle to its row goes ahead of the next configuration op), the
+       same run's longest report wait was 5 cycles.
+     - Open.
+     - A top bench case with back-to-back doorbells to one queue while the
+       other queue of its row reports, with a limit on the report's wait
+       at the ring index. ``scripts/pick_interval.py`` must then find a
+       finite report wait.
+   * - CR-9.2
+     - serious
+     - *Aspiring-RXP verification of the top*, section "Results of the
+       trace", lists the minimum-size rate as a miss for release 1.1. It
+       names the scan's share of the gap (about 46%, with 346 Gb/s in a copy
+       without the scan against about 214) as the subject of this change.
+       The plan sets no minimum-size target and lowers the rate. On the
+       current bench the patched copy gives 193.2 Gb/s in ``minsize`` at
+       seed 1, where the released RTL gives 221.1. With ``+warm=10000
+       +window=20000`` at seeds 1 to 3 it gives 181.3, 180.0 and 170.4 Gb/s
+       against 210.7, 227.0 and 214.7, a loss of 14 to 21%. The plan states
+       14%, measured on an older bench. The loss comes from the scan taking
+       every second pick. Putting the released report rule back into the
+       patched copy still gave 171.6 to 184.2 Gb/s. The map of CR-9.3 gave
+       336.2 to 341.4 Gb/s in the same windows.
+     - Open.
+     - top ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1
+       to 3, checked against a minimum-size target that the plan states for
+       the change.
+   * - CR-9.3
+     - serious
+     - The plan gives 17,548 cycles as the smallest bound that a change of
+       the look map and its arbitration can reach. Its own lower bound is
+       2,555 cycles, and the only other maps it compares have 8 and 16
+       rows, which keep the scan. A map with one want bit and one named
+       queue for each of the 256 rows, picked in turn from a rotating
+       pointer, has no scan and cannot overflow. A queue is then looked at
+       within 512 picks: up to 256 to reach its row, and 256 more if the
+       row named its neighbour. With the plan's own interval of 17 cycles
+       (the search gives 17 with ``--no-scan-wait`` as well) that is
+       1 + 512 x 17 + 3 = 8,708 cycles. Without configuration ops it is
+       6,148 cycles (12). A copy of the patched RTL with such a map, its
+       pick registered, passed ``peak``, ``minsize``, ``workload``,
+       ``config``, ``reconfig`` and ``backpressure`` at seeds 1 to 3. Its
+       longest look in ``peak``, from S3 to S3, was 2,232 to 2,267 cycles,
+       where the patch gave 3,272 to 3,297. The map costs far more.
+       Synthesis of the map alone gave 5,202 cells and 530 registers a
+       slice, against 274 and 58 for the patched map, and as written it
+       missed 1 GHz by 174 ps. The plan must show the trade between bound
+       and cost, or stop calling its bound the smallest.
+     - Open.
+     - The bound's derivation in the plan, with the smaller bounds and
+       their cost, and a probe run of ``peak`` that prints the longest look
+       from S3 to S3.
+   * - CR-9.4
+     - minor
+     - The bound leaves out only cycles in which neither item place is
+       free, and the proposed interface text does not mention item places
+       at all. A configuration op needs an item place but no request entry.
+       A look needs both, and ``look_missed`` is set only by a row
+       conflict. While one place holds an item that the fill port has not
+       taken, each configuration op takes the other place, so back-to-back
+       doorbells keep a pick from issuing even though a place is free in
+       every second cycle. This was run on one patched ring index with its
+       look map, with one configuration item left at the fill port and
+       doorbells to queue 20 every four cycles. Enabled queue 10 got no look
+       in 60,000 cycles, 30,000 of them with a place free. It got its look
+       5 cycles after the item was taken. At the top an item waits while
+       its slice's completions are buffered or the slice's fill buffer is
+       full, and the plan bounds neither. ``scripts/pick_interval.py`` also
+       leaves out the end of a pass. There ``scanning`` falls in the cycle
+       after the last write and rises in the next, so no pick is offered
+       for 5 cycles rather than 4. With 5 cycles the search gives 18 cycles
+       between looks.
+     - Open.
+     - A ring-index case with one item held at the fill port and doorbells
+       every four cycles, and the search with item places and the end of a
+       pass.
+   * - CR-9.5
+     - minor
+     - The measured section leaves out the phase of ``workload`` that
+       holds an enable behind a report backlog in slice 0. In that phase
+       the patched copy holds the completion stream longer, which stops
+       completions and configuration of all four slices (CR-5.3).
+       ``FIGURE config_hold_max_cycles`` is 1,159, 1,113 and 999 cycles at
+       seeds 1 to 3, against 735, 945 and 935 for the released RTL. The
+       longest look in that run, from S3 to S3, is 3,324 to 3,591 cycles
+       in slice 0, where the plan's table gives 1,876 to 2,075 for the
+       run.
+     - Open.
+     - top ``+test=workload`` at seeds 1 to 3, with the hold figure and the
+       longest look from S3 to S3 compared with the released RTL.
