@@ -2,13 +2,14 @@ Look latency (release 1.1, draft)
 =================================
 
 This is a draft section of *Aspiring-RXP interface* for release 1.1, to
-follow "Descriptor rings at the top". Release 1.1 changes only the look map
-of each slice and the way its ring index takes the map's picks, as an ECO on
-the routed top. The slices and every other unit stay as released. With the
-change a queue that wants a look gets it within a stated number of cycles
-under any load. The number is larger than the 2,048 cycles that the interface
-gives today for a quiet block, and we show below why no change of the look
-map and its arbitration can give 2,048 under load.
+follow "Descriptor rings at the top". Release 1.1 replaces the look map of
+each slice and changes how its ring index takes the map's picks, as an ECO
+on the routed top. The slices and every other unit stay as released. With
+the change a queue that wants a look gets it within a stated number of
+cycles under any load of looks, reports and configuration ops. The number is
+larger than the 2,048 cycles that the interface gives today for a quiet
+block, and we show below why no change of the look map and its arbitration
+can give 2,048 under load.
 
 How a queue gets its look
 -------------------------
@@ -35,29 +36,128 @@ A report that issues with the request entry looks at its own queue in the
 same op and waits for nothing. Every other want goes through the look map.
 
 At S4 every op whose row still has a wanting queue writes the row into the
-slice's look map with the queue to look at next. The map keeps up to four
-rows in order, each row once. A row that finds the four places taken sets
-``scan_wanted``, and a scan of all 256 rows then looks at them in turn. The
-map offers one pick, a row and a queue of it, and the ring index takes it as
-a look op when the arbitration allows.
+slice's look map, naming the queue to look at. The map holds one want bit
+and one named queue for each of the 256 rows of the slice. A write to a row
+whose bit is clear sets the bit and stores the named queue. A write to a row
+whose bit is set changes nothing, so the name comes from the first write.
+The map cannot overflow and has no scan.
+
+The map offers one pick, a row and its named queue. The pick is the first
+wanting row after the row of the last take, wrapping past row 255, so the
+taken row comes last. It is registered and found from the want bits, so it
+shows the writes of up to two cycles earlier. Once offered it stays until
+the ring index takes it as a look op, even when a row between the last take
+and the pick sets its bit in the meantime. The taken row's bit is cleared in
+the next cycle. A pick is offered again exactly 2 cycles after a take while
+another row wants a look, and 2 cycles after the write that sets a bit in an
+empty map.
 
 The ring index starts an op in a cycle in which neither S1 nor S3 holds one,
 so at most every second cycle, and an op waits while its row is in S2. A
-configuration op goes first. Reports and looks take turns when both can go
-(``prefer_look``). A look reserves the slice's one request entry and one of
-its two item places when it issues. The request entry is free again the
-cycle after the read port takes the request, which is 5 cycles after the
-issue when the port is free and 8 when the other three slices are served
-first. A look that finds nothing to fetch frees it after S3, 4 cycles after
-the issue. A report that finds the entry free reserves it too.
+look reserves the slice's one request entry and one of its two item places
+when it issues. The request entry is free again the cycle after the read
+port takes the request, which is 5 cycles after the issue when the port is
+free and 8 when the other three slices are served first. A look that makes
+no request frees it after S3. A configuration op reserves an item place
+only. The item places hold ring-empty notices and configurations until the
+fill port takes them.
+
+Release 1.1 changes three rules of the ring index, and the rest stays as
+released:
+
+- When both queues of a row want a look, the S4 write names the queue other
+  than the op's. The released write names the first queue.
+- A report reserves the request entry only while the map offers no pick.
+- An op that was offered in a free issue cycle and did not issue, for
+  whatever reason, sets the missed flag of its class. The three classes
+  are configuration ops, reports and looks. When no class holds and a
+  missed flag is set, the first class with its flag set becomes the holder,
+  in the order configuration op, report, look, starting after the class
+  that held last. While a class holds, no other class issues, so no other
+  class reserves the request entry or an item place. The holder issues in
+  the first free cycle in which its row is not in S2 and its resources are
+  free, and that issue clears its flag and the holder. A holder whose class
+  has nothing pending any more is released.
+
+An op is offered when it is pending and its own resources are there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Offered in a free issue cycle when
+   * - configuration op
+     - it is pending (``cfg_pending``, so no earlier configuration op is
+       in flight) and an item place is free
+   * - report
+     - it is valid
+   * - look
+     - the map offers a pick, the request entry is free and an item place
+       is free
+
+A row in S2 does not stop an op from being offered, so an op that waits for
+its row sets its flag. With no holder a configuration op goes first, and
+reports and looks take turns when both can go (``prefer_look``). An op that
+misses a free cycle therefore waits for at most one turn of each of the two
+other classes.
+
+.. list-table:: New registers of the ring index, each slice
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Holds
+   * - ``cfg_missed``
+     - 1
+     - the configuration op at the head was offered and did not issue
+   * - ``report_missed``
+     - 1
+     - the report at the head was offered and did not issue
+   * - ``look_missed``
+     - 1
+     - the pick was offered and not taken
+   * - ``holder``
+     - 2
+     - no class, or the class that holds the issue
+   * - ``last_holder``
+     - 2
+     - the class that held last, where the next search for a holder starts
+
+Each is a plain register on ``clk`` with the synchronous reset of the unit's
+other control registers and no clock gate, so the scan flow swaps it like
+the rest.
+
+.. list-table:: Registers of the look map, each slice
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Holds
+   * - ``wanted``
+     - 256
+     - a want bit for each row
+   * - ``halves``
+     - 256
+     - the named queue of each row, loaded while the row wants nothing
+   * - ``summary``
+     - 16
+     - a row of the group of 16 wants a look
+   * - ``last_row``, ``from_group``, ``from_low``
+     - 8, 16, 16
+     - the row of the last take, also as thermometers of groups and rows
+   * - ``pick_row``, ``pick_ready``, ``taken``
+     - 8, 1, 1
+     - the registered pick, and a take in the cycle before
+
+The map has no clock gates, so its 578 flops load every cycle.
 
 Op rate and load
 ----------------
 
 Each slice has one op slot every second cycle, 0.5 a cycle. We counted the
-ops of slice 0 in the two windows that the requirements' functional peak and
-the minimum-size rate are measured over, with a probe bound into the ring
-index of the top bench (seed 1, RTL as released).
+ops of slice 0 with the released RTL in the two windows that the
+requirements' functional peak and the minimum-size rate are measured over,
+with a probe bound into the ring index of the top bench (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +187,13 @@ index of the top bench (seed 1, RTL as released).
      - 6.1
      - 9.7
 
-At the functional peak each stream carries one minimum-size packet every
-second cycle, so a slice consumes 0.5 descriptors a cycle. Each consumption
-makes a report of count 1 (the queues are random and none gets more than D
-packets) and needs a request. As separate ops that is 1.0 op a cycle, twice
-the op rate, and as one op (a report with the request entry) it is all of
-it. The request entry lets a slice make one request every 5 cycles at best,
-0.2 a cycle, so looks can follow at most 40% of the consumption. The window
-itself needs no refill and runs at full rate, but the looks queue up behind
-it. Up to 270 queues of one slice wanted a look at once in the ``peak``
-run, and the longest of them waited 4,313 cycles.
-
-With minimum-size packets sustained, the rate settles where the request
-entry lets refills through, 215 Gb/s in the top bench (*Reference model*,
-section "Minimum-size packets"). Ops fill 62% of the slots, and in the
-others the request entry is held. Half of the looks find a queue that wants
-nothing, nearly all of them the scan's.
+At the functional peak a slice consumes 0.5 descriptors a cycle, and each
+consumption makes a report and needs a request. The request entry lets a
+slice make one request every 5 cycles at best, so looks can follow at most
+40% of the consumption and queue up behind it. Up to 270 queues of one slice
+wanted a look at once in the ``peak`` run. In the ``minsize`` run half of
+the looks found a queue that wanted nothing, nearly all of them the released
+scan's.
 
 Why 2,048 cycles cannot be given
 --------------------------------
@@ -118,155 +209,352 @@ issue every 4 cycles ahead of everything else, and reports take every
 second remaining slot, so wants arrive at 3 in 8 cycles while looks with a
 request come at most 1 in 5 (1 in 8 under that load). The peak window alone
 left 270 waiting in one slice. The request entry and the read port lie
-outside the look map and its arbitration, so we give the smallest bound that
-the look map and its arbitration can reach instead.
+outside the look map and its arbitration, so we give the bound that the look
+map and its arbitration reach instead.
 
-The released design gives no bound at all, for three reasons:
+Bound from the asking op
+------------------------
 
-- The scan moves only while no row is queued, and a map that keeps filling
-  holds it back for as long as the load lasts.
-- The scan looks at the first queue of each row only. The write of that look
-  offers the row again for its second queue, and when the map is full the
-  row overflows again and waits for the next pass, which can repeat for every
-  pass.
-- Configuration ops to the picked row, one every four cycles, put the row in
-  S2 each time the look's turn comes, and reports that take the request entry
-  on their turn hold it away from the pick. An exhaustive search of the
-  issue logic finds no bound on the time between two looks, even without
-  configuration ops (``scripts/pick_interval.py --arbitration released
-  --no-scan-wait --no-config``).
+We count from the asking op's S3 to the S3 of the queue's look. These cycles
+are not counted:
 
-The change
-----------
+- cycles in which ``dr_ready`` holds a request back while ``dr_valid`` is
+  high
+- cycles in which neither item place of the slice is free because the fill
+  port has not taken the items in them
+- BIST
 
-.. list-table:: New registers, each slice
-   :header-rows: 1
+The bound counts picks. Let row r hold the asking queue q and its
+neighbour q'. The asking op writes r at its S4, one cycle after its S3. If
+q' also wants a look, or r's bit was already set by a write that named q',
+the first look at r is at q'. Its S4 write then names q, which is the
+other queue, so the second look at r is at q. Each take moves the pointer
+past the taken row, so r is reached again within one round of 256 rows.
+A pick shown before r's bit reached it can be taken and send the pointer
+past r, which adds one take. Takes before the queue's look, with its own,
+are therefore at most 257 + 256 = 513.
 
-   * - Unit
-     - Register
-     - Bits
-     - Holds
-   * - look map
-     - ``scan_half``
-     - 1
-     - queue of the scan's row that it looks at next
-   * - look map
-     - ``scan_again``
-     - 1
-     - the scan's row gets its second look
-   * - look map
-     - ``scan_flight``
-     - 3
-     - the scan's look on its way to S4
-   * - look map
-     - ``scan_turn``
-     - 1
-     - the scan has the next pick while rows are queued
-   * - ring index
-     - ``look_missed``
-     - 1
-     - the pick lost a free cycle to its row in S2
+The time between two takes comes from an exhaustive search of the ring
+index's issue logic, ``scripts/pick_interval.py --arbitration 1.1``. It
+tries every timing of reports and configuration ops, with any of them on
+the picked row, every outcome of an op (a request, a notice, a
+configuration item or nothing), 0 to 3 cycles of read-port wait and any
+number of stalled port cycles, and a fill port that may take items at any
+time or hold them. A pick is offered 2 cycles after a take, or at any
+later cycle after a spell with no wanting row, and stays until it is taken.
+The search counts only the cycles that the bound counts, for reports and
+configuration ops as well, because a look that holds keeps them waiting
+while it waits for its item place or the request entry. It prints
+"unbounded" where the issue logic can loop without a take. Its counts
+include both the cycle an op is offered and the cycle it is taken.
 
-Each is a plain flop on ``clk`` with the synchronous reset of the unit's
-other control registers and no clock gate, so the scan flow swaps it like
-the rest. The look map's rules become these:
-
-- The scan starts when ``scan_wanted`` is set, whether rows are queued or
-  not. While both have a pick, the scan and the queue of rows take turns.
-- The scan looks at the first queue of a row. The write of that look comes
-  exactly 4 cycles after the pick, when the op reaches S4. If the row still
-  wants a look, the write is not queued, and the scan looks again at the
-  queue that it names before it moves to the next row. The scan offers no
-  pick until it has seen that cycle, and the queue of rows may pick meanwhile.
-- Overflow during a pass asks for one more, as before.
-
-In the ring index three rules change, and the rest stays as released:
-
-- When both queues of a row want a look, the write names the queue other
-  than the op's, where it named the first queue.
-- A pick that lost a free cycle to its row in S2 goes ahead of the next
-  configuration op (``look_due``).
-- A report reserves the request entry only while the map offers no pick.
-
-A deeper map does not help. With 8 and 16 rows the longest looks of the
-``peak``, ``minsize``, ``workload`` and ``config`` runs were the same or
-longer, because the scan still serves every row that overflows.
-
-Bound
------
-
-We count from the asking op's S3 to the S3 of the queue's look, outside
-BIST, in the cycles in which the host takes requests (``dr_ready`` high
-while ``dr_valid`` is high) and one of the slice's two item places is free.
-The item places hold ring-empty notices and configurations until the fill
-port takes them. Each cycle that breaks one of these conditions adds one
-cycle.
-
-.. list-table:: Worst-case terms
-   :header-rows: 1
-
-   * - Term
-     - Worst case
-   * - asking op's S3 to the write of its row into the map at S4
-     - 1 cycle
-   * - picks until the row is picked when it is already queued for the other
-       queue, four places at every second pick
-     - 8 picks
-   * - picks until the queue's own look, from four places or from a scan
-       pass of 256 rows with up to two looks each, at every second pick
-     - 1,024 picks
-   * - cycles from one look of the slice to the next while the map offers a
-       pick or the scan waits for its write
-     - 17 cycles
-   * - issue of the queue's look to its S3
-     - 3 cycles
-
-The picks come one after the other, so the bound is 1 + (8 + 1,024) x 17 + 3
-= 17,548 cycles. The 17 cycles are the longest time between two looks that
-an exhaustive search of the issue logic finds (``scripts/pick_interval.py``),
-with any timing of reports and configuration ops, any of them on the
-picked row, and 0 to 3 cycles of read-port wait. The search gives these
-times for other loads:
-
-.. list-table:: Longest time between two looks of a slice
+.. list-table:: Release 1.1 arbitration, search results
    :header-rows: 1
 
    * - Load
+     - Take to take
+     - Pick offered to taken
+     - Report offered to issued
+     - Configuration op offered to issued
+   * - looks alone
+     - 8
+     - 9
+     - none offered
+     - none offered
+   * - looks and reports
+     - 15
+     - 16
+     - 8
+     - none offered
+   * - looks, reports and configuration ops
+     - 22
+     - 23
+     - 14
+     - 19
+
+Two terms are not a take-to-take interval. The first take after the write
+of r can follow a spell in which the map was empty, and then comes within
+the pick delay of 2 cycles and the longest wait of an offered pick, 22
+cycles. The take after the first look at r can follow such a spell too,
+because r's own bit is clear until that look writes r at its S4, 4 cycles
+after its take. Under the full load the terms are these:
+
+.. list-table:: Worst-case terms, looks, reports and configuration ops
+   :header-rows: 1
+
+   * - Term
      - Cycles
+   * - asking op's S3 to the write of r at S4
+     - 1
+   * - write of r to the first take, 2 + 22
+     - 24
+   * - takes 2 to 513, one interval of 22 cycles each
+     - 511 x 22
+   * - the take after the first look at r, 4 + 2 + 22 in place of 22
+     - 6 more
+   * - issue of the queue's look to its S3
+     - 3
+
+The bound is 1 + 24 + 511 x 22 + 28 + 3 = 11,298 cycles. In the shape
+1 + 513 x 22 + 8 + 3 the 8 cycles are the two pick delays and the 4 cycles
+to the row's own write. The other loads give the same terms with their own
+interval and pick wait. Without configuration ops a pick waits at most 15
+cycles, so the first take comes within 2 + 15 = 17 cycles and the take after
+the first look at r within 4 + 2 + 15 = 21.
+
+.. list-table:: Bound from the asking op's S3 to the look's S3
+   :header-rows: 1
+
+   * - Load
+     - Interval
      - Bound (cycles)
    * - looks alone
      - 8
-     - 8,260
+     - 4,116
    * - looks and reports, no configuration packets (the functional peak)
      - 15
-     - 15,484
+     - 7,707
    * - looks, reports and configuration ops
+     - 22
+     - 11,298
+
+The 22 cycles come from a look whose request waits for the other slices
+and for ``dr_ready``. Meanwhile configuration ops and a report take the free
+slots, and the fill port holds one item place. Once the request entry and
+an item place are free, the pick misses a free slot to its own row in S2, and so does a
+configuration op on that row. The configuration op holds first and issues,
+and a report that it kept out holds next. The pick holds last and loses one
+more slot to the report's row in S2 before it issues.
+``scripts/pick_interval.py --arbitration 1.1 --trace look`` prints this
+sequence.
+
+Without configuration ops the interval is 15 cycles, 3 more than with the
+due flags of the earlier 1.1 rules below. A report and the pick that miss
+the same slot to a row in S2 both set their flags, and when the pick held
+last the report holds first. The pick then loses one more slot to the
+report's row.
+
+A report offered at the ring index issues at most 13 counted cycles later
+under the full load, and 7 cycles later without configuration ops, so it
+reaches its S3 within 16 cycles. A configuration op issues at most 18
+counted cycles after it is offered and reaches its S3 within 21. It waits
+for its item place, for a report and a look that hold before it, and for
+its row in S2. ``--trace report`` and ``--trace config`` print the longest
+waits.
+
+The released arbitration, the draft one and the earlier 1.1 rules loop:
+
+.. list-table:: Earlier arbitrations, search results
+   :header-rows: 1
+
+   * - Arbitration and load
+     - Take to take
+     - Report offered to issued
+     - Configuration op offered to issued
+   * - released, looks and reports
+     - unbounded
+     - 8
+     - none offered
+   * - released, full load
+     - unbounded
+     - unbounded
+     - unbounded
+   * - draft (scan and ``look_due``, no ``report_due``), looks and reports
+     - 15
+     - 8
+     - none offered
+   * - draft, full load
+     - unbounded
+     - unbounded
+     - unbounded
+   * - draft, full load, item places left out
      - 17
-     - 17,548
+     - unbounded
+     - 12
+   * - earlier 1.1 (``look_due``, ``report_due``, a pick that moves),
+       looks and reports
+     - 12
+     - 8
+     - none offered
+   * - earlier 1.1, full load
+     - 22
+     - 10
+     - unbounded
 
-On a quiet block the scan takes a row every 5 cycles, its look and the
-write 4 cycles later. A queue that overflowed is then looked at within one
-pass, 1,280 cycles plus 5 for each row whose two queues both want a look.
+``--arbitration released``, ``--arbitration eco`` and ``--arbitration
+1.1-due`` give these, with ``--loads`` for the three loads. The draft's look
+loops with item places because ``look_missed`` there is set only by a row
+conflict. ``--no-item-places --no-port-stalls --legacy-rows`` reproduce
+every figure of the first version of the search, 17 cycles for the draft
+among them. The earlier 1.1 rules also charged 2 cycles for each move of
+the pick, 1,028 cycles of a bound of 12,326.
 
-The proposed text for *Aspiring-RXP interface*, section "Descriptor rings at
-the top", in place of the last item:
+Under the earlier 1.1 rules a pick or a report that lost a free cycle to its
+row went ahead of the next configuration op (``look_due``, ``report_due``).
+A configuration op to row A could then lose every free cycle while a report
+and a pick of row A took turns. The look puts A in S2, and the configuration
+op and the report lose. The report goes next with ``report_due``, and the
+configuration op and the pick lose to it. The pick goes next with
+``look_due``, and the loop has a period of 8 cycles (``--arbitration 1.1-due
+--no-pick-moves --trace config``). A due flag for the configuration op ahead
+of ``report_due`` starved it through the item places, and one ahead of
+``look_due`` as well left the look without a bound. The holder bounds all
+three classes because a class that misses a cycle waits for at most one
+turn of each other class.
 
-- A look waits in a queue of four rows. When that is full it is left to a
-  scan of every row, which takes every second look while rows are queued.
-  A queue is looked at within 17,548 cycles of the event that asked for it
-  (15,484 without configuration packets), not counting cycles in which
-  ``dr_ready`` holds a request back. On a quiet block it is looked at within
-  about 1,300 cycles.
+At the ports
+------------
+
+The top bench sees the ports only. From a doorbell or an enable that makes
+a queue fetchable, the terms are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+   * - transfer on ``cp_*`` to the head of the completion stream
+     - 1, plus the time the one packet ahead of it holds the head
+   * - head to issue at the ring index
+     - 18 counted cycles
+   * - issue to S3
+     - 3
+   * - S3 to the look's S3
+     - 11,298
+   * - the look's S3 to ``dr_valid`` with its request
+     - 5 (the request queue, up to 3 other slices, the read register)
+
+The counted cycles leave out the same cycles as the bound, those with both
+item places of the slice full and those in which ``dr_ready`` holds a
+request back. A configuration op ahead leaves the head within 18 counted
+cycles of its own slice as well. The packet ahead may also be a held ring or
+enable packet that waits for a flush report, or a completion that waits for
+its slice's fill port, and neither is bounded at the ports. The bench can
+still find the doorbell's S3 exactly. When two more packets follow the
+doorbell back to back, the second of them is taken in the cycle after the
+doorbell's S3, because the stage's spare place frees then. From that cycle
+the queue's request must be on ``dr_*`` within 11,298 + 5 = 11,303 cycles,
+plus the cycles with ``dr_valid`` high and ``dr_ready`` low. Cycles with both
+item places full cannot be seen at the ports, so the bench applies the check
+only in directed cases whose completions do not back up, and the probe below
+checks the bound itself.
+
+From a consumption the report must first leave the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+   * - the slice's pending count to its report leaving the slice's search
+     - no bound under load
+   * - the four report places of the slice and of the top, each report
+       issued within 13 counted cycles of reaching the ring index and the
+       next one moving up in the cycle after, 4 x (13 + 1)
+     - 56
+   * - report issue to S3
+     - 3
+   * - S3 to the look's S3
+     - 11,298
+   * - the look's S3 to ``dr_valid``
+     - 5
+
+The slice's report search (``rxp_report``) moves to the next pending group
+of 32 queues every cycle, whether or not a report is taken, and within a
+group it restarts at the lowest pending queue whenever the group differs
+from the last candidate. At most one report is pending for each queue, but
+which queue is reported depends on the cycle in which the report port
+frees. We ran the released ``rxp_report`` alone with one consumption every
+second cycle spread over queues 0 to 7, one consumption of queue 40, and the
+port taking a report every fourth cycle. In two of the four phases of the
+port, queue 40 was not reported in 20,000 cycles, while 5,000 reports of
+queues 0 to 7 went out. The ring index takes reports at that rate when
+reports and looks take turns, so the slice can hold a report back for as
+long as other queues of one group keep consuming. The slice is hardened and
+stays as released, so release 1.1 gives no bound from a consumption.
+
+Once the packets stop, the search reports every pending queue. Each slice
+has at most 512 reports pending, and each issues within 8 cycles of the one
+before under looks and reports. The last reaches its S3 within 512 x 8 + 3
+= 4,099 cycles of the first report reaching the ring index, and its look
+comes within 7,707 more. The request is on ``dr_*`` 5 cycles later, 11,811
+cycles in all. The report registers and the slice's search add a few tens
+of cycles. The bench check that stands in for the missing bound is this:
+
+- The bench prints the longest time from a consumption to the queue's next
+  request.
+- After the last host write of a run the bench waits 11,900 cycles, plus
+  the cycles with ``dr_valid`` high and ``dr_ready`` low, for the
+  outstanding requests and then checks that no queue is left fetchable
+  without one. The present wait of 2,500 cycles is too short for a backlog
+  of 512 queues.
+- A slice bench case repeats the report-search run above and prints the
+  longest wait of a report in the slice.
+
+Trade
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Bound from the asking op (cycles)
+     - Cost, each slice
+     - ``minsize`` rate, ``+warm=10000 +window=20000``, seeds 1 to 3
+   * - released (four rows and a scan)
+     - none
+     - 249 cells in the look map
+     - 210.7, 227.0, 214.7 Gb/s
+   * - draft (the scan takes every second pick)
+     - 17,548 as planned, unbounded with item places
+     - about 132 cells more at the top for all four slices
+     - 181.3, 180.0, 170.4 Gb/s
+   * - a want bit for each row, a pick that moves, ``look_due`` and
+       ``report_due``
+     - 12,326, with no bound for a configuration op
+     - an unoptimized copy of the map gave 5,202 cells and 530 registers,
+       174 ps short of 1 GHz
+     - 336.2 to 341.4 Gb/s in that copy, before the holder
+   * - release 1.1 (a want bit for each row, a pick that stays, the holder)
+     - 11,298 (7,707 without configuration ops), and a configuration op
+       issued within 18 counted cycles
+     - to be measured, the map as above and 7 registers in the ring index
+       in place of 2
+     - to be measured
+
+We take the want-bit map. It removes the scan, which took 43% of the stream
+cycles in the ``minsize`` trace, and so gives back the minimum-size rate
+that the draft lowered by 14 to 21%. Its bound is smaller as well, because a
+queue waits for at most two rounds of 256 rows and no scan has to pass over
+rows that want nothing. The cost is the map's 578 flops and its find-first
+logic over 256 rows, which must meet 1 GHz. A pick that stays until it is
+taken removes the 1,028 cycles that moves of the pick cost, and the holder
+bounds the configuration op's wait. The holder costs 3 cycles of interval
+without configuration ops (15 against 12), so the functional-peak bound
+grows from 7,196 to 7,707 cycles.
+
+Proposed interface text
+-----------------------
+
+In *Aspiring-RXP interface*, section "Descriptor rings at the top", in place
+of the last item:
+
+- A queue that wants a look sets its row's bit in a look map of 256 rows,
+  which offers the wanting rows in turn. A queue is looked at within 11,298
+  cycles of the op that asked for it (7,707 without configuration packets),
+  not counting cycles in which ``dr_ready`` holds a request back, cycles in
+  which both item places of the slice hold items that the fill port has not
+  taken, and BIST. The time from a consumption to its report reaching the
+  top is not bounded under load.
 
 Measured
 --------
 
-We applied the patch to a copy of the released RTL and ran the top bench in
-Verilator with a probe bound into each ring index. The probe counts from the
-S3 that sets a queue's want to the S3 of its look. Every run passes on both,
-at every seed we ran.
+These are to be measured on the RTL of the change with the top bench and a
+probe bound into each ring index. The probe counts from the S3 that sets a
+queue's want to the S3 of its look.
 
-.. list-table:: Longest look latency, cycles (seeds 1, 2, 3)
+.. list-table:: Longest look latency from S3 to S3, cycles (seeds 1, 2, 3)
    :header-rows: 1
 
    * - Run
@@ -274,63 +562,39 @@ at every seed we ran.
      - Release 1.1
    * - ``peak``
      - 4,313, 4,326, 4,463
-     - 3,334, 3,275, 3,214
+     - to be measured
    * - ``minsize``
      - 2,486, 2,577, 2,240
-     - 2,168, 2,106, 2,260
-   * - ``workload``
-     - 2,477, 2,373, 2,309
-     - 1,876, 1,974, 2,075
+     - to be measured
+   * - ``workload``, slice 0 backlog phase included
+     - to be measured
+     - to be measured
    * - ``config``
      - 1,620, 1,700, 1,556
-     - 1,922, 2,266, 2,311
+     - to be measured
    * - ``backpressure``, less cycles of ``dr_ready`` low
      - 249, 248, 252
-     - 198, 290, 193
-   * - the other seven runs, seed 1
-     - 17 or less
-     - 16 or less
+     - to be measured
 
-.. list-table:: Bench figures, seed 1
+.. list-table:: Bench figures
    :header-rows: 1
 
    * - Figure
      - Released
      - Release 1.1
-   * - ``throughput_gbps``
-     - 1,023.7
-     - 1,024.0
-   * - ``latency_cycles``
-     - 10
-     - 10
-   * - ``minsize_gbps``
-     - 215.2
-     - 195.7
-   * - ``minsize_gbps``, 20,000 cycles after 10,000 of warm-up, seeds 1 to 3
-     - 213.8, 210.3, 217.2
-     - 182.4, 186.6, 190.9
-   * - longest look latency that the bench prints, ``config``, seeds 1 to 3
-     - 1,618, 1,613, 1,575
-     - 1,938, 3,256, 3,364
-   * - longest look latency that the bench prints, ``workload``
-     - 2,491
-     - 2,047
-
-The change costs about 14% of the minimum-size rate. The scan's looks at
-rows that want nothing now take every second pick while it runs, and each
-holds the request entry for 4 cycles. The bench's own figure in ``config``
-counts from the consumption at the ports and so includes the report's way
-to the ring index. Under that run's repeated doorbells the report of queue
-540 (seed 3) reached the ring index 2,314 cycles after its packet, and its
-look came 1,321 cycles later. The scan's looks free the request entry after
-4 cycles, so a look is ready at each of its turns, and reports get fewer of
-the slots that configuration ops leave.
+   * - ``minsize_gbps``, ``+warm=10000 +window=20000``, seeds 1 to 3
+     - 210.7, 227.0, 214.7
+     - to be measured
+   * - ``config_hold_max_cycles``, ``workload``, seeds 1 to 3
+     - 735, 945, 935
+     - to be measured
+   * - longest report wait at the ring index, doorbells to queue 0 of
+       slice 0 back to back while queue 1 consumes, 20,000 cycles
+     - no bound (19,987 in the draft)
+     - to be measured
 
 Cost
 ----
-
-We synthesized the look map and the ring index alone at the slow corner,
-before and after the change.
 
 .. list-table::
    :header-rows: 1
@@ -342,53 +606,73 @@ before and after the change.
      - Registers after
    * - look map
      - 249
-     - 274
+     - to be measured
      - 52
-     - 58
+     - to be measured
    * - ring index (macro and BIST engine included)
      - 2,312
-     - 2,320
+     - to be measured
      - 486
-     - 487
+     - to be measured
 
-The top grows by 132 cells, 28 of them flops, and about 14 um2. The ECO
-replaces the fan-in cones of the registers whose next state changes. The
-equivalence checker finds 62 such points in the look map and 25 in the ring
-index (the issue choice, ``read_op``, ``cfg_busy``, ``prefer_look``, the
-reservations and the three outputs to the map). Their cones hold 212 and 89
-cells, so the ECO adds about 310 cells a slice with the new flops and
-removes about 275. With a tenth more for the repair of the new nets we
-estimate 1,400 cells added at the top.
+The new flops must be swapped to scan flops and stitched into the top's
+chains, and the map's find-first path and the pick register set the timing
+of the change.
 
-The 28 new flops must be swapped to scan flops and stitched into the top's
-chains. The pick's select now comes from ``pick_scan``, a few gates on six
-registers, where it came from ``queued`` alone. That adds a gate on the way
-from the map to the ring index's row compare.
+Review findings
+---------------
 
-Bench checks
-------------
+The rows of *Aspiring-RXP design review* on the draft are answered as
+follows.
 
-Sign-off's bench may not reach inside the design, so the top bench can check
-the bound only from what the ports show:
+.. list-table::
+   :header-rows: 1
 
-- For a queue that a doorbell or an enable makes fetchable, from the
-  transfer of that packet (from its application, for a held packet) to the
-  queue's next request, at most the bound plus the cycles with ``dr_valid``
-  high and ``dr_ready`` low in between.
-- For a queue that a consumption makes fetchable, the report's way to the
-  ring index is not bounded by the interface, so the bench keeps printing
-  the longest wait and checks only that the queue is fetched once the block
-  is quiet, within one pass (about 1,300 cycles, which the present limit of
-  2,500 covers).
-- Runs that build a large backlog, with doorbells to every queue of one
-  slice back to back and minimum-size packets to the same queues, and with
-  doorbells repeated on one row while the other queue of that row waits for
-  its look.
+   * - Finding
+     - What changed
+     - Covered by
+   * - CR-9.1, unbounded report wait
+     - A report that misses a free cycle sets ``report_missed`` and holds
+       the issue in its turn. The search finds a report wait of 14 counted
+       cycles, counting both ends, and a configuration op wait of 19. The
+       report's way out of the slice stays unbounded (above).
+     - ``scripts/pick_interval.py --arbitration 1.1 --loads``, and a top
+       bench case with doorbells to queue 0 of slice 0 back to back while
+       queue 1 consumes, which limits the report's wait at the ring index
+       to 13 counted cycles after it is offered
+   * - CR-9.2, lower minimum-size rate
+     - The scan is gone. The target is at least the released rate at each
+       seed (210.7, 227.0 and 214.7 Gb/s).
+     - top ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1
+       to 3
+   * - CR-9.3, a smaller bound from a want-bit map
+     - The change is that map. The bound is 11,298 cycles, derived above,
+       and the trade table compares it with the draft.
+     - the search, and a probe run of ``peak`` that prints the longest look
+       from S3 to S3
+   * - CR-9.4, item places and the end of a pass
+     - ``look_missed`` is set whenever the pick was offered with an item
+       place and was not taken, also when a configuration op took the last
+       place. The bound states the item-place exclusion. The map has
+       no pass, so the 5-cycle gap at its end is gone. The search models
+       the item places with a fill port that may hold them.
+     - the search, where the draft arbitration with item places prints
+       "unbounded", and a ring-index case with one item held at the fill
+       port and doorbells every four cycles, which must see the pick taken
+       within 22 counted cycles of its offer
+   * - CR-9.5, the backlog phase of ``workload``
+     - The measured tables include that phase and the configuration hold.
+     - top ``+test=workload`` at seeds 1 to 3, with
+       ``config_hold_max_cycles`` and the longest look of slice 0
 
-A probe bound into the ring index, outside sign-off's bench, checks the
-bound itself: from the S3 that sets a queue's want to the S3 of its look,
-at most 17,548 cycles plus the cycles of ``dr_ready`` low, and no want left
-when a run settles.
+Probe
+-----
+
+A probe bound into each ring index, outside sign-off's bench, checks from
+the S3 that sets a queue's want to the S3 of its look at most 11,298
+counted cycles, a report's issue at most 13 counted cycles after it is
+offered, a configuration op's issue at most 18 counted cycles after it is
+offered, and no want left when a run settles.
 
 Protocol model
 --------------
@@ -396,27 +680,20 @@ Protocol model
 The message model of *Aspiring-RXP protocol models* has no look map and no
 arbitration. A look is the rule "scheduler looks at queue", which may fire
 whenever the queue's look flag is set, its row is free and its room is
-reserved. The flag is set by "slice reports consumption", by the enable and
-doorbell cases of ``apply_config`` and by the look rule itself when a
-request leaves ``fetch`` below ``credit`` (``LOOK_WHILE_BELOW_CREDIT``,
-check ``protocol_no_look_below_credit``). The change alters only when that
-rule fires, so no rule or constant of the model changes.
-
-The model leaves out the order and the delay of looks (the four rows, the
-overflow and the scan), the want shared by the two queues of a row and the
-queue that the write names, the op slots and their arbitration, and the
-request entry taken by reports. Its progress check shows that a set look
-flag is taken in the end, because the verifier may fire the rule at any
-point. It cannot show the released scan's second-queue gap or the
-configuration ops that hold a pick off, and it gives no bound.
+reserved. The change alters only when that rule fires, so no rule or
+constant of the model changes. The model's progress check shows that a set
+look flag is taken in the end. It gives no bound, and it cannot show the
+loops of the arbitration, which the search covers.
 
 Open points
 -----------
 
-- The bound is five times the longest latency measured. It charges each of
-  its 1,032 picks with the slowest interval that the arbitration allows,
-  where looks came every 5 to 6 cycles in the ``peak`` window.
-- The minimum-size rate falls by about 14%. The requirements give it no
-  target.
-- Reports wait longer under repeated doorbells, and the interface bounds
-  neither that wait nor, therefore, the time from a consumption to its look.
+- The RTL of the change must follow these rules. Its ring index still has
+  ``look_due`` and ``report_due``, and its pick still follows the want
+  bits.
+- The search never releases a holder without its issue, because a pick
+  and a configuration op leave there only by issuing. A release, such as
+  that of a look holder whose pick the map stops offering, must be covered
+  by the ring-index bench.
+- The slice's report search can pass over a queue under load. A fair
+  search needs a change of the hardened slice.

@@ -1,13 +1,18 @@
 diff -ruN a/rtl/rxp_look_map.sv b/rtl/rxp_look_map.sv
 --- a/rtl/rxp_look_map.sv
 +++ b/rtl/rxp_look_map.sv
-@@ -1,4 +1,4 @@
+@@ -1,144 +1,180 @@
 -// Rows of one slice's ring index that hold a queue wanting a look, kept in a short queue with a full scan behind it.
-+// Rows of one slice's ring index that hold a queue wanting a look, kept in a short queue beside a scan of every row.
++// Rows of one slice's ring index that want a look, picked in turn from a rotating pointer.
  module rxp_look_map #(
-   parameter int ROW_BITS = 8,
-   parameter int DEPTH = 4
-@@ -9,7 +9,7 @@
+-  parameter int ROW_BITS = 8,
+-  parameter int DEPTH = 4
++  parameter int ROW_BITS = 8
+ ) (
+   input  logic                clk,
+   input  logic                rst_n,           // synchronous, active low
+-  input  logic                test_mode,
++  input  logic                test_mode,       // unused, the map has no clock gates
    input  logic                scan_enable,     // low until the clearing sweep has ended
    input  logic                write,           // a row was written back with a queue that wants a look
    input  logic [ROW_BITS-1:0] write_row,
@@ -16,17 +21,49 @@ diff -ruN a/rtl/rxp_look_map.sv b/rtl/rxp_look_map.sv
    output logic                pick_valid,
    output logic [ROW_BITS-1:0] pick_row,
    output logic                pick_half,
-@@ -27,26 +27,37 @@
-   logic                           push;
-   logic                           pop;
-   logic [COUNT_BITS-1:0]          write_place;
-+  logic                           scan_keeps;
-+  logic                           offered;
+   input  logic                pick_take
+ );
  
-   // ROW QUEUE
-   // The want bits live in the macro rows, so this queue only names rows to
-   // look at soon, each with the queue that wanted a look when it was written.
-   // A row is queued once, and keeps the queue of its first write. A look at a
+-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+   localparam int ROWS = 1 << ROW_BITS;
++  localparam int GROUP_BITS = ROW_BITS / 2;
++  localparam int GROUP_ROWS = 1 << GROUP_BITS;
++  localparam int GROUPS = ROWS / GROUP_ROWS;
++  localparam int HIGH_BITS = ROW_BITS - GROUP_BITS;
++
++  logic [ROWS-1:0]       wanted;
++  logic [ROWS-1:0]       halves;
++  logic [GROUPS-1:0]     summary;         // a row of the group wants a look
++  logic [ROW_BITS-1:0]   last_row;        // the row of the last taken pick
++  logic                  pick_ready;
++
++  // WANT BITS
++  // The first write to a row that wants nothing sets its bit and names the
++  // half, and later writes change nothing. A half follows the write port while
++  // its row wants nothing, so it needs no decoder. A taken pick clears its bit
++  // in the next cycle through the write decoder. No write can come then,
++  // because the ring index issues only while S1 and S3 are empty, so no op is
++  // in S4 the cycle after an issue. The reset selects every row and sets none.
++  logic                  taken;           // the last pick was taken in the cycle before
++  logic [ROW_BITS-1:0]   select_row;
++  logic [GROUPS-1:0]     select_group;
++  logic [GROUP_ROWS-1:0] select_low;
++  logic [ROWS-1:0]       wanted_next;
++  logic [GROUPS-1:0]     summary_next;
+ 
+-  logic [DEPTH-1:0][ROW_BITS-1:0] rows;
+-  logic [DEPTH-1:0]               halves;
+-  logic [COUNT_BITS-1:0]          count;
+-  logic                           queued;
+-  logic                           present;
+-  logic                           push;
+-  logic                           pop;
+-  logic [COUNT_BITS-1:0]          write_place;
+-
+-  // ROW QUEUE
+-  // The want bits live in the macro rows, so this queue only names rows to
+-  // look at soon, each with the queue that wanted a look when it was written.
+-  // A row is queued once, and keeps the queue of its first write. A look at a
 -  // queue that no longer wants one writes the row back, which queues it
 -  // again for the other queue. A taken pick leaves one cycle later, which the
 -  // ring index cannot see because it never issues two ops in a row. A push in
@@ -34,54 +71,133 @@ diff -ruN a/rtl/rxp_look_map.sv b/rtl/rxp_look_map.sv
 -  // with it, because a push in the cycle of a scan's pick must stay queued.
 -  logic taken_queued;
 -  logic taken_scan;
-+  // row that still wants one writes it back, which queues it again. A taken
-+  // pick leaves one cycle later, which the ring index cannot see because it
-+  // never issues two ops in a row. A push in that cycle lands one place lower.
-+  // Where the pick came from is registered with it, because a push in the
-+  // cycle of a scan's pick must stay queued.
-+  logic                scan_wanted;
-+  logic                scanning;
-+  logic [ROW_BITS-1:0] scan_row;
-+  logic                scan_half;
-+  logic                scan_again;      // the row gets a second look from the scan
-+  logic [2:0]          scan_flight;     // the scan's look on its way to S4
-+  logic                scan_waits;
-+  logic                scan_turn;
-+  logic                pick_scan;
-+  logic                taken_queued;
-+  logic                taken_scan;
++  assign select_row = taken ? last_row : write_row;
  
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       taken_queued <= 1'b0;
-       taken_scan <= 1'b0;
-     end else begin
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      taken_queued <= 1'b0;
+-      taken_scan <= 1'b0;
+-    end else begin
 -      taken_queued <= pick_take & queued;
 -      taken_scan <= pick_take & !queued;
-+      taken_queued <= pick_take & !pick_scan;
-+      taken_scan <= pick_take & pick_scan;
++  always_comb begin
++    for (int group = 0; group < GROUPS; group++) begin
++      select_group[group] = !rst_n | ((write | taken) & (select_row[ROW_BITS-1:GROUP_BITS] == HIGH_BITS'(group)));
++    end
++    for (int low = 0; low < GROUP_ROWS; low++) begin
++      select_low[low] = !rst_n | (select_row[GROUP_BITS-1:0] == GROUP_BITS'(low));
++    end
++    for (int row = 0; row < ROWS; row++) begin
++      wanted_next[row] = (select_group[row / GROUP_ROWS] & select_low[row % GROUP_ROWS]) ? (write & rst_n) : wanted[row];
++    end
++    for (int group = 0; group < GROUPS; group++) begin
++      summary_next[group] = |wanted_next[group*GROUP_ROWS +: GROUP_ROWS];
      end
    end
  
-@@ -59,10 +70,13 @@
+-  always_comb begin
+-    present = 1'b0;
+-    for (int place = 0; place < DEPTH; place++) begin
+-      if (COUNT_BITS'(place) < count && rows[place] == write_row) begin
+-        present = 1'b1;
++  always_ff @(posedge clk) begin
++    wanted <= wanted_next;
++    summary <= summary_next;
++    for (int row = 0; row < ROWS; row++) begin
++      if (!wanted[row]) begin
++        halves[row] <= write_half;
+       end
      end
    end
  
-+  // A write that the scan keeps for its second look is not queued.
-+  assign offered = write & !scan_keeps;
-+
-   // Whether anything is queued is kept in a flag beside the count, because
-   // the ring index's choice of op starts from it.
-   assign pop = taken_queued;
+-  // Whether anything is queued is kept in a flag beside the count, because
+-  // the ring index's choice of op starts from it.
+-  assign pop = taken_queued;
 -  assign push = write & !present & ((count != COUNT_BITS'(DEPTH)) | pop);
-+  assign push = offered & !present & ((count != COUNT_BITS'(DEPTH)) | pop);
-   assign write_place = count - COUNT_BITS'(pop);
+-  assign write_place = count - COUNT_BITS'(pop);
++  // NEXT PICK
++  // The first wanting row after the last pick lies in that pick's own group,
++  // or else it is the first row of the first wanting group after that group,
++  // or else of the first wanting group from row 0. Both words are muxed and
++  // searched side by side. The last pick is also kept as thermometers of
++  // groups and rows, loaded with each take, because a decode of the row would
++  // sit at the head of the longest path.
++  logic [GROUPS-1:0]     from_group;      // groups at or after the last pick's
++  logic [GROUP_ROWS-1:0] from_low;        // rows at or after the last pick's, in any group
++  logic [HIGH_BITS-1:0]  own_group;
++  logic [GROUPS-1:0]     own_select;      // one-hot
++  logic [GROUP_ROWS-1:0] own_word;
++  logic [GROUP_ROWS-1:0] own_after;
++  logic                  own_hit;
++  logic [GROUPS-1:0]     ahead;
++  logic [GROUPS-1:0]     chosen;          // one-hot
++  logic [GROUP_ROWS-1:0] chosen_word;
++  logic [HIGH_BITS-1:0]  chosen_group;
++  logic [GROUP_BITS-1:0] own_first;
++  logic [GROUP_BITS-1:0] chosen_first;
++  logic                  others;
++  logic                  found;
++  logic [ROW_BITS-1:0]   next_row;
++
++  assign own_group = last_row[ROW_BITS-1:GROUP_BITS];
++  assign own_select = from_group & ~(from_group << 1);
++  assign own_after = own_word & (from_low << 1);
++  assign ahead = summary & (from_group << 1);
  
-   always_ff @(posedge clk) begin
-@@ -106,39 +120,65 @@
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      count <= '0;
+-      queued <= 1'b0;
+-    end else begin
+-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+-      queued <= push | (queued & !(pop && count == COUNT_BITS'(1)));
++  always_comb begin
++    own_word = '0;
++    for (int group = 0; group < GROUPS; group++) begin
++      own_word |= {GROUP_ROWS{own_select[group]}} & wanted[group*GROUP_ROWS +: GROUP_ROWS];
+     end
    end
  
-   // SCAN
+-  for (genvar place = 0; place < DEPTH; place++) begin : g_place
+-    logic                written;
+-    logic                place_clk;
+-    logic [ROW_BITS-1:0] row;
+-    logic                half;
+-
+-    assign written = push && write_place == COUNT_BITS'(place);
+-    assign rows[place] = row;
+-    assign halves[place] = half;
+-
+-    rxp_clock_gate u_place_gate (
+-      .clk         (clk),
+-      .enable      (written | pop),
+-      .test_enable (test_mode | !rst_n),
+-      .gated_clk   (place_clk)
+-    );
+-
+-    if (place == DEPTH - 1) begin : g_last
+-      always_ff @(posedge place_clk) begin
+-        row <= write_row;
+-        half <= write_half;
+-      end
+-    end else begin : g_inner
+-      always_ff @(posedge place_clk) begin
+-        row <= written ? write_row : rows[place + 1];
+-        half <= written ? write_half : halves[place + 1];
++  assign own_hit = |own_after;
++
++  // lowest set bit, one-hot
++  always_comb begin
++    chosen = '0;
++    for (int group = GROUPS - 1; group >= 0; group--) begin
++      if (|ahead ? ahead[group] : summary[group]) begin
++        chosen = '0;
++        chosen[group] = 1'b1;
+       end
+     end
+   end
+ 
+-  // SCAN
 -  // A row that finds the queue full is left to a scan over every row, which
 -  // runs while the queue is empty and looks at the first queue of each row.
 -  // Overflow during a pass asks for one more.
@@ -89,74 +205,83 @@ diff -ruN a/rtl/rxp_look_map.sv b/rtl/rxp_look_map.sv
 -  logic                scanning;
 -  logic [ROW_BITS-1:0] scan_row;
 -  logic                overflow;
--
--  assign overflow = write & !present & !push;
-+  // A row that finds the queue full is left to a scan over every row, and
-+  // overflow during a pass asks for one more. The scan looks at the first
-+  // queue of a row, then again at the queue that the write of that look
-+  // names, if any, so both queues of a row are seen in one pass. That write
-+  // comes exactly four cycles after the pick, when the ring index's op
-+  // reaches S4, and the scan offers no pick until it has seen it.
-+  // While rows are queued the scan takes every second pick. A queue that
-+  // never empties would otherwise hold the scan back without a bound.
-+  logic overflow;
-+  logic scan_start;
-+  logic scan_back;
-+
-+  assign overflow = offered & !present & !push;
-+  assign scan_start = !scanning & scan_wanted & scan_enable;
-+  assign scan_back = scan_flight[2];
-+  assign scan_keeps = scan_back & write & !scan_again;
-+  assign scan_waits = taken_scan | (scan_flight != '0);
-+  assign pick_scan = scanning & !scan_waits & (!queued | scan_turn);
++  always_comb begin
++    chosen_word = '0;
++    chosen_group = '0;
++    for (int group = 0; group < GROUPS; group++) begin
++      chosen_word |= {GROUP_ROWS{chosen[group]}} & wanted[group*GROUP_ROWS +: GROUP_ROWS];
++      chosen_group |= {HIGH_BITS{chosen[group]}} & HIGH_BITS'(group);
++    end
++  end
  
+-  assign overflow = write & !present & !push;
++  always_comb begin
++    own_first = '0;
++    chosen_first = '0;
++    for (int low = GROUP_ROWS - 1; low >= 0; low--) begin
++      if (own_after[low]) begin
++        own_first = GROUP_BITS'(low);
++      end
++      if (chosen_word[low]) begin
++        chosen_first = GROUP_BITS'(low);
++      end
++    end
++  end
+ 
++  // Right after a take the taken row still shows its bit, and comes last in
++  // the order, so it is offered only when no other row wants a look.
++  assign others = own_hit | (|(summary & ~own_select)) | (|(own_word & ~(from_low & ~(from_low << 1))));
++  assign found = taken ? others : (|summary);
++  assign next_row = own_hit ? {own_group, own_first} : {chosen_group, chosen_first};
++
++  // PICK
++  // The pick is registered and stays until it is taken, even when a row
++  // nearer the pointer sets its bit meanwhile. The next one comes from the
++  // bits as they stand in the cycle after the take, so it is offered 2 cycles
++  // after the take.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       scan_wanted <= 1'b0;
-       scanning <= 1'b0;
-       scan_row <= '0;
-+      scan_half <= 1'b0;
-+      scan_again <= 1'b0;
-+      scan_flight <= '0;
-+      scan_turn <= 1'b0;
+-      scan_wanted <= 1'b0;
+-      scanning <= 1'b0;
+-      scan_row <= '0;
++      last_row <= '1;
++      from_group <= GROUPS'(1) << (GROUPS - 1);
++      from_low <= GROUP_ROWS'(1) << (GROUP_ROWS - 1);
++      pick_ready <= 1'b0;
++      taken <= 1'b0;
      end else begin
-+      scan_flight <= {scan_flight[1:0], taken_scan};
-       if (overflow) begin
-         scan_wanted <= 1'b1;
+-      if (overflow) begin
+-        scan_wanted <= 1'b1;
 -      end else if (!scanning && !queued && scan_enable) begin
-+      end else if (scan_start) begin
-         scan_wanted <= 1'b0;
-       end
+-        scan_wanted <= 1'b0;
+-      end
 -      if (!scanning && !queued && scan_enable && scan_wanted) begin
-+      if (scan_start) begin
-         scanning <= 1'b1;
-         scan_row <= '0;
+-        scanning <= 1'b1;
+-        scan_row <= '0;
 -      end else if (taken_scan) begin
-+        scan_half <= 1'b0;
-+        scan_again <= 1'b0;
-+      end else if (scan_keeps) begin
-+        scan_half <= write_half;
-+        scan_again <= 1'b1;
-+      end else if (scan_back) begin
-         scan_row <= scan_row + 1'b1;
-+        scan_half <= 1'b0;
-+        scan_again <= 1'b0;
-         scanning <= (scan_row != ROW_BITS'(ROWS - 1));
+-        scan_row <= scan_row + 1'b1;
+-        scanning <= (scan_row != ROW_BITS'(ROWS - 1));
++      taken <= pick_take;
++      if (pick_take) begin
++        last_row <= pick_row;
++        from_group <= {GROUPS{1'b1}} << pick_row[ROW_BITS-1:GROUP_BITS];
++        from_low <= {GROUP_ROWS{1'b1}} << pick_row[GROUP_BITS-1:0];
        end
-+      if (taken_queued) begin
-+        scan_turn <= 1'b1;
-+      end else if (taken_scan) begin
-+        scan_turn <= 1'b0;
-+      end
++      pick_ready <= pick_ready ? !pick_take : found;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!pick_ready) begin
++      pick_row <= next_row;
      end
    end
  
 -  assign pick_valid = scan_enable & (queued | scanning);
 -  assign pick_row = queued ? rows[0] : scan_row;
 -  assign pick_half = queued & halves[0];
-+  assign pick_valid = scan_enable & (queued | (scanning & !scan_waits));
-+  assign pick_row = pick_scan ? scan_row : rows[0];
-+  assign pick_half = pick_scan ? scan_half : halves[0];
++  assign pick_valid = scan_enable & pick_ready;
++  assign pick_half = halves[pick_row];
  
  endmodule
 diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
@@ -171,30 +296,51 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
  
    // descriptor requests into this slice's request queue
    input  logic                         request_enable,
-@@ -246,6 +246,8 @@
+@@ -236,16 +236,26 @@
+   end
+ 
+   // ISSUE
++  typedef enum logic [1:0] {
++    CLASS_NONE,
++    CLASS_CONFIG,
++    CLASS_REPORT,
++    CLASS_LOOK
++  } issue_class_t;
++
+   logic                issue_free;
+   logic                cfg_busy;
+   logic                waiting;         // a held op waits for a flush report
+   logic                cfg_pending;
+   logic                look_reservable;
++  logic                cfg_can;
+   logic                cfg_go;
+   logic                report_can;
    logic                look_can;
    logic                report_go;
    logic                prefer_look;
-+  logic                look_missed;     // the pick lost a free cycle to its row in S2
-+  logic                look_due;
++  logic                no_holder;
++  issue_class_t        holder;          // the one class allowed to issue, if any
    logic                issue;
    op_t                 issue_op;
  
-@@ -253,7 +255,12 @@
+@@ -253,16 +263,22 @@
    assign cfg_pending = cfg_valid & !cfg_busy & !waiting;
    assign look_reservable = request_enable & request_free & item_free;
  
 -  assign cfg_go = issue_free & cfg_pending & item_free
-+  // A pick that lost a free cycle to its row in S2 goes ahead of the next
-+  // configuration op. Otherwise configuration ops to its row, one every four
-+  // cycles, would hold it off for as long as they come.
-+  assign look_due = look_missed & look_valid & look_reservable;
-+
-+  assign cfg_go = issue_free & cfg_pending & item_free & !look_due
-                   & !(s2_valid && read_op.row == cfg_queue[QUEUE_BITS-1:1]);
+-                  & !(s2_valid && read_op.row == cfg_queue[QUEUE_BITS-1:1]);
++  assign cfg_can = cfg_pending & item_free & !(s2_valid && read_op.row == cfg_queue[QUEUE_BITS-1:1]);
    assign report_can = report_valid & !(s2_valid && read_op.row == report_queue[QUEUE_BITS-1:1]);
    assign look_can = look_valid & look_reservable & !(s2_valid && read_op.row == look_row);
-@@ -262,7 +269,9 @@
+-  assign report_go = issue_free & !cfg_go & report_can & !(look_can & prefer_look);
+-  assign look_take = issue_free & !cfg_go & look_can & !(report_can & !prefer_look);
++
++  assign no_holder = (holder == CLASS_NONE);
++  assign cfg_go = issue_free & cfg_can & (no_holder | holder == CLASS_CONFIG);
++  assign report_go = issue_free & report_can
++                     & ((holder == CLASS_REPORT) | (no_holder & !cfg_can & !(look_can & prefer_look)));
++  assign look_take = issue_free & look_can
++                     & ((holder == CLASS_LOOK) | (no_holder & !cfg_can & !(report_can & !prefer_look)));
    assign report_ready = report_go;
    assign issue = cfg_go | report_go | look_take;
  
@@ -205,34 +351,96 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    assign reserve_item = cfg_go | reserve_request;
  
    always_comb begin
-@@ -291,6 +300,7 @@
+@@ -315,6 +331,81 @@
+     end
+   end
+ 
++  // HOLDER
++  // A class whose op was offered in a free cycle and did not issue, for
++  // whatever reason, sets its missed flag. With no holder, the first class
++  // with its flag set after the last holder, in the order configuration op,
++  // report, look, holds the issue until it has issued or has nothing pending.
++  // Only the holder issues or reserves meanwhile. A report and a look of one
++  // row would otherwise take turns and keep a configuration op to that row
++  // out for good.
++  logic         cfg_offered;
++  logic         report_offered;
++  logic         look_offered;
++  logic         cfg_missed;
++  logic         report_missed;
++  logic         look_missed;
++  logic         cfg_left;               // missed and not issued in this cycle
++  logic         report_left;
++  logic         look_left;
++  logic         holder_done;
++  issue_class_t last_holder;
++  issue_class_t next_holder;
++
++  assign cfg_offered = issue_free & cfg_pending & item_free;
++  assign report_offered = issue_free & report_valid;
++  assign look_offered = issue_free & look_valid & look_reservable;
++
++  assign cfg_left = cfg_missed & !cfg_go;
++  assign report_left = report_missed & !report_go;
++  assign look_left = look_missed & !look_take;
++
++  assign holder_done = ((holder == CLASS_CONFIG) & (cfg_go | !cfg_pending))
++                       | ((holder == CLASS_REPORT) & (report_go | !report_valid))
++                       | ((holder == CLASS_LOOK) & (look_take | !look_valid));
++
++  always_comb begin
++    next_holder = CLASS_NONE;
++    case (last_holder)
++      CLASS_CONFIG: begin
++        if (report_left) next_holder = CLASS_REPORT;
++        else if (look_left) next_holder = CLASS_LOOK;
++        else if (cfg_left) next_holder = CLASS_CONFIG;
++      end
++      CLASS_REPORT: begin
++        if (look_left) next_holder = CLASS_LOOK;
++        else if (cfg_left) next_holder = CLASS_CONFIG;
++        else if (report_left) next_holder = CLASS_REPORT;
++      end
++      default: begin
++        if (cfg_left) next_holder = CLASS_CONFIG;
++        else if (report_left) next_holder = CLASS_REPORT;
++        else if (look_left) next_holder = CLASS_LOOK;
++      end
++    endcase
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      cfg_missed <= 1'b0;
++      report_missed <= 1'b0;
++      look_missed <= 1'b0;
++      holder <= CLASS_NONE;
++      last_holder <= CLASS_LOOK;
++    end else begin
++      cfg_missed <= cfg_pending & !cfg_go & (cfg_missed | cfg_offered);
++      report_missed <= report_valid & !report_go & (report_missed | report_offered);
++      look_missed <= look_valid & !look_take & (look_missed | look_offered);
++
++      if (no_holder) begin
++        holder <= next_holder;
++      end else if (holder_done) begin
++        holder <= CLASS_NONE;
++        last_holder <= holder;
++      end
++    end
++  end
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       prefer_look <= 1'b0;
-+      look_missed <= 1'b0;
-       cfg_busy <= 1'b0;
-       waiting <= 1'b0;
-     end else begin
-@@ -299,6 +309,11 @@
-       end else if (look_take) begin
-         prefer_look <= 1'b0;
-       end
-+      if (look_take) begin
-+        look_missed <= 1'b0;
-+      end else if (issue_free && look_valid && look_reservable && !look_can) begin
-+        look_missed <= 1'b1;
-+      end
-       if (cfg_go) begin
-         cfg_busy <= 1'b1;
-       end else if (cfg_done || held) begin
-@@ -584,10 +599,12 @@
+       s1_valid <= 1'b0;
+@@ -584,10 +675,12 @@
    assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell) & !held;
  
    // LOOK MAP
 -  // The row is offered again while either of its queues wants a look.
 +  // The row is offered again while either of its queues wants a look. When
-+  // both do, the queue other than the op's is named, so that a queue that
-+  // keeps wanting looks cannot hold its neighbour off.
++  // both do, the write names the queue other than the op's, so a queue that
++  // keeps asking cannot hold its neighbour off.
    assign look_write = s4_valid & (low_entry.state.want_look | high_entry.state.want_look);
    assign look_write_row = update_op.row;
 -  assign look_write_half = !low_entry.state.want_look;
