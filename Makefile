@@ -62,6 +62,7 @@ include tools/tools.mk
 -include tests/formal/formal.mk
 include signoff.mk
 -include checks.mk
+include eco/eco.mk
 
 # FLOORPLAN PLAN
 # The top's plan places the slice by the size of its abstract.

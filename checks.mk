@@ -31,6 +31,9 @@ OWN_IR_SOURCES_rxp_top := bumps 50 16 2
 own_results = $(or $(OWN_CHECK_RESULTS_$(1)),$(call results,$(1)))
 own_file = $(call own_results,$(1))/$(OWN_CHECK_STAGE).$(2)
 own_netlists = $(call own_file,$(1),v) $(foreach block,$(BLOCKS_$(1)),$(call own_file,$(block),v))
+# The sign-off run whose extraction and power a level's checks read, the
+# level's own unless OWN_CHECK_SIGNOFF_<level> names another
+own_signoff = $(or $(OWN_CHECK_SIGNOFF_$(1)),$(1))
 
 # One session of the router with the flow's settings for level $(1): $(2)
 # script, $(3) log name, $(4) inputs in the environment. Only the check's own
@@ -149,7 +152,7 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_check_rules,$(level))))
 # extraction it counted the budgets at the slow corner from a register
 # clocked 592 ps after clk, where the top's sign-off counts from one about
 # 690 ps after it (top run 42).
-OWN_FLAT_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+OWN_FLAT_SPEF = $(BUILD)/signoff/$(call own_signoff,$(1))/parasitics/$(2).spef
 # The slice's SRAMs are timed from their own views. Without them they were
 # empty boxes, and every path through them went untimed (before slice run 16
 # and top run 42 were checked again).
@@ -176,7 +179,7 @@ ir-budget:
 	-@$(OWN_MAKE) shift-ir-rxp_slice
 	-@$(OWN_MAKE) shift-ir-rxp_top
 	@$(PYTHON) scripts/signoff/ir_budget.py --factor $(OWN_IR_POWER_FACTOR) --total $(OWN_IR_TOTAL_PCT) \
-	  $(foreach level,$(OWN_LEVELS),--level $(level) $(OWN_IR_SHARE_$(level)) $(BUILD)/signoff/$(level)/report.json \
+	  $(foreach level,$(OWN_LEVELS),--level $(level) $(OWN_IR_SHARE_$(level)) $(BUILD)/signoff/$(call own_signoff,$(level))/report.json \
 	    $(OWN_CHECK_DIR)/$(level)/shift_ir.tsv)
 
 # SLICE UTILIZATION
