@@ -408,10 +408,17 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        cycles a scan pass under that load). No look is lost, but a packet
        that meets an ``AWAIT`` slot of such a queue pauses its stream for
        that time. Found by the top bench (``+test=reconfig``).
-     - Open. *Aspiring-RXP interface*, section "Descriptor rings at the
-       top", states the bound when idle (two scan passes, 2,048 cycles)
-       and that there is none under sustained load. A deeper look map, or a
-       scan that moves beside queued rows, would bound it.
+     - Open for release 1.0.1, whose top keeps the four-row map and the
+       scan. *Aspiring-RXP interface*, section "Descriptor rings at the
+       top", states its bound when idle (two scan passes, 2,048 cycles)
+       and that there is none under sustained load. Release 1.1 (*Look
+       latency (release 1.1)*, plan and patch) replaces the map with a want
+       bit for each of the 256 rows and bounds a look at 11,298 counted
+       cycles from the op that asked for it (7,707 without configuration
+       packets), as the interface states for that release. On the patched
+       RTL, top ``+test=config`` and ``+test=workload`` at seeds 1 to 3
+       print 327 to 387 and 838 to 1,176 cycles, against 1,599 to 1,900 and
+       2,334 to 2,800 released
      - top ``+test=reconfig`` waits up to 2,500 cycles of a quiet block for
        late looks; a bench mutant that loses looks fails it. The ``config``
        and ``workload`` runs print the longest look latency, 1,599 and
@@ -420,7 +427,8 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        verification of the top*) charges 43% of its stream cycles to looks
        left to the scan, and a copy of the RTL with no scan gave 346 Gb/s
        against 214, so bounding the look latency also moves the
-       minimum-size rate
+       minimum-size rate. For release 1.1 the rows of CR-9 below name the
+       search and the planned probe check
 
    * - CR-9.1
      - serious
@@ -441,11 +449,27 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        of the kind that ``look_due`` is for a pick (a report that lost a
        free cycle to its row goes ahead of the next configuration op), the
        same run's longest report wait was 5 cycles.
-     - Open.
-     - A top bench case with back-to-back doorbells to one queue while the
-       other queue of its row reports, with a limit on the report's wait
-       at the ring index. ``scripts/pick_interval.py`` must then find a
-       finite report wait.
+     - Closed for release 1.1 (plan and patch) at the ring index. A report
+       that is offered in a free cycle and does not issue sets
+       ``report_missed``, and the holder lets it issue after at most one
+       turn of each other class. The search bounds the wait at 13 counted
+       cycles from offer to issue (7 without configuration ops). The run
+       above, repeated on the patched RTL in a copy of the top bench with a
+       probe (``+test=review_starve``, seed 1), gave a longest report wait
+       of 5 cycles against 19,987 released, and stream 0 paused for 289
+       cycles at most against 19,990. In ``peak``, ``minsize``,
+       ``workload``, ``config``, ``reconfig`` and ``backpressure`` at seeds
+       1 to 3 the longest report wait was 9.
+       The report's way out of the slice stays unbounded, because the
+       slice's report search is unfair under load and the slices are
+       frozen. It is listed for a later release
+     - ``scripts/pick_interval.py --arbitration 1.1 --loads``, which prints
+       a report wait of 14 cycles counting both ends. Planned:
+       ``+test=review_starve`` in the top bench with a limit of 13 counted
+       cycles, the probe check ``make look-bound`` in ``tests/look``, and a
+       ring-index case with doorbells to queue 0 back to back, whose report
+       of queue 1 was taken 6 cycles after its offer in a bench outside the
+       repository (never in 20,000 cycles released)
    * - CR-9.2
      - serious
      - *Aspiring-RXP verification of the top*, section "Results of the
@@ -461,10 +485,15 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        every second pick. Putting the released report rule back into the
        patched copy still gave 171.6 to 184.2 Gb/s. The map of CR-9.3 gave
        336.2 to 341.4 Gb/s in the same windows.
-     - Open.
+     - Closed for release 1.1 (plan and patch). The scan is gone, and the
+       plan's target is at least the released rate at each seed. On the
+       patched RTL, top ``+test=minsize`` with ``+warm=10000
+       +window=20000`` at seeds 1 to 3 gives 344.9, 341.5 and 341.6 Gb/s
+       against 210.7, 227.0 and 214.7, and in the run's own window 356.9,
+       323.5 and 360.8 against 221.1, 211.4 and 220.2
      - top ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1
-       to 3, checked against a minimum-size target that the plan states for
-       the change.
+       to 3 on the sources of ``make eco-sources``, compared by hand with
+       the released rate at each seed
    * - CR-9.3
      - serious
      - The plan gives 17,548 cycles as the smallest bound that a change of
@@ -486,10 +515,21 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        slice, against 274 and 58 for the patched map, and as written it
        missed 1 GHz by 174 ps. The plan must show the trade between bound
        and cost, or stop calling its bound the smallest.
-     - Open.
-     - The bound's derivation in the plan, with the smaller bounds and
-       their cost, and a probe run of ``peak`` that prints the longest look
-       from S3 to S3.
+     - Closed for release 1.1 (plan and patch). The change is that map,
+       with a pick that stays until it is taken and a holder in the ring
+       index. The plan derives a bound of 11,298 counted cycles (7,707
+       without configuration ops) and tables bound, cost and rate for each
+       version. The map costs 2,739 cells and 578 registers a slice against
+       249 and 52, and misses the targets of 2,500 cells and 150 ps of slack
+       at 1 GHz with 12.1 ps. With the probe in a copy of the top bench,
+       the longest look of ``+test=peak`` at seeds 1 to 3, from S3 to S3,
+       was 2,300, 2,321 and 2,224 cycles against 4,198, 4,312 and 4,355
+       released, and none of the 29 runs exceeded 2,321 counted cycles
+     - ``scripts/pick_interval.py --arbitration 1.1 --loads`` for the
+       intervals of the bound. Planned: the probe check ``make look-bound``
+       in ``tests/look``, which fails a look later than 11,298 counted
+       cycles. The figures above came from the same probe in a copy of the
+       top bench
    * - CR-9.4
      - minor
      - The bound leaves out only cycles in which neither item place is
@@ -510,10 +550,20 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        after the last write and rises in the next, so no pick is offered
        for 5 cycles rather than 4. With 5 cycles the search gives 18 cycles
        between looks.
-     - Open.
-     - A ring-index case with one item held at the fill port and doorbells
-       every four cycles, and the search with item places and the end of a
-       pass.
+     - Closed for release 1.1 (plan and patch). ``look_missed`` is set
+       whenever the pick was offered and not taken, also when a
+       configuration op took the last item place, and while the look holds
+       no other class reserves a place. The bound and *Aspiring-RXP
+       interface* state the item-place exclusion. The map has no pass. The
+       search gives 22 cycles between takes under full load. The case
+       above, repeated on the patched ring index in a bench of the ring
+       index and its look map, saw queue 10's look reach S3 11 cycles after
+       its enable, where the released RTL gave none in 60,000 cycles
+     - ``scripts/pick_interval.py --arbitration 1.1 --loads``, and
+       ``--arbitration eco``, which models item places and prints
+       "unbounded" for the draft. Planned: the ring-index case with one
+       item held at the fill port and doorbells every four cycles, with a
+       limit of 22 counted cycles from the pick's offer to its take
    * - CR-9.5
      - minor
      - The measured section leaves out the phase of ``workload`` that
@@ -525,6 +575,14 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        longest look in that run, from S3 to S3, is 3,324 to 3,591 cycles
        in slice 0, where the plan's table gives 1,876 to 2,075 for the
        run.
-     - Open.
-     - top ``+test=workload`` at seeds 1 to 3, with the hold figure and the
-       longest look from S3 to S3 compared with the released RTL.
+     - Closed in part for release 1.1 (plan and patch). The plan's tables
+       include that phase. On the patched RTL, top ``+test=workload`` at
+       seeds 1 to 3 with the probe gave a longest look of slice 0 over the
+       whole run of 2,083, 2,194 and 2,138 cycles (3,893, 3,867 and 3,859
+       released), and ``FIGURE config_hold_max_cycles`` 875, 739 and 867
+       (735, 945 and 935 released). The hold is still 140 cycles
+       above the released figure at seed 1, and we found no cause
+     - top ``+test=workload`` at seeds 1 to 3 on the sources of ``make
+       eco-sources``, which prints the hold with no limit. The longest look
+       came from the probe in a copy of the bench, planned as ``make
+       look-bound`` in ``tests/look``

@@ -24,7 +24,7 @@ receive queues, in four slices under one top, in ASAP7 at 1.0 GHz.
      - test plan of the slice
    * - `Aspiring-RXP top verification <verification_top.rst>`_
      - test plan of the top
-   * - `Look latency (release 1.1, draft) <look_latency_plan.rst>`_
+   * - `Look latency (release 1.1) <look_latency_plan.rst>`_
      - the look map's change for release 1.1, its bound, cost and measured
        latencies
    * - `Aspiring-RXP design review <design_review.rst>`_

@@ -352,10 +352,24 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   that left ``fetch`` below ``credit``. Without the last, slots that no
   request covers would get no ring-empty notice once the producer is
   reached.
-- A look waits in a queue of four rows. When that is full it is taken by a
-  scan of every row, which moves only while the queue of rows is empty. On
-  a quiet block a look therefore comes within two scan passes (2,048
-  cycles); under sustained load no bound is given.
+- Release 1.0.1: a look waits in a queue of four rows. When that is full
+  it is taken by a scan of every row, which moves only while the queue of
+  rows is empty. On a quiet block a look therefore comes within two scan
+  passes (2,048 cycles). Under sustained load no bound is given.
+- Release 1.1: a queue that wants a look sets its row's bit in a look map
+  of 256 rows, which offers the wanting rows in turn from the row looked at
+  last. A queue is looked at within 11,298 cycles of the update made by
+  the report, doorbell, enable or request that asked for it (7,707 without
+  configuration packets). A report that has reached the top waits at most
+  13 cycles before its slice's ring index takes it (7 without
+  configuration packets), and a configuration packet at the head of the
+  completion stream waits at most 18. None of these counts include cycles
+  in which ``dr_ready`` holds a request back while ``dr_valid`` is high,
+  cycles in which the top's two places for the slice's ring-empty notices
+  and configurations are both full because its fill port has not taken
+  them, or BIST. The time from a
+  consumption to its report reaching the top is not bounded under load.
+  *Look latency (release 1.1)* derives these figures.
 
 Completions carry the request's tag and count, with descriptor ``k`` in bits
 ``[64k +: 64]``. The top turns descriptor ``k`` into a fill of slot

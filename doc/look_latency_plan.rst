@@ -1,15 +1,18 @@
-Look latency (release 1.1, draft)
-=================================
+Look latency (release 1.1)
+==========================
 
-This is a draft section of *Aspiring-RXP interface* for release 1.1, to
-follow "Descriptor rings at the top". Release 1.1 replaces the look map of
-each slice and changes how its ring index takes the map's picks, as an ECO
-on the routed top. The slices and every other unit stay as released. With
-the change a queue that wants a look gets it within a stated number of
-cycles under any load of looks, reports and configuration ops. The number is
-larger than the 2,048 cycles that the interface gives today for a quiet
-block, and we show below why no change of the look map and its arbitration
-can give 2,048 under load.
+Release 1.1 replaces the look map of each slice and changes how its ring
+index takes the map's picks, as an ECO on the routed top. The slices and
+every other unit stay as released. With the change a queue that wants a
+look gets it within a stated number of cycles under any load of looks,
+reports and configuration ops. The number is larger than the 2,048 cycles
+that release 1.0.1 gives for a quiet block, and we show below why no change
+of the look map and its arbitration can give 2,048 under load. The
+statement of the bound is in *Aspiring-RXP interface*, section "Descriptor
+rings at the top". The RTL change is ``eco/rtl.patch``, which ``make
+eco-sources`` applies to a copy of the released RTL. An earlier draft of
+this change kept the scan and took every second pick from it, and we call
+it the draft below.
 
 How a queue gets its look
 -------------------------
@@ -149,7 +152,12 @@ the rest.
      - 8, 1, 1
      - the registered pick, and a take in the cycle before
 
-The map has no clock gates, so its 578 flops load every cycle.
+The map has no clock gates, and each of its 578 flops is a plain flop on
+``clk``. ``pick_row`` loads only while no pick is offered, through a mux on
+its input, so it is a load-enable flop without a gate. The map runs on the
+datapath reset, which is held through BIST. The reset clears every want bit
+and ``pick_ready`` and sets the last row to 255, so row 0 comes first. As in
+the released map, no pick is offered until the clearing sweep has ended.
 
 Op rate and load
 ----------------
@@ -512,69 +520,114 @@ Trade
    * - a want bit for each row, a pick that moves, ``look_due`` and
        ``report_due``
      - 12,326, with no bound for a configuration op
-     - an unoptimized copy of the map gave 5,202 cells and 530 registers,
-       174 ps short of 1 GHz
-     - 336.2 to 341.4 Gb/s in that copy, before the holder
+     - 2,735 cells and 578 registers in the map, and 15 cells more in the
+       ring index (an unoptimized copy of the map gave 5,202 cells)
+     - 337.1, 341.4, 336.2 Gb/s
    * - release 1.1 (a want bit for each row, a pick that stays, the holder)
      - 11,298 (7,707 without configuration ops), and a configuration op
        issued within 18 counted cycles
-     - to be measured, the map as above and 7 registers in the ring index
-       in place of 2
-     - to be measured
+     - 2,739 cells and 578 registers in the map, and 36 cells and 7
+       registers more in the ring index
+     - 344.9, 341.5, 341.6 Gb/s
 
 We take the want-bit map. It removes the scan, which took 43% of the stream
-cycles in the ``minsize`` trace, and so gives back the minimum-size rate
-that the draft lowered by 14 to 21%. Its bound is smaller as well, because a
-queue waits for at most two rounds of 256 rows and no scan has to pass over
-rows that want nothing. The cost is the map's 578 flops and its find-first
-logic over 256 rows, which must meet 1 GHz. A pick that stays until it is
-taken removes the 1,028 cycles that moves of the pick cost, and the holder
-bounds the configuration op's wait. The holder costs 3 cycles of interval
-without configuration ops (15 against 12), so the functional-peak bound
-grows from 7,196 to 7,707 cycles.
+cycles in the ``minsize`` trace, and raises the minimum-size rate by 50 to
+64% over the released RTL at each seed, where the draft lowered it by 14 to
+21%. Its bound is smaller as well, because a queue waits for at most two
+rounds of 256 rows and no scan has to pass over rows that want nothing. The
+cost is the map's 578 flops and its find-first logic over 256 rows, eleven
+times the cells of the released map, and a slack at 1 GHz far smaller than
+we aimed for (see "Cost"). A pick that stays until it is taken removes the
+1,028 cycles that moves of the pick cost, and the holder bounds the
+configuration op's wait. The holder costs 3 cycles of interval without
+configuration ops (15 against 12), so the functional-peak bound grows from
+7,196 to 7,707 cycles.
 
-Proposed interface text
------------------------
+Interface text
+--------------
 
-In *Aspiring-RXP interface*, section "Descriptor rings at the top", in place
-of the last item:
+*Aspiring-RXP interface*, section "Descriptor rings at the top", carries
+this item after the one that stays for release 1.0.1's top:
 
-- A queue that wants a look sets its row's bit in a look map of 256 rows,
-  which offers the wanting rows in turn. A queue is looked at within 11,298
-  cycles of the op that asked for it (7,707 without configuration packets),
-  not counting cycles in which ``dr_ready`` holds a request back, cycles in
-  which both item places of the slice hold items that the fill port has not
-  taken, and BIST. The time from a consumption to its report reaching the
-  top is not bounded under load.
+- Release 1.1: a queue that wants a look sets its row's bit in a look map
+  of 256 rows, which offers the wanting rows in turn from the row looked at
+  last. A queue is looked at within 11,298 cycles of the update made by
+  the report, doorbell, enable or request that asked for it (7,707 without
+  configuration packets). A report that has reached the top waits at most
+  13 cycles before its slice's ring index takes it (7 without
+  configuration packets), and a configuration packet at the head of the
+  completion stream waits at most 18. None of these counts include cycles
+  in which ``dr_ready`` holds a request back while ``dr_valid`` is high,
+  cycles in which the top's two places for the slice's ring-empty notices
+  and configurations are both full because its fill port has not taken
+  them, or BIST. The time from a
+  consumption to its report reaching the top is not bounded under load.
 
 Measured
 --------
 
-These are to be measured on the RTL of the change with the top bench and a
-probe bound into each ring index. The probe counts from the S3 that sets a
-queue's want to the S3 of its look.
+We applied the patch to a copy of release 1.0.1's RTL and ran the top bench
+in Verilator (``+period_ns=1``) on it and on the released RTL, with a probe
+bound into each ring index. The probe counts from the S3 that sets a
+queue's want to the S3 of its look, and the waits of reports and
+configuration ops at the ring index. Each version had 29 runs:
 
-.. list-table:: Longest look latency from S3 to S3, cycles (seeds 1, 2, 3)
+- every ``+test=`` at seed 1, ``bist`` with ``+sram_fault``,
+- ``peak``, ``minsize``, ``workload``, ``config``, ``reconfig`` and
+  ``backpressure`` at seeds 2 and 3,
+- ``minsize`` with ``+warm=10000 +window=20000`` at seeds 1 to 3,
+- ``review_starve`` at seed 1, the case of CR-9.1, with doorbells back to
+  back for 20,000 cycles to queue 0 of slice 0, which has a ring but is not
+  enabled, while queue 1 consumes.
+
+Every run ended with ``BENCH PASS``, and no probe found a want left at the
+end of a run. The probe and the ``review_starve`` case were in a copy of
+the bench (see "Probe").
+
+Counted cycles leave out those that the bound leaves out: ``dr_valid`` high
+with ``dr_ready`` low, ``issue_enable`` low, and both item places full.
+Counted and raw values are equal outside ``backpressure``.
+
+.. list-table:: Longest look latency from S3 to S3, largest of the four slices, cycles (seeds 1, 2, 3)
    :header-rows: 1
 
    * - Run
      - Released
      - Release 1.1
    * - ``peak``
-     - 4,313, 4,326, 4,463
-     - to be measured
+     - 4,198, 4,312, 4,355
+     - 2,300, 2,321, 2,224
    * - ``minsize``
-     - 2,486, 2,577, 2,240
-     - to be measured
-   * - ``workload``, slice 0 backlog phase included
-     - to be measured
-     - to be measured
+     - 2,311, 2,778, 2,418
+     - 976, 1,331, 958
+   * - ``minsize``, ``+warm=10000 +window=20000``
+     - 2,725, 3,132, 3,098
+     - 1,281, 1,331, 1,329
+   * - ``workload``, whole run with the backlog phase (slice 0 largest)
+     - 3,893, 3,867, 3,859
+     - 2,083, 2,194, 2,138
    * - ``config``
-     - 1,620, 1,700, 1,556
-     - to be measured
-   * - ``backpressure``, less cycles of ``dr_ready`` low
+     - 1,545, 1,838, 1,526
+     - 298, 360, 271
+   * - ``reconfig``
+     - 1,709, 1,517, 1,493
+     - 320, 325, 314
+   * - ``backpressure``, counted
      - 249, 248, 252
-     - to be measured
+     - 85, 66, 82
+   * - ``backpressure``, raw
+     - 2,760, 2,764, 4,484
+     - 2,759, 4,479, 2,762
+
+The other runs at seed 1 stay at 34 cycles or less. The largest counted
+value is 2,321 cycles (``peak``, seed 2) and the largest raw value 4,479
+(``backpressure``, seed 2, nearly all of it with ``dr_ready`` low). Every
+run has doorbells, so 11,298 cycles is the bound that applies, and every
+value, raw or counted, is also below 7,707. The released column was
+measured with the same probe as the release 1.1 column. It differs from the
+figures that earlier versions of this note gave for the released RTL
+(4,313, 4,326 and 4,463 cycles in ``peak``), and we have not found which
+difference of probe or bench explains that.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -582,97 +635,288 @@ queue's want to the S3 of its look.
    * - Figure
      - Released
      - Release 1.1
+   * - ``minsize_gbps``, seeds 1 to 3
+     - 221.1, 211.4, 220.2
+     - 356.9, 323.5, 360.8
    * - ``minsize_gbps``, ``+warm=10000 +window=20000``, seeds 1 to 3
      - 210.7, 227.0, 214.7
-     - to be measured
+     - 344.9, 341.5, 341.6
+   * - ``throughput_gbps``, ``workload``, seed 1
+     - 1,023.6
+     - 1,024.0
+   * - ``latency_cycles``, ``workload``, seed 1
+     - 10
+     - 10
    * - ``config_hold_max_cycles``, ``workload``, seeds 1 to 3
      - 735, 945, 935
-     - to be measured
-   * - longest report wait at the ring index, doorbells to queue 0 of
-       slice 0 back to back while queue 1 consumes, 20,000 cycles
-     - no bound (19,987 in the draft)
-     - to be measured
+     - 875, 739, 867
+   * - longest look latency printed by ``config``, seeds 1 to 3
+     - 1,599, 1,900, 1,668
+     - 327, 387, 365
+   * - longest look latency printed by ``workload``, seeds 1 to 3
+     - 2,334, 2,576, 2,800
+     - 1,176, 980, 838
+   * - the same behind the report backlog of ``workload``
+     - 4,082, 4,001, 3,907
+     - 3,286, 3,219, 3,197
+
+The bench counts a look from the cycle in which a queue may be fetched to
+its next request, so its figures include the report's time in the slice and
+in a held packet, which lie outside the bound. Behind the backlog that time
+dominates, and the figure falls by 18 to 20% only.
+
+The waits at the ring index count the cycles in which an op is pending and
+not issued, so an op issued in the cycle it is offered counts 0. In this
+count the search's limits are 13 cycles for a report (7 without
+configuration ops) and 18 for a configuration op.
+
+.. list-table:: Longest waits at the ring index, largest of the four slices, cycles (seeds 1, 2, 3)
+   :header-rows: 1
+
+   * - Run
+     - Report, released
+     - Report, release 1.1
+     - Configuration op, released
+     - Configuration op, release 1.1
+   * - ``peak``
+     - 5, 5, 5
+     - 5, 5, 5
+     - 3, 3, 3
+     - 3, 3, 3
+   * - ``minsize``
+     - 5, 5, 5
+     - 5, 5, 5
+     - 3, 3, 3
+     - 3, 3, 3
+   * - ``workload``
+     - 11, 7, 7
+     - 7, 7, 7
+     - 3, 3, 3
+     - 4, 4, 4
+   * - ``config``
+     - 13, 11, 15
+     - 9, 7, 7
+     - 4, 4, 4
+     - 5, 5, 5
+   * - ``reconfig``
+     - 13, 17, 15
+     - 9, 7, 9
+     - 4, 4, 4
+     - 6, 4, 4
+   * - ``backpressure``
+     - 11, 11, 11
+     - 5, 5, 5
+     - 3, 3, 3
+     - 4, 4, 4
+
+With the change the longest report wait is 9 cycles and the longest
+configuration-op wait 6, both within the search's limits.
+
+.. list-table:: CR-9.1 case, ``review_starve``, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Released
+     - Release 1.1
+   * - longest report wait of slice 0 at the ring index (cycles)
+     - 19,987
+     - 5
+   * - longest pause of stream 0 (cycles)
+     - 19,990
+     - 289
+   * - doorbells in 20,000 cycles
+     - 5,000
+     - 4,997
+
+A bench of the ring index and its look map alone ran three cases on both
+versions:
+
+.. list-table:: Ring-index cases
+   :header-rows: 1
+
+   * - Case
+     - Released
+     - Release 1.1
+   * - ``config_starve``, a doorbell to queue 0 from its offer to its S3
+       while queue 1 of the same row reports without a pause
+     - 5 cycles
+     - 9 cycles
+   * - ``reports``, a report of queue 1 from its offer until it is taken,
+       with doorbells to queue 0 back to back
+     - not taken in 20,000 cycles
+     - 6 cycles
+   * - CR-9.4, the enable of queue 10 to its look's S3, with one item held
+       at the fill port and doorbells every 4 cycles
+     - no look in 60,000 cycles
+     - 11 cycles
+
+Under the earlier 1.1 rules ``config_starve`` never issued the doorbell in
+20,000 cycles, while 5,013 reports were taken. That is the loop described
+under "Bound from the asking op".
+
+Two more checks passed. The probe also flags a look-map write in the cycle
+after a take, which the map's clear relies on, and it fired in none of the
+87 runs of the released RTL, the earlier 1.1 rules and this change. The
+four-state reset bench of the own checks (*Aspiring-RXP own sign-off
+checks*, section "Reset in four states") passes on the patched RTL of the
+top.
 
 Cost
 ----
 
+Each unit was synthesized alone with the project's synthesis settings: the
+LVT, RVT and SLVT slow-corner libraries and the macro library, the same
+don't-use list, registers kept as written with the same polarity, medium
+effort and a 1 GHz clock. The constraints hold the clock only, so the ports
+are untimed.
+
+.. list-table:: Each slice, slow corner, 1 GHz
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um²)
+     - Worst slack
+     - Slack estimated after layout repair
+   * - look map, released
+     - 249
+     - 52
+     - 34.2
+     - 251.9 ps
+     - 188 ps
+   * - look map, release 1.1
+     - 2,739
+     - 578
+     - 382.4
+     - 12.1 ps
+     - 0 ps
+   * - ring index, released (macro and BIST engine included)
+     - 2,312
+     - 486
+     - 3,060.2
+     - −199.9 ps
+     - 8 ps
+   * - ring index, release 1.1
+     - 2,348
+     - 493
+     - 3,065.7
+     - −560.3 ps
+     - 5 ps
+
+- The map's latest path runs from ``from_group`` to ``pick_row``. Against
+  an 850 ps clock the map closes with 34.1 ps to spare (184 ps against
+  1 GHz) for 2,840 cells. With the RVT library alone at 1 GHz it has 2,756
+  cells and 38.6 ps.
+- About 2,050 of the map's cells are its 512 state bits and their update.
+  With same-polarity flops that have only an inverted output, each bit
+  costs a flop, an inverter and one or two gates, and each want bit a reset
+  gate as well. The pick logic is about 540 cells and the ``pick_half`` mux
+  about 140.
+- The ring index's worst path before repair is the BIST engine's ``busy``
+  into the macro's write data (an unbuffered AND3 with a fan-out of 29) in
+  both versions. The change does not touch it, and the estimate after
+  repair meets the clock.
+
+The top gains 526 + 7 = 533 flops a slice, 2,132 in all. They are plain
+flops in the RTL and must be scan flops stitched into the top's chains in
+the ECO.
+
+The ECO adds these cells to the routed top:
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit, each slice
-     - Cells before
-     - Cells after
-     - Registers before
-     - Registers after
-   * - look map
-     - 249
-     - to be measured
-     - 52
-     - to be measured
-   * - ring index (macro and BIST engine included)
-     - 2,312
-     - to be measured
-     - 486
-     - to be measured
+   * - Part
+     - Derivation
+     - Cells
+   * - look maps
+     - the whole new map, 4 x 2,739 (the released map's 249 a slice are
+       removed)
+     - 10,956
+   * - ring indices
+     - the fan-in of the three issue grants, the write's queue and the 7
+       new registers in the unit's netlist, 111 gates and 7 flops a slice,
+       4 x 118, and a few gates of the request reservation
+     - 472
+   * - repair
+     - placement added 41% to the top's synthesized own logic (26,264 to
+       37,132 cells in top run 6, *Cell count and the descriptors per
+       queue*), taken on the 11,428 cells above
+     - about 4,700
+   * - in all
+     -
+     - about 16,100
 
-The new flops must be swapped to scan flops and stitched into the top's
-chains, and the map's find-first path and the pick register set the timing
-of the change.
+We estimate 16,000 cells. The 41% also covers the port buffers that the
+top's first placement added, which the ECO does not need, and it leaves out
+hold delay cells, which the top put mostly on its ports and slice pins.
+Sign-off of the ECO checks ``cells_added`` against a goal of twice the
+estimate, 32,000 cells. The top's synthesized cells rise by about 10,100,
+from 26,659 in release 1.0.1's sign-off to about 36,800, within sign-off's
+size limit of 1.5 x 28,000 = 42,000.
 
 Review findings
 ---------------
 
 The rows of *Aspiring-RXP design review* on the draft are answered as
-follows.
+follows. That document gives their status and the tests that cover them.
 
 .. list-table::
    :header-rows: 1
 
    * - Finding
      - What changed
-     - Covered by
+     - Result
    * - CR-9.1, unbounded report wait
      - A report that misses a free cycle sets ``report_missed`` and holds
-       the issue in its turn. The search finds a report wait of 14 counted
-       cycles, counting both ends, and a configuration op wait of 19. The
-       report's way out of the slice stays unbounded (above).
-     - ``scripts/pick_interval.py --arbitration 1.1 --loads``, and a top
-       bench case with doorbells to queue 0 of slice 0 back to back while
-       queue 1 consumes, which limits the report's wait at the ring index
-       to 13 counted cycles after it is offered
+       the issue in its turn. The report's way out of the slice stays
+       unbounded.
+     - The search bounds the wait at 13 counted cycles from offer to
+       issue. The bench gave 5 in ``review_starve`` (19,987 released) and
+       at most 9 in the runs of the waits table.
    * - CR-9.2, lower minimum-size rate
-     - The scan is gone. The target is at least the released rate at each
+     - The scan is gone. The target was at least the released rate at each
        seed (210.7, 227.0 and 214.7 Gb/s).
-     - top ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1
-       to 3
+     - 344.9, 341.5 and 341.6 Gb/s in ``minsize`` with ``+warm=10000
+       +window=20000``
    * - CR-9.3, a smaller bound from a want-bit map
      - The change is that map. The bound is 11,298 cycles, derived above,
        and the trade table compares it with the draft.
-     - the search, and a probe run of ``peak`` that prints the longest look
-       from S3 to S3
+     - longest look in ``peak`` 2,300, 2,321 and 2,224 cycles, against
+       4,198 to 4,355 released
    * - CR-9.4, item places and the end of a pass
-     - ``look_missed`` is set whenever the pick was offered with an item
-       place and was not taken, also when a configuration op took the last
-       place. The bound states the item-place exclusion. The map has
-       no pass, so the 5-cycle gap at its end is gone. The search models
-       the item places with a fill port that may hold them.
-     - the search, where the draft arbitration with item places prints
-       "unbounded", and a ring-index case with one item held at the fill
-       port and doorbells every four cycles, which must see the pick taken
-       within 22 counted cycles of its offer
+     - ``look_missed`` is set whenever the pick was offered and not taken,
+       also when a configuration op took the last place. The bound states
+       the item-place exclusion. The map has no pass, so the 5-cycle gap at
+       its end is gone. The search models the item places with a fill port
+       that may hold them.
+     - The search gives 22 cycles between takes under full load, and the
+       ring-index case gets its look 11 cycles after the enable.
    * - CR-9.5, the backlog phase of ``workload``
      - The measured tables include that phase and the configuration hold.
-     - top ``+test=workload`` at seeds 1 to 3, with
-       ``config_hold_max_cycles`` and the longest look of slice 0
+     - longest look of slice 0 2,083 to 2,194 cycles (3,859 to 3,893
+       released), configuration hold 875, 739 and 867 cycles (735, 945 and
+       935 released)
 
 Probe
 -----
 
-A probe bound into each ring index, outside sign-off's bench, checks from
-the S3 that sets a queue's want to the S3 of its look at most 11,298
-counted cycles, a report's issue at most 13 counted cycles after it is
-offered, a configuration op's issue at most 18 counted cycles after it is
-offered, and no want left when a run settles.
+The probe and the ``review_starve`` case of the runs above were in a copy
+of the top bench, and the ring-index cases in a bench of their own, none of
+them yet in the repository. We plan ``make look-bound`` in ``tests/look``
+to run the top bench on the release 1.1 sources with a probe bound into
+each ring index. It will fail a run in which:
+
+- a look comes more than 11,298 counted cycles after the S3 that set its
+  queue's want,
+- a report issues more than 13 counted cycles after it is offered, or a
+  configuration op more than 18,
+- the map is written in the cycle after a take,
+- a want is left when the run settles.
+
+The ring-index cases are planned beside it, with a case in which a look
+holder is released because the map stops offering its pick.
 
 Protocol model
 --------------
@@ -688,12 +932,31 @@ loops of the arbitration, which the search covers.
 Open points
 -----------
 
-- The RTL of the change must follow these rules. Its ring index still has
-  ``look_due`` and ``report_due``, and its pick still follows the want
-  bits.
+- The map misses both of its synthesis targets, 2,500 cells and 150 ps of
+  slack at 1 GHz, with 2,739 cells and 12.1 ps (0 ps estimated after
+  repair). Synthesis at 1 GHz trades the slack for area, and the 850 ps run
+  shows the speed is there. Every restructuring we tried (explicit update
+  logic, inverted storage, a combinational summary, halves loaded through
+  the decoder, an encoder for each group) came out the same or larger. The
+  timing of ``look_take`` into the map at the top is not yet known.
+- The configuration hold of CR-5.3 and CR-9.5 in ``workload`` is 875, 739
+  and 867 cycles against 735, 945 and 935 released, 140 cycles above at
+  seed 1. The draft gave 1,159, 1,113 and 999, and the earlier 1.1 rules
+  1,045, 975 and 989. We found no cause.
+- The slice's report search is unfair under load and can pass over a queue
+  for as long as other queues of its group consume, so no bound from a
+  consumption exists at the ports. The slices are frozen for release 1.1,
+  and a fair search is listed for a later release.
+- Nothing in the RTL asserts that no look-map write comes in the cycle
+  after a take. Only the probe checks it.
 - The search never releases a holder without its issue, because a pick
-  and a configuration op leave there only by issuing. A release, such as
-  that of a look holder whose pick the map stops offering, must be covered
-  by the ring-index bench.
-- The slice's report search can pass over a queue under load. A fair
-  search needs a change of the hardened slice.
+  and a configuration op leave there only by issuing. The release of a
+  look holder whose pick the map stops offering has no case yet.
+- No top bench test makes a report and a look of one row starve a
+  configuration op. Only the ring-index case ``config_starve`` does.
+- The bench checks of "At the ports" are not made yet. The bench still
+  waits 2,500 cycles at the end of a run.
+- The trace of the ``minsize`` run reads the released map's registers and
+  does not build with the change.
+- The ECO's equivalence check is not done. The estimate of 16,000 cells
+  comes from unit synthesis, not from the top's netlist.

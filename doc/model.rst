@@ -202,7 +202,7 @@ stream, queues chosen at random over 512, every ring well stocked and the
 host always ready. Every queue starts with its slots ``CACHED``. Each figure
 is taken over 100,000 cycles after 10,000 cycles of warm-up, for five seeds.
 
-The top is simulated as built:
+The top is simulated as built in release 1.0.1:
 
 - Each slice sends at most one report a cycle, which reaches its ring index
   4 cycles later. The top holds two reports of a slice, and the slice's
@@ -561,6 +561,17 @@ buffer, and the completion stream is held in about half of the cycles. At
 two entries the stage is the bound at about 280 Gb/s. At four the top
 bench gave less than as built, which the model does not reproduce, so its
 completion stage is not exact for that case.
+
+Release 1.1 replaces the four-row map and its scan with a want bit for each
+of the 256 rows, picked in turn, and bounds each class of the ring index's
+issue (*Look latency (release 1.1)*). On its patch the top bench's
+``minsize`` run gives 344.9, 341.5 and 341.6 Gb/s with ``+warm=10000
++window=20000`` at seeds 1 to 3, against 210.7, 227.0 and 214.7 released,
+close to the 346 Gb/s of the copy with a 256-row map above, where the
+request-queue entry was the main bound. The model still simulates release
+1.0.1's ring index and look map. ``--look-rows 256`` comes nearest to
+release 1.1, but it keeps the released issue rules and takes rows in the
+order in which they were written, so it does not model that release.
 
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~

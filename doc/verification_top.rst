@@ -252,7 +252,10 @@ The ``config`` and ``workload`` runs also print the longest look latency
 Consumption counts from the first host write of each buffer, because the
 top learns of a take only from the slice's report. The figure therefore
 includes the time an enable was held. No bound under load is stated, so it
-is only printed.
+is only printed. The bound of release 1.1 counts from the op that asked for
+the look, which the bench cannot see at the ports, and a probe in the ring
+indices is planned to check it (*Look latency (release 1.1)*, section
+"Probe").
 
 Checks
 ------
@@ -985,6 +988,17 @@ reaches 43% of it. We list that as a miss for release 1.1. The look map's
 scan accounts for about 46% of the gap and is the subject of the look
 latency change of that release. The slice's single request-queue entry
 accounts for the rest and lies outside it.
+
+Release 1.1 replaces the four-row map and its scan with a want bit for each
+of the 256 rows (*Look latency (release 1.1)*). On its patch ``minsize``
+gives 344.9, 341.5 and 341.6 Gb/s with ``+warm=10000 +window=20000`` at
+seeds 1 to 3 (210.7, 227.0 and 214.7 released), about 67% of the 512 Gb/s.
+That is close to the 346 Gb/s of the copy without the scan, so the rest of
+the gap is most likely the request-queue entry, but the run was not traced.
+The trace reads the released map's registers (``queued``, ``scanning``,
+``overflow``, ``rows`` and others), so it does not build with the new map
+and must be changed first. *Reference model* still simulates release
+1.0.1's ring index and look map.
 
 Mutation check
 --------------
