@@ -63,6 +63,7 @@ include tools/tools.mk
 include signoff.mk
 -include checks.mk
 include eco/eco.mk
+-include tests/look/look.mk
 
 # FLOORPLAN PLAN
 # The top's plan places the slice by the size of its abstract.

@@ -1,0 +1,1 @@
+/^- look probe slice 2: latency /d
