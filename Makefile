@@ -64,6 +64,7 @@ include signoff.mk
 -include checks.mk
 include eco/eco.mk
 -include tests/look/look.mk
+-include tests/ring_index/ring_index.mk
 
 # FLOORPLAN PLAN
 # The top's plan places the slice by the size of its abstract.
