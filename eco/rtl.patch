@@ -351,7 +351,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    assign reserve_item = cfg_go | reserve_request;
  
    always_comb begin
-@@ -315,6 +331,81 @@
+@@ -315,6 +331,82 @@
      end
    end
  
@@ -362,7 +362,8 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
 +  // report, look, holds the issue until it has issued or has nothing pending.
 +  // Only the holder issues or reserves meanwhile. A report and a look of one
 +  // row would otherwise take turns and keep a configuration op to that row
-+  // out for good.
++  // out for good. A look has nothing pending while issue is disabled, so that
++  // BIST's wait for an empty completion stream is not held up by a look.
 +  logic         cfg_offered;
 +  logic         report_offered;
 +  logic         look_offered;
@@ -386,7 +387,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
 +
 +  assign holder_done = ((holder == CLASS_CONFIG) & (cfg_go | !cfg_pending))
 +                       | ((holder == CLASS_REPORT) & (report_go | !report_valid))
-+                       | ((holder == CLASS_LOOK) & (look_take | !look_valid));
++                       | ((holder == CLASS_LOOK) & (look_take | !look_valid | !request_enable));
 +
 +  always_comb begin
 +    next_holder = CLASS_NONE;
@@ -419,7 +420,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
 +    end else begin
 +      cfg_missed <= cfg_pending & !cfg_go & (cfg_missed | cfg_offered);
 +      report_missed <= report_valid & !report_go & (report_missed | report_offered);
-+      look_missed <= look_valid & !look_take & (look_missed | look_offered);
++      look_missed <= look_valid & request_enable & !look_take & (look_missed | look_offered);
 +
 +      if (no_holder) begin
 +        holder <= next_holder;
@@ -433,7 +434,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        s1_valid <= 1'b0;
-@@ -584,10 +675,12 @@
+@@ -584,10 +676,12 @@
    assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell) & !held;
  
    // LOOK MAP
