@@ -29,3 +29,23 @@ own-checks-eco1: $(ECO_SOURCES)/patched
 	$(OWN_MAKE) own-checks OWN_CHECK_DIR=$(BUILD)/own_checks_$(ECO_NAME) \
 	  OWN_CHECK_RESULTS_rxp_top=$(ECO_RESULTS) OWN_CHECK_SIGNOFF_rxp_top=rxp_top_$(ECO_NAME) \
 	  RTL_rxp_top="$(RTL_rxp_top_eco1)"
+
+# FROZEN EXCEPTIONS
+# The ECO's sign-off reads the cells that the patch removed, moved or hung on
+# the clock tree from a file that scripts/eco_frozen.py writes from both
+# DEFs. It refuses a removed or moved macro or clock buffer, and a DEF that
+# it cannot read, which these cases show.
+ECO_FROZEN_CASES := tests/cases/eco_frozen
+.PHONY: eco-frozen-cases
+check: eco-frozen-cases
+eco-frozen-cases:
+	@mkdir -p $(BUILD)/cases/eco_frozen
+	@failed=0; for case in removed_macro removed_clock_buffer cut; do \
+	  if $(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/$$case.def \
+	    --out $(BUILD)/cases/eco_frozen/$$case.toml | grep '^FROZEN FAIL'; then :; else \
+	    echo "eco-frozen-cases: $$case was not refused"; failed=1; fi; \
+	done; \
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/good.def \
+	  --out $(BUILD)/cases/eco_frozen/good.toml | grep -x 'frozen exceptions: 0 removed, 1 moved, 0 added to the clock tree' \
+	  || { echo "eco-frozen-cases: the good case gave another list"; failed=1; }; \
+	test $$failed -eq 0 && echo "eco-frozen-cases: 4 passed, 0 failed"
