@@ -14,3 +14,10 @@ function-slice:
 	signoff run signoff/rxp_slice.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_slice
 function-top:
 	signoff run signoff/rxp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top
+# Release 1.1's patched sources, with the frozen exceptions of a run that
+# reads no layout
+.PHONY: function-top-eco1
+check: function-top-eco1
+function-top-eco1: eco-sources
+	signoff run signoff/rxp_top_eco1.toml -D frozen_exceptions=signoff/rxp_top_eco1.function.toml \
+	  --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top_eco1

@@ -4,7 +4,7 @@
 # release 1.0.1. A patch that does not apply cleanly stops the target.
 ECO_NAME := eco1
 ECO_SOURCES := $(BUILD)/$(ECO_NAME)
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 $(eval $(call stamp_rule,eco_sources,$(addprefix $(PROJECT_ROOT)/,$(ECO_PATCHES)) \
   $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/tb/*.sv)))
 $(ECO_SOURCES)/patched: $(call stamp,eco_sources)

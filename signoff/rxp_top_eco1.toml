@@ -1,8 +1,15 @@
 # Release 1.1: the look-latency ECO on release 1.0.1's routed top. The
 # frozen exceptions are written by the ECO stage (scripts/eco_frozen.py).
-include = ["signoff/rxp_top_eco1.limits.toml", "build/eco1/frozen.toml"]
+include = ["signoff/rxp_top_eco1.limits.toml", "$frozen_exceptions"]
 name = "rxp_top_eco1"
 design = "designs/rxp_top_eco1.json"
+# The release 1.1 look map's 256-bit registers take the bench's twelve runs
+# from about 24 s to about 50 s on this machine, which the gate-level and
+# mutant runs repeat.
+patience = 2
+
+[vars]
+frozen_exceptions = "build/eco1/frozen.toml"
 
 [files]
 synth = "build/eco1/synth/1_2_yosys.v"
