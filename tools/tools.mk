@@ -46,25 +46,31 @@ define synthesis_rule
 $(eval $(call stamp_rule,synth_$(1),$(RTL_$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/tools/synth.tcl \
   $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/asap7.mk))
 $(call results,$(1))/1_2_yosys.v: $(call stamp,synth_$(1)) $(call work,$(1))/floorplan/floorplan.mk $(ABSTRACT_$(1))
-	rm -rf $(call work,$(1))/synth
-	mkdir -p $(call work,$(1))/synth/stages $(call work,$(1))/synth/reports $(call work,$(1))/synth/rtl
-	cd $(PROJECT_ROOT) && cp --parents $(RTL_$(1)) $(call work,$(1))/synth/rtl/
-	cd $(call work,$(1))/synth/rtl && env DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) \
-	  SYNTH_LIBS="$$$$($(call flow_value,$(1),SLOW_LIB_FILES))" \
-	  SYNTH_LEFS="$$$$($(call flow_value,$(1),TECH_LEF SC_LEF ADDITIONAL_LEFS))" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  SYNTH_VERILOG="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" SYNTH_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
-	  SYNTH_SDC_DIR=/opt/signoff \
-	  SYNTH_STAGES=$(call work,$(1))/synth/stages SYNTH_REPORTS=$(call work,$(1))/synth/reports \
-	  SYNTH_NETLIST=$(call work,$(1))/synth/1_2_yosys.v \
-	  $(SYNTH_EXE) --run-record $(call work,$(1))/synth/1_2_yosys.run.json $(PROJECT_ROOT)/tools/synth.tcl \
-	  > $(call work,$(1))/synth/1_2_yosys.log 2>&1 || (tail -40 $(call work,$(1))/synth/1_2_yosys.log; exit 1)
-	grep -E "FLOW-04|^(cells|registers|area|worst slack)" $(call work,$(1))/synth/1_2_yosys.log
+	$(call synthesis_run,$(1),$(call work,$(1))/synth,$(PROJECT_ROOT))
 	rm -rf $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
 	mkdir -p $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
 	cp $(call work,$(1))/synth/1_2_yosys.v $(call results,$(1))/
 	cp $(call work,$(1))/synth/reports/* $(call reports,$(1))/
 	cp $(PROJECT_ROOT)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+endef
+
+# One synthesis of level $(1) in the folder $(2), from the copy of the RTL
+# that lies under the folder $(3) (the project, or a patched copy of it).
+define synthesis_run
+rm -rf $(2)
+	mkdir -p $(2)/stages $(2)/reports $(2)/rtl
+	cd $(3) && cp --parents $(RTL_$(1)) $(2)/rtl/
+	cd $(2)/rtl && env DESIGN_NAME=$(1) NUM_CORES=$(NUM_CORES) \
+	  SYNTH_LIBS="$$$$($(call flow_value,$(1),SLOW_LIB_FILES))" \
+	  SYNTH_LEFS="$$$$($(call flow_value,$(1),TECH_LEF SC_LEF ADDITIONAL_LEFS))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_VERILOG="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLOCKS_$(1))" SYNTH_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	  SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2)/reports \
+	  SYNTH_NETLIST=$(2)/1_2_yosys.v \
+	  $(SYNTH_EXE) --run-record $(2)/1_2_yosys.run.json $(PROJECT_ROOT)/tools/synth.tcl \
+	  > $(2)/1_2_yosys.log 2>&1 || (tail -40 $(2)/1_2_yosys.log; exit 1)
+	grep -E "FLOW-04|^(cells|registers|area|worst slack)" $(2)/1_2_yosys.log
 endef
 
 # EQUIVALENCE
@@ -97,6 +103,41 @@ $(call work,$(1))/equiv/$(2).verdict: $(call results,$(1))/$(2).v
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	  status=$$$$?; tail -15 equiv.log; exit $$$$status
+	touch $$@
+endef
+
+# EQUIVALENCE OF AN ECO
+# The ECO's final netlist $(3) is proved against the synthesis of the patched
+# RTL in the folder $(2), in functional mode as above. Both are netlists of
+# library cells, so the slices and macros are compared at their pins. The
+# checker holds top inputs only, so the buffer pins $(4) (INSTANCE/PIN),
+# which the scan swap feeds from another source than scan_en, take scan_en
+# in the netlist's copy. Its rule on clock pulses is off, since the top has
+# two clocks and clock gates.
+define eco_equivalence_rule
+$(2)/equiv/6_final.verdict: $(3) $(2)/synth/1_2_yosys.v
+	rm -rf $(2)/equiv/6_final && mkdir -p $(2)/equiv/6_final/in
+	$(PYTHON) $(PROJECT_ROOT)/scripts/remove_ports.py --top $(1) --port scan_out $(2)/synth/1_2_yosys.v \
+	  > $(2)/equiv/6_final/in/ref.v
+	$(PYTHON) $(PROJECT_ROOT)/scripts/remove_ports.py --top $(1) --port scan_out $(3) > $(2)/equiv/6_final/in/net.v
+	for held in $(4); do \
+	  sed -E -i "/ $$$${held%/*} \(/,/\);/ s/\.$$$${held#*/}\([^)]*\)/.$$$${held#*/}(scan_en)/" $(2)/equiv/6_final/in/net.v; \
+	done
+	cd $$$$(realpath $(2)/equiv/6_final) && { \
+	  echo "input_paths: ['in/ref.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$$$($(call flow_value,$(1),SLOW_LIB_FILES) | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "clock: [$(CLOCKS_$(1))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
 	} > job.yaml && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$$$?; tail -15 equiv.log; exit $$$$status
