@@ -126,15 +126,21 @@ $(STAMPS)/port_eco_steps.txt: stamps-force
 define port_eco
 rm -f $(call results,$(1))/6_*
 	$(call flow,$(1)) $(call results,$(1))/6_1_fill.odb $(call results,$(1))/6_1_fill.sdc
-	for step in $(PORT_ECO_$(1)); do \
+	$(call port_eco_steps,$(1),$(call results,$(1)),$(call flow,$(1)),$(PORT_ECO_$(1)))
+endef
+
+# The steps $(4) on the database 6_1_fill.odb in the folder $(2), each a
+# session of the flow call $(3)
+define port_eco_steps
+for step in $(4); do \
 	  set -- $$$$(echo $$$$step | tr : ' '); \
 	  sdc=$(PROJECT_ROOT)/constraints/$(1)_$$$$1.sdc; test $$$$1 = flow && sdc=$(PROJECT_ROOT)/constraints/$(1).sdc; \
 	  env ECO_NAME=$$$$1_$$$$2_$$$$3 ECO_SDC=$$$$sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
-	    ECO_INPUT=$(call results,$(1))/6_1_fill.odb ECO_OUTPUT=$(call results,$(1))/6_1_fill_eco.odb \
-	    $(call flow,$(1)) CORNERS=$$$$2 RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$1_$$$$2_$$$$3 run \
+	    ECO_INPUT=$(2)/6_1_fill.odb ECO_OUTPUT=$(2)/6_1_fill_eco.odb \
+	    $(3) CORNERS=$$$$2 RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$1_$$$$2_$$$$3 run \
 	    | grep -E '^(\[INFO FLW-098|\[ERROR|  +-?[0-9])' || exit 1; \
-	  test -s $(call results,$(1))/6_1_fill_eco.odb || exit 1; \
-	  mv $(call results,$(1))/6_1_fill_eco.odb $(call results,$(1))/6_1_fill.odb; \
+	  test -s $(2)/6_1_fill_eco.odb || exit 1; \
+	  mv $(2)/6_1_fill_eco.odb $(2)/6_1_fill.odb; \
 	done
 endef
 
@@ -143,7 +149,7 @@ endef
 # left from an older run. The scripts of the checks, pictures and abstract
 # are not part of the layout.
 FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl \
-  %/write_netlist.tcl %/port_eco.tcl, \
+  %/write_netlist.tcl %/port_eco.tcl %/eco_patch.tcl %/eco_finish.tcl, \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \
@@ -218,6 +224,126 @@ $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),4_ct
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_1_grt,5_1_grt.odb)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),5_route,5_route.odb)))
 $(foreach level,rxp_slice rxp_top,$(eval $(call clocked_check_rule,$(level),6_final,6_final.gds)))
+
+# FUNCTIONAL ECO
+# A change of the top's RTL goes into the released routed top as a patch:
+# the patched RTL is synthesized, the compare points whose fan-in differs
+# from the release's synthesis get new cones in a copy of the released
+# database, and the port repair and final stage run on it in the flow
+# variant $(ECO_VARIANT). The slices are not touched. Each step reruns only
+# when the content of its inputs changes.
+ECO_VARIANT := $(ECO_NAME)
+ECO_DIR := $(ECO_SOURCES)
+ECO_RESULTS := $(call work,rxp_top)/results/asap7/rxp_top/$(ECO_VARIANT)
+ECO_REPORTS := $(call work,rxp_top)/reports/asap7/rxp_top/$(ECO_VARIANT)
+ECO_LOGS := $(call work,rxp_top)/logs/asap7/rxp_top/$(ECO_VARIANT)
+# The variant starts from the patched database, so the files of the stages
+# before it are given as old.
+eco_flow = $(call flow,rxp_top) FLOW_VARIANT=$(ECO_VARIANT) \
+  $(foreach file,6_1_fill.odb 6_1_fill.sdc 5_route.sdc,-o $(ECO_RESULTS)/$(file))
+# New leaf buffers of the clock tree take at most this many sinks, and are
+# of the kind of the full leaf beside them, or of the release's commonest
+# leaf buffer under a new clock gate.
+ECO_LEAF_SINKS := 40
+ECO_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
+# New cells are spread to this density around the cones that they replace.
+# A patch of more gates than ECO_FULL_ROUTE is routed anew as a whole.
+ECO_PLACE_DENSITY := 0.5
+ECO_FULL_ROUTE := 3000
+
+$(eval $(call stamp_rule,eco_cones,$(PROJECT_ROOT)/scripts/eco_cones.py $(PROJECT_ROOT)/scripts/signoff/netlist.py))
+$(eval $(call stamp_rule,eco_patch,$(PROJECT_ROOT)/flow/eco_patch.tcl $(REPAIR_OPTIONS_TCL)))
+$(eval $(call stamp_rule,eco_finish,$(PROJECT_ROOT)/flow/eco_finish.tcl))
+$(eval $(call stamp_rule,eco_summary,$(PROJECT_ROOT)/scripts/eco_compare.py))
+
+# Written only where their content changes
+define content_stamp
+cd $(dir $(1)) && sha256sum $(2) > $(notdir $(1)).new
+	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+define eco_rule
+$(ECO_DIR)/rtl.done: $(ECO_SOURCES)/patched
+	$(call content_stamp,$(ECO_DIR)/rtl.sha,$$$$(cd $(ECO_DIR) && find rtl -type f | sort))
+	touch $$@
+$(ECO_DIR)/rtl.sha: $(ECO_DIR)/rtl.done ;
+
+$(ECO_DIR)/synth/1_2_yosys.v: $(ECO_DIR)/rtl.sha $(call stamp,synth_rxp_top) $(call work,rxp_top)/floorplan/floorplan.mk \
+    $(ABSTRACT_rxp_top)
+	$(call synthesis_run,rxp_top,$(ECO_DIR)/synth,$(ECO_DIR))
+$(ECO_DIR)/netlist.sha: $(ECO_DIR)/synth/1_2_yosys.v
+	$(call content_stamp,$(ECO_DIR)/netlist.sha,synth/1_2_yosys.v)
+
+$(ECO_DIR)/cones/patch.tcl: $(ECO_DIR)/netlist.sha $(call results,rxp_top)/1_2_yosys.v $(call results,rxp_top)/6_final.v \
+    $(call stamp,eco_cones)
+	mkdir -p $(ECO_DIR)/cones
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_cones.py --top rxp_top --prefix $(ECO_VARIANT)_ \
+	  --old $(call results,rxp_top)/1_2_yosys.v --new $(ECO_DIR)/synth/1_2_yosys.v --database $(call results,rxp_top)/6_final.v \
+	  $$$$(for lib in $$$$($(call flow_value,rxp_top,SLOW_LIB_FILES)); do echo --lib $$$$lib; done) \
+	  --patch $(ECO_DIR)/cones/patch.tcl.new --json $(ECO_DIR)/cones/patch.json --summary $(ECO_DIR)/cones/summary.txt
+	if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+
+# The patch session, on a copy of the released final database. The final
+# stage's check reads the global route's log and the router's report of the
+# release, beside those of the patch and the port repair.
+$(ECO_RESULTS)/6_eco_patch.odb: $(ECO_DIR)/cones/patch.tcl $(call results,rxp_top)/6_final.odb $(call stamp,eco_patch)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(call results,rxp_top)/6_final.odb $(ECO_RESULTS)/
+	cp $(call reports,rxp_top)/5_route_drc.rpt $(ECO_REPORTS)/
+	cp $(call logs,rxp_top)/5_1_grt.log $(ECO_LOGS)/
+	env ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_eco_patch_out.odb ECO_PATCH_TCL=$(ECO_DIR)/cones/patch.tcl \
+	  ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_DRC_REPORT=$(ECO_REPORTS)/6_eco_patch_drc.rpt \
+	  $(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco_patch run \
+	  > $(ECO_DIR)/6_eco_patch.log 2>&1 || (grep -E "ERROR|Error" $(ECO_DIR)/6_eco_patch.log | tail -20; exit 1)
+	grep -E "^\[INFO FLW-099" $(ECO_DIR)/6_eco_patch.log
+	rm -f $(ECO_RESULTS)/6_final.odb
+	mv $(ECO_RESULTS)/6_eco_patch_out.odb $$@
+
+# The release's port repair, a last repair of both corners on the flow's
+# constraints (flow/eco_finish.tcl), and the final stage
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_eco_patch.odb $(call stamp,port_eco) $(STAMPS)/port_eco_steps.txt \
+    $(call stamp,eco_finish)
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds $(ECO_LOGS)/6_report.* $(ECO_REPORTS)/6_eco_[fs]*
+	cp $(ECO_RESULTS)/6_eco_patch.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(call port_eco_steps,rxp_top,$(ECO_RESULTS),$(eco_flow),$(PORT_ECO_rxp_top))
+	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill_eco.odb \
+	  $(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish run \
+	  > $(ECO_DIR)/6_eco_finish.log 2>&1 || (grep -E "ERROR|Error" $(ECO_DIR)/6_eco_finish.log | tail -20; exit 1)
+	grep -E "^\[INFO FLW-096" $(ECO_DIR)/6_eco_finish.log
+	mv $(ECO_RESULTS)/6_1_fill_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_flow) $$@
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds ;
+
+$(ECO_DIR)/checked_6_final: $(ECO_RESULTS)/6_final.gds $(call stamp,checks)
+	$(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_clocked.tcl RUN_LOG_NAME_STEM=6_final_check \
+	  CHECK_STAGE=6_final CONSTRAINTS_SDC=$(PROJECT_ROOT)/constraints/rxp_top.sdc run > $(ECO_DIR)/6_final_check.log 2>&1; \
+	  status=$$$$?; grep -E "^(cells|hold buffers|global route|unrouted|router violations|tns|worst slack|check of|FAULT)" \
+	  $(ECO_DIR)/6_final_check.log; exit $$$$status
+	touch $$@
+
+$(ECO_DIR)/summary.txt: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/checked_6_final $(call stamp,eco_summary)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_compare.py $(call results,rxp_top)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --cones $(ECO_DIR)/cones/summary.txt --reports $(call reports,rxp_top) $(ECO_REPORTS) > $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call eco_rule))
+# The top's scan flops take their enable through this buffer pin, which
+# sign-off holds low with scan_en.
+ECO_SCAN_ENABLE_PINS := scan_en_flops_buffer/A
+$(eval $(call eco_equivalence_rule,rxp_top,$(ECO_DIR),$(ECO_RESULTS)/6_final.v,$(ECO_SCAN_ENABLE_PINS)))
+
+# The cells that the patch removed, moved or hung on the clock tree, which
+# the ECO's sign-off exempts from its frozen check
+$(ECO_DIR)/frozen.toml: $(ECO_RESULTS)/6_final.def $(call results,rxp_top)/6_final.def $(PROJECT_ROOT)/scripts/eco_frozen.py
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_frozen.py $(call results,rxp_top)/6_final.def $(ECO_RESULTS)/6_final.def --out $@.new
+	mv $@.new $@
+
+.PHONY: eco
+eco: $(ECO_DIR)/summary.txt $(ECO_DIR)/equiv/6_final.verdict $(ECO_DIR)/frozen.toml
+	cat $(ECO_DIR)/summary.txt
+	tail -3 $(ECO_DIR)/equiv/6_final/equiv.log
 
 # CLOCK MAP
 # Each clock sink's arrival and slew at the slow corner, in ps, with its row, region
@@ -307,21 +433,24 @@ pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels are built to GDS first, the slice's abstract and the top's
-# repairs included; a tree built before is reused through the content
-# stamps. The slice goes first, because the top's run asks for the slice's
-# whole run on the same GDS. Every step after the build runs, whatever
-# failed before it, and the target fails if any did. SIGNOFF_ARGS can add
-# --record or --release.
+# repairs included, and then release 1.1's ECO on the released top; a tree
+# built before is reused through the content stamps. The slice goes first,
+# because each top's run asks for the slice's whole run on the same GDS.
+# Release 1.0.1's top and the ECO'd top each get a sign-off run and every
+# own check. Every step after the build runs, whatever failed before it,
+# and the target fails if any did. SIGNOFF_ARGS can add --record or
+# --release.
 SIGNOFF_ARGS ?=
 # Cores of each sign-off run, as the release runs of release 1.0 used at the top
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff
-signoff: slice-final slice-abstract top-final
+signoff: slice-final slice-abstract top-final eco
 	@failed=0; \
-	for level in rxp_slice rxp_top; do \
+	for level in rxp_slice rxp_top rxp_top_eco1; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || failed=1; \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS

@@ -731,3 +731,172 @@ extracted parasitics (``SLICE_ABSTRACT_SOURCE``, ``6_final``; ``make
 slice-abstract``). The slice takes about three minutes from synthesis to its
 GDS, so even the top's early check is made on the final abstract. ``make
 top-gp`` and the later top targets run the same steps and checks on the top.
+
+Functional ECO
+--------------
+
+A change of the top's RTL after release goes into the released routed top
+as a functional ECO, so that the rest of the layout and its sign-off stand.
+``make eco`` takes the patch ``eco/rtl.patch`` (``ECO_PATCH``) against the
+released RTL and builds the flow variant ``eco1`` (``ECO_VARIANT``) of the
+top from the released final database. The slices are not touched. Each step
+below reruns only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Output in ``build/eco1`` or the variant's results
+     - Script
+   * - The RTL is copied and patched
+     - ``rtl/``
+     - ``Makefile``
+   * - The patched top is synthesized as the release was
+     - ``synth/1_2_yosys.v``
+     - ``tools/synth.tcl``
+   * - Compare points whose fan-in changed, and the patch
+     - ``cones/patch.tcl``, ``cones/summary.txt``
+     - ``scripts/eco_cones.py``
+   * - The patch on a copy of the released ``6_final.odb``, its placement,
+       routes and repair
+     - ``6_eco_patch.odb``
+     - ``flow/eco_patch.tcl``
+   * - The release's port repair, a last repair of both corners, the final
+       stage
+     - ``6_final.*``
+     - ``flow/port_eco.tcl``, ``flow/eco_finish.tcl``, the stock flow
+   * - The final stage's check, equivalence with the patched synthesis,
+       and a summary against the release
+     - ``checked_6_final``, ``equiv/``, ``summary.txt``
+     - ``flow/check_clocked.tcl``, ``scripts/eco_compare.py``
+
+Compare points
+~~~~~~~~~~~~~~
+
+The compare points are the data, enable and control pins of registers and
+clock gates, the inputs of macros and slices, and the output ports. Each
+point's fan-in cone, down to register outputs, macro and slice outputs,
+input ports and constants, is built from both synthesis netlists into one
+and-inverter graph, with the leaves named alike. A register goes by its
+name without the kind of flop that synthesis appends (``$_DFF_P_``,
+``$_SDFF_PP0_``), since that kind changes with the logic in front of it.
+Equal graphs are equal functions. Synthesis of the whole top rebuilds logic
+far from the change, so a SAT sweep (ABC's ``fraig``) then proves most of
+the points whose graphs differ equal, and only the rest are changed.
+Registers that are new, gone or of another kind are changed too.
+
+A changed point takes a new cone. Where a net of that cone has a function
+that the released database already carries, found by a second sweep against
+every net of the released netlist, the database's net is read instead, or
+its complement through a new inverter. Nets behind a register that goes are
+never read. The rest is copied from the new netlist under the prefix
+``eco1_``; new registers keep their synthesis names.
+
+Patch session
+~~~~~~~~~~~~~
+
+The session removes the fill, takes out the registers that are gone (a scan
+flop hands its scan input on to the next link, and a clock gate takes the
+tree buffers under it along), creates the new cells, moves each changed
+point onto its cone and sweeps the gates that drive nothing. It never
+sweeps registers, clock gates, clock tree buffers, taps, macros, slices,
+ties, cells on a port or cells under ``dont_touch``. Then:
+
+- New cells start at the mean of the drivers of their inputs and the loads
+  of their outputs. The global placer spreads them to a density of 0.5
+  (``ECO_PLACE_DENSITY``), looking at routes, with one site of room counted
+  on either side and every released cell locked. Without it a trial patch
+  of 8,400 gates crowded the channels beside its cones at up to 497% of the
+  routing capacity.
+- New flops become scan flops as in the scan swap and go into the chain of
+  the nearest scan flop whose chain holds fewer than 400, right after it,
+  with that flop's scan enable.
+- A new register takes the leaf of one of the eight sinks of its clock root
+  (the clock port or a clock gate) nearest to it, within 10 um of the
+  nearest, where that leaf has fewer than 40 sinks (``ECO_LEAF_SINKS``).
+  The rest are cut into groups of up to 40 in 10 um bands, each group on a
+  new leaf buffer at its middle. The buffer is of the kind of the leaves
+  beside it and hangs on the parent of one of the four leaves nearest to
+  it, the one whose parent has the fewest sinks. A new clock gate drives
+  its own groups through ``BUFx12f`` buffers and stands in their middle.
+- The new cells are repaired on the placement's estimate with every
+  released cell under ``dont_touch``, and legalized with the released cells
+  locked. Without the ``dont_touch`` the repair resized and buffered routed
+  nets all over the top, and 24,122 nets were routed again.
+- A patch of up to 3,000 new gates (``ECO_FULL_ROUTE``) is routed
+  incrementally, after the wires of every net whose pins changed are taken
+  up. A larger one is routed anew as a whole: incremental routes of the
+  trial patch took over 25 minutes and left violations in the channels,
+  where the whole top routes in under a minute.
+- The routed patch is extracted and repaired as the routed repair of the
+  flow does, with its margins (5 ps setup, 8 ps hold on the ends that miss),
+  at both corners.
+- The stage's constraints are written anew, because the port budgets count
+  from registers by name and the release's may be gone.
+
+The release's port repair then runs as in the release. Its sessions time
+one corner each: a trial patch left them 2.8 ps short of hold at the fast
+corner, and a hold repair at the fast corner alone cost 67 ps of setup at
+the slow one. ``flow/eco_finish.tcl`` therefore times both corners on the
+flow's constraints and repairs hold, then setup, then hold again, each to a
+margin of 2 ps.
+
+The equivalence check holds ``scan_en`` at 0 and the scan enable buffer's
+input with it, as sign-off does, takes ``scan_out`` off both netlists, and
+compares the slices and macros at their pins. The released final netlist
+fails against the draft's synthesis, as it should.
+
+Results
+~~~~~~~
+
+We ran the stage on the draft patch of the look map (28 new registers) and
+on the want-bit map of release 1.1 (2,340 new registers, 224 gone). Both
+pass the final stage's check and the equivalence check. Figures are against
+the released final DEF; a cell counts as moved where its place changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Draft patch
+     - Want-bit map
+   * - Changed compare points
+     -
+     - 324
+     - 2,444
+   * - Logic cells
+     - 44,581
+     - 45,010
+     - 56,989
+   * - Cells added, removed, resized, moved
+     -
+     - 1,057, 628, 4, 2
+     - 13,721, 1,313, 362, 52
+   * - Nets rerouted
+     -
+     - 1,081
+     - 24,549 (routed anew)
+   * - Worst setup slack, slow and fast (ps)
+     - 4.2, 192.9
+     - 5.9, 197.5
+     - 2.2, 195.0
+   * - Worst hold slack, slow and fast (ps)
+     - 11.6, 4.2
+     - 11.5, 8.0
+     - 5.2, 2.5
+   * - Hold buffers, share of cell area
+     - 6,358, 7.2%
+     - 6,433, 7.2%
+     - 8,473, 7.4%
+   * - Router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+Every chain of the top's group still holds at most 400 flops: the
+want-bit map filled 24 of the 32 to 400. On 8 threads the
+want-bit map took 6.5 minutes: 21 s for synthesis, 53 s for the cones,
+134 s for the patch session, 150 s for the port repair, the last repair and
+the final stage, and 44 s for the check, the summary and the equivalence
+check.

@@ -33,8 +33,8 @@ own-checks-eco1: $(ECO_SOURCES)/patched
 # FROZEN EXCEPTIONS
 # The ECO's sign-off reads the cells that the patch removed, moved or hung on
 # the clock tree from a file that scripts/eco_frozen.py writes from both
-# DEFs. It refuses a removed or moved macro or clock buffer, and a DEF that
-# it cannot read, which these cases show.
+# DEFs. It refuses a removed or moved macro, a clock buffer removed without
+# its whole branch, and a DEF that it cannot read, which these cases show.
 ECO_FROZEN_CASES := tests/cases/eco_frozen
 .PHONY: eco-frozen-cases
 check: eco-frozen-cases
@@ -48,4 +48,7 @@ eco-frozen-cases:
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/good.def \
 	  --out $(BUILD)/cases/eco_frozen/good.toml | grep -x 'frozen exceptions: 0 removed, 1 moved, 0 added to the clock tree' \
 	  || { echo "eco-frozen-cases: the good case gave another list"; failed=1; }; \
-	test $$failed -eq 0 && echo "eco-frozen-cases: 4 passed, 0 failed"
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/removed_branch.def \
+	  --out $(BUILD)/cases/eco_frozen/removed_branch.toml | grep -x 'frozen exceptions: 2 removed, 0 moved, 0 added to the clock tree' \
+	  || { echo "eco-frozen-cases: a removed branch was not taken"; failed=1; }; \
+	test $$failed -eq 0 && echo "eco-frozen-cases: 5 passed, 0 failed"

@@ -21,7 +21,7 @@ def unescape(name):
 
 def read_def(path):
     components = {}
-    clock_cells = set()
+    clock_nets = []
     try:
         with open(path) as stream:
             text = stream.read()
@@ -54,21 +54,19 @@ def read_def(path):
     statement = ""
     for line in text[start:end].splitlines()[1:]:
         if NET.match(line) and statement:
-            note_clock(statement, clock_cells)
+            note_clock(statement, clock_nets)
             statement = ""
         statement += " " + line
     if statement:
-        note_clock(statement, clock_cells)
-    return components, clock_cells
+        note_clock(statement, clock_nets)
+    return components, clock_nets
 
 
-def note_clock(statement, clock_cells):
+def note_clock(statement, clock_nets):
     head = statement.split("+", 1)
     if len(head) < 2 or "USE CLOCK" not in statement:
         return
-    for instance, _ in PIN.findall(head[0]):
-        if instance != "PIN":
-            clock_cells.add(unescape(instance))
+    clock_nets.append({unescape(instance) for instance, _ in PIN.findall(head[0]) if instance != "PIN"})
 
 
 def main():
@@ -79,8 +77,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        start, start_clock = read_def(args.start)
-        final, final_clock = read_def(args.final)
+        start, start_nets = read_def(args.start)
+        final, final_nets = read_def(args.final)
     except DefError as error:
         print(f"FROZEN FAIL: {error}")
         return 1
@@ -88,19 +86,26 @@ def main():
     removed = sorted(name for name, cell in start.items() if name not in final and not PHYSICAL.match(cell[0]))
     moved = sorted(name for name, cell in start.items()
                    if name in final and not PHYSICAL.match(cell[0]) and cell[2:] != final[name][2:])
+    final_clock = set().union(*final_nets)
     added_clock = sorted(name for name in final_clock - set(start) if not PHYSICAL.match(final[name][0]))
 
-    # Cells that no ECO may take away or shift
+    # Cells that no ECO may take away or shift. A clock buffer may go only
+    # with a whole branch: one of its clock nets has nothing else left.
+    gone = set(removed)
+    branches = set().union(*(net for net in start_nets if net <= gone))
+    start_clock = set().union(*start_nets)
     fixed = [name for name in removed + moved if start[name][1] == "FIXED"]
-    tree = [name for name in removed + moved if name in start_clock and not SEQUENTIAL.match(start[name][0])]
+    tree = [name for name in removed + moved
+            if name in start_clock and not SEQUENTIAL.match(start[name][0]) and name not in branches]
     if fixed or tree:
         print(f"FROZEN FAIL: the ECO removed or moved fixed cells {fixed[:5]} or clock buffers {tree[:5]}")
         return 1
 
     groups = [
         ("removed", "gates of the replaced cones that drive nothing after the patch, and the old look map's "
-                    "registers and clock gates", removed),
-        ("moved", "cells that the repair resized, placed again by the legalizer", moved),
+                    "registers and clock gates with the tree buffers under them", removed),
+        ("moved", "cells that the repair resized, and neighbours that the legalizer shifted to make room "
+                  "for them", moved),
         ("clock tree", "the patch's new registers and the leaf buffers that clock them", added_clock),
     ]
     with open(args.out, "w") as stream:
