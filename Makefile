@@ -462,16 +462,25 @@ signoff: slice-final slice-abstract top-final eco
 # checks (make signoff), which must have run on the same layout: a missing
 # report stops the target. It takes the final stage whatever the flow's own
 # final check says of it, so a layout with open items still hands off.
+# The top that is handed off is release 1.1's, the ECO'd top with its own
+# sign-off run and own checks.
 HANDOFF := $(BUILD)/handoff
-SIGNOFF_OUT = $(BUILD)/signoff/$(1)
+SIGNOFF_OUT = $(BUILD)/signoff/$(or $(HANDOFF_SIGNOFF_$(1)),$(1))
+handoff_results = $(or $(HANDOFF_RESULTS_$(1)),$(call results,$(1)))
+handoff_own_checks = $(or $(HANDOFF_OWN_CHECKS_$(1)),$(OWN_CHECK_DIR))
+HANDOFF_RESULTS_rxp_top = $(ECO_RESULTS)
+HANDOFF_SIGNOFF_rxp_top = rxp_top_$(ECO_NAME)
+HANDOFF_OWN_CHECKS_rxp_top = $(BUILD)/own_checks_$(ECO_NAME)
+$(ECO_RESULTS)/6_final_physical.v: $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/write_netlist.tcl
+	$(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=6_netlist run > /dev/null
 define handoff_rule
 $(call results,$(1))/6_final_physical.v: $(call results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/write_netlist.tcl
 	$(call flow,$(1)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=6_netlist run > /dev/null
 
 .PHONY: handoff-$(1)
-handoff-$(1): $(call results,$(1))/6_final_physical.v
+handoff-$(1): $(call handoff_results,$(1))/6_final_physical.v
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/timing $(HANDOFF)/$(1)/ir $(HANDOFF)/$(1)/sdc
-	cp $(addprefix $(call results,$(1))/,6_final.gds 6_final.v 6_final_physical.v) $(HANDOFF)/$(1)/
+	cp $(addprefix $(call handoff_results,$(1))/,6_final.gds 6_final.v 6_final_physical.v) $(HANDOFF)/$(1)/
 	for corner in SS TT FF; do cp $(call SIGNOFF_OUT,$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/6_final_$$$$corner.spef || exit 1; done
 	cp constraints/$(1).sdc $(HANDOFF)/$(1)/sdc/
 	for mode in func capture shift; do cp constraints/$(1)_$$$$mode.sdc $(HANDOFF)/$(1)/sdc/ || exit 1; \
@@ -483,7 +492,7 @@ handoff-$(1): $(call results,$(1))/6_final_physical.v
 	  $(call SIGNOFF_OUT,$(1))/report.json > $(HANDOFF)/$(1)/timing/summary.tsv
 	cp $(call SIGNOFF_OUT,$(1))/ir/VDD.voltage.csv $(call SIGNOFF_OUT,$(1))/ir/VSS.voltage.csv $(HANDOFF)/$(1)/ir/
 	for net in VDD VSS; do cp $(call SIGNOFF_OUT,$(1))/ir/$$$$net.voltage.csv $(HANDOFF)/$(1)/ir/functional_$$$$net.csv \
-	  && cp $(OWN_CHECK_DIR)/$(1)/shift_ir_$$$$net.csv $(HANDOFF)/$(1)/ir/shift_$$$$net.csv || exit 1; done
+	  && cp $(call handoff_own_checks,$(1))/$(1)/shift_ir_$$$$net.csv $(HANDOFF)/$(1)/ir/shift_$$$$net.csv || exit 1; done
 	rm -f $(HANDOFF)/$(1)/ir/VDD.voltage.csv $(HANDOFF)/$(1)/ir/VSS.voltage.csv
 endef
 $(foreach level,rxp_slice rxp_top,$(eval $(call handoff_rule,$(level))))
