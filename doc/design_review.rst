@@ -427,8 +427,12 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        verification of the top*) charges 43% of its stream cycles to looks
        left to the scan, and a copy of the RTL with no scan gave 346 Gb/s
        against 214, so bounding the look latency also moves the
-       minimum-size rate. For release 1.1 the rows of CR-9 below name the
-       search and the planned probe check
+       minimum-size rate. On release 1.1 the bench waits up to 11,900
+       cycles instead of 2,500, asserts the look bound at the ports in
+       every run, and prints ``FIGURE look_latency_cycles`` in
+       ``workload``, ``config`` and ``reconfig`` (1,349 cycles in
+       ``workload``). ``make look-bound`` times the bound itself with a
+       probe in every ring index. The rows of CR-9 below give the results
 
    * - CR-9.1
      - serious
@@ -464,12 +468,16 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        slice's report search is unfair under load and the slices are
        frozen. It is listed for a later release
      - ``scripts/pick_interval.py --arbitration 1.1 --loads``, which prints
-       a report wait of 14 cycles counting both ends. Planned:
-       ``+test=review_starve`` in the top bench with a limit of 13 counted
-       cycles, the probe check ``make look-bound`` in ``tests/look``, and a
-       ring-index case with doorbells to queue 0 back to back, whose report
-       of queue 1 was taken 6 cycles after its offer in a bench outside the
-       repository (never in 20,000 cycles released)
+       a report wait of 14 cycles counting both ends. ``make
+       ring-index-cases``, case ``cr9_1`` with limits of 13 counted cycles
+       for a report and 18 for a configuration op: report 6 and
+       configuration op 4 on release 1.1, and a report not taken in 2,000
+       cycles on the released RTL, which fails it as required. Top
+       ``+test=config`` (the case alone with ``+test=report_wait``), with
+       the consumer's stream pause held to 11,714 cycles: passes on
+       release 1.1, fails on the released RTL (11,715 cycles). ``make
+       look-bound`` prints the report waits without checking them (at most
+       9)
    * - CR-9.2
      - serious
      - *Aspiring-RXP verification of the top*, section "Results of the
@@ -485,15 +493,19 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        every second pick. Putting the released report rule back into the
        patched copy still gave 171.6 to 184.2 Gb/s. The map of CR-9.3 gave
        336.2 to 341.4 Gb/s in the same windows.
-     - Closed for release 1.1 (plan and patch). The scan is gone, and the
-       plan's target is at least the released rate at each seed. On the
+     - Closed for release 1.1 (plan and patch). The scan is gone. The
+       scan's share of the gap was about 46%, and the copy without it gave
+       about 346 Gb/s, so the plan's target is at least 300 Gb/s in
+       ``minsize``, and at least the released rate at each seed. On the
        patched RTL, top ``+test=minsize`` with ``+warm=10000
        +window=20000`` at seeds 1 to 3 gives 344.9, 341.5 and 341.6 Gb/s
        against 210.7, 227.0 and 214.7, and in the run's own window 356.9,
        323.5 and 360.8 against 221.1, 211.4 and 220.2
-     - top ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1
-       to 3 on the sources of ``make eco-sources``, compared by hand with
-       the released rate at each seed
+     - the ECO's sign-off goal ``bench_minsize_gbps`` of at least 300 Gb/s
+       on sign-off's ``minsize`` run (356.9 Gb/s on release 1.1). Top
+       ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1 to 3
+       on the sources of ``make eco-sources``, compared by hand with the
+       released rate at each seed
    * - CR-9.3
      - serious
      - The plan gives 17,548 cycles as the smallest bound that a change of
@@ -526,10 +538,15 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        was 2,300, 2,321 and 2,224 cycles against 4,198, 4,312 and 4,355
        released, and none of the 29 runs exceeded 2,321 counted cycles
      - ``scripts/pick_interval.py --arbitration 1.1 --loads`` for the
-       intervals of the bound. Planned: the probe check ``make look-bound``
-       in ``tests/look``, which fails a look later than 11,298 counted
-       cycles. The figures above came from the same probe in a copy of the
-       top bench
+       intervals of the bound. ``make look-bound``, 18 runs with a probe in
+       every ring index that fail a look later than 11,298 counted cycles:
+       all pass on release 1.1, longest 2,321 cycles (``peak``, seed 2) on
+       the bench before its look check and 3,268 (the backlog of
+       ``minsize``, seed 1) on the current bench.
+       The bench's assertion at the ports in every run (11,303 cycles from
+       a doorbell, an enable or a request), which the released RTL fails
+       in ``minsize`` (11,352 cycles). The ECO's sign-off goal
+       ``bench_max_look_latency_cycles`` of at most 11,298
    * - CR-9.4
      - minor
      - The bound leaves out only cycles in which neither item place is
@@ -556,14 +573,17 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        no other class reserves a place. The bound and *Aspiring-RXP
        interface* state the item-place exclusion. The map has no pass. The
        search gives 22 cycles between takes under full load. The case
-       above, repeated on the patched ring index in a bench of the ring
-       index and its look map, saw queue 10's look reach S3 11 cycles after
-       its enable, where the released RTL gave none in 60,000 cycles
+       above, repeated on the patched ring index in the ring-index bench
+       (``cr9_4``), sees queue 10's look reach S3 12 cycles after its
+       enable, where the released RTL gives none. The 11 cycles given
+       before came from an older bench that started counting one cycle
+       late
      - ``scripts/pick_interval.py --arbitration 1.1 --loads``, and
        ``--arbitration eco``, which models item places and prints
-       "unbounded" for the draft. Planned: the ring-index case with one
-       item held at the fill port and doorbells every four cycles, with a
-       limit of 22 counted cycles from the pick's offer to its take
+       "unbounded" for the draft. ``make ring-index-cases``, case ``cr9_4``
+       with a limit of 22 counted cycles from the pick's offer to its take:
+       pick 10 cycles on release 1.1, and no look at queue 10 in 2,000
+       cycles on the released RTL, which fails it as required
    * - CR-9.5
      - minor
      - The measured section leaves out the phase of ``workload`` that
@@ -583,6 +603,6 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        (735, 945 and 935 released). The hold is still 140 cycles
        above the released figure at seed 1, and we found no cause
      - top ``+test=workload`` at seeds 1 to 3 on the sources of ``make
-       eco-sources``, which prints the hold with no limit. The longest look
-       came from the probe in a copy of the bench, planned as ``make
-       look-bound`` in ``tests/look``
+       eco-sources``, which prints the hold with no limit and asserts the
+       look bound at the ports. ``make look-bound`` runs ``workload`` at
+       seeds 1 to 3 with the probe, which gave the longest looks above

@@ -10,7 +10,8 @@ that release 1.0.1 gives for a quiet block, and we show below why no change
 of the look map and its arbitration can give 2,048 under load. The
 statement of the bound is in *Aspiring-RXP interface*, section "Descriptor
 rings at the top". The RTL change is ``eco/rtl.patch``, which ``make
-eco-sources`` applies to a copy of the released RTL. An earlier draft of
+eco-sources`` applies to a copy of the released RTL, and ``make eco`` puts
+it into the routed top (see "ECO"). An earlier draft of
 this change kept the scan and took every second pick from it, and we call
 it the draft below.
 
@@ -80,7 +81,10 @@ released:
   class reserves the request entry or an item place. The holder issues in
   the first free cycle in which its row is not in S2 and its resources are
   free, and that issue clears its flag and the holder. A holder whose class
-  has nothing pending any more is released.
+  has nothing pending any more is released. A look has nothing pending
+  while the ring index's issue is disabled (BIST), so a look holder is
+  released then. Otherwise it would hold configuration ops back while BIST
+  waits for an empty completion stream.
 
 An op is offered when it is pending and its own resources are there:
 
@@ -442,10 +446,11 @@ still find the doorbell's S3 exactly. When two more packets follow the
 doorbell back to back, the second of them is taken in the cycle after the
 doorbell's S3, because the stage's spare place frees then. From that cycle
 the queue's request must be on ``dr_*`` within 11,298 + 5 = 11,303 cycles,
-plus the cycles with ``dr_valid`` high and ``dr_ready`` low. Cycles with both
-item places full cannot be seen at the ports, so the bench applies the check
-only in directed cases whose completions do not back up, and the probe below
-checks the bound itself.
+plus the cycles with ``dr_valid`` high and ``dr_ready`` low and BIST. Cycles
+with both item places full cannot be seen at the ports, so the bench does
+not leave them out. Its check is therefore stricter than the bound wherever
+the fill port holds items, and the probe of "Checks of the bound" times the
+bound itself.
 
 From a consumption the report must first leave the slice:
 
@@ -487,17 +492,17 @@ before under looks and reports. The last reaches its S3 within 512 x 8 + 3
 = 4,099 cycles of the first report reaching the ring index, and its look
 comes within 7,707 more. The request is on ``dr_*`` 5 cycles later, 11,811
 cycles in all. The report registers and the slice's search add a few tens
-of cycles. The bench check that stands in for the missing bound is this:
+of cycles. The bench stands in for the missing bound as follows:
 
-- The bench prints the longest time from a consumption to the queue's next
-  request.
-- After the last host write of a run the bench waits 11,900 cycles, plus
-  the cycles with ``dr_valid`` high and ``dr_ready`` low, for the
-  outstanding requests and then checks that no queue is left fetchable
-  without one. The present wait of 2,500 cycles is too short for a backlog
-  of 512 queues.
-- A slice bench case repeats the report-search run above and prints the
-  longest wait of a report in the slice.
+- It prints the longest time from a consumption to the queue's next
+  request, and checks nothing against it.
+- When a run settles with a queue still short of ``min(producer,
+  credit)``, it waits up to 11,900 cycles for the request, plus the cycles
+  with ``dr_valid`` high and ``dr_ready`` low, and then checks that no
+  queue is left fetchable without one. Release 1.0.1's bench waited 2,500
+  cycles, which is too short for a backlog of 512 queues.
+
+No slice bench case repeats the report-search run above yet.
 
 Trade
 -----
@@ -581,8 +586,11 @@ configuration ops at the ring index. Each version had 29 runs:
   enabled, while queue 1 consumes.
 
 Every run ended with ``BENCH PASS``, and no probe found a want left at the
-end of a run. The probe and the ``review_starve`` case were in a copy of
-the bench (see "Probe").
+end of a run. These runs used a copy of the bench outside the repository.
+The probe is now ``make look-bound``, and ``review_starve`` became the
+bench's ``report_wait`` case (see "Checks of the bound"). The RTL change
+that releases a look holder during BIST came after these measurements, and
+``make look-bound`` gave the same figures with it.
 
 Counted cycles leave out those that the bound leaves out: ``dr_valid`` high
 with ``dr_ready`` low, ``issue_enable`` low, and both item places full.
@@ -728,31 +736,40 @@ configuration-op wait 6, both within the search's limits.
      - 5,000
      - 4,997
 
-A bench of the ring index and its look map alone ran three cases on both
-versions:
+The ring-index cases of "Checks of the bound" ran on both versions. A wait
+there counts the cycles in which the op is pending and not issued, less
+those with both item places full, and the limits are 13 cycles for a
+report, 18 for a configuration op and 22 for a pick.
 
-.. list-table:: Ring-index cases
+.. list-table:: Ring-index cases, ``make ring-index-cases``
    :header-rows: 1
 
    * - Case
      - Released
      - Release 1.1
-   * - ``config_starve``, a doorbell to queue 0 from its offer to its S3
-       while queue 1 of the same row reports without a pause
-     - 5 cycles
-     - 9 cycles
-   * - ``reports``, a report of queue 1 from its offer until it is taken,
-       with doorbells to queue 0 back to back
-     - not taken in 20,000 cycles
-     - 6 cycles
-   * - CR-9.4, the enable of queue 10 to its look's S3, with one item held
-       at the fill port and doorbells every 4 cycles
-     - no look in 60,000 cycles
-     - 11 cycles
+   * - ``cr9_1``, 32 reports of queue 1 while doorbells to queue 0 of the
+       same row come back to back
+     - fails, a report not taken in 2,000 cycles
+     - report 6, configuration op 4
+   * - ``cr9_4``, the enable of queue 10 with its item held at the fill
+       port and doorbells to queue 20 every 4 cycles, then 32 doorbells to
+       queue 10
+     - fails, no look at queue 10 in 2,000 cycles
+     - pick 10, the enable's look at S3 12 cycles after the enable's
+   * - ``config_starve``, 32 doorbells to queue 0 while queue 1 of the same
+       row reports without a pause and its row is looked at
+     - report 15, over the limit of 13 (no verdict required)
+     - configuration op 7, report 11, pick 10
+   * - ``holder_release``, a look holder whose pick goes away while it
+       waits for an item place
+     - passes (no verdict required)
+     - passes, with the report and a doorbell taken after the map's reset
 
-Under the earlier 1.1 rules ``config_starve`` never issued the doorbell in
-20,000 cycles, while 5,013 reports were taken. That is the loop described
-under "Bound from the asking op".
+An earlier version of this note gave 11 cycles from the enable to the look
+in ``cr9_4``. That bench, outside the repository, started counting one cycle
+late. Under the earlier 1.1 rules ``config_starve`` never issued the
+doorbell in 20,000 cycles, while 5,013 reports were taken. That is the loop
+described under "Bound from the asking op".
 
 Two more checks passed. The probe also flags a look-map write in the cycle
 after a take, which the map's clear relies on, and it fired in none of the
@@ -856,6 +873,66 @@ estimate, 32,000 cells. The top's synthesized cells rise by about 10,100,
 from 26,659 in release 1.0.1's sign-off to about 36,800, within sign-off's
 size limit of 1.5 x 28,000 = 42,000.
 
+ECO
+---
+
+``make eco`` puts the change into release 1.0.1's routed top. The patched
+RTL is synthesized as the release was, and every compare point whose fan-in
+differs from the release's synthesis gets its new cone in a copy of the
+released database. Registers that go leave the scan chains, and new ones
+become scan flops in the nearest chain and join a leaf of their clock.
+The port repair and the final stage then run as in the release. The slices
+are not touched. On release 1.1 the stage took 7.3 minutes on 8 threads.
+
+.. list-table:: ECO stage, release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - compare points changed
+     - 2,444
+   * - registers added, removed
+     - 2,340, 224
+   * - gates of the patch
+     - 8,373, and 30 leaf buffers on the clock tree
+   * - cells added
+     - 13,721 (estimate 16,000)
+   * - cells removed, resized, moved
+     - 1,313, 362, 52
+   * - nets rerouted
+     - 24,549
+   * - worst slack on the flow's constraints, setup and hold
+     - 2.15 ps and 2.46 ps
+
+The cells added stay below the estimate of "Cost" and include 2,150 hold
+cells, which the estimate left out. A patch of more than 3,000 gates is
+routed anew as a whole, which is why 24,549 nets were rerouted. An
+incremental route of this patch took over 25 minutes and still left
+violations. The final netlist was proved equal to the patched synthesis.
+Sign-off's frozen check keeps ports, pins, outline, clock tree and
+placement of release 1.0.1's top, and its exceptions (the removed and moved
+cells and the new clock-tree cells) are written from both DEFs by
+``scripts/eco_frozen.py``.
+
+Sign-off of the ECO holds three goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``bench_max_look_latency_cycles``
+     - at most 11,298
+     - the bound derived above
+   * - ``cells_added``
+     - at most 32,000
+     - twice the estimate of "Cost"
+   * - ``bench_minsize_gbps``
+     - at least 300
+     - the rate that removing the scan is for (see CR-9.2 under "Review
+       findings")
+
 Review findings
 ---------------
 
@@ -874,49 +951,137 @@ follows. That document gives their status and the tests that cover them.
        unbounded.
      - The search bounds the wait at 13 counted cycles from offer to
        issue. The bench gave 5 in ``review_starve`` (19,987 released) and
-       at most 9 in the runs of the waits table.
+       at most 9 in the runs of the waits table, and ``cr9_1`` gives 6.
    * - CR-9.2, lower minimum-size rate
-     - The scan is gone. The target was at least the released rate at each
+     - The scan is gone. The scan's share of the gap to the model's ideal
+       scheduler was about 46%, and a copy of the released RTL without the
+       scan gave about 346 Gb/s. The target is therefore at least 300 Gb/s
+       in ``minsize``, which sign-off of the ECO checks
+       (``bench_minsize_gbps``), and at least the released rate at each
        seed (210.7, 227.0 and 214.7 Gb/s).
-     - 344.9, 341.5 and 341.6 Gb/s in ``minsize`` with ``+warm=10000
-       +window=20000``
+     - 356.9 Gb/s in sign-off's ``minsize`` run, and 344.9, 341.5 and
+       341.6 Gb/s with ``+warm=10000 +window=20000``
    * - CR-9.3, a smaller bound from a want-bit map
      - The change is that map. The bound is 11,298 cycles, derived above,
        and the trade table compares it with the draft.
      - longest look in ``peak`` 2,300, 2,321 and 2,224 cycles, against
-       4,198 to 4,355 released
+       4,198 to 4,355 released. ``make look-bound`` holds 18 runs to the
+       bound.
    * - CR-9.4, item places and the end of a pass
      - ``look_missed`` is set whenever the pick was offered and not taken,
        also when a configuration op took the last place. The bound states
        the item-place exclusion. The map has no pass, so the 5-cycle gap at
        its end is gone. The search models the item places with a fill port
        that may hold them.
-     - The search gives 22 cycles between takes under full load, and the
-       ring-index case gets its look 11 cycles after the enable.
+     - The search gives 22 cycles between takes under full load. In
+       ``cr9_4`` the pick waits 10 counted cycles and the look reaches S3
+       12 cycles after the enable.
    * - CR-9.5, the backlog phase of ``workload``
      - The measured tables include that phase and the configuration hold.
      - longest look of slice 0 2,083 to 2,194 cycles (3,859 to 3,893
        released), configuration hold 875, 739 and 867 cycles (735, 945 and
        935 released)
 
-Probe
------
+Checks of the bound
+-------------------
 
-The probe and the ``review_starve`` case of the runs above were in a copy
-of the top bench, and the ring-index cases in a bench of their own, none of
-them yet in the repository. We plan ``make look-bound`` in ``tests/look``
-to run the top bench on the release 1.1 sources with a probe bound into
-each ring index. It will fail a run in which:
+Three checks in the repository cover the change. All run on the release 1.1
+sources that ``make eco-sources`` builds.
 
-- a look comes more than 11,298 counted cycles after the S3 that set its
-  queue's want,
-- a report issues more than 13 counted cycles after it is offered, or a
-  configuration op more than 18,
-- the map is written in the cycle after a take,
-- a want is left when the run settles.
+The probe
+~~~~~~~~~
 
-The ring-index cases are planned beside it, with a case in which a look
-holder is released because the map stops offering its pick.
+``make look-bound`` (``tests/look``) builds the top bench of the patched
+sources with a probe bound into every ring index and runs ``peak``,
+``minsize``, ``workload``, ``config``, ``reconfig`` and ``backpressure`` at
+seeds 1 to 3. The probe counts the cycles that the bound counts, from the S3
+that sets a queue's want to the S3 of its look. A run fails when:
+
+- a counted look latency is over ``LOOK_BOUND`` (11,298),
+- a want is left at the end of the run,
+- the look map is written in the cycle after a take,
+- its log cannot be read, has no probe summary for a slice or does not end
+  with ``BENCH PASS``.
+
+The probe also prints the longest report and configuration-op waits at the
+ring index, but does not check them. It counts them from ``report_valid``
+and ``cfg_pending``, not from the cycle an op is offered, so they cannot be
+held to the search's limits. ``make look-bound-cases`` shows the check
+failing on a bound of 4 cycles and on a log without one slice's summary.
+
+On the bench before its own look check, all 18 runs passed with the figures
+of "Measured" (longest 2,321 counted cycles, ``peak`` at seed 2), in 184 s
+at ``-j2``. That bench had neither the backlog phase of ``minsize`` nor the
+CR-9.1 case in ``config``, which the bench's look check added (below).
+We repeated ``make look-bound`` on the current bench with release 1.1's
+final RTL. All 18 runs passed, in 3.2 minutes at ``-j2`` with the build.
+Only ``minsize`` and ``config`` changed, because of the two added cases:
+
+.. list-table:: ``make look-bound`` on the current bench, counted cycles (seeds 1, 2, 3)
+   :header-rows: 1
+
+   * - Run
+     - Longest look
+     - Report wait
+     - Configuration-op wait
+   * - ``minsize``, with the backlog of slice 0
+     - 3,268, 3,044, 2,972
+     - 7, 7, 7
+     - 6, 6, 6
+   * - ``config``, with the CR-9.1 case
+     - 327, 293, 311
+     - 9, 9, 7
+     - 5, 6, 6
+
+The longest look is now 3,268 counted cycles, in the backlog of ``minsize``
+at seed 1, and the waits stay within the search's limits of 13 and 18.
+
+The ring-index cases
+~~~~~~~~~~~~~~~~~~~~
+
+``make ring-index-cases`` (``tests/ring_index``) runs a bench of one ring
+index with its look map and request entry, in which the read port and the
+fill port are set per case. Each case holds the waits of its ops to 13
+counted cycles for a report, 18 for a configuration op and 22 for a pick.
+
+- ``cr9_1``: doorbells to queue 0 back to back while queue 1 of the same
+  row reports (CR-9.1).
+- ``cr9_4``: one item held at the fill port and doorbells every 4 cycles
+  while queue 10 waits for its look (CR-9.4).
+- ``config_starve``: doorbells to queue 0 while a report and a pick of the
+  same row take turns.
+- ``holder_release``: a look holder whose pick goes away when the map is
+  reset while the pick waits for an item place. The report and a doorbell
+  must then go.
+
+All four pass on release 1.1, and ``cr9_1`` and ``cr9_4`` must fail on the
+released RTL, which they do. The results are in the table of "Measured".
+The target takes 7 s and is part of ``make check``.
+
+The top bench
+~~~~~~~~~~~~~
+
+The bench of release 1.1 (``eco/tb.patch``) checks the bound at the ports
+in every run, as "At the ports" gives it, with a limit of 11,303 cycles plus
+the cycles with ``dr_valid`` high and ``dr_ready`` low and BIST. Looks that
+are still owed are checked every 64 cycles, so one that never comes fails
+too. Looks asked for by a consumption are measured and printed but not
+checked. Two of the twelve sign-off runs gained a case each:
+
+- a look backlog at the end of ``minsize``, in which all 512 queues of slice
+  0 get a doorbell back to back while repeated doorbells and minimum-size
+  packets keep the ring index busy,
+- back-to-back doorbells to queue 0 of slice 0 beside a consumer on queue
+  1 of the same row (CR-9.1), at the end of the first part of ``config``.
+  The consumer's stream must not pause longer than 123 + 11,298 + 5 + 256
+  + 32 = 11,714 cycles, which adds the way of a report, the look, its
+  request, the host's completion and the fill.
+
+``+test=backlog`` and ``+test=report_wait`` run each case alone. On the
+released RTL the bench fails ``minsize`` (a doorbell's look after 11,352
+cycles) and ``config`` (the consumer paused 11,715 cycles). On release 1.1
+all twelve runs pass. *Aspiring-RXP verification of the top*, section
+"Release 1.1", gives the details.
 
 Protocol model
 --------------
@@ -937,8 +1102,9 @@ Open points
   repair). Synthesis at 1 GHz trades the slack for area, and the 850 ps run
   shows the speed is there. Every restructuring we tried (explicit update
   logic, inverted storage, a combinational summary, halves loaded through
-  the decoder, an encoder for each group) came out the same or larger. The
-  timing of ``look_take`` into the map at the top is not yet known.
+  the decoder, an encoder for each group) came out the same or larger. In
+  the ECO'd top the worst setup slack on the flow's constraints is 2.15 ps,
+  so the paths from ``look_take`` into the map meet the clock there.
 - The configuration hold of CR-5.3 and CR-9.5 in ``workload`` is 875, 739
   and 867 cycles against 735, 945 and 935 released, 140 cycles above at
   seed 1. The draft gave 1,159, 1,113 and 999, and the earlier 1.1 rules
@@ -950,13 +1116,20 @@ Open points
 - Nothing in the RTL asserts that no look-map write comes in the cycle
   after a take. Only the probe checks it.
 - The search never releases a holder without its issue, because a pick
-  and a configuration op leave there only by issuing. The release of a
-  look holder whose pick the map stops offering has no case yet.
+  and a configuration op leave there only by issuing. Only the ring-index
+  case ``holder_release`` covers that release.
 - No top bench test makes a report and a look of one row starve a
   configuration op. Only the ring-index case ``config_starve`` does.
-- The bench checks of "At the ports" are not made yet. The bench still
-  waits 2,500 cycles at the end of a run.
+- The bench's look check cannot see cycles with both item places full, so
+  it does not leave them out, and it does not check looks asked for by a
+  consumption. ``make look-bound`` prints the report and configuration-op
+  waits without checking them.
+- No slice bench case repeats the report-search run of "At the ports".
+- Three look-map mutants survive the twelve runs (*Aspiring-RXP
+  verification of the top*, section "Release 1.1"). Each delays looks
+  without losing one, and two of them let low rows starve higher ones.
+- With release 1.1's RTL the twelve sign-off runs take about 50 s on our
+  machine, against about 24 s on the released RTL and the 40 s that the
+  design description allows.
 - The trace of the ``minsize`` run reads the released map's registers and
   does not build with the change.
-- The ECO's equivalence check is not done. The estimate of 16,000 cells
-  comes from unit synthesis, not from the top's netlist.

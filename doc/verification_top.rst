@@ -252,10 +252,8 @@ The ``config`` and ``workload`` runs also print the longest look latency
 Consumption counts from the first host write of each buffer, because the
 top learns of a take only from the slice's report. The figure therefore
 includes the time an enable was held. No bound under load is stated, so it
-is only printed. The bound of release 1.1 counts from the op that asked for
-the look, which the bench cannot see at the ports, and a probe in the ring
-indices is planned to check it (*Look latency (release 1.1)*, section
-"Probe").
+is only printed. The bench of release 1.1 checks its look bound at the
+ports (see "Release 1.1").
 
 Checks
 ------
@@ -1137,6 +1135,149 @@ RTL. Design, gate-level and power steps were not run on this bench.
 The release run of top run 44 (whole, ``--release``, on commit ``8d8a8b7``,
 *Release runs* in ``runs/``) gave bench 16 of 16, 99.0% of lines and 97.0%
 of branches, and 29 of 30 and 17 of 20 mutants, with the same survivors.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the look map and the ring index's arbitration of the
+top (*Look latency (release 1.1)*). Its bench is this bench with
+``eco/tb.patch`` applied, which ``make eco-sources`` puts into
+``build/eco1/tb`` beside the patched RTL. The released bench in ``tb/``
+stays as it is for release 1.0.1.
+
+Look check
+~~~~~~~~~~
+
+The bound counts from the ring-index op that asks for a look to the look,
+and the bench sees neither at the ports. It sees a doorbell or an enable
+through the transfer of the second packet behind it, which the completion
+stage takes in the cycle after the ring index takes the op, and the look
+through the queue's next request. In every run the bench therefore
+asserts the following:
+
+- From that transfer, after a doorbell or an enable that makes the queue
+  fetchable, and from each request that leaves the queue fetchable, its
+  next request must come within 11,298 + 5 = 11,303 cycles.
+- Cycles with ``dr_valid`` high and ``dr_ready`` low, and BIST from its
+  start bit on, are not counted.
+- Looks still owed are checked every 64 cycles, so one that never comes
+  fails the run too.
+
+Cycles in which both item places of a slice are full cannot be seen at the
+ports and are counted, so the check is stricter than the bound there. A
+look whose credit came from a consumption is measured and printed, but not
+checked, because the way of a report through the slice has no bound at the
+ports. ``workload``, ``config`` and ``reconfig`` print the longest checked
+look as ``FIGURE look_latency_cycles``, which sign-off of the ECO holds to
+11,298 cycles.
+
+When a run settles with a queue still short of ``min(producer, credit)``,
+it now waits up to 11,900 cycles (``LOOK_LIMIT``, 2,500 before), not
+counting requests held at ``dr_ready``. With all 512 queues of a slice
+pending, the slice reports them at least one every 8 cycles once the
+packets stop, and the last look follows within the bound without
+configuration packets, 11,811 cycles in all.
+
+Two cases
+~~~~~~~~~
+
+Sign-off allows at most twelve runs, so both cases are phases of existing
+runs. ``+test=backlog`` and ``+test=report_wait`` run each alone.
+
+- *Look backlog* (end of ``minsize``, after a core reset). Every queue of
+  slice 0 is enabled on an empty ring and then gets a doorbell, back to
+  back in random order, so that all 512 want a look at once. Repeated
+  doorbells to queues 0 to 63 keep the ring index busy, and each queue gets
+  two minimum-size packets once its first fills have settled, so that
+  reports compete with the looks. The look check judges every doorbell.
+- *Reports behind doorbells on their row* (end of the first part of
+  ``config``, CR-9.1). Queue 0 of slice 0 has a ring but is not enabled
+  and gets doorbells back to back, while queue 1 of the same row consumes
+  minimum-size packets. The stream pauses on every third packet until the
+  refill, and no pause may be longer than 123 + 11,298 + 5 + 256 + 32 =
+  11,714 cycles, the way of a report to its S3, the look, its request, the
+  host's completion and the fill.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top RTL
+     - Result
+     - Failures
+   * - released
+     - ``minsize`` and ``config`` fail
+     - ``minsize``: a doorbell's look after 11,352 cycles, allowed 11,303.
+       ``config``: the consumer's stream paused 11,715 cycles, allowed
+       11,714
+   * - release 1.1
+     - all twelve pass
+     - none
+
+On release 1.1 ``workload`` prints ``FIGURE look_latency_cycles 1349`` and
+``minsize`` 356.9 Gb/s. ``make look-bound`` runs six of these runs at seeds
+1 to 3 with a probe in every ring index, which times the bound itself
+(*Look latency (release 1.1)*, section "Checks of the bound").
+
+With release 1.1's RTL the twelve runs take about 50 s on our machine,
+against about 24 s on the released RTL, because the look maps of the four
+slices hold 256-bit registers. That is over the 40 s that the design
+description allows. Sign-off notes it, and the ECO's sign-off configuration
+gives the bench a patience of 2.
+
+Weaknesses
+~~~~~~~~~~
+
+Sign-off's mutant check on the patched sources caught 28 of 30 mutants and
+15 of 20 in control logic. It ran before the bench had its look check.
+Four survivors are those of "Mutation check", 13 and 92 under the same
+numbers and 100 and 104 as 102 and 106, and three are in the new look map.
+We applied each of the three by hand, in the instance that the draw names,
+to a copy of the patched RTL and ran the twelve runs of the current bench
+on it. All pass, so the look check does not catch them either. None clears
+a want without its look, and none has a fix yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Test that would kill it
+   * - 4 (all)
+     - ``|ahead`` inverted as the condition of the group choice in slice
+       2's map. While a group after the last take wants a look, the map
+       goes to the lowest wanting group instead, and when none does it
+       offers row 0 whether or not it wants a look. Low groups are served
+       first, so a queue in a high group waits for as long as low groups
+       keep asking
+     - a case in every slice in which queues in low groups ask again after
+       each of their looks, by repeated doorbells, while a queue in the
+       last group waits for its look. The look check fails the waiting
+       queue
+   * - 98 (control)
+     - ``pick_take`` stuck at 0 as the condition of the ``from_low``
+       update in slice 0's map. ``from_low`` keeps its reset value, so
+       after a take the map never goes on within the taken row's group of
+       16. It moves to the next wanting group and takes the lowest wanting
+       row of a group whenever it comes back to it, so a row waits for as
+       long as a lower row of its group keeps asking. The backlog of
+       ``minsize`` shows it only as a longer wait, 7,808 cycles against
+       3,269
+     - the same case with the waiting queue on a higher row of the group
+       whose lower rows keep asking
+   * - 101 (control)
+     - ``wanted[8]`` stuck at 0 as the condition of the ``halves`` write in
+       slice 3's map. Row 8 keeps following the write port's half while it
+       wants a look, so its pick can name the queue that wants nothing. The
+       look at that queue writes the row back for the other queue, which
+       then waits for one more pick of the row
+     - a case that checks the queue named by every pick against the first
+       write to its row. The ports show only looks that make a request, and
+       one more pick stays far inside the bound, so only a ring-index case
+       can hold the map to it. Sign-off's mutant check runs the top bench
+       alone, so such a case would not count there
 
 Readings of the specification
 -----------------------------
