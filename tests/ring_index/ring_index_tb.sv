@@ -128,6 +128,37 @@ module ring_index_tb;
     .head_data  ()
   );
 
+  // LOOK MAP ALONE
+  // A second map is driven by the bench alone, for the cases of the map's own
+  // rules. Its ports are used as the ring index uses them: a take only while
+  // a pick is offered, and no write in the cycle after a take, when the map
+  // clears the taken row through its write decoder.
+  localparam int MAP_ROWS = 1 << (QUEUE_BITS - 1);
+
+  logic                  alone_write = 1'b0;
+  logic [QUEUE_BITS-2:0] alone_write_row = '0;
+  logic                  alone_write_half = 1'b0;
+  logic                  alone_valid;
+  logic [QUEUE_BITS-2:0] alone_row;
+  logic                  alone_half;
+  logic                  alone_take = 1'b0;
+
+  rxp_look_map #(
+    .ROW_BITS (QUEUE_BITS - 1)
+  ) u_map_alone (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b0),
+    .scan_enable (1'b1),
+    .write       (alone_write),
+    .write_row   (alone_write_row),
+    .write_half  (alone_write_half),
+    .pick_valid  (alone_valid),
+    .pick_row    (alone_row),
+    .pick_half   (alone_half),
+    .pick_take   (alone_take)
+  );
+
   // READ PORT AND FILL PORT
   // The read port takes a request port_delay cycles after it arrives, as it
   // does when other slices go first. The fill port takes items while
@@ -483,6 +514,157 @@ module ring_index_tb;
           $sformatf("at the map's reset the report had waited %0d cycles and the pick %0d", report_held, pick_held));
   endtask
 
+  // MAP RULES
+  // The expected state of the map alone: each row's want bit and named half,
+  // the row of the last take and the pick on offer. A pick stays until it is
+  // taken, so a pick is fixed when it is offered and not at its take.
+  bit [MAP_ROWS-1:0] model_wanted = '0;
+  bit [MAP_ROWS-1:0] model_half = '0;
+  int                model_last = MAP_ROWS - 1;
+  int                model_offered = -1;
+  int                map_takes = 0;
+  string             map_order = "";
+
+  function automatic int next_wanting();
+    for (int step = 1; step <= MAP_ROWS; step++) begin
+      int row = (model_last + step) % MAP_ROWS;
+      if (model_wanted[row]) return row;
+    end
+    return -1;
+  endfunction
+
+  // Called at a falling edge
+  task automatic check_offer(string when);
+    if (model_offered < 0) begin
+      if (alone_valid) finish_case($sformatf("%s: row 0x%02h picked with no row on offer", when, alone_row));
+      return;
+    end
+    if (!alone_valid) finish_case($sformatf("%s: no pick where row 0x%02h is on offer", when, model_offered));
+    if (alone_row != model_offered) begin
+      finish_case($sformatf("%s: pick of row 0x%02h where row 0x%02h is on offer (last take 0x%02h)", when, alone_row,
+                            model_offered, model_last));
+    end
+    if (alone_half != model_half[model_offered]) begin
+      finish_case($sformatf("%s: row 0x%02h picked with half %0d where its first write named %0d", when,
+                            model_offered, alone_half, model_half[model_offered]));
+    end
+  endtask
+
+  // The write port keeps the other half between writes, so that a named
+  // half that still follows the port shows at once.
+  task automatic map_write(int row, bit half);
+    string when;
+    when = $sformatf("write of row 0x%02h, half %0d", row, half);
+    @(negedge clk);
+    check_offer(when);
+    alone_write = 1'b1;
+    alone_write_row = row;
+    alone_write_half = half;
+    if (!model_wanted[row]) begin
+      model_wanted[row] = 1'b1;
+      model_half[row] = half;
+    end
+    @(negedge clk);
+    check_offer(when);
+    alone_write = 1'b0;
+    alone_write_half = !half;
+    if (model_offered < 0) model_offered = next_wanting();
+  endtask
+
+  task automatic map_hold(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      check_offer("pick held");
+    end
+  endtask
+
+  // The next pick must show exactly 2 cycles after the take.
+  task automatic map_take();
+    int row;
+    string when;
+    @(negedge clk);
+    if (model_offered < 0) finish_case("a take with no row wanting a look");
+    row = model_offered;
+    when = $sformatf("take %0d", map_takes + 1);
+    check_offer(when);
+    alone_take = 1'b1;
+    model_wanted[row] = 1'b0;
+    model_last = row;
+    model_offered = -1;
+    map_takes++;
+    map_order = {map_order, $sformatf(" %02h", row)};
+    @(negedge clk);
+    alone_take = 1'b0;
+    if (alone_valid) finish_case($sformatf("%s: a pick offered in the cycle after the take of row 0x%02h", when, row));
+    @(negedge clk);
+    model_offered = next_wanting();
+    if (model_offered < 0 && alone_valid) begin
+      finish_case($sformatf("%s: row 0x%02h picked with no row wanting a look", when, alone_row));
+    end
+    check_offer($sformatf("2 cycles after %s", when));
+  endtask
+
+  task automatic take_all();
+    for (int turn = 0; model_offered >= 0; turn++) begin
+      map_hold(turn % 3);
+      map_take();
+    end
+  endtask
+
+  // Row 0x35 is offered first and held while rows of its own group before
+  // and after it and rows of other groups on both sides set their bits. It
+  // is then taken and the rest must follow from row 0x36, wrapping past row
+  // 0xff. More rows are written while row 0x9e is held, 0x35 again among
+  // them and some nearer the last take than the held pick. These wait for
+  // their turn after row 0x9e.
+  task automatic pick_order();
+    int first_rows[] = '{'h08, 'h31, 'h3c, 'h36, 'h52, 'hf0, 'h30, 'h3f, 'h9e, 'h34, 'h37, 'h00, 'hff};
+    int later_rows[] = '{'h53, 'h51, 'h35, 'ha0, 'h5f, 'h9f};
+    map_write('h35, 1'b0);
+    foreach (first_rows[index]) map_write(first_rows[index], index % 2);
+    map_hold(3);
+    while (model_offered != 'h9e) begin
+      map_take();
+      map_hold(map_takes % 3);
+    end
+    foreach (later_rows[index]) map_write(later_rows[index], index % 2);
+    take_all();
+    if (map_takes != 1 + first_rows.size() + later_rows.size()) begin
+      finish_case($sformatf("%0d takes of %0d rows", map_takes, 1 + first_rows.size() + later_rows.size()));
+    end
+    finish_case("", $sformatf("%0d picks in turn:%s", map_takes, map_order));
+  endtask
+
+  // Each row is written with one half and again with the other while it
+  // wants a look, and must be picked with the first. Row 8 is written
+  // while its own pick is held, and again after its take with the other
+  // half first while another row is held.
+  task automatic first_write();
+    map_write(8, 1'b1);
+    map_write(8, 1'b0);
+    map_write('h47, 1'b0);
+    map_write('h47, 1'b1);
+    map_write('hc3, 1'b1);
+    map_write(8, 1'b0);
+    map_write('hc3, 1'b0);
+    map_write('h09, 1'b0);
+    map_write('hff, 1'b1);
+    map_write('h09, 1'b1);
+    map_write('hff, 1'b0);
+    map_hold(3);
+    take_all();
+
+    map_write('h47, 1'b1);
+    map_write(8, 1'b0);
+    map_write('h47, 1'b0);
+    map_write(8, 1'b1);
+    map_hold(2);
+    map_write(8, 1'b1);
+    map_write(8, 1'b0);
+    take_all();
+    finish_case("", $sformatf("%0d picks, each with the half of its first write:%s", map_takes, map_order));
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -495,6 +677,8 @@ module ring_index_tb;
       "cr9_4": item_held();
       "config_starve": config_starve();
       "holder_release": holder_release();
+      "pick_order": pick_order();
+      "first_write": first_write();
       default: finish_case("no such case");
     endcase
   end
