@@ -41,11 +41,15 @@ foreach inst [$block getInsts] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-# Hold first, with a margin of 2 ps on the ends that miss it, then setup to
-# the same margin, which can take back a little hold: with both at once a
-# trial patch ended 1.7 ps short of setup.
-repair_timing -hold -hold_margin 2 {*}$hold_options
-repair_timing -setup -setup_margin 2
+# Hold first, with a margin of 8 ps on the ends that miss it, then setup,
+# which can take back a little hold: with both at once a trial patch ended
+# 1.7 ps short of setup. Sign-off's extraction read ten ends of release 1.1
+# up to 6.2 ps worse in hold at the fast corner than this session's (-3.8 ps
+# against +2.5), and the margin of the flow's routed repair covers that. The
+# setup margin of 6 ps covers the routes of the repair: with 2 ps, setup
+# read +1.8 ps on the placement and -2.4 ps once routed.
+repair_timing -hold -hold_margin 8 {*}$hold_options
+repair_timing -setup -setup_margin 6
 repair_timing -hold -hold_margin 0 {*}$hold_options
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 set locked {}
