@@ -427,9 +427,16 @@ endef
 $(foreach level,rxp_slice rxp_top,$(eval $(call picture_rule,$(level))))
 
 .PHONY: pictures
-pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
+pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png $(ECO_DIR)/6_final.png
 	cp $(call work,rxp_slice)/6_final.png runs/rxp_slice_routed.png
 	cp $(call work,rxp_top)/6_final.png runs/rxp_top_routed.png
+	cp $(ECO_DIR)/6_final.png runs/rxp_top_$(ECO_NAME)_routed.png
+
+$(ECO_DIR)/6_final.png: $(ECO_RESULTS)/6_final.gds $(call stamp,checks)
+	QT_QPA_PLATFORM=offscreen $(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_image CHECK_STAGE=6_final IMAGE_WIDTH=1200 IMAGE_FILE=$(ECO_DIR)/6_final_full.png \
+	  $(VIEW_TOOL_ARGS) run
+	$(IMAGE_SHRINK) $(ECO_DIR)/6_final_full.png -resize 400x -colors 64 $@
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels are built to GDS first, the slice's abstract and the top's
