@@ -46,9 +46,12 @@ eco-frozen-cases:
 	    echo "eco-frozen-cases: $$case was not refused"; failed=1; fi; \
 	done; \
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/good.def \
-	  --out $(BUILD)/cases/eco_frozen/good.toml | grep -x 'frozen exceptions: 0 removed, 1 moved, 0 added to the clock tree' \
+	  --out $(BUILD)/cases/eco_frozen/good.toml | grep -x 'frozen exceptions: 0 removed, 1 moved, 0 added to the clock tree, 0 left idle' \
 	  || { echo "eco-frozen-cases: the good case gave another list"; failed=1; }; \
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/removed_branch.def \
-	  --out $(BUILD)/cases/eco_frozen/removed_branch.toml | grep -x 'frozen exceptions: 2 removed, 0 moved, 0 added to the clock tree' \
+	  --out $(BUILD)/cases/eco_frozen/removed_branch.toml | grep -x 'frozen exceptions: 2 removed, 0 moved, 0 added to the clock tree, 0 left idle' \
 	  || { echo "eco-frozen-cases: a removed branch was not taken"; failed=1; }; \
-	test $$failed -eq 0 && echo "eco-frozen-cases: 5 passed, 0 failed"
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/idle_buffer.def \
+	  --out $(BUILD)/cases/eco_frozen/idle_buffer.toml | grep -x 'frozen exceptions: 1 removed, 0 moved, 0 added to the clock tree, 1 left idle' \
+	  || { echo "eco-frozen-cases: a buffer left without sinks was not listed"; failed=1; }; \
+	test $$failed -eq 0 && echo "eco-frozen-cases: 6 passed, 0 failed"
