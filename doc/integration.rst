@@ -17,6 +17,33 @@ cells, and the figures given here for run 42 are those of its whole sign-off
 run, which the release runs matched within the record bar. The open items
 are listed at the end of these notes.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's look map and the ring index's arbitration,
+so that a look comes within a stated bound under any load (*Aspiring-RXP
+interface*, section "Descriptor rings at the top", and *Look latency
+(release 1.1)*). It comes as a functional ECO on release 1.0.1's routed top
+(``make eco``, *Aspiring-RXP physical design*, section "Functional ECO").
+Nothing changes for integration at the ports:
+
+- Ports, pin shapes, pin order, die and core outline, and the placement and
+  clock tree of every unchanged cell are those of release 1.0.1. Sign-off's
+  frozen check compares the ECO's final layout with release 1.0.1's final
+  DEF, and its exceptions are only the patch's own cells.
+- The slices are release 1.0.1's, with the same GDS, abstract and timing
+  views.
+- The constraints, modes and port budgets are unchanged.
+
+What changes is inside the top: its netlist (13,973 cells added and 1,313
+removed), its routing (every signal net was routed again), its SPEF
+and its timing reports. ``make handoff`` takes the ECO'd top as the top, with
+its own sign-off run and own checks. The queue-level behaviour changes only
+in the order and timing of looks: the descriptors fetched and written are
+the same. Release 1.1 is not signed off yet: its clock tree misses the
+clock slew and port skew limits (``signoff/pending``), so the hand-off views
+of its top are not for integration until those are closed.
+
 Hand-off views
 --------------
 
@@ -562,10 +589,13 @@ run, and none is left. Flat timing across the hierarchy, the top timed with
 the slices' netlists and sign-off's extraction, passes in every mode and
 corner with the top's port repair (setup +7.8 ps, hold +2.8 ps). The
 margins on ``pl_ready`` and the scan outputs are thin there: the integrating
-chip should time those ports with its own registers' clocking. The look
-latency under sustained load (design review CR-8) has no bound, and the
-hold of configuration packets behind a backlog of slice reports (CR-5.3)
-has not been measured.
+chip should time those ports with its own registers' clocking. In release 1.0.1
+the look latency under sustained load (design review CR-8) has no bound;
+release 1.1 bounds it at 11,298 cycles from the op that asks for the look,
+though not from a consumption, whose report the slice's report search can
+hold back under load. The hold of configuration packets behind a backlog of
+slice reports (CR-5.3) was measured once (735 cycles in release 1.0.1, 875
+in release 1.1 at the same seed) and has no bound.
 
 The block also gives no sign that a disable has reached its slice, so the
 time after which a disabled queue's buffers can be reclaimed is not yet

@@ -737,9 +737,10 @@ Functional ECO
 
 A change of the top's RTL after release goes into the released routed top
 as a functional ECO, so that the rest of the layout and its sign-off stand.
-``make eco`` takes the patch ``eco/rtl.patch`` (``ECO_PATCH``) against the
-released RTL and builds the flow variant ``eco1`` (``ECO_VARIANT``) of the
-top from the released final database. The slices are not touched. Each step
+``make eco`` takes the patch ``eco/rtl.patch`` against the released RTL,
+which ``make eco-sources`` applies to a copy in ``build/eco1``, and builds
+the flow variant ``eco1`` (``ECO_NAME``) of the top from the released final
+database. The slices are not touched. Each step
 below reruns only when the content of its inputs changes.
 
 .. list-table::
@@ -748,9 +749,9 @@ below reruns only when the content of its inputs changes.
    * - Step
      - Output in ``build/eco1`` or the variant's results
      - Script
-   * - The RTL is copied and patched
-     - ``rtl/``
-     - ``Makefile``
+   * - The RTL and the bench are copied and patched
+     - ``rtl/``, ``tb/``
+     - ``eco/eco.mk``
    * - The patched top is synthesized as the release was
      - ``synth/1_2_yosys.v``
      - ``tools/synth.tcl``
