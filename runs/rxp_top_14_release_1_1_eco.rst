@@ -225,3 +225,34 @@ clocks where they were.
    * - logic cells of the top (``build/eco1/summary.txt``)
      - 44,581
      - 57,241
+
+Own checks on the ECO'd top
+---------------------------
+
+``make own-checks-eco1`` repeats every own check on the ECO's final stage and
+ECO run 3, in ``build/own_checks_eco1``, with the released slice::
+
+  SCAN RULES PASS: rxp_top              (group top: 32 of 32 chains traced, 12247 flops, 316 to 400 a chain)
+  SCAN PASS: 96 chains, 37075 flops, 600 shifts each
+  RESET PASS: 7 control outputs known, sweep ended 259 cycles after reset
+  SLVT PASS: 3036 of 160896 cells, 1.9%, at most 28% in each level
+  HOLD BUFFERS PASS: 7.60% of cell area (under 10%), in every mode
+  CLOCK TREE PASS: 2 clocks in mode func
+  CLOCK TREE PASS: 7 clocks in mode shift
+  flat timing: shift at slow: worst setup slack 13.0 ps, worst hold slack 22.6 ps
+  flat timing: shift at fast: worst setup slack 216.8 ps, worst hold slack 0.8 ps
+  functional, VSS: 2.015% at 1.25 times the power, over all levels
+  IR BUDGET PASS: both workloads within 3% per rail at 1.25 times their power
+  BIST PASS
+  own-checks: 16 passed, 0 failed
+
+The own clock-tree check reports skew and insertion and bounds neither, so
+it passes where sign-off's slew and port skew limits fail.
+
+Not run
+-------
+
+- No clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of release 1.1:
+  its sign-off does not pass yet.
+- No whole run with ``--record`` of ``rxp_top_eco1``.
+- ``make handoff`` was not run on the ECO'd top.
