@@ -427,9 +427,13 @@ endef
 $(foreach level,rxp_slice rxp_top,$(eval $(call picture_rule,$(level))))
 
 .PHONY: pictures
-pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png $(ECO_DIR)/6_final.png
+pictures: $(call work,rxp_slice)/6_final.png $(call work,rxp_top)/6_final.png
 	cp $(call work,rxp_slice)/6_final.png runs/rxp_slice_routed.png
 	cp $(call work,rxp_top)/6_final.png runs/rxp_top_routed.png
+
+# The ECO'd top's picture
+.PHONY: picture-eco
+picture-eco: $(ECO_DIR)/6_final.png
 	cp $(ECO_DIR)/6_final.png runs/rxp_top_$(ECO_NAME)_routed.png
 
 $(ECO_DIR)/6_final.png: $(ECO_RESULTS)/6_final.gds $(call stamp,checks)
@@ -440,24 +444,22 @@ $(ECO_DIR)/6_final.png: $(ECO_RESULTS)/6_final.gds $(call stamp,checks)
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels are built to GDS first, the slice's abstract and the top's
-# repairs included, and then release 1.1's ECO on the released top; a tree
-# built before is reused through the content stamps. The slice goes first,
-# because each top's run asks for the slice's whole run on the same GDS.
-# Release 1.0.1's top and the ECO'd top each get a sign-off run and every
-# own check. Every step after the build runs, whatever failed before it,
-# and the target fails if any did. SIGNOFF_ARGS can add --record or
-# --release.
+# repairs included; a tree built before is reused through the content
+# stamps. The slice goes first, because the top's run asks for the slice's
+# whole run on the same GDS. Every step after the build runs, whatever
+# failed before it, and the target fails if any did. SIGNOFF_ARGS can add
+# --record or --release. Release 1.1's ECO (make eco, signoff/rxp_top_eco1.toml
+# and make own-checks-eco1) is not part of this target.
 SIGNOFF_ARGS ?=
 # Cores of each sign-off run, as the release runs of release 1.0 used at the top
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff
-signoff: slice-final slice-abstract top-final eco
+signoff: slice-final slice-abstract top-final
 	@failed=0; \
-	for level in rxp_slice rxp_top rxp_top_eco1; do \
+	for level in rxp_slice rxp_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || failed=1; \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
@@ -469,15 +471,10 @@ signoff: slice-final slice-abstract top-final eco
 # checks (make signoff), which must have run on the same layout: a missing
 # report stops the target. It takes the final stage whatever the flow's own
 # final check says of it, so a layout with open items still hands off.
-# The top that is handed off is release 1.1's, the ECO'd top with its own
-# sign-off run and own checks.
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_OUT = $(BUILD)/signoff/$(or $(HANDOFF_SIGNOFF_$(1)),$(1))
 handoff_results = $(or $(HANDOFF_RESULTS_$(1)),$(call results,$(1)))
 handoff_own_checks = $(or $(HANDOFF_OWN_CHECKS_$(1)),$(OWN_CHECK_DIR))
-HANDOFF_RESULTS_rxp_top = $(ECO_RESULTS)
-HANDOFF_SIGNOFF_rxp_top = rxp_top_$(ECO_NAME)
-HANDOFF_OWN_CHECKS_rxp_top = $(BUILD)/own_checks_$(ECO_NAME)
 $(ECO_RESULTS)/6_final_physical.v: $(ECO_RESULTS)/6_final.gds $(PROJECT_ROOT)/flow/write_netlist.tcl
 	$(eco_flow) RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=6_netlist run > /dev/null
 define handoff_rule

@@ -15,9 +15,8 @@ function-slice:
 function-top:
 	signoff run signoff/rxp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top
 # Release 1.1's patched sources, with the frozen exceptions of a run that
-# reads no layout
+# reads no layout. It is not part of check.
 .PHONY: function-top-eco1
-check: function-top-eco1
 function-top-eco1: eco-sources
 	signoff run signoff/rxp_top_eco1.toml -D frozen_exceptions=signoff/rxp_top_eco1.function.toml \
 	  --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top_eco1

@@ -4,7 +4,8 @@
 # the cases of CR-9.1 and CR-9.4 must fail. The cases of the look map's own
 # rules also run on copies of the release 1.1 sources with one survivor of
 # sign-off's mutant check each, and each copy must fail its case. A case
-# that gives no verdict fails the target on any version.
+# that gives no verdict fails the target on any version. The cases belong
+# to release 1.1's ECO and are not part of check.
 
 include $(PROJECT_ROOT)/tools/sim.mk
 
@@ -67,4 +68,3 @@ ring-index-cases: $(RING_INDEX_LOGS)
 	  --released-fails "$(RING_INDEX_RELEASED_FAILS)" --mutant-cases "$(RING_INDEX_MUTANT_CASES)" \
 	  --mutants "$(RING_INDEX_MUTANTS)" --failure-pattern '$(SIM_FAILURE_PATTERN)'
 
-check: ring-index-cases
