@@ -15,6 +15,31 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 }
 set block [ord::get_db_block]
 
+# PATCH LIST
+# Each cell that the repair below adds, removes or resizes is written to
+# this session's own list, as in the patch session. A session that repairs
+# nothing leaves the list empty.
+set patch_list [open $::env(RESULTS_DIR)/6_eco_finish_cells.jsonl w]
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc note {group args} {
+  set fields [list "\"group\": \"$group\""]
+  foreach {key value} $args {
+    lappend fields "\"$key\": [json_string $value]"
+  }
+  puts $::patch_list "{[join $fields {, }]}"
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -29,6 +54,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 utl::info FLW 962 [format "eco finish: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup >= 0 && $hold >= 0} {
+  close $patch_list
   write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -39,6 +65,7 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set masters [cell_masters]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 # Hold first, with a margin of 8 ps on the ends that miss it, then setup,
@@ -65,6 +92,20 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set now [cell_masters]
+dict for {name master} $now {
+  if {![dict exists $masters $name]} {
+    note added cell $name master $master reason "last repair of both corners"
+  } elseif {[dict get $masters $name] ne $master} {
+    note resized cell $name master $master reason "last repair of both corners"
+  }
+}
+dict for {name master} $masters {
+  if {![dict exists $now $name]} {
+    note removed cell $name master $master reason "last repair of both corners"
+  }
+}
+close $patch_list
 
 # ROUTING
 set changed 0

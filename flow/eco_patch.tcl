@@ -19,6 +19,60 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set prefix $eco_prefix
 
+# PATCH LIST
+# Each cell that this session adds, removes or resizes, and each sink that
+# it hangs on a net of the release, is written to this list as the change
+# is made, one JSON object a line. The frozen check's exceptions are taken
+# from it (scripts/eco_frozen.py), which refuses any change between the
+# DEFs that the list does not name.
+set patch_list [open $::env(RESULTS_DIR)/6_eco_patch_cells.jsonl w]
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc note {group args} {
+  set fields [list "\"group\": \"$group\""]
+  foreach {key value} $args {
+    lappend fields "\"$key\": [json_string $value]"
+  }
+  puts $::patch_list "{[join $fields {, }]}"
+}
+
+set release_nets {}
+foreach net [$block getNets] {
+  dict set release_nets [$net getName] 1
+}
+proc note_sink {net inst reason} {
+  if {[dict exists $::release_nets [$net getName]] || [dict exists $::before [$inst getName]]} {
+    note clock net [$net getName] cell [$inst getName] reason $reason
+  }
+}
+
+# Masters of every cell, before and after a repair
+proc cell_masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc note_repair {masters reason} {
+  set now [cell_masters]
+  dict for {name master} $now {
+    if {![dict exists $masters $name]} {
+      note added cell $name master $master reason $reason
+    } elseif {[dict get $masters $name] ne $master} {
+      note resized cell $name master $master reason $reason
+    }
+  }
+  dict for {name master} $masters {
+    if {![dict exists $now $name]} {
+      note removed cell $name master $master reason $reason
+    }
+  }
+}
+
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -81,13 +135,14 @@ proc new_net {name} {
 }
 
 set added {}
-proc add_inst {master_name name} {
+proc add_inst {master_name name reason} {
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 983 "no cell $master_name for $name"
   }
   set inst [odb::dbInst_create $::block $master [escaped $name]]
   lappend ::added [$inst getName]
+  note added cell [$inst getName] master $master_name reason $reason
   return $inst
 }
 
@@ -123,7 +178,8 @@ proc source_net {ref} {
       return [output_net $inst $pin]
     }
     const {
-      set tie [add_inst [expr {$name ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}] "${::prefix}tie$::ties"]
+      set tie [add_inst [expr {$name ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}] "${::prefix}tie$::ties" \
+        "tie of a constant input of a new cone"]
       set net [new_net "${::prefix}tie$::ties"]
       [$tie findITerm [expr {$name ? "H" : "L"}]] connect $net
       incr ::ties
@@ -185,6 +241,7 @@ proc center {inst} {
 # clock gate that goes takes the tree buffers under it along.
 set removed_count 0
 set removed_outputs {}
+set emptied {}
 foreach name $eco_removed {
   set inst [find_inst $name]
   if {$inst eq "NULL"} {
@@ -204,8 +261,11 @@ foreach name $eco_removed {
     touch [$iterm getNet]
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       dict set removed_outputs $name [[$iterm getMTerm] getName] [$iterm getNet]
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend emptied [[$iterm getNet] getName]
     }
   }
+  note removed cell [$inst getName] master [[$inst getMaster] getName] reason "register that the patched RTL drops"
   odb::dbInst_destroy $inst
   incr removed_count
   if {$gated ne "NULL"} {
@@ -217,6 +277,7 @@ foreach name $eco_removed {
         set load [$iterm getInst]
         if {[is_buffer $load] && [[$iterm getMTerm] getName] eq "A"} {
           lappend nets [[$load findITerm Y] getNet]
+          note removed cell [$load getName] master [[$load getMaster] getName] reason "tree buffer under a removed clock gate"
           odb::dbInst_destroy $load
         } elseif {[$iterm isInputSignal]} {
           incr sinks
@@ -226,6 +287,28 @@ foreach name $eco_removed {
         odb::dbNet_destroy $net
       }
     }
+  }
+}
+
+# A tree buffer whose registers all went stays placed on a leaf without
+# sinks, which takes it out of the clock tree. The stage sweeps no clock
+# buffer, so it is listed as idle.
+foreach name [lsort -unique $emptied] {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver ne "NULL" && $sinks == 0} {
+    note idle net $name cell [$driver getName] reason "tree buffer left without sinks by the registers that the patch removed"
   }
 }
 
@@ -251,7 +334,7 @@ foreach register $eco_registers {
   } elseif {[regexp {^DFF} $master] && ![scan_excluded $name]} {
     utl::error FLW 986 "new register $name ($master) has no scan twin and is not excluded"
   }
-  set inst [add_inst $master $name]
+  set inst [add_inst $master $name "register of the patched RTL"]
   # A register of another kind under the same name keeps the output nets
   # of the one that it replaces, which the unchanged cones read.
   set replaced [dict get $register replaces]
@@ -265,7 +348,7 @@ foreach register $eco_registers {
 
 # NEW GATES
 foreach cell $eco_cells {
-  set inst [add_inst [dict get $cell master] [dict get $cell name]]
+  set inst [add_inst [dict get $cell master] [dict get $cell name] "gate of a new cone"]
   dict for {pin ref} [dict get $cell pins] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -364,6 +447,7 @@ proc sweep {} {
           }
         }
       }
+      note removed cell $name master [[$inst getMaster] getName] reason "gate that drives nothing once the patch is in"
       odb::dbInst_destroy $inst
       dict unset ::before $name
       incr count
@@ -583,18 +667,21 @@ dict for {gate_name sinks} $new_gates {
     }
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
-    set buffer [add_inst $::env(ECO_LEAF_BUFFER) "${prefix}clkbuf_$leaf_buffers"]
+    set buffer [add_inst $::env(ECO_LEAF_BUFFER) "${prefix}clkbuf_$leaf_buffers" "leaf buffer under a new clock gate"]
     set leaf [odb::dbNet_create $block "${prefix}clknet_$leaf_buffers"]
     $leaf setSigType CLOCK
     set parent [output_net $gate GCLK]
     $parent setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf
+    note_sink $parent $buffer "leaf buffer under a new clock gate"
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr leaf_buffers
     foreach member $members {
-      attach [[find_inst [lindex $member 3]] findITerm CLK] $leaf
+      set register [find_inst [lindex $member 3]]
+      attach [$register findITerm CLK] $leaf
+      note_sink $leaf $register "register under a new clock gate"
     }
     incr gate_x $x
     incr gate_y $y
@@ -649,6 +736,7 @@ foreach clock $later {
   }
   $leaf setSigType CLOCK
   attach [$inst findITerm CLK] $leaf
+  note_sink $leaf $inst "new register on a leaf of its root nearby with room for it"
 }
 
 dict for {root_id sinks} $pending {
@@ -697,18 +785,21 @@ dict for {root_id sinks} $pending {
         utl::error FLW 989 "no clock tree for the root $root_id"
       }
     }
-    set buffer [add_inst $master "${prefix}clkbuf_$leaf_buffers"]
+    set buffer [add_inst $master "${prefix}clkbuf_$leaf_buffers" "leaf buffer of new registers without a leaf nearby"]
     set leaf [odb::dbNet_create $block "${prefix}clknet_$leaf_buffers"]
     $leaf setSigType CLOCK
     $parent setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf
+    note_sink $parent $buffer "new leaf buffer on the parent of a leaf nearby"
     touch $parent
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr leaf_buffers
     foreach member $members {
-      attach [[find_inst [lindex $member 3]] findITerm CLK] $leaf
+      set register [find_inst [lindex $member 3]]
+      attach [$register findITerm CLK] $leaf
+      note_sink $leaf $register "new register on a new leaf"
     }
   }
 }
@@ -915,12 +1006,14 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set masters [cell_masters]
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100
 foreach inst $held {
   $inst setDoNotTouch 0
 }
 legalize
+note_repair $masters "first repair of the new cones on the placement"
 utl::info FLW 998 [format "eco patch: worst setup slack %.1f ps after the first repair" [sta::worst_slack -max]]
 if {$full_route} {
   set changed 0
@@ -960,12 +1053,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set count_before [llength [$block getInsts]]
+set masters [cell_masters]
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 repair_timing -setup -hold -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) \
   -repair_tns 100 {*}$hold_options
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 legalize
+note_repair $masters "repair of the routed patch at both corners"
 set changed [take_up_wires]
 global_route -end_incremental
 route $::env(ECO_DRC_REPORT)
@@ -987,4 +1082,5 @@ foreach name {5_route.sdc 6_1_fill.sdc} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+close $patch_list
 write_db $::env(ECO_OUTPUT)
