@@ -31,27 +31,36 @@ own-checks-eco1: $(ECO_SOURCES)/patched
 	  RTL_rxp_top="$(RTL_rxp_top_eco1)"
 
 # FROZEN EXCEPTIONS
-# The ECO's sign-off reads the cells that the patch removed, moved or hung on
-# the clock tree from a file that scripts/eco_frozen.py writes from both
-# DEFs. It refuses a removed or moved macro, a clock buffer removed without
-# its whole branch, and a DEF that it cannot read, which these cases show.
+# The ECO's frozen check exempts only the changes that the ECO stage lists
+# beside its results (6_eco_patch_cells.jsonl, 6_eco_finish_cells.jsonl)
+# and the legalizer's short shifts next to them. scripts/eco_frozen.py
+# writes the exceptions and refuses any other difference between the DEFs.
+# Each case in tests/cases/eco_frozen must print the line in its expect
+# file, and a case that passes must also give its frozen.toml.
 ECO_FROZEN_CASES := tests/cases/eco_frozen
+ECO_FROZEN_SCRIPT ?= scripts/eco_frozen.py
 .PHONY: eco-frozen-cases
 check: eco-frozen-cases
 eco-frozen-cases:
 	@mkdir -p $(BUILD)/cases/eco_frozen
-	@failed=0; for case in removed_macro removed_clock_buffer cut; do \
-	  if $(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/$$case.def \
-	    --out $(BUILD)/cases/eco_frozen/$$case.toml | grep '^FROZEN FAIL'; then :; else \
-	    echo "eco-frozen-cases: $$case was not refused"; failed=1; fi; \
+	@passed=0; failed=0; \
+	for folder in $(sort $(patsubst %/,%,$(dir $(wildcard $(ECO_FROZEN_CASES)/*/expect)))); do \
+	  name=$$(basename $$folder); out=$(BUILD)/cases/eco_frozen/$$name; expected=$$(cat $$folder/expect); \
+	  rm -f $$out.toml; \
+	  $(PYTHON) $(ECO_FROZEN_SCRIPT) $(ECO_FROZEN_CASES)/start.def $$folder/6_final.def --out $$out.toml > $$out.log 2>&1; \
+	  status=$$?; \
+	  case "$$expected" in \
+	    "FROZEN FAIL"*) \
+	      if [ $$status -ne 0 ] && grep '^FROZEN FAIL' $$out.log | grep -qF -- "$$expected"; then result=refused; \
+	      else result="not refused as expected"; fi ;; \
+	    *) \
+	      if [ $$status -eq 0 ] && grep -qxF -- "$$expected" $$out.log && cmp -s $$folder/frozen.toml $$out.toml; then \
+	        result=passed; else result="not passed as expected"; fi ;; \
+	  esac; \
+	  case $$result in \
+	    refused|passed) passed=$$((passed + 1)); echo "eco-frozen-cases: $$name $$result";; \
+	    *) failed=$$((failed + 1)); echo "eco-frozen-cases: $$name $$result ($$expected), got:"; sed 's/^/  /' $$out.log;; \
+	  esac; \
 	done; \
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/good.def \
-	  --out $(BUILD)/cases/eco_frozen/good.toml | grep -x 'frozen exceptions: 0 removed, 1 moved, 0 added to the clock tree, 0 left idle' \
-	  || { echo "eco-frozen-cases: the good case gave another list"; failed=1; }; \
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/removed_branch.def \
-	  --out $(BUILD)/cases/eco_frozen/removed_branch.toml | grep -x 'frozen exceptions: 2 removed, 0 moved, 0 added to the clock tree, 0 left idle' \
-	  || { echo "eco-frozen-cases: a removed branch was not taken"; failed=1; }; \
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_CASES)/start.def $(ECO_FROZEN_CASES)/idle_buffer.def \
-	  --out $(BUILD)/cases/eco_frozen/idle_buffer.toml | grep -x 'frozen exceptions: 1 removed, 0 moved, 0 added to the clock tree, 1 left idle' \
-	  || { echo "eco-frozen-cases: a buffer left without sinks was not listed"; failed=1; }; \
-	test $$failed -eq 0 && echo "eco-frozen-cases: 6 passed, 0 failed"
+	echo "eco-frozen-cases: $$passed passed, $$failed failed"; \
+	test $$passed -gt 0 && test $$failed -eq 0
