@@ -143,6 +143,16 @@ module rxp_top
     .bist_run       (bist_run)
   );
 
+  // PORT ACCEPTANCE
+  // The core reset closes the ports as soon as rst_n falls, because
+  // ports_open and reports_open are registers that clear only at the next
+  // edge. Capture is unchanged, since test mode holds core_rst_n high.
+  logic ports_accept;
+  logic reports_accept;
+
+  assign ports_accept = ports_open & core_rst_n;
+  assign reports_accept = reports_open & core_rst_n;
+
   // COMPLETION STREAM INPUT
   // Only the lanes of D descriptors and the fields of a configuration packet
   // are kept, because the rest of cp_data means nothing to the block. The
@@ -164,7 +174,7 @@ module rxp_top
     .clk           (top_clk),
     .rst_n         (datapath_rst_n),
     .test_mode     (test_mode),
-    .accept_enable (ports_open),
+    .accept_enable (ports_accept),
     .in_valid      (cp_valid),
     .in_ready      (cp_ready),
     .in_data       ({cp_kind, cp_tag, cp_count, cp_data[STREAM_DATA_BITS-1:0]}),
@@ -341,7 +351,7 @@ module rxp_top
       .clk           (top_clk),
       .rst_n         (datapath_rst_n),
       .test_mode     (test_mode),
-      .accept_enable (ports_open),
+      .accept_enable (ports_accept),
       .in_valid      (pl_valid[slice]),
       .in_ready      (pl_ready[slice]),
       .in_data       ({pl_data[slice*BEAT_BITS +: BEAT_BITS], pl_sop[slice], pl_eop[slice],
@@ -362,7 +372,7 @@ module rxp_top
       .clk           (top_clk),
       .rst_n         (core_rst_n),
       .test_mode     (test_mode),
-      .accept_enable (1'b1),
+      .accept_enable (core_rst_n),
       .in_valid      (slice_hw_valid[slice]),
       .in_ready      (slice_hw_ready[slice]),
       .in_data       ({slice_hw_data[slice], slice_hw_addr[slice], slice_hw_first[slice],
@@ -385,7 +395,7 @@ module rxp_top
       .clk           (top_clk),
       .rst_n         (datapath_rst_n),
       .test_mode     (test_mode),
-      .accept_enable (reports_open),
+      .accept_enable (reports_accept),
       .in_valid      (qr_valid[slice]),
       .in_ready      (qr_ready[slice]),
       .in_data       ({qr_queue[slice], qr_count[slice], qr_flush[slice]}),
