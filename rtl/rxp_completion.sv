@@ -6,6 +6,7 @@ module rxp_completion
   input  logic                              rst_n,         // datapath reset, also held through BIST
   input  logic                              bist_rst_n,    // core reset of the BIST engine
   input  logic                              test_mode,
+  input  logic                              shift,         // scan shift, macro held idle
 
   // descriptor completion at the head of the stream
   input  logic                              head_valid,
@@ -74,6 +75,7 @@ module rxp_completion
 
   rxp_sram_64x256 u_buffer_ram (
     .clk         (clk),
+    .shift       (shift),
     .ce          (macro_ce),
     .we          (macro_we),
     .addr        (macro_addr),

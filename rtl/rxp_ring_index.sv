@@ -9,6 +9,7 @@ module rxp_ring_index
   input  logic                         rst_n,            // datapath reset, also held through BIST
   input  logic                         bist_rst_n,       // core reset of the BIST engine
   input  logic                         test_mode,
+  input  logic                         shift,            // scan shift, macro held idle
 
   // configuration op at the head of the completion stream
   input  logic                         cfg_valid,
@@ -136,6 +137,7 @@ module rxp_ring_index
 
   rxp_sram_256x256 u_ring_ram (
     .clk         (clk),
+    .shift       (shift),
     .ce          (macro_ce),
     .we          (macro_we),
     .addr        (macro_addr),

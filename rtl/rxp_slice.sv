@@ -63,6 +63,13 @@ module rxp_slice
   // Chains are stitched after synthesis, which also connects scan_en and scan_in.
   assign scan_out = '0;
 
+  // MACROS IN SHIFT
+  // scan_en is the top's sampled copy, so the macros change mode with the
+  // scan flops.
+  logic macro_shift;
+
+  assign macro_shift = test_mode & scan_en;
+
   // MODE
   logic               accepting;
   logic               accepting_next;
@@ -264,6 +271,7 @@ module rxp_slice
 
   rxp_sram_1r1w_128x64 u_state_ram (
     .clk         (clk),
+    .shift       (macro_shift),
     .ren         (state_ren),
     .raddr       (state_raddr),
     .rdata       (state_rdata),
@@ -329,6 +337,7 @@ module rxp_slice
 
     rxp_sram_256x64 u_desc_ram (
       .clk         (clk),
+      .shift       (macro_shift),
       .ce          (desc_ce[index]),
       .we          (desc_we[index]),
       .addr        (desc_addr),

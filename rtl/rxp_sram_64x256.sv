@@ -1,6 +1,7 @@
 // Single-port 64x256 SRAM wrapper with the memory BIST port.
 module rxp_sram_64x256 (
   input  logic         clk,
+  input  logic         shift,      // scan shift, holds the macro idle
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -15,8 +16,8 @@ module rxp_sram_64x256 (
 
   fakeram7_64x256 u_macro (
     .clk     (clk),
-    .ce_in   (bist_active ? bist_ce : ce),
-    .we_in   (bist_active ? bist_we : we),
+    .ce_in   (!shift & (bist_active ? bist_ce : ce)),
+    .we_in   (!shift & (bist_active ? bist_we : we)),
     .addr_in (bist_active ? bist_addr : addr),
     .wd_in   (bist_active ? bist_wdata : wdata),
     .rd_out  (rdata)

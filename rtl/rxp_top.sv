@@ -88,6 +88,13 @@ module rxp_top
     .shift_phase (shift_phase)
   );
 
+  // MACROS IN SHIFT
+  // The macros take the sampled scan enable, as the scan flops do, so the
+  // hold-off after a change of scan_en covers their enables too.
+  logic macro_shift;
+
+  assign macro_shift = test_mode & scan_enable;
+
   // TEST ACCESS PORT AND BIST CONTROL
   logic              bist_start;
   logic [STATUS_BITS-1:0] bist_status;
@@ -272,6 +279,7 @@ module rxp_top
     .rst_n      (datapath_rst_n),
     .bist_rst_n (core_rst_n),
     .test_mode  (test_mode),
+    .shift      (macro_shift),
     .head_valid (stream_valid & (stream_kind == CP_KIND_DESC)),
     .head_tag   (stream_tag),
     .head_count (stream_count),
@@ -413,6 +421,7 @@ module rxp_top
       .rst_n            (datapath_rst_n),
       .bist_rst_n       (core_rst_n),
       .test_mode        (test_mode),
+      .shift            (macro_shift),
       .cfg_valid        (cfg_valid[slice]),
       .cfg_op           (cfg_op),
       .cfg_queue        (cfg_queue),

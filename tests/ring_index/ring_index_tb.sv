@@ -56,6 +56,7 @@ module ring_index_tb;
     .rst_n            (rst_n),
     .bist_rst_n       (rst_n),
     .test_mode        (1'b0),
+    .shift            (1'b0),
     .cfg_valid        (cfg_valid),
     .cfg_op           (cfg_op),
     .cfg_queue        (cfg_queue),
