@@ -231,11 +231,13 @@ set_false_path -hold -to $status_sync
 # clock control holds every group's clock off for the 8 clk edges after the
 # one that sampled a change (assertions a_scan_en_hold_off_rise and
 # a_scan_en_hold_off_fall in rxp_clock_control). The sampled copy so has 8
-# cycles to reach the scan flops and the slices. Its hold check stays at the
-# launching edge.
+# cycles to reach the scan flops, the macros' enables and the slices. Its
+# hold check stays at the launching edge. The cycles are counted in clk's
+# periods (-start), because in shift mode the macros' enables end on a
+# group's shift clock of five periods.
 set scan_en_sample [get_cells u_clock_control.scan_en_sample*]
-set_multicycle_path 8 -setup -from $scan_en_sample
-set_multicycle_path 7 -hold -from $scan_en_sample
+set_multicycle_path 8 -setup -start -from $scan_en_sample
+set_multicycle_path 7 -hold -start -from $scan_en_sample
 
 # Within the clock control the sampled copy feeds the hold-off itself, which
 # must act at the next edge, so those paths keep one cycle.
