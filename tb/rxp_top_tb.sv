@@ -216,6 +216,14 @@ module rxp_top_tb;
   logic [ADDR_BITS+COUNT_BITS+TAG_BITS-1:0] held_dr_fields;
   logic [SLICES*DROP_COUNT_BITS-1:0] last_drop_count;
 
+  // READYS IN RESET, PROGRESS AND SHIFT ACCESSES
+  bit rst_n_risen;             // rst_n has been released once, so registers hold values
+  int reset_edge;              // clk edges since rst_n fell
+  logic [SLICES:0] reset_fault_shown;
+  int progress_limit;          // longest wait of an offered beat, or 0 when not watched
+  int progress_wait [STREAMS];
+  int scan_enable_edges;       // edges with test_mode and scan_en both high
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -319,6 +327,14 @@ module rxp_top_tb;
       rise_cycle[r] = 0;
       first_fire[r] = 0;
     end
+    rst_n_risen = 0;
+    reset_edge = 0;
+    reset_fault_shown = '0;
+    progress_limit = 0;
+    for (int s = 0; s < STREAMS; s++) progress_wait[s] = 0;
+    scan_enable_edges = 0;
+    rxp_top_tb_pkg::macro_watch = 1'b0;
+    rxp_top_tb_pkg::macro_accesses = 0;
     run_test();
   end
 
@@ -328,6 +344,71 @@ module rxp_top_tb;
       model.error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_run();
     end
+  end
+
+  // READYS IN RESET
+  // rst_n is asserted asynchronously, so every ready must be low from its
+  // fall, and no edge while it is low may find one high. The reset at power-up
+  // is left out, because the registers hold no value before it.
+  always @(posedge rst_n) rst_n_risen = 1'b1;
+
+  always @(negedge rst_n) begin
+    if (rst_n_risen && functional) begin
+      reset_edge = 0;
+      reset_fault_shown = '0;
+      #0.001;
+      if ({cp_ready, pl_ready} !== '0)
+        model.error($sformatf("readys %b (cp_ready, pl_ready) 1 ps after rst_n fell at %0.3f ns", {cp_ready, pl_ready}, $realtime));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_risen && functional && rst_n === 1'b0) watch_reset_readys();
+  end
+
+  function automatic void watch_reset_readys();
+    logic [SLICES:0] readys;
+    logic [SLICES:0] offers;
+    string port;
+    readys = {cp_ready, pl_ready};
+    offers = {cp_valid, pl_valid};
+    reset_edge++;
+    for (int r = 0; r <= SLICES; r++) begin
+      if (readys[r] !== 1'b1 || reset_fault_shown[r]) continue;
+      reset_fault_shown[r] = 1'b1;
+      port = r == SLICES ? "completion stream" : $sformatf("stream %0d", r);
+      if (offers[r] === 1'b1)
+        model.error($sformatf("%s: transfer at edge %0d after rst_n fell (valid and ready high at %0.1f ns)", port, reset_edge, $realtime));
+      else
+        model.error($sformatf("%s: ready high at edge %0d after rst_n fell (%0.1f ns)", port, reset_edge, $realtime));
+    end
+  endfunction
+
+  // PROGRESS
+  always @(posedge clk) begin
+    if (functional && rst_n && progress_limit > 0) watch_progress();
+  end
+
+  // A stream that has stopped ends the run at once, since nothing after it
+  // would move.
+  task automatic watch_progress();
+    for (int s = 0; s < STREAMS; s++) begin
+      progress_wait[s] = (pl_valid[s] && pl_ready[s] !== 1'b1) ? progress_wait[s] + 1 : 0;
+      if (progress_wait[s] > progress_limit) begin
+        model.error($sformatf("stream %0d: a beat offered for %0d cycles was not taken (cycle %0d)", s, progress_wait[s], cycle));
+        finish_run();
+      end
+    end
+  endtask
+
+  // MACRO ACCESSES IN SHIFT
+  // The watch turns on a quarter cycle before an edge, clear of the events of
+  // both clock edges.
+  always @(posedge clk) scan_enable_edges = (test_mode === 1'b1 && scan_en === 1'b1) ? scan_enable_edges + 1 : 0;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    rxp_top_tb_pkg::macro_watch = test_mode === 1'b1 && scan_en === 1'b1 && scan_enable_edges >= SCAN_ENABLE_EDGES;
   end
 
   // DRIVERS
@@ -699,9 +780,9 @@ module rxp_top_tb;
         model.error($sformatf("stream %0d: drop count fell from %0d to %0d", s, last_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS],
                               st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS]));
       if ($isunknown(st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS]) ||
-          st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] > model.expected_drops[s])
+          st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] > model.expected_drops[s] + model.drop_slack[s])
         model.error($sformatf("stream %0d: drop count %0d, at most %0d predicted", s, st_drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS],
-                              model.expected_drops[s]));
+                              model.expected_drops[s] + model.drop_slack[s]));
     end
     last_drop_count = st_drop_count;
   endfunction
@@ -868,11 +949,15 @@ module rxp_top_tb;
     end
   endtask
 
-  // A core reset withdraws every offered transfer.
   task automatic assert_reset(real fraction);
     @(posedge clk);
     #(period_ns * fraction);
     rst_n = 1'b0;
+    withdraw_offers();
+  endtask
+
+  // A core reset withdraws every offered transfer.
+  function automatic void withdraw_offers();
     for (int s = 0; s < STREAMS; s++) begin
       send_queue[s].delete();
       source_active[s] = 0;
@@ -887,7 +972,7 @@ module rxp_top_tb;
     window_start = -1;
     window_end = -1;
     model.reset_asserted();
-  endtask
+  endfunction
 
   task automatic release_reset();
     @(posedge clk);
@@ -1576,6 +1661,9 @@ module rxp_top_tb;
     send(2, 42, 64);
     settle("stale while disabled served");
 
+    stale_after_wrap();
+    stale_in_every_generation();
+
     // doorbells back to back, on one queue and on both queues of a ring-index row
     q = 1 * QUEUES + 60;
     model.configure(q, 4, 1, 0);
@@ -1743,6 +1831,129 @@ module rxp_top_tb;
     for (int k = 0; k < 3; k++) send(1, 91, 300);
     for (int k = 0; k < 3; k++) send(2, 90, 300);
     settle("held ring served");
+  endtask
+
+  // STALE COMPLETION AFTER SIXTEEN GENERATIONS
+  // The host holds the refill read of queue 299 while sixteen ring packets,
+  // each with its enable, bring the 4-bit generation back to the one in the
+  // read's tag. The last ring gets four descriptors, and its first read has
+  // the held read's generation and first slot. The held completion goes back
+  // first, so the top alone can tell it from the new one. The block may keep
+  // the new read back until the held one returns, so the host waits for it
+  // only HOLD_WAIT cycles.
+  task automatic stale_after_wrap();
+    int q;
+    int made_before;
+    bit made;
+    string where;
+    where = "stale completion after sixteen generations";
+    q = 299;
+    model.placement[q] = PLACE_ALIGNED;
+    model.completion_delay[q] = 16;
+    model.configure(q, 4, 0, 16);
+    settle("generation wrap set-up");
+    model.delay_plan[q].push_back(HOLD_DELAY);
+    send(0, q, 100);
+    wait_request(q, 2);
+    model.delay_plan[q].delete();
+    if (model.held_count(q, cycle) != 1) model.error($sformatf("%s: %0d refill reads held, expected 1", where, model.held_count(q, cycle)));
+
+    for (int k = 0; k < 16; k++) begin
+      model.post_ring(q, 2, 0);
+      model.post_enable(q, 1);
+    end
+    model.post_doorbell(q, 4);
+    made_before = model.requests_for(q);
+    wait_posted_sent();
+    request_within(q, made_before + 1, HOLD_WAIT, made);
+    if (made) $display("%s: the new ring's first read left before the held one returned", where);
+    else $display("%s: the new ring's first read waited until the held one returned", where);
+    model.release_held(q, cycle, 0, 0, 0);
+    settle("generation wrap, held read returned");
+    for (int k = 0; k < 4; k++) send(0, q, 100);
+    settle("generation wrap served");
+    model.completion_delay[q] = COMPLETION_DELAY;
+  endtask
+
+  // A READ HELD IN EVERY GENERATION
+  // Seventeen rings of four descriptors follow each other on queue 299 of
+  // slice 1. Two packets take the first two buffers of each, and its refill
+  // read is held. After the last ring the held reads go back a few cycles
+  // apart, those of old rings in a shuffled order and then the last ring's
+  // own, and two more packets take its last two buffers.
+  task automatic stale_in_every_generation();
+    int q;
+    int made_before;
+    int held_most;
+    string where;
+    where = "a read held in every generation";
+    q = QUEUES + 299;
+    model.placement[q] = PLACE_ALIGNED;
+    model.completion_delay[q] = 16;
+    held_most = 0;
+    for (int ring = 0; ring <= 16; ring++) begin
+      made_before = model.requests_for(q);
+      model.post_ring(q, 2, 0);
+      model.post_doorbell(q, 4);
+      model.post_enable(q, 1);
+      await_request(q, made_before + 1, where);
+      wait_fills(q, 0, D, where);
+
+      made_before = model.requests_for(q);
+      model.delay_plan[q].push_back(HOLD_DELAY);
+      for (int k = 0; k < D; k++) send(1, 299, 100);
+      wait_stream_written();
+      await_request(q, made_before + 1, where);
+      model.delay_plan[q].delete();
+      if (model.held_count(q, cycle) > held_most) held_most = model.held_count(q, cycle);
+    end
+    $display("%s: up to %0d reads held at once", where, held_most);
+    model.release_held(q, cycle, 5, 1, 1);
+    settle("every generation, held reads returned");
+    for (int k = 0; k < D; k++) send(1, 299, 100);
+    settle("every generation served");
+    model.completion_delay[q] = COMPLETION_DELAY;
+  endtask
+
+  // Waits up to limit cycles for the queue's request number count.
+  task automatic request_within(int q, int count, int limit, output bit made);
+    longint start;
+    start = cycle;
+    while (model.requests_for(q) < count && cycle < start + limit) @(posedge clk);
+    made = model.requests_for(q) >= count;
+  endtask
+
+  // A read that does not come within HOLD_WAIT cycles may wait for the
+  // queue's held ones, which then go back in a shuffled order.
+  task automatic await_request(int q, int count, string where);
+    bit made;
+    request_within(q, count, HOLD_WAIT, made);
+    if (!made) begin
+      if (model.held_count(q, cycle) != 0) model.release_held(q, cycle, 5, 1, 0);
+      request_within(q, count, LOOK_LIMIT, made);
+    end
+    if (!made) model.error($sformatf("%s: queue %0d made no request number %0d", where, q, count));
+  endtask
+
+  // The fills of the present ring's first indices have settled.
+  task automatic wait_fills(int q, int unsigned first, int count, string where, int limit = 3000);
+    longint unsigned key;
+    longint start;
+    bit landed;
+    start = cycle;
+    landed = 0;
+    while (!landed) begin
+      @(posedge clk);
+      landed = cycle >= model.settle_cycle[q];
+      for (int k = 0; k < count; k++) begin
+        key = descriptor_key(q, model.epoch[q], first + k);
+        if (!model.delivered_at.exists(key) || model.delivered_at[key] + FILL_SETTLE > cycle) landed = 0;
+      end
+      if (cycle > start + limit) begin
+        model.error($sformatf("%s: queue %0d has no fills for indices %0d to %0d after %0d cycles", where, q, first, first + count - 1, limit));
+        return;
+      end
+    end
   endtask
 
   task automatic wait_request(int q, int count, int limit = 5000);
@@ -1928,6 +2139,65 @@ module rxp_top_tb;
     settle("random order", 20000);
     model.delay_high = 0;
     model.cp_idle_percent = 0;
+
+    wrong_counts();
+  endtask
+
+  // COMPLETION COUNTS THAT DIFFER FROM THE REQUEST'S
+  // Queues 337 and 338 of every slice have both slots cached, and two packets
+  // each take them. The refill read of queue 337 comes back one descriptor
+  // short in slice 0 and with none in the others, that of queue 338 with one
+  // to five more than asked for. The fills of those queues are undefined from
+  // then on, so their packets are not checked, but every stream must keep
+  // taking beats under packets to them and to other queues of their slices.
+  task automatic wrong_counts();
+    int q;
+    int longer [STREAMS];
+    int unchecked;
+    bit landed;
+    longint start;
+    longer = '{1, 2, 5, 3};
+    configure_slices(334, 338, 6, 0, 64, PLACE_ALIGNED);
+    settle("wrong counts set-up");
+    for (int s = 0; s < STREAMS; s++) begin
+      q = s * QUEUES + 337;
+      model.wrong_index[q] = D;
+      model.wrong_delta[q] = s == 0 ? -1 : -7;
+      model.wrong_index[q + 1] = D;
+      model.wrong_delta[q + 1] = longer[s];
+      for (int k = 0; k < D; k++) begin
+        send(s, 337, 100);
+        send(s, 338, 100);
+      end
+    end
+    wait_stream_written();
+
+    // both wrong completions of every slice delivered
+    start = cycle;
+    landed = 0;
+    while (!landed) begin
+      @(posedge clk);
+      landed = 1;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (q = s * QUEUES + 337; q <= s * QUEUES + 338; q++) if (!model.undefined[q] || model.outstanding_for(q) != 0) landed = 0;
+      end
+      if (cycle > start + 5000) begin
+        model.error("wrong counts: the refill reads were not answered within 5000 cycles");
+        break;
+      end
+    end
+
+    for (int s = 0; s < STREAMS; s++) progress_wait[s] = 0;
+    progress_limit = PROGRESS_LIMIT;
+    for (int s = 0; s < STREAMS; s++) start_auto(s, 334, 338, 64, 600);
+    wait_cycles(1000);
+    stop_auto();
+    wait_sources();
+    progress_limit = 0;
+    settle("wrong counts", 20000);
+    unchecked = 0;
+    for (int s = 0; s < STREAMS; s++) unchecked += model.drop_slack[s];
+    $display("wrong counts: %0d packets to queues with undefined fills, every stream moved within %0d cycles", unchecked, PROGRESS_LIMIT);
   endtask
 
   // BACKPRESSURE
@@ -2084,6 +2354,49 @@ module rxp_top_tb;
     settle("traffic after reset under backpressure");
 
     reset_during_hold();
+    reset_under_offers();
+  endtask
+
+  // RESETS UNDER OFFERED TRANSFERS
+  // rst_n falls 1 to 499 ps before an edge while every payload stream and
+  // the completion stream offer a transfer, and the offers stay up for the
+  // first edges of the reset. A ready still high at such an edge would make
+  // a transfer there, which the watch of the readys in reset reports. The
+  // fall comes in a cycle with every ready high where one is found. Only the
+  // first round has configured queues, and later ones send packets that are
+  // dropped, which keeps the readys up.
+  task automatic reset_under_offers();
+    int lead_ps;
+    int tries;
+    configure_slices(140, 141, 4, 1, 16);
+    settle("offers at a reset set-up");
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < STREAMS; s++) start_auto(s, 140, 141, 64, 1518);
+      wait_cycles(model.between(20, 120));
+
+      lead_ps = model.between(1, 499);
+      tries = 0;
+      do begin
+        if (model.config_queue.size() < 2) model.post_config(0, 140, 0, 0, 0, 0);
+        @(posedge clk);
+        #(period_ns - 0.001 * lead_ps);
+        tries++;
+      end while ((pl_valid !== '1 || cp_valid !== 1'b1 || ({cp_ready, pl_ready} !== '1 && tries < 64)) && tries < 200);
+      if (tries == 200) model.error($sformatf("reset under offers: offers %b never all up", {cp_valid, pl_valid}));
+      rst_n = 1'b0;
+      $display("reset under offers %0d: rst_n fell %0d ps before an edge with offers %b and readys %b", round, lead_ps,
+               {cp_valid, pl_valid}, {cp_ready, pl_ready});
+
+      wait_cycles(model.between(2, 6));
+      withdraw_offers();
+      wait_cycles(2);
+      release_reset();
+      wait_readys("reset under offers");
+    end
+    configure_slices(140, 141, 4, 1, 16);
+    settle("after the resets under offers set-up");
+    for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 3; k++) send(s, 140 + k % 2, 300);
+    settle("after the resets under offers");
   endtask
 
   // CR-5.5: CORE RESET WHILE A PACKET IS HELD
@@ -2465,6 +2778,14 @@ module rxp_top_tb;
     send(0, 5, 300);
     settle("before test mode");
 
+    // The RTL has no scan chains, so a core reset just before test mode stands
+    // in for the random state that shifted patterns give a netlist's flops.
+    // Its clearing sweep still writes the state rows when shift starts.
+    assert_reset(0.4);
+    wait_cycles(8);
+    release_reset();
+    wait_cycles(4);
+
     // capture mode, then shift at full rate with random chain inputs
     @(negedge clk);
     functional = 0;
@@ -2503,6 +2824,9 @@ module rxp_top_tb;
       toggle_scan_en(0);
     end
     wait_cycles(20);
+    $display("macro accesses in shift: %0d", macro_accesses);
+    if (macro_accesses != 0)
+      model.error($sformatf("%0d macro accesses while test_mode and scan_en were high, the first by %s", macro_accesses, macro_first_access));
 
     release_in_test_mode();
 
@@ -2523,3 +2847,26 @@ module rxp_top_tb;
   endtask
 
 endmodule
+
+// Counts the enabled edges of a macro port while the bench watches shift.
+module rxp_macro_shift_check (
+  input logic clock,
+  input logic enable
+);
+
+  import rxp_top_tb_pkg::*;
+
+  always @(posedge clock) begin
+    if (macro_watch && enable !== 1'b0) begin
+      if (macro_accesses == 0) macro_first_access = $sformatf("%m at %0.1f ns", $realtime);
+      macro_accesses++;
+    end
+  end
+
+endmodule
+
+bind fakeram7_256x256 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
+bind fakeram7_64x256 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
+bind fakeram_256x64 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
+bind fakeregfile_128x64 rxp_macro_shift_check u_read_check (.clock(rclk), .enable(ren_in));
+bind fakeregfile_128x64 rxp_macro_shift_check u_write_check (.clock(wclk), .enable(wen_in));

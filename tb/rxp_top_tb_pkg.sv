@@ -35,6 +35,25 @@ package rxp_top_tb_pkg;
 
   localparam int MAX_PRINTED_ERRORS = 40;
 
+  // A completion that the host holds is scheduled this far ahead until the
+  // bench returns it.
+  localparam int HOLD_DELAY = 1_000_000_000;
+  localparam int HOLD_WAIT = 200;          // cycles without an awaited read before the held ones go back
+
+  // An offered beat waits at most for a report, a look and a round trip of
+  // its queue's refill, with a second round trip as margin.
+  localparam int PROGRESS_LIMIT = LOOK_LIMIT + 2 * COMPLETION_DELAY;
+
+  // The edge that samples a rise of scan_en and the 8 held off after it
+  localparam int SCAN_ENABLE_EDGES = 9;
+
+  // MACRO ACCESSES IN SHIFT
+  // Set by the bench while test_mode and scan_en are high past the sampling
+  // delay, and counted by the checkers bound into the macro models.
+  bit macro_watch = 1'b0;
+  int macro_accesses = 0;
+  string macro_first_access = "";
+
   typedef struct {
     int queue;                 // local
     int length;
@@ -49,6 +68,7 @@ package rxp_top_tb_pkg;
     int buffer_bytes;
     bit dropped;
     bit cut;
+    bit unchecked;             // to a queue whose fills are undefined, so also dropped
     int unsigned first_index;
     int buffers;
     int epoch;
@@ -148,10 +168,16 @@ package rxp_top_tb_pkg;
         completion_delay[q] = COMPLETION_DELAY;
         placement[q] = PLACE_MIXED;
         fixed_offset[q] = 0;
+        wrong_index[q] = -1;
+        wrong_delta[q] = 0;
       end
       delay_low = 0;
       delay_high = 0;
       late_window = LATE_WINDOW;
+      for (int s = 0; s < STREAMS; s++) begin
+        drop_slack[s] = 0;
+        unchecked_open[s] = 0;
+      end
       clear_state();
       clear_host();
       errors = 0;
@@ -266,6 +292,12 @@ package rxp_top_tb_pkg;
     bit hold_completions;
     int tag_limit;
 
+    // A completion whose count differs from its request's leaves the queue's
+    // fills undefined.
+    int wrong_index [ALL_QUEUES];       // first index of the request to answer wrongly, or -1
+    int wrong_delta [ALL_QUEUES];       // added to the request's count, the sum held within 0 to 7
+    bit undefined [ALL_QUEUES];         // until the next reset
+
     request_record_t request_log [$];
     int request_total;
     int completion_total;
@@ -280,6 +312,8 @@ package rxp_top_tb_pkg;
     int latency_max;
     int latency_count;
     bit measure_latency;
+    int drop_slack [STREAMS];           // drops that packets to undefined queues may add
+    bit unchecked_open [STREAMS];       // an unchecked packet has written its first line
 
     // LOOK LATENCY
     // A queue counts as waiting for a look from the cycle it can be fetched by
@@ -305,6 +339,8 @@ package rxp_top_tb_pkg;
         consume[q] = 0;
         enable_fetch[q] = 0;
         enable_consume[q] = 0;
+        undefined[q] = 0;
+        wrong_index[q] = -1;
         epoch_counter++;
         epoch[q] = epoch_counter;
         settle_cycle[q] = 0;
@@ -350,6 +386,8 @@ package rxp_top_tb_pkg;
         build_buffer[s] = 0;
         build_offset[s] = 0;
         expected_drops[s] = 0;
+        drop_slack[s] = 0;
+        unchecked_open[s] = 0;
       end
       clear_state();
     endfunction
@@ -363,6 +401,7 @@ package rxp_top_tb_pkg;
         expected[s].delete();
         writes[s].delete();
         build_buffer[s] = 0;
+        unchecked_open[s] = 0;
       end
       clear_state();
     endfunction
@@ -641,8 +680,10 @@ package rxp_top_tb_pkg;
 
       request_total++;
       q = int'(tag[TAG_BITS-1 -: GLOBAL_QUEUE_BITS]);
-      g = int'(tag[SLOT_BITS +: GEN_BITS]);
-      slot = int'(tag[SLOT_BITS-1:0]);
+      // Below the generation the tag has the first slot, with the count less
+      // one above it in the newer encoding, so the slot is read modulo D.
+      g = int'(tag[TAG_BITS-1-GLOBAL_QUEUE_BITS -: GEN_BITS]);
+      slot = int'(tag[TAG_BITS-1-GLOBAL_QUEUE_BITS-GEN_BITS:0]) % D;
       record.queue = q;
       record.addr = addr;
       record.count = count;
@@ -651,6 +692,10 @@ package rxp_top_tb_pkg;
       request_log.push_back(record);
       trace(q, cycle, $sformatf("request addr %h count %0d generation %0d slot %0d (fetch %0d producer %0d credit %0d)",
                                 addr, count, g, slot, fetch[q], producer[q], credit_limit(q)));
+      if (undefined[q]) begin
+        answer_undefined(q, addr, count, tag, cycle);
+        return;
+      end
 
       if ((!enabled[q] || g != gen[q]) && late_request(q, g, slot, addr, count, cycle, late_first)) begin
         item.tag = tag;
@@ -718,9 +763,86 @@ package rxp_top_tb_pkg;
 
     function void schedule(completion_t item);
       int place;
+      if (wrong_index[item.queue] >= 0 && item.epoch == epoch[item.queue] && int'(item.first_index) == wrong_index[item.queue]) begin
+        trace(item.queue, item.due, $sformatf("completion for index %0d, due now, carries count %0d", item.first_index,
+                                              item.count + wrong_delta[item.queue]));
+        item.count = item.count + wrong_delta[item.queue];
+        if (item.count < 0) item.count = 0;
+        if (item.count > 7) item.count = 7;
+        undefined[item.queue] = 1;
+        wrong_index[item.queue] = -1;
+      end
       place = outstanding.size();
       while (place > 0 && outstanding[place - 1].due > item.due) place--;
       outstanding.insert(place, item);
+    endfunction
+
+    // A queue whose fills are undefined gets its descriptors as read from the
+    // ring, with no check of the request.
+    function void answer_undefined(int q, longint unsigned addr, int count, logic [TAG_BITS-1:0] tag, longint cycle);
+      completion_t item;
+      item.tag = tag;
+      item.count = count;
+      item.data = {random64(), random64(), random64(), random64()};
+      for (int k = 0; k < count && k < 4; k++) begin
+        if (ring_memory.exists(addr + 8 * longint'(k))) item.data[64 * k +: 64] = ring_memory[addr + 8 * longint'(k)];
+      end
+      item.queue = q;
+      item.epoch = epoch[q];
+      item.first_index = 0;
+      item.due = cycle + completion_delay[q];
+      schedule(item);
+    endfunction
+
+    // HELD COMPLETIONS
+    function bit held(completion_t item, longint cycle);
+      return item.due > cycle + HOLD_DELAY / 2;
+    endfunction
+
+    function int held_count(int q, longint cycle);
+      int total;
+      total = 0;
+      foreach (outstanding[i]) if (outstanding[i].queue == q && held(outstanding[i], cycle)) total++;
+      return total;
+    endfunction
+
+    function int outstanding_for(int q);
+      int total;
+      total = 0;
+      foreach (outstanding[i]) if (outstanding[i].queue == q) total++;
+      if (cp_busy && !cp_is_config && cp_item.queue == q) total++;
+      return total;
+    endfunction
+
+    // The held completions of a queue go back gap cycles apart, in the order
+    // of their requests or shuffled. With current_last, those of the queue's
+    // present ring follow the rest.
+    function void release_held(int q, longint cycle, int gap, bit shuffle, bit current_last);
+      completion_t items [$];
+      completion_t ordered [$];
+      completion_t swap;
+      int pick;
+      for (int i = outstanding.size() - 1; i >= 0; i--) begin
+        if (outstanding[i].queue == q && held(outstanding[i], cycle)) begin
+          items.push_front(outstanding[i]);
+          outstanding.delete(i);
+        end
+      end
+      if (shuffle) begin
+        for (int k = items.size() - 1; k > 0; k--) begin
+          pick = below(k + 1);
+          swap = items[k];
+          items[k] = items[pick];
+          items[pick] = swap;
+        end
+      end
+      foreach (items[i]) if (!current_last || items[i].epoch != epoch[q]) ordered.push_back(items[i]);
+      foreach (items[i]) if (current_last && items[i].epoch == epoch[q]) ordered.push_back(items[i]);
+      foreach (ordered[i]) begin
+        ordered[i].due = cycle + 1 + longint'(i) * gap;
+        trace(q, cycle, $sformatf("held completion for index %0d returned at cycle %0d", ordered[i].first_index, ordered[i].due));
+        schedule(ordered[i]);
+      end
     endfunction
 
     function bit host_ready_for_requests();
@@ -745,6 +867,7 @@ package rxp_top_tb_pkg;
       p.buffer_bytes = 256 << size_code[q];
       p.dropped = 0;
       p.cut = 0;
+      p.unchecked = 0;
       p.first_index = consume[q];
       p.buffers = 0;
       p.epoch = epoch[q];
@@ -754,6 +877,15 @@ package rxp_top_tb_pkg;
       if (length < 64 || length >= (1 << LEN_BITS)) error($sformatf("bench: packet length %0d out of range", length));
       if (cycle < settle_cycle[q])
         error($sformatf("bench: packet to queue %0d sent %0d cycles after its configuration", q, cycle - settle_cycle[q] + CONFIG_SETTLE));
+
+      if (undefined[q]) begin
+        p.dropped = 1;
+        p.unchecked = 1;
+        if (drop_slack[s] < DROP_COUNT_MAX) drop_slack[s]++;
+        trace(q, cycle, $sformatf("packet %0d length %0d: not checked, the queue's fills are undefined", seq, length));
+        expected[s].push_back(p);
+        return p;
+      end
 
       if (!enabled[q]) begin
         p.dropped = 1;
@@ -851,6 +983,7 @@ package rxp_top_tb_pkg;
       int mismatches;
 
       write_total++;
+      if (writes[s].size() == 0 && build_buffer[s] == 0 && unchecked_write(s, queue, sop, eop)) return;
       if (writes[s].size() == 0) begin
         if (build_buffer[s] == 0) begin
           while (expected[s].size() != 0 && expected[s][0].dropped) void'(expected[s].pop_front());
@@ -898,6 +1031,26 @@ package rxp_top_tb_pkg;
       end
     endfunction
 
+    // A packet to a queue whose fills are undefined may be dropped, cut short
+    // or written anywhere. Its writes are taken as they come, from hw_sop to
+    // hw_eop, while they name its queue, and one that wrote nothing was dropped.
+    function bit unchecked_write(int s, int queue, bit sop, bit eop);
+      while (1) begin
+        while (expected[s].size() != 0 && expected[s][0].dropped && !expected[s][0].unchecked) void'(expected[s].pop_front());
+        if (expected[s].size() == 0 || !expected[s][0].unchecked) return 0;
+        if (queue == expected[s][0].queue % QUEUES && sop != unchecked_open[s]) begin
+          unchecked_open[s] = !eop;
+          if (eop) void'(expected[s].pop_front());
+          return 1;
+        end
+        if (unchecked_open[s])
+          error($sformatf("stream %0d: packet %0d to queue %0d ends without hw_eop", s, expected[s][0].seq, expected[s][0].queue));
+        unchecked_open[s] = 0;
+        void'(expected[s].pop_front());
+      end
+      return 0;
+    endfunction
+
     // SETTLED STATE
     function bit stream_busy(int s);
       foreach (expected[s][i]) if (!expected[s][i].dropped) return 1;
@@ -920,7 +1073,7 @@ package rxp_top_tb_pkg;
       int short_count;
       short_count = 0;
       for (int q = 0; q < ALL_QUEUES; q++) begin
-        if (configured[q] && enabled[q] && fetch[q] != (credit_limit(q) < producer[q] ? credit_limit(q) : producer[q]))
+        if (configured[q] && enabled[q] && !undefined[q] && fetch[q] != (credit_limit(q) < producer[q] ? credit_limit(q) : producer[q]))
           short_count++;
       end
       return short_count;
@@ -930,16 +1083,23 @@ package rxp_top_tb_pkg;
       int unsigned want;
       int shown;
       for (int s = 0; s < STREAMS; s++) begin
+        if (unchecked_open[s]) error($sformatf("%s: stream %0d: the last packet to a queue with undefined fills has no hw_eop", where, s));
+        unchecked_open[s] = 0;
         while (expected[s].size() != 0 && expected[s][0].dropped) void'(expected[s].pop_front());
         if (expected[s].size() != 0)
           error($sformatf("%s: stream %0d still owes %0d packets (first %0d to queue %0d)", where, s, expected[s].size(), expected[s][0].seq, expected[s][0].queue));
-        if (drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] !== expected_drops[s][DROP_COUNT_BITS-1:0])
+        if (drop_slack[s] == 0 && drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] !== expected_drops[s][DROP_COUNT_BITS-1:0])
           error($sformatf("%s: stream %0d drop count %0d, expected %0d", where, s, drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS], expected_drops[s]));
+        if (drop_slack[s] != 0 && ($isunknown(drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS]) ||
+            drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] < expected_drops[s] ||
+            drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS] > expected_drops[s] + drop_slack[s]))
+          error($sformatf("%s: stream %0d drop count %0d, expected %0d to %0d", where, s, drop_count[s * DROP_COUNT_BITS +: DROP_COUNT_BITS],
+                          expected_drops[s], expected_drops[s] + drop_slack[s]));
       end
       if (outstanding.size() != 0) error($sformatf("%s: %0d completions outstanding", where, outstanding.size()));
       shown = 0;
       for (int q = 0; q < ALL_QUEUES; q++) begin
-        if (!configured[q] || !enabled[q]) continue;
+        if (!configured[q] || !enabled[q] || undefined[q]) continue;
         want = credit_limit(q) < producer[q] ? credit_limit(q) : producer[q];
         if (fetch[q] != want) begin
           shown++;
