@@ -140,7 +140,7 @@ Top ports
    * - ``shift_phase``
      - out
      - 1
-     - high in the ``clk`` cycle whose closing edge clocks scan group 0 in shift mode
+     - high in the ``clk`` cycle whose closing edge clocks scan group 0 in shift mode, low outside shift mode
 
 Slice ports
 -----------
@@ -235,8 +235,8 @@ has ``pl_sop`` and carries ``pl_queue`` and ``pl_len``; the last has
 ``len - 32 * (beats - 1)`` bytes in its low lanes, and its upper lanes are
 ignored. ``pl_queue`` and ``pl_len`` are ignored on other beats. Packets are at
 least 64 bytes, so two first beats are at least two transfers apart. A beat
-stream that breaks these rules gives undefined host writes but never stops
-the slice.
+stream that breaks these rules gives undefined host writes, until the next
+``rst_n``, but never stops the slice.
 
 Buffers
 -------
@@ -324,9 +324,11 @@ Descriptor rings at the top
 
 For each queue the top keeps the ring base, the ring size (``2^ring_code``
 descriptors), the producer, fetch and credit indices, the next slot, the
-generation and the enable bit. Indices count modulo ``2^16``; the ring
-position of index ``i`` is ``i mod size``, and its descriptor lies at
-``base + 8 * (i mod size)``.
+generation and the enable bit. Indices count modulo ``2^16``, and ``fetch``
+is below ``producer`` when ``(producer - fetch) mod 2^16`` is not 0. The
+host keeps ``producer - fetch`` at most the ring size. The ring position of
+index ``i`` is ``i mod size``, and its descriptor lies at
+``base + 8 * (i mod size)``, modulo ``2^64``.
 
 - A queue is fetched while it is enabled and ``fetch`` is below both
   ``producer`` and ``credit``. A request reads
@@ -354,8 +356,10 @@ position of index ``i`` is ``i mod size``, and its descriptor lies at
   reached.
 - Release 1.0.1: a look waits in a queue of four rows. When that is full
   it is taken by a scan of every row, which moves only while the queue of
-  rows is empty. On a quiet block a look therefore comes within two scan
-  passes (2,048 cycles). Under sustained load no bound is given.
+  rows is empty. A look therefore comes within two scan passes (2,048
+  cycles), counted from the asking op's S3 to the look's S3, while no
+  other look, report or configuration op of the slice is pending. Under
+  sustained load no bound is given.
 - Release 1.1: a queue that wants a look sets its row's bit in a look map
   of 256 rows, which offers the wanting rows in turn from the row looked at
   last. A queue is looked at within 11,298 cycles of the update made by
@@ -381,7 +385,8 @@ Configuration packets
 ---------------------
 
 A configuration packet is a ``cp_*`` transfer with ``cp_kind`` high. Its
-``cp_tag`` and ``cp_count`` are ignored.
+``cp_tag`` and ``cp_count`` are ignored, and so are the bits of ``cp_data``
+that the table below does not name. The ring base is any byte address.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +491,10 @@ Where requests meet
    * - A fill-port operation and a packet on one queue
      - The order in which the slice applies them is free when the operation's
        transfer and the packet's first beat are less than 8 cycles apart. A
-       packet that pauses on the slot always sees the fill or notice.
+       packet that pauses on the slot always sees the fill or notice. A
+       packet's takes are applied in the slice's packet order, so a packet
+       behind a paused one sees every fill-port operation applied before
+       that pause ends.
    * - A fill and a packet on one descriptor macro
      - Both are served. A fill may wait up to one cycle for the packet.
    * - A doorbell and a prefetch on one ring-index row
@@ -518,10 +526,16 @@ reset is discarded with the rest of the queue state.
 ``st_drop_count`` is cleared only by ``rst_n``.
 
 ``trst_n`` resets only the TAP and the BIST control that it owns. Traffic goes
-on. If BIST was running it stops, and the clearing sweep follows.
+on. Test-Logic-Reset, through ``trst_n`` or TMS, clears the start bit, so a
+running BIST stops and the clearing sweep follows.
 
 BIST starts on a rising edge of the ``BIST_CONTROL`` start bit, which a core
-reset does not see as an edge. The top first stops issuing requests and waits
+reset does not see as an edge. A ``trst_n`` or ``rst_n`` within 4 ``clk``
+cycles of the Update-DR edge that sets the start bit may or may not start
+BIST, and a run started so is stopped again by either. The top first stops
+issuing requests, so that no new request enters the request queues later
+than the 8th ``clk`` edge after that Update-DR edge (requests already queued
+still leave on ``dr_*``), and waits
 until every outstanding request has completed, then holds every ready low
 except ``qr_ready``, which stays open until every packet in the completion
 stage, a held one included, has been applied. It then tests all 25 macros
@@ -529,7 +543,9 @@ with a March C- pattern, and ends with the clearing sweep. A report still
 waiting in a slice is dropped by the slice's sweep, and that slice's
 ``qr_valid`` falls in the first cycle of the sweep.
 Clearing the start bit stops a running BIST, which also ends with the sweep.
-All queue state is lost, so software configures every queue again.
+All queue state is lost, so software configures every queue again. A stop
+while BIST still waits for requests or for the completion stage returns to
+traffic without a sweep, and the queue state is kept.
 
 Test access port
 ----------------
@@ -552,8 +568,19 @@ Test access port
        slices 0 to 3 in the slice order of ``bist_fail``, 20 to 23 the ring
        index macros and 24 the completion buffer
    * - ``BYPASS``
-     - ``1111``
+     - ``1111`` and every other code
      - 1 bit
+
+``BIST_CONTROL`` captures the current start bit. The status bits are
+sampled on ``tck`` through two-stage synchronizers and mean:
+
+- ``done``: the last run ended. A start clears it, it stays low after a
+  stop, and it is kept when the start bit is cleared after the run.
+- ``pass``: ``done`` with no fail bit set.
+- ``busy``: BIST waits, runs or sweeps, or the sweep after a reset runs.
+
+``rst_n`` clears ``done``, ``pass`` and the fail bits, and ``trst_n`` does
+not.
 
 Scan and clock control
 ----------------------

@@ -365,7 +365,10 @@ read-modify-write of the queue's ring-index row. If there is something to
 fetch, the scheduler writes the new fetch index back and puts a request into
 the request FIFO, where it reserved an entry before the read. No row is
 locked across the ``dr_`` handshake, and a configuration packet never waits
-on the request FIFO. A request covers at most D descriptors and stops at the
+on the request FIFO. In release 1.1 it can: a look that holds the issue
+keeps a configuration packet waiting while the look waits for its request
+entry, and so for ``dr_ready`` (*Look latency (release 1.1)*, "Bound from
+the asking op"). A request covers at most D descriptors and stops at the
 ring end. Its tag carries the queue, the generation and the first slot that
 it will fill.
 
@@ -479,8 +482,9 @@ Each clock domain can be reset alone.
      - the TAP and its BIST control are reset, a running BIST stops and the
        sweep follows
    * - BIST start
-     - new descriptor requests stop at once, and the readys fall once no
-       request is outstanding
+     - no new descriptor request is made after the 8th ``clk`` edge that
+       follows the Update-DR edge setting the start bit, and the readys
+       fall once no request is outstanding
      - all 25 macros are tested, then swept, so all queue state is lost
    * - BIST stop
      - the readys stay low until the sweep ends
