@@ -10,7 +10,6 @@ module rxp_completion
   // descriptor completion at the head of the stream
   input  logic                              head_valid,
   input  logic [TAG_BITS-1:0]               head_tag,
-  input  logic [COUNT_BITS-1:0]             head_count,
   input  logic [DESC_PER_QUEUE*DESC_BITS-1:0] head_data,
   output logic                              head_done,
 
@@ -46,19 +45,23 @@ module rxp_completion
   localparam bit META_IN_ROW = (DATA_BITS + META_BITS <= ROW_DATA_BITS);
 
   // HEAD ENTRY
-  logic [SLICE_BITS-1:0]  head_slice;
-  logic [QUEUE_BITS-1:0]  head_queue;
-  logic [GEN_BITS-1:0]    head_gen;
-  logic [SLOT_BITS-1:0]   head_first_slot;
-  logic [SLOT_BITS-1:0]   head_slot;
-  logic [COUNT_BITS-1:0]  head_clipped;
-  logic [META_BITS-1:0]   head_meta;
+  // The fills take their slots and count from the tag, not from the
+  // completion's count. A short completion still fills every slot of its
+  // request, with undefined lanes, so the slice's slots stay in step with
+  // the ring index's next slot.
+  logic [SLICE_BITS-1:0]     head_slice;
+  logic [QUEUE_BITS-1:0]     head_queue;
+  logic [GEN_BITS-1:0]       head_gen;
+  logic [TAG_COUNT_BITS-1:0] head_count_less_one;
+  logic [TAG_SLOT_BITS-1:0]  head_first_slot;
+  logic [SLOT_BITS-1:0]      head_slot;
+  logic [COUNT_BITS-1:0]     head_count;
+  logic [META_BITS-1:0]      head_meta;
 
-  assign {head_slice, head_queue, head_gen, head_first_slot} = head_tag;
-  assign head_slot = (head_first_slot >= SLOT_BITS'(D)) ? SLOT_BITS'(head_first_slot - SLOT_BITS'(D))
-                                                        : head_first_slot;
-  assign head_clipped = (head_count > COUNT_BITS'(D)) ? COUNT_BITS'(D) : head_count;
-  assign head_meta = {head_queue, head_gen, head_slot, head_clipped};
+  assign {head_slice, head_queue, head_gen, head_count_less_one, head_first_slot} = head_tag;
+  assign head_slot = SLOT_BITS'(head_first_slot);
+  assign head_count = COUNT_BITS'(head_count_less_one) + 1'b1;
+  assign head_meta = {head_queue, head_gen, head_slot, head_count};
 
   // MACRO AND BIST ENGINE
   logic                      macro_ce;
@@ -163,20 +166,18 @@ module rxp_completion
   // HEAD
   // A notice or configuration waiting for the same slice goes first, because
   // the ring index made it before this completion was accepted.
-  logic head_empty;
   logic head_blocked;
   logic bypass_ok;
   logic store_ok;
   logic head_bypass;
   logic head_store;
 
-  assign head_empty = (head_clipped == '0);
   assign head_blocked = item_valid[head_slice];
   assign bypass_ok = port_free[head_slice] & !holding[head_slice] & !read_busy[head_slice] & !read_q_valid;
   assign store_ok = !filled[head_slice] & !read_any;
-  assign head_bypass = head_valid & !head_empty & !head_blocked & bypass_ok;
-  assign head_store = head_valid & !head_empty & !head_blocked & !bypass_ok & store_ok;
-  assign head_done = head_valid & (head_empty | (!head_blocked & (bypass_ok | store_ok)));
+  assign head_bypass = head_valid & !head_blocked & bypass_ok;
+  assign head_store = head_valid & !head_blocked & !bypass_ok & store_ok;
+  assign head_done = head_valid & !head_blocked & (bypass_ok | store_ok);
 
   // ITEMS
   always_comb begin

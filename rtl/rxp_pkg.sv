@@ -25,7 +25,11 @@ package rxp_pkg;
   localparam int DESC_BITS = 64;
 
   // DESCRIPTOR REQUESTS AND COMPLETIONS
-  localparam int TAG_BITS = GLOBAL_QUEUE_BITS + GEN_BITS + SLOT_BITS;
+  // Below the generation a tag holds the request's count less one and its
+  // first slot, one bit each, which limits the top to D of at most 2.
+  localparam int TAG_COUNT_BITS = 1;
+  localparam int TAG_SLOT_BITS = 1;
+  localparam int TAG_BITS = GLOBAL_QUEUE_BITS + GEN_BITS + TAG_COUNT_BITS + TAG_SLOT_BITS;
   localparam int COMPLETION_BITS = 256;
 
   // SCAN

@@ -35,7 +35,13 @@ module rxp_prefetch
   output logic [TAG_BITS-1:0]                    dr_tag,
 
   input  logic                                   completion_taken,
-  output logic                                   drained
+  output logic                                   drained,
+
+  // read epochs
+  input  logic [SLICES-1:0]                      request_reserved,
+  input  logic [SLICES-1:0]                      drain_request,
+  output logic                                   read_epoch,
+  output logic                                   draining          // new requests stop until the epoch flips
 );
 
   // The slice number of a tag is given by the queue that holds the request.
@@ -204,5 +210,30 @@ module rxp_prefetch
   end
 
   assign drained = !reads_out & !issued & !dr_valid;
+
+  // READ EPOCH
+  // The epoch flips, and a drain ends, in a cycle in which no read can be out
+  // or on its way: none may be pushed at a ring index's S3, none waits in a
+  // request queue, on dr_ or at the host. It flips only for a drain or after
+  // a read was sent since the last flip. Flipping in every quiet cycle could
+  // bring a refused look back to the parity that refused it, on every retry.
+  logic reads_quiet;
+  logic sent_since_flip;
+  logic flip;
+
+  assign reads_quiet = (request_reserved == '0) & (head_valid == '0) & drained;
+  assign flip = reads_quiet & (draining | sent_since_flip);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_epoch <= 1'b0;
+      draining <= 1'b0;
+      sent_since_flip <= 1'b0;
+    end else begin
+      read_epoch <= read_epoch ^ flip;
+      draining <= !flip & (draining | (drain_request != '0));
+      sent_since_flip <= !flip & (sent_since_flip | load);
+    end
+  end
 
 endmodule

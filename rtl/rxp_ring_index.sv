@@ -46,6 +46,11 @@ module rxp_ring_index
   output logic [TAG_BITS-1:0]          request_tag,
   input  logic                         request_pop,
 
+  // read epochs
+  input  logic                         read_epoch,       // flips only while no read can be out
+  output logic                         request_reserved, // an op at S3 may push a request
+  output logic                         drain_request,    // a look found its queue's generations all held
+
   // ring-empty notices and configurations for the slice
   output logic                         item_valid,
   output fill_op_t                     item_op,
@@ -78,6 +83,9 @@ module rxp_ring_index
   // count. The ring geometry is set only by a ring op, so it sits apart from
   // the fields that every op rewrites.
   typedef struct packed {
+    logic                      read_issued;     // a request was pushed at the current generation
+    logic [GEN_BITS-1:0]       generations_held; // earlier generations that may still have reads out
+    logic                      epoch;           // read epoch in which generations_held was written
     logic                      flushing;        // reports ignored until one carries the flush mark
     logic                      want_look;
     logic                      enable;
@@ -380,6 +388,30 @@ module rxp_ring_index
     end
   end
 
+  // S3: GENERATIONS HELD
+  // A generation must not come back while a read that carries it is out. The
+  // reads of a queue that may be out carry generations from its current one
+  // back by at most the count of generations held. A ring op or a disable
+  // moves the generation on only if a read was pushed at it, and the count
+  // then grows by one. Without such a read the generation stays, since no read
+  // carries it. A request is refused at a count of 15, so after a move the
+  // count is at most 15 and no read out carries the new generation. The count
+  // reads as 0 once the read epoch has flipped, because no read was out at the
+  // flip. An entry written two flips back overstates it, which is safe, and
+  // only such an entry reaches the saturated sum. A refused look stays wanted
+  // and asks for a drain, which stops new requests until the epoch flips.
+  logic                epoch_current;
+  logic [GEN_BITS-1:0] generations_counted;
+  logic                generations_full;
+  logic [GEN_BITS-1:0] generations_after;
+  logic [GEN_BITS-1:0] generation_after;
+
+  assign epoch_current = (entry.state.epoch == read_epoch);
+  assign generations_counted = epoch_current ? entry.state.generations_held : '0;
+  assign generations_full = epoch_current & (entry.state.generations_held == '1);
+  assign generations_after = generations_counted + GEN_BITS'(entry.state.read_issued & !generations_full);
+  assign generation_after = entry.state.generation + GEN_BITS'(entry.state.read_issued);
+
   // S3: LOOK
   // Each limit is compared against 1 to D directly, which keeps the count
   // shallow. A distance beyond the ring is undefined.
@@ -397,6 +429,7 @@ module rxp_ring_index
   logic                  notice;
   logic                  room_left;
   logic [COUNT_BITS-1:0] notice_count;
+  logic                  request_stopped;
 
   assign old = entry.state;
 
@@ -427,7 +460,8 @@ module rxp_ring_index
   end
 
   assign look_now = update_op.look & (old.want_look | kind.report);
-  assign request = s3_valid & look_now & old.enable & count_reaches[1];
+  assign request = s3_valid & look_now & old.enable & count_reaches[1] & !generations_full;
+  assign request_stopped = look_now & old.enable & count_reaches[1] & generations_full;
   assign notice = look_now & old.enable & (old.avail == '0) & room_reaches[1];
   assign room_left = (room_sum != fetch_count);
   assign notice_count = room_reaches[D] ? COUNT_BITS'(D) : room_sum;
@@ -469,6 +503,9 @@ module rxp_ring_index
 
   always_comb begin
     next = old;
+    next.generations_held = generations_counted;
+    next.epoch = read_epoch;
+    next.read_issued = old.read_issued | request;
     next.fetch = fetch_after[taken];
     next.avail = avail_after[taken];
     next.room = room_sum - taken;
@@ -479,7 +516,9 @@ module rxp_ring_index
 
     if (kind.ring) begin
       next = '0;
-      next.generation = old.generation + 1'b1;
+      next.generation = generation_after;
+      next.generations_held = generations_after;
+      next.epoch = read_epoch;
       next.flushing = 1'b1;
       new_item = 1'b1;
       new_item_data = {1'b0, cfg_size_code};
@@ -496,7 +535,9 @@ module rxp_ring_index
         new_item = 1'b1;
         new_item_data = {1'b1, entry.geometry.size_code};
       end else if (turn_off) begin
-        next.generation = old.generation + 1'b1;
+        next.generation = generation_after;
+        next.generations_held = generations_after;
+        next.read_issued = 1'b0;
         next.enable = 1'b0;
         next.want_look = 1'b0;
         next.flushing = 1'b1;
@@ -514,7 +555,7 @@ module rxp_ring_index
       // reached. A look that finds no descriptor makes no request, so the
       // notice ends the looks.
       if (look_now) begin
-        next.want_look = request & room_left;
+        next.want_look = (request & room_left) | request_stopped;
       end else if (kind.look) begin
         next.want_look = old.want_look & !old.enable;
       end else begin
@@ -594,7 +635,23 @@ module rxp_ring_index
   assign request_base = entry.geometry.base;
   assign request_position = old.fetch[INDEX_BITS-2:0] & ring_mask[INDEX_BITS-2:0];
   assign request_count = fetch_count;
-  assign request_tag = {(GLOBAL_QUEUE_BITS - QUEUE_BITS)'(SLICE), update_op.row, half, old.generation, old.next_slot};
+  assign request_tag = {(GLOBAL_QUEUE_BITS - QUEUE_BITS)'(SLICE), update_op.row, half, old.generation,
+                        TAG_COUNT_BITS'(fetch_count - 1'b1), TAG_SLOT_BITS'(old.next_slot)};
+
+  if (D > 2) begin : g_tag_check
+    $error("a descriptor tag holds the count and first slot of D = 1 or 2, not %0d", D);
+  end
+
+  // DRAIN
+  assign request_reserved = s3_valid & update_op.look;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_request <= 1'b0;
+    end else begin
+      drain_request <= s3_valid & request_stopped;
+    end
+  end
 
   // NOTICES AND CONFIGURATIONS
   // A notice names the slots from the queue's next slot as read, a

@@ -62,7 +62,7 @@ module rxp_top
   localparam int STATUS_BITS = SLICE_FAIL_BITS + SLICES + 4;
   localparam int CONFIG_BITS = 87;
   localparam int STREAM_DATA_BITS = (D * DESC_BITS > CONFIG_BITS) ? D * DESC_BITS : CONFIG_BITS;
-  localparam int STREAM_BITS = 1 + TAG_BITS + COUNT_BITS + STREAM_DATA_BITS;
+  localparam int STREAM_BITS = 1 + TAG_BITS + STREAM_DATA_BITS;
 
   // CLOCKS AND RESET
   logic              core_rst_n;
@@ -145,14 +145,14 @@ module rxp_top
 
   // COMPLETION STREAM INPUT
   // Only the lanes of D descriptors and the fields of a configuration packet
-  // are kept, because the rest of cp_data means nothing to the block. The
+  // are kept, because the rest of cp_data means nothing to the block. A fill
+  // takes its count from the tag, so cp_count is not kept either. The
   // head comes straight from a register, because the completion and
   // configuration decisions start from its fields.
   logic                        stream_valid;
   logic                        stream_done;
   logic                        stream_kind;
   logic [TAG_BITS-1:0]         stream_tag;
-  logic [COUNT_BITS-1:0]       stream_count;
   logic [STREAM_DATA_BITS-1:0] stream_data;
   logic                        config_done;
   logic                        completion_done;
@@ -167,10 +167,10 @@ module rxp_top
     .accept_enable (ports_open),
     .in_valid      (cp_valid),
     .in_ready      (cp_ready),
-    .in_data       ({cp_kind, cp_tag, cp_count, cp_data[STREAM_DATA_BITS-1:0]}),
+    .in_data       ({cp_kind, cp_tag, cp_data[STREAM_DATA_BITS-1:0]}),
     .out_valid     (stream_valid),
     .out_ready     (stream_done),
-    .out_data      ({stream_kind, stream_tag, stream_count, stream_data})
+    .out_data      ({stream_kind, stream_tag, stream_data})
   );
 
   assign stream_done = config_done | completion_done;
@@ -215,6 +215,11 @@ module rxp_top
   logic [SLICES-1:0][COUNT_BITS-1:0] request_count;
   logic [SLICES-1:0][TAG_BITS-1:0]   request_tag;
   logic [SLICES-1:0]                 request_pop;
+  logic [SLICES-1:0]                 request_reserved;
+  logic [SLICES-1:0]                 drain_request;
+  logic                              read_epoch;
+  logic                              draining;
+  logic                              request_enable;
 
   rxp_prefetch #(
     .REQUEST_DEPTH (REQUEST_DEPTH)
@@ -243,8 +248,16 @@ module rxp_top
     .dr_count         (dr_count),
     .dr_tag           (dr_tag),
     .completion_taken (cp_valid & cp_ready & (cp_kind == CP_KIND_DESC)),
-    .drained          (drained)
+    .drained          (drained),
+    .request_reserved (request_reserved),
+    .drain_request    (drain_request),
+    .read_epoch       (read_epoch),
+    .draining         (draining)
   );
+
+  // A drain stops new requests at the ring indices only, because the
+  // request queues must empty before it can end.
+  assign request_enable = issue_enable & !draining;
 
   // COMPLETION STAGE
   logic [SLICES-1:0]         item_valid;
@@ -264,7 +277,6 @@ module rxp_top
     .test_mode  (test_mode),
     .head_valid (stream_valid & (stream_kind == CP_KIND_DESC)),
     .head_tag   (stream_tag),
-    .head_count (stream_count),
     .head_data  (stream_data[D*DESC_BITS-1:0]),
     .head_done  (completion_done),
     .item_valid (item_valid),
@@ -424,13 +436,16 @@ module rxp_top
       .look_write       (look_write[slice]),
       .look_write_row   (look_write_row[slice]),
       .look_write_half  (look_write_half[slice]),
-      .request_enable   (issue_enable),
+      .request_enable   (request_enable),
       .request_push     (request_push[slice]),
       .request_base     (request_base[slice]),
       .request_position (request_position[slice]),
       .request_count    (request_count[slice]),
       .request_tag      (request_tag[slice]),
       .request_pop      (request_pop[slice]),
+      .read_epoch       (read_epoch),
+      .request_reserved (request_reserved[slice]),
+      .drain_request    (drain_request[slice]),
       .item_valid       (item_valid[slice]),
       .item_op          (item_op),
       .item_queue       (item_queue),

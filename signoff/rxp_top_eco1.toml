@@ -122,11 +122,6 @@ what = "unread_input"
 names = ["cp_data"]
 reason = "a completion carries at most two descriptors, in 64-bit lanes 0 and 1, and the fields of a configuration packet end at bit 86, so cp_data[255:128] is never read"
 
-[[allow]]
-what = "unread_input"
-names = ["cp_tag[1]"]
-reason = "the slot field of a tag, cp_tag[1:0], counts modulo D = 2, so its high bit is always 0 and is not read"
-
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
