@@ -82,3 +82,29 @@ bench-slice-sim: $(SLICE_BENCH_DIR)/sim/files.f
 	$(slice_bench_require)
 	$(call slice_bench_loop,$(call sim_bench,$(SLICE_BENCH_DIR)/sim/files.f,$(SLICE_BENCH_TOP),1,\
 	  $$ARGS +period_ns=$(SLICE_BENCH_PERIOD),$(SLICE_BENCH_TIMESCALE)),$(SLICE_BENCH_DIR)/sim)
+
+# COMPLETION CASES
+# Directed cases of the top for a read held across generation changes, the
+# limit of generations held, and completions shorter, empty or longer than
+# their request. Each case must end with its own CASE PASS line.
+COMPLETION_CASES := reuse limit short empty long
+COMPLETION_DIR ?= $(SLICE_BENCH_ROOT)/build/completions
+COMPLETION_BENCH := tests/cases/completions/completions_tb.sv
+
+$(COMPLETION_DIR)/files.f: $(SLICE_BENCH_ROOT)/designs/rxp_top.json $(SLICE_BENCH_ROOT)/$(COMPLETION_BENCH)
+	mkdir -p $(@D)
+	cd $(SLICE_BENCH_ROOT) && $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  designs/rxp_top.json > $@.part
+	test -s $@.part
+	printf '%s\n' $(SLICE_BENCH_MODELS) $(COMPLETION_BENCH) >> $@.part
+	mv $@.part $@
+
+.PHONY: completion-cases
+check: completion-cases
+completion-cases: $(COMPLETION_DIR)/files.f
+	@cd $(SLICE_BENCH_ROOT) && failed=0 && for name in $(COMPLETION_CASES); do \
+	  log=$(COMPLETION_DIR)/$$name.log; \
+	  timeout 600 $(call sim_bench,$<,completions_tb,1,+case=$$name) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "CASE PASS $$name" $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)|CASE FAIL|^ERROR' $$log; then \
+	    echo "PASS $$name"; else echo "FAIL $$name (exit $$status), see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "completion-cases: $(words $(COMPLETION_CASES)) passed, 0 failed"
