@@ -17,7 +17,9 @@ Conventions
   and once raised, valid and its payload hold until the transfer.
 - Queue numbers are global at the top (``q``, 11 bits) and local in a slice
   (``q mod 512``, 9 bits). Queue ``q`` belongs to slice ``q / 512``.
-- ``D`` is ``DESC_PER_QUEUE`` (2 as built, 1 to 4 allowed).
+- ``D`` is ``DESC_PER_QUEUE`` (2 as built). A slice allows 1 to 4 and the
+  top 1 or 2, because its descriptor tag has one bit for the count and one
+  for the first slot.
 - Indices and sizes are in descriptors, lengths and addresses in bytes.
   Descriptors are 64-bit buffer addresses of any byte alignment.
 - Multi-slice top ports are packed by slice: bits ``[s*W +: W]`` belong to
@@ -104,7 +106,7 @@ Top ports
    * - ``dr_tag``
      - out
      - 17
-     - ``{queue[10:0], generation[3:0], first_slot[1:0]}``, returned unchanged with the completion
+     - ``{queue[10:0], generation[3:0], count_minus_one, first_slot[0]}``, returned unchanged with the completion
    * - ``cp_valid``, ``cp_ready``
      - in, out
      - 1, 1
@@ -116,11 +118,11 @@ Top ports
    * - ``cp_tag``, ``cp_count``
      - in
      - 17, 3
-     - tag and count of the request that this completion answers
+     - tag of the request that this completion answers, and a count that the top does not read
    * - ``cp_data``
      - in
      - 256
-     - descriptors in 64-bit lanes 0 to ``count - 1``, or a configuration packet
+     - descriptors in 64-bit lanes 0 to the request's count less one, or a configuration packet
    * - ``st_drop_count``
      - out
      - 4 x 16
@@ -162,7 +164,9 @@ the same meaning. The slice adds these ports toward the top.
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, synchronous to ``clk``
+     - core reset, active low, acting at ``clk`` edges (in the top, the
+       reset synchronizer's output, which falls as soon as the top's
+       ``rst_n`` falls)
    * - ``fl_valid``, ``fl_ready``
      - in, out
      - 1, 1
@@ -333,9 +337,9 @@ index ``i`` is ``i mod size``, and its descriptor lies at
 - A queue is fetched while it is enabled and ``fetch`` is below both
   ``producer`` and ``credit``. A request reads
   ``min(producer - fetch, credit - fetch, size - fetch mod size, D)``
-  descriptors, so it never wraps past the ring end. It carries the
-  queue, the generation and the next slot in its tag. ``fetch`` then advances
-  by the count and the next slot by the count modulo ``D``.
+  descriptors, so it never wraps past the ring end. Its tag carries the
+  queue, the generation, the count less one and the next slot. ``fetch``
+  then advances by the count and the next slot by the count modulo ``D``.
 - A consumption report adds its count to ``credit``. Reports of the old
   configuration can still be on their way when a queue is configured again,
   so the top ignores a queue's reports from the moment it sends the slice a
@@ -371,15 +375,20 @@ index ``i`` is ``i mod size``, and its descriptor lies at
   in which ``dr_ready`` holds a request back while ``dr_valid`` is high,
   cycles in which the top's two places for the slice's ring-empty notices
   and configurations are both full because its fill port has not taken
-  them, or BIST. The time from a
+  them, drains (see "Generations") or BIST. A look that a full count of
+  generations refuses is a look, and the queue asks for another at once.
+  The time from a
   consumption to its report reaching the top is not bounded under load.
   *Look latency (release 1.1)* derives these figures.
 
-Completions carry the request's tag and count, with descriptor ``k`` in bits
-``[64k +: 64]``. The top turns descriptor ``k`` into a fill of slot
-``(first_slot + k) mod D``. Completions may return in any order. A completion
-whose count differs from its request's gives undefined fills but never stops
-the block.
+A completion carries its request's tag, with descriptor ``k`` in bits
+``[64k +: 64]``. The top takes the count and the first slot from the tag
+and turns lane ``k``, for each ``k`` below that count, into a fill of slot
+``(first_slot + k) mod D``. It does not read ``cp_count``, so a completion
+always fills exactly the slots that its request covered. A lane that the
+host did not fill gives its slot an undefined buffer address. Completions
+may return in any order. A completion whose count differs from its
+request's gives undefined fills but never stops the block.
 
 Configuration packets
 ---------------------
@@ -415,14 +424,15 @@ that the table below does not name. The ring base is any byte address.
      - Effect
    * - 1 ring
      - Sets base, ring size and buffer size, clears the producer, fetch and
-       credit indices and the next slot, disables the queue and adds one to
-       its generation. The slice gets a configuration with the new generation.
+       credit indices and the next slot, disables the queue and moves its
+       generation on (see "Generations"). The slice gets a configuration
+       with the queue's generation.
    * - 2 enable
      - With the bit set on a disabled queue: sets ``credit`` to ``fetch + D``
        and the next slot to 0, enables the queue, sends the slice a
-       configuration and looks at the queue. With the bit clear on an enabled queue: disables it, adds one to
-       its generation and sends the slice a configuration. Otherwise no
-       effect.
+       configuration and looks at the queue. With the bit clear on an
+       enabled queue: disables it, moves its generation on and sends the
+       slice a configuration. Otherwise no effect.
    * - 3 doorbell
      - Sets the producer index and looks at the queue.
    * - others
@@ -474,6 +484,58 @@ enable finds its window closed.
 Note that nothing acknowledges a disable. While a disable is held, the queue
 is still fetched and packets are still written into its buffers.
 
+Generations
+-----------
+
+The slice stores a fill only when its generation is the queue's, and
+completions return in any order. The top therefore never gives a queue a
+generation that one of its reads still carries, however often the queue is
+configured while the read is out. The completion stream is never held for
+this. New requests are held back instead. The ring index keeps three fields
+for each queue, and the prefetch scheduler keeps one epoch bit for the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``read_issued``
+     - 1
+     - a request was made at the queue's current generation
+   * - ``generations_held``
+     - 4
+     - earlier generations of the queue that can still have reads out
+   * - ``epoch``
+     - 1
+     - the block's epoch when ``generations_held`` was written
+
+- A ring packet or a disable moves the generation on by one only when
+  ``read_issued`` is set. The count of generations held then grows by one
+  and ``read_issued`` is cleared. Otherwise the generation stays, since no
+  read carries it. The first ring packet after a reset therefore leaves
+  generation 0.
+- A queue's count is taken as 0 when its ``epoch`` differs from the
+  block's. Every op that updates the queue writes the count back with the
+  block's epoch.
+- A queue makes no request while its count is 15. The look that finds it so
+  asks for a drain, and the queue keeps wanting a look.
+- During a drain no ring index makes a request for any queue. Requests
+  already made still go out on ``dr_``.
+- The block's epoch flips, and a drain ends, in a cycle in which no request
+  is being made, the request queues and ``dr_`` are empty and every read has
+  completed, if a drain asked for it or a read was sent since the last flip.
+
+A queue reaches a count of 15 only when it moves through 15 generations,
+each with a read of its own, without a cycle in which every read of the
+block has completed. A drain lasts until the host has returned every read
+that is out, so a host that keeps a read back stops new requests of every
+queue until it returns it.
+
+After the clearing sweep every count, epoch and ``read_issued`` is 0, and
+so is the block's epoch. BIST starts only after every read has completed.
+
 Where requests meet
 -------------------
 
@@ -503,6 +565,9 @@ Where requests meet
    * - A configuration packet and a completion back to back
      - Applied in arrival order. A completion for a generation that the
        configuration ended is dropped by the slice.
+   * - A read out while its queue is configured many times
+     - Its completion is dropped by the slice. New requests of every queue
+       can wait for a drain until it has returned.
    * - Two configuration packets with effect for one queue back to back
      - The second is held, with ``cp_ready`` low, until the first one's
        ``qr_flush`` report has been applied, and is then applied.
@@ -511,12 +576,20 @@ Where requests meet
    * - A transfer in the first cycle after a reset or BIST
      - Refused: readys rise only after the clearing sweep, and the first
        transfer that a ready allows is served normally.
+   * - A transfer offered while ``rst_n`` is low
+     - Refused: ``pl_ready`` and ``cp_ready`` fall when ``rst_n`` falls,
+       without waiting for a ``clk`` edge.
 
 Resets, BIST and sweeps
 -----------------------
 
-``rst_n`` resets every core register and starts the clearing sweep. While
-the sweep runs every ``*_ready`` and every ``*_valid`` output is low. After it,
+``rst_n`` resets every core register and starts the clearing sweep.
+``pl_ready`` and ``cp_ready`` fall as soon as ``rst_n`` falls, so no
+payload beat or completion is taken at an edge while it is low. They
+follow ``rst_n`` through the reset synchronizer's clear and two gates,
+not through a register, so a neighbour that samples them less than that
+delay after the fall can still see them high or changing. While the sweep
+runs every ``*_ready`` and every ``*_valid`` output is low. After it,
 every queue is disabled with generation 0 and empty slots, and every ring
 index is zero. Descriptor reads that were outstanding at the reset must be
 dropped by the host before it releases ``rst_n``, because generations restart
@@ -626,6 +699,13 @@ fall of ``scan_en`` is sampled by the round's last edge (group 4's, four
 cycles after the edge that ``shift_phase`` marks). ``shift_phase`` marks
 the cycle that ends with group 0's edge. The tester changes ``scan_in`` and
 samples ``scan_out`` of group ``g`` relative to that edge plus ``g`` cycles.
+
+The macros follow the sampled copy too. While ``test_mode`` and the
+sampled scan enable are both high, every SRAM wrapper holds its macro's
+enables low, on the BIST port as well as on the functional one, so no
+macro is read or written in shift. Capture reaches the macros as
+functional mode does, and so does the edge that samples the rise of
+``scan_en``, because that edge still clocks the groups in capture mode.
 
 Latency and throughput
 ----------------------

@@ -442,7 +442,7 @@ slice run 12 and top run 20, with extracted parasitics:
    * - slice utilization
      - fails, 57.7% of the 12,602 um2 core
      -
-    * - flat timing
+   * - flat timing
      -
      - fails, func and capture -33.4 ps setup and -135.1 ps hold, shift
        -20.5 ps and -122.3 ps

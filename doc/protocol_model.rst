@@ -305,13 +305,17 @@ The top looks again while fetch is below credit
 A generation is not reused while it is in flight
   ``protocol_gen_reused``. A read is outstanding while its queue is
   reconfigured as many times as the generation has values. Its completion
-  then matches the queue's generation and is stored as new. We decided on a
-  software rule, because waiting at the top would block the completion
-  stream. Software must not make 16 or more generation changes (ring
-  configurations and disables) of one queue within the host's longest
-  descriptor-read round trip. The model holds software to the exact form,
-  in which no change may bring back a generation that a read, a fill, a
-  configuration on its way or the slice still holds.
+  then matches the queue's generation and is stored as new. The top now
+  prevents this itself, and software may configure a queue as often as it
+  likes. Waiting at the head of the completion stream would deadlock (DR-15
+  of *Aspiring-RXP design review*), so the top holds back new requests
+  instead. It moves a generation on only after a read was made at it,
+  counts the generations that can still have reads out and drains the reads
+  before a move could bring one back (*Aspiring-RXP specification*, section
+  "Descriptor protocol"). The model does not follow that count. Its software
+  actor keeps to what the count gives, in the exact form in which no change
+  may bring back a generation that a read, a fill, a configuration on its
+  way or the slice still holds.
 
 An enable after a disable resumes at the fetch index
   The interface does not say where a queue resumes. The model takes the
@@ -396,13 +400,25 @@ Each case gives the port events in order and the expected outcome. Queue
      - The slice receives a ring-empty notice for slot 1 with no report of
        ``q`` before it, and the packet is cut short after its first buffer
        without a pause.
+   * - generation reused
+     - top
+     - Enable ``q``, post 3 descriptors and return the read of the first
+       two. Send a packet to ``q`` and hold the completion of the read that
+       follows. Send 16 ring configurations of ``q``, each with an enable,
+       post 1 descriptor on the last ring, then return the held completion
+       before the new one.
+     - The new read carries another generation than the held one, the held
+       completion is dropped, and the next packet of ``q`` is written into
+       the last ring's first buffer.
    * - generation at its limit
      - top
-     - Post 1 descriptor on an enabled ``q`` and hold the completion of its
-       request. Send 15 ring configurations of ``q``, enable it, then return
-       the held completion.
-     - The completion's descriptor is never used, and the next packet of
-       ``q`` is dropped or served from the new ring.
+     - As above, but post 1 descriptor after each of 20 ring configurations
+       and enables of ``q`` and hold every read. When no read comes within
+       300 cycles of a round, return every held completion, newest first.
+     - No read carries the generation of a held one. Only the fifteenth
+       round waits, with 15 reads held, and its read follows the returned
+       completions. The next packet of ``q`` is written into the last
+       ring's first buffer.
    * - next slot after an enable
      - top
      - Enable ``q`` and post 1 descriptor. Disable and enable ``q``, then
@@ -451,6 +467,8 @@ Left out
   slice's state, and the slice's report scan order
 - the ring index's retry of a held op after any flush report of its slice,
   since the model applies a held packet as soon as its window closes
+- the ring index's count of generations held, the read epoch and drains,
+  since the software actor keeps to what they give
 - completions whose count differs from the request's, which the interface
   leaves undefined
 - two queues beyond 16 steps

@@ -107,11 +107,12 @@ Top
    * - ring index
      - ``rxp_ring_index``
      - ring base and size, producer, fetch and credit indices, next slot,
-       generation and enable of each queue
+       generation, generations held and enable of each queue
    * - prefetch scheduler
      - ``rxp_prefetch``, ``rxp_look_map``
-     - keeps the queues that want a look, holds a request queue per slice
-       and issues at most one descriptor read per cycle
+     - keeps the queues that want a look, holds a request queue per slice,
+       issues at most one descriptor read per cycle, counts the reads out
+       and keeps the read epoch and the drain
    * - completion stage
      - ``rxp_completion``
      - turns completions into per-slice fills and buffers them when a
@@ -369,8 +370,8 @@ on the request FIFO. In release 1.1 it can: a look that holds the issue
 keeps a configuration packet waiting while the look waits for its request
 entry, and so for ``dr_ready`` (*Look latency (release 1.1)*, "Bound from
 the asking op"). A request covers at most D descriptors and stops at the
-ring end. Its tag carries the queue, the generation and the first slot that
-it will fill.
+ring end. Its tag carries the queue, the generation, the count less one and
+the first slot that it will fill.
 
 If a queue has credit but its ring holds nothing past the fetch index, the
 scheduler sends the slice a ring-empty notice. The notice names the
@@ -379,20 +380,73 @@ them are dropped rather than wait for a fill that cannot come. A later
 doorbell looks at the queue again.
 
 The host may return completions in any order. The completion stage turns
-descriptor ``k`` of a completion into a fill of slot
-``(first slot + k) mod D``, so the slot number, not the arrival order, puts
-each buffer in its ring position. The slice consumes slots strictly from the
-head. A completion goes straight to its slice's fill port when the port is
-free and waits in the completion buffer when it is not.
+descriptor ``k`` of a completion, for each ``k`` below the count in its tag,
+into a fill of slot ``(first slot + k) mod D``, so the slot number, not the
+arrival order, puts each buffer in its ring position. The slice consumes
+slots strictly from the head. The completion's own count is not read. A
+completion with fewer descriptors than its request still fills every slot
+that the request covered, with undefined addresses, because a slot left
+``AWAIT`` with nothing on its way would stop the slice at the first packet
+that needed it. A completion goes straight to its slice's fill port when the
+port is free and waits in the completion buffer when it is not.
 
-Each ring configuration and each disable adds one to the queue's
-generation and sends the slice a configuration with the new value. A fill
-carries the generation of its request and a notice the generation current
-when it was made, and the slice drops either when it no longer matches. A
-completion that was outstanding across a reconfiguration cannot place an old
-buffer into the new ring. Fills, notices
+Each ring configuration and each disable sends the slice a configuration
+with the queue's generation, which has moved on by one if a request was made
+at the generation before. A fill carries the generation of its request and
+a notice the generation current when it was made, and the slice drops
+either when it no longer matches. A completion that was outstanding across a
+reconfiguration cannot place an old buffer into the new ring. Fills, notices
 and configuration for one slice travel on one path and arrive in the order
 in which the top created them.
+
+The generation has 4 bits, completions return in any order and a queue may
+be configured any number of times while one of its reads is out. The ring
+index therefore bounds how far a generation moves while reads are out. It
+keeps ``read_issued``, ``generations_held`` and ``epoch`` in 6 of the 13
+unused bits of each queue's entry, as *Aspiring-RXP interface*, section
+"Generations", gives them. A queue's effective count is ``generations_held``
+while its ``epoch`` equals the block's read epoch and 0 otherwise. The
+rules keep the generations of a queue's reads that are out or on their way
+within the current generation ``cur`` and the ``held`` generations below it:
+
+- A request is made at ``cur`` only with ``held`` at most 14, and sets
+  ``read_issued``.
+- A ring op or a disable moves to ``cur + 1`` only with ``read_issued`` set
+  and then sets ``held + 1``, which is at most 15. The reads out then carry
+  ``cur + 1 - 15`` to ``cur``, so none carries the new generation.
+- Without ``read_issued`` no read carries ``cur``, and the generation
+  stays.
+- The read epoch flips only while no read is out or on its way, so every
+  count may be taken as 0 after a flip. An entry that was last written two
+  flips back matches the epoch again and overstates its count, which is
+  safe. With ``read_issued`` set such an entry has no read out, and the sum
+  saturates at 15.
+
+A look that finds a count of 15 makes no request, returns its reservation,
+keeps the queue's ``want_look`` and raises the ring index's drain request
+for one cycle. The prefetch scheduler then holds the request enable of
+every ring index low, the same enable that BIST drops, until the epoch
+flips. The request queues keep sending, so the drain ends once the host has
+returned every read. The epoch flips in a cycle in which no op at S3 of any
+ring index holds a request reservation, the request queues and ``dr_`` are
+empty and the outstanding-read count is zero. It flips only for a drain or
+after a read was sent since the last flip, because flipping in every quiet
+cycle could bring a refused look back to the parity that refused it on every
+retry. Each op writes its queue's count back with the current epoch, so a
+flip clears the count of every queue touched since the previous one.
+
+The check sits beside the look's own count in S3. The epoch compare and the
+test for a full count are one gate deep from the row register and enter the
+request as one more input of its final AND. The drain request and the epoch
+are registered on both sides of the prefetch scheduler.
+
+The clearing sweep writes every entry to zero and the datapath reset clears
+the read epoch, the drain and the record of a read sent, so both sides agree
+after a core reset or BIST. BIST waits for every read to complete before it
+starts, and requests still in the request queues are dropped by the
+datapath reset, so no read is out across the sweep. A drain that is running
+when BIST starts never ends on its own, because the request queues stop
+with the enable, but BIST does not wait for it and the reset clears it.
 
 The generation check does not cover a core reset or BIST, because both
 restart the generations at 0. Those cases are handled separately, as
@@ -442,9 +496,10 @@ about half the flops every shift cycle.
 The clock control's phase counter and enable registers run on the ungated
 ``clk``, are not scanned and reset to all groups enabled. ``shift_phase``
 brings the phase of the shift clocks to the boundary, so scan ports can be
-timed against it. The clock control samples ``scan_en`` at every edge, and
-every scan flop takes the sampled copy, ``scan_enable``, so no path runs from
-the port to a clock gate or a scan flop within a cycle. A change of
+timed against it. The clock control samples ``scan_en`` at every edge, and every scan flop
+and every macro wrapper's shift input takes the sampled copy,
+``scan_enable``, so no path runs from the port to a clock gate, a scan
+flop or a macro enable within a cycle. A change of
 ``scan_en`` takes effect only at the end of a round of five cycles, and with
 ``test_mode`` high the edges after the one that samples a change are held
 off for every group for the hold-off that the interface gives. Assertions
@@ -473,8 +528,8 @@ Each clock domain can be reset alone.
      - Traffic
      - State
    * - ``rst_n`` alone
-     - the ports refuse transfers until the clearing sweep after release
-       has ended
+     - the ports refuse transfers from the fall of ``rst_n`` until the
+       clearing sweep after release has ended
      - core registers and queue state are cleared, the TAP keeps
        its state and a start bit that is still set does not restart BIST
    * - ``trst_n`` alone
@@ -490,7 +545,13 @@ Each clock domain can be reset alone.
      - the readys stay low until the sweep ends
      - the test ends where it is and the sweep follows
 
-``rst_n`` is asserted asynchronously and released through ``rxp_reset_sync``.
+``rst_n`` is asserted asynchronously and released through
+``rxp_reset_sync``, whose output ``core_rst_n`` falls with it. The
+payload and completion port registers take their accept enable from
+``core_rst_n`` as well as from ``ports_open``, and the report registers
+and host-write stages from ``core_rst_n`` too, because the BIST control's
+``ports_open`` and ``reports_open`` are registers that clear only at the
+next edge.
 Core registers reset synchronously, because ASAP7's scan flops have no reset
 pin, so ``clk`` must run while ``rst_n`` is low. In test mode the
 synchronizer holds the core released, to keep scan patterns from resetting
@@ -531,8 +592,13 @@ These flops are not scanned:
 - the reset synchronizer and the first stage of each synchronizer, whose
   captured value would depend on the timing of another domain.
 
-Macros are idle in shift and BIST is off. The memories are covered by BIST,
-not by scan.
+Macros are idle in shift. Each SRAM wrapper has a ``shift`` input, driven
+by ``test_mode`` and the sampled scan enable, which holds the macro's
+enables low after the choice between the functional and the BIST port.
+Neither a scanned pipeline register nor the scanned ``bist_active`` can
+then start an access, so BIST cannot reach a macro in shift either.
+Capture mode reaches the macros as functional mode does. The memories are
+covered by BIST, not by scan.
 
 Latency and throughput
 ----------------------
@@ -561,7 +627,10 @@ Sizing parameter
 ----------------
 
 ``DESC_PER_QUEUE`` (D) is the number of descriptors cached per queue. It is
-2 as built, and 1 to 4 are accepted. A queue can absorb D back-to-back
+2 as built. The slice accepts 1 to 4 and the top 1 or 2, because the
+descriptor tag holds the count less one and the first slot in one bit each,
+and the ring index stops elaboration for a larger D. A queue can absorb D
+back-to-back
 packets ahead of its prefetch round trip. D moves area more than any other
 choice, through the number of descriptor macros and the slice outline.
 
