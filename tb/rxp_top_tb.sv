@@ -846,6 +846,7 @@ module rxp_top_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("requests %0d, completions %0d, configuration packets %0d, host writes %0d",
              model.request_total, model.completion_total, model.config_total, model.write_total);
+    $display("generation %s", model.gen_rule_text());
     if (model.errors == 0) begin
       $display("BENCH PASS");
       $finish;

@@ -35,6 +35,15 @@ package rxp_top_tb_pkg;
 
   localparam int MAX_PRINTED_ERRORS = 40;
 
+  // GENERATION RULES
+  // The released top moves a queue's generation on at every ring packet and
+  // disable. The newer one moves it only after a request at it, and its tag
+  // holds the count less one above the first slot. The tag of a request for
+  // more than one descriptor tells the two apart.
+  localparam int GEN_RULE_UNKNOWN = 0;
+  localparam int GEN_RULE_EVERY = 1;
+  localparam int GEN_RULE_READ = 2;
+
   // A completion that the host holds is scheduled this far ahead until the
   // bench returns it.
   localparam int HOLD_DELAY = 1_000_000_000;
@@ -95,6 +104,7 @@ package rxp_top_tb_pkg;
     int queue;
     int epoch;
     int unsigned first_index;
+    int gen_moves;             // the queue's generation moves before its request
   } completion_t;
 
   typedef struct {
@@ -193,6 +203,9 @@ package rxp_top_tb_pkg;
       look_latency_queue = -1;
       cp_idle_percent = 0;
       tag_limit = 0;
+      gen_rule = GEN_RULE_UNKNOWN;
+      gen_rule_request = 0;
+      late_moves = 0;
     endfunction
 
     function longint unsigned random64();
@@ -236,6 +249,10 @@ package rxp_top_tb_pkg;
     bit configured [ALL_QUEUES];
     bit enabled [ALL_QUEUES];
     int gen [ALL_QUEUES];
+    int gen_every [ALL_QUEUES];         // the generation under the released rule
+    int gen_moves [ALL_QUEUES];         // moves of gen since the reset, not wrapped
+    bit read_at_gen [ALL_QUEUES];       // a request at gen seen since the last ring packet or disable
+    bit gen_open [ALL_QUEUES];          // a request on its way may still have moved gen
     longint unsigned ring_base [ALL_QUEUES];
     int ring_code [ALL_QUEUES];
     int size_code [ALL_QUEUES];
@@ -251,6 +268,8 @@ package rxp_top_tb_pkg;
     // state before the last disable or ring packet, for a request already on its way
     longint old_cycle [ALL_QUEUES];
     int old_gen [ALL_QUEUES];
+    int old_gen_every [ALL_QUEUES];
+    int old_gen_moves [ALL_QUEUES];
     longint unsigned old_base [ALL_QUEUES];
     int old_ring_code [ALL_QUEUES];
     int unsigned old_fetch [ALL_QUEUES];
@@ -300,6 +319,9 @@ package rxp_top_tb_pkg;
 
     request_record_t request_log [$];
     int request_total;
+    int gen_rule;
+    int gen_rule_request;               // number of the request that showed the rule
+    int late_moves;                     // moves that only a late request showed
     int completion_total;
     int config_total;
 
@@ -330,6 +352,10 @@ package rxp_top_tb_pkg;
         configured[q] = 0;
         enabled[q] = 0;
         gen[q] = 0;
+        gen_every[q] = 0;
+        gen_moves[q] = 0;
+        read_at_gen[q] = 0;
+        gen_open[q] = 0;
         ring_base[q] = 0;
         ring_code[q] = 0;
         size_code[q] = 0;
@@ -565,9 +591,9 @@ package rxp_top_tb_pkg;
       if (bits[3:0] == CONFIG_RING || (bits[3:0] == CONFIG_ENABLE && !bits[16])) short_since[q] = -1;
       case (bits[3:0])
         CONFIG_RING: begin
+          move_gen(q);
           configured[q] = 1;
           enabled[q] = 0;
-          gen[q] = (gen[q] + 1) & 15;
           epoch[q] = config_epoch;
           ring_base[q] = bits[79:16];
           ring_code[q] = int'(bits[83:80]);
@@ -593,8 +619,8 @@ package rxp_top_tb_pkg;
             exposed_high[q] = 0;
             settle_cycle[q] = cycle + CONFIG_SETTLE;
           end else if (!bits[16] && enabled[q]) begin
+            move_gen(q);
             enabled[q] = 0;
-            gen[q] = (gen[q] + 1) & 15;
             settle_cycle[q] = cycle + CONFIG_SETTLE;
           end
         end
@@ -618,6 +644,8 @@ package rxp_top_tb_pkg;
     function void save_old(int q, longint cycle);
       old_cycle[q] = cycle;
       old_gen[q] = gen[q];
+      old_gen_every[q] = gen_every[q];
+      old_gen_moves[q] = gen_moves[q];
       old_base[q] = ring_base[q];
       old_ring_code[q] = ring_code[q];
       old_fetch[q] = fetch[q];
@@ -626,12 +654,89 @@ package rxp_top_tb_pkg;
       old_epoch[q] = epoch[q];
     endfunction
 
+    // GENERATION MOVES
+    // A ring packet or a disable of an enabled queue moves gen on when a
+    // request at it has been seen. When none has, gen stays, but a request
+    // made just before the packet may still be on its way, and the top will
+    // then have moved gen after all. That request shows the move.
+    function void move_gen(int q);
+      gen_every[q] = (gen_every[q] + 1) & 15;
+      if (read_at_gen[q]) begin
+        gen_moves[q]++;
+        gen[q] = gen_moves[q] & 15;
+        gen_open[q] = 0;
+      end else if (enabled[q]) begin
+        gen_open[q] = 1;
+      end
+      read_at_gen[q] = 0;
+    endfunction
+
+    function void late_move(int q);
+      if (!gen_open[q] || gen_rule == GEN_RULE_EVERY) return;
+      gen_moves[q]++;
+      gen[q] = gen_moves[q] & 15;
+      gen_open[q] = 0;
+      late_moves++;
+    endfunction
+
+    // Before the rule is known a request may carry either generation.
+    function int expected_gen(int q, int g);
+      if (gen_rule == GEN_RULE_EVERY) return gen_every[q];
+      if (gen_rule == GEN_RULE_UNKNOWN && g == gen_every[q]) return gen_every[q];
+      return gen[q];
+    endfunction
+
+    function bit old_gen_matches(int q, int g);
+      if (gen_rule == GEN_RULE_EVERY) return g == old_gen_every[q];
+      if (gen_rule == GEN_RULE_READ) return g == old_gen[q];
+      return g == old_gen[q] || g == old_gen_every[q];
+    endfunction
+
+    // The field above the first slot holds the count less one in the newer
+    // tag and is 0 in the released one, so only a count above 1 shows the rule.
+    function void learn_gen_rule(int q, int count, int count_field);
+      int shown;
+      if (count_field != 0 && count_field != count - 1) begin
+        error($sformatf("request for queue %0d of count %0d carries %0d above its first slot", q, count, count_field));
+        return;
+      end
+      if (count < 2) return;
+      shown = (count_field == count - 1) ? GEN_RULE_READ : GEN_RULE_EVERY;
+      if (gen_rule == GEN_RULE_UNKNOWN) begin
+        gen_rule = shown;
+        gen_rule_request = request_total;
+      end else if (shown != gen_rule) begin
+        error($sformatf("request for queue %0d of count %0d carries %0d above its first slot, unlike the requests before it", q, count, count_field));
+      end
+    endfunction
+
+    function string gen_rule_text();
+      if (gen_rule == GEN_RULE_EVERY) return $sformatf("moved by every ring packet and disable, shown by request %0d", gen_rule_request);
+      if (gen_rule == GEN_RULE_READ)
+        return $sformatf("moved only after a request at it, shown by request %0d, %0d moves shown by late requests", gen_rule_request, late_moves);
+      return "not shown, no request was for more than one descriptor";
+    endfunction
+
+    // Under the newer rule no request may carry a generation that a read of
+    // an earlier generation of its queue still carries.
+    function void check_gen_reuse(int q, int g);
+      foreach (outstanding[i]) begin
+        if (outstanding[i].queue == q && outstanding[i].gen_moves < gen_moves[q] && (outstanding[i].gen_moves & 15) == g) begin
+          error($sformatf("request for queue %0d carries generation %0d while a read of that generation %0d moves back is out",
+                          q, g, gen_moves[q] - outstanding[i].gen_moves));
+          return;
+        end
+      end
+      if (cp_busy && !cp_is_config && cp_item.queue == q && cp_item.gen_moves < gen_moves[q] && (cp_item.gen_moves & 15) == g)
+        error($sformatf("request for queue %0d carries generation %0d while a read of that generation is on the completion stream", q, g));
+    endfunction
+
     // A request made just before a disable or ring packet may leave after it.
     // It must then match the old state exactly, and its completion is stale.
     function bit late_request(int q, int g, int slot, longint unsigned addr, int count, longint cycle, output int unsigned first);
       int unsigned size;
       first = old_fetch[q];
-      if (cycle > old_cycle[q] + late_window || g != old_gen[q]) return 0;
+      if (cycle > old_cycle[q] + late_window || !old_gen_matches(q, g)) return 0;
       size = 1 << old_ring_code[q];
       if (slot != old_next_slot[q] || addr != old_base[q] + 8 * longint'(old_fetch[q] % size) ||
           count < 1 || count > D || old_fetch[q] + count > old_limit[q] || (old_fetch[q] % size) + count > size)
@@ -677,13 +782,16 @@ package rxp_top_tb_pkg;
       longint unsigned value;
       request_record_t record;
       int unsigned late_first;
+      int field;
+      int want_gen;
 
       request_total++;
       q = int'(tag[TAG_BITS-1 -: GLOBAL_QUEUE_BITS]);
       // Below the generation the tag has the first slot, with the count less
       // one above it in the newer encoding, so the slot is read modulo D.
       g = int'(tag[TAG_BITS-1-GLOBAL_QUEUE_BITS -: GEN_BITS]);
-      slot = int'(tag[TAG_BITS-1-GLOBAL_QUEUE_BITS-GEN_BITS:0]) % D;
+      field = int'(tag[TAG_BITS-1-GLOBAL_QUEUE_BITS-GEN_BITS:0]);
+      slot = field % D;
       record.queue = q;
       record.addr = addr;
       record.count = count;
@@ -696,14 +804,18 @@ package rxp_top_tb_pkg;
         answer_undefined(q, addr, count, tag, cycle);
         return;
       end
+      learn_gen_rule(q, count, field / D);
+      want_gen = expected_gen(q, g);
 
-      if ((!enabled[q] || g != gen[q]) && late_request(q, g, slot, addr, count, cycle, late_first)) begin
+      if ((!enabled[q] || g != want_gen || gen_open[q]) && late_request(q, g, slot, addr, count, cycle, late_first)) begin
+        late_move(q);
         item.tag = tag;
         item.count = count;
         item.data = {random64(), random64(), random64(), random64()};
         item.queue = q;
         item.epoch = old_epoch[q];
         item.first_index = late_first;
+        item.gen_moves = old_gen_moves[q];
         item.due = cycle + completion_delay[q];
         schedule(item);
         // On the same ring the top's fetch index already counted this request
@@ -726,7 +838,10 @@ package rxp_top_tb_pkg;
       size = 1 << ring_code[q];
       position = fetch[q] % size;
       credit = credit_limit(q);
-      if (g != gen[q]) error($sformatf("request for queue %0d carries generation %0d, expected %0d", q, g, gen[q]));
+      if (g != want_gen) error($sformatf("request for queue %0d carries generation %0d, expected %0d", q, g, want_gen));
+      if (gen_rule == GEN_RULE_READ) check_gen_reuse(q, g);
+      read_at_gen[q] = 1;
+      gen_open[q] = 0;
       if (slot != next_slot[q]) error($sformatf("request for queue %0d carries slot %0d, expected %0d", q, slot, next_slot[q]));
       if (addr != ring_base[q] + 8 * longint'(position))
         error($sformatf("request for queue %0d reads %h, expected %h (index %0d)", q, addr, ring_base[q] + 8 * longint'(position), fetch[q]));
@@ -751,6 +866,7 @@ package rxp_top_tb_pkg;
       item.queue = q;
       item.epoch = epoch[q];
       item.first_index = fetch[q];
+      item.gen_moves = gen_moves[q];
       fetch[q] = fetch[q] + count;
       next_slot[q] = (next_slot[q] + count) % D;
       look_seen(q, cycle);
@@ -790,6 +906,7 @@ package rxp_top_tb_pkg;
       item.queue = q;
       item.epoch = epoch[q];
       item.first_index = 0;
+      item.gen_moves = gen_moves[q];
       item.due = cycle + completion_delay[q];
       schedule(item);
     endfunction
