@@ -223,6 +223,7 @@ module rxp_top_tb;
   int progress_limit;          // longest wait of an offered beat, or 0 when not watched
   int progress_wait [STREAMS];
   int scan_enable_edges;       // edges with test_mode and scan_en both high
+  int held_returns;            // held reads returned early for a read that waited
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -333,6 +334,7 @@ module rxp_top_tb;
     progress_limit = 0;
     for (int s = 0; s < STREAMS; s++) progress_wait[s] = 0;
     scan_enable_edges = 0;
+    held_returns = 0;
     rxp_top_tb_pkg::macro_watch = 1'b0;
     rxp_top_tb_pkg::macro_accesses = 0;
     run_test();
@@ -1769,7 +1771,9 @@ module rxp_top_tb;
   // queue of the ring-index row and of another slice come right behind. The
   // new ring must then be read exactly once from its start, and the tag must
   // carry the generation of two ring packets, one more than a held op issued
-  // twice would give. Packets that wrap the new ring must use its buffers in
+  // twice would give under the released rule. Under the newer rule a second
+  // issue would not move the generation, and only the single read of the new
+  // ring shows it. Packets that wrap the new ring must use its buffers in
   // ring order.
   task automatic config_held_for_flush();
     int q;
@@ -1837,18 +1841,21 @@ module rxp_top_tb;
   // STALE COMPLETION AFTER SIXTEEN GENERATIONS
   // The host holds the refill read of queue 299 while sixteen ring packets,
   // each with its enable, bring the 4-bit generation back to the one in the
-  // read's tag. The last ring gets four descriptors, and its first read has
-  // the held read's generation and first slot. The held completion goes back
-  // first, so the top alone can tell it from the new one. The block may keep
-  // the new read back until the held one returns, so the host waits for it
-  // only HOLD_WAIT cycles.
+  // read's tag. Each of the first fifteen rings gets one descriptor, because
+  // a ring packet moves the generation only after a read at it. The last ring
+  // gets four, and its first read has the held read's generation and first
+  // slot. The held completion goes back first, so the top alone can tell it
+  // from the new one. The block may keep a new read back until the held one
+  // returns, so the host waits for each only HOLD_WAIT cycles.
   task automatic stale_after_wrap();
     int q;
     int made_before;
+    int returned_at;
     bit made;
     string where;
     where = "stale completion after sixteen generations";
     q = 299;
+    returned_at = 0;
     model.placement[q] = PLACE_ALIGNED;
     model.completion_delay[q] = 16;
     model.configure(q, 4, 0, 16);
@@ -1859,15 +1866,34 @@ module rxp_top_tb;
     model.delay_plan[q].delete();
     if (model.held_count(q, cycle) != 1) model.error($sformatf("%s: %0d refill reads held, expected 1", where, model.held_count(q, cycle)));
 
-    for (int k = 0; k < 16; k++) begin
+    // one read in each of the first fifteen rings
+    for (int ring = 1; ring < 16; ring++) begin
+      made_before = model.requests_for(q);
       model.post_ring(q, 2, 0);
       model.post_enable(q, 1);
+      model.post_doorbell(q, 1);
+      wait_posted_sent();
+      request_within(q, made_before + 1, HOLD_WAIT, made);
+      if (!made && model.held_count(q, cycle) != 0) begin
+        returned_at = ring;
+        model.release_held(q, cycle, 0, 0, 0);
+        request_within(q, made_before + 1, LOOK_LIMIT, made);
+      end
+      if (!made) begin
+        model.error($sformatf("%s: ring %0d made no read", where, ring));
+        break;
+      end
     end
+    if (returned_at != 0) $display("%s: the read of ring %0d waited until the held one returned", where, returned_at);
+
+    model.post_ring(q, 2, 0);
+    model.post_enable(q, 1);
     model.post_doorbell(q, 4);
     made_before = model.requests_for(q);
     wait_posted_sent();
     request_within(q, made_before + 1, HOLD_WAIT, made);
-    if (made) $display("%s: the new ring's first read left before the held one returned", where);
+    if (returned_at != 0) $display("%s: the held read had returned before the last ring", where);
+    else if (made) $display("%s: the new ring's first read left before the held one returned", where);
     else $display("%s: the new ring's first read waited until the held one returned", where);
     model.release_held(q, cycle, 0, 0, 0);
     settle("generation wrap, held read returned");
@@ -1881,17 +1907,22 @@ module rxp_top_tb;
   // slice 1. Two packets take the first two buffers of each, and its refill
   // read is held. After the last ring the held reads go back a few cycles
   // apart, those of old rings in a shuffled order and then the last ring's
-  // own, and two more packets take its last two buffers.
+  // own, and two more packets take its last two buffers. A read that waits
+  // for the held ones ends the run if it still has not come LOOK_LIMIT
+  // cycles after they went back.
   task automatic stale_in_every_generation();
     int q;
     int made_before;
     int held_most;
+    int returned_before;
+    int returned;
     string where;
     where = "a read held in every generation";
     q = QUEUES + 299;
     model.placement[q] = PLACE_ALIGNED;
     model.completion_delay[q] = 16;
     held_most = 0;
+    returned_before = held_returns;
     for (int ring = 0; ring <= 16; ring++) begin
       made_before = model.requests_for(q);
       model.post_ring(q, 2, 0);
@@ -1908,11 +1939,13 @@ module rxp_top_tb;
       model.delay_plan[q].delete();
       if (model.held_count(q, cycle) > held_most) held_most = model.held_count(q, cycle);
     end
-    $display("%s: up to %0d reads held at once", where, held_most);
+    $display("%s: up to %0d reads held at once, %0d returned early for a read that waited", where, held_most, held_returns - returned_before);
+    returned = model.held_count(q, cycle);
     model.release_held(q, cycle, 5, 1, 1);
     settle("every generation, held reads returned");
     for (int k = 0; k < D; k++) send(1, 299, 100);
     settle("every generation served");
+    $display("%s: %0d held reads returned at the end, every packet written to its own ring's buffers", where, returned);
     model.completion_delay[q] = COMPLETION_DELAY;
   endtask
 
@@ -1930,6 +1963,7 @@ module rxp_top_tb;
     bit made;
     request_within(q, count, HOLD_WAIT, made);
     if (!made) begin
+      held_returns += model.held_count(q, cycle);
       if (model.held_count(q, cycle) != 0) model.release_held(q, cycle, 5, 1, 0);
       request_within(q, count, LOOK_LIMIT, made);
     end
