@@ -304,6 +304,7 @@ class Ring:
     credit: int = 0
     next_slot: int = 0
     gen: int = 0
+    read_issued: bool = False  # a request was made at the current generation
     enable: bool = False
     flushing: bool = False
 
@@ -346,7 +347,7 @@ class Top:
             ring.credit = 0
             ring.next_slot = 0
             ring.enable = False
-            ring.gen = (ring.gen + 1) & GEN_MASK
+            self._move_generation(ring)
             return [self._configure(queue)]
 
         if fields["op"] == ENABLE:
@@ -357,7 +358,7 @@ class Top:
                 return [self._configure(queue)] + self.schedule(queue)
             if not fields["enable"] and ring.enable:
                 ring.enable = False
-                ring.gen = (ring.gen + 1) & GEN_MASK
+                self._move_generation(ring)
                 return [self._configure(queue)]
             return []
 
@@ -393,6 +394,7 @@ class Top:
         request = Request(queue, (ring.base + 8 * position) & ADDRESS_MASK, count, ring.gen, ring.next_slot)
         ring.fetch = (ring.fetch + count) & INDEX_MASK
         ring.next_slot = (ring.next_slot + count) % self.d
+        ring.read_issued = True
         return request
 
     def schedule(self, queue):
@@ -409,6 +411,13 @@ class Top:
             below_both = ring.fetch != ring.producer and ring.fetch != ring.credit
             if not (at_ring_end or below_both):
                 return events
+
+    # A generation that no read carries stays, so that 16 configurations
+    # without reads cannot bring back a generation whose read is still out.
+    def _move_generation(self, ring):
+        if ring.read_issued:
+            ring.gen = (ring.gen + 1) & GEN_MASK
+        ring.read_issued = False
 
     def _configure(self, queue):
         ring = self.rings[queue]

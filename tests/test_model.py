@@ -307,14 +307,39 @@ def test_ring_operation_clears_and_bumps_generation():
     assert events == [FillOp.configure(488, 1, False, 2, slice=1)]
     ring = top.rings[1000]
     assert (ring.producer, ring.fetch, ring.credit, ring.next_slot, ring.enable) == (0, 0, 0, 0, False)
+    assert not ring.read_issued
     assert ring.size == 16
+
+
+def test_ring_operation_after_reset_keeps_generation_0():
+    top = Top()
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 0, False, 2)]
+    assert top.config(ring_packet(3, 0x9000, 4, 3)) == [FillOp.configure(3, 0, False, 3)]
+    assert top.rings[3].gen == 0
+
+
+def test_generation_stays_without_a_read_and_moves_after_one():
+    top = Top()
+    top.config(ring_packet(3, 0x8000, 4, 2))
+    top.config(enable_packet(3, 1))
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 0, False, 2)]
+    top.config(enable_packet(3, 1))
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 0, 0)]
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 1, False, 2)]
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 1, False, 2)]
+
+    top.config(enable_packet(3, 1))
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 1, 0)]
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
+    top.config(enable_packet(3, 1))
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
 
 
 def test_enable_on_empty_ring_sends_notice():
     top = Top()
     top.config(ring_packet(3, 0x8000, 4, 2))
     events = top.config(enable_packet(3, 1))
-    assert events == [FillOp.configure(3, 1, True, 2), FillOp.notice(3, 0, 1, 2)]
+    assert events == [FillOp.configure(3, 0, True, 2), FillOp.notice(3, 0, 0, 2)]
     assert top.rings[3].credit == 2
 
 
@@ -324,7 +349,7 @@ def test_enable_and_disable_without_change_do_nothing():
     assert top.config(enable_packet(3, 0)) == []
     top.config(enable_packet(3, 1))
     assert top.config(enable_packet(3, 1)) == []
-    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 0, False, 2)]
     assert top.config(0x7 | (3 << 4)) == []
 
 
@@ -333,8 +358,8 @@ def test_doorbell_requests_up_to_d():
     top.config(ring_packet(3, 0x8000, 4, 2))
     top.config(enable_packet(3, 1))
     events = top.config(doorbell_packet(3, 5))
-    assert events == [Request(3, 0x8000, 2, 1, 0)]
-    assert events[0].tag == (3 << 6) | (1 << 2)
+    assert events == [Request(3, 0x8000, 2, 0, 0)]
+    assert events[0].tag == 3 << 6
     assert top.rings[3].fetch == 2
 
 
@@ -342,8 +367,8 @@ def test_request_bounded_by_producer_leaves_slot_uncovered():
     top = Top()
     top.config(ring_packet(3, 0x8000, 4, 2))
     top.config(enable_packet(3, 1))
-    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 1, 0)]
-    assert top.report(3, 1, flush=True) == [FillOp.notice(3, 1, 1, 2)]
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 0, 0)]
+    assert top.report(3, 1, flush=True) == [FillOp.notice(3, 1, 0, 2)]
 
 
 def test_request_is_cut_at_ring_end_and_looked_at_again():
@@ -351,9 +376,9 @@ def test_request_is_cut_at_ring_end_and_looked_at_again():
     top.config(ring_packet(3, 0x8000, 2, 0))
     top.config(enable_packet(3, 1))
     top.config(doorbell_packet(3, 3))
-    assert top.report(3, 2, flush=True) == [Request(3, 0x8010, 1, 1, 0)]
-    assert top.report(3, 1) == [FillOp.notice(3, 1, 1, 2)]
-    assert top.config(doorbell_packet(3, 6)) == [Request(3, 0x8018, 1, 1, 1), Request(3, 0x8000, 1, 1, 0)]
+    assert top.report(3, 2, flush=True) == [Request(3, 0x8010, 1, 0, 0)]
+    assert top.report(3, 1) == [FillOp.notice(3, 1, 0, 2)]
+    assert top.config(doorbell_packet(3, 6)) == [Request(3, 0x8018, 1, 0, 1), Request(3, 0x8000, 1, 0, 0)]
     assert top.rings[3].fetch == 5
 
 
@@ -362,8 +387,8 @@ def test_ring_end_request_followed_by_notice():
     top.config(ring_packet(3, 0x8000, 1, 0))
     top.config(enable_packet(3, 1))
     events = top.config(doorbell_packet(3, 2))
-    assert events == [Request(3, 0x8000, 2, 1, 0)]
-    assert top.report(3, 2, flush=True) == [FillOp.notice(3, 0, 1, 2)]
+    assert events == [Request(3, 0x8000, 2, 0, 0)]
+    assert top.report(3, 2, flush=True) == [FillOp.notice(3, 0, 0, 2)]
 
 
 def test_indices_count_modulo_65536():
@@ -374,8 +399,8 @@ def test_indices_count_modulo_65536():
     top.config(enable_packet(3, 1))
     assert ring.credit == 0x0001
     assert top.config(doorbell_packet(3, 0x0001)) == [
-        Request(3, 0x8000 + 8 * 0x7FFF, 1, 1, 0),
-        Request(3, 0x8000, 1, 1, 1),
+        Request(3, 0x8000 + 8 * 0x7FFF, 1, 0, 0),
+        Request(3, 0x8000, 1, 0, 1),
     ]
     assert top.look(3) is None
 
@@ -425,6 +450,22 @@ def test_completion_after_reconfiguration_is_dropped():
     system.hold_completions = False
     system.settle()
     assert system.packet(20, 64)[0].line == 0xB000 >> 6
+
+
+def test_sixteen_ring_operations_without_reads_keep_a_held_read_stale():
+    system = System()
+    system.hold_completions = True
+    ready_queue(system, 20, [0x9000, 0xA000, 0xB000], size_code=3)
+    held = list(system.outstanding)
+
+    for ring in range(16):
+        system.config(ring_packet(20, 0x20_0000 + 0x1000 * ring, 4, 3))
+        system.config(enable_packet(20, 1))
+    assert system.top.rings[20].gen != held[0].gen
+
+    for request in held:
+        system.complete(request)
+    assert system.slices[0].queues[20].slots == [EMPTY, EMPTY]
 
 
 def test_ring_wrap_keeps_ring_order():
