@@ -4,6 +4,7 @@ from dataclasses import dataclass, field, replace
 # SIZES
 
 DESC_PER_QUEUE = 2
+TOP_DESC_PER_QUEUE_MAX = 2  # the tag holds count less one and first slot in a bit each
 SLICES = 4
 QUEUES_PER_SLICE = 512
 QUEUES = SLICES * QUEUES_PER_SLICE
@@ -283,12 +284,19 @@ def decode_packet(cp_data):
     }
 
 
-def make_tag(queue, gen, slot):
-    return (queue << 6) | ((gen & GEN_MASK) << 2) | slot
+# A lane that the host left out fills its slot with this address. The RTL
+# takes whatever the lane holds, which is undefined.
+UNFILLED_LANE = 0
+
+
+def make_tag(queue, gen, count, slot):
+    if not 1 <= count <= TOP_DESC_PER_QUEUE_MAX or not 0 <= slot < TOP_DESC_PER_QUEUE_MAX:
+        raise ValueError(f"a tag holds a count of 1 or 2 and a slot of 0 or 1, not {count} and {slot}")
+    return (queue << 6) | ((gen & GEN_MASK) << 2) | ((count - 1) << 1) | slot
 
 
 def split_tag(tag):
-    return (tag >> 6) & 0x7FF, (tag >> 2) & GEN_MASK, tag & 0x3
+    return (tag >> 6) & 0x7FF, (tag >> 2) & GEN_MASK, ((tag >> 1) & 1) + 1, tag & 1
 
 
 # TOP RING INDEX
@@ -323,13 +331,13 @@ class Request:
 
     @property
     def tag(self):
-        return make_tag(self.queue, self.gen, self.slot)
+        return make_tag(self.queue, self.gen, self.count, self.slot)
 
 
 class Top:
     def __init__(self, d=DESC_PER_QUEUE):
-        if not 1 <= d <= 4:
-            raise ValueError(f"D must be 1 to 4, not {d}")
+        if not 1 <= d <= TOP_DESC_PER_QUEUE_MAX:
+            raise ValueError(f"D at the top must be 1 or 2, not {d}")
         self.d = d
         self.rings = [Ring() for _ in range(QUEUES)]
 
@@ -424,12 +432,13 @@ class Top:
         ring.flushing = True
         return FillOp.configure(queue % QUEUES_PER_SLICE, ring.gen, ring.enable, ring.size_code, queue // QUEUES_PER_SLICE)
 
-    def complete(self, tag, count, descriptors):
-        queue, gen, first_slot = split_tag(tag)
+    def complete(self, tag, descriptors):
+        queue, gen, count, first_slot = split_tag(tag)
         fills = []
         for k in range(count):
             slot = (first_slot + k) % self.d
-            fills.append(FillOp.fill(queue % QUEUES_PER_SLICE, slot, gen, descriptors[k], queue // QUEUES_PER_SLICE))
+            address = descriptors[k] if k < len(descriptors) else UNFILLED_LANE
+            fills.append(FillOp.fill(queue % QUEUES_PER_SLICE, slot, gen, address, queue // QUEUES_PER_SLICE))
         return fills
 
 
@@ -458,9 +467,9 @@ class System:
         settled = self.settle()
         return [writes[s] + settled[s] for s in range(SLICES)]
 
-    def complete(self, request):
+    def complete(self, request, lanes=None):
         self.outstanding.remove(request)
-        writes = self._route(self.top.complete(request.tag, request.count, self._read(request)))
+        writes = self._route(self.top.complete(request.tag, self._read(request, lanes)))
         settled = self.settle()
         return [writes[s] + settled[s] for s in range(SLICES)]
 
@@ -480,13 +489,15 @@ class System:
                     progress = True
             if not self.hold_completions and self.outstanding:
                 request = self.outstanding.pop(0)
-                self._route(self.top.complete(request.tag, request.count, self._read(request)), writes)
+                self._route(self.top.complete(request.tag, self._read(request)), writes)
                 progress = True
             if not progress:
                 return writes
 
-    def _read(self, request):
-        return [self.memory.get((request.address + 8 * k) & ADDRESS_MASK, 0) for k in range(request.count)]
+    def _read(self, request, lanes=None):
+        if lanes is None:
+            lanes = request.count
+        return [self.memory.get((request.address + 8 * k) & ADDRESS_MASK, 0) for k in range(lanes)]
 
     def _route(self, events, writes=None):
         if writes is None:

@@ -16,6 +16,7 @@ from rxp_model import (  # noqa: E402
     Request,
     Slice,
     System,
+    UNFILLED_LANE,
     Top,
     Write,
     decode_packet,
@@ -295,8 +296,21 @@ def test_configuration_packet_layout():
 
 
 def test_tag_layout():
-    assert make_tag(0x7FF, 0xA, 1) == (0x7FF << 6) | (0xA << 2) | 1
-    assert split_tag(make_tag(1030, 3, 1)) == (1030, 3, 1)
+    assert make_tag(0x7FF, 0xA, 2, 1) == (0x7FF << 6) | (0xA << 2) | (1 << 1) | 1
+    assert make_tag(0x7FF, 0xF, 2, 1) == (1 << 17) - 1
+    assert make_tag(1030, 3, 1, 0) == (1030 << 6) | (3 << 2)
+    assert split_tag(make_tag(1030, 3, 1, 1)) == (1030, 3, 1, 1)
+    assert split_tag(make_tag(1030, 3, 2, 0)) == (1030, 3, 2, 0)
+    for count, slot in ((0, 0), (3, 0), (1, 2)):
+        with pytest.raises(ValueError):
+            make_tag(1030, 3, count, slot)
+
+
+def test_top_takes_d_of_1_or_2():
+    assert Top(d=1).d == 1
+    with pytest.raises(ValueError):
+        Top(d=3)
+    assert Slice(d=4).d == 4
 
 
 def test_ring_operation_clears_and_bumps_generation():
@@ -359,7 +373,7 @@ def test_doorbell_requests_up_to_d():
     top.config(enable_packet(3, 1))
     events = top.config(doorbell_packet(3, 5))
     assert events == [Request(3, 0x8000, 2, 0, 0)]
-    assert events[0].tag == 3 << 6
+    assert events[0].tag == (3 << 6) | (1 << 1)
     assert top.rings[3].fetch == 2
 
 
@@ -407,8 +421,26 @@ def test_indices_count_modulo_65536():
 
 def test_completion_fills_slots_from_tag():
     top = Top(d=2)
-    fills = top.complete(make_tag(1537, 4, 1), 2, [0x1111, 0x2222])
+    fills = top.complete(make_tag(1537, 4, 2, 1), [0x1111, 0x2222])
     assert fills == [FillOp.fill(1, 1, 4, 0x1111, slice=3), FillOp.fill(1, 0, 4, 0x2222, slice=3)]
+
+
+def test_short_or_empty_completion_fills_every_slot_of_its_request():
+    top = Top(d=2)
+    tag = make_tag(1537, 4, 2, 1)
+    assert top.complete(tag, [0x1111]) == [
+        FillOp.fill(1, 1, 4, 0x1111, slice=3),
+        FillOp.fill(1, 0, 4, UNFILLED_LANE, slice=3),
+    ]
+    assert top.complete(tag, []) == [
+        FillOp.fill(1, 1, 4, UNFILLED_LANE, slice=3),
+        FillOp.fill(1, 0, 4, UNFILLED_LANE, slice=3),
+    ]
+
+
+def test_long_completion_fills_only_its_request():
+    top = Top(d=2)
+    assert top.complete(make_tag(5, 0, 1, 0), [0x1111, 0x2222]) == [FillOp.fill(5, 0, 0, 0x1111)]
 
 
 # TOP WITH SLICES
@@ -476,6 +508,22 @@ def test_ring_wrap_keeps_ring_order():
     system.config(doorbell_packet(40, producer))
     lines += [system.packet(40, 64)[0].line for _ in range(3)]
     assert lines == [(0x1000 * (i + 1)) >> 6 for i in range(6)]
+
+
+def test_short_completion_keeps_the_stream_going():
+    system = System()
+    system.hold_completions = True
+    ready_queue(system, 30, [0x1000 * (i + 1) for i in range(6)], size_code=3)
+    request = system.outstanding[0]
+    assert request.count == 2
+
+    system.hold_completions = False
+    system.complete(request, lanes=1)
+    assert system.slices[0].queues[30].slots == [CACHED, CACHED]
+    assert system.packet(30, 64)[0].line == 0x1000 >> 6
+    assert system.packet(30, 64)[0].line == UNFILLED_LANE >> 6
+    assert system.packet(30, 64)[0].line == 0x3000 >> 6
+    assert not system.slices[0].waiting
 
 
 def test_reenable_after_odd_fetch_does_not_stall():
