@@ -55,8 +55,10 @@ Top
 ---
 
 ``Top`` holds the ring index of all 2,048 queues: base, ring code, size code,
-producer, fetch and credit indices, next slot, generation and enable bit.
-Indices count modulo 65,536.
+producer, fetch and credit indices, next slot, generation, ``read_issued``
+and enable bit. Indices count modulo 65,536. ``Top`` takes ``D`` of 1 or 2
+only, because the tag has one bit each for the count less one and the first
+slot. ``Slice`` still takes 1 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -69,18 +71,31 @@ Indices count modulo 65,536.
      - adds the count to ``credit`` and returns what the look that follows creates
    * - ``look(queue)``
      - one look: a ``Request``, a ring-empty ``FillOp`` or ``None``
-   * - ``complete(tag, count, descriptors)``
-     - the fills of a completion, one per descriptor, slot ``(first_slot + k) mod D``
+   * - ``complete(tag, descriptors)``
+     - one fill for each slot of the request, with the count and first slot from the tag, slot ``(first_slot + k) mod D``
    * - ``ring_packet``, ``enable_packet``, ``doorbell_packet``
      - build ``cp_data`` with the field layout of the section Configuration packets
 
 Every ``FillOp`` made by the top names its slice and the local queue. A
 ``Request`` gives the global queue, address, count, generation and first
-slot, and its ``tag`` follows the layout of ``dr_tag``.
+slot, and its ``tag`` follows the layout of ``dr_tag``:
+``{queue[10:0], generation[3:0], count - 1, first_slot[0]}``.
+
+A request sets ``read_issued``. A ring packet, or an enable packet that turns
+the queue off, moves the generation on by one only when ``read_issued`` is
+set, and clears it. Otherwise the generation stays, since no read carries it.
+The first ring packet after reset therefore leaves generation 0.
+
+A completion fills exactly the slots that its request covered, whatever the
+number of descriptors that the host returned. Descriptor ``k`` goes to slot
+``(first_slot + k) mod D``, and a lane beyond the request is ignored.
 
 ``System`` joins one ``Top``, four slices and a host memory for the rings.
 It returns every pending report at once and answers requests in order, so
-that the tests can follow a packet through a whole round trip.
+that the tests can follow a packet through a whole round trip. With
+``hold_completions`` set, requests wait until a test answers them with
+``complete(request, lanes)``, where ``lanes`` can be fewer than the request's
+count.
 
 Choices of the model
 --------------------
@@ -99,11 +114,21 @@ and a testbench that compares against it must allow the other orders.
 - A fill or notice for a slot at or above ``D`` is refused with an error.
 - The pending count is not limited to the width of ``qr_count``. Through the
   top it never exceeds ``D``.
+- A slot whose lane the host left out is filled with address 0
+  (``UNFILLED_LANE``). The RTL's address is undefined, so a testbench must
+  not compare the writes into that buffer.
 
 The model leaves out the payload beats and the ``pl_ready`` and ``hw_ready``
 handshakes, the report port's timing, the 8-cycle window in which a fill and
 a packet may be applied in either order, resets after the start, BIST and its
 sweep, scan, the clock control and the TAP.
+
+The model also leaves out the top's count of generations held and the drain
+of reads at a count of 15. Its host answers every request in the next settle
+unless a test holds completions, and no test keeps reads of one queue out
+across 15 moves of its generation. A test that did would see the model give
+a new read a generation that a held read still carries, where the top would
+refuse the request and drain.
 
 Slice vectors
 -------------
