@@ -16,6 +16,7 @@ from rxp_model import (  # noqa: E402
     Request,
     Slice,
     System,
+    UNFILLED_LANE,
     Top,
     Write,
     decode_packet,
@@ -295,8 +296,21 @@ def test_configuration_packet_layout():
 
 
 def test_tag_layout():
-    assert make_tag(0x7FF, 0xA, 1) == (0x7FF << 6) | (0xA << 2) | 1
-    assert split_tag(make_tag(1030, 3, 1)) == (1030, 3, 1)
+    assert make_tag(0x7FF, 0xA, 2, 1) == (0x7FF << 6) | (0xA << 2) | (1 << 1) | 1
+    assert make_tag(0x7FF, 0xF, 2, 1) == (1 << 17) - 1
+    assert make_tag(1030, 3, 1, 0) == (1030 << 6) | (3 << 2)
+    assert split_tag(make_tag(1030, 3, 1, 1)) == (1030, 3, 1, 1)
+    assert split_tag(make_tag(1030, 3, 2, 0)) == (1030, 3, 2, 0)
+    for count, slot in ((0, 0), (3, 0), (1, 2)):
+        with pytest.raises(ValueError):
+            make_tag(1030, 3, count, slot)
+
+
+def test_top_takes_d_of_1_or_2():
+    assert Top(d=1).d == 1
+    with pytest.raises(ValueError):
+        Top(d=3)
+    assert Slice(d=4).d == 4
 
 
 def test_ring_operation_clears_and_bumps_generation():
@@ -307,14 +321,39 @@ def test_ring_operation_clears_and_bumps_generation():
     assert events == [FillOp.configure(488, 1, False, 2, slice=1)]
     ring = top.rings[1000]
     assert (ring.producer, ring.fetch, ring.credit, ring.next_slot, ring.enable) == (0, 0, 0, 0, False)
+    assert not ring.read_issued
     assert ring.size == 16
+
+
+def test_ring_operation_after_reset_keeps_generation_0():
+    top = Top()
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 0, False, 2)]
+    assert top.config(ring_packet(3, 0x9000, 4, 3)) == [FillOp.configure(3, 0, False, 3)]
+    assert top.rings[3].gen == 0
+
+
+def test_generation_stays_without_a_read_and_moves_after_one():
+    top = Top()
+    top.config(ring_packet(3, 0x8000, 4, 2))
+    top.config(enable_packet(3, 1))
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 0, False, 2)]
+    top.config(enable_packet(3, 1))
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 0, 0)]
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 1, False, 2)]
+    assert top.config(ring_packet(3, 0x8000, 4, 2)) == [FillOp.configure(3, 1, False, 2)]
+
+    top.config(enable_packet(3, 1))
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 1, 0)]
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
+    top.config(enable_packet(3, 1))
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
 
 
 def test_enable_on_empty_ring_sends_notice():
     top = Top()
     top.config(ring_packet(3, 0x8000, 4, 2))
     events = top.config(enable_packet(3, 1))
-    assert events == [FillOp.configure(3, 1, True, 2), FillOp.notice(3, 0, 1, 2)]
+    assert events == [FillOp.configure(3, 0, True, 2), FillOp.notice(3, 0, 0, 2)]
     assert top.rings[3].credit == 2
 
 
@@ -324,7 +363,7 @@ def test_enable_and_disable_without_change_do_nothing():
     assert top.config(enable_packet(3, 0)) == []
     top.config(enable_packet(3, 1))
     assert top.config(enable_packet(3, 1)) == []
-    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 2, False, 2)]
+    assert top.config(enable_packet(3, 0)) == [FillOp.configure(3, 0, False, 2)]
     assert top.config(0x7 | (3 << 4)) == []
 
 
@@ -333,8 +372,8 @@ def test_doorbell_requests_up_to_d():
     top.config(ring_packet(3, 0x8000, 4, 2))
     top.config(enable_packet(3, 1))
     events = top.config(doorbell_packet(3, 5))
-    assert events == [Request(3, 0x8000, 2, 1, 0)]
-    assert events[0].tag == (3 << 6) | (1 << 2)
+    assert events == [Request(3, 0x8000, 2, 0, 0)]
+    assert events[0].tag == (3 << 6) | (1 << 1)
     assert top.rings[3].fetch == 2
 
 
@@ -342,8 +381,8 @@ def test_request_bounded_by_producer_leaves_slot_uncovered():
     top = Top()
     top.config(ring_packet(3, 0x8000, 4, 2))
     top.config(enable_packet(3, 1))
-    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 1, 0)]
-    assert top.report(3, 1, flush=True) == [FillOp.notice(3, 1, 1, 2)]
+    assert top.config(doorbell_packet(3, 1)) == [Request(3, 0x8000, 1, 0, 0)]
+    assert top.report(3, 1, flush=True) == [FillOp.notice(3, 1, 0, 2)]
 
 
 def test_request_is_cut_at_ring_end_and_looked_at_again():
@@ -351,9 +390,9 @@ def test_request_is_cut_at_ring_end_and_looked_at_again():
     top.config(ring_packet(3, 0x8000, 2, 0))
     top.config(enable_packet(3, 1))
     top.config(doorbell_packet(3, 3))
-    assert top.report(3, 2, flush=True) == [Request(3, 0x8010, 1, 1, 0)]
-    assert top.report(3, 1) == [FillOp.notice(3, 1, 1, 2)]
-    assert top.config(doorbell_packet(3, 6)) == [Request(3, 0x8018, 1, 1, 1), Request(3, 0x8000, 1, 1, 0)]
+    assert top.report(3, 2, flush=True) == [Request(3, 0x8010, 1, 0, 0)]
+    assert top.report(3, 1) == [FillOp.notice(3, 1, 0, 2)]
+    assert top.config(doorbell_packet(3, 6)) == [Request(3, 0x8018, 1, 0, 1), Request(3, 0x8000, 1, 0, 0)]
     assert top.rings[3].fetch == 5
 
 
@@ -362,8 +401,8 @@ def test_ring_end_request_followed_by_notice():
     top.config(ring_packet(3, 0x8000, 1, 0))
     top.config(enable_packet(3, 1))
     events = top.config(doorbell_packet(3, 2))
-    assert events == [Request(3, 0x8000, 2, 1, 0)]
-    assert top.report(3, 2, flush=True) == [FillOp.notice(3, 0, 1, 2)]
+    assert events == [Request(3, 0x8000, 2, 0, 0)]
+    assert top.report(3, 2, flush=True) == [FillOp.notice(3, 0, 0, 2)]
 
 
 def test_indices_count_modulo_65536():
@@ -374,16 +413,34 @@ def test_indices_count_modulo_65536():
     top.config(enable_packet(3, 1))
     assert ring.credit == 0x0001
     assert top.config(doorbell_packet(3, 0x0001)) == [
-        Request(3, 0x8000 + 8 * 0x7FFF, 1, 1, 0),
-        Request(3, 0x8000, 1, 1, 1),
+        Request(3, 0x8000 + 8 * 0x7FFF, 1, 0, 0),
+        Request(3, 0x8000, 1, 0, 1),
     ]
     assert top.look(3) is None
 
 
 def test_completion_fills_slots_from_tag():
     top = Top(d=2)
-    fills = top.complete(make_tag(1537, 4, 1), 2, [0x1111, 0x2222])
+    fills = top.complete(make_tag(1537, 4, 2, 1), [0x1111, 0x2222])
     assert fills == [FillOp.fill(1, 1, 4, 0x1111, slice=3), FillOp.fill(1, 0, 4, 0x2222, slice=3)]
+
+
+def test_short_or_empty_completion_fills_every_slot_of_its_request():
+    top = Top(d=2)
+    tag = make_tag(1537, 4, 2, 1)
+    assert top.complete(tag, [0x1111]) == [
+        FillOp.fill(1, 1, 4, 0x1111, slice=3),
+        FillOp.fill(1, 0, 4, UNFILLED_LANE, slice=3),
+    ]
+    assert top.complete(tag, []) == [
+        FillOp.fill(1, 1, 4, UNFILLED_LANE, slice=3),
+        FillOp.fill(1, 0, 4, UNFILLED_LANE, slice=3),
+    ]
+
+
+def test_long_completion_fills_only_its_request():
+    top = Top(d=2)
+    assert top.complete(make_tag(5, 0, 1, 0), [0x1111, 0x2222]) == [FillOp.fill(5, 0, 0, 0x1111)]
 
 
 # TOP WITH SLICES
@@ -427,6 +484,22 @@ def test_completion_after_reconfiguration_is_dropped():
     assert system.packet(20, 64)[0].line == 0xB000 >> 6
 
 
+def test_sixteen_ring_operations_without_reads_keep_a_held_read_stale():
+    system = System()
+    system.hold_completions = True
+    ready_queue(system, 20, [0x9000, 0xA000, 0xB000], size_code=3)
+    held = list(system.outstanding)
+
+    for ring in range(16):
+        system.config(ring_packet(20, 0x20_0000 + 0x1000 * ring, 4, 3))
+        system.config(enable_packet(20, 1))
+    assert system.top.rings[20].gen != held[0].gen
+
+    for request in held:
+        system.complete(request)
+    assert system.slices[0].queues[20].slots == [EMPTY, EMPTY]
+
+
 def test_ring_wrap_keeps_ring_order():
     system = System()
     ready_queue(system, 40, [0x1000 * (i + 1) for i in range(3)], size_code=3, ring_code=2)
@@ -435,6 +508,22 @@ def test_ring_wrap_keeps_ring_order():
     system.config(doorbell_packet(40, producer))
     lines += [system.packet(40, 64)[0].line for _ in range(3)]
     assert lines == [(0x1000 * (i + 1)) >> 6 for i in range(6)]
+
+
+def test_short_completion_keeps_the_stream_going():
+    system = System()
+    system.hold_completions = True
+    ready_queue(system, 30, [0x1000 * (i + 1) for i in range(6)], size_code=3)
+    request = system.outstanding[0]
+    assert request.count == 2
+
+    system.hold_completions = False
+    system.complete(request, lanes=1)
+    assert system.slices[0].queues[30].slots == [CACHED, CACHED]
+    assert system.packet(30, 64)[0].line == 0x1000 >> 6
+    assert system.packet(30, 64)[0].line == UNFILLED_LANE >> 6
+    assert system.packet(30, 64)[0].line == 0x3000 >> 6
+    assert not system.slices[0].waiting
 
 
 def test_reenable_after_odd_fetch_does_not_stall():
