@@ -287,7 +287,7 @@ diff -ruN a/rtl/rxp_look_map.sv b/rtl/rxp_look_map.sv
 diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
 --- a/rtl/rxp_ring_index.sv
 +++ b/rtl/rxp_ring_index.sv
-@@ -35,7 +35,7 @@
+@@ -36,7 +36,7 @@
    output logic                         look_take,
    output logic                         look_write,       // a queue of the row still wants a look
    output logic [QUEUE_BITS-2:0]        look_write_row,
@@ -296,7 +296,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
  
    // descriptor requests into this slice's request queue
    input  logic                         request_enable,
-@@ -236,16 +236,26 @@
+@@ -246,16 +246,26 @@
    end
  
    // ISSUE
@@ -323,7 +323,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    logic                issue;
    op_t                 issue_op;
  
-@@ -253,16 +263,22 @@
+@@ -263,16 +273,22 @@
    assign cfg_pending = cfg_valid & !cfg_busy & !waiting;
    assign look_reservable = request_enable & request_free & item_free;
  
@@ -351,7 +351,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    assign reserve_item = cfg_go | reserve_request;
  
    always_comb begin
-@@ -315,6 +331,82 @@
+@@ -325,6 +341,82 @@
      end
    end
  
@@ -434,7 +434,7 @@ diff -ruN a/rtl/rxp_ring_index.sv b/rtl/rxp_ring_index.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        s1_valid <= 1'b0;
-@@ -584,10 +676,12 @@
+@@ -627,10 +719,12 @@
    assign cfg_done = s3_valid & (kind.ring | kind.enable | kind.doorbell) & !held;
  
    // LOOK MAP

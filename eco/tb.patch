@@ -1,3 +1,4 @@
+diff -ruN a/tb/rxp_top_tb.sv b/tb/rxp_top_tb.sv
 --- a/tb/rxp_top_tb.sv
 +++ b/tb/rxp_top_tb.sv
 @@ -171,6 +171,10 @@
@@ -19,7 +20,7 @@
  
    // TRANSFER TRACE
    longint trace_from;
-@@ -224,10 +229,18 @@
+@@ -233,10 +238,18 @@
      if (!$value$plusargs("trace_queue=%d", model.trace_queue)) model.trace_queue = -1;
      if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
      if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
@@ -38,7 +39,7 @@
      restart_watch = 0;
      all_low_cycles = 0;
      release_cycle = 0;
-@@ -238,6 +251,7 @@
+@@ -247,6 +260,7 @@
      replenish_high = -1;
      flood_stream = -1;
      flood_next = 0;
@@ -46,7 +47,7 @@
      rst_n = 1'b0;
      trst_n = 1'b0;
      tms = 1'b1;
-@@ -337,6 +351,8 @@
+@@ -420,6 +434,8 @@
    always @(negedge clk) begin
      if (cycle != 0 && functional && replenish && cycle % 16 == 0) model.replenish(replenish_low, replenish_high);
      if (cycle != 0 && functional && flood_stream >= 0 && model.config_queue.size() == 0) flood_doorbell();
@@ -55,7 +56,7 @@
      if (cycle != 0 && functional) begin
        drive_payload();
        drive_completions();
-@@ -468,6 +484,7 @@
+@@ -551,6 +567,7 @@
        watch_host_writes();
        watch_requests();
        watch_completions();
@@ -63,7 +64,7 @@
        watch_outputs();
      end
      if (scan_watch) watch_shift();
-@@ -570,6 +587,17 @@
+@@ -653,6 +670,17 @@
      for (int s = 0; s < STREAMS; s++) begin
        pl_fired[s] = rst_n && pl_valid[s] && (pl_ready[s] === 1'b1);
        if (s == pause_stream && pl_valid[s] && pl_ready[s] !== 1'b1) pause_cycles++;
@@ -81,7 +82,7 @@
        if (every_cycle_check) begin
          if (stream_window_start[s] < 0) begin
            if (pl_fired[s]) begin
-@@ -653,6 +681,14 @@
+@@ -736,6 +764,14 @@
      end
    endfunction
  
@@ -96,7 +97,7 @@
    // Valid and payload hold until the transfer, and the drop counters only grow
    // and never pass the drops predicted so far.
    function automatic void watch_outputs();
-@@ -762,6 +798,12 @@
+@@ -845,6 +881,12 @@
  
    // RUN END
    task automatic finish_run();
@@ -109,7 +110,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("requests %0d, completions %0d, configuration packets %0d, host writes %0d",
               model.request_total, model.completion_total, model.config_total, model.write_total);
-@@ -801,12 +843,14 @@
+@@ -885,12 +927,14 @@
  
    // Settled: nothing offered, outstanding or owed, and no output activity for a while.
    // A queue still short of min(producer, credit) in a quiet block may be
@@ -126,7 +127,7 @@
      bit timed_out;
      quiet = 0;
      start = cycle;
-@@ -826,8 +870,11 @@
+@@ -910,8 +954,11 @@
          break;
        end
        if (quiet == 48 && model.queues_short() != 0) begin
@@ -140,7 +141,7 @@
        end
      end
      if (!timed_out && look_start >= 0)
-@@ -1099,11 +1146,17 @@
+@@ -1187,11 +1234,17 @@
      tap_reset();
      release_reset();
      wait_readys("first reset");
@@ -159,7 +160,7 @@
        "buffers": test_buffers();
        "config": begin
          test_config();
-@@ -1112,6 +1165,8 @@
+@@ -1200,6 +1253,8 @@
          $display("longest look latency: %0d cycles (queue %0d)", model.look_latency_most, model.look_latency_queue);
        end
        "reconfig": test_reconfig();
@@ -168,7 +169,7 @@
        "order": test_order();
        "backpressure": test_backpressure();
        "reset": test_reset();
-@@ -1120,6 +1175,8 @@
+@@ -1208,6 +1263,8 @@
        "shift": test_shift();
        default: model.error($sformatf("unknown test %s", test_name));
      endcase
@@ -177,7 +178,7 @@
      finish_run();
    endtask
  
-@@ -1668,6 +1725,7 @@
+@@ -1759,6 +1816,7 @@
      settle("slot past the producer served");
  
      config_held_for_flush();
@@ -185,7 +186,7 @@
    endtask
  
    // CR-5.2: CONFIGURATION HELD FOR THE FLUSH REPORT
-@@ -1895,6 +1953,103 @@
+@@ -2141,6 +2199,103 @@
      end
    endtask
  
@@ -289,6 +290,7 @@
    // COMPLETIONS OUT OF ORDER
    task automatic test_order();
      int q;
+diff -ruN a/tb/rxp_top_tb_pkg.sv b/tb/rxp_top_tb_pkg.sv
 --- a/tb/rxp_top_tb_pkg.sv
 +++ b/tb/rxp_top_tb_pkg.sv
 @@ -19,10 +19,26 @@
@@ -322,7 +324,7 @@
  
    // buffer placement modes
    localparam int PLACE_ALIGNED = 0;
-@@ -90,6 +106,11 @@
+@@ -120,6 +136,11 @@
      longint cycle;
    } request_record_t;
  
@@ -334,7 +336,7 @@
    // MACRO FAULTS
    localparam int SLICE_MACROS = 2 * D + 1;
    localparam int FAIL_BITS = SLICES * SLICE_MACROS + SLICES + 1;
-@@ -165,6 +186,16 @@
+@@ -201,6 +222,16 @@
        latency_count = 0;
        look_latency_most = 0;
        look_latency_queue = -1;
@@ -350,8 +352,8 @@
 +      look_consumed_queue = -1;
        cp_idle_percent = 0;
        tag_limit = 0;
-     endfunction
-@@ -290,6 +321,32 @@
+       gen_rule = GEN_RULE_UNKNOWN;
+@@ -346,6 +377,32 @@
      int look_latency_most;
      int look_latency_queue;
  
@@ -384,7 +386,7 @@
      // QUEUE STATE AFTER A RESET OR A SWEEP
      function void clear_state();
        for (int q = 0; q < ALL_QUEUES; q++) begin
-@@ -310,10 +367,14 @@
+@@ -372,10 +429,14 @@
          settle_cycle[q] = 0;
          old_cycle[q] = -1000;
          short_since[q] = -1;
@@ -399,7 +401,7 @@
        descriptor_of.delete();
        delivered_at.delete();
        request_log.delete();
-@@ -500,6 +561,14 @@
+@@ -565,6 +626,14 @@
          return;
        end
        cp_busy = 0;
@@ -414,7 +416,7 @@
        if (cp_is_config) begin
          apply_config(cp_config.bits, cp_config.epoch, cycle);
          config_total++;
-@@ -523,7 +592,10 @@
+@@ -588,7 +657,10 @@
        q = int'(bits[14:4]);
        trace(q, cycle, $sformatf("configuration %h", bits[86:0]));
        if ((bits[3:0] == CONFIG_RING || (bits[3:0] == CONFIG_ENABLE && !bits[16])) && enabled[q]) save_old(q, cycle);
@@ -425,8 +427,8 @@
 +      end
        case (bits[3:0])
          CONFIG_RING: begin
-           configured[q] = 1;
-@@ -537,6 +609,7 @@
+           move_gen(q);
+@@ -602,6 +674,7 @@
            fetch[q] = 0;
            next_slot[q] = 0;
            consume[q] = 0;
@@ -434,7 +436,7 @@
            enable_fetch[q] = 0;
            enable_consume[q] = 0;
            exposed_low[q] = 0;
-@@ -549,6 +622,7 @@
+@@ -614,6 +687,7 @@
              next_slot[q] = 0;
              enable_fetch[q] = fetch[q];
              consume[q] = fetch[q];
@@ -442,7 +444,7 @@
              enable_consume[q] = consume[q];
              exposed_low[q] = 0;
              exposed_high[q] = 0;
-@@ -574,6 +648,8 @@
+@@ -639,6 +713,8 @@
          default: ;
        endcase
        look_due(q, cycle);
@@ -451,7 +453,7 @@
      endfunction
  
      function void save_old(int q, longint cycle);
-@@ -626,6 +702,93 @@
+@@ -770,6 +846,93 @@
        look_due(q, cycle);
      endfunction
  
@@ -545,7 +547,7 @@
      // DESCRIPTOR REQUESTS
      function void request(longint unsigned addr, int count, logic [TAG_BITS-1:0] tag, longint cycle);
        int q;
-@@ -668,6 +831,7 @@
+@@ -825,6 +988,7 @@
            if (enabled[q]) begin
              if (consume[q] != enable_consume[q]) error($sformatf("bench: queue %0d used before its late request was seen", q));
              consume[q] = consume[q] + count;
@@ -553,7 +555,7 @@
              enable_fetch[q] = enable_fetch[q] + count;
              enable_consume[q] = enable_consume[q] + count;
            end
-@@ -709,6 +873,8 @@
+@@ -870,6 +1034,8 @@
        fetch[q] = fetch[q] + count;
        next_slot[q] = (next_slot[q] + count) % D;
        look_seen(q, cycle);
@@ -562,7 +564,7 @@
  
        if (delay_plan[q].size() != 0) item.due = cycle + delay_plan[q].pop_front();
        else if (delay_high != 0) item.due = cycle + between(delay_low, delay_high);
-@@ -837,6 +1003,8 @@
+@@ -1086,6 +1252,8 @@
          build_offset[s] += bytes;
        end
        build_buffer[s] = b + 1;
@@ -571,7 +573,7 @@
        if (build_buffer[s] == p.buffers) begin
          writes[s][writes[s].size() - 1].eop = 1;
          writes[s][writes[s].size() - 1].error = p.cut;
-@@ -862,6 +1030,7 @@
+@@ -1112,6 +1280,7 @@
          end
          build_writes(s);
          look_due(expected[s][0].queue, cycle);
