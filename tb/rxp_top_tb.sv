@@ -164,6 +164,7 @@ module rxp_top_tb;
   longint window_start;
   longint window_end;
   longint window_beats;
+  longint stream_beats [STREAMS];
   longint window_packets;
   longint stream_window_start [STREAMS];
   longint stream_window_end [STREAMS];
@@ -280,6 +281,7 @@ module rxp_top_tb;
     window_start = -1;
     window_end = -1;
     window_beats = 0;
+    stream_beats = '{default: 0};
     window_packets = 0;
     every_cycle_check = 0;
     functional = 1;
@@ -675,6 +677,7 @@ module rxp_top_tb;
       end
       if (cycle >= window_start && cycle < window_end && !source_dropped[s]) begin
         window_beats++;
+        stream_beats[s]++;
         if (pl_sop[s]) window_packets++;
       end
     end
@@ -1214,9 +1217,12 @@ module rxp_top_tb;
   // SUSTAINED WORKLOAD
   task automatic test_workload();
     int window;
+    int placement;
     real rate;
     if (!$value$plusargs("window=%d", window)) window = 40000;
-    configure_slices(0, QUEUES - 1, 5, 3, 32);
+    // Buffers at random alignments unless a placement is given
+    if (!$value$plusargs("placement=%d", placement)) placement = PLACE_MIXED;
+    configure_slices(0, QUEUES - 1, 5, 3, 32, placement);
     settle("workload set-up", 60000);
     for (int s = 0; s < STREAMS; s++) start_auto(s, 0, QUEUES - 1, 64, 1518);
     wait_cycles(2);
@@ -1229,6 +1235,7 @@ module rxp_top_tb;
     $display("FIGURE workload_end_ns %0.1f", edge_ns(window_end - 1));
     $display("FIGURE throughput_gbps %0.1f", rate);
     $display("workload: %0d beats and %0d packets in %0d cycles", window_beats, window_packets, window);
+    for (int s = 0; s < STREAMS; s++) $display("workload: slice %0d takes %0.1f Gb/s", s, gbps(stream_beats[s], window));
     if (rate < 1020.0) model.error($sformatf("throughput %0.1f Gb/s, limit 1020", rate));
     reconfigure_under_load();
     settle("workload end", 20000);
