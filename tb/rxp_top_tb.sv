@@ -955,6 +955,19 @@ module rxp_top_tb;
     end
   endtask
 
+  // The same for one stream, while others may carry traffic.
+  task automatic wait_stream_written_on(int s, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (source_active[s] || send_queue[s].size() != 0 || !model.stream_idle(s)) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error($sformatf("stream %0d: packets not written in time", s));
+        return;
+      end
+    end
+  endtask
+
   task automatic assert_reset(real fraction);
     @(posedge clk);
     #(period_ns * fraction);
@@ -1916,7 +1929,9 @@ module rxp_top_tb;
   // apart, those of old rings in a shuffled order and then the last ring's
   // own, and two more packets take its last two buffers. A read that waits
   // for the held ones ends the run if it still has not come LOOK_LIMIT
-  // cycles after they went back.
+  // cycles after they went back. All the while, packets to 32 queues of each
+  // other slice keep reads out at the host, so that the reads never go quiet
+  // by themselves and the held queue's requests resume only through a drain.
   task automatic stale_in_every_generation();
     int q;
     int made_before;
@@ -1930,6 +1945,13 @@ module rxp_top_tb;
     model.completion_delay[q] = 16;
     held_most = 0;
     returned_before = held_returns;
+    for (int s = 0; s < STREAMS; s++) if (s != 1) post_rings(s * QUEUES + 400, s * QUEUES + 431, 5, 3, 24, PLACE_MIXED);
+    for (int s = 0; s < STREAMS; s++) if (s != 1) for (int k = 400; k <= 431; k++) model.post_enable(s * QUEUES + k, 1);
+    settle("every generation, other queues set-up");
+    replenish_low = 400;
+    replenish_high = 431;
+    replenish = 1;
+    for (int s = 0; s < STREAMS; s++) if (s != 1) start_auto(s, 400, 431, 64, 512, 30);
     for (int ring = 0; ring <= 16; ring++) begin
       made_before = model.requests_for(q);
       model.post_ring(q, 2, 0);
@@ -1941,12 +1963,14 @@ module rxp_top_tb;
       made_before = model.requests_for(q);
       model.delay_plan[q].push_back(HOLD_DELAY);
       for (int k = 0; k < D; k++) send(1, 299, 100);
-      wait_stream_written();
+      wait_stream_written_on(1);
       await_request(q, made_before + 1, where);
       model.delay_plan[q].delete();
       if (model.held_count(q, cycle) > held_most) held_most = model.held_count(q, cycle);
     end
     $display("%s: up to %0d reads held at once, %0d returned early for a read that waited", where, held_most, held_returns - returned_before);
+    stop_auto();
+    replenish = 0;
     returned = model.held_count(q, cycle);
     model.release_held(q, cycle, 5, 1, 1);
     settle("every generation, held reads returned");
@@ -2866,7 +2890,10 @@ module rxp_top_tb;
       toggle_scan_en(0);
     end
     wait_cycles(20);
-    $display("macro accesses in shift: %0d", macro_accesses);
+    if (macro_checkers == 0)
+      $display("macro accesses in shift: not watched, no checker is bound into the macro models in this build");
+    else
+      $display("macro accesses in shift: %0d, watched by %0d checkers", macro_accesses, macro_checkers);
     if (macro_accesses != 0)
       model.error($sformatf("%0d macro accesses while test_mode and scan_en were high, the first by %s", macro_accesses, macro_first_access));
 
@@ -2889,26 +2916,3 @@ module rxp_top_tb;
   endtask
 
 endmodule
-
-// Counts the enabled edges of a macro port while the bench watches shift.
-module rxp_macro_shift_check (
-  input logic clock,
-  input logic enable
-);
-
-  import rxp_top_tb_pkg::*;
-
-  always @(posedge clock) begin
-    if (macro_watch && enable !== 1'b0) begin
-      if (macro_accesses == 0) macro_first_access = $sformatf("%m at %0.1f ns", $realtime);
-      macro_accesses++;
-    end
-  end
-
-endmodule
-
-bind fakeram7_256x256 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
-bind fakeram7_64x256 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
-bind fakeram_256x64 rxp_macro_shift_check u_shift_check (.clock(clk), .enable(ce_in | we_in));
-bind fakeregfile_128x64 rxp_macro_shift_check u_read_check (.clock(rclk), .enable(ren_in));
-bind fakeregfile_128x64 rxp_macro_shift_check u_write_check (.clock(wclk), .enable(wen_in));

@@ -58,8 +58,11 @@ package rxp_top_tb_pkg;
 
   // MACRO ACCESSES IN SHIFT
   // Set by the bench while test_mode and scan_en are high past the sampling
-  // delay, and counted by the checkers bound into the macro models.
+  // delay, and counted by checkers bound into the macro models. The bench
+  // itself binds none, since it reaches no further than the top's ports; the
+  // shift macro case (tests/cases/shift_macros) builds it with its checkers.
   bit macro_watch = 1'b0;
+  int macro_checkers = 0;
   int macro_accesses = 0;
   string macro_first_access = "";
 
@@ -1181,8 +1184,13 @@ package rxp_top_tb_pkg;
 
     function bit streams_idle();
       for (int s = 0; s < STREAMS; s++) begin
-        foreach (expected[s][i]) if (!expected[s][i].dropped) return 0;
+        if (!stream_idle(s)) return 0;
       end
+      return 1;
+    endfunction
+
+    function bit stream_idle(int s);
+      foreach (expected[s][i]) if (!expected[s][i].dropped) return 0;
       return 1;
     endfunction
 

@@ -108,3 +108,30 @@ completion-cases: $(COMPLETION_DIR)/files.f
 	  if [ $$status -eq 0 ] && grep -qx "CASE PASS $$name" $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)|CASE FAIL|^ERROR' $$log; then \
 	    echo "PASS $$name"; else echo "FAIL $$name (exit $$status), see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0 && echo "completion-cases: $(words $(COMPLETION_CASES)) passed, 0 failed"
+
+# SHIFT MACRO CASE
+# The top bench's shift run, built with a checker bound into every macro model
+# port: no macro may be enabled while test_mode and the sampled scan enable are
+# high. The run must report every checker bound (one per single-port macro, two
+# per register file) and no access, and end with the bench's pass line.
+SHIFT_MACRO_DIR ?= $(SLICE_BENCH_ROOT)/build/shift_macros
+SHIFT_MACRO_CHECK := tests/cases/shift_macros/macro_shift_check.sv
+SHIFT_MACRO_CHECKERS := 29
+
+$(SHIFT_MACRO_DIR)/files.f: $(SLICE_BENCH_ROOT)/designs/rxp_top.json $(SLICE_BENCH_ROOT)/$(SHIFT_MACRO_CHECK)
+	mkdir -p $(@D)
+	cd $(SLICE_BENCH_ROOT) && $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  designs/rxp_top.json > $@.part
+	test -s $@.part
+	printf '%s\n' $(SLICE_BENCH_MODELS) $(SHIFT_MACRO_CHECK) >> $@.part
+	mv $@.part $@
+
+.PHONY: shift-macro-case
+check: shift-macro-case
+shift-macro-case: $(SHIFT_MACRO_DIR)/files.f
+	@cd $(SLICE_BENCH_ROOT) && log=$(SHIFT_MACRO_DIR)/shift.log; \
+	  timeout 900 $(call sim_bench,$<,rxp_top_tb,1,+test=shift +seed=1) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "macro accesses in shift: 0, watched by $(SHIFT_MACRO_CHECKERS) checkers" $$log \
+	    && grep -qx "BENCH PASS" $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)|^ERROR' $$log; then \
+	    echo "shift-macro-case: passed, $(SHIFT_MACRO_CHECKERS) checkers, no macro access in shift"; \
+	  else grep -E "macro accesses|ERROR|error" $$log | head -5; echo "shift-macro-case: FAIL (exit $$status), see $$log"; exit 1; fi
