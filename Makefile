@@ -111,8 +111,12 @@ $(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
 # stricter hold budget of the output ports (ps). The latter covers the flow's
 # extraction, which read the scan outputs' hold 12.5 ps better than
 # sign-off's (flow/port_eco.tcl). The last step repairs setup on the flow's
-# own constraints, which the final stage's check reads (mode flow).
-PORT_ECO_rxp_top := shift:fast:hold:0:15 func:slow:setup:5:0 shift:slow:setup:5:0 flow:slow:setup:2:0
+# own constraints, which the final stage's check reads (mode flow). The hold
+# step in func mode covers the scan inputs that feed a slice's scan pins
+# straight through, which sign-off times in func and capture mode as well:
+# scan_in[41] to u_slice2/scan_in[9] missed hold by 5.8 ps at FF in both
+# (top run 48).
+PORT_ECO_rxp_top := shift:fast:hold:0:15 func:fast:hold:2:0 func:slow:setup:5:0 shift:slow:setup:5:0 flow:slow:setup:2:0
 # A gate on a failing path from a slice's pin to a port that stands more
 # than this (um) off the straight line between the two is moved onto it.
 PORT_ECO_DETOUR := 10

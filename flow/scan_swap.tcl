@@ -45,6 +45,31 @@ set scan_en_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE
 [$scan_en_buffer findITerm Y] connect $scan_en
 $scan_en_buffer setDoNotTouch 1
 
+# Logic that reads the scan_en port itself, such as the slice's macro gating
+# (test_mode & scan_en), takes it through an input buffer of its own, because
+# every port must meet a buffer before logic. The flow's port buffering left
+# the slice's gate on the port net beside the buffer above (slice run 19).
+if {$scan_en_source eq $scan_en_port_net} {
+  set logic_iterms {}
+  foreach iterm [$scan_en_port_net getITerms] {
+    if {[[$iterm getInst] getName] ne [$scan_en_buffer getName]} {
+      lappend logic_iterms $iterm
+    }
+  }
+  if {[llength $logic_iterms]} {
+    set scan_en_logic [odb::dbNet_create $block scan_en_logic]
+    foreach iterm $logic_iterms {
+      $iterm disconnect
+      $iterm connect $scan_en_logic
+    }
+    set input_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_BUFFER)] scan_en_input_buffer]
+    [$input_buffer findITerm A] connect $scan_en_port_net
+    [$input_buffer findITerm Y] connect $scan_en_logic
+    $input_buffer setDoNotTouch 1
+    utl::info FLW 914 "scan_en: [llength $logic_iterms] logic pins take the port through scan_en_input_buffer"
+  }
+}
+
 set swapped 0
 set excluded 0
 set plain {}
