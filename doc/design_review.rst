@@ -484,11 +484,11 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        trace", lists the minimum-size rate as a miss for release 1.1. It
        names the scan's share of the gap (about 46%, with 346 Gb/s in a copy
        without the scan against about 214) as the subject of this change.
-       The plan sets no minimum-size target and lowers the rate. On the
-       current bench the patched copy gives 193.2 Gb/s in ``minsize`` at
-       seed 1, where the released RTL gives 221.1. With ``+warm=10000
-       +window=20000`` at seeds 1 to 3 it gives 181.3, 180.0 and 170.4 Gb/s
-       against 210.7, 227.0 and 214.7, a loss of 14 to 21%. The plan states
+       The plan sets no minimum-size target and lowers the rate. With
+       ``+warm=10000 +window=20000`` at seeds 1 to 3 the patched copy gives
+       181.3, 180.0 and 170.4 Gb/s, 14 to 21% below the released RTL at the
+       same seeds (the released rate is in *Aspiring-RXP specification*,
+       section "Latency and throughput"). The plan states
        14%, measured on an older bench. The loss comes from the scan taking
        every second pick. Putting the released report rule back into the
        patched copy still gave 171.6 to 184.2 Gb/s. The map of CR-9.3 gave
@@ -498,9 +498,9 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        about 346 Gb/s, so the plan's target is at least 300 Gb/s in
        ``minsize``, and at least the released rate at each seed. On the
        patched RTL, top ``+test=minsize`` with ``+warm=10000
-       +window=20000`` at seeds 1 to 3 gives 344.9, 341.5 and 341.6 Gb/s
-       against 210.7, 227.0 and 214.7, and in the run's own window 356.9,
-       323.5 and 360.8 against 221.1, 211.4 and 220.2
+       +window=20000`` at seeds 1 to 3 gives 344.9, 341.5 and 341.6 Gb/s,
+       above the released rate at every seed (at most 229.9 Gb/s,
+       *Aspiring-RXP specification*, section "Latency and throughput")
      - the ECO's sign-off goal ``bench_minsize_gbps`` of at least 300 Gb/s
        on sign-off's ``minsize`` run (356.9 Gb/s on release 1.1). Top
        ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1 to 3

@@ -294,6 +294,12 @@ descriptor for it at the top's last look).
   one cycle for each beat that makes two host writes, within 16 cycles after
   that beat's transfer. It rises again at most
   16 cycles after the fill or notice that ends a pause was transferred.
+  At the top's ports, ``pl_ready`` falls within 12 cycles of the transfer of
+  the beat whose take finds its slot ``AWAIT`` (for a take held back behind
+  an earlier pause of the stream, within 12 cycles of that pause's end),
+  unless the pause ends first, and with the slice's fill port free it rises
+  within 16 cycles of the transfer on ``cp_*`` of the completion that ends
+  the pause.
 - A paused packet goes ahead of fills, so a fill-port operation waits at most
   4 cycles for the packets' own use of the queue state.
 - Pending counts are reported on ``qr_*``, one queue a transfer, with the
@@ -589,7 +595,10 @@ payload beat or completion is taken at an edge while it is low. They
 follow ``rst_n`` through the reset synchronizer's clear and two gates,
 not through a register, so a neighbour that samples them less than that
 delay after the fall can still see them high or changing. While the sweep
-runs every ``*_ready`` and every ``*_valid`` output is low. After it,
+runs every ``*_ready`` and every ``*_valid`` output is low. Every ready of
+the top rises in the same cycle at the sweep's end: after a core reset at the
+259th ``clk`` edge after the first edge that samples ``rst_n`` high, and
+after BIST or a stop together as well. After it,
 every queue is disabled with generation 0 and empty slots, and every ring
 index is zero. Descriptor reads that were outstanding at the reset must be
 dropped by the host before it releases ``rst_n``, because generations restart
@@ -606,9 +615,10 @@ BIST starts on a rising edge of the ``BIST_CONTROL`` start bit, which a core
 reset does not see as an edge. A ``trst_n`` or ``rst_n`` within 4 ``clk``
 cycles of the Update-DR edge that sets the start bit may or may not start
 BIST, and a run started so is stopped again by either. The top first stops
-issuing requests, so that no new request enters the request queues later
-than the 8th ``clk`` edge after that Update-DR edge (requests already queued
-still leave on ``dr_*``), and waits
+issuing requests, so that no request enters the request queues, and no new
+request is presented on ``dr_*``, later than the 8th ``clk`` edge after that
+Update-DR edge (one that is presented already stays until it is transferred;
+those still in the request queues are dropped with the queue state), and waits
 until every outstanding request has completed, then holds every ready low
 except ``qr_ready``, which stays open until every packet in the completion
 stage, a held one included, has been applied. It then tests all 25 macros

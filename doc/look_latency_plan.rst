@@ -517,7 +517,8 @@ Trade
    * - released (four rows and a scan)
      - none
      - 249 cells in the look map
-     - 210.7, 227.0, 214.7 Gb/s
+     - 210.7, 227.0, 214.7 Gb/s (*Aspiring-RXP specification*, "Latency
+       and throughput", seeds 1 to 3)
    * - draft (the scan takes every second pick)
      - 17,548 as planned, unbounded with item places
      - about 132 cells more at the top for all four slices
@@ -643,9 +644,6 @@ difference of probe or bench explains that.
    * - Figure
      - Released
      - Release 1.1
-   * - ``minsize_gbps``, seeds 1 to 3
-     - 221.1, 211.4, 220.2
-     - 356.9, 323.5, 360.8
    * - ``minsize_gbps``, ``+warm=10000 +window=20000``, seeds 1 to 3
      - 210.7, 227.0, 214.7
      - 344.9, 341.5, 341.6
@@ -958,7 +956,9 @@ follows. That document gives their status and the tests that cover them.
        scan gave about 346 Gb/s. The target is therefore at least 300 Gb/s
        in ``minsize``, which sign-off of the ECO checks
        (``bench_minsize_gbps``), and at least the released rate at each
-       seed (210.7, 227.0 and 214.7 Gb/s).
+       seed (210.7, 227.0 and 214.7 Gb/s at seeds 1 to 3, part of the
+       measurement in *Aspiring-RXP specification*, section "Latency and
+       throughput").
      - 356.9 Gb/s in sign-off's ``minsize`` run, and 344.9, 341.5 and
        341.6 Gb/s with ``+warm=10000 +window=20000``
    * - CR-9.3, a smaller bound from a want-bit map

@@ -347,16 +347,15 @@ well, although 86% of them find nothing to fetch. A queue left to the scan
 waits about 960 cycles for its look, and a packet that meets one of its
 ``AWAIT`` slots pauses its stream for that long.
 
-The simulation gives 53.1 Gb/s a slice on average (lowest slice 50.7) and
-212.5 Gb/s in all (lowest 209.1). The top bench's ``minsize`` run gives
-215.2 Gb/s (``FIGURE minsize_gbps``, seed 1, 4,000 cycles), and windows of
-20,000 cycles after 10,000 cycles of warm-up gave 213.8, 210.3 and
-217.2 Gb/s at seeds 1 to 3. With ``--scheduler ideal`` the simulation gives
-499.9 Gb/s, with the request port as the bound at 512 Gb/s. That scheduler is
-not the one built, so the 500.3 Gb/s that an earlier version of this section
-gave is not the rate to expect.
+The model's simulation gives 53.1 Gb/s a slice on average (lowest slice
+50.7) and 212.5 Gb/s in all (lowest 209.1), within the range that the top
+bench gives for the same workload (*Aspiring-RXP specification*, section
+"Latency and throughput", which holds the block's minimum-size rate). With
+``--scheduler ideal`` the simulation gives 499.9 Gb/s, with the request port
+as the bound at 512 Gb/s. That scheduler is not the one built, so it is not
+the rate to expect.
 
-We traced the top bench's run with ``make trace-minsize`` on the RTL and
+The top bench's run was traced with ``make trace-minsize`` on the RTL and
 bench of commit ``7732f27``. The make target builds the bench in Verilator
 with the trace module of ``tests/trace`` bound into the top and runs
 ``+test=minsize +seed=1 +trace_window=59472:63472 +period_ns=1``, which is
@@ -368,9 +367,9 @@ form, over the 100,000 cycles of seed 1.
 
 The bench's set-up now sends every ring packet before its enable, which
 moves the run's window to cycles 29,779 to 33,779 (the default of ``make
-trace-minsize``). The run then gives 221.1 Gb/s, 12,253 of its 16,000 stream
-cycles are paused on ``AWAIT`` slots (77% as before), and the tables below
-stay those of commit ``7732f27``.
+trace-minsize``). In that window 12,253 of the 16,000 stream cycles are
+paused on ``AWAIT`` slots (77% as before), and the tables below stay those
+of commit ``7732f27``.
 
 Each cycle of a stream either takes a beat or is held. A held cycle in which
 the stream is paused on an ``AWAIT`` slot is charged to the place of the
@@ -546,9 +545,11 @@ look map could not hold, and every look, whether it finds work or not, holds
 the one request-queue entry of its slice. With the ideal scheduler the
 streams wait almost only for the host round trip.
 
-To size each cause we changed copies of the RTL outside the project and ran
-the top bench's ``minsize`` run on them with ``+warm=10000 +window=20000``.
-The model ran the same sizes.
+To size each cause, copies of the RTL of commit ``7732f27`` were changed
+outside the project and the top bench's ``minsize`` run was made on them
+with ``+warm=10000 +window=20000``. The model ran the same sizes. The
+as-built row is that commit's; the released rate is in *Aspiring-RXP
+specification*, section "Latency and throughput".
 
 .. list-table:: Minimum-size rate with other sizes (Gb/s in all)
    :header-rows: 1
@@ -591,7 +592,7 @@ Release 1.1 replaces the four-row map and its scan with a want bit for each
 of the 256 rows, picked in turn, and bounds each class of the ring index's
 issue (*Look latency (release 1.1)*). On its patch the top bench's
 ``minsize`` run gives 344.9, 341.5 and 341.6 Gb/s with ``+warm=10000
-+window=20000`` at seeds 1 to 3, against 210.7, 227.0 and 214.7 released,
++window=20000`` at seeds 1 to 3, above the released rate at the same seeds,
 close to the 346 Gb/s of the copy with a 256-row map above, where the
 request-queue entry was the main bound. The model still simulates release
 1.0.1's ring index and look map. ``--look-rows 256`` comes nearest to
@@ -606,10 +607,13 @@ bits a beat. If nothing pauses this is 256 Gb/s a slice. Counted in bytes the
 same run would give 251.1 Gb/s, because the last beat of a packet is only
 partly used.
 
-At size code 3 and ``D`` = 2 we expect 255.8 Gb/s a slice on average and
-1,023.2 Gb/s in all. The lowest slice over the five runs was 255.1 Gb/s and
-the lowest total 1,022.7 Gb/s. These meet the limits of 255 Gb/s a slice and
-1,020 Gb/s in all, but the margin at one slice is small. With a 48-cycle
+At size code 3 and ``D`` = 2 the model gives 255.8 Gb/s a slice on average
+and 1,023.2 Gb/s in all. The lowest slice over its five runs was 255.1 Gb/s
+and the lowest total 1,022.7 Gb/s. The targets are 255 Gb/s for a slice, in
+its own bench and for each slice of the top's run, and 1,020 Gb/s in all;
+the top bench's figures, which meet them, are in *Aspiring-RXP
+specification*, section "Latency and throughput". The margin at one slice
+is small. With a 48-cycle
 path one slice of one run fell to 254.8 Gb/s, and with ``D`` = 3 every run
 gave 256.0 Gb/s. The figure also assumes that every queue's slots are filled
 before the measurement window opens.

@@ -537,9 +537,10 @@ Each clock domain can be reset alone.
      - the TAP and its BIST control are reset, a running BIST stops and the
        sweep follows
    * - BIST start
-     - no new descriptor request is made after the 8th ``clk`` edge that
-       follows the Update-DR edge setting the start bit, and the readys
-       fall once no request is outstanding
+     - no request enters the request queues or is newly presented on
+       ``dr_*`` after the 8th ``clk`` edge that follows the Update-DR edge
+       setting the start bit, and the readys fall once no request is
+       outstanding
      - all 25 macros are tested, then swept, so all queue state is lost
    * - BIST stop
      - the readys stay low until the sweep ends
@@ -616,12 +617,26 @@ Throughput is counted in accepted beats of packets that were not dropped,
 times 256 bits, over a measurement window. Counting bytes instead would
 charge the part-filled last beat of each packet to the design. The
 sustained workload offers one beat per cycle on all streams, with packet
-lengths uniform from 64 to 1,518 bytes, random queues, 2 KB buffers, the host
-always ready and completions returned 256 cycles after their requests. The
-targets are 255 Gb/s per slice and 1,020 Gb/s at the top. The smallest buffer
-size that keeps line rate at the built D, and the sustained rate for
-minimum-size packets to random queues, are derived in *Reference model*,
-section "Derived rates".
+lengths uniform from 64 to 1,518 bytes, random queues, 2 KB buffers at any
+byte alignment, the host always ready and completions returned 256 cycles
+after their requests. The targets are 1,020 Gb/s at the top and 255 Gb/s
+for a slice, both in the slice's own bench and for each slice in the top's
+run. Over 100,000-cycle windows at seeds 1 to 8 the top bench's workload run
+(``+test=workload +window=100000``) gives 1,021.9 to 1,023.6 Gb/s at the top
+and 255.0 to 256.0 Gb/s in each slice. The rate does not depend on the
+alignment: at seed 1 it is 1,023.4 Gb/s with every buffer 64-byte aligned and
+1,022.3 Gb/s with every buffer at a random byte (``+placement=0`` and
+``+placement=1``).
+
+The minimum-size rate has no target. Its workload is 64-byte packets on all
+four streams to random queues of all 2,048, every ring stocked with 64
+descriptors, the host always ready and completions returned 256 cycles after
+their requests. After 10,000 cycles of warm-up, 20,000-cycle windows give
+201.4 to 229.9 Gb/s at seeds 1 to 8 (top bench, ``+test=minsize +warm=10000
++window=20000``), so the block sustains at least 200 Gb/s of minimum-size
+packets. Other documents refer to this figure. The smallest buffer size that
+keeps line rate at the built D, and the causes of the minimum-size rate, are
+derived in *Reference model*, section "Derived rates".
 
 Sizing parameter
 ----------------

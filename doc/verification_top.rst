@@ -609,7 +609,8 @@ so the cycles are the firmer figure.
 
 The shorter set-ups move the recorded figures. The windows of ``workload``
 and ``peak`` start at 27,780 and 27,778 ns instead of 57,472 ns,
-``minsize_gbps`` rises from 215.2 to 221.1 and ``bench_cycles`` (from
+``minsize_gbps`` (one 4,000-cycle window at seed 1) moves and
+``bench_cycles`` (from
 ``peak``) falls from 62,296 to 32,513, and ``config_hold_max_cycles`` is
 new. Sign-off's record check therefore needs ``runs/signoff.csv`` written
 again with ``--record``. ``throughput_gbps`` (1,023.6) and
@@ -947,13 +948,14 @@ stage. The ``minsize`` run has none of these.
 Results of the trace
 ~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make trace-minsize`` on the RTL and bench of commit ``7732f27``,
-with the window set to the run's own, ``59472:63472``. The run passed, its
-figure was 215.2 Gb/s and the trace's rate 215.168 Gb/s, and the four-state
-simulator printed the same ``TRACE`` lines. *Reference model*, section
-"Minimum-size packets", tables the counts beside the model's. On the
-current bench, whose set-up sends every ring packet before its enable, the
-window is ``29779:33779`` and the run gives 221.1 Gb/s (trace 221.056).
+``make trace-minsize`` was run on the RTL and bench of commit ``7732f27``,
+with the window set to the run's own, ``59472:63472``. The run passed, the
+trace's rate equalled the run's figure to the fourth digit, and the
+four-state simulator printed the same ``TRACE`` lines. *Reference model*,
+section "Minimum-size packets", tables the counts beside the model's. On
+the current bench, whose set-up sends every ring packet before its enable,
+the window is ``29779:33779``. The block's minimum-size rate is the one in
+*Aspiring-RXP specification*, section "Latency and throughput".
 
 The streams were paused on ``AWAIT`` slots in 77% of their cycles, and 55%
 of those paused cycles waited for a look whose row the four-row look map
@@ -963,10 +965,10 @@ look, so it could not make its request, and 86% of the scan's looks found
 nothing to fetch while holding that entry. The request port was busy in
 39% of the cycles, so it was not the bound.
 
-To size the causes we built copies of the RTL outside the project with a
-256-row look map, or two or four request-queue entries, and ran
-``minsize`` on them with ``+warm=10000 +window=20000``. Their rates are
-tabled in the same section. Without the scan the rate rose from about 214 to
+To size the causes, copies of the RTL were built outside the project with a
+256-row look map, or two or four request-queue entries, and
+``minsize`` was run on them with ``+warm=10000 +window=20000``. Their rates
+are tabled in the same section. Without the scan the rate rose to about
 346 Gb/s, which is 46% of the gap to the model's ideal scheduler. Deeper
 request queues moved the bound to the completion stage. The changes were
 simulated only, and none of them was synthesized or timed.
@@ -982,7 +984,7 @@ queue and completion stage as they are. The specification states no rate
 for minimum-size packets, so no target is missed. The plan bounds that rate
 by descriptor supply alone (one request a cycle in all, one ring-index op
 every second cycle a slice), which allows 512 Gb/s, and the built design
-reaches 43% of it. We list that as a miss for release 1.1. The look map's
+reaches about 43% of it. That is listed as a miss for release 1.1. The look map's
 scan accounts for about 46% of the gap and is the subject of the look
 latency change of that release. The slice's single request-queue entry
 accounts for the rest and lies outside it.
@@ -990,7 +992,8 @@ accounts for the rest and lies outside it.
 Release 1.1 replaces the four-row map and its scan with a want bit for each
 of the 256 rows (*Look latency (release 1.1)*). On its patch ``minsize``
 gives 344.9, 341.5 and 341.6 Gb/s with ``+warm=10000 +window=20000`` at
-seeds 1 to 3 (210.7, 227.0 and 214.7 released), about 67% of the 512 Gb/s.
+seeds 1 to 3, above the released rate at each of these seeds, about 67% of
+the 512 Gb/s.
 That is close to the 346 Gb/s of the copy without the scan, so the rest of
 the gap is most likely the request-queue entry, but the run was not traced.
 The trace reads the released map's registers (``queued``, ``scanning``,

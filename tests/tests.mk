@@ -109,6 +109,42 @@ completion-cases: $(COMPLETION_DIR)/files.f
 	    echo "PASS $$name"; else echo "FAIL $$name (exit $$status), see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0 && echo "completion-cases: $(words $(COMPLETION_CASES)) passed, 0 failed"
 
+# PORT FIGURES
+# The runs behind the figures that the interface and the specification state
+# for the readys and the rates, outside check. The ready probe
+# (tests/cases/probes) is bound beside the top bench and prints where the
+# readys rise after sweeps and around pauses; the rate runs are the bench's
+# own. Every run must end with the bench's pass line. The summary goes to
+# build/port_figures/summary.txt.
+PORT_FIGURE_DIR ?= $(SLICE_BENCH_ROOT)/build/port_figures
+PORT_FIGURE_PROBE := tests/cases/probes/ready_probe.sv
+PORT_FIGURE_PROBE_RUNS := reset bist,+sram_fault bist_reset order minsize backpressure buffers workload config
+PORT_FIGURE_SEEDS := 1 2 3 4 5 6 7 8
+PORT_FIGURE_JOBS ?= 4
+
+$(PORT_FIGURE_DIR)/files.f: $(SLICE_BENCH_ROOT)/designs/rxp_top.json $(SLICE_BENCH_ROOT)/$(PORT_FIGURE_PROBE)
+	mkdir -p $(@D)
+	cd $(SLICE_BENCH_ROOT) && $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  designs/rxp_top.json > $@.part
+	test -s $@.part
+	printf '%s\n' $(SLICE_BENCH_MODELS) $(PORT_FIGURE_PROBE) >> $@.part
+	mv $@.part $@
+
+.PHONY: port-figures
+port-figures: $(PORT_FIGURE_DIR)/files.f
+	@cd $(SLICE_BENCH_ROOT) && rm -f $(PORT_FIGURE_DIR)/*.log $(PORT_FIGURE_DIR)/jobs && \
+	for run in $(PORT_FIGURE_PROBE_RUNS); do echo "probe_$${run%%,*} +test=$$run +seed=1" | tr , ' ' >> $(PORT_FIGURE_DIR)/jobs; done && \
+	for seed in $(PORT_FIGURE_SEEDS); do \
+	  echo "minsize_$$seed +test=minsize +seed=$$seed +warm=10000 +window=20000" >> $(PORT_FIGURE_DIR)/jobs; \
+	  echo "workload_$$seed +test=workload +seed=$$seed +window=100000" >> $(PORT_FIGURE_DIR)/jobs; done && \
+	echo "aligned_1 +test=workload +seed=1 +window=100000 +placement=0" >> $(PORT_FIGURE_DIR)/jobs && \
+	echo "byte_1 +test=workload +seed=1 +window=100000 +placement=1" >> $(PORT_FIGURE_DIR)/jobs && \
+	xargs -P $(PORT_FIGURE_JOBS) -L 1 sh -c 'name=$$0; top=rxp_top_tb; case $$name in probe_*) top="rxp_top_tb --top ready_probe";; esac; \
+	  timeout 1800 $(call sim_bench,$(PORT_FIGURE_DIR)/files.f,$$top,1,"$$@") > $(PORT_FIGURE_DIR)/$$name.log 2>&1 || echo "$$name: exit $$?"' \
+	  < $(PORT_FIGURE_DIR)/jobs && \
+	failed=0 && for log in $(PORT_FIGURE_DIR)/*.log; do grep -qx "BENCH PASS" $$log || { echo "no pass line: $$log"; failed=1; }; done && \
+	$(PYTHON) scripts/port_figures.py $(PORT_FIGURE_DIR) | tee $(PORT_FIGURE_DIR)/summary.txt && test $$failed -eq 0
+
 # SHIFT MACRO CASE
 # The top bench's shift run, built with a checker bound into every macro model
 # port: no macro may be enabled while test_mode and the sampled scan enable are
