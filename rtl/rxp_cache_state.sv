@@ -527,28 +527,31 @@ module rxp_cache_state
   assign idle = ~op1_valid & ~op2_valid & ~op3_valid & ~result_valid;
 
   // INVARIANTS
+  // They hold in functional operation only. In test mode the flops take scan
+  // patterns, and a simulation that runs this RTL inside a scanned netlist
+  // feeds it the netlist's shifted values.
   property fresh_take_in_traffic;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       take_fresh |-> accepting && !take_waiting;
   endproperty
 
   property one_kind_of_issue;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       !(issue_stream && issue_fill);
   endproperty
 
   property no_operation_during_sweep;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       sweep |-> !op3_valid;
   endproperty
 
   property bypass_matches;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (match1 == (rec1_valid && rec1_queue == op3_queue)) && (match2 == (rec2_valid && rec2_queue == op3_queue));
   endproperty
 
   property head_within_ring;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       live |-> int'(head_now) < D;
   endproperty
 

@@ -393,13 +393,16 @@ module rxp_rotator
   end
 
   // INVARIANTS
+  // They hold in functional operation only. In test mode the flops take scan
+  // patterns, and a simulation that runs this RTL inside a scanned netlist
+  // feeds it the netlist's shifted values.
   property one_line_a_cycle;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       !(emit_deferred && emit_beat);
   endproperty
 
   property beat_in_line_range;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       a_valid |-> (a_count != '0) && (a_count <= 6'd32);
   endproperty
 

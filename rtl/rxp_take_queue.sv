@@ -326,33 +326,36 @@ module rxp_take_queue
   end
 
   // INVARIANTS
+  // They hold in functional operation only. In test mode the flops take scan
+  // patterns, and a simulation that runs this RTL inside a scanned netlist
+  // feeds it the netlist's shifted values.
   property head_outcome_matches;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       head_done |-> head_taken == taken[index_of(consume_pointer)];
   endproperty
 
   property consume_only_done;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       consume |-> head_done;
   endproperty
 
   property result_after_resolve;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       result_valid |-> state[result_entry] == ENTRY_RESOLVED;
   endproperty
 
   property outcome_in_flight;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       outcome_valid |-> state[outcome_entry] == ENTRY_FLIGHT;
   endproperty
 
   property open_matches_state;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       request_open == (!issue_wait && !retry_mode && alloc_free);
   endproperty
 
   property pointers_one_hot;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       $onehot(alloc_pointer) && $onehot(issue_pointer) && $onehot(consume_pointer);
   endproperty
 
