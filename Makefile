@@ -115,8 +115,13 @@ $(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
 # step in func mode covers the scan inputs that feed a slice's scan pins
 # straight through, which sign-off times in func and capture mode as well:
 # scan_in[41] to u_slice2/scan_in[9] missed hold by 5.8 ps at FF in both
-# (top run 48).
-PORT_ECO_rxp_top := shift:fast:hold:0:15 func:fast:hold:2:0 func:slow:setup:5:0 shift:slow:setup:5:0 flow:slow:setup:2:0
+# (top run 48). The hold steps come after the setup steps, whose repairs
+# speed up input paths: run in front of them, func hold was repaired to
+# +2.1 ps and sign-off then read cp_valid to u_cp_stage.out_valid 22.4 ps
+# short at FF, with 418 ends missing (top run 49). Repair of hold keeps the
+# mode's setup slack, and a last setup step on the flow's constraints mends
+# what the hold steps took from them.
+PORT_ECO_rxp_top := func:slow:setup:5:0 shift:slow:setup:5:0 shift:fast:hold:0:15 func:fast:hold:2:0 flow:slow:setup:2:0
 # A gate on a failing path from a slice's pin to a port that stands more
 # than this (um) off the straight line between the two is moved onto it.
 PORT_ECO_DETOUR := 10

@@ -36,6 +36,9 @@ export REMOVE_ABC_BUFFERS = 0
 # SCAN
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+# Buffer that the port repair puts between an input port and any logic that
+# a repair left on the port's net
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LENGTH = 400

@@ -111,6 +111,48 @@ if {$kind eq "setup"} {
 }
 set locked {}
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+
+# PORT BUFFERS
+# Every input port must meet a buffer before logic. A hold repair that
+# rebuffers a port's net can leave one load on the port itself: in top run
+# 49 the reset synchronizer's first flop took rst_n straight from the port,
+# beside a hold buffer that drove the rest. Such loads move behind a buffer
+# of their own, placed at the first of them; clock ports are left alone.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 983 "port repair: [llength $loads] logic pins of [$bterm getName] moved behind $name"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
