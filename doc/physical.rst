@@ -287,8 +287,10 @@ The top's tree is built by the same step, and then balanced by
   modes, one mode and corner a session (``flow/port_eco.tcl``, steps in
   ``PORT_ECO_rxp_top``). In shift mode at FF the output ports are held to a
   hold budget 15 ps stricter than the mode's, because the flow's extraction
-  read the scan outputs' hold 12.5 ps better than sign-off's. In func and
-  shift mode at SS, a gate on a failing path from a slice's pin to a port
+  read the scan outputs' hold 12.5 ps better than sign-off's. In func mode
+  at FF hold is repaired to 2 ps, for the scan inputs that feed a slice's
+  scan pins straight through, which sign-off times in func and capture mode
+  as well. In func and shift mode at SS, a gate on a failing path from a slice's pin to a port
   that stands more than 10 um off the line between the two is moved onto
   it, and setup is repaired to 5 ps. The stage moved ``pl_ready[0]``'s
   OR-AND gate 39 um and two buffers of ``scan_out[38]``, and resized a few
@@ -385,7 +387,9 @@ the first stages of its synchronizers stay out of the chains through
 ``SCAN_EXCLUDE``. The scan swap hangs the scan flops' enables on a net of
 their own, driven by one buffer (``SCAN_ENABLE_BUFFER``), and the repair after
 placement builds the enable's tree on that net. In the slice the buffer takes
-the ``scan_en`` pin. At the top it takes the clock control's sampled copy
+the ``scan_en`` pin, and the macro gating (``test_mode & scan_en``) takes it
+through a second buffer (``scan_en_input_buffer``), so the port meets no
+gate. At the top it takes the clock control's sampled copy
 (``SCAN_ENABLE_SOURCE``, the net of ``u_slice0/scan_en``), so the port reaches
 only the clock control's sampling flop. ``test_mode`` gets its tree from the
 same repair.

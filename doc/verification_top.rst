@@ -1331,6 +1331,101 @@ readings.
   edge of ``rst_n`` low. Until then they can hold the values from before the
   reset, or the random start values in the netlist.
 
+Completions, generations, resets and shift
+------------------------------------------
+
+Four causes of wrong behaviour at the ports have cases of their own in the
+bench or beside it. Each fails on the RTL of release 1.0.1 (commit
+``fd0ee96``) with the current bench, and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - On release 1.0.1's RTL
+   * - ``config``: a read held across sixteen generations
+     - queue 299 of slice 0: the refill read of index 2 is held at the host,
+       then fifteen rings of one descriptor and a last ring of four, each
+       with its enable, bring the 4-bit generation back to the held read's;
+       the held completion goes back first, then the new ring's, and four
+       packets must land in the new ring's buffers
+     - fails: ``stream 0 packet 21 queue 299: write line 00000044af0008fd
+       ..., expected line 00000044af0003b5``, the old ring's buffer
+   * - ``config``: a read held in every generation
+     - seventeen rings of four descriptors on queue 299 of slice 1, each
+       with a held refill read, while packets to queues 400 to 431 of the
+       other slices keep reads out at the host; a read that waits for the
+       held ones must come within 2,500 cycles of their return
+     - (the same run fails first on the case above)
+   * - ``order``: completion counts that differ
+     - queues 337 and 338 of every slice: a refill read answered one
+       descriptor short in slice 0, with none in the others, and with one to
+       five more; then packets to them and to other queues, each stream
+       taking an offered beat within 3,012 cycles
+     - fails: ``stream 2: a beat offered for 3013 cycles was not taken``
+   * - every run: readys at the fall of ``rst_n``
+     - every ready must be low 1 ps after ``rst_n`` falls, and no transfer
+       is counted at an edge while it is low; ``reset`` adds three resets
+       that fall 1 to 499 ps before an edge with every stream and the
+       completion stream offering
+     - ``reset``, ``bist_reset`` and ``shift`` fail: ``readys 11111
+       (cp_ready, pl_ready) 1 ps after rst_n fell``
+   * - ``make shift-macro-case``
+     - the bench's ``shift`` run built with a checker bound into each of the
+       29 macro ports (``tests/cases/shift_macros``); no macro may be
+       enabled while ``test_mode`` and the sampled scan enable are high
+     - fails: 1,761 accesses, the first by slice 0's state macro at
+       1,067.5 ns
+   * - ``make completion-cases``
+     - directed cases of the top alone (``tests/cases/completions``):
+       generation reuse, the limit of generations held, and completions
+       shorter, empty or longer than their request
+     - ``reuse`` and ``short`` fail
+
+The checkers of the shift macro case sit outside the bench, because the
+bench that sign-off runs may reach no further than the top's ports. The case
+fails as not watched when no checker is bound. Sign-off's mutant check
+therefore cannot see a macro enabled in shift: its survivor 29 (``test_mode``
+stuck at 0 in the slice's ``test_mode & scan_en``) passes the bench, and
+``make shift-macro-case`` fails on it, which was run on a copy of the RTL
+with that change. The held-read case with traffic in the other slices kills
+the mutant that inverts the end of a drain (``'!flip'`` in the drain
+register of the prefetch, survivor 15 of an earlier draw), which without that
+traffic found a quiet cycle by chance.
+
+Port figures
+~~~~~~~~~~~~
+
+``make port-figures`` measures the figures that *Aspiring-RXP interface*
+and *Aspiring-RXP specification* give for the readys and the rates. It binds
+a probe (``tests/cases/probes/ready_probe.sv``) beside the bench in
+``reset``, ``bist``, ``bist_reset``, ``order``, ``minsize``,
+``backpressure``, ``buffers``, ``workload`` and ``config`` at seed 1, and runs
+``minsize`` with ``+warm=10000 +window=20000`` and ``workload`` with
+``+window=100000`` at seeds 1 to 8, and ``workload`` with every buffer
+64-byte aligned or at a random byte. On commit ``a71f6c4``'s RTL and bench
+it printed:
+
+.. code-block:: text
+
+   sweep after reset: readys rise at edge 259 to 259, 0 cycles apart at most
+   stretches of every ready low (BIST): readys rise 0 cycles apart at most
+   pause: pl_ready low at most 11 cycles after the beat's transfer (44 pauses ended first)
+   pause: pl_ready high at most 82 cycles after the completion's transfer; by run: backpressure 16, bist 11, bist_reset 12, buffers 12, config 82, minsize 12, order 12, reset 13, workload 12
+   minimum-size rate, seeds 1 to 8: 201.4 to 229.9 Gb/s
+   workload, seeds 1 to 8: top 1021.9 to 1023.6 Gb/s, each slice 255.0 to 256.0 Gb/s
+   workload, seed 1: 64-byte aligned 1023.4 Gb/s, any byte 1022.3 Gb/s
+
+These are measurements, not checks: the bench does not fail on them. The
+pause figures count from the beat whose take the slice's take queue
+records, and from the last completion of the paused queue. The probe does
+not tell whether the fill port was free, so the interface's 16 cycles with
+the fill port free rest on the runs without configuration traffic, and
+``config`` shows that a busy fill port or another end of the pause can take
+longer. No run set the start bit while requests were being made, so the
+stop of requests at a BIST start is taken from the RTL, not measured.
+
 Not checked
 -----------
 
@@ -1341,8 +1436,7 @@ Not checked
 - A change of ``scan_en`` sampled within the hold-off of the one before it,
   which the specification does not cover. The runs keep changes at least
   9 edges apart.
-- Index wrap at 2^16, producer values that pass ``fetch + size``, and
-  completions whose count differs from their request's.
+- Index wrap at 2^16 and producer values that pass ``fetch + size``.
 - Payload that breaks the beat rules of *Payload*, and packet lengths over
   1,518 bytes in the random runs (``buffers`` sends up to 16,383).
 - The outcome of a packet that meets a configuration or a refill inside the
