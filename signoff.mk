@@ -12,7 +12,9 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 check: function-slice function-top
 function-slice:
 	signoff run signoff/rxp_slice.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_slice
-function-top:
+# The top's configuration reads the slice's Liberty views, which the abstract
+# writes, so the top's run waits for them rather than race their writing.
+function-top: $(call results,rxp_slice)/rxp_slice.lef
 	signoff run signoff/rxp_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_rxp_top
 # Release 1.1's patched sources, with the frozen exceptions of a run that
 # reads no layout. It is not part of check.
