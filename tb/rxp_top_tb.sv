@@ -2893,7 +2893,8 @@ module rxp_top_tb;
     if (macro_checkers == 0)
       $display("macro accesses in shift: not watched, no checker is bound into the macro models in this build");
     else
-      $display("macro accesses in shift: %0d, watched by %0d checkers", macro_accesses, macro_checkers);
+      $display("macro accesses in shift: %0d, watched by %0d checkers; %0d in capture mode, at %0d slice and %0d top macro ports",
+               macro_accesses, macro_checkers, macro_capture_accesses, macro_capture_slice_ports, macro_capture_top_ports);
     if (macro_accesses != 0)
       model.error($sformatf("%0d macro accesses while test_mode and scan_en were high, the first by %s", macro_accesses, macro_first_access));
 

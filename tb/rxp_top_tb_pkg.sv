@@ -63,6 +63,10 @@ package rxp_top_tb_pkg;
   // shift macro case (tests/cases/shift_macros) builds it with its checkers.
   bit macro_watch = 1'b0;
   int macro_checkers = 0;
+  int macro_capture_accesses = 0;
+  int macro_capture_slice_ports = 0;
+  int macro_capture_top_ports = 0;
+  int capture_edges = 0;
   int macro_accesses = 0;
   string macro_first_access = "";
 

@@ -148,8 +148,11 @@ port-figures: $(PORT_FIGURE_DIR)/files.f
 # SHIFT MACRO CASE
 # The top bench's shift run, built with a checker bound into every macro model
 # port: no macro may be enabled while test_mode and the sampled scan enable are
-# high. The run must report every checker bound (one per single-port macro, two
-# per register file) and no access, and end with the bench's pass line.
+# high, and at least one port of a slice's macros and one of the top's must be
+# enabled in capture mode, where the clearing sweeps write them.
+# The run must report every checker bound (one per single-port macro, two per
+# register file), no access in shift and those accesses in capture, and end
+# with the bench's pass line.
 SHIFT_MACRO_DIR ?= $(SLICE_BENCH_ROOT)/build/shift_macros
 SHIFT_MACRO_CHECK := tests/cases/shift_macros/macro_shift_check.sv
 SHIFT_MACRO_CHECKERS := 29
@@ -167,7 +170,7 @@ check: shift-macro-case
 shift-macro-case: $(SHIFT_MACRO_DIR)/files.f
 	@cd $(SLICE_BENCH_ROOT) && log=$(SHIFT_MACRO_DIR)/shift.log; \
 	  timeout 900 $(call sim_bench,$<,rxp_top_tb,1,+test=shift +seed=1) > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qx "macro accesses in shift: 0, watched by $(SHIFT_MACRO_CHECKERS) checkers" $$log \
+	  if [ $$status -eq 0 ] && grep -qE "^macro accesses in shift: 0, watched by $(SHIFT_MACRO_CHECKERS) checkers; [1-9][0-9]* in capture mode, at [1-9][0-9]* slice and [1-9][0-9]* top macro ports$$" $$log \
 	    && grep -qx "BENCH PASS" $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)|^ERROR' $$log; then \
 	    echo "shift-macro-case: passed, $(SHIFT_MACRO_CHECKERS) checkers, no macro access in shift"; \
 	  else grep -E "macro accesses|ERROR|error" $$log | head -5; echo "shift-macro-case: FAIL (exit $$status), see $$log"; exit 1; fi
