@@ -1374,7 +1374,9 @@ bench or beside it. Each fails on the RTL of release 1.0.1 (commit
    * - ``make shift-macro-case``
      - the bench's ``shift`` run built with a checker bound into each of the
        29 macro ports (``tests/cases/shift_macros``); no macro may be
-       enabled while ``test_mode`` and the sampled scan enable are high
+       enabled while ``test_mode`` and the sampled scan enable are high, and
+       in capture mode the clearing sweeps must still write at least one
+       slice macro port and one top macro port (4 and 5 in the run)
      - fails: 1,761 accesses, the first by slice 0's state macro at
        1,067.5 ns
    * - ``make completion-cases``
@@ -1389,7 +1391,11 @@ fails as not watched when no checker is bound. Sign-off's mutant check
 therefore cannot see a macro enabled in shift: its survivor 29 (``test_mode``
 stuck at 0 in the slice's ``test_mode & scan_en``) passes the bench, and
 ``make shift-macro-case`` fails on it, which was run on a copy of the RTL
-with that change. The held-read case with traffic in the other slices kills
+with that change. The slice's sign-off mutant check left survivor 12,
+``scan_en`` stuck at 1 in the slice's ``test_mode & scan_en``, which keeps
+the slice's macros idle in capture mode as well; the case fails on it (no
+slice macro port written in capture) and on the same change at the top.
+The held-read case with traffic in the other slices kills
 the mutant that inverts the end of a drain (``'!flip'`` in the drain
 register of the prefetch, survivor 15 of an earlier draw), which without that
 traffic found a quiet cycle by chance.
