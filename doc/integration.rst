@@ -6,43 +6,55 @@ west edge toward the packet buffer and its east edge toward the host
 interface. The top contains four hardened ``rxp_slice`` instances, which the
 chip does not see. The ports and their protocol are specified in
 *Aspiring-RXP interface*, and the layout is described in *Aspiring-RXP
-physical design*. Release 1.0.1 signs off both levels in one ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
-``fd0ee96`` (slice run 18 and top run 47). Its slice is that of release 1.0
-(slice run 16), and its top differs from release 1.0's top run 44 only by
-five cells that the port repair's last session resized, so ports, pins,
-outline, abstract and timing views are unchanged for integration. Top run 44
-is top run 42 with a port repair that moved three gates and resized a few
-cells, and the figures given here for run 42 are those of its whole sign-off
-run, which the release runs matched within the record bar. The open items
-are listed at the end of these notes.
+physical design*. Release 1.0.2 is a new layout of both levels from the
+mended RTL (slice run 20, top run 50). Its slice is signed off; its top
+misses hold at the ports and one output slew (see "Open items"), so it is
+not released yet. Its ports, pin shapes and order, die
+and core outlines, constraints, modes and port budgets are those of release
+1.0.1; its netlists, slice abstract and timing views, SPEF and reports are
+new. The open items are listed at the end of these notes.
+
+Release 1.0.2
+-------------
+
+Release 1.0.2 mends four faults of release 1.0.1 at the ports. Software and
+the host see these changes:
+
+- The descriptor tag carries the request's count less one and the first
+  slot's low bit beside the queue and generation (*Aspiring-RXP interface*,
+  "Descriptor rings at the top"). The host still returns the tag unchanged.
+  The completion stage takes the slots and the count from the tag and no
+  longer reads ``cp_count``, so a completion whose count differs from its
+  request's gives undefined fills for its queue but never stops the block.
+- A generation never returns while one of its reads is outstanding, however
+  often the queue is configured (*Aspiring-RXP interface*, "Generations").
+  A ring packet or a disable moves the generation only after a read at it,
+  and a queue that holds 15 generations with reads possibly out makes no
+  request until a drain has seen every read of the block completed. During
+  a drain no queue of the block makes a new request, so a host that keeps a
+  read back stops every queue's requests until it returns it. The software
+  rule of earlier releases, no 16 generation changes of a queue within a
+  read's round trip, is gone.
+- ``pl_ready`` and ``cp_ready`` fall as soon as ``rst_n`` falls, so no
+  transfer is taken at the edge after its assertion.
+- No macro is enabled while ``test_mode`` and the sampled scan enable are
+  high, which the shift IR analysis assumes.
+
+Release 1.1's ECO was built and judged on release 1.0.1's layout and is not
+part of release 1.0.2 (next section).
 
 Release 1.1
 -----------
 
-Release 1.1 changes the top's look map and the ring index's arbitration,
-so that a look comes within a stated bound under any load (*Aspiring-RXP
-interface*, section "Descriptor rings at the top", and *Look latency
-(release 1.1)*). It comes as a functional ECO on release 1.0.1's routed top
-(``make eco``, *Aspiring-RXP physical design*, section "Functional ECO").
-Nothing changes for integration at the ports:
-
-- Ports, pin shapes, pin order, die and core outline, and the placement and
-  clock tree of every unchanged cell are those of release 1.0.1. Sign-off's
-  frozen check compares the ECO's final layout with release 1.0.1's final
-  DEF, and its exceptions are only the patch's own cells.
-- The slices are release 1.0.1's, with the same GDS, abstract and timing
-  views.
-- The constraints, modes and port budgets are unchanged.
-
-What changes is inside the top: its netlist (13,973 cells added and 1,313
-removed), its routing (every signal net was routed again), its SPEF
-and its timing reports. ``make handoff`` takes the ECO'd top as the top, with
-its own sign-off run and own checks. The queue-level behaviour changes only
-in the order and timing of looks: the descriptors fetched and written are
-the same. Release 1.1 is not signed off yet: its clock tree misses the
-clock slew and port skew limits (``signoff/pending``), so the hand-off views
-of its top are not for integration until those are closed.
+Release 1.1 changes the top's look map and the ring index's arbitration, so
+that a look comes within a stated bound under any load (*Look latency
+(release 1.1)*). It was built as a functional ECO on release 1.0.1's routed
+top and judged there, where its clock tree missed the clock slew and port
+skew limits (``signoff/pending``); it was never signed off. Its patches
+(``eco/rtl.patch`` and ``eco/tb.patch``) now apply to release 1.0.2's
+sources, but the ECO has not been run on release 1.0.2's layout, and
+``make signoff`` and ``make handoff`` no longer take it. The README names
+the commit at which the ECO ran.
 
 Hand-off views
 --------------
@@ -318,11 +330,11 @@ and it must keep it running through reset and in every test mode.
      - Source
    * - insertion delay of the slice, from its ``clk`` pin to its registers'
        mean, SS
-     - 253.8 ps
-     - slice run 16
+     - 253.4 ps
+     - slice run 20
    * - clock latency and skew of the top's registers at sign-off, SS
-     - 654 ps and 136 ps
-     - top run 42
+     - 612 ps and 179 ps
+     - top run 50
    * - clock advance of each SRAM ahead of the registers around it, SS
      - 50 ps
      - flow setting ``SRAM_CLOCK_ADVANCE``
@@ -345,8 +357,8 @@ every input, and the advance gives it without hold buffers.
 
 The port budgets below count from the mean arrival at the block's
 registers. The chip's registers that face the block's ports should
-therefore be clocked near that arrival, which was 654 ps after the ``clk``
-pin at SS in top run 42.
+therefore be clocked near that arrival, which was 612 ps after the ``clk``
+pin at SS in top run 50.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. In shift mode
 ``clk`` stays at 1.0 GHz at the pin, and the clock control passes one pulse
@@ -513,12 +525,12 @@ samples ``scan_out``.
    * - ``u_slice0`` to ``u_slice3``
      - ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
      - 16 each
-     - 387 or 388 (slice run 16)
+     - 387 or 388 (slice run 20)
      - west edge beside each slice
    * - top
      - ``[95:64]``
      - 32
-     - 316 or 317 (top run 42)
+     - 317 or 318 (top run 50)
      - west edge, 8 chains beside each channel
 
 A chain of 400 flops takes 400 rounds of five cycles, 2.0 us. Each link of a
@@ -553,15 +565,15 @@ Power
      - Static IR drop, slice and top
      - Runs
    * - functional peak, the bench's peak window in functional mode
-     - 32.1 mW
-     - 170.4 mW
-     - 0.224% and 1.154%
-     - slice run 16, top run 42
+     - 32.0 mW
+     - 170.3 mW
+     - 0.253% and 1.219%
+     - slice run 20, top run 50
    * - shift, half the flops toggling on each edge of their own shift clock
-     - 8.67 mW
-     - 60.6 mW
-     - 0.079% and 0.593%
-     - slice run 16, top run 42
+     - 8.73 mW
+     - 61.0 mW
+     - 0.088% and 0.732%
+     - slice run 20, top run 50, own check ``ir-budget``
 
 Power is taken at the typical corner. The whole block's figures include the
 four slices. At 1.25 times the power the two levels' drops add up
@@ -585,17 +597,20 @@ Open items
 ----------
 
 Known misses are listed in ``signoff/pending``, each with its figure and
-run, and none is left. Flat timing across the hierarchy, the top timed with
-the slices' netlists and sign-off's extraction, passes in every mode and
-corner with the top's port repair (setup +7.8 ps, hold +2.8 ps). The
-margins on ``pl_ready`` and the scan outputs are thin there: the integrating
-chip should time those ports with its own registers' clocking. In release 1.0.1
-the look latency under sustained load (design review CR-8) has no bound;
-release 1.1 bounds it at 11,298 cycles from the op that asks for the look,
-though not from a consumption, whose report the slice's report search can
-hold back under load. The hold of configuration packets behind a backlog of
-slice reports (CR-5.3) was measured once (735 cycles in release 1.0.1, 875
-in release 1.1 at the same seed) and has no bound.
+run. Release 1.0.2's top misses hold at the fast corner on ``cp_valid`` in
+func and capture mode (24.3 ps) and on one scan link in shift (8.3 ps), and
+the slew limit at one output cell of ``hw_queue[0]`` (322.7 ps against
+320 ps), all in top run 50; its hand-off views are not for integration until
+those are closed. Release 1.0.1's views are signed off but carry the four
+faults that release 1.0.2 mends. The margins on ``pl_ready`` and the scan
+outputs are thin: the integrating chip should time those ports with its own
+registers' clocking. The look latency under sustained load (design review
+CR-8) has no bound in release 1.0.2; release 1.1's ECO, which bounds it, was
+judged on release 1.0.1 only. The hold of configuration packets behind a
+backlog of slice reports (CR-5.3) was measured once (735 cycles) and has no
+bound. A host that keeps a descriptor read back can stop every queue's
+requests once a queue holds 15 generations (*Aspiring-RXP interface*,
+"Generations").
 
 The block also gives no sign that a disable has reached its slice, so the
 time after which a disabled queue's buffers can be reclaimed is not yet
