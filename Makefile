@@ -107,25 +107,30 @@ $(eval $(call stamp_rule,gds_names,$(PROJECT_ROOT)/flow/prefix_vias.py))
 # PORT REPAIR
 # The top's routed and filled database is repaired once more in sign-off's
 # modes before its final reports and GDS, one session for each step named
-# here as mode:corner:check:margin:port, with the margin of every end and a
-# stricter hold budget of the output ports (ps). The latter covers the flow's
-# extraction, which read the scan outputs' hold 12.5 ps better than
-# sign-off's (flow/port_eco.tcl). The last step repairs setup on the flow's
-# own constraints, which the final stage's check reads (mode flow). The hold
-# step in func mode covers the scan inputs that feed a slice's scan pins
-# straight through, which sign-off times in func and capture mode as well:
-# scan_in[41] to u_slice2/scan_in[9] missed hold by 5.8 ps at FF in both
-# (top run 48). The hold steps come after the setup steps, whose repairs
-# speed up input paths: run in front of them, func hold was repaired to
-# +2.1 ps and sign-off then read cp_valid to u_cp_stage.out_valid 22.4 ps
-# short at FF, with 418 ends missing (top run 49). Repair of hold keeps the
-# mode's setup slack, and a last setup step on the flow's constraints mends
-# what the hold steps took from them.
-PORT_ECO_rxp_top := func:slow:setup:5:0 shift:slow:setup:5:0 shift:fast:hold:0:15 func:fast:hold:2:0 flow:slow:setup:2:0
+# here as mode:corner:check:margin:port[:parasitics[:setup]]: the margin of
+# every end and a stricter hold budget of the output ports (ps); the
+# parasitics that the session times (own: the router's extraction; def:
+# sign-off's reading of the layout; flat: the same with the port budgets of
+# the own check flat-timing, flow/port_eco.tcl); and, where both corners
+# are loaded (both), the setup slack that hold repair keeps at the slow one.
+# The setup steps come first, since their repairs speed up input paths. The
+# first hold steps time the router's extraction, and a setup step on the
+# flow's own constraints (mode flow), which the final stage's check reads,
+# mends what they took. The last two repair hold where sign-off and the own
+# check read it, with setup guarded for the flow's 28 ps of extra input
+# budget and for the router's extraction, which reads those paths better:
+# cp_valid's path to u_prefetch.completed, both hold- and setup-critical,
+# came to -2.3 ps in the flow's final check with a guard of 60 ps. The func
+# step mends the inputs that sign-off read short of hold at FF (top run 50:
+# 433 ends, cp_valid to u_cp_stage.out_valid -24.3 ps); its 4 ps of margin
+# cover the own check's reading into the slices' netlists, 1.1 ps worse on
+# scan_in[7]. The shift step mends the outputs that the own check read short
+# there (767 ends, hw_queue[6] -34.9 ps).
+PORT_ECO_rxp_top := func:slow:setup:5:0 shift:slow:setup:5:0 shift:fast:hold:0:15 func:fast:hold:2:0 flow:slow:setup:2:0 func:both:hold:4:0:def:70 shift:both:hold:2:0:flat:60
 # A gate on a failing path from a slice's pin to a port that stands more
 # than this (um) off the straight line between the two is moved onto it.
 PORT_ECO_DETOUR := 10
-$(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl $(REPAIR_OPTIONS_TCL)))
+$(eval $(call stamp_rule,port_eco,$(PROJECT_ROOT)/flow/port_eco.tcl $(PROJECT_ROOT)/flow/extract_def.tcl $(PROJECT_ROOT)/flow/cut_resistance.tcl $(REPAIR_OPTIONS_TCL)))
 # The steps themselves are settings of this file, so they get a stamp of
 # their own.
 $(STAMPS)/port_eco_steps.txt: stamps-force
@@ -144,10 +149,13 @@ define port_eco_steps
 for step in $(4); do \
 	  set -- $$$$(echo $$$$step | tr : ' '); \
 	  sdc=$(PROJECT_ROOT)/constraints/$(1)_$$$$1.sdc; test $$$$1 = flow && sdc=$(PROJECT_ROOT)/constraints/$(1).sdc; \
-	  env ECO_NAME=$$$$1_$$$$2_$$$$3 ECO_SDC=$$$$sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
+	  corners=$$$$2; test $$$$2 = both && corners="slow fast"; \
+	  name=$$$$1_$$$$2_$$$$3; test "$$$${6:-own}" = own || name=$$$${name}_$$$$6; \
+	  env ECO_NAME=$$$$name ECO_SDC=$$$$sdc ECO_CHECK=$$$$3 ECO_MARGIN=$$$$4 ECO_PORT_HOLD=$$$$5 ECO_DETOUR=$(PORT_ECO_DETOUR) \
+	    ECO_PARASITICS=$$$${6:-own} ECO_SETUP_MARGIN=$$$${7:-0} \
 	    ECO_INPUT=$(2)/6_1_fill.odb ECO_OUTPUT=$(2)/6_1_fill_eco.odb \
-	    $(3) CORNERS=$$$$2 RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$1_$$$$2_$$$$3 run \
-	    | grep -E '^(\[INFO FLW-098|\[ERROR|  +-?[0-9])' || exit 1; \
+	    $(3) CORNERS="$$$$corners" RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$name run \
+	    | grep -E '^(\[INFO FLW-09[89]|\[ERROR|  +-?[0-9])' || exit 1; \
 	  test -s $(2)/6_1_fill_eco.odb || exit 1; \
 	  mv $(2)/6_1_fill_eco.odb $(2)/6_1_fill.odb; \
 	done
@@ -158,7 +166,7 @@ endef
 # left from an older run. The scripts of the checks, pictures and abstract
 # are not part of the layout.
 FLOW_SOURCES := $(filter-out %/check_placed.tcl %/check_clocked.tcl %/clock_map.tcl %/save_image.tcl %/write_abstract.tcl \
-  %/write_netlist.tcl %/port_eco.tcl %/eco_patch.tcl %/eco_finish.tcl, \
+  %/write_netlist.tcl %/port_eco.tcl %/extract_def.tcl %/cut_resistance.tcl %/eco_patch.tcl %/eco_finish.tcl, \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 define layout_rule
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/1_2_yosys.v $(call work,$(1))/floorplan/floorplan.mk \

@@ -22,12 +22,53 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 }
 
 # EXTRACTION AND MODE
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# ECO_PARASITICS names the extraction that the session times: "own", the
+# router's extraction of its database, or "def", OpenROAD's extraction of
+# the database written as DEF, with the kit's cut resistances, as sign-off's
+# timing reads the layout (flow/extract_def.tcl). The router's reading is
+# lighter on the top's clock nets: on top run 50 it read the input ends
+# that missed hold at FF 11.7 ps better on average than sign-off, and up to
+# 22.8 ps. Each corner of the session reads the same parasitics, since the
+# kit has one set of extraction rules.
 set spef $::env(RESULTS_DIR)/6_eco_$::env(ECO_NAME).spef
-write_spef $spef
-read_spef $spef
+proc eco_parasitics {spef} {
+  if {$::env(ECO_PARASITICS) in {def flat}} {
+    set def [file rootname $spef].def
+    write_def $def
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    if {[catch {exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+                  $::env(PROJECT_ROOT)/flow/extract_def.tcl > [file rootname $spef]_extract.log 2>@1} error]
+        || ![file exists $spef]} {
+      utl::error FLW 992 "extraction of $def failed: $error (see [file rootname $spef]_extract.log)"
+    }
+  } elseif {$::env(ECO_PARASITICS) eq "own"} {
+    if {![info exists ::eco_rcx_corner]} {
+      define_process_corner -ext_model_index 0 X
+      set ::eco_rcx_corner 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  } else {
+    utl::error FLW 993 "ECO_PARASITICS is $::env(ECO_PARASITICS), not own, def or flat"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_parasitics $spef
 set ::clock_tree_built 1
+# "flat" times as the own check flat-timing does: on the same extraction as
+# "def", with the port budgets counted from the top's register nearest the
+# mean of the top's own registers (constraints/rxp_top.sdc). In shift mode
+# that is a clock-control register, clocked 107 ps after the top's hold
+# registers at FF on top run 50, so that the check read 767 output ends
+# short of hold there (worst -34.9 ps) where sign-off's reading met.
+if {$::env(ECO_PARASITICS) eq "flat"} {
+  set rxp_flat_blocks {}
+}
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
@@ -107,7 +148,17 @@ if {$kind eq "setup"} {
   port_setup_options
   repair_timing -setup -setup_margin $margin
 } else {
-  repair_timing -hold -hold_margin $margin {*}$hold_options
+  # With the slow corner loaded beside the fast one, hold repair keeps
+  # ECO_SETUP_MARGIN ps of setup slack there, for the flow's constraints,
+  # which ask 28 ps more of every input, and for the flow's own extraction,
+  # which reads those paths up to 26 ps shorter of setup than this one. With
+  # no margin it sized a buffer on cp_valid's path to u_prefetch.completed
+  # down from BUFx10 to BUFx2 for hold at the fast corner, which left 37 ps
+  # of setup here and -18.0 ps in the flow's final check.
+  if {[llength $::env(CORNERS)] > 1} {
+    set hold_options $guarded_hold_options
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_MARGIN) {*}$hold_options
 }
 set locked {}
 repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_SLEW_MARGIN)
@@ -188,8 +239,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+eco_parasitics $spef
 eco_report after
 write_db $::env(ECO_OUTPUT)
