@@ -284,24 +284,40 @@ The top's tree is built by the same step, and then balanced by
   the routed wires, since the legaliser can set two delay cells apart. The
   router reroutes only the nets that changed.
 - After routing and fill, the top is repaired once more in sign-off's own
-  modes, one mode and corner a session (``flow/port_eco.tcl``, steps in
-  ``PORT_ECO_rxp_top``). In shift mode at FF the output ports are held to a
-  hold budget 15 ps stricter than the mode's, because the flow's extraction
-  read the scan outputs' hold 12.5 ps better than sign-off's. In func mode
-  at FF hold is repaired to 2 ps, for the scan inputs that feed a slice's
-  scan pins straight through, which sign-off times in func and capture mode
-  as well. In func and shift mode at SS, a gate on a failing path from a slice's pin to a port
-  that stands more than 10 um off the line between the two is moved onto
-  it, and setup is repaired to 5 ps. The stage moved ``pl_ready[0]``'s
-  OR-AND gate 39 um and two buffers of ``scan_out[38]``, and resized a few
-  cells on the scan outputs' paths
-  (``runs/rxp_top_09_port_repair.rst``). A last session repairs setup to
-  2 ps on the flow's own constraints at SS, which the final stage's check
-  reads. It resized five cells on the scan inputs', ``dr_ready``'s and
-  ``pl_ready[1]``'s paths (``runs/rxp_top_11_clean_build.rst``).
+  modes, one session a step (``flow/port_eco.tcl``, steps in
+  ``PORT_ECO_rxp_top``):
+
+  - In func and shift mode at SS, a gate on a failing path from a slice's
+    pin to a port that stands more than 10 um off the line between the two
+    is moved onto it, and setup is repaired to 5 ps. The stage moved
+    ``pl_ready[0]``'s OR-AND gate 39 um in top run 42
+    (``runs/rxp_top_09_port_repair.rst``).
+  - In shift mode at FF the output ports are held to a hold budget 15 ps
+    stricter than the mode's, and in func mode at FF hold is repaired to
+    2 ps, for the scan inputs that feed a slice's scan pins straight
+    through. Both time the router's own extraction.
+  - Setup is repaired to 2 ps on the flow's own constraints at SS, which the
+    final stage's check reads; it mends what the hold steps took from
+    ``pl_ready[0]`` and the inputs.
+  - The last two steps time the layout as sign-off reads it: OpenROAD
+    extracts the database written as DEF, with the kit's cut resistances
+    (``flow/extract_def.tcl``). The router's own extraction reads the top's
+    clock nets about 6% lighter, and in top run 50 it read the input ends
+    that missed hold at FF 11.7 ps better on average than sign-off, up to
+    22.8 ps. Both steps load the slow corner beside the fast one and keep
+    setup slack there: 70 ps for func hold, repaired to 4 ps, and 60 ps for
+    shift hold, repaired to 2 ps with the port budgets counted as the own
+    check ``flat-timing`` counts them. In shift mode that is from a
+    clock-control register, which the tree clocks about 68 ps after the
+    host-write registers at FF, so that check read 767 outputs short of hold
+    in top run 50 where sign-off's own reading of output hold met. The
+    setup kept covers the flow's 28 ps of extra input budget and its lighter
+    extraction: ``cp_valid``'s path to ``u_prefetch.completed`` is both
+    hold- and setup-critical, and with 60 ps kept the func step left it
+    2.3 ps short in the flow's final check.
 - In shift mode ``clk`` runs on only in the clock control, so sign-off
-  counts the inputs' budgets from one of its registers, about 17 ps ahead of
-  the registers' mean at the fast corner. The flow's constraints hold the
+  counts the inputs' budgets from one of its registers (in top run 31 about
+  17 ps ahead of the registers' mean at the fast corner). The flow's constraints hold the
   inputs from such a register too once the tree stands, and ask 28 ps more
   of every input's setup budget, since the flow's extraction and its
   two-corner session read the port paths up to 28 ps better than sign-off

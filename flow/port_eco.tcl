@@ -63,9 +63,10 @@ set ::clock_tree_built 1
 # "flat" times as the own check flat-timing does: on the same extraction as
 # "def", with the port budgets counted from the top's register nearest the
 # mean of the top's own registers (constraints/rxp_top.sdc). In shift mode
-# that is a clock-control register, clocked 107 ps after the top's hold
-# registers at FF on top run 50, so that the check read 767 output ends
-# short of hold there (worst -34.9 ps) where sign-off's reading met.
+# that is a clock-control register, clocked about 68 ps after the top's
+# host-write registers at FF in top run 50, so that the check read 767
+# output ends short of hold there (worst -34.9 ps) where sign-off's reading
+# met.
 if {$::env(ECO_PARASITICS) eq "flat"} {
   set rxp_flat_blocks {}
 }
