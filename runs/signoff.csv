@@ -36,17 +36,17 @@ rxp_top,bench_shift_start_ns,1072.5
 rxp_top,bench_throughput_gbps,1023.6
 rxp_top,bench_workload_end_ns,67779.5
 rxp_top,bench_workload_start_ns,27779.5
-rxp_top,cell_area_um2,6892.29
+rxp_top,cell_area_um2,6986.23
 rxp_top,core_area_um2,120848
 rxp_top,die_area_um2,122808
 rxp_top,excepted_endpoints,20974
 rxp_top,exceptions,20
-rxp_top,hold_slack_ns,-0.024317
+rxp_top,hold_slack_ns,0.001884
 rxp_top,max_delays_ns,21
 rxp_top,multicycles,16
 rxp_top,period_ns,1
-rxp_top,power_mw,170.266
-rxp_top,setup_slack_ns,0.032115
+rxp_top,power_mw,170.514
+rxp_top,setup_slack_ns,0.032138
 rxp_top,synth_cells,26709
 rxp_top,timed_endpoints,88375
-rxp_top,wire_length_um,790890
+rxp_top,wire_length_um,792388
