@@ -7,9 +7,8 @@ interface. The top contains four hardened ``rxp_slice`` instances, which the
 chip does not see. The ports and their protocol are specified in
 *Aspiring-RXP interface*, and the layout is described in *Aspiring-RXP
 physical design*. Release 1.0.2 is a new layout of both levels from the
-mended RTL (slice run 20, top run 50). Its slice is signed off; its top
-misses hold at the ports and one output slew (see "Open items"), so it is
-not released yet. Its ports, pin shapes and order, die
+mended RTL, signed off at both levels with every own check passing (slice
+run 21, top run 51). Its ports, pin shapes and order, die
 and core outlines, constraints, modes and port budgets are those of release
 1.0.1; its netlists, slice abstract and timing views, SPEF and reports are
 new. The open items are listed at the end of these notes.
@@ -331,10 +330,10 @@ and it must keep it running through reset and in every test mode.
    * - insertion delay of the slice, from its ``clk`` pin to its registers'
        mean, SS
      - 253.4 ps
-     - slice run 20
+     - slice runs 20 and 21
    * - clock latency and skew of the top's registers at sign-off, SS
      - 612 ps and 179 ps
-     - top run 50
+     - top run 51
    * - clock advance of each SRAM ahead of the registers around it, SS
      - 50 ps
      - flow setting ``SRAM_CLOCK_ADVANCE``
@@ -358,7 +357,7 @@ every input, and the advance gives it without hold buffers.
 The port budgets below count from the mean arrival at the block's
 registers. The chip's registers that face the block's ports should
 therefore be clocked near that arrival, which was 612 ps after the ``clk``
-pin at SS in top run 50.
+pin at SS in top run 51.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. In shift mode
 ``clk`` stays at 1.0 GHz at the pin, and the clock control passes one pulse
@@ -525,12 +524,12 @@ samples ``scan_out``.
    * - ``u_slice0`` to ``u_slice3``
      - ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
      - 16 each
-     - 387 or 388 (slice run 20)
+     - 387 or 388 (slice run 21)
      - west edge beside each slice
    * - top
      - ``[95:64]``
      - 32
-     - 317 or 318 (top run 50)
+     - 317 or 318 (top run 51)
      - west edge, 8 chains beside each channel
 
 A chain of 400 flops takes 400 rounds of five cycles, 2.0 us. Each link of a
@@ -566,14 +565,14 @@ Power
      - Runs
    * - functional peak, the bench's peak window in functional mode
      - 32.0 mW
-     - 170.3 mW
-     - 0.253% and 1.219%
-     - slice run 20, top run 50
+     - 170.5 mW
+     - 0.253% and 1.216%
+     - slice run 21, top run 51
    * - shift, half the flops toggling on each edge of their own shift clock
      - 8.73 mW
      - 61.0 mW
      - 0.088% and 0.732%
-     - slice run 20, top run 50, own check ``ir-budget``
+     - slice run 21, top run 51, own check ``ir-budget``
 
 Power is taken at the typical corner. The whole block's figures include the
 four slices. At 1.25 times the power the two levels' drops add up
@@ -597,14 +596,14 @@ Open items
 ----------
 
 Known misses are listed in ``signoff/pending``, each with its figure and
-run. Release 1.0.2's top misses hold at the fast corner on ``cp_valid`` in
-func and capture mode (24.3 ps) and on one scan link in shift (8.3 ps), and
-the slew limit at one output cell of ``hw_queue[0]`` (322.7 ps against
-320 ps), all in top run 50; its hand-off views are not for integration until
-those are closed. Release 1.0.1's views are signed off but carry the four
-faults that release 1.0.2 mends. The margins on ``pl_ready`` and the scan
-outputs are thin: the integrating chip should time those ports with its own
-registers' clocking. The look latency under sustained load (design review
+run; release 1.0.2 has none at ``rxp_slice`` and ``rxp_top``. Release
+1.0.1's views are signed off but carry the four faults that release 1.0.2
+mends. The margins at the ports are thin: hold at FF is +1.9 ps on input
+and output ends that the port repair brought to its margin. ``pl_ready[0]``
+has the least output setup, +99.8 ps at SS as sign-off judges output ports
+(top run 51), but about 18 ps where the constraints count the budget from one
+register near the mean. The integrating chip should time those ports with
+its own registers' clocking. The look latency under sustained load (design review
 CR-8) has no bound in release 1.0.2; release 1.1's ECO, which bounds it, was
 judged on release 1.0.1 only. The hold of configuration packets behind a
 backlog of slice reports (CR-5.3) was measured once (735 cycles) and has no

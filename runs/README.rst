@@ -545,6 +545,28 @@ overflow. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - 78,227 (65%)
      - `Release 1.0.1 run <rxp_top_13_release_1_0_1.rst>`_
+   * - 21
+     - slice
+     - GDS from a clean checkout of ``5ad2120``; release 1.0.2 run
+     - 22,614 (6,207)
+     - +38.4 flow, +43.6 sign-off
+     - 0
+     - +12.1 flow, +11.4 sign-off
+     - 0
+     - 0
+     - 7,248 (52%)
+     - `Hold at the top's ports on sign-off's extraction <rxp_top_16_port_hold.rst>`_
+   * - 51
+     - top
+     - GDS from a clean checkout of ``5ad2120``; release 1.0.2 run
+     - 26,718 (10,286)
+     - +7.0 flow, +32.1 sign-off
+     - 0 flow
+     - +4.7 flow, +1.9 sign-off
+     - 308 tiles
+     - 0
+     - 78,284 (65%)
+     - `Hold at the top's ports on sign-off's extraction <rxp_top_16_port_hold.rst>`_
 
 Runs 2 and 3 repeat run 1 on later versions of the slice's RTL, with the
 same flow and plan, as do slice run 8 and top runs 8, 11 and 15 on theirs. The
@@ -583,7 +605,12 @@ the repair. Top run 45 repeats run 44 on another machine, and top run 46
 adds the port repair's session on the flow's own constraints, after which
 the flow's final check passes. Slice run 18 and top run 47 are the layouts
 of the release 1.0.1 run, built and judged by one ``make signoff`` from a
-clean checkout; slice run 18 repeats slice run 16.
+clean checkout; slice run 18 repeats slice run 16. Slice runs 19 and 20 and top
+runs 48 to 50 are the first builds of release 1.0.2's RTL; their verdicts
+stand in *Release 1.0.2 run*. Slice run 21 and top run 51 are the layouts
+of the release 1.0.2 run; slice run 21 repeats slice run 20, and the top's
+final DEF has the hash of the last port repair try of *Hold at the top's
+ports on sign-off's extraction*.
 
 *Mutant proofs of the top* builds no layout and has no row. It holds the
 proofs and comparisons of the mutants that the top bench does not catch.
