@@ -167,3 +167,25 @@ Own checks::
 
 The slice's figures are those of slice run 20: setup +43.6 ps, hold
 +11.4 ps, 0.253% of IR drop at 32.0 mW.
+
+The --release run
+-----------------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` on commit
+``95637a1``, in the tree of the record run (79 minutes). That commit adds
+the record and changes a comment of the port repair, so the port repair and
+the top's final stage ran again; the top's final DEF has the same hash as
+top run 51's. Both sign-offs applied the release bars with nothing open at
+either level:
+
+::
+
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS rxp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF PASS rxp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 16 passed, 0 failed
+
+``make handoff`` then wrote the hand-off folder from this build (GDS,
+netlists, SPEF of three corners, constraints, timing reports, IR maps and
+the slice's LEF and Liberty views, with SHA256SUMS). It is not committed.
