@@ -364,10 +364,10 @@ index ``i`` is ``i mod size``, and its descriptor lies at
   that left ``fetch`` below ``credit``. Without the last, slots that no
   request covers would get no ring-empty notice once the producer is
   reached.
-- Release 1.0.1: a look waits in a queue of four rows. When that is full
-  it is taken by a scan of every row, which moves only while the queue of
-  rows is empty. A look therefore comes within two scan passes (2,048
-  cycles), counted from the asking op's S3 to the look's S3, while no
+- Releases 1.0.1 and 1.0.2: a look waits in a queue of four rows. When
+  that is full it is taken by a scan of every row, which moves only while
+  the queue of rows is empty. A look therefore comes within two scan passes
+  (2,048 cycles), counted from the asking op's S3 to the look's S3, while no
   other look, report or configuration op of the slice is pending. Under
   sustained load no bound is given.
 - Release 1.1: a queue that wants a look sets its row's bit in a look map

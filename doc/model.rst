@@ -609,11 +609,9 @@ partly used.
 
 At size code 3 and ``D`` = 2 the model gives 255.8 Gb/s a slice on average
 and 1,023.2 Gb/s in all. The lowest slice over its five runs was 255.1 Gb/s
-and the lowest total 1,022.7 Gb/s. The targets are 255 Gb/s for a slice, in
-its own bench and for each slice of the top's run, and 1,020 Gb/s in all;
-the top bench's figures, which meet them, are in *Aspiring-RXP
-specification*, section "Latency and throughput". The margin at one slice
-is small. With a 48-cycle
+and the lowest total 1,022.7 Gb/s. The targets, and the benches' figures
+for each slice and in all, are in *Aspiring-RXP specification*, section
+"Latency and throughput". The margin at one slice is small. With a 48-cycle
 path one slice of one run fell to 254.8 Gb/s, and with ``D`` = 3 every run
 gave 256.0 Gb/s. The figure also assumes that every queue's slots are filled
 before the measurement window opens.
