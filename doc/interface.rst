@@ -726,3 +726,15 @@ other packet in the slice. It is at most 10 cycles in a slice and 12 across
 the top. Throughput is accepted beats of packets that were not dropped,
 times 256 bits, over the measurement
 window, at 1.0 GHz.
+
+A take's report is offered on ``qr_*`` at most 10 cycles after the
+transfer of the beat that made the take. This holds when the slice has no
+other count pending and no report on offer at the take, makes no other take
+and applies no configuration in those cycles, and ``qr_ready`` is high. At
+the top, the take of a queue whose ``fetch`` equals its ``credit`` and is
+below its ``producer`` leads to a request for that queue on ``dr_*`` at most
+17 cycles after the beat's transfer on ``pl_*``, and one cycle later for each
+request of another slice that is transferred before it. This holds with
+``dr_ready`` high and no other take, report, look, request or configuration
+of the same slice in flight. Under load neither time is bounded (see
+"Descriptor rings at the top").
