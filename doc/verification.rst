@@ -150,6 +150,10 @@ Checks
      - with D buffers taken on each of 32 queues while ``qr_ready`` was low,
        the reports take more than 80 cycles after it rises, or more than 34
        transfers
+   * - Report time
+     - in ``latency``, a take's report is not offered within 10 cycles of the
+       transfer of the beat that made the take, or a take of the run is not
+       timed
    * - Pauses
      - ``pl_ready`` is low with a beat offered and no reason below
    * - Fill port
@@ -206,6 +210,13 @@ for the report pipeline. Two of the reports may have been chosen before the
 last take of their queue, while ``qr_ready`` was still low, and carry part of
 its count, so 34 transfers are allowed.
 
+The report time bound is that of *Aspiring-RXP interface*, section "Latency
+and throughput", for a slice with nothing else to report. ``latency`` waits
+for each packet's report before it sends the next, and its later rounds
+alternate between the lowest and the highest report groups left, because a
+report search that steps through groups it need not visit misses the bound
+only when it has many groups to climb.
+
 Test plan
 ---------
 
@@ -229,8 +240,10 @@ is ``BENCH PASS``.
        ``workload_end_ns``
      - DR-13, throughput target
    * - ``latency``
-     - 64-byte packets, one at a time, at all 64 line offsets, D times each
-     - ``FIGURE latency_cycles``, all packets measured
+     - 64-byte packets, one at a time, at all 64 line offsets, D times each,
+       the first round in ascending report groups and the later ones from
+       groups 0 and 15 inward in turn
+     - ``FIGURE latency_cycles``, all packets measured, report time
      - DR-5, latency target
    * - ``peak``
      - every cache filled first with line-aligned buffers, so that no beat
@@ -411,7 +424,8 @@ and in the four-state simulator, against the slice RTL that reports
        ``workload_end_ns`` 22684.5, ``cycles`` 22773
    * - ``latency``
      - pass
-     - ``latency_cycles`` 8, ``cycles`` 2258
+     - ``latency_cycles`` 8, ``cycles`` 2452, every report offered 10
+       cycles after its take
    * - ``peak``
      - pass
      - ``peak_start_ns`` 2185.5, ``peak_end_ns`` 4232.5, ``peak_beats`` 2048,
@@ -636,8 +650,8 @@ What is not checked
 - Scan chains and ``scan_out``, which are not stitched in RTL.
 - Faults other than the one coupling fault of "Macro faults", and the
   length of BIST, which the specification does not give.
-- The order in which pending queues are reported, and when a report leaves
-  beyond the drain bound.
+- The order in which pending queues are reported, and when a report leaves,
+  beyond the drain bound and the report time in a quiet slice.
 - Saturation of ``st_drop_count`` at 65,535.
 - Beat streams that break the payload rules.
 - Host-write bytes outside ``hw_first`` to ``hw_last``.

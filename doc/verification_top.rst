@@ -299,6 +299,13 @@ Checks
        edge at which its ready is high
    * - Peak window
      - a stream misses a beat inside the window
+   * - Report path
+     - in ``latency``, the request for a packet's queue leaves on ``dr_*``
+       more than 17 cycles after the packet's first beat, plus one for each
+       request of another slice in between, or a packet goes untimed because
+       it takes more than one buffer, its queue's ``fetch`` is not at its
+       credit and below its producer, another take of its slice still waits
+       for its request, or a configuration packet is on its way
    * - Credit
      - a request takes the descriptors requested since the queue's last
        enable past the descriptors consumed since then plus D. The message
@@ -358,7 +365,10 @@ lost (mutant 108 survived it).
    * - ``latency``
      - one packet at a time in each slice, into cached buffers at offsets 0,
        1, 17, 31, 32, 33, 62 and 63, lengths 64 to 1,518 bytes, each packet's
-       latency held to 12 cycles
+       latency held to 12 cycles. Local queues 0 to 47 go in order, then
+       queues 496 to 511 (report group 15) in turn with queues 0 to 15
+       (group 0), each packet after the request of the one before. Report
+       path checked
      - DR-5, *Latency and throughput*
    * - ``peak``
      - every queue's cache filled, then 900 minimum-size packets on each
@@ -448,6 +458,18 @@ lost (mutant 108 survived it).
        pulsed in capture mode with ``test_mode`` dropped one edge after its
        release, then functional operation after a core reset
      - DR-11, *Scan and clock control*
+
+Every take of ``latency`` finds its queue's ``fetch`` equal to its credit and
+below its producer, so it leads to exactly one request, and the report path
+is timed at the ports alone against the bound of *Aspiring-RXP interface*,
+section "Latency and throughput". The jumps from group 0 to group 15 make a
+slice's report search that steps through groups it need not visit miss that
+bound, which queues 0 to 47 in order would not show. At seed 1 the run
+prints ``report path: longest 20 cycles``, for a request that followed three
+requests of other slices.
+``make fault-cases`` runs ``latency`` of both benches on a copy of the RTL
+with that fault (``tests/cases/faults``), and each run must fail with its
+own message.
 
 Figures
 -------

@@ -15,6 +15,7 @@ module rxp_slice_tb;
   localparam int PROGRESS_LIMIT = 5000;        // cycles without a transfer while work is left
   localparam int FILL_WAIT_LIMIT = 4;
   localparam int REPORT_LIMIT = 2000;
+  localparam int REPORT_OFFER_LIMIT = 10;      // from a take's beat to its report in a quiet slice
   localparam int ERROR_LIMIT = 1000;
   localparam int VECTOR_DEPTH = 32768;
   localparam int REPORT_GROUP = 64;            // first queue of a report search group
@@ -191,11 +192,19 @@ module rxp_slice_tb;
   report_entry report_log [$];
   bit log_reports = 1'b0;
   longint config_cycle [QUEUES];
+  longint last_config_cycle = -1000;
 
   // measurements
   bit measure_latency = 1'b0;
   int latency_most = 0;
   int latency_count = 0;
+  bit measure_reports = 1'b0;
+  bit report_timing = 1'b0;                    // a take waits for its report
+  int report_queue = 0;
+  longint report_take_cycle = 0;
+  longint report_takes = 0;
+  int report_most = 0;
+  int report_count = 0;
   longint window_start = 0;
   longint window_end = 0;
   slice_packet window_packets [$];
@@ -385,6 +394,7 @@ module rxp_slice_tb;
       model.apply(fl_current.op, fl_current.queue, fl_current.slot, fl_current.gen, fl_current.data, cycle);
       if (fl_current.op == 2) begin
         config_cycle[fl_current.queue] = cycle;
+        last_config_cycle = cycle;
         // The port and its spare register may hold reports of the queue chosen
         // before this configuration, a qr_flush report of an earlier one among them.
         if (qr_waiting) begin
@@ -408,13 +418,64 @@ module rxp_slice_tb;
     end
   endfunction
 
+  // REPORT TIMING
+  // The report bound holds only in a quiet slice: no count or report pending at the take, no
+  // other take, no configuration applied and qr_ready high until the report is offered.
+  function automatic bit report_quiet();
+    return measure_reports && !report_timing && qr_valid !== 1'b1 && qr_ready && model.packets.size() == 0
+           && !model.reports_owed() && cycle - last_config_cycle >= ORDER_FREE_CYCLES;
+  endfunction
+
+  function automatic void time_take(slice_packet packet, bit quiet, longint takes_before);
+    if (!quiet || model.takes != takes_before + 1 || packet.buffers != 1) begin
+      return;
+    end
+    report_timing = 1'b1;
+    report_queue = packet.queue;
+    report_take_cycle = cycle;
+    report_takes = model.takes;
+  endfunction
+
+  function automatic void time_report();
+    int elapsed;
+    elapsed = int'(cycle - report_take_cycle);
+    report_timing = 1'b0;
+    if (int'(qr_queue) != report_queue) begin
+      fail($sformatf("report of queue %0d offered %0d cycles after a take of queue %0d, with no other count pending",
+                     qr_queue, elapsed, report_queue));
+      return;
+    end
+    if (elapsed > report_most) begin
+      report_most = elapsed;
+    end
+    report_count++;
+  endfunction
+
+  function automatic void watch_report_time();
+    if (!report_timing) begin
+      return;
+    end
+    if (model.takes != report_takes || !qr_ready || last_config_cycle > report_take_cycle) begin
+      report_timing = 1'b0;
+    end else if (cycle - report_take_cycle >= REPORT_OFFER_LIMIT) begin
+      report_timing = 1'b0;
+      fail($sformatf("report of queue %0d not offered within %0d cycles of the beat that made its take (cycle %0d)",
+                     report_queue, REPORT_OFFER_LIMIT, report_take_cycle));
+    end
+  endfunction
+
   function automatic void sample_payload();
+    bit quiet;
+    longint takes_before;
     if (pl_valid && pl_ready === 1'b1) begin
       if (pl_beat == 0) begin
         if (trace) begin
           $display("TRACE %0d packet %0d queue %0d length %0d", cycle, pl_current.id, pl_current.queue, pl_current.length);
         end
+        quiet = report_quiet();
+        takes_before = model.takes;
         model.accept(pl_current, cycle);
+        time_take(pl_current, quiet, takes_before);
       end
       if (cycle >= window_start && cycle < window_end) begin
         pl_current.window_beats++;
@@ -546,6 +607,9 @@ module rxp_slice_tb;
     end
     if (qr_valid === 1'b1 && !qr_waiting) begin
       qr_offered = cycle;
+      if (report_timing) begin
+        time_report();
+      end
     end
     if (qr_valid === 1'b1 && qr_ready) begin
       if (trace) begin
@@ -660,6 +724,7 @@ module rxp_slice_tb;
     sample_payload();
     sample_write();
     sample_report();
+    watch_report_time();
 
     // DROP COUNT
     if (int'(st_drop_count) < last_drop_count) begin
@@ -776,6 +841,17 @@ module rxp_slice_tb;
     wait_sent();
     while (!model.idle()) begin
       @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_reported();
+    longint start;
+    start = cycle;
+    while (model.reports_owed() && cycle - start < REPORT_LIMIT) begin
+      @(posedge clk);
+    end
+    if (model.reports_owed()) begin
+      fail($sformatf("buffers or configurations still unreported after %0d cycles", REPORT_LIMIT));
     end
   endtask
 
@@ -907,25 +983,41 @@ module rxp_slice_tb;
   endtask
 
   task automatic run_latency();
+    int offset;
     reset_slice(4);
     wait_ready();
-    for (int offset = 0; offset < 64; offset++) begin
+    for (offset = 0; offset < 64; offset++) begin
       open_queue(offset * 8, 10, 3, ADDRESS_OFFSET, 1000, offset);
     end
     wait_fills();
+    wait_reported();
     measure_latency = 1'b1;
+    measure_reports = 1'b1;
+
+    // Queue offset * 8 lies in report group offset / 4. The first round climbs the groups one at
+    // a time, the later ones alternate between the lowest and the highest groups left.
     for (int round = 0; round < D; round++) begin
-      for (int offset = 0; offset < 64; offset++) begin
+      for (int step = 0; step < 64; step++) begin
+        offset = step;
+        if (round > 0) begin
+          offset = step % 2 == 0 ? step / 2 : 63 - step / 2;
+        end
         send(offset * 8, 64);
         wait_idle();
+        wait_reported();
         cycles(4);
       end
     end
     measure_latency = 1'b0;
+    measure_reports = 1'b0;
     checkpoint("latency");
     if (latency_count != 64 * D) begin
       fail($sformatf("latency measured on %0d packets, expected %0d", latency_count, 64 * D));
     end
+    if (report_count != 64 * D) begin
+      fail($sformatf("report time measured on %0d takes, expected %0d", report_count, 64 * D));
+    end
+    $display("NOTE reports of %0d takes offered at most %0d cycles after the beat of their take", report_count, report_most);
     $display("FIGURE latency_cycles %0d", latency_most);
   endtask
 

@@ -194,6 +194,7 @@ package rxp_slice_tb_pkg;
     longint last_operation [QUEUES];           // last fill or notice
     int drops;
     int ignored_fills;
+    longint takes;                             // buffers taken since reset
     longint grace_until;                       // the stream may still be paused up to this cycle
     slice_packet packets [$];                  // accepted and not yet placed, in order
     slice_write expected [$];
@@ -228,6 +229,7 @@ package rxp_slice_tb_pkg;
       clear_queues();
       drops = 0;
       ignored_fills = 0;
+      takes = 0;
     endfunction
 
     function int drop_count();
@@ -410,6 +412,7 @@ package rxp_slice_tb_pkg;
       state[queue][slot] = SLOT_AWAIT;
       head[queue] = (slot + 1) % D;
       pending[queue]++;
+      takes++;
       release_block(packet, cycle);
 
       if (packet.open_write != null) begin

@@ -172,6 +172,13 @@ module rxp_top_tb;
   int peak_beats;
   int pause_stream;            // stream whose pl_ready low cycles are counted, or -1
   int pause_cycles;
+  bit measure_report_path;
+  longint path_start [int];    // first beat of a timed take, by global queue
+  int path_passed [int];       // requests of other slices transferred since that beat
+  int path_most;
+  int path_most_queue;
+  int path_most_own;           // less one cycle for each request of another slice
+  int path_count;
 
   // RESET AND BIST WATCH
   bit functional;
@@ -238,6 +245,11 @@ module rxp_top_tb;
     peak_beats = 0;
     pause_stream = -1;
     pause_cycles = 0;
+    measure_report_path = 0;
+    path_most = 0;
+    path_most_queue = -1;
+    path_most_own = 0;
+    path_count = 0;
     restart_watch = 0;
     all_low_cycles = 0;
     release_cycle = 0;
@@ -652,6 +664,8 @@ module rxp_top_tb;
 
   function automatic void watch_payload();
     packet_t p;
+    int q;
+    bit refill;
     for (int s = 0; s < STREAMS; s++) begin
       pl_fired[s] = rst_n && pl_valid[s] && (pl_ready[s] === 1'b1);
       if (s == pause_stream && pl_valid[s] && pl_ready[s] !== 1'b1) pause_cycles++;
@@ -671,9 +685,12 @@ module rxp_top_tb;
       if (!pl_fired[s]) continue;
       if (first_fire[s] == 0) first_fire[s] = cycle;
       if (pl_sop[s]) begin
+        q = s * QUEUES + int'(pl_queue[s * QUEUE_BITS +: QUEUE_BITS]);
+        refill = model.enabled[q] && model.fetch[q] == model.credit_limit(q) && model.fetch[q] < model.producer[q];
         p = model.packet_start(s, int'(pl_queue[s * QUEUE_BITS +: QUEUE_BITS]), int'(pl_len[s * LEN_BITS +: LEN_BITS]),
                                source_seq[s], cycle);
         source_dropped[s] = p.dropped;
+        if (measure_report_path) start_path(q, refill, p);
       end
       if (cycle >= window_start && cycle < window_end && !source_dropped[s]) begin
         window_beats++;
@@ -700,13 +717,62 @@ module rxp_top_tb;
     end
   endfunction
 
+  // REPORT PATH
+  // A take is timed from its first beat to its queue's request only while its
+  // slice has nothing else in flight, which is when the bound holds.
+  function automatic void start_path(int q, bit refill, packet_t p);
+    foreach (path_start[other]) begin
+      if (other / QUEUES == q / QUEUES) begin
+        model.error($sformatf("report path: take of queue %0d while queue %0d of the same slice waits for its request", q, other));
+        return;
+      end
+    end
+    if (!refill || p.dropped || p.buffers != 1) begin
+      model.error($sformatf("report path: packet to queue %0d is not one take that leads to a request", q));
+      return;
+    end
+    if (model.config_queue.size() != 0 || (model.cp_busy && model.cp_is_config)) begin
+      model.error($sformatf("report path: take of queue %0d with a configuration packet on its way", q));
+      return;
+    end
+    path_start[q] = cycle;
+    path_passed[q] = 0;
+  endfunction
+
+  function automatic void time_request(int q);
+    int elapsed;
+    int limit;
+    if (path_start.exists(q)) begin
+      elapsed = int'(cycle - path_start[q]);
+      limit = REPORT_PATH_LIMIT + path_passed[q];
+      if (elapsed > limit)
+        model.error($sformatf("report path: request for queue %0d %0d cycles after its packet's first beat, limit %0d for %0d earlier requests of other slices",
+                              q, elapsed, limit, path_passed[q]));
+      if (elapsed > path_most) begin
+        path_most = elapsed;
+        path_most_queue = q;
+      end
+      if (elapsed - path_passed[q] > path_most_own) path_most_own = elapsed - path_passed[q];
+      path_count++;
+      path_start.delete(q);
+      path_passed.delete(q);
+    end
+    foreach (path_start[other]) begin
+      if (other / QUEUES != q / QUEUES) path_passed[other]++;
+      else model.error($sformatf("report path: request for queue %0d while queue %0d of the same slice waits for its request", q, other));
+    end
+  endfunction
+
   function automatic void watch_requests();
     if (!rst_n) return;
+    if (measure_report_path && path_start.num() != 0 && dr_valid === 1'b1 && !dr_ready)
+      model.error("report path: dr_ready low while a take waits for its request");
     if (dr_valid === 1'b1 && dr_ready) begin
       if ($isunknown({dr_addr, dr_count, dr_tag})) model.error("descriptor request with unknown fields");
       if (cycle >= trace_from && cycle <= trace_to)
         $display("trace %0d request queue %0d addr %h count %0d", cycle, dr_tag[TAG_BITS-1 -: GLOBAL_QUEUE_BITS], dr_addr, dr_count);
       last_request_cycle = cycle;
+      if (measure_report_path) time_request(int'(dr_tag[TAG_BITS-1 -: GLOBAL_QUEUE_BITS]));
       model.request(dr_addr, int'(dr_count), dr_tag, cycle);
     end
   endfunction
@@ -1358,26 +1424,64 @@ module rxp_top_tb;
 
   // LATENCY
   // One packet at a time per slice into cached buffers at chosen offsets.
+  // Queues 0 to 47 go first, in order. Then the top 16 queues (report group 15)
+  // alternate with queues 0 to 15 (group 0), so that each slice's report search
+  // moves both ways across its groups.
   task automatic test_latency();
     int offsets [8];
     int lengths [6];
-    int q;
+    int steps;
     offsets = '{0, 1, 17, 31, 32, 33, 62, 63};
     lengths = '{64, 65, 96, 128, 200, 1518};
-    for (int s = 0; s < STREAMS; s++) for (int k = 0; k < 48; k++) model.fixed_offset[s * QUEUES + k] = offsets[k % 8] + 64 * s;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 48; k++) model.fixed_offset[s * QUEUES + k] = offsets[k % 8] + 64 * s;
+      for (int k = 0; k < 16; k++) model.fixed_offset[s * QUEUES + QUEUES - 16 + k] = offsets[k % 8] + 64 * s;
+    end
     configure_slices(0, 47, 3, 3, 8, PLACE_FIXED);
+    configure_slices(QUEUES - 16, QUEUES - 1, 3, 3, 8, PLACE_FIXED);
     settle("latency set-up");
     model.measure_latency = 1;
+    measure_report_path = 1;
+    steps = 0;
     for (int k = 0; k < 48; k++) begin
       for (int s = 0; s < STREAMS; s++) send(s, k, lengths[k / 8]);
-      wait_stream_written();
-      wait_cycles(4);
+      latency_step();
+      steps++;
+    end
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < STREAMS; s++) send(s, QUEUES - 16 + k, lengths[k % 6]);
+      latency_step();
+      for (int s = 0; s < STREAMS; s++) send(s, k, lengths[k % 6]);
+      latency_step();
+      steps += 2;
     end
     model.measure_latency = 0;
+    measure_report_path = 0;
     $display("FIGURE latency_cycles %0d", model.latency_max);
     $display("latency: %0d packets measured", model.latency_count);
-    if (model.latency_count != 48 * STREAMS) model.error($sformatf("latency measured on %0d packets, expected %0d", model.latency_count, 48 * STREAMS));
+    if (model.latency_count != steps * STREAMS) model.error($sformatf("latency measured on %0d packets, expected %0d", model.latency_count, steps * STREAMS));
+    $display("report path: longest %0d cycles", path_most);
+    $display("report path: %0d takes timed, longest for queue %0d, at most %0d cycles less one for each earlier request of another slice",
+             path_count, path_most_queue, path_most_own);
+    if (path_count != steps * STREAMS) model.error($sformatf("report path timed on %0d takes, expected %0d", path_count, steps * STREAMS));
     settle("latency end");
+  endtask
+
+  // Each packet is written and its queue's request has left before the next.
+  task automatic latency_step(int limit = 200);
+    longint start;
+    wait_stream_written();
+    start = cycle;
+    while (path_start.num() != 0) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        model.error($sformatf("report path: %0d takes without a request %0d cycles after their packets were written", path_start.num(), limit));
+        path_start.delete();
+        path_passed.delete();
+        break;
+      end
+    end
+    wait_cycles(4);
   endtask
 
   // PEAK POWER WINDOW

@@ -10,6 +10,7 @@ package rxp_top_tb_pkg;
   localparam int ALL_QUEUES = SLICES * QUEUES;
   localparam int COMPLETION_DELAY = 256;
   localparam int LATENCY_LIMIT = 12;
+  localparam int REPORT_PATH_LIMIT = 17;   // first beat of a take to its queue's request, plus one per request of another slice
   localparam int DROP_COUNT_MAX = (1 << DROP_COUNT_BITS) - 1;
 
   // A configuration needs some cycles to reach the slice, and a fill some cycles
