@@ -174,3 +174,49 @@ shift-macro-case: $(SHIFT_MACRO_DIR)/files.f
 	    && grep -qx "BENCH PASS" $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)|^ERROR' $$log; then \
 	    echo "shift-macro-case: passed, $(SHIFT_MACRO_CHECKERS) checkers, no macro access in shift"; \
 	  else grep -E "macro accesses|ERROR|error" $$log | head -5; echo "shift-macro-case: FAIL (exit $$status), see $$log"; exit 1; fi
+
+# FAULT CASES
+# Each case edits one RTL file with its sed script and runs the latency runs
+# of both benches on the edited copy. A fault case must make each run fail
+# with its check's own message. The control case edits a comment and must
+# pass both runs, so that a case that cannot fail is seen. An edit that
+# changes nothing stops the target.
+FAULT_DIR ?= $(SLICE_BENCH_ROOT)/build/faults
+FAULT_CASES := report_group_later report_comment
+report_group_later_file := rtl/rxp_report.sv
+report_group_later_expect := caught
+report_comment_file := rtl/rxp_report.sv
+report_comment_expect := passed
+FAULT_SLICE_MESSAGE := ^ERROR.*report of queue [0-9]+ not offered within 10 cycles
+FAULT_TOP_MESSAGE := ^ERROR: report path: request for queue [0-9]+ [0-9]+ cycles after
+
+# $(1) case, $(2) bench name, $(3) file list, $(4) bench top, $(5) plusargs, $(6) message
+define fault_run
+	log=$(FAULT_DIR)/$(1)/$(2).log; \
+	timeout 600 $(call sim_bench,$(3),$(4),1,$(5)) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|^ERROR|$(SIM_FAILURE_PATTERN)' $$log; then \
+	  verdict=passed; \
+	elif grep -qE '^BENCH FAIL' $$log && grep -qE '$(6)' $$log && ! grep -qE '$(SIM_FAILURE_PATTERN)' $$log; then \
+	  verdict=caught; \
+	else verdict="undecided (exit $$status)"; fi; \
+	echo "$(1) $(2): $$verdict, want $($(1)_expect)"; \
+	[ "$$verdict" = "$($(1)_expect)" ] || failed=1;
+endef
+
+.PHONY: fault-cases
+check: fault-cases
+fault-cases:
+	@cd $(SLICE_BENCH_ROOT) && failed=0 && \
+	top_files=$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rxp_top.json) && \
+	test -n "$$top_files" && \
+	$(foreach name,$(FAULT_CASES),\
+	  mkdir -p $(FAULT_DIR)/$(name) && \
+	  sed -f tests/cases/faults/$(name).sed $($(name)_file) > $(FAULT_DIR)/$(name)/$(notdir $($(name)_file)) && \
+	  if cmp -s $($(name)_file) $(FAULT_DIR)/$(name)/$(notdir $($(name)_file)); then echo "$(name): the edit changes nothing"; exit 1; fi && \
+	  printf '%s\n' $(patsubst $($(name)_file),$(FAULT_DIR)/$(name)/$(notdir $($(name)_file)),$(SLICE_BENCH_FILES)) > $(FAULT_DIR)/$(name)/slice.f && \
+	  printf '%s\n' $$top_files $(SLICE_BENCH_MODELS) | sed 's#^$($(name)_file)$$#$(FAULT_DIR)/$(name)/$(notdir $($(name)_file))#' > $(FAULT_DIR)/$(name)/top.f && \
+	  grep -qx '$(FAULT_DIR)/$(name)/$(notdir $($(name)_file))' $(FAULT_DIR)/$(name)/top.f && \
+	  grep -qx '$(FAULT_DIR)/$(name)/$(notdir $($(name)_file))' $(FAULT_DIR)/$(name)/slice.f && \
+	  { $(call fault_run,$(name),slice,$(FAULT_DIR)/$(name)/slice.f,$(SLICE_BENCH_TOP),+test=latency +seed=1 +period_ns=$(SLICE_BENCH_PERIOD),$(FAULT_SLICE_MESSAGE)) \
+	    $(call fault_run,$(name),top,$(FAULT_DIR)/$(name)/top.f,rxp_top_tb,+test=latency +seed=1,$(FAULT_TOP_MESSAGE)) } && ) \
+	test $$failed -eq 0 && echo "fault-cases: $(words $(FAULT_CASES)) cases as expected"

@@ -1,0 +1,1 @@
+1s/^\/\/ Pending consumption counts/\/\/ Pending take counts/

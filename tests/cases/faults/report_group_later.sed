@@ -1,0 +1,1 @@
+66s/group_pending\[group\] & (GROUP_BITS'(group) > group_pick)/group_pending[group] | (GROUP_BITS'(group) > group_pick)/
