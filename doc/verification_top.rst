@@ -471,6 +471,12 @@ requests of other slices.
 with that fault (``tests/cases/faults``), and each run must fail with its
 own message.
 
+Sign-off's gate-level step, run alone at commit ``9bbdfeb`` on both levels
+built from that tree, passed 24 of 24 runs at each level. Every
+``latency`` run on the synthesized and final netlists printed the RTL's
+figures (slice reports at most 10 cycles after their takes, top report
+path longest 20 cycles). A whole sign-off has not been run on this bench.
+
 Figures
 -------
 
