@@ -486,9 +486,8 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        without the scan against about 214) as the subject of this change.
        The plan sets no minimum-size target and lowers the rate. With
        ``+warm=10000 +window=20000`` at seeds 1 to 3 the patched copy gives
-       181.3, 180.0 and 170.4 Gb/s, 14 to 21% below the released RTL at the
-       same seeds (the released rate is in *Aspiring-RXP specification*,
-       section "Latency and throughput"). The plan states
+       181.3, 180.0 and 170.4 Gb/s, 14 to 21% below the released RTL's
+       210.7, 227.0 and 214.7 Gb/s at the same seeds. The plan states
        14%, measured on an older bench. The loss comes from the scan taking
        every second pick. Putting the released report rule back into the
        patched copy still gave 171.6 to 184.2 Gb/s. The map of CR-9.3 gave
@@ -499,8 +498,7 @@ slice bench (``rxp_slice_tb``) or the top bench (``rxp_top_tb``), and
        ``minsize``, and at least the released rate at each seed. On the
        patched RTL, top ``+test=minsize`` with ``+warm=10000
        +window=20000`` at seeds 1 to 3 gives 344.9, 341.5 and 341.6 Gb/s,
-       above the released rate at every seed (at most 229.9 Gb/s,
-       *Aspiring-RXP specification*, section "Latency and throughput")
+       above the released RTL's rate at every seed
      - the ECO's sign-off goal ``bench_minsize_gbps`` of at least 300 Gb/s
        on sign-off's ``minsize`` run (356.9 Gb/s on release 1.1). Top
        ``+test=minsize`` with ``+warm=10000 +window=20000`` at seeds 1 to 3

@@ -166,10 +166,10 @@ the released map, no pick is offered until the clearing sweep has ended.
 Op rate and load
 ----------------
 
-Each slice has one op slot every second cycle, 0.5 a cycle. We counted the
-ops of slice 0 with the released RTL in the two windows that the
-requirements' functional peak and the minimum-size rate are measured over,
-with a probe bound into the ring index of the top bench (seed 1).
+Each slice has one op slot every second cycle, 0.5 a cycle. The ops of
+slice 0 were counted with the released RTL in the measurement windows of the top
+bench's ``peak`` and ``minsize`` runs at their defaults, with a probe bound
+into the ring index of the top bench (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -956,9 +956,8 @@ follows. That document gives their status and the tests that cover them.
        scan gave about 346 Gb/s. The target is therefore at least 300 Gb/s
        in ``minsize``, which sign-off of the ECO checks
        (``bench_minsize_gbps``), and at least the released rate at each
-       seed (210.7, 227.0 and 214.7 Gb/s at seeds 1 to 3, part of the
-       measurement in *Aspiring-RXP specification*, section "Latency and
-       throughput").
+       seed (210.7, 227.0 and 214.7 Gb/s at seeds 1 to 3 with
+       ``+warm=10000 +window=20000``).
      - 356.9 Gb/s in sign-off's ``minsize`` run, and 344.9, 341.5 and
        341.6 Gb/s with ``+warm=10000 +window=20000``
    * - CR-9.3, a smaller bound from a want-bit map

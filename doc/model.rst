@@ -548,8 +548,9 @@ streams wait almost only for the host round trip.
 To size each cause, copies of the RTL of commit ``7732f27`` were changed
 outside the project and the top bench's ``minsize`` run was made on them
 with ``+warm=10000 +window=20000``. The model ran the same sizes. The
-as-built row is that commit's; the released rate is in *Aspiring-RXP
-specification*, section "Latency and throughput".
+as-built row is that commit's. The block's minimum-size rate, over
+100,000-cycle windows, is in *Aspiring-RXP specification*, section "Latency
+and throughput".
 
 .. list-table:: Minimum-size rate with other sizes (Gb/s in all)
    :header-rows: 1

@@ -630,15 +630,21 @@ at mixed alignments, all 64-byte aligned and all at a random byte (no
 does not depend on the alignment: at seed 1 it is 1,023.4 Gb/s with every
 buffer 64-byte aligned and 1,022.3 Gb/s with every buffer at a random byte.
 
-The minimum-size rate has no target. Its workload is 64-byte packets on all
-four streams to random queues of all 2,048, every ring stocked with 64
-descriptors, the host always ready and completions returned 256 cycles after
-their requests. After 10,000 cycles of warm-up, 20,000-cycle windows give
-201.4 to 229.9 Gb/s at seeds 1 to 8 (top bench, ``+test=minsize +warm=10000
-+window=20000``), so the block sustains at least 200 Gb/s of minimum-size
-packets. Other documents refer to this figure. The smallest buffer size that
-keeps line rate at the built D, and the causes of the minimum-size rate, are
-derived in *Reference model*, section "Derived rates".
+The minimum-size rate has no target. Its workload is 64-byte packets offered
+at one beat per cycle on all four streams to random queues of all 2,048,
+every ring stocked with 64 descriptors, 256-byte buffers at mixed
+alignments, the host always ready and completions returned 256 cycles after
+their requests. After 10,000 cycles of warm-up, 100,000-cycle windows give
+204.1 to 224.3 Gb/s, median 215.2, at seeds 1 to 1,024 (top bench,
+``+test=minsize +warm=10000 +window=100000``), so the block sustains at
+least 200 Gb/s of minimum-size packets over 100,000 cycles. Shorter windows
+spread wider and can fall below 200 Gb/s: a queue whose look finds the
+queue of four look rows full waits about 960 cycles for the scan of every
+row, and a packet that meets one of its ``AWAIT`` slots holds its stream
+that long (*Reference model*, section "Minimum-size packets"). Other documents
+refer to this figure. The smallest buffer size that keeps line rate at the
+built D, and the causes of the minimum-size rate, are derived in *Reference
+model*, section "Derived rates".
 
 Sizing parameter
 ----------------

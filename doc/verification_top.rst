@@ -1452,7 +1452,9 @@ it printed:
    workload, seed 1: 64-byte aligned 1023.4 Gb/s, any byte 1022.3 Gb/s
 
 These are measurements, not checks: the bench does not fail on them. The
-pause figures count from the beat whose take the slice's take queue
+minimum-size line is over 20,000-cycle windows, which spread wider than the
+100,000-cycle windows of the block's figure (*Aspiring-RXP specification*,
+section "Latency and throughput"). The pause figures count from the beat whose take the slice's take queue
 records, and from the last completion of the paused queue. The probe does
 not tell whether the fill port was free, so the interface's 16 cycles with
 the fill port free rest on the runs without configuration traffic, and
